@@ -56,12 +56,22 @@ export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 export MIN_CLK_ROUTING_LAYER = met3
 
+# The stock metrics reports at the end of every stage take minutes at this size; the project's own reports
+# (make place-report, route-report) read the databases instead.
+export SKIP_REPORT_METRICS = 1
+
 # Placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/scripts/pin_place.tcl
 export IO_PLACER_H = met3
 export IO_PLACER_V = met2
 export PLACE_DENSITY = 0.50
+# One site of padding on each side in global placement. The congestion estimate of the first placements
+# overflowed in the sequencer's microcode ROM (up to 26 tracks wanted where 17 were free) and in the lanes'
+# operand windows, both made of small gates. Padding widens a nand2 by two thirds and a scan flop by a tenth,
+# so the gate-heavy logic spreads out and the flop-heavy logic hardly moves. The core has room: cells are
+# about a fifth of the area between the macros.
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 # Timing-driven global placement ran its own buffering for over 20 minutes at this size without finishing,
 # so setup is repaired once, after placement (place_repair.tcl). Routability-driven placement oscillated
 # for 3,000 iterations at a congestion of 1.25 without converging; the density of 0.5 spreads the logic instead.
@@ -75,3 +85,6 @@ export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/scripts/place_repair.tcl
 export PLACE_SETUP_MARGIN = 0.5
 export SETUP_SLACK_MARGIN = 0.5
 export HOLD_SLACK_MARGIN = 0.05
+
+# Clock tree, routing and the final database
+include $(PROJECT_DIR)/flow/backend.mk

@@ -1,6 +1,7 @@
 # Flow stages through OpenROAD-flow-scripts; included by the top Makefile
 #
 # make synth | floorplan | place       stages, results in $(FLOW_WORK)/results/sky130hd/ersa_fpe/base
+# make cts | route | final             clock trees, global and detailed routing, fill cells and GDS
 # make place-gp                        through the first global placement, scan stitching and pins (CI)
 # make unit-cells                      synthesized cells by unit
 # make check-floorplan                 floorplan and scan targets on the placed design
@@ -16,7 +17,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
   WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
 PLACED ?= $(FLOW_RESULTS)/3_place.odb
 
-.PHONY: synth floorplan place place-gp unit-cells check-floorplan check-floorplan-demo place-report
+.PHONY: synth floorplan place place-gp cts route final unit-cells check-floorplan check-floorplan-demo place-report
 
 SRAM_VIEWS = $(FLOW_WORK)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 
@@ -35,6 +36,16 @@ place: floorplan
 
 place-gp: floorplan
 	$(ORFS) 3_2_place_iop
+
+cts: place
+	$(ORFS) cts
+
+route: cts
+	$(ORFS) route
+
+# Filler cells, the final database and DEF, the merged GDS
+final: route
+	$(ORFS) finish
 
 unit-cells:
 	$(PYTHON) flow/scripts/unit_cells.py $(FLOW_REPORTS)/synth_stat.txt
@@ -70,8 +81,7 @@ place-report:
 	done
 	ODB=$(PLACED) NUM_CORES=$(NUM_CORES) REPORT=$(FLOW_REPORTS)/placed_congestion.rpt \
 	  openroad -no_splash -no_init -exit flow/scripts/congestion.tcl > $(FLOW_REPORTS)/placed_congestion.log
-	mkdir -p $(DEMO) runs/img
-	echo 'read_db $(PLACED); write_def $(DEMO)/placed.def' > $(DEMO)/write_def.tcl
-	openroad -no_splash -no_init -exit $(DEMO)/write_def.tcl > $(DEMO)/write_def.log
-	klayout -b -r flow/scripts/layout_image.py -rd def_file=$(DEMO)/placed.def -rd lefs="$(FLOW_LEFS)" \
-	  -rd lyp=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyp -rd png=runs/img/placed.png -rd width=1200 -rd height=620
+	mkdir -p runs/img
+	ODB=$(PLACED) OUT=$(FLOW_REPORTS)/placed_cells.txt openroad -no_splash -no_init -exit flow/scripts/dump_cells.tcl > /dev/null
+	klayout -b -r flow/scripts/layout_image.py -rd cells=$(FLOW_REPORTS)/placed_cells.txt -rd png=runs/img/placed.png \
+	  -rd width=1200 -rd height=620

@@ -120,7 +120,9 @@ data pins to the spine and its control pins to a channel.
 
 The north row is flush with the core's north edge and the south row with its south edge, since rows under
 14 um tall get no tap. The end macros stand 17.48 um (38 sites) in from the west and east core edges, so that
-port 1's tied pins there can be reached and the strip between gets rows with taps. The north row's four
+port 1's tied pins there can be reached and the strip between gets rows with taps. Those rows are 9.2 um
+long after the halo, too short for ``tapcell``'s pattern, so the tap script gives each of them a tap at its
+west end (650 rows). Without it the tie cells placed there for port 1 lay up to 17 um from a tap. The north row's four
 channels share the remaining width equally, 214.0 um each. In the south row the two channels take whatever
 leaves a pin window of 900 um between ``u_tbuf1`` and ``u_dict3``, which is 205.6 um each. The spine between
 the rows is 818 um tall at its narrowest, between ``u_dict0`` to ``u_dict2`` and ``u_dict3``, ``u_dict4``.
@@ -141,6 +143,11 @@ floorplan of this kind. The pin window is left open for the APB logic above it.
 Placement follows the data without fences: intake at the west mouth, the moment accumulator between the
 contour buffers, the tile reader between the tile buffers, the lanes and the reciprocal unit in the middle of
 the spine, the matcher under the dictionary and the formatter at the east mouth.
+
+High-fanout data nets get buffer trees by location before the repair of slew and capacitance. Left to
+``repair_design``, the bit sampler's load enable for its 1,512 centre flops became a chain of 60 buffers,
+12 ns long, and the reset from ``u_rst_clk`` a chain of 15. With a buf_4 for every 32 nearby loads and a
+buf_8 above every 16 of those, the worst slack at placement went from -3.9 ns to -0.7 ns.
 
 Pins
 ~~~~
@@ -420,8 +427,10 @@ results go to ``build/flow/results/sky130hd/ersa_fpe/base``, one database for ea
    * - floorplan
      - outline as above; checks of the flow SDC; scan flops; macros; taps; grid; supply check
    * - placement
-     - global placement, scan stitching, pin windows, global placement, repair of slew and capacitance,
-       setup repair at both corners (0.5 ns margin, worst fifth of the failing endpoints), detailed
+     - global placement, scan stitching, pin windows, global placement, buffer trees by location on the
+       data nets of 100 loads or more (``fanout_trees.tcl``), repair of slew and capacitance,
+       setup repair at both corners (0.5 ns margin, worst fifth of the failing endpoints, chains of four
+       or more ``rebuffer`` cells taken out again, since one chain of 51 cost 11 ns), detailed
        placement. Global placement aims at a density of 0.5 and is neither timing- nor routability-driven:
        its timing mode's own buffering ran for over 20 minutes at this size without finishing, and its
        routability mode oscillated for 3,000 iterations at an estimated congestion of 1.25.

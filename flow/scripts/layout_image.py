@@ -1,31 +1,58 @@
-# Small PNG of a placed design from its DEF; run with klayout -b -r, with def_file, lefs, lyp, png, width and
-# height set by -rd
+# Picture of a placed design, cells coloured by unit; run with klayout -b -r, with cells (from
+# dump_cells.tcl), png, width and height set by -rd
+
+import re
 
 import pya
 
-options = pya.LoadLayoutOptions()
-config = options.lefdef_config
-config.lef_files = lefs.split()
-config.read_lef_with_def = False
-config.produce_cell_outlines = True
-config.cell_outline_layer = "OUTLINE (235/5)"
+# Units and their colours; cells outside them (buffers, ties) are grey
+UNITS = (
+    ("u_contour_intake", "#1f77b4"),
+    ("u_tile_intake", "#17becf"),
+    ("u_moment", "#2ca02c"),
+    ("g_lane", "#d62728"),
+    ("u_recip", "#ff7f0e"),
+    ("u_sequencer|u_exchange", "#9467bd"),
+    ("u_sampler|u_matcher", "#8c564b"),
+    ("u_formatter", "#e377c2"),
+    ("u_apb_regs|u_config_sync", "#bcbd22"),
+    ("macro", "#404040"),
+    ("other", "#c0c0c0"),
+)
+
+layout = pya.Layout()
+layout.dbu = 0.001
+top = layout.create_cell("placed")
+layers = {name: layout.layer(index, 0) for index, (name, _) in enumerate(UNITS)}
+
+for line in open(cells):
+    fields = line.split()
+    if fields[0] == "die":
+        die = pya.Box(*map(int, fields[1:]))
+        continue
+    name = "other"
+    for pattern, _ in UNITS:
+        if re.match(pattern, fields[0]):
+            name = pattern
+            break
+    top.shapes(layers[name]).insert(pya.Box(*map(int, fields[1:])))
+top.shapes(layers["other"]).insert(pya.Box(die.left, die.bottom, die.left, die.bottom))
 
 view = pya.LayoutView()
-view.load_layout(def_file, options, True)
-view.load_layer_props(lyp)
-view.max_hier()
-
-# Cell outlines and the upper metals tell the floorplan; the lower metals only add noise at this scale
-layers = view.begin_layers()
-while not layers.at_end():
-    node = layers.current()
-    name = node.source
-    node.visible = any(key in name for key in ("235/5", "met4", "met5", "71/", "72/"))
-    layers.next()
-view.add_missing_layers()
+view.create_layout(False)
+view.active_cellview().layout().assign(layout)
+view.active_cellview().cell = view.active_cellview().layout().top_cell()
+for name, colour in UNITS:
+    props = pya.LayerPropertiesNode()
+    props.source = f"{list(layers).index(name)}/0"
+    props.fill_color = int(colour[1:], 16)
+    props.frame_color = int(colour[1:], 16)
+    props.dither_pattern = 0
+    props.width = 0
+    view.insert_layer(view.end_layers(), props)
 
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
-view.set_config("text-visible", "false")
-view.zoom_fit()
+view.zoom_box(pya.DBox(die.left / 1000.0, die.bottom / 1000.0, die.right / 1000.0, die.top / 1000.0))
+view.max_hier()
 view.save_image(png, int(width), int(height))

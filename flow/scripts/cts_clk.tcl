@@ -1,0 +1,531 @@
+# Clock trees for clk and pclk: cells, wires, SRAM clock pins and trunk rules
+
+source [file join [file dirname [info script]] clock_sinks.tcl]
+
+# Buffers and wires
+# The builder finds both roots, the clk and pclk ports, and gives each its own tree. Clock wires are
+# estimated on met3 and met4, where global routing will put them.
+set_wire_rc -clock -layers {met3 met4}
+# No macro clock pin stays on the tree (below), so no delay buffers are spent balancing a macro tree.
+set_cts_config \
+  -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
+  -root_buf sky130_fd_sc_hd__clkbuf_16 \
+  -delay_buffer_derate 0.0 \
+  -apply_ndr none
+report_cts_config
+
+# Slew at a clock pin, slow corner, for the steps below: about 0.15 ns at the typical corner
+set ::clock_slew_limit 0.25
+
+# SRAM clock pins off the tree
+# The builder would put every macro clock pin on one early tree of its own, with buffers beside the
+# port-1 pins on the core edge, where no row can take them. Both clock pins are taken off clk here and
+# hung on the register tree once it is built (hang_sram_clocks). Port 1 may also be tied off.
+set ::sram_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set pin [$inst findITerm clk0]
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+    utl::error FLW 950 "[$inst getName] has no clock on clk0"
+  }
+  set clock [$pin getNet]
+  set ports {}
+  foreach port {clk0 clk1} {
+    set pin [$inst findITerm $port]
+    if {[$pin getNet] eq $clock} {
+      lappend ports $port
+      $pin disconnect
+    }
+  }
+  lappend ::sram_clock_pins [list [$inst getName] [$clock getName] $ports]
+}
+if {![llength $::sram_clock_pins]} {
+  utl::error FLW 951 "no SRAM clock pin found"
+}
+puts "SRAM clock pins off the tree: [llength [concat {*}[lmap entry $::sram_clock_pins { lindex $entry 2 }]]]"
+
+# Latest rising arrival at a pin, by its database name
+proc clock_arrival {pin_name} {
+  set pin [sta::find_pin $pin_name]
+  if {$pin eq "NULL"} {
+    utl::error FLW 953 "no pin $pin_name"
+  }
+  get_property $pin arrival_max_rise
+}
+
+# Registers below a clock gate, by database name of their clock pins
+proc gated_clock_pins {gate} {
+  set pins {}
+  set front [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set cell [$iterm getInst]
+        if {[$cell findITerm CLK] ne "NULL"} {
+          lappend pins "[$cell getName]/CLK"
+        } elseif {[string match sky130_fd_sc_hd__clkbuf_* [[$cell getMaster] getName]]
+                  && [[$cell findITerm X] getNet] ne "NULL"} {
+          lappend next [[$cell findITerm X] getNet]
+        }
+      }
+    }
+    set front $next
+  }
+  return $pins
+}
+
+proc mean_arrival {pins} {
+  expr {[tcl::mathop::+ {*}[lmap pin $pins { clock_arrival $pin }]] / [llength $pins]}
+}
+
+# One clkbuf_2 in front of a clock gate, stacked beside it
+proc delay_gate {gate index} {
+  set block [$gate getBlock]
+  set label "[string map {/ _} [$gate getName]]_$index"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_2] clkbuf_delay_$label]
+  set net [odb::dbNet_create $block clk_delay_$label]
+  $net setSigType CLOCK
+  set clock_pin [$gate findITerm CLK]
+  set feed [$clock_pin getNet]
+  $clock_pin disconnect
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm X] connect $net
+  $clock_pin connect $net
+  lassign [$gate getLocation] x y
+  $buffer setLocation $x [expr {$y + (2 * ($index % 2) - 1) * (($index / 2) + 1) * [[$gate getMaster] getHeight]}]
+  $buffer setPlacementStatus PLACED
+}
+
+# Gated branches in step with the free registers
+# The builder balances the branches behind the clock gates only coarsely against the registers on the
+# free clock. A branch that arrives early gets a chain of clkbuf_2 in front of its gate, long enough to
+# bring its mean arrival to that of the free registers. One buffer is tried first to learn the step. A
+# late branch is only reported.
+proc balance_gated_branches {} {
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+
+  set gated {}
+  set behind_gate {}
+  foreach inst [$block getInsts] {
+    if {[string match *dlclkp* [[$inst getMaster] getName]]} {
+      set pins [gated_clock_pins $inst]
+      dict set gated [$inst getName] $pins
+      foreach pin $pins {
+        dict set behind_gate $pin 1
+      }
+    }
+  }
+  set free {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set master [[$iterm getInst] getMaster]
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {![$master isBlock] && ![string match *dlclkp* [$master getName]] && ![dict exists $behind_gate $name]} {
+      lappend free $name
+    }
+  }
+  set reference [mean_arrival $free]
+  puts [format "%-20s %5d registers, mean arrival %.3f" "free clock" [llength $free] $reference]
+
+  set early {}
+  dict for {name pins} $gated {
+    set offset [expr {[mean_arrival $pins] - $reference}]
+    puts [format "%-20s %5d registers, %+.3f against the free clock" $name [llength $pins] $offset]
+    if {$offset < -0.1} {
+      dict set early $name $offset
+      delay_gate [$block findInst $name] 0
+    }
+  }
+  if {![dict size $early]} {
+    return
+  }
+
+  # The step of one buffer, then up to two rounds of whole buffers
+  estimate_parasitics -placement
+  set steps {}
+  dict for {name before} $early {
+    set offset [expr {[mean_arrival [dict get $gated $name]] - $reference}]
+    dict set steps $name [expr {max(0.05, $offset - $before)}]
+    dict set early $name $offset
+  }
+  set placed [dict map {name offset} $early { expr 1 }]
+  for {set round 0} {$round < 2} {incr round} {
+    set added 0
+    dict for {name offset} $early {
+      set count [expr {round(-$offset / [dict get $steps $name])}]
+      for {set index 0} {$index < $count} {incr index} {
+        delay_gate [$block findInst $name] [dict get $placed $name]
+        dict incr placed $name
+        incr added
+      }
+    }
+    if {!$added} {
+      break
+    }
+    estimate_parasitics -placement
+    dict for {name offset} $early {
+      dict set early $name [expr {[mean_arrival [dict get $gated $name]] - $reference}]
+    }
+  }
+  dict for {name offset} $early {
+    puts [format "%-20s %+.3f against the free clock behind %d buffers" $name $offset [dict get $placed $name]]
+  }
+}
+
+# Buffers of one clock's tree, through its clock gates: each driver with its net, the registers on that
+# net and the count of tree cells below it. Dummy loads of the builder, with no output, are no tree cells.
+proc tree_leaves {port} {
+  set leaves {}
+  set front [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      set registers {}
+      set cells 0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set cell [$iterm getInst]
+        set master [[$cell getMaster] getName]
+        if {[string match *dlclkp* $master]} {
+          set output [$cell findITerm GCLK]
+        } elseif {[string match sky130_fd_sc_hd__clk*_* $master]} {
+          set output [$cell findITerm X]
+          if {$output eq "NULL"} {
+            set output [$cell findITerm Y]
+          }
+        } elseif {[$cell findITerm CLK] ne "NULL"} {
+          lappend registers "[$cell getName]/CLK"
+          continue
+        } else {
+          continue
+        }
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          incr cells
+          lappend next [$output getNet]
+        }
+      }
+      if {[$net getFirstOutput] ne "NULL" && [llength $registers]} {
+        lappend leaves [list [[$net getFirstOutput] getInst] $net $registers $cells]
+      }
+    }
+    set front $next
+  }
+  return $leaves
+}
+
+proc clock_slew {pins} {
+  tcl::mathfunc::max {*}[lmap pin $pins { get_property [sta::find_pin $pin] slew_max }]
+}
+
+# Leaf trim
+# Leaves that arrive early against the mean of their clock get a smaller buffer, and late ones a larger,
+# as long as the slew at their registers stays within the limit. Registers that hang on a trunk net
+# beside other tree cells are first moved behind a buffer of their own, so that they can be trimmed alone.
+proc trim_leaf_skew {port} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set sizes {2 4 8 16}
+
+  set index 0
+  foreach leaf [tree_leaves $port] {
+    lassign $leaf driver feed registers cells
+    if {!$cells} {
+      continue
+    }
+    set buffer [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__clkbuf_4] "clkbuf_trim_${index}_$port"]
+    set net [odb::dbNet_create $block "clk_trim_${index}_$port"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm X] connect $net
+    foreach pin $registers {
+      set cell [$block findInst [string range $pin 0 end-4]]
+      set clock_pin [$cell findITerm CLK]
+      $clock_pin disconnect
+      $clock_pin connect $net
+    }
+    $buffer setLocation {*}[[$block findInst [string range [lindex $registers 0] 0 end-4]] getLocation]
+    $buffer setPlacementStatus PLACED
+    incr index
+  }
+  estimate_parasitics -placement
+
+  set leaves [tree_leaves $port]
+  set all {}
+  foreach leaf $leaves {
+    lappend all {*}[lindex $leaf 2]
+  }
+  set target [mean_arrival $all]
+  set trimmed 0
+  foreach leaf $leaves {
+    lassign $leaf driver net registers
+    set master [[$driver getMaster] getName]
+    if {![string match sky130_fd_sc_hd__clkbuf_* $master]} {
+      continue
+    }
+    set best [list $master [expr {abs([mean_arrival $registers] - $target)}]]
+    if {[lindex $best 1] < 0.03} {
+      continue
+    }
+    foreach size $sizes {
+      $driver swapMaster [$db findMaster sky130_fd_sc_hd__clkbuf_$size]
+      set offset [expr {abs([mean_arrival $registers] - $target)}]
+      if {$offset < [lindex $best 1] && [clock_slew $registers] <= $::clock_slew_limit} {
+        set best [list sky130_fd_sc_hd__clkbuf_$size $offset]
+      }
+    }
+    $driver swapMaster [$db findMaster [lindex $best 0]]
+    if {[lindex $best 0] ne $master} {
+      incr trimmed
+    }
+  }
+  puts [format "%s: %d registers on %d leaves, %d leaves resized, %d split from trunks" \
+    $port [llength $all] [llength $leaves] $trimmed $index]
+}
+
+# Buffers of the clk tree that no clock gate stops
+proc free_clock_buffers {} {
+  set buffers {}
+  set front [list [[[ord::get_db_block] findBTerm clk] getNet]]
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        set cell [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match sky130_fd_sc_hd__clkbuf_* [[$cell getMaster] getName]]
+            && [[$cell findITerm X] getNet] ne "NULL"} {
+          lappend buffers $cell
+          lappend next [[$cell findITerm X] getNet]
+        }
+      }
+    }
+    set front $next
+  }
+  return $buffers
+}
+
+# SRAM clock pins back on the tree
+# Each macro gets a clock buffer of its own for clk0. It stands beside the leaf buffer of the macro's
+# capture registers, so that the wire to clk0 hangs on it and not on the trunk, and is fed from the net
+# that feeds that leaf (their depth) or from the leaf's own net (one level deeper). Where the registers
+# stand too far from the macro for a clean edge, it stands beside clk0 instead, behind a clkbuf_16
+# repeater at the leaf that is fed one level higher to make up for the added stage.
+# Of every feed, stage count and size we keep the one that brings clk0 closest to the capture registers'
+# mean arrival within the slew limit. All macros are tried together, one estimate for each choice.
+proc hang_sram_clocks {} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+
+  set free {}
+  foreach buffer [free_clock_buffers] {
+    dict set free [$buffer getName] 1
+  }
+  set hung {}
+  foreach entry $::sram_clock_pins {
+    lassign $entry inst_name net_name
+    set inst [$block findInst $inst_name]
+    set wrapper [lindex [split $inst_name /] 0]
+
+    # Leaf buffer of most capture registers
+    set pins {}
+    set leaves {}
+    foreach register [sram_capture_registers $inst] {
+      set net [[$register findITerm CLK] getNet]
+      lappend pins "[$register getName]/CLK"
+      if {[$net getFirstOutput] ne "NULL"} {
+        dict incr leaves [[[$net getFirstOutput] getInst] getName]
+      }
+    }
+    if {![dict size $leaves]} {
+      utl::error FLW 952 "$inst_name: no capture register on a buffered clock net"
+    }
+    set leaf [$block findInst [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]]
+    if {![dict exists $free [$leaf getName]]} {
+      utl::error FLW 955 "$inst_name: capture registers behind a clock gate, which the macro's clock must not pass"
+    }
+
+    set buffer [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__clkbuf_4] "clkbuf_sram_$wrapper"]
+    set net [odb::dbNet_create $block "clk_sram_$wrapper"]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
+    [$inst findITerm clk0] connect $net
+    $buffer setPlacementStatus PLACED
+
+    set repeater [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__clkbuf_16] "clkbuf_sram_${wrapper}_repeater"]
+    set link [odb::dbNet_create $block "clk_sram_${wrapper}_repeater"]
+    $link setSigType CLOCK
+    [$repeater findITerm X] connect $link
+    $repeater setLocation {*}[$leaf getLocation]
+    $repeater setPlacementStatus PLACED
+
+    set pin_box [[$inst findITerm clk0] getBBox]
+    set box [$inst getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set clear [expr {round(($::env(MACRO_HALO) + 2.0) * [$block getDbUnitsPerMicron])}]
+    if {[$pin_box xMin] <= [$box xMin]} {
+      set x [expr {[$box xMin] - $clear - [[$buffer getMaster] getWidth]}]
+    } elseif {[$pin_box xMax] >= [$box xMax]} {
+      set x [expr {[$box xMax] + $clear}]
+    } elseif {[$pin_box yMin] <= [$box yMin]} {
+      set y [expr {[$box yMin] - $clear - [[$buffer getMaster] getHeight]}]
+    } else {
+      set y [expr {[$box yMax] + $clear}]
+    }
+    set upper [[$leaf findITerm A] getNet]
+    set top $upper
+    if {[$upper getFirstOutput] ne "NULL" && [[[$upper getFirstOutput] getInst] findITerm A] ne "NULL"} {
+      set top [[[[$upper getFirstOutput] getInst] findITerm A] getNet]
+    }
+    dict set hung $wrapper [list $inst_name $buffer $repeater $link \
+      [list $top $upper [[$leaf findITerm X] getNet]] $pins [$leaf getLocation] [list $x $y]]
+  }
+
+  # Every feed, stage count and size, all macros at once. Feeds count levels above the leaf's net.
+  set choices {}
+  foreach {stages feed} {1 1 1 0 2 2 2 1} {
+    foreach size {2 4 8 16} {
+      dict for {wrapper entry} $hung {
+        lassign $entry inst_name buffer repeater link feeds pins leaf_place pin_place
+        foreach cell [list $buffer $repeater] {
+          if {[[$cell findITerm A] getNet] ne "NULL"} {
+            [$cell findITerm A] disconnect
+          }
+        }
+        $buffer swapMaster [$db findMaster sky130_fd_sc_hd__clkbuf_$size]
+        set source [lindex $feeds end-$feed]
+        if {$stages == 1} {
+          [$buffer findITerm A] connect $source
+          $buffer setLocation {*}$leaf_place
+        } else {
+          [$repeater findITerm A] connect $source
+          [$buffer findITerm A] connect $link
+          $buffer setLocation {*}$pin_place
+        }
+      }
+      estimate_parasitics -placement
+      dict for {wrapper entry} $hung {
+        lassign $entry inst_name buffer repeater link feeds pins
+        if {[clock_slew [list $inst_name/clk0]] > $::clock_slew_limit} {
+          continue
+        }
+        set offset [expr {[clock_arrival $inst_name/clk0] - [mean_arrival $pins]}]
+        if {![dict exists $choices $wrapper] || abs($offset) < abs([lindex [dict get $choices $wrapper] 3])} {
+          dict set choices $wrapper [list $feed $stages $size $offset]
+        }
+      }
+    }
+  }
+
+  dict for {wrapper entry} $hung {
+    lassign $entry inst_name buffer repeater link feeds pins leaf_place pin_place
+    if {![dict exists $choices $wrapper]} {
+      utl::error FLW 954 "$inst_name: no buffer keeps the slew at clk0 within $::clock_slew_limit ns"
+    }
+    lassign [dict get $choices $wrapper] feed stages size offset
+    foreach cell [list $buffer $repeater] {
+      if {[[$cell findITerm A] getNet] ne "NULL"} {
+        [$cell findITerm A] disconnect
+      }
+    }
+    $buffer swapMaster [$db findMaster sky130_fd_sc_hd__clkbuf_$size]
+    set source [lindex $feeds end-$feed]
+    if {$stages == 1} {
+      [$buffer findITerm A] connect $source
+      $buffer setLocation {*}$leaf_place
+      odb::dbInst_destroy $repeater
+      odb::dbNet_destroy $link
+    } else {
+      [$repeater findITerm A] connect $source
+      [$buffer findITerm A] connect $link
+      $buffer setLocation {*}$pin_place
+    }
+    puts [format "%-8s %3d capture registers, clkbuf_%-2d %s, fed from %s, clk0 %+.3f against their mean" \
+      $wrapper [llength $pins] $size [expr {$stages == 1 ? "beside the leaf" : "beside clk0 behind a repeater"}] \
+      [lindex {"their leaf" "above their leaf" "two above their leaf"} $feed] $offset]
+  }
+
+  # Port 1 is unused, so its clock pin only needs a clean edge. Its pin is far from any register, so a
+  # clkbuf_8 beside the nearest buffer of the free clk tree drives the long wire, and the tree does not.
+  set sources {}
+  foreach source [free_clock_buffers] {
+    if {![string match clkbuf_sram_* [$source getName]] && ![string match clkbuf_delay_* [$source getName]]} {
+      lappend sources $source
+    }
+  }
+  foreach entry $::sram_clock_pins {
+    lassign $entry inst_name net_name ports
+    if {"clk1" ni $ports} {
+      continue
+    }
+    set inst [$block findInst $inst_name]
+    set wrapper [lindex [split $inst_name /] 0]
+    set pin [$inst findITerm clk1]
+    set x [expr {([[$pin getBBox] xMin] + [[$pin getBBox] xMax]) / 2}]
+    set y [expr {([[$pin getBBox] yMin] + [[$pin getBBox] yMax]) / 2}]
+    set nearest ""
+    foreach source $sources {
+      lassign [$source getLocation] source_x source_y
+      set distance [expr {abs($source_x - $x) + abs($source_y - $y)}]
+      if {$nearest eq "" || $distance < [lindex $nearest 1]} {
+        set nearest [list $source $distance]
+      }
+    }
+    set source [lindex $nearest 0]
+    set buffer [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__clkbuf_8] "clkbuf_sram_${wrapper}_port1"]
+    set net [odb::dbNet_create $block "clk_sram_${wrapper}_port1"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$source findITerm X] getNet]
+    [$buffer findITerm X] connect $net
+    $pin connect $net
+    $buffer setLocation {*}[$source getLocation]
+    $buffer setPlacementStatus PLACED
+    puts [format "%-8s clk1 fed beside %s, %.0f um away" $wrapper [$source getName] \
+      [expr {[lindex $nearest 1] / double([$block getDbUnitsPerMicron])}]]
+  }
+  estimate_parasitics -placement
+}
+
+# Trunk rule
+# Every clock net above the leaves gets twice the width and spacing, on the layers the tree uses. Leaf
+# nets keep the default rule so that the register pins stay easy to reach.
+proc assign_trunk_rule {} {
+  set block [ord::get_db_block]
+  if {[$block findNonDefaultRule clock_trunk] eq "NULL"} {
+    create_ndr -name clock_trunk \
+      -width {met1 0.28 met2 0.28 met3 0.6 met4 0.6} \
+      -spacing {met1 0.28 met2 0.28 met3 0.6 met4 0.6}
+  }
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set trunk 1
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      incr loads
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || ![string match sky130_fd_sc_hd__clkbuf_* [$master getName]]} {
+        set trunk 0
+        break
+      }
+    }
+    if {$trunk && $loads} {
+      assign_ndr -ndr clock_trunk -net [$net getName]
+      incr count
+    }
+  }
+  puts "clock trunk rule on $count nets"
+}

@@ -1,0 +1,36 @@
+# After the tree: gated branches, leaf trim, SRAM clock pins, constraints against the built tree, repair
+
+balance_gated_branches
+trim_leaf_skew clk
+trim_leaf_skew pclk
+hang_sram_clocks
+
+# Constraints against the built tree
+# The port budgets count from the registers' mean clock arrival, which exists only now. The SDC sources
+# its parts relative to the project, so it is read from there.
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+set flow_dir [pwd]
+cd $::env(PROJECT_DIR)
+source $::env(FLOW_SDC)
+cd $flow_dir
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_checks -path_delay max -format full_clock_expanded -digits 3
+report_checks -path_delay min -format full_clock_expanded -digits 3
+
+# Setup and hold at both corners
+repair_timing_helper
+source $::env(PROJECT_DIR)/flow/scripts/cell_padding.tcl
+detailed_placement
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+report_clock_skew -digits 3
+
+assign_trunk_rule
