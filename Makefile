@@ -46,3 +46,12 @@ signoff:
 	signoff run signoff/ersa_fpe.toml
 
 -include flow/flow.mk
+
+# Own checks beside sign-off; each *-broken target runs the check on a broken copy and passes only if it fails
+.PHONY: reset-check reset-check-broken
+
+reset-check:
+	bash scripts/reset_xcheck.sh $(BUILD)/reset_xcheck
+
+reset-check-broken:
+	bash scripts/reset_xcheck.sh --broken $(BUILD)/reset_xcheck

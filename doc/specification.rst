@@ -371,3 +371,5 @@ presented in its cycle, because the stream is stalled, leaves as soon as it can 
 .. include:: spec/clocking.rst
 
 .. include:: spec/floorplan.rst
+
+.. include:: spec/clock_tree.rst

@@ -5,7 +5,7 @@
 # make place-gp                        through the first global placement, scan stitching and pins (CI)
 # make unit-cells                      synthesized cells by unit
 # make check-floorplan                 floorplan and scan targets on the placed design
-# make check-floorplan-demo            the same check on a deliberately broken copy, which must fail
+# make check-floorplan-broken            the same check on a deliberately broken copy, which must fail
 # make place-report                    placed timing at both periods, congestion, runs/img/placed.png
 
 FLOW_WORK ?= $(BUILD)/flow
@@ -17,7 +17,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
   WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
 PLACED ?= $(FLOW_RESULTS)/3_place.odb
 
-.PHONY: synth floorplan place place-gp cts route final unit-cells check-floorplan check-floorplan-demo place-report
+.PHONY: synth floorplan place place-gp cts route final power-sources unit-cells check-floorplan check-floorplan-broken place-report
 
 SRAM_VIEWS = $(FLOW_WORK)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 
@@ -47,30 +47,35 @@ route: cts
 final: route
 	$(ORFS) finish
 
+# Feed points for the IR-drop check, both ends of every met5 strap (committed, with this generator)
+power-sources:
+	ODB=$(FLOW_RESULTS)/2_floorplan.odb OUT=signoff/power_sources.toml \
+	  openroad -no_splash -no_init -exit flow/scripts/power_sources.tcl
+
 unit-cells:
 	$(PYTHON) flow/scripts/unit_cells.py $(FLOW_REPORTS)/synth_stat.txt
 
 CHECK_ENV = SYNTH_STAT=$(FLOW_REPORTS)/synth_stat.txt NETLIST=$(FLOW_RESULTS)/1_2_yosys.v
 FLOW_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
   $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(wildcard $(FLOW_WORK)/views/*.lef)
-DEMO = $(FLOW_WORK)/demo
+BROKEN = $(FLOW_WORK)/broken
 
 check-floorplan:
 	ODB=$(PLACED) FLOW_CONFIG=flow/config.mk $(CHECK_ENV) openroad -no_splash -no_init -exit scripts/check_floorplan.tcl
 
 # The same check on a hand-edited copy: u_dict1 mirrored so that its data pins face the core edge, and a
 # config that lets signals onto met5. It must fail on both.
-check-floorplan-demo:
-	mkdir -p $(DEMO)
-	echo 'read_db $(PLACED); write_def $(DEMO)/placed.def' > $(DEMO)/write_def.tcl
-	openroad -no_splash -no_init -exit $(DEMO)/write_def.tcl > $(DEMO)/write_def.log
-	sed -E '/^ *- u_dict1\/\S+ sky130_sram_/s/\) N ;/) FS ;/' $(DEMO)/placed.def > $(DEMO)/broken.def
-	sed -e 's/^export MAX_ROUTING_LAYER = met4/export MAX_ROUTING_LAYER = met5/' flow/config.mk > $(DEMO)/config.mk
-	! DEF=$(DEMO)/broken.def LEFS="$(FLOW_LEFS)" FLOW_CONFIG=$(DEMO)/config.mk $(CHECK_ENV) \
-	  openroad -no_splash -no_init -exit scripts/check_floorplan.tcl > $(DEMO)/check.log 2>&1
-	grep "^FAIL" $(DEMO)/check.log
-	grep -q "^FAIL macro u_dict1: orientation MX" $(DEMO)/check.log
-	grep -q "^FAIL routing layers" $(DEMO)/check.log
+check-floorplan-broken:
+	mkdir -p $(BROKEN)
+	echo 'read_db $(PLACED); write_def $(BROKEN)/placed.def' > $(BROKEN)/write_def.tcl
+	openroad -no_splash -no_init -exit $(BROKEN)/write_def.tcl > $(BROKEN)/write_def.log
+	sed -E '/^ *- u_dict1\/\S+ sky130_sram_/s/\) N ;/) FS ;/' $(BROKEN)/placed.def > $(BROKEN)/broken.def
+	sed -e 's/^export MAX_ROUTING_LAYER = met4/export MAX_ROUTING_LAYER = met5/' flow/config.mk > $(BROKEN)/config.mk
+	! DEF=$(BROKEN)/broken.def LEFS="$(FLOW_LEFS)" FLOW_CONFIG=$(BROKEN)/config.mk $(CHECK_ENV) \
+	  openroad -no_splash -no_init -exit scripts/check_floorplan.tcl > $(BROKEN)/check.log 2>&1
+	grep "^FAIL" $(BROKEN)/check.log
+	grep -q "^FAIL macro u_dict1: orientation MX" $(BROKEN)/check.log
+	grep -q "^FAIL routing layers" $(BROKEN)/check.log
 	@echo "check_floorplan failed on the broken copy, as it must"
 
 # Placed timing at ss_100C_1v60 for the base and the 84.375 MHz period, a congestion estimate and a picture

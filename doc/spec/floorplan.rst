@@ -433,7 +433,16 @@ results go to ``build/flow/results/sky130hd/ersa_fpe/base``, one database for ea
        or more ``rebuffer`` cells taken out again, since one chain of 51 cost 11 ns), detailed
        placement. Global placement aims at a density of 0.5 and is neither timing- nor routability-driven:
        its timing mode's own buffering ran for over 20 minutes at this size without finishing, and its
-       routability mode oscillated for 3,000 iterations at an estimated congestion of 1.25.
+       routability mode oscillated for 3,000 iterations at an estimated congestion of 1.25. Instead every
+       cell is padded by one site on each side in global placement, which spreads the small gates of the
+       microcode ROM and the operand windows, where the congestion estimate overflowed, and hardly moves
+       the flops.
+   * - clock tree
+     - own tree script (section Clock tree), constraints read again against the built tree, setup and
+       hold repair at both corners
+   * - routing
+     - global routing with capacity kept back per layer (``global_route.tcl``), repair at both corners,
+       antenna diodes with a 30% margin, detailed routing of at most 20 rounds, filler cells, GDS
    * - routing layers
      - signals on met1 to met4, clocks on met3 and met4; met5 carries the grid alone
 
@@ -447,6 +456,6 @@ The flow stops on any of these:
 ``make check-floorplan`` holds the placed design and the flow settings to this plan: outline and aspect,
 starting utilization, every macro's orientation, position and pin sides, channels, end gaps, the pin window,
 halos and mouth blockages, pin sides and the clock pin, routing layers, supply connections and straps, scan
-flops and chains. It prints each check and exits 1 on any miss. ``make check-floorplan-demo`` runs it on a
+flops and chains. It prints each check and exits 1 on any miss. ``make check-floorplan-broken`` runs it on a
 hand-edited copy of the placed design, with ``u_dict1`` mirrored and a config that lets signals onto met5,
 and passes only if the check fails on both.
