@@ -55,3 +55,53 @@ reset-check:
 
 reset-check-broken:
 	bash scripts/reset_xcheck.sh --broken $(BUILD)/reset_xcheck
+
+# Utilization, clock tree, latency and interval: what sign-off does not measure
+UTILIZATION_DBS = $(wildcard $(addprefix $(FLOW_RESULTS)/,2_floorplan.odb 3_place.odb 4_cts.odb 5_route.odb 6_final.odb))
+UTILIZATION_ENV = SYNTH_ODB=$(FLOW_RESULTS)/1_synth.odb DATABASES="$(UTILIZATION_DBS)"
+CLOCK_ODB ?= $(FLOW_RESULTS)/4_cts.odb
+CLOCK_ENV = ODB=$(CLOCK_ODB) SRAM_VIEW_DIR=$(FLOW_WORK)/views $(if $(SPEF),PARASITICS=$(SPEF))
+CLOCK_CORNERS = ss_100C_1v60 ff_n40C_1v95
+
+.PHONY: utilization utilization-broken clock-report clock-report-broken latency-check latency-check-broken
+
+utilization:
+	FLOW_CONFIG=flow/config.mk $(UTILIZATION_ENV) openroad -no_splash -no_init -exit flow/scripts/utilization.tcl
+
+# A core 342 um narrower in a copy of the settings; utilization and aspect must fail
+utilization-broken:
+	mkdir -p $(BROKEN)
+	sed -e 's/^export CORE_AREA = .*/export CORE_AREA = 10.12 10.88 3087.76 1721.76/' flow/config.mk > $(BROKEN)/narrow.mk
+	! FLOW_CONFIG=$(BROKEN)/narrow.mk $(UTILIZATION_ENV) \
+	  openroad -no_splash -no_init -exit flow/scripts/utilization.tcl > $(BROKEN)/utilization.log 2>&1
+	grep "^FAIL" $(BROKEN)/utilization.log
+	grep -q "^FAIL starting utilization" $(BROKEN)/utilization.log
+	grep -q "^FAIL aspect ratio" $(BROKEN)/utilization.log
+	@echo "utilization failed on the narrow core, as it must"
+
+# Skew, insertion delay and SRAM clock offsets at both corners; SPEF=file replaces the estimated parasitics
+clock-report:
+	mkdir -p $(FLOW_REPORTS)
+	status=0; for corner in $(CLOCK_CORNERS); do \
+	  $(CLOCK_ENV) CORNER=$$corner openroad -no_splash -no_init -threads $(NUM_CORES) -exit \
+	    flow/scripts/report_clock_tree.tcl > $(FLOW_REPORTS)/clock_tree_$$corner.rpt 2>&1 || status=1; \
+	  cat $(FLOW_REPORTS)/clock_tree_$$corner.rpt; \
+	done; exit $$status
+
+# u_dict2's clk0 moved onto the root net in memory; that SRAM and the skew must fail
+clock-report-broken:
+	mkdir -p $(BROKEN)
+	! BROKEN_SRAM=u_dict2 $(CLOCK_ENV) CORNER=ss_100C_1v60 openroad -no_splash -no_init -threads $(NUM_CORES) -exit \
+	  flow/scripts/report_clock_tree.tcl > $(BROKEN)/clock_tree.log 2>&1
+	grep "^BROKEN\|^FAIL" $(BROKEN)/clock_tree.log
+	grep -Eq "^FAIL clk skew: [1-9][0-9]*\.[0-9]+ ns" $(BROKEN)/clock_tree.log
+	grep -q "^FAIL SRAM u_dict2/u_macro" $(BROKEN)/clock_tree.log
+	@echo "the clock report failed on the broken copy, as it must"
+
+# Bench latency and interval against the specification, from the logs of make bench
+latency-check:
+	$(PYTHON) scripts/check_latency.py $(BUILD)/bench
+
+# Copies of the workload log with one latency off by one; each copy must fail
+latency-check-broken:
+	$(PYTHON) scripts/check_latency.py --broken $(BUILD)/bench

@@ -2,6 +2,7 @@
 #
 # make synth | floorplan | place       stages, results in $(FLOW_WORK)/results/sky130hd/ersa_fpe/base
 # make cts | route | final             clock trees, global and detailed routing, fill cells and GDS
+# make views                           hand-off views under $(BUILD)/views
 # make place-gp                        through the first global placement, scan stitching and pins (CI)
 # make unit-cells                      synthesized cells by unit
 # make check-floorplan                 floorplan and scan targets on the placed design
@@ -17,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
   WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
 PLACED ?= $(FLOW_RESULTS)/3_place.odb
 
-.PHONY: synth floorplan place place-gp cts route final power-sources unit-cells check-floorplan check-floorplan-broken place-report
+.PHONY: synth floorplan place place-gp cts route final views power-sources unit-cells check-floorplan check-floorplan-broken place-report
 
 SRAM_VIEWS = $(FLOW_WORK)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 
@@ -46,6 +47,25 @@ route: cts
 # Filler cells, the final database and DEF, the merged GDS
 final: route
 	$(ORFS) finish
+
+# Hand-off views for chip integration: GDS, DEF, abstract LEF, a timing model for each corner (each written
+# in a session of its own, since with both corners loaded the fast model gets the slow delays), netlist,
+# SPEF and the sign-off SDC of each mode
+VIEWS = $(BUILD)/views
+views: final
+	$(ORFS) do-generate_abstract CORNERS=slow
+	$(ORFS) do-generate_abstract CORNERS=fast
+	mkdir -p $(VIEWS)
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/ersa_fpe.gds
+	cp $(FLOW_RESULTS)/6_final.def $(VIEWS)/ersa_fpe.def
+	cp $(FLOW_RESULTS)/ersa_fpe.lef $(VIEWS)/ersa_fpe.lef
+	cp $(FLOW_RESULTS)/ersa_fpe_slow.lib $(VIEWS)/ersa_fpe_ss_100C_1v60.lib
+	cp $(FLOW_RESULTS)/ersa_fpe_fast.lib $(VIEWS)/ersa_fpe_ff_n40C_1v95.lib
+	cp $(FLOW_RESULTS)/6_final.v $(VIEWS)/ersa_fpe.v
+	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/ersa_fpe.spef
+	mkdir -p $(VIEWS)/constraints
+	cp constraints/ersa_fpe_*.sdc $(VIEWS)/constraints/
+	ls -l $(VIEWS)
 
 # Feed points for the IR-drop check, both ends of every met5 strap (committed, with this generator)
 power-sources:
