@@ -8,9 +8,21 @@ foreach lib $libs {
   read_liberty $lib
 }
 read_db $::env(ODB)
+# After the tree the clocks are propagated and the port budgets count from the registers' mean arrival
+if {[info exists ::env(CLOCKS)] && $::env(CLOCKS) eq "propagated"} {
+  set ::clock_tree_built 1
+}
 read_sdc constraints/ersa_fpe_func.sdc
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
-estimate_parasitics -placement
+set_wire_rc -clock -layers {met3 met4}
+if {[info exists ::clock_tree_built]} {
+  set_propagated_clock [all_clocks]
+}
+if {[info exists ::env(PARASITICS)] && $::env(PARASITICS) eq "global_routing"} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 
 puts "period $clk_period ns"
 report_worst_slack -max -digits 3
