@@ -105,3 +105,13 @@ latency-check:
 # Copies of the workload log with one latency off by one; each copy must fail
 latency-check-broken:
 	$(PYTHON) scripts/check_latency.py --broken $(BUILD)/bench
+
+# Shift through every chain of the final netlist (ODB= or NETLIST= for another database)
+.PHONY: scan-flush scan-flush-broken
+
+scan-flush:
+	ODB=$${ODB:-$(FLOW_RESULTS)/6_final.odb} bash scripts/scan_flush.sh $(BUILD)/scan_flush
+
+# One chain broken in a copy of the netlist; the check must fail on that chain alone
+scan-flush-broken:
+	ODB=$${ODB:-$(FLOW_RESULTS)/6_final.odb} bash scripts/scan_flush.sh --broken $(BUILD)/scan_flush/broken

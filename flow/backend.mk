@@ -16,6 +16,11 @@ export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 export MIN_CLK_ROUTING_LAYER = met3
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/global_route.tcl
+# The first routed run ended its 30 rounds with 612 overflowed edges, nearly all on the microcode ROM's nets,
+# and the flow stops on any. The rest is left to detailed routing, which can use the tracks kept back.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -allow_congestion -verbose
+# Repair with global-route parasitics is left to the timing ECO on the routed database
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # Antennas: the flow's own repair after global routing is replaced by one with a margin
 export SKIP_ANTENNA_REPAIR = 1

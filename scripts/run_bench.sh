@@ -15,7 +15,14 @@ rtl=(rtl/fpe_pkg.sv)
 for file in rtl/*.sv; do
   [ "$file" = rtl/fpe_pkg.sv ] || rtl+=("$file")
 done
-bench=(tb/*.sv)
+# The reset and scan checks have benches of their own, built by their scripts
+bench=()
+for file in tb/*.sv; do
+  case "$file" in
+    tb/reset_xcheck_tb.sv | tb/scan_flush_tb.sv) ;;
+    *) bench+=("$file") ;;
+  esac
+done
 models=(
   "$sram/sky130_sram_2kbyte_1rw1r_32x512_8.v"
   "$sram/sky130_sram_1kbyte_1rw1r_32x256_8.v"
