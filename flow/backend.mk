@@ -17,15 +17,16 @@ export MAX_ROUTING_LAYER = met4
 export MIN_CLK_ROUTING_LAYER = met3
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/global_route.tcl
 # The first routed run ended its 30 rounds with 612 overflowed edges, nearly all on the microcode ROM's nets,
-# and the flow stops on any. The rest is left to detailed routing, which can use the tracks kept back.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -allow_congestion -verbose
-# Repair with global-route parasitics is left to the timing ECO on the routed database
-export SKIP_INCREMENTAL_REPAIR = 1
+# and the flow's own step stops on any, also in its incremental passes. flow/scripts/global_route_step.tcl
+# takes its place (make route); repair with global-route parasitics is left to the timing ECO.
 
-# Antennas: the flow's own repair after global routing is replaced by one with a margin
+# Antennas
+# In the first routed run the first round of diode repair after global routing (1,680 nets, 2,922 diodes)
+# rerouted in the congested microcode ROM for over 20 minutes, and each later round would have cost a
+# detailed route. Both repairs are left out of this pass and the violations go to the ECO stage, which
+# runs flow/scripts/antenna_repair.tcl on the routed database.
 export SKIP_ANTENNA_REPAIR = 1
-export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/antenna_repair.tcl
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # Detailed routing
 # The router's own limit is 64 rounds. At this size a round after the first takes minutes, and a run that

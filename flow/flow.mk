@@ -41,7 +41,12 @@ place-gp: floorplan
 cts: place
 	$(ORFS) cts
 
+GRT_ODB = $(FLOW_RESULTS)/5_1_grt.odb
 route: cts
+	if [ ! -f $(GRT_ODB) ] || [ $(FLOW_RESULTS)/4_cts.odb -nt $(GRT_ODB) ]; then \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/global_route_step.tcl RUN_LOG_NAME_STEM=5_1_grt || exit 1; \
+	  test -f $(GRT_ODB); \
+	fi
 	$(ORFS) route
 
 # Filler cells, the final database and DEF, the merged GDS

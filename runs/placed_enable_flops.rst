@@ -1,0 +1,61 @@
+Placement without enable flops
+==============================
+
+After the first tree the worst paths of the moment accumulator started and ended on ``sedfxbp`` cells,
+the scan twins of the ``edfxtp`` enable flops that synthesis had chosen for 8,096 of the 11,470
+registers. At ss_100C_1v60 such a flop takes 1.34 ns from clock to output and 0.88 ns of setup, against
+about 0.73 and 0.53 ns for ``sdfxtp``::
+
+    5.101 ^ u_moment/corner[1][1]$_DFFE_PP_/CLK (sky130_fd_sc_hd__sedfxbp_2)
+    1.338    6.439 v u_moment/corner[1][1]$_DFFE_PP_/Q (sky130_fd_sc_hd__sedfxbp_2)
+    ...
+   -0.880   15.891   library setup time          (job_y[1], sky130_fd_sc_hd__sedfxbp_1)
+
+This run repeated synthesis and placement of the same RTL (c878b82) with ``edfxtp`` on the synthesis
+don't-use list, so that every enable becomes a ``mux2`` in front of a plain flop, which the flow then
+replaces by ``sdfxtp``. It was made with a copy of the flow settings in a separate work folder, since the
+routed run of dac9f2a was still in progress; the setting is not yet in ``flow/config.mk``.
+
+.. list-table:: Placed setup at ss_100C_1v60, clocks ideal (``report_placed.tcl``)
+   :header-rows: 1
+
+   * - Run
+     - Cells
+     - Cell area (um2)
+     - WNS 12.345 (ns)
+     - TNS 12.345 (ns)
+     - WNS 11.851 (ns)
+     - TNS 11.851 (ns)
+     - Overflow estimate
+   * - enable flops (dac9f2a)
+     - 97,547
+     - 720,846
+     - -1.994
+     - -418.8
+     - -2.488
+     - -691.7
+     - 1,613
+   * - no enable flops
+     - 97,214
+     - 740,140
+     - -1.105
+     - -192.7
+     - -1.599
+     - -384.9
+     - 3,314
+
+Failing setup endpoints by class without enable flops, at 12.345 ns::
+
+    u_recip -> u_recip                              -1.105     37
+    u_sequencer -> u_sequencer                      -1.093     94
+    u_moment -> u_moment                            -1.038    174
+    u_cbuf1 -> u_moment                             -0.649      8
+    u_cbuf0 -> u_moment                             -0.606     20
+    port -> port                                    -0.541      1
+    u_sequencer -> g_lane[k].u_lane                 -0.093      2
+    port -> u_formatter                             -0.027      1
+
+Setup improved by 0.9 ns for 2.7% more cell area, and the congestion estimate doubled, mostly on met1 and
+met3 where the extra multiplexers connect. The remaining classes are logic depth (the reciprocal unit's
+product, the moment accumulator's job arithmetic) and the sequencer's microcode read, which no flop choice
+removes. The next full run takes this setting together with a lower density for the microcode ROM.
