@@ -3,14 +3,16 @@ include = ["signoff/ersa_fpe.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
-# The database judged; -D stage=3_place (or 1_synth) runs the netlist checks on an earlier one
+# The database judged: -D stage=3_place (or 1_synth) runs the netlist checks on an earlier one, and
+# -D variant=NAME reads the results of make ... FLOW_VARIANT=NAME
 [vars]
 stage = "6_final"
+variant = "base"
 
 [files]
-synth = "build/flow/results/sky130hd/ersa_fpe/base/1_2_yosys.v"
-odb = "build/flow/results/sky130hd/ersa_fpe/base/$stage.odb"
-gds = "build/flow/results/sky130hd/ersa_fpe/base/6_final.gds"
+synth = "build/flow/results/sky130hd/ersa_fpe/$variant/1_2_yosys.v"
+odb = "build/flow/results/sky130hd/ersa_fpe/$variant/$stage.odb"
+gds = "build/flow/results/sky130hd/ersa_fpe/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,25 @@
+CI with the two halves side by side
+===================================
+
+``.ci/run`` now runs the function checks (model tests, bench, sign-off's function groups with mutants and
+coverage, the latency check and the four-state reset check) beside the layout checks (the flow through the
+first global placement, sign-off's early run, the floorplan check, utilization), each with its broken
+copy. On a fresh clone of b7fb5ac, with an empty environment but for ``PATH``, ``PDK_ROOT`` and
+``FLOW_HOME`` and no ``HOME``, it passed in 856 s::
+
+    === make test (4 s)
+    === latency and interval against the specification, and on broken logs (269 s)
+    === signoff lock,design,bench,goals (279 s)
+    === signoff mutants (342 s)
+    === signoff coverage (767 s)
+    === four-state reset check, and on its broken copy (839 s)
+    === function checks done (856 s)
+    === flow through global placement (4 s)
+    === signoff --early (444 s)
+    === floorplan check (744 s)
+    === utilization (828 s)
+    === layout checks done (838 s)
+
+The scan flush and its broken copy joined the layout half after this run; they run in the background
+beside the early sign-off, about 4.5 minutes each, almost all of it the Verilator build. The lock check is
+N/A in a clone without the locked files beside it, and passes where they are.

@@ -15,3 +15,12 @@ were committed.
 | mutants | 67c94f6 | signoff mutants | | | | | | | | | mutants.rst |
 | CI, clean clone | ee84e1d | stopped in floorplan (unclocked SRAM clk1) | 12.345 | | | | | | 97,547 | 720,846 | ci_first.rst |
 | CI, clean clone | c878b82 | global placement, early sign-off | 12.345 | | | | | | 97,547 | 720,846 | ci_first.rst |
+| placement, fan-out trees | working tree of 23 Dec 01:22 | detailed placement | 12.345 | -0.557 | -8.6 | | 11,004 (estimate) | | | | placed_padding.rst |
+| placement, fan-out trees, padding | dac9f2a (RTL of c878b82) | detailed placement | 12.345 | -1.994 | -418.8 | +0.569 (ideal) | 1,613 (estimate) | | 97,547 | 720,846 | placed_padding.rst |
+| same | same | same | 11.851 | -2.488 | -691.7 | | | | | | placed_padding.rst |
+| clock tree | dac9f2a | tree, repair at both corners | 12.345 | -1.648 | -382.1 | +0.251 (propagated, placement RC) | | | | | route_first.rst |
+| global route, first | dac9f2a | stopped: 612 overflowed edges after 30 rounds (GRT-0116) | 12.345 | | | | 612 | | | | route_first.rst |
+| global route, second | 9c014a6 settings | stopped in the power-recovery pass on the same overflow | 12.345 | | | | 612 | | | | route_first.rst |
+| placement without enable flops | c878b82 RTL, trial settings | detailed placement | 12.345 | -1.105 | -192.7 | +0.591 (ideal) | 3,314 (estimate) | | 97,214 | 740,140 | placed_enable_flops.rst |
+| same | same | same | 11.851 | -1.599 | -384.9 | | | | | | placed_enable_flops.rst |
+| CI, clean clone | b7fb5ac | all CI steps pass, 856 s | | | | | | | | | ci_parallel.rst |
