@@ -29,9 +29,10 @@ export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # Detailed routing
-# The router's own limit is 64 rounds. At this size a round after the first takes minutes, and a run that
-# has not converged by the twentieth is better judged from its violations than run on.
-export DETAILED_ROUTE_END_ITERATION = 20
+# The router's own limit is 64 rounds. At this size a round takes about 25 minutes while the violations are
+# many, and a run that has not converged by the twentieth is better judged from its violations than run
+# on. The first full pass stopped after the first round (make final DETAILED_ROUTE_END_ITERATION=1).
+export DETAILED_ROUTE_END_ITERATION ?= 20
 
 # Fill
 # Filler cells close every row after detailed routing. Metal density fill is left to the chip, which

@@ -59,3 +59,26 @@ Setup improved by 0.9 ns for 2.7% more cell area, and the congestion estimate do
 met3 where the extra multiplexers connect. The remaining classes are logic depth (the reciprocal unit's
 product, the moment accumulator's job arithmetic) and the sequencer's microcode read, which no flop choice
 removes. The next full run takes this setting together with a lower density for the microcode ROM.
+
+A second trial on the same floorplan sized every gate of the microcode ROM up before global placement
+(3,907 gates, 17,368 to 48,105 um2), so that the placer gives them more room. The congestion estimate at
+global placement, before any buffering, compares the two without enable flops:
+
+.. list-table:: Congestion estimate at global placement (``congestion.tcl`` on 3_3_place_gp.odb)
+   :header-rows: 1
+
+   * - Run
+     - Overflow (edges)
+     - Max H / V
+     - Entries of ``u_sequencer`` nets in the report
+   * - ROM as synthesized
+     - 8,579
+     - 17 / 16
+     - 29,476
+   * - ROM gates sized up
+     - 6,781
+     - 18 / 15
+     - 17,799
+
+The ROM's share fell by 40% and the lanes' share rose, so the ROM needs more room than this and the lanes
+some too. The script for the trial was kept out of the flow until a full placement has been judged.
