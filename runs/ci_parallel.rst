@@ -23,3 +23,7 @@ copy. On a fresh clone of b7fb5ac, with an empty environment but for ``PATH``, `
 The scan flush and its broken copy joined the layout half after this run; they run in the background
 beside the early sign-off, about 4.5 minutes each, almost all of it the Verilator build. The lock check is
 N/A in a clone without the locked files beside it, and passes where they are.
+
+On 56f1638, with the scan flush in the layout half, a fresh clone passed again in 1,388 s, on a machine
+that was running detailed routing on 12 threads at the same time (CI at a lower priority). The halves
+ended at 1,356 s (function) and 1,388 s (layout, scan flush included).

@@ -70,6 +70,54 @@ minutes rerouting the diodes' nets through the same field without finishing its 
 stopped, and the pass was made again without antenna repair (results in the variant folder ``quick``,
 with the committed settings of ac23f26), leaving the antennas to the ECO stage.
 
+Detailed routing and the final database
+---------------------------------------
+
+The run with 20 rounds took 28 minutes for its first round and left 129,168 violations, so it was stopped
+and the pass made again with ``DETAILED_ROUTE_END_ITERATION=1`` at 12 threads, which ran two rounds::
+
+    [INFO DRT-0199]   Number of violations = 90341.
+    Viol/Layer        mcon   met1    via   met2   via2   met3   via3   met4
+    Metal Spacing        0  13578      0   3255      0   2201      0     28
+    Short                0  59020     18   9237      1   2594      2    253
+
+Filler cells, the final database and DEF, extraction and the GDS followed (``make final
+FLOW_VARIANT=quick NUM_CORES=12 DETAILED_ROUTE_END_ITERATION=1`` on ac23f26's settings; the earlier stages
+are those of dac9f2a, copied into the variant folder). Utilization as the plan defines it is 45.94% at the
+start and 53.14% in the final database (cells, taps and macros; filler left out).
+
+Sign-off on the final database
+------------------------------
+
+``signoff run`` was run in groups with ``-D variant=quick``, since the whole run would not have finished in
+this pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Groups
+     - Result
+   * - size, structure, equiv, crossings, grid, placement, macros
+     - pass (equivalence in functional mode, scan held)
+   * - antenna
+     - fail: 1,030 nets over the ratio, none repaired in this pass
+   * - parasitics, corners
+     - pass
+   * - slack
+     - fail: setup -12.513 ns at ss in func (789 endpoints), -1.187 ns at tt; hold -0.575 ns at ss,
+       -0.329 ns at ff
+   * - electrical
+     - fail: 12,306 pins over the slew limit at ss, 82 over capacitance
+   * - clocks, sdc, constrained, exceptions, power, ir, drc, lvs, routing, gatesim on the final netlist,
+       rtl
+     - started or not run; not finished when the pass was recorded
+
+The worst setup path is the sequencer's microcode read: a ``nand3_4`` in the ROM drives a detoured wire
+with an 8 ns slew. The hold misses are on ``u_moment/cbuf_re`` into ``u_cbuf1``'s ``csb0``: the macro's clock
+wire also crosses the ROM's field and arrives 1.57 ns after its launch registers at ss (``make clock-report``
+with the extracted SPEF: ``clk`` span 1.878 ns at ss and 0.971 ns at ff). ``make scan-flush`` on the final
+database passes (9 of 9 chains).
+
 Causes and next steps
 ---------------------
 
