@@ -441,8 +441,10 @@ results go to ``build/flow/results/sky130hd/ersa_fpe/base``, one database for ea
      - own tree script (section Clock tree), constraints read again against the built tree, setup and
        hold repair at both corners
    * - routing
-     - global routing with capacity kept back per layer (``global_route.tcl``), repair at both corners,
-       antenna diodes with a 30% margin, detailed routing of at most 20 rounds, filler cells, GDS
+     - global routing with capacity kept back per layer (``global_route.tcl``), run by
+       ``global_route_step.tcl`` past any overflow left after 30 rounds, detailed routing of at most 20
+       rounds, filler cells, GDS. Repair with routed parasitics and antenna diodes belong to the ECO stage,
+       which is not written yet.
    * - routing layers
      - signals on met1 to met4, clocks on met3 and met4; met5 carries the grid alone
 
