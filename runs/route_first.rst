@@ -108,8 +108,12 @@ this pass:
        -0.329 ns at ff
    * - electrical
      - fail: 12,306 pins over the slew limit at ss, 82 over capacitance
-   * - clocks, sdc, constrained, exceptions, power, ir, drc, lvs, routing, gatesim on the final netlist,
-       rtl
+   * - sdc, constrained, exceptions, power
+     - pass
+   * - clocks
+     - fail: clock slew 230 ps at tt (1,272 pins over 150 ps); ``u_cbuf1``'s read-data registers 0.91 ns
+       from the mean arrival at ss
+   * - ir, drc, lvs, routing, gatesim on the final netlist, rtl
      - started or not run; not finished when the pass was recorded
 
 The worst setup path is the sequencer's microcode read: a ``nand3_4`` in the ROM drives a detoured wire
