@@ -27,3 +27,6 @@ N/A in a clone without the locked files beside it, and passes where they are.
 On 56f1638, with the scan flush in the layout half, a fresh clone passed again in 1,388 s, on a machine
 that was running detailed routing on 12 threads at the same time (CI at a lower priority). The halves
 ended at 1,356 s (function) and 1,388 s (layout, scan flush included).
+
+On b007486 a fresh clone passed in 868 s with the scan flush included (function half 868 s, layout half
+823 s), while sign-off's power and deck checks ran beside it.

@@ -108,12 +108,15 @@ this pass:
        -0.329 ns at ff
    * - electrical
      - fail: 12,306 pins over the slew limit at ss, 82 over capacitance
-   * - sdc, constrained, exceptions, power
+   * - sdc, constrained, exceptions
      - pass
+   * - power, ir
+     - pass: 168.4 mW on the workload run (SRAMs 66.5 mW at their stated 4 mW each when active), static
+       drop 0.58% (10.4 mV) with the 62 feed points a rail
    * - clocks
      - fail: clock slew 230 ps at tt (1,272 pins over 150 ps); ``u_cbuf1``'s read-data registers 0.91 ns
        from the mean arrival at ss
-   * - ir, drc, lvs, routing, gatesim on the final netlist, rtl
+   * - drc, lvs, routing, gatesim on the final netlist, rtl
      - started or not run; not finished when the pass was recorded
 
 The worst setup path is the sequencer's microcode read: a ``nand3_4`` in the ROM drives a detoured wire

@@ -19,7 +19,7 @@ standard cells coloured by unit.
 The RTL, the reference model, the testbench, the constraints and the flow from synthesis to GDS exist at
 full size. Nothing is signed off. A first full pass reached a routed GDS of the whole design (results of the flow
 variant `quick`, settings of ac23f26 on the placement of dac9f2a), and sign-off's checks were run on it in
-groups: the netlist, equivalence, crossings, grid, placement, macros, constraints and power pass; setup,
+groups: the netlist, equivalence, crossings, grid, placement, macros, constraints, power and IR drop pass; setup,
 hold, clocks, slew, antennas and routing fail, nearly all because the microcode ROM's nets detour around a congested field
 (`runs/route_first.rst`). The open items stand in `signoff/pending` with their figures.
 
@@ -52,8 +52,9 @@ hold, clocks, slew, antennas and routing fail, nearly all because the microcode 
 | Antennas | none | 1,030 nets (no repair in this pass) | `signoff --only antenna`, first pass |
 | Clock skew, routed, ss / ff | 0.30 / 0.15 ns | 1.878 / 0.971 ns (`u_cbuf1`'s clock crosses the ROM's field) | `make clock-report` with the extracted SPEF, first pass |
 | Clocks (sign-off) | clock slew 150 ps at tt, port registers near the mean arrival | 230 ps (1,272 pins over); `u_cbuf1`'s port registers 0.91 ns from the mean | `signoff --only clocks`, first pass |
-| Structure, equivalence, crossings, grid, placement, macros, parasitics, corners, sdc, constrained, exceptions, power | pass | pass | `signoff --only` groups, first pass |
-| IR drop (3%), DRC, LVS, gate-level bench on the final netlist, rtl | pass | not finished in this pass | |
+| Structure, equivalence, crossings, grid, placement, macros, parasitics, corners, sdc, constrained, exceptions | pass | pass | `signoff --only` groups, first pass |
+| Power, IR drop | drop at most 3% per rail, fed at both ends of every met5 strap | 168.4 mW on the workload (SRAMs 66.5 mW); drop 0.58% (10.4 mV) | `signoff --only power,ir`, first pass |
+| DRC, LVS, gate-level bench on the final netlist, rtl | pass | not finished in this pass | |
 | 84.375 MHz ECO | setup met, hold met at ss and ff, at most 3% of instances | not run | |
 
 ## What is open
