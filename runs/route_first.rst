@@ -111,7 +111,7 @@ this pass:
    * - sdc, constrained, exceptions
      - pass
    * - power, ir
-     - pass: 168.4 mW on the workload run (SRAMs 66.5 mW at their stated 4 mW each when active), static
+     - pass: 168.4 mW on the workload run (66.5 mW of it in the SRAMs), static
        drop 0.58% (10.4 mV) with the 62 feed points a rail
    * - clocks
      - fail: clock slew 230 ps at tt (1,272 pins over 150 ps); ``u_cbuf1``'s read-data registers 0.91 ns
