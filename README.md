@@ -21,7 +21,8 @@ full size. Nothing is signed off. A first full pass reached a routed GDS of the 
 variant `quick`, settings of ac23f26 on the placement of dac9f2a), and sign-off's checks were run on it in
 groups: the netlist, equivalence, crossings, grid, placement, macros, constraints, power and IR drop pass; setup,
 hold, clocks, slew, antennas and routing fail, nearly all because the microcode ROM's nets detour around a congested field
-(`runs/route_first.rst`). The open items stand in `signoff/pending` with their figures.
+(`runs/route_first.rst`). The open items stand in `signoff/pending` with their figures. CI (`.ci/run`) passed on a clean clone of
+b007486 in 868 s. The RTL is not frozen.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
