@@ -18,14 +18,17 @@ export MIN_CLK_ROUTING_LAYER = met3
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/global_route.tcl
 # The first routed run ended its 30 rounds with 612 overflowed edges, nearly all on the microcode ROM's nets,
 # and the flow's own step stops on any, also in its incremental passes. flow/scripts/global_route_step.tcl
-# takes its place (make route); repair with global-route parasitics is left to the timing ECO.
+# takes its place (make route): it goes on past residual overflow, repairs slew, capacitance, setup and
+# hold with global-route parasitics, and then repairs antennas.
+export SKIP_INCREMENTAL_REPAIR = 0
 
 # Antennas
-# In the first routed run the first round of diode repair after global routing (1,680 nets, 2,922 diodes)
-# rerouted in the congested microcode ROM for over 20 minutes, and each later round would have cost a
-# detailed route. Both repairs are left out of this pass and the violations go to the ECO stage, which
-# runs flow/scripts/antenna_repair.tcl on the routed database.
-export SKIP_ANTENNA_REPAIR = 1
+# Diodes after global routing, wherever a net comes within 30% of the ratio (antenna_repair.tcl). The SRAM
+# inputs carry a gate area in the run-time LEF copies (sram_views.py), so nets into the macros are judged
+# too. In the first routed run this repair rerouted in the ROM's congested field for over 40 minutes; with
+# the ROM spread out it runs again. The router's own repair after detailed routing is left to the ECO
+# stage, since each round costs another detailed route.
+export SKIP_ANTENNA_REPAIR = 0
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # Detailed routing

@@ -38,6 +38,11 @@ export SYNTH_ARGS = -noabc
 # The seed and microcode ROMs are inferred as memories and mapped to logic
 export SYNTH_MEMORY_MAX_BITS = 65536
 export ABC_CLOCK_PERIOD_IN_PS = 12345
+# No enable flops. Synthesis chose an enable flop for 8,096 of 11,470 registers, and scan replacement
+# turns both kinds (edfxtp, edfxbp) into sedfxbp, whose path through the flop costs about 2.2 ns at ss. A
+# mux2 in front of sdfxtp costs about 1.3 ns (runs/placed_enable_flops.rst). With only edfxtp barred,
+# synthesis takes edfxbp instead, so both are on the list. The platform appends its own list to this one.
+export DONT_USE_CELLS = sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1
 
 # Floorplan: outline derived in the floorplan document, 46% starting utilization
 export DIE_AREA = 0 0 3439.88 1732.64
@@ -61,6 +66,10 @@ export MIN_CLK_ROUTING_LAYER = met3
 export SKIP_REPORT_METRICS = 1
 
 # Placement
+# The microcode ROM takes about four times its area through global placement (rom_spread.tcl) and its
+# own gates again before repair_design (pre_resize.tcl), so that it is placed at a quarter of the density
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scripts/rom_spread.tcl
+export ROM_SPREAD = 4.0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/scripts/pin_place.tcl
 export IO_PLACER_H = met3
@@ -80,7 +89,7 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # buffer_ports picks a delay cell by default, which would spend the port budgets
 export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/cell_padding.tcl
-export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/scripts/fanout_trees.tcl
+export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/scripts/pre_resize.tcl
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/scripts/place_repair.tcl
 export PLACE_SETUP_MARGIN = 0.5
 export SETUP_SLACK_MARGIN = 0.5

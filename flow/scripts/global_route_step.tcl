@@ -1,21 +1,55 @@
 # Global routing step in place of the flow's own, which stops on any overflow left after its rounds, also
-# in the incremental passes that follow. Here the rounds end with an overflow report, and detailed routing
-# clears the rest with the capacity kept back.
+# in the incremental passes that follow. Here the rounds end with an overflow report and the step goes on:
+# repair with global-route parasitics (slew, capacitance, setup and hold at both corners, unless
+# SKIP_INCREMENTAL_REPAIR), then antenna diodes (unless SKIP_ANTENNA_REPAIR). Whatever overflow is left
+# goes to detailed routing, which works with the capacity kept back in global_route.tcl.
 source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables grt
 load_design 4_cts.odb 4_cts.sdc
 source_step_tcl PRE GLOBAL_ROUTE
 
+proc route_report {tag} {
+  puts "global route $tag:"
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -global_routing
+  report_worst_slack -max -digits 3
+  report_tns -digits 3
+  report_worst_slack -min -digits 3
+}
+
+proc route_changed {tag} {
+  # Legalize what repair added or resized and route the nets that changed
+  global_route -start_incremental
+  source $::env(PROJECT_DIR)/flow/scripts/cell_padding.tcl
+  detailed_placement
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_$tag.rpt
+}
+
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
   -congestion_iterations 30 -congestion_report_iter_step 10 -allow_congestion -verbose
+route_report "before repair"
 
-set_propagated_clock [all_clocks]
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 3
-report_tns -digits 3
-report_worst_slack -min -digits 3
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
 
+if {!$::env(SKIP_INCREMENTAL_REPAIR)} {
+  repair_design_helper
+  route_changed post_repair_design
+  estimate_parasitics -global_routing
+  repair_timing_helper
+  route_changed post_repair_timing
+  route_report "after repair"
+}
+
+if {!$::env(SKIP_ANTENNA_REPAIR)} {
+  source $::env(PROJECT_DIR)/flow/scripts/antenna_repair.tcl
+  route_report "after antenna repair"
+}
+
+check_placement -verbose
 source_step_tcl POST GLOBAL_ROUTE
 write_guides $::env(RESULTS_DIR)/route.guide
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb

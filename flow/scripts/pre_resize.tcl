@@ -1,0 +1,3 @@
+# Ahead of repair_design: the microcode ROM's own masters again, then fan-out trees by location
+source $::env(PROJECT_DIR)/flow/scripts/rom_restore.tcl
+source $::env(PROJECT_DIR)/flow/scripts/fanout_trees.tcl
