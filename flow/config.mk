@@ -51,6 +51,10 @@ export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/scripts/macro_place.tcl
 export MACRO_HALO = 8
 export TAPCELL_TCL = $(PROJECT_DIR)/flow/scripts/tapcell.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/scripts/pdn.tcl
+# Timing repair at the floorplan works with wire-load models on unbuffered nets. Without enable flops it
+# cycled for over 1,100 passes on the lanes' reset pins (recovery -3.93 ns on a net of 1,100 loads that
+# only placement buffers), so the floorplan takes synthesis's buffers out and leaves repair to placement.
+export REMOVE_ABC_BUFFERS = 1
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/scan_replace.tcl
 export POST_PDN_TCL = $(PROJECT_DIR)/flow/scripts/check_supplies.tcl
 export PWR_NETS_VOLTAGES = VPWR 1.8
