@@ -2,8 +2,9 @@
 //
 // At mom_valid the sequencer starts fetching at address 0 and issues one instruction
 // a cycle into the uinst register until END. The next address comes from the fetched
-// instruction's own sq field, so loops and calls take no extra cycle. Each lane's
-// input word is selected in the fetch cycle and registered beside uinst. The lane
+// instruction's own sq field and addresses the ROM in the same cycle, so loops and calls
+// take no extra cycle. Each lane's input word is selected in the fetch cycle and
+// registered beside uinst. The lane
 // clock runs while any issued instruction or reciprocal result can still reach a
 // lane register.
 module pose_sequencer
@@ -51,12 +52,33 @@ module pose_sequencer
   logic [UADDR_W-1:0] pc;
   logic [UADDR_W-1:0] pc_step;
   logic [UADDR_W-1:0] pc_next;
+  logic [UADDR_W-1:0] fetch_addr;
+  uinst_t             rom_word;
   uinst_t             fetched;
 
+  // The ROM is read with the address that pc takes next, and its word is registered beside pc, so the
+  // fetched instruction leaves a flop instead of the ROM's decode. fetched equals ROM[pc] whenever the
+  // sequencer is running; while it is idle the word is not used.
+  always_comb begin
+    if (mom_valid) begin
+      fetch_addr = '0;
+    end
+    else if (running) begin
+      fetch_addr = pc_next;
+    end
+    else begin
+      fetch_addr = pc;
+    end
+  end
+
   pose_ucode_rom u_rom (
-    .addr(pc),
-    .data(fetched)
+    .addr(fetch_addr),
+    .data(rom_word)
   );
+
+  always_ff @(posedge clk) begin
+    fetched <= rom_word;
+  end
 
   assign pc_step = pc + 1'b1;
 
