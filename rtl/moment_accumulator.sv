@@ -35,7 +35,8 @@ module moment_accumulator
   localparam int FIRST_JOB = T_MOM_DONE - 1 - SIDES * JOB_CYCLES;
   localparam int LAST_READ = T_MOM_START + MAX_POINTS - 1;
 
-  // The last side's first moments settle three cycles after its last read, just before its job loads them
+  // The last side's last offset is added three cycles after its last read, in the cycle its job loads the
+  // first moments
   if (FIRST_JOB + (SIDES - 1) * JOB_CYCLES < LAST_READ + 4) begin : g_schedule_check
     $error("T_MOM_DONE leaves too few cycles after the pass");
   end
@@ -100,29 +101,53 @@ module moment_accumulator
   end
 
   // Side sizes and the side read last
-  logic [9:0] count [SIDES];
-  logic [1:0] last_side;
-  logic [8:0] walk_corner;
-  logic [8:0] walk_start;
+  logic [9:0]       count [SIDES];
+  logic [SIDES-1:0] longest;
+  logic [1:0]       last_side;
+  logic [8:0]       corner_start [SIDES];
+  logic [8:0]       walk_start;
 
   assign count[0] = 10'(corner[1]) - 10'(corner[0]);
   assign count[1] = 10'(corner[2]) - 10'(corner[1]);
   assign count[2] = 10'(corner[3]) - 10'(corner[2]);
   assign count[3] = length - 10'(corner[3]) + 10'(corner[0]);
 
+  // The walk start is needed in the cycle after admit, so all pairs are compared at once. A side that is
+  // not longer than an earlier one loses, which gives the first of equal sides, as a serial search would.
   always_comb begin
-    last_side = 2'd0;
+    longest = '1;
     for (int k = 1; k < SIDES; k++) begin
-      if (count[k] > count[last_side]) begin
-        last_side = 2'(k);
+      for (int j = 0; j < k; j++) begin
+        if (count[k] > count[j]) begin
+          longest[j] = 1'b0;
+        end else begin
+          longest[k] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // The jobs take the side from a register, as the corners hold still until the next admit
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < SIDES; k++) begin
+      if (longest[k]) begin
+        last_side <= 2'(k);
       end
     end
   end
 
   // The walk starts at the corner after the last side, wraps from the end of the contour to
   // point 1 and skips point 0, which was read first
-  assign walk_corner = corner[last_side + 2'd1];
-  assign walk_start = (walk_corner == 9'd0) ? 9'd1 : walk_corner;
+  for (genvar k = 0; k < SIDES; k++) begin : g_corner_start
+    assign corner_start[k] = (corner[k] == 9'd0) ? 9'd1 : corner[k];
+  end
+
+  always_comb begin
+    walk_start = '0;
+    for (int k = 0; k < SIDES; k++) begin
+      walk_start |= longest[k] ? corner_start[(k + 1) % SIDES] : '0;
+    end
+  end
 
   // Read address: point 0, the walk over points 1 to length-1, then the unused words in order
   logic [9:0] next_slot;
@@ -196,7 +221,8 @@ module moment_accumulator
   logic [10:0]        origin_y;
   logic signed [11:0] word_dx;
   logic signed [11:0] word_dy;
-  logic signed [12:0] word_dsum;
+  logic signed [11:0] minus_dx;
+  logic signed [11:0] minus_dy;
 
   assign word = buffer ? cbuf1_rdata[21:0] : cbuf0_rdata[21:0];
 
@@ -206,7 +232,10 @@ module moment_accumulator
   assign unused_flags = {cbuf1_rdata[31:22], cbuf0_rdata[31:22]};
   assign word_dx = $signed({1'b0, word[10:0]}) - $signed({1'b0, origin_x});
   assign word_dy = $signed({1'b0, word[21:11]}) - $signed({1'b0, origin_y});
-  assign word_dsum = 13'(word_dx) + 13'(word_dy);
+
+  // Both differences at once, so that the magnitude is a select rather than a negation after the subtraction
+  assign minus_dx = $signed({1'b0, origin_x}) - $signed({1'b0, word[10:0]});
+  assign minus_dy = $signed({1'b0, origin_y}) - $signed({1'b0, word[21:11]});
 
   always_ff @(posedge clk) begin
     if (tag_origin[1]) begin
@@ -216,9 +245,11 @@ module moment_accumulator
   end
 
   logic [SIDES-1:0]   offset_side;
+  logic signed [11:0] offset_x;
+  logic signed [11:0] offset_y;
   logic [10:0]        abs_dx;
   logic [10:0]        abs_dy;
-  logic [11:0]        abs_dsum;
+  logic               cross_negative;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -229,16 +260,19 @@ module moment_accumulator
   end
 
   always_ff @(posedge clk) begin
-    abs_dx <= 11'(word_dx[11] ? -word_dx : word_dx);
-    abs_dy <= 11'(word_dy[11] ? -word_dy : word_dy);
-    abs_dsum <= 12'(word_dsum[12] ? -word_dsum : word_dsum);
+    offset_x <= word_dx;
+    offset_y <= word_dy;
+    abs_dx <= 11'(word_dx[11] ? minus_dx : word_dx);
+    abs_dy <= 11'(word_dy[11] ? minus_dy : word_dy);
+    cross_negative <= word_dx[11] ^ word_dy[11];
   end
 
-  // Squares; the cross product is ((dx+dy)^2 - dx^2 - dy^2) / 2
+  // Squares and the magnitude of the cross product
   logic [SIDES-1:0] square_side;
   logic [21:0]      square_x;
   logic [21:0]      square_y;
-  logic [23:0]      square_sum;
+  logic [21:0]      square_xy;
+  logic             square_negative;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -251,18 +285,12 @@ module moment_accumulator
   always_ff @(posedge clk) begin
     square_x <= abs_dx * abs_dx;
     square_y <= abs_dy * abs_dy;
-    square_sum <= abs_dsum * abs_dsum;
+    square_xy <= abs_dx * abs_dy;
+    square_negative <= cross_negative;
   end
 
-  logic signed [24:0] cross_twice;
-  logic signed [23:0] cross_product;
-
-  assign cross_twice = $signed({1'b0, square_sum}) - $signed({3'b0, square_x}) - $signed({3'b0, square_y});
-  assign cross_product = 24'(cross_twice >>> 1);
-
   // Per-side sums; after a side's job its second-moment registers hold the job's results. The first
-  // moments are added straight from the read data, a cycle ahead of the squares, so that the last
-  // side's job can start one cycle earlier
+  // moments are added from the registered offsets, a cycle ahead of the squares.
   logic signed [20:0] sum_x [SIDES];
   logic signed [20:0] sum_y [SIDES];
   logic [30:0]        sum_xx [SIDES];
@@ -292,13 +320,25 @@ module moment_accumulator
     pick_yy = '0;
     pick_xy = '0;
     for (int k = 0; k < SIDES; k++) begin
-      pick_x |= tag_side[1][k] ? sum_x[k] : '0;
-      pick_y |= tag_side[1][k] ? sum_y[k] : '0;
+      pick_x |= offset_side[k] ? sum_x[k] : '0;
+      pick_y |= offset_side[k] ? sum_y[k] : '0;
       pick_xx |= square_side[k] ? sum_xx[k] : '0;
       pick_yy |= square_side[k] ? sum_yy[k] : '0;
       pick_xy |= square_side[k] ? sum_xy[k] : '0;
     end
   end
+
+  // The negative cross product is added as its complement plus one, the one entering below the sum
+  logic signed [20:0] next_x;
+  logic signed [20:0] next_y;
+  logic [31:0]        cross_term;
+  logic signed [31:0] next_xy;
+  logic               unused_low;
+
+  assign next_x = pick_x + 21'(offset_x);
+  assign next_y = pick_y + 21'(offset_y);
+  assign cross_term = square_negative ? ~32'(square_xy) : 32'(square_xy);
+  assign {next_xy, unused_low} = {pick_xy, 1'b1} + {cross_term, square_negative};
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < SIDES; k++) begin
@@ -309,14 +349,14 @@ module moment_accumulator
         sum_yy[k] <= '0;
         sum_xy[k] <= '0;
       end else begin
-        if (tag_side[1][k]) begin
-          sum_x[k] <= pick_x + 21'(word_dx);
-          sum_y[k] <= pick_y + 21'(word_dy);
+        if (offset_side[k]) begin
+          sum_x[k] <= next_x;
+          sum_y[k] <= next_y;
         end
         if (square_side[k]) begin
           sum_xx[k] <= pick_xx + 31'(square_x);
           sum_yy[k] <= pick_yy + 31'(square_y);
-          sum_xy[k] <= pick_xy + 32'(cross_product);
+          sum_xy[k] <= next_xy;
         end
         if (result_write[k]) begin
           sum_xx[k] <= {2'b00, result_exp, result_xx};
@@ -383,8 +423,9 @@ module moment_accumulator
 
   assign job_done = job_step == 4'(JOB_CYCLES - 1);
 
-  // Job operands; the second moments are taken two cycles after the first, because the last side's
-  // squares settle two cycles later
+  // Job operands. The last side's last offset is added in the cycle of its job's load, so the load takes
+  // that sum. The second moments are taken two cycles after the first, because the last side's squares
+  // settle two cycles later.
   logic signed [20:0] job_x;
   logic signed [20:0] job_y;
   logic [9:0]         job_count;
@@ -394,8 +435,8 @@ module moment_accumulator
 
   always_ff @(posedge clk) begin
     if (job_load) begin
-      job_x <= sum_x[job_load_side];
-      job_y <= sum_y[job_load_side];
+      job_x <= offset_side[job_load_side] ? next_x : sum_x[job_load_side];
+      job_y <= offset_side[job_load_side] ? next_y : sum_y[job_load_side];
       job_count <= count[job_load_side];
     end
     if (job_step == 4'd1) begin
