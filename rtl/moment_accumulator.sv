@@ -447,22 +447,35 @@ module moment_accumulator
   end
 
   // Radix-4 Booth digits, most significant first: step i takes digit 10-i of the sums and,
-  // from step 5 on, the same digit of the count
-  logic [3:0]  digit;
+  // from step 5 on, the same digit of the count. Every digit after the first is picked a cycle
+  // ahead, so that the steps start from registers.
+  logic [3:0]  next_digit;
   logic [22:0] booth_x;
   logic [22:0] booth_y;
   logic [12:0] booth_count;
+  logic [2:0]  ahead_x;
+  logic [2:0]  ahead_y;
+  logic [2:0]  ahead_count;
   logic [2:0]  digit_x;
   logic [2:0]  digit_y;
   logic [2:0]  digit_count;
+  logic        first_step;
 
-  assign digit = 4'd10 - job_step;
+  assign next_digit = 4'd9 - job_step;
   assign booth_x = {job_x[20], job_x, 1'b0};
   assign booth_y = {job_y[20], job_y, 1'b0};
   assign booth_count = {2'b00, job_count, 1'b0};
-  assign digit_x = booth_x[2*digit +: 3];
-  assign digit_y = booth_y[2*digit +: 3];
-  assign digit_count = (digit <= 4'd5) ? booth_count[2*digit +: 3] : 3'b000;
+
+  always_ff @(posedge clk) begin
+    ahead_x <= booth_x[2*next_digit +: 3];
+    ahead_y <= booth_y[2*next_digit +: 3];
+    ahead_count <= (next_digit <= 4'd5) ? booth_count[2*next_digit +: 3] : 3'b000;
+  end
+
+  assign first_step = job_step == 4'd0;
+  assign digit_x = first_step ? booth_x[22:20] : ahead_x;
+  assign digit_y = first_step ? booth_y[22:20] : ahead_y;
+  assign digit_count = first_step ? 3'b000 : ahead_count;
 
   // Each unit adds digit * S and subtracts digit * U; the two carry-ins of the negated terms sit in
   // the two zero bits below the shifted accumulator
@@ -502,7 +515,6 @@ module moment_accumulator
   logic [ACC_W:0] term_x_xx;
   logic [ACC_W:0] term_y_yy;
   logic [ACC_W:0] term_y_xy;
-  logic           first_step;
 
   assign term_n_xx = booth_term(digit_count, ACC_W'(job_xx), 1'b0);
   assign term_n_yy = booth_term(digit_count, ACC_W'(job_yy), 1'b0);
@@ -510,7 +522,6 @@ module moment_accumulator
   assign term_x_xx = booth_term(digit_x, ACC_W'(job_x), 1'b1);
   assign term_y_yy = booth_term(digit_y, ACC_W'(job_y), 1'b1);
   assign term_y_xy = booth_term(digit_y, ACC_W'(job_x), 1'b1);
-  assign first_step = job_step == 4'd0;
 
   always_ff @(posedge clk) begin
     if (job_step <= 4'd10) begin
