@@ -21,7 +21,8 @@ from model import recip as model  # noqa: E402
 # Largest error allowed by the specification, in ulp of mant
 BOUND = 0.52
 
-# Register or bus width of each datapath value in rtl/recip_unit.sv, and whether it is signed
+# Width of each datapath value in rtl/recip_unit.sv, and whether it is signed (b is a factor of a
+# product there, not a register)
 WIDTHS = {
     'b': (18, False),
     'error': (35, True),

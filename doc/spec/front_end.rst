@@ -130,15 +130,18 @@ arrives in cycle t+2 and is handled as follows.
    * - Cycle
      - Step
    * - t+2
-     - ``dx = x - x0``, ``dy = y - y0`` added to the side's ``Sx``, ``Sy``; magnitudes of dx, dy and dx+dy
+     - ``dx = x - x0``, ``dy = y - y0`` and their magnitudes registered
    * - t+3
-     - the three squares
+     - ``dx``, ``dy`` added to the side's ``Sx``, ``Sy``; the squares ``dx^2``, ``dy^2`` and the product
+       ``|dx|*|dy|``
    * - t+4
-     - ``Sxx``, ``Syy`` and ``Sxy = Sxy + ((dx+dy)^2 - dx^2 - dy^2) / 2`` updated
+     - ``Sxx``, ``Syy`` updated; ``Sxy`` plus or minus ``|dx|*|dy|``, plus when ``dx`` and ``dy`` have the
+       same sign
    * - t+5
      - all sums of the point visible
 
-For the last word (cycle 513) ``Sx`` and ``Sy`` are final in cycle 516 and the second moments in 518.
+For the last word (cycle 513) ``Sx`` and ``Sy`` are final in cycle 517; the job that loads them in cycle 516
+takes the sum being written. The second moments are final in cycle 518.
 
 .. list-table:: Side registers
    :header-rows: 1

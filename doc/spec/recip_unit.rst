@@ -126,7 +126,8 @@ After two iterations the divisor error is ``e0^4`` for ``RCP`` and about ``0.21 
    * - ``b``
      - F18
      - 18
-     - ``N0 << 9`` (``RCP``), ``N0^2``, doubled for odd ``k`` (``RSQ``)
+     - ``N0 << 9`` (``RCP``), ``N0^2``, doubled for odd ``k`` (``RSQ``); not a register, ``m * b`` is formed as
+       ``m * N0`` times ``b / N0``
    * - ``d0 = D0 - 1 = -e0``
      - F30
      - 24, signed
@@ -215,9 +216,12 @@ double precision for all 2^23 mantissas, which include every operand:
 Pipeline
 ^^^^^^^^
 
-Each product is formed together with its carry-propagate add in one stage. The operand waits three cycles
-behind the input register, where it is narrowest, so that the result register is loaded at the end of cycle
-t + 12 for a start in cycle t.
+The products for ``D0``, ``c`` and ``N2`` are each spread over two stages, and every stage between the input
+register and the result register does work, so that the result register is loaded at the end of cycle
+t + 12 for a start in cycle t. ``D0`` is formed as ``m * N0`` times a multiplier of 2^9 (``RCP``), ``N0`` or
+``2 N0`` (``RSQ``), split into its low and high five bits. ``d0^2`` squares the low 15 bits ``w`` of ``d0``
+directly; for a negative ``d0`` the term ``{~w[13:0], w, 1}`` is added, since ``u^2 = w^2`` plus that term
+modulo 2^30 for the one's complement ``u`` of ``w``.
 
 .. list-table:: Stages for a start in cycle t
    :header-rows: 1
@@ -226,22 +230,26 @@ t + 12 for a start in cycle t.
      - Work
    * - t
      - input register, loaded only on ``start``
-   * - t+1 to t+3
-     - operand waits
-   * - t+4
+   * - t+1
      - magnitude
-   * - t+5
+   * - t+2
      - leading-one detection and normalisation, ``k`` and the shift
-   * - t+6
+   * - t+3
      - seed table
-   * - t+7
-     - ``b``
-   * - t+8
+   * - t+4
+     - ``m * N0`` and the multiplier
+   * - t+5
+     - products with the multiplier's low and high bits
+   * - t+6
      - ``d0``
+   * - t+7
+     - ``d0^2`` with the one's complement correction
+   * - t+8
+     - the terms of ``d0`` and ``d0^2``, ``d0^3`` scaled
    * - t+9
-     - ``d0^2``
+     - ``c``
    * - t+10
-     - ``d0^3`` and ``c``
+     - ``N0 * c``
    * - t+11
      - ``N2`` and rounding
    * - t+12
