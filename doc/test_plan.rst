@@ -101,7 +101,11 @@ Runs
        (``ST_SHORT``), 64 collinear points (``ST_DEGENERATE``), and a triangle whose third edge is one diagonal
        run of pixels split into sides 2 and 3, with one pixel moved off the run. Lines 2 and 3 then meet at a
        glancing angle, and lane 3 writes a corner offset whose accumulator lies just above the word range
-       (``ST_SATURATED``).
+       (``ST_SATURATED``). Then five small markers with jittered sides and at most two corner candidates, so
+       that the corners fall at fixed points and the sides bend. Each puts a line fit's ``RSQ`` operand where
+       one bit of weight 2^8, 2^9 or 2^10 in the low partial product of ``D0``, lost or added, borrows or
+       carries into ``d0`` and moves the rounded result, and with it the record. Between them the five cover
+       each of the three bits forced to 0 and to 1, and ``scripts/gen_cases.py`` checks this against the model.
      -
    * - ``stalls``
      - Random single-cycle stalls on 30% of the cycles, then stalls of up to 200 cycles, then one stall of 3,500
@@ -161,9 +165,11 @@ synchronizer was held at 0.
 Not covered
 -----------
 
-* R7 is covered by the unit bench of ``recip_unit``, not here. R8, R12 and R13 are timing and floorplan
-  results in the runs record and the floorplan check. The error bound of R5 and R6 against double precision is
-  a model test. The bench checks the RTL against the model bit for bit on those cases.
+* R7 is covered by the unit bench of ``recip_unit``, not here. The top-level runs give the unit only the
+  microprogram's operands, and a fault in the last bits of its products reaches a record only when an operand
+  sits on a rounding step, as in the five chosen markers of the ``geometry`` run. R8, R12 and R13 are timing
+  and floorplan results in the runs record and the floorplan check. The error bound of R5 and R6 against
+  double precision is a model test. The bench checks the RTL against the model bit for bit on those cases.
 * Only dictionary write crossings are swept cycle by cycle. Control and commit crossings meet a reset only at
   random points, and the outcome of a commit cut by a reset is not observed, because every run commits a known
   set again before the next candidate.

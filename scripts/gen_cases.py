@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""Writes the top-level bench's candidates and expected records into tests/cases."""
+"""Writes the top-level bench's candidates and expected records into tests/cases.
+
+gen_cases.py --search-recip FIRST COUNT lists trial seeds for RECIP_SEEDS instead.
+"""
 
 import math
 import sys
@@ -10,7 +13,7 @@ import numpy as np
 ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT))
 
-from model import back  # noqa: E402
+from model import back, isa, recip  # noqa: E402
 from model.engine import Engine, cell_centres  # noqa: E402
 
 try:
@@ -279,6 +282,134 @@ def edge_tile(marker, bits, scale, origin, xs, ys, cell, axis):
     return words
 
 
+# Inverse square roots one borrow or carry from a step of the result
+
+# Bits of the low partial product of D0 just below d0, each forced to 0 and to 1
+LOW_BITS = [(bit, value) for bit in (8, 9, 10) for value in (0, 1)]
+
+# Trial seeds whose markers change their record for each forced bit, from --search-recip
+RECIP_SEEDS = {
+    21159: [(8, 1), (10, 1)],
+    48472: [(10, 0)],
+    50052: [(8, 0), (9, 0)],
+    113001: [(9, 0)],
+    169485: [(9, 1)],
+}
+
+
+def root_with_low_bit(x, bit, value):
+    """RSQ of x with one bit of the low partial product of D0 forced. D0 is m * N0 times N0 (even k) or
+    2 N0 (odd k), that multiplier split into its low and high five bits, and d0 is bits 34:11 of the sum."""
+    magnitude = abs(x)
+    k = magnitude.bit_length() - 1
+    m = magnitude << (23 - k)
+    odd = k & 1
+    n0 = recip.terms(m, odd, True)["n0"]
+    multiplier = n0 << odd
+    low = m * n0 * (multiplier & 31)
+    low = low | (1 << bit) if value else low & ~(1 << bit)
+    product = low + ((m * n0 * (multiplier >> 5)) << 5)
+    d0 = (((product + (1 << 34)) & ((1 << 35) - 1)) - (1 << 34)) >> 11
+
+    # From d0 on as in recip.terms
+    t = d0 >> 8
+    square = ((t ^ (t >> 40)) ** 2) >> 10
+    cube = (square >> 11) * (d0 >> 13)
+    c = (-(d0 << 14) + (square << 10) - (square << 8) - (cube << 3) - (cube << 1)) >> 14
+    rounded = ((n0 << 31) + n0 * c + (1 << 16)) >> 17
+    shift = 23 + (k >> 1)
+    if rounded >> 23:
+        rounded = 1 << 22
+        shift -= 1
+    return rounded, shift, x < 0
+
+
+def records_with_low_bit(engine, words, tile, bit, value):
+    """The candidate's record when every RSQ forces the bit; RCP has a multiplier of 2^9 and no low bits."""
+    def unit(x, func):
+        if func == "rsq" and x != 0:
+            return root_with_low_bit(x, bit, value)
+        return recip.recip(x, func)
+
+    # The lane model reaches the unit through isa.recip, so the forced bit goes in there
+    isa.recip = unit
+    try:
+        return engine.candidate(words, tile, 0)
+    finally:
+        isa.recip = recip.recip
+
+
+def recip_trial_contour(seed):
+    """A small marker with jittered sides and two or fewer corner candidates, so that the corners fall at
+    fixed points and the sides bend. The line fit's 1/sqrt operands (side anisotropy, 1.0 = 2^22) then
+    spread well below 2^22, where few seeds have a multiplier whose low five bits are zero."""
+    rng = np.random.default_rng(seed)
+    marker = Marker(INTRINSICS_A, (rng.uniform(300, 1700), rng.uniform(300, 1700)), float(rng.uniform(20, 80)),
+                    rng.uniform(0, 2 * math.pi), rng.uniform(0, 1.0), rng.uniform(0, 2 * math.pi))
+    points = int(rng.integers(24, 200))
+    contour, corners = contour_points(marker.corners(), points, int(rng.integers(0, points)),
+                                      float(rng.uniform(0, 3)), rng)
+    flagged, scores = corner_flags(corners, len(contour), 0, rng, int(rng.integers(0, 3)))
+    return contour_words(contour, flagged, scores), marker, rng
+
+
+def recip_trial(pool, seed):
+    words, marker, rng = recip_trial_contour(seed)
+    code = int(rng.integers(0, SHORT_COUNT))
+    tile = tile_for(marker, rotate_code(pool.code(code), int(rng.integers(0, 4))))
+    return words, tile
+
+
+def low_bits_shown(pool, seed):
+    engine = engine_for(INTRINSICS_A, SHORT_COUNT, pool.dictionary)
+    words, tile = recip_trial(pool, seed)
+    record = engine.candidate(words, tile, 0)
+    shown = [fault for fault in LOW_BITS if records_with_low_bit(engine, words, tile, *fault) != record]
+    return words, tile, shown
+
+
+def recip_markers(pool):
+    for seed, faults in RECIP_SEEDS.items():
+        words, tile, shown = low_bits_shown(pool, seed)
+        missing = [fault for fault in faults if fault not in shown]
+        if missing:
+            sys.exit(f"recip trial {seed}: forced low bits {missing} no longer change the record; "
+                     "run gen_cases.py --search-recip")
+        names = ", ".join(f"bit {bit} at {value}" for bit, value in faults)
+        pool.add("recip", f"1/sqrt one step from rounding with {names}", words, tile)
+    covered = {fault for faults in RECIP_SEEDS.values() for fault in faults}
+    if covered != set(LOW_BITS):
+        sys.exit(f"recip trials leave {sorted(set(LOW_BITS) - covered)} uncovered")
+
+
+def search_recip(first, count):
+    """Trial seeds whose records change with a forced low bit. About one trial in 10,000 shows a bit,
+    mostly bit 10, and one in 100,000 bit 9 at 0, so a search of 200,000 seeds runs for about half an
+    hour."""
+    pool = Pool(20240611)
+    engine = engine_for(INTRINSICS_A, SHORT_COUNT, pool.dictionary)
+    calls = []
+
+    def spy(x, func):
+        calls.append((x, func))
+        return recip.recip(x, func)
+
+    for seed in range(first, first + count):
+        words, _, _ = recip_trial_contour(seed)
+        calls.clear()
+        isa.recip = spy
+        engine.sequence(words)
+        isa.recip = recip.recip
+        roots = [x for x, func in calls if func == "rsq" and x != 0]
+        candidates = [fault for fault in LOW_BITS
+                      if any(root_with_low_bit(x, *fault) != recip.recip(x, "rsq") for x in roots)]
+        if not candidates:
+            continue
+        _, _, shown = low_bits_shown(pool, seed)
+        if shown:
+            print(f"    {seed}: {shown},", flush=True)
+
+
 # Candidate pool
 
 class Candidate:
@@ -410,10 +541,13 @@ def build_pool():
         pool.marker("reset", "ordinary marker", (rng.uniform(300, 1700), rng.uniform(300, 1700)),
                     float(rng.uniform(60, 300)), int(rng.integers(40, 300)))
 
+    # Bent sides whose 1/sqrt results a forced low bit of the D0 partial product moves across a step
+    recip_markers(pool)
     return pool
 
 
-GROUPS = ("workload", "backtoback", "order", "geometry", "stalls", "dictionary", "intrinsics", "extent", "reset")
+GROUPS = ("workload", "backtoback", "order", "geometry", "stalls", "dictionary", "intrinsics", "extent", "reset",
+          "recip")
 
 def engine_for(intrinsics, code_count, dictionary):
     engine = Engine()
@@ -469,6 +603,9 @@ def write(name, lines, width):
 
 
 def main():
+    if len(sys.argv) == 4 and sys.argv[1] == "--search-recip":
+        search_recip(int(sys.argv[2]), int(sys.argv[3]))
+        return
     pool = build_pool()
     changes = expected_records(pool)
     OUT.mkdir(parents=True, exist_ok=True)

@@ -44,6 +44,7 @@ module ersa_fpe_tb;
   localparam int G_INTRINSICS = 6;
   localparam int G_EXTENT = 7;
   localparam int G_RESET = 8;
+  localparam int G_RECIP = 9;
 
   // Tracer orders
   localparam int TOGETHER = 0;
@@ -612,16 +613,25 @@ module ersa_fpe_tb;
     drain(INTERVAL + 2 * LATENCY);
   endtask
 
-  // Few corners, over 512 points, short and single-point contours, collinear points
+  // Few corners, over 512 points, short and single-point contours, collinear points, then small bent
+  // markers whose 1/sqrt results sit one borrow or carry of d0 from a rounding step
   task automatic run_geometry();
     int first;
+    int count;
     first = group_first(G_GEOMETRY);
     u_cnt.gap_percent = 10;
     u_tile.gap_percent = 0;
     bring_up(short_count());
     for (int i = 0; i < group_size(G_GEOMETRY); i++)
       send(first + i, V_SHORT_A, (i % 2 == 0) ? TOGETHER : CONTOUR_FIRST);
-    drain(group_size(G_GEOMETRY) * INTERVAL + 4 * LATENCY);
+
+    first = group_first(G_RECIP);
+    count = group_size(G_RECIP);
+    if (count == 0)
+      fail("the case files hold no reciprocal candidates");
+    for (int i = 0; i < count; i++)
+      send(first + i, V_SHORT_A, TOGETHER);
+    drain((group_size(G_GEOMETRY) + count) * INTERVAL + 4 * LATENCY);
   endtask
 
   // Random pose stream stalls, single cycles to 200 cycles, and one stall long enough to make a record late
@@ -1129,7 +1139,7 @@ module ersa_fpe_tb;
         run_order();
       end
       "geometry": begin
-        watchdog_limit = 40000;
+        watchdog_limit = 60000;
         run_geometry();
       end
       "stalls": begin
