@@ -27,3 +27,5 @@ were committed.
 | first full pass, routed | ac23f26 settings on dac9f2a's placement (variant quick), 12 threads | two detailed-routing rounds, fill, GDS; sign-off in groups | 12.345 | -12.513 (signoff, func, ss) | | -0.575 (ss), -0.329 (ff) | 612 | 90,341 router violations | 114,288 placed (without taps and filler) | 1,078,284 | route_first.rst |
 | CI, clean clone | 56f1638 | all CI steps pass with the scan flush, 1,388 s on a machine busy with routing | | | | | | | | | ci_parallel.rst |
 | CI, clean clone | b007486 | all CI steps pass, 868 s | | | | | | | | | ci_parallel.rst |
+| mutants, after the timing merges | 1037b7f | signoff mutants, one new survivor | | | | | | | | | mutants.rst |
+| mutants | 5a9871f | signoff mutants | | | | | | | | | mutants.rst |
