@@ -78,7 +78,10 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.t
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/scripts/pin_place.tcl
 export IO_PLACER_H = met3
 export IO_PLACER_V = met2
-export PLACE_DENSITY = 0.50
+# At 0.5 the worst placed paths spent up to a third of the period in wire repeaters (2.2 ns on a lane's
+# write-back into its register file), with only 23 overflowed edges in the congestion estimate. At 0.6 the
+# worst slack went from -1.16 to -0.33 ns and the estimate to 15 edges.
+export PLACE_DENSITY = 0.60
 # One site of padding on each side in global placement. The congestion estimate of the first placements
 # overflowed in the sequencer's microcode ROM (up to 26 tracks wanted where 17 were free) and in the lanes'
 # operand windows, both made of small gates. Padding widens a nand2 by two thirds and a scan flop by a tenth,
@@ -94,6 +97,8 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/cell_padding.tcl
 export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/scripts/pre_resize.tcl
+# Selects with 64 to 99 loads (a lane shifter's amount bits) were chained by repair_design, four buffers deep
+export FANOUT_TREE_LOADS = 64
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/scripts/place_repair.tcl
 export PLACE_SETUP_MARGIN = 0.5
 export SETUP_SLACK_MARGIN = 0.5

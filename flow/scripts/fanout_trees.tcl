@@ -1,4 +1,4 @@
-# Buffer trees for the high-fanout data nets, ahead of repair_design
+# Buffer trees for the high-fanout data nets (FANOUT_TREE_LOADS loads or more), ahead of repair_design
 # repair_design met the slew limit on the sampler's 1,500-flop load enable with a chain of 60 buffers
 # (12 ns). Here every such net gets a tree by location first: a buf_4 for each 32 nearby loads, and a
 # buf_8 for each 16 of those where needed.
@@ -44,6 +44,7 @@ proc buffer_group {net members cell name} {
   return [$buffer findITerm A]
 }
 
+set tree_loads [expr {[info exists ::env(FANOUT_TREE_LOADS)] ? $::env(FANOUT_TREE_LOADS) : 100}]
 set trees 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL"} {
@@ -59,7 +60,7 @@ foreach net [$block getNets] {
       lappend loads $iterm
     }
   }
-  if {[llength $loads] < 100} {
+  if {[llength $loads] < $tree_loads} {
     continue
   }
   set driver_pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
