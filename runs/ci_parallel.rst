@@ -30,3 +30,8 @@ ended at 1,356 s (function) and 1,388 s (layout, scan flush included).
 
 On b007486 a fresh clone passed in 868 s with the scan flush included (function half 868 s, layout half
 823 s), while sign-off's power and deck checks ran beside it.
+
+On a74bce0 (the timing RTL, the ROM spread, density 0.6) a fresh clone passed in 535 s at a lower
+priority, beside detailed routing on 8 threads and a clock-tree run on 6. The flow through global
+placement took 239 s, mutants 332 s (27 of 30, 17 of 20) and coverage 30 s. The starting utilization
+reads 46.56% against the planned 46% within one point.

@@ -29,3 +29,8 @@ were committed.
 | CI, clean clone | b007486 | all CI steps pass, 868 s | | | | | | | | | ci_parallel.rst |
 | mutants, after the timing merges | 1037b7f | signoff mutants, one new survivor | | | | | | | | | mutants.rst |
 | mutants | 5a9871f | signoff mutants | | | | | | | | | mutants.rst |
+| run B, placement of the timing RTL | 1037b7f | detailed placement | 12.345 | -1.163 | -429.0 | +0.569 (ideal) | 23 (estimate) | | 124,527 | 757,623 | placed_merged.rst |
+| same | same | same | 11.851 | -1.657 | -1,039.7 | | | | | | placed_merged.rst |
+| run C, density 0.6, trees from 64 loads | a74bce0 | detailed placement | 12.345 | -0.331 | -21.5 | +0.581 (ideal) | 15 (estimate) | | 124,527 | 757,623 | placed_merged.rst |
+| same | same | same | 11.851 | -0.825 | -228.3 | | | | | | placed_merged.rst |
+| CI, clean clone | a74bce0 | all CI steps pass, 535 s on a machine busy with two flow runs | | | | | | | | | ci_parallel.rst |
