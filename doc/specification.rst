@@ -27,7 +27,8 @@ nearer, at about 87,000, but the microprogram maps side k onto lane k and the la
 microinstruction are sized for four, so ``LANES`` is 4. The overrun comes from storage that the function
 needs (lane register files, the moment bank, the sampler's centre words) and from the area script's small
 cells, not from padding. The outline follows from this synthesis at 46% utilization, cells and macros over
-the core: a core of 3,419.6 x 1,710.9 um.
+the core: a core of 3,419.6 x 1,710.9 um. Pipeline stages added later in the sequencer, the reciprocal unit
+and the moment accumulator bring the frozen RTL to 124,527 cells and 757,623 um2, or 46.6% of the same core.
 
 Candidate flow
 --------------
