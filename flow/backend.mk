@@ -32,10 +32,9 @@ export SKIP_ANTENNA_REPAIR = 0
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # Detailed routing
-# The router's own limit is 64 rounds. At this size a round takes about 25 minutes while the violations are
-# many, and a run that has not converged by the twentieth is better judged from its violations than run
-# on. The first full pass stopped after the first round (make final DETAILED_ROUTE_END_ITERATION=1).
-export DETAILED_ROUTE_END_ITERATION ?= 20
+# The router's own limit is 64 rounds. At this size a round takes 12 minutes on 10 threads while the
+# violations number in the tens of thousands, so the run stops after 8 and is judged from what is left.
+export DETAILED_ROUTE_END_ITERATION ?= 8
 
 # Fill
 # Filler cells close every row after detailed routing. Metal density fill is left to the chip, which
