@@ -9,77 +9,84 @@ last beat. It takes one candidate every 1,600 cycles. The block is one flat leve
 with nine OpenRAM macros, built with OpenROAD-flow-scripts. The base revision targets 81 MHz; a timing ECO
 on the routed database is to take it to 84.375 MHz.
 
-![Placed layout](runs/img/placed.png)
+![Routed layout](runs/img/routed.png)
 
-The picture is the placed design of dac9f2a: the nine SRAMs in grey along the north and south edges,
-standard cells coloured by unit.
+The picture is the routed design of a74bce0 (run C): the nine SRAMs along the north and south edges, the
+standard cells between them, and the router's remaining violations as white crosses in the lanes' field.
+The placed picture, coloured by unit, is `runs/img/placed.png`.
 
 ## Status
 
 The RTL, the reference model, the testbench, the constraints and the flow from synthesis to GDS exist at
-full size. Nothing is signed off. A first full pass reached a routed GDS of the whole design (results of the flow
-variant `quick`, settings of ac23f26 on the placement of dac9f2a), and sign-off's checks were run on it in
-groups: the netlist, equivalence, crossings, grid, placement, macros, constraints, power and IR drop pass; setup,
-hold, clocks, slew, antennas and routing fail, nearly all because the microcode ROM's nets detour around a congested field
-(`runs/route_first.rst`). The open items stand in `signoff/pending` with their figures. CI (`.ci/run`) passed on a clean clone of
-b007486 in 868 s. The RTL is not frozen.
+full size. Nothing is signed off. The second full pass (run C, flow settings of a74bce0, RTL of 1037b7f,
+which later commits leave unchanged) placed within 0.33 ns of the 81 MHz period, routed to 586 router
+violations in 8 rounds, and went through the whole `signoff run signoff/ersa_fpe.toml --record` in both
+modes `func` and `shift` (figures in `runs/signoff.csv`, record in `runs/route_second.rst`). The block is
+one flat level, so no hierarchy is timed apart. The items that fail stand in `signoff/pending` with their
+figures. CI (`.ci/run`) passed on a clean clone of a74bce0 in 535 s.
+
+The RTL is not frozen. The routed setup misses by 2.67 ns on paths that cross the die in one cycle: the
+sequencer's microinstruction into a lane's operand read, through the operand exchange into another lane's
+multiplier, with about 7 ns of wire repeaters. The 84.375 MHz revision can't add stages, so these paths are
+to be registered in the RTL first, and the freeze follows that change.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Candidate interval x lanes | at most 6,400 cycles | 1,600 x 4 = 6,400 | bench `test=workload,seed=1`, CI at b7fb5ac |
-| Latency, every record | constant, at most 2,200 | 2,176 for every record (spread 0) | bench, all 12 runs; `make latency-check`, CI at b7fb5ac |
-| Bench, goals | all runs pass | 12 of 12 pass; goals pass | `signoff --only lock,design,bench,goals`, CI at b7fb5ac |
-| Coverage | 90% of lines and branches | passes | `signoff --only coverage`, CI at b7fb5ac |
-| Mutants | 26 of 30, 14 of 20 in control | passes (27 of 30, 17 of 20 at 67c94f6) | `signoff --only mutants`, CI at b7fb5ac |
-| Gate-level bench, synthesized netlist | every run, random and all-ones starts | 24 of 24 items pass | `signoff --only gatesim` on the netlist of dac9f2a |
-| Netlist structure, crossings, equivalence | clean, every crossing listed, placed netlist equal to synthesis | pass | `signoff --only structure,crossings` (synthesis) and `structure,equiv` (placement), dac9f2a |
-| No unknown control output after reset | four-state simulation | passes, fails on the broken copy | `make reset-check`, CI at b7fb5ac |
-| Constraints, taps (early) | clean | lock, sdc, constrained, exceptions and taps pass | `signoff --early` on the first global placement, CI at b7fb5ac |
-| Floorplan and scan targets | plan's rows, channels, pins, nine chains | all pass (chains 8 x 1,378-1,379 on clk, 296 on pclk) | `make check-floorplan`, CI at b7fb5ac |
-| Scan flush | every chain shifts | 9 of 9 chains, 11,327 flops | `make scan-flush` on the placed and clock-tree databases of dac9f2a |
-| Starting utilization, aspect | 46%, 2:1 | 45.94%, 2.00:1 | `make utilization`, CI at b7fb5ac |
-| Cells | about 38,000 | 97,547 (720,846 um2 of cells) | synthesis at dac9f2a (RTL of c878b82) |
-| Placed setup at ss, 12.345 ns | WNS about -0.6 ns or better | -1.994 ns (TNS -418.8) | placement of dac9f2a (`runs/placed_padding.rst`) |
-| Placed setup at ss, 11.851 ns | met after the ECO | -2.488 ns (TNS -691.7) | same |
-| Setup after the tree, 12.345 ns | met | -1.648 ns (TNS -382.1), placement parasitics | clock tree of dac9f2a |
-| Clock skew, ss / ff | 0.30 / 0.15 ns (`make clock-report`) | 0.663 / 0.267 ns over registers and SRAM clk0 | clock tree of dac9f2a |
-| Global routing | no overflow | 612 overflowed edges after 30 rounds, nearly all on the microcode ROM | first pass, ac23f26 |
-| Detailed routing | clean | 90,341 violations after two rounds (71,125 shorts) | first pass, ac23f26 |
-| Utilization, final | reported | 53.14% (cells, taps and macros over the core) | `make utilization`, first pass |
-| Scan flush, final database | every chain shifts | 9 of 9 chains | `make scan-flush`, first pass |
-| Setup at ss, 12.345 ns, routed | met in func and shift | -12.513 ns in func (789 endpoints) | `signoff --only slack`, first pass |
-| Hold at ss and ff | met | -0.575 ns (ss), -0.329 ns (ff), into `u_cbuf1` | same |
-| Slew, capacitance | Liberty and SDC limits | 12,306 pins over slew, 82 over capacitance at ss | `signoff --only electrical`, first pass |
-| Antennas | none | 1,030 nets (no repair in this pass) | `signoff --only antenna`, first pass |
-| Clock skew, routed, ss / ff | 0.30 / 0.15 ns | 1.878 / 0.971 ns (`u_cbuf1`'s clock crosses the ROM's field) | `make clock-report` with the extracted SPEF, first pass |
-| Clocks (sign-off) | clock slew 150 ps at tt, port registers near the mean arrival | 230 ps (1,272 pins over); `u_cbuf1`'s port registers 0.91 ns from the mean | `signoff --only clocks`, first pass |
-| Structure, equivalence, crossings, grid, placement, macros, parasitics, corners, sdc, constrained, exceptions | pass | pass | `signoff --only` groups, first pass |
-| Power, IR drop | drop at most 3% per rail, fed at both ends of every met5 strap | 168.4 mW on the workload (SRAMs 66.5 mW); drop 0.58% (10.4 mV) | `signoff --only power,ir`, first pass |
-| DRC, LVS, gate-level bench on the final netlist, rtl | pass | not finished in this pass | |
+| Candidate interval x lanes | at most 6,400 cycles | 1,600 x 4 = 6,400 | bench `test=workload,seed=1`, CI at a74bce0 |
+| Latency, every record | constant, at most 2,200 | 2,176 for every record (spread 0) | bench, all 12 runs; `make latency-check`, CI at a74bce0 |
+| Bench, goals | all runs pass | 12 of 12 pass; goals pass | `signoff --only lock,design,bench,goals`, CI at a74bce0 |
+| Coverage | 90% of lines and branches | passes | `signoff`, run C |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | `signoff`, run C |
+| Gate-level bench, final netlist | every run, random and all-ones starts | 24 of 24 items pass | `signoff`, run C |
+| Structure, equivalence, crossings | clean, final netlist equal to synthesis, every crossing listed | pass | `signoff`, run C |
+| Final netlist against the RTL | every register | fails on a naming mismatch of the moment bank (81 registers, see `signoff/pending`) | `signoff`, run C |
+| No unknown control output after reset | four-state simulation | passes, fails on the broken copy | `make reset-check`, CI at a74bce0 |
+| Constraints, taps (early) | clean | lock, sdc, constrained, exceptions and placement pass | `signoff --early` on the first global placement, CI at a74bce0 |
+| Floorplan and scan targets | plan's rows, channels, pins, nine chains | all pass (chains 8 x 1,408-1,409 on clk, 296 on pclk) | `make check-floorplan`, CI at a74bce0 |
+| Scan flush | every chain shifts | 9 of 9 chains, 11,561 flops | `make scan-flush`, CI at a74bce0 |
+| Cells | about 38,000 | 124,527 at synthesis (757,623 um2); 117,570 by sign-off's count | run C; `signoff` size fails against the lock's 76,000 |
+| Starting utilization, aspect | 46%, 2:1 | 46.56%, 2.00:1 | `make utilization`, CI at a74bce0 |
+| Placed setup at ss, 12.345 ns | WNS about -0.6 ns or better | -0.331 ns (TNS -21.5) | run C (`runs/placed_merged.rst`) |
+| Placed setup at ss, 11.851 ns | met after the ECO | -0.825 ns (TNS -228.3) | run C |
+| Clock skew, routed, ss / ff | 0.30 / 0.15 ns | 0.750 / 0.307 ns over registers and SRAM clocks | `make clock-report` with the final SPEF, run C |
+| Insertion delay, clk, ss | at most 8 ns | 4.26 to 5.01 ns | same |
+| Utilization, routed | reported | 53.10% (cells, taps and macros over the core; 46.56% at the start) | `make utilization`, run C |
+| Global routing | no overflow | none | run C |
+| Detailed routing | clean | 586 violations after 8 rounds (347 shorts) | run C; `signoff` routing |
+| Setup at ss, 12.345 ns, routed | met in func and shift | -2.674 ns in func (1,986 endpoints); shift met | `signoff` slack, run C |
+| Hold at ss and ff | met | met | same |
+| Slew, capacitance | Liberty and SDC limits | 3,905 pins over slew at ss (worst 0.839 ns), one SRAM output over capacitance | `signoff` electrical, run C |
+| Antennas | none | 171 nets | `signoff` antenna, run C |
+| Clocks (sign-off) | clock slew 150 ps at tt | 182.9 ps (1,722 pins over) | `signoff` clocks, run C |
+| Power, IR drop | drop at most 3% per rail, fed at both ends of every met5 strap | 158 mW on the workload; drop 0.52% (9.4 mV) | `signoff` power and ir, run C |
+| Grid, placement, macros, parasitics, corners, sdc, constrained, exceptions | pass | pass | `signoff`, run C |
+| DRC, LVS | pass | see `signoff/pending` | `signoff`, run C |
 | 84.375 MHz ECO | setup met, hold met at ss and ff, at most 3% of instances | not run | |
 
 ## What is open
 
-- Timing. Setup misses by 1.6 ns after the clock tree and by much more with routed wires, because the
-  microcode ROM's nets detour around a congested field (`runs/route_first.rst`). The next placement needs
-  a lower density for the ROM's cells and plain flops instead of enable flops, whose scan twins cost
-  2.2 ns a path (`runs/placed_enable_flops.rst`, 0.9 ns better at placement). The reciprocal unit's
-  48-gate product and the moment accumulator's job arithmetic are the next classes.
-- Placed timing within 5% of the period has not been reached on a committed tree: -0.557 ns came from a
-  working tree without padding, whose congestion would not route; the committed run has -1.994 ns.
-- Routing congestion: 612 overflowed edges after global routing, nearly all on the ROM.
-- Antennas are not repaired in this pass (the repair after global routing rerouted in the ROM's field
-  for over 40 minutes); they go to the ECO stage, which is not written yet.
-- Clock skew is 0.663 ns at ss against the 0.30 ns that `make clock-report` holds; five SRAMs stand up to
-  0.28 ns early against the registers that drive them.
-- RTL freeze is not declared. The changes above are in synthesis and placement, but the ROM's form and the
-  slowest classes may still call for RTL changes, and the freeze fixes the outline and the latency constant.
-- The design is 2.6 times the planned cell count (97,547 against about 38,000; `runs/first_synthesis.rst`).
-  LANES stays at 4, the only value the microprogram supports. The lock's planned size (`cells = 76000`) is
-  twice the requirements' 38,000; the size check reads it as given.
+- Setup after routing: -2.674 ns. The worst classes are the sequencer's microinstruction into the lanes'
+  operand reads and the operand exchange between lanes, and the moment accumulator's `mom_valid` into
+  the microcode ROM's fetch. Each spends more time in wire than in logic, so they need a register near the
+  far end (RTL) before the ECO can close the rest by sizing.
+- RTL freeze is not declared, for the reason above. The outline stays: die 3,439.88 x 1,732.64 um, core
+  (10.12, 10.88) to (3,429.76, 1,721.76) um, 46.56% starting utilization with 124,527 cells.
+- Detailed routing leaves 586 violations after 8 rounds. Global routing loads met1 more than met3 and met4;
+  keeping back 0.5 of met1 and 0.3 of met2 fits without overflow and moves a fifth of the met1 demand up,
+  and is the next change (`runs/route_second.rst`).
+- Antennas (171 nets), slew (3,905 pins at ss) and clock slew at tt (1,722 pins) wait for a repair on the
+  routed database, which the ECO stage is to script. The ECO stage is not written yet.
+- Clock skew is 0.750 ns at ss against the 0.30 ns that `make clock-report` holds; `u_cbuf0` is clocked
+  0.48 ns after its launch registers.
+- The final netlist's moment bank registers are named differently from the RTL, which fails sign-off's
+  comparison with the RTL. Equivalence with the synthesized netlist and the gate-level bench pass.
+- The design is 3.3 times the planned cell count (124,527 against about 38,000; `runs/first_synthesis.rst`,
+  `runs/placed_merged.rst`). LANES stays at 4, the only value the microprogram supports. The lock's planned
+  size (`cells = 76000`) is twice the requirements' 38,000; the size check reads it as given.
 - The pose refinement is a reduced four-parameter Gauss-Newton (tilts, spin and scale), not the full six
   degrees of freedom (specification, Pose microsequence).
-- The 84.375 MHz ECO is not started.
+- The flow SDC leaves `scan_en` free, so the repair counts reported by the flow include every flop's scan
+  enable; sign-off holds it by case analysis.
 
 ## Using it
 

@@ -34,3 +34,6 @@ were committed.
 | run C, density 0.6, trees from 64 loads | a74bce0 | detailed placement | 12.345 | -0.331 | -21.5 | +0.581 (ideal) | 15 (estimate) | | 124,527 | 757,623 | placed_merged.rst |
 | same | same | same | 11.851 | -0.825 | -228.3 | | | | | | placed_merged.rst |
 | CI, clean clone | a74bce0 | all CI steps pass, 535 s on a machine busy with two flow runs | | | | | | | | | ci_parallel.rst |
+| run B, routing | 1037b7f placement | global routing without overflow; detailed routing stopped after round 1 (80,863 violations) | 12.345 | | | | 0 | 80,863 | | | route_second.rst |
+| global route, met1 0.7 and met2 0.4 kept back | run C's database | stopped: 22,588 overflow after 20 rounds | | | | | 22,588 | | | | route_second.rst |
+| run C, routed | a74bce0 | 8 rounds of detailed routing, fill, GDS; whole sign-off run | 12.345 | -2.674 (signoff, func, ss) | | met | 0 | 586 | 117,570 (sign-off count) | | route_second.rst |
