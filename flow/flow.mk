@@ -115,3 +115,16 @@ place-report:
 	ODB=$(PLACED) OUT=$(FLOW_REPORTS)/placed_cells.txt openroad -no_splash -no_init -exit flow/scripts/dump_cells.tcl > /dev/null
 	klayout -b -r flow/scripts/layout_image.py -rd cells=$(FLOW_REPORTS)/placed_cells.txt -rd png=runs/img/placed.png \
 	  -rd width=1200 -rd height=620
+
+# Timing, slew and antenna ECO on the routed database of FLOW_VARIANT, in a variant folder of its own;
+# the filler cells, the final database and the GDS follow there (signoff run ... -D variant=$(ECO_VARIANT))
+ECO_VARIANT ?= eco
+ECO_RESULTS = $(FLOW_WORK)/results/sky130hd/ersa_fpe/$(ECO_VARIANT)
+.PHONY: eco
+eco:
+	test -f $(FLOW_RESULTS)/5_2_route.odb
+	rm -rf $(ECO_RESULTS) $(FLOW_WORK)/logs/sky130hd/ersa_fpe/$(ECO_VARIANT) $(FLOW_WORK)/reports/sky130hd/ersa_fpe/$(ECO_VARIANT)
+	mkdir -p $(ECO_RESULTS)
+	cp -p $(FLOW_RESULTS)/* $(ECO_RESULTS)/
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) finish

@@ -108,6 +108,15 @@ Sign-off on the final database
     FAIL  rtl          81 of 11648 registers' next states differ from the RTL: u_moment.bank_xx[1][0], ...
     OPEN  clocks       slew/func/tt_025C_1v80: 182.87 ps (at most 150); 1722 of 11575 pins over
     OPEN  routing      171 + 31 spacing, 309 + 38 shorts on met1 and met2; 112 shorts between nets
+    OPEN  lvs          11 of 12 items passed; fail shorts: 63 shorts
+    OPEN  drc          3 of 6 items passed; 122 m1.2, 2 m1.7, 25 m2.2
+    FAIL  record       nothing fails under the pending row ersa_fpe:record: remove the row
+    SIGNOFF FAIL ersa_fpe (not signed off): 20 passed; failed: size, rtl, record; open: routing, antenna,
+          drc, lvs, slack, clocks, electrical
+
+The run took 39 minutes, most of it the kit's DRC deck (2,345 s). It read the pending list of the first
+pass, so size and rtl were failures off the list and the record row was stale; ``signoff/pending`` now
+lists every item with this run's figure. The run was not repeated with the new list.
 
 Power on the workload is 158 mW and the static drop 0.52% (9.4 mV) on either rail, fed at the 62 ends of
 the met5 straps. Hold passes at every corner in both modes, and so does setup in ``shift``.
@@ -125,3 +134,28 @@ The ``rtl`` failure is a naming mismatch. The final netlist names the moment ban
 ``bank_xx[1]`` of the netlist with ``bank_xx[1]`` of the RTL, although those bits hold another side;
 65 netlist registers are reported without partner. ``equiv`` (final netlist against synthesis) and the
 gate-level bench on the final netlist both pass.
+
+ECO stage, first try
+--------------------
+
+``make eco`` (``flow/scripts/eco.tcl``) ran on run C's routed database in a variant folder of its own, on
+8 threads. Extraction gave the flow SDC's figures before the repair::
+
+    eco before:
+    worst slack max -2.433
+    tns max -17838.564
+    worst slack min 0.028
+    [INFO RSZ-0034] Found 713 slew violations.
+
+Setup repair took 440 s, legalization and the incremental global route passed this time (the try on the
+first pass's database had stopped with ``GRT-0232 Routing congestion too high``), and 2,257 cells were new
+or moved, with 2,661 nets to route again. Detailed routing then stopped on wires that the edit had left
+askew::
+
+    [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(3439.42, 1163.14) end=(3140.42, 1164.5),
+                     layer met3 on net m_pose_tdata[16]
+
+82 such wires were reported, on nets whose pins did not change, so the script's test for the nets to
+strip misses some that the repair reaches (a port net that a buffer now drives keeps its name and pins).
+The stage is committed as it stands (``make eco``), and is not part of ``make final`` or the sign-off
+above.

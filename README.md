@@ -22,8 +22,9 @@ full size. Nothing is signed off. The second full pass (run C, flow settings of 
 which later commits leave unchanged) placed within 0.33 ns of the 81 MHz period, routed to 586 router
 violations in 8 rounds, and went through the whole `signoff run signoff/ersa_fpe.toml --record` in both
 modes `func` and `shift` (figures in `runs/signoff.csv`, record in `runs/route_second.rst`). The block is
-one flat level, so no hierarchy is timed apart. The items that fail stand in `signoff/pending` with their
-figures. CI (`.ci/run`) passed on a clean clone of a74bce0 in 535 s.
+one flat level, so no hierarchy is timed apart. That run ended `SIGNOFF FAIL`: 20 groups passed, and
+size, rtl and the pending list's own check failed because the list at its start still held the first
+pass's rows. Every item that fails now stands in `signoff/pending` with the run's figure and cause. CI (`.ci/run`) passed on a clean clone of a74bce0 in 535 s.
 
 The RTL is not frozen. The routed setup misses by 2.67 ns on paths that cross the die in one cycle: the
 sequencer's microinstruction into a lane's operand read, through the operand exchange into another lane's
@@ -60,7 +61,8 @@ to be registered in the RTL first, and the freeze follows that change.
 | Clocks (sign-off) | clock slew 150 ps at tt | 182.9 ps (1,722 pins over) | `signoff` clocks, run C |
 | Power, IR drop | drop at most 3% per rail, fed at both ends of every met5 strap | 158 mW on the workload; drop 0.52% (9.4 mV) | `signoff` power and ir, run C |
 | Grid, placement, macros, parasitics, corners, sdc, constrained, exceptions | pass | pass | `signoff`, run C |
-| DRC, LVS | pass | see `signoff/pending` | `signoff`, run C |
+| LVS | pass | 63 shorts from the router's violations; 11 of 12 items pass | `signoff` lvs, run C |
+| DRC | pass | 122 m1.2 and 25 m2.2 spacing errors, 2 m1.7 areas, at the router's violations | `signoff` drc, run C |
 | 84.375 MHz ECO | setup met, hold met at ss and ff, at most 3% of instances | not run | |
 
 ## What is open
