@@ -155,7 +155,7 @@ askew::
     [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(3439.42, 1163.14) end=(3140.42, 1164.5),
                      layer met3 on net m_pose_tdata[16]
 
-82 such wires were reported, on nets whose pins did not change, so the script's test for the nets to
-strip misses some that the repair reaches (a port net that a buffer now drives keeps its name and pins).
+82 such wires were reported. The script strips the wires of nets whose pins changed or moved, so the
+askew ones belong to nets that this test misses; which edit bends them has not been found yet.
 The stage is committed as it stands (``make eco``), and is not part of ``make final`` or the sign-off
 above.
