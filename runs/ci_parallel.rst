@@ -35,3 +35,6 @@ On a74bce0 (the timing RTL, the ROM spread, density 0.6) a fresh clone passed in
 priority, beside detailed routing on 8 threads and a clock-tree run on 6. The flow through global
 placement took 239 s, mutants 332 s (27 of 30, 17 of 20) and coverage 30 s. The starting utilization
 reads 46.56% against the planned 46% within one point.
+
+On 1153939 (sign-off rows, records and the ECO target after the routed pass) a fresh clone passed in
+442 s, beside the end of the sign-off run's DRC deck.

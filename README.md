@@ -102,6 +102,7 @@ and the sky130A kit in `$PDK_ROOT` (sky130_fd_sc_hd and sky130_sram_macros). The
 | `make lint` | Verilator lint of the RTL |
 | `make ucode` / `make cases` | regenerate the microcode ROM / the bench's cases from the model |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | flow stages, results under `build/flow/results/sky130hd/ersa_fpe/base` |
+| `make eco` | repair on the routed database in the variant folder `eco` (stops in detailed routing, `runs/route_second.rst`) |
 | `make views` | hand-off views (GDS, DEF, LEF, Liberty per corner, netlist, SPEF, SDC) under `build/views` |
 | `make power-sources` | the IR check's feed points, `signoff/power_sources.toml`, from the floorplan database |
 | `make place-report` | placed timing at both periods, congestion estimate, `runs/img/placed.png` |

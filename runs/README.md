@@ -2,7 +2,8 @@
 
 One row a run that decided something. Figures at ss_100C_1v60 with 5% OCV and the setup uncertainty, ideal
 clocks before the tree. "Tree" is the commit, or the working tree where a run was made before its inputs
-were committed.
+were committed. `signoff.csv` holds the figures of the last whole sign-off run, as written by
+`signoff run signoff/ersa_fpe.toml --record` (run C, a74bce0).
 
 | Run | Tree | Stage reached | Period (ns) | WNS (ns) | TNS (ns) | Hold (ns) | Overflow | DRC | Cells | Std-cell area (um2) | Record |
 |---|---|---|---|---|---|---|---|---|---|---|---|
@@ -37,3 +38,4 @@ were committed.
 | run B, routing | 1037b7f placement | global routing without overflow; detailed routing stopped after round 1 (80,863 violations) | 12.345 | | | | 0 | 80,863 | | | route_second.rst |
 | global route, met1 0.7 and met2 0.4 kept back | run C's database | stopped: 22,588 overflow after 20 rounds | | | | | 22,588 | | | | route_second.rst |
 | run C, routed | a74bce0 | 8 rounds of detailed routing, fill, GDS; whole sign-off run | 12.345 | -2.674 (signoff, func, ss) | | met | 0 | 586 | 117,570 (sign-off count) | | route_second.rst |
+| CI, clean clone | 1153939 | all CI steps pass, 442 s | | | | | | | | | ci_parallel.rst |
