@@ -24,7 +24,8 @@ violations in 8 rounds, and went through the whole `signoff run signoff/ersa_fpe
 modes `func` and `shift` (figures in `runs/signoff.csv`, record in `runs/route_second.rst`). The block is
 one flat level, so no hierarchy is timed apart. That run ended `SIGNOFF FAIL`: 20 groups passed, and
 size, rtl and the pending list's own check failed because the list at its start still held the first
-pass's rows. Every item that fails now stands in `signoff/pending` with the run's figure and cause. CI (`.ci/run`) passed on a clean clone of a74bce0 in 535 s.
+pass's rows. Every item that fails now stands in `signoff/pending` with the run's figure and cause. CI (`.ci/run`) passed on a clean clone of 1153939 in 442 s (on a74bce0, the
+commit of the runs, in 535 s).
 
 The RTL is not frozen. The routed setup misses by 2.67 ns on paths that cross the die in one cycle: the
 sequencer's microinstruction into a lane's operand read, through the operand exchange into another lane's
