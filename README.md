@@ -22,10 +22,11 @@ full size. Nothing is signed off. The second full pass (run C, flow settings of 
 which later commits leave unchanged) placed within 0.33 ns of the 81 MHz period, routed to 586 router
 violations in 8 rounds, and went through the whole `signoff run signoff/ersa_fpe.toml --record` in both
 modes `func` and `shift` (figures in `runs/signoff.csv`, record in `runs/route_second.rst`). The block is
-one flat level, so no hierarchy is timed apart. That run ended `SIGNOFF FAIL`: 20 groups passed, and
-size, rtl and the pending list's own check failed because the list at its start still held the first
-pass's rows. Every item that fails now stands in `signoff/pending` with the run's figure and cause. CI (`.ci/run`) passed on a clean clone of 1153939 in 442 s (on a74bce0, the
-commit of the runs, in 535 s).
+one flat level, so no hierarchy is timed apart. That run ended `SIGNOFF FAIL`: 20 groups passed,
+size and rtl failed without a pending row, and the pending list's own check failed on a stale row of the
+first pass. Every item that fails now stands in `signoff/pending` with the run's figure and cause; the
+run was not repeated with the new list. CI (`.ci/run`) passed on a clean clone of 1153939 in 442 s (on
+a74bce0, the commit of the runs, in 535 s).
 
 The RTL is not frozen. The routed setup misses by 2.67 ns on paths that cross the die in one cycle: the
 sequencer's microinstruction into a lane's operand read, through the operand exchange into another lane's
@@ -45,7 +46,7 @@ to be registered in the RTL first, and the freeze follows that change.
 | No unknown control output after reset | four-state simulation | passes, fails on the broken copy | `make reset-check`, CI at a74bce0 |
 | Constraints, taps (early) | clean | lock, sdc, constrained, exceptions and placement pass | `signoff --early` on the first global placement, CI at a74bce0 |
 | Floorplan and scan targets | plan's rows, channels, pins, nine chains | all pass (chains 8 x 1,408-1,409 on clk, 296 on pclk) | `make check-floorplan`, CI at a74bce0 |
-| Scan flush | every chain shifts | 9 of 9 chains, 11,561 flops | `make scan-flush`, CI at a74bce0 |
+| Scan flush | every chain shifts | 9 of 9 chains, 11,561 flops, placed and final databases | `make scan-flush`, CI at a74bce0 and run C's final database |
 | Cells | about 38,000 | 124,527 at synthesis (757,623 um2); 117,570 by sign-off's count | run C; `signoff` size fails against the lock's 76,000 |
 | Starting utilization, aspect | 46%, 2:1 | 46.56%, 2.00:1 | `make utilization`, CI at a74bce0 |
 | Placed setup at ss, 12.345 ns | WNS about -0.6 ns or better | -0.331 ns (TNS -21.5) | run C (`runs/placed_merged.rst`) |
