@@ -79,7 +79,8 @@ to be registered in the RTL first, and the freeze follows that change.
   keeping back 0.5 of met1 and 0.3 of met2 fits without overflow and moves a fifth of the met1 demand up,
   and is the next change (`runs/route_second.rst`).
 - Antennas (171 nets), slew (3,905 pins at ss) and clock slew at tt (1,722 pins) wait for a repair on the
-  routed database, which the ECO stage is to script. The ECO stage is not written yet.
+  routed database. The ECO stage (`make eco`) is written, but its first try stops in detailed routing on
+  askew wires (`runs/route_second.rst`).
 - Clock skew is 0.750 ns at ss against the 0.30 ns that `make clock-report` holds; `u_cbuf0` is clocked
   0.48 ns after its launch registers.
 - The final netlist's moment bank registers are named differently from the RTL, which fails sign-off's
