@@ -116,7 +116,11 @@ Sign-off on the final database
 
 The run took 39 minutes, most of it the kit's DRC deck (2,345 s). It read the pending list of the first
 pass, so size and rtl were failures off the list and the record row was stale; ``signoff/pending`` now
-lists every item with this run's figure. The run was not repeated with the new list.
+lists every item with this run's figure. Run again with that list on the same database (``signoff run
+signoff/ersa_fpe.toml --record -j 14``, 42 minutes), the verdict is::
+
+    SIGNOFF OPEN ersa_fpe (not signed off): 20 passed; open: size, rtl, routing, antenna, drc, lvs, slack,
+          clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
 
 Power on the workload is 158 mW and the static drop 0.52% (9.4 mV) on either rail, fed at the 62 ends of
 the met5 straps. Hold passes at every corner in both modes, and so does setup in ``shift``.

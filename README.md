@@ -22,10 +22,10 @@ full size. Nothing is signed off. The second full pass (run C, flow settings of 
 which later commits leave unchanged) placed within 0.33 ns of the 81 MHz period, routed to 586 router
 violations in 8 rounds, and went through the whole `signoff run signoff/ersa_fpe.toml --record` in both
 modes `func` and `shift` (figures in `runs/signoff.csv`, record in `runs/route_second.rst`). The block is
-one flat level, so no hierarchy is timed apart. That run ended `SIGNOFF FAIL`: 20 groups passed,
-size and rtl failed without a pending row, and the pending list's own check failed on a stale row of the
-first pass. Every item that fails now stands in `signoff/pending` with the run's figure and cause; the
-run was not repeated with the new list. CI (`.ci/run`) passed on a clean clone of 1153939 in 442 s (on
+one flat level, so no hierarchy is timed apart. The first such run ended `SIGNOFF FAIL`
+(size and rtl without a pending row, and a stale row of the first pass). With every failing item listed
+in `signoff/pending`, the same run on the same database ends `SIGNOFF OPEN`: 20 groups pass, and size,
+rtl, routing, antenna, drc, lvs, slack, clocks and electrical are open. CI (`.ci/run`) passed on a clean clone of 1153939 in 442 s (on
 a74bce0, the commit of the runs, in 535 s).
 
 The RTL is not frozen. The routed setup misses by 2.67 ns on paths that cross the die in one cycle: the
