@@ -5,7 +5,9 @@
 // t+2, accumulates in t+3 and writes a saturated window of the accumulator back in
 // t+4. The accumulate loop is only the add back into ACC. E is read and written in
 // the accumulate cycle, and reciprocal results from the shared unit are written
-// beside the lane writeback.
+// beside the lane writeback. The lane keeps its own copy of the sequencer's issue
+// register, loaded from uinst_next, so that the instruction leaves a flop beside the
+// register file; the copy equals the sequencer's uinst in every cycle.
 module mac_lane
   import fpe_pkg::*;
 #(
@@ -13,9 +15,9 @@ module mac_lane
 ) (
   input  logic          clk,
   input  logic          rst_n,
-  // verilator lint_off UNUSEDSIGNAL
-  input  uinst_t        uinst,
-  // verilator lint_on UNUSEDSIGNAL
+  input  uinst_t        uinst_next,
+  output logic [3:0]    uinst_asel,
+  output logic [1:0]    uinst_rlane,
   input  logic [DW-1:0] in_word,
   output logic [DW-1:0] rf_read_a,
   input  logic [DW-1:0] operand_a,
@@ -54,6 +56,23 @@ module mac_lane
     logic              use_e;
     logic signed [7:0] biased;
   } stage_shift_t;
+
+  // Issue register copy
+  // verilator lint_off UNUSEDSIGNAL
+  uinst_t uinst;
+  // verilator lint_on UNUSEDSIGNAL
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      uinst <= '0;
+    end
+    else begin
+      uinst <= uinst_next;
+    end
+  end
+
+  assign uinst_asel = uinst.asel;
+  assign uinst_rlane = uinst.rlane;
 
   // Register file
   logic [DW-1:0]      registers [RF_DEPTH];

@@ -568,8 +568,8 @@ module moment_accumulator
   logic [9:0]         bank_count [SIDES];
   logic signed [20:0] bank_x [SIDES];
   logic signed [20:0] bank_y [SIDES];
-  logic [DW-1:0]      bank_xx [SIDES];
-  logic [DW-1:0]      bank_yy [SIDES];
+  logic [SIDES-1:0][DW-1:0] bank_xx;  // packed, so that synthesis keeps one register per bit under its own name
+  logic [SIDES-1:0][DW-1:0] bank_yy;
   logic [DW-1:0]      bank_xy [SIDES];
   logic [4:0]         bank_exp [SIDES];
   logic [10:0]        bank_origin_x;

@@ -1,9 +1,14 @@
 // Operand A exchange between lanes and reciprocal operand selection
+//
+// Each destination lane's word is selected by that lane's copy of uinst.asel, and the
+// reciprocal operand by lane 0's copy of uinst.rlane; every copy equals the sequencer's
+// uinst in every cycle.
 module operand_exchange
   import fpe_pkg::*;
 (
   // verilator lint_off UNUSEDSIGNAL
-  input  uinst_t              uinst,
+  input  logic [LANES*4-1:0]  lane_asel,
+  input  logic [LANES*2-1:0]  lane_rlane,
   // verilator lint_on UNUSEDSIGNAL
   input  logic [LANES*DW-1:0] rf_read_a,
   output logic [LANES*DW-1:0] operand_a,
@@ -23,10 +28,13 @@ module operand_exchange
     logic [1:0]        distance;
     logic [LANE_W-1:0] source;
 
-    assign distance = uinst.asel[1:0];
+    logic [2:0]        asel;
+
+    assign asel = lane_asel[lane*4 +: 3];
+    assign distance = asel[1:0];
 
     always_comb begin
-      if (uinst.asel[2]) begin
+      if (asel[2]) begin
         source = LANE_W'(int'(distance) % LANES);
       end
       else begin
@@ -37,6 +45,6 @@ module operand_exchange
     assign operand_a[lane*DW +: DW] = lane_word[source];
   end
 
-  assign rcp_operand = lane_word[int'(uinst.rlane) % LANES];
+  assign rcp_operand = lane_word[int'(lane_rlane[1:0]) % LANES];
 
 endmodule

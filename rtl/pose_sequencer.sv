@@ -4,9 +4,10 @@
 // a cycle into the uinst register until END. The next address comes from the fetched
 // instruction's own sq field and addresses the ROM in the same cycle, so loops and calls
 // take no extra cycle. Each lane's input word is selected in the fetch cycle and
-// registered beside uinst. The lane
-// clock runs while any issued instruction or reciprocal result can still reach a
-// lane register.
+// registered beside uinst. The issue register's next value leaves on uinst_next, so
+// that each lane and the exchange load their own copy of it beside their logic. The
+// lane clock runs while the sequencer fetches and while any issued instruction or
+// reciprocal result can still reach a lane register.
 module pose_sequencer
   import fpe_pkg::*;
 (
@@ -16,7 +17,7 @@ module pose_sequencer
   input  logic [4*DW-1:0]        intrinsics,
   input  logic                   mom_valid,
   input  logic [LANES*9*DW-1:0]  mom_bank,
-  output uinst_t                 uinst,
+  output uinst_t                 uinst_next,
   output logic [LANES*DW-1:0]    in_data,
   output logic                   rcp_start,
   output logic                   rcp_func,
@@ -54,30 +55,30 @@ module pose_sequencer
   logic [UADDR_W-1:0] pc_next;
   logic [UADDR_W-1:0] fetch_addr;
   uinst_t             rom_word;
+  uinst_t             rom_first;
+  logic [3:0]         rom_in_index;
+  logic [3:0]         rom_first_in_index;
   uinst_t             fetched;
+  logic [3:0]         in_index;
 
   // The ROM is read with the address that pc takes next, and its word is registered beside pc, so the
   // fetched instruction leaves a flop instead of the ROM's decode. fetched equals ROM[pc] whenever the
-  // sequencer is running; while it is idle the word is not used.
-  always_comb begin
-    if (mom_valid) begin
-      fetch_addr = '0;
-    end
-    else if (running) begin
-      fetch_addr = pc_next;
-    end
-    else begin
-      fetch_addr = pc;
-    end
-  end
+  // sequencer is running; while it is idle the word is not used. At mom_valid the word at address 0
+  // comes from the ROM's constant first-word output, so that mom_valid only selects at the register.
+  // in_index is the fetched word's input-word index, which the ROM gives beside each word.
+  assign fetch_addr = running ? pc_next : pc;
 
   pose_ucode_rom u_rom (
-    .addr(fetch_addr),
-    .data(rom_word)
+    .addr          (fetch_addr),
+    .data          (rom_word),
+    .in_index      (rom_in_index),
+    .first         (rom_first),
+    .first_in_index(rom_first_in_index)
   );
 
   always_ff @(posedge clk) begin
-    fetched <= rom_word;
+    fetched <= mom_valid ? rom_first : rom_word;
+    in_index <= mom_valid ? rom_first_in_index : rom_in_index;
   end
 
   assign pc_step = pc + 1'b1;
@@ -152,11 +153,9 @@ module pose_sequencer
     end
   end
 
-  // Input words: bank 0 to 8, intrinsics 9 to 12, lane index 13, zero 14 and 15
-  logic [3:0]          in_index;
+  // Input words: bank 0 to 8, intrinsics 9 to 12, lane index 13, zero 14 and 15. in_index
+  // equals (fetched.asel == ASEL_IN) ? fetched.srca[3:0] : fetched.srcb[3:0].
   logic [LANES*DW-1:0] in_next;
-
-  assign in_index = (fetched.asel == ASEL_IN) ? fetched.srca[3:0] : fetched.srcb[3:0];
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_input
     logic [DW-1:0] words [IN_WORDS];
@@ -184,8 +183,13 @@ module pose_sequencer
     end
   end
 
-  // Issue
-  logic issuing;
+  // Issue. Of the sequencer's own uinst only sq is read here; the lanes and the exchange read their copies.
+  // verilator lint_off UNUSEDSIGNAL
+  uinst_t uinst;
+  // verilator lint_on UNUSEDSIGNAL
+  logic   issuing;
+
+  assign uinst_next = running ? fetched : '0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -196,7 +200,7 @@ module pose_sequencer
       rcp_tag <= '0;
     end
     else begin
-      uinst <= running ? fetched : '0;
+      uinst <= uinst_next;
       issuing <= running;
       rcp_start <= running & ((fetched.op == OP_RCP) | (fetched.op == OP_RSQ));
       if (running) begin
@@ -245,7 +249,9 @@ module pose_sequencer
     end
   end
 
-  assign lanes_clk_en = issuing | (drain != '0) | (rcp_pending != '0);
+  // running opens the lane clock for the edge that loads the first instruction into the lanes' copies
+  // of uinst; those copies then equal uinst in every cycle.
+  assign lanes_clk_en = running | issuing | (drain != '0) | (rcp_pending != '0);
   assign done = ending & (drain == '0) & (rcp_pending == '0);
   assign busy = running | issuing | ending;
 

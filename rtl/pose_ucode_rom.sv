@@ -4,1000 +4,1007 @@ module pose_ucode_rom
   import fpe_pkg::*;
 (
   input  logic [UADDR_W-1:0] addr,
-  output uinst_t             data
+  output uinst_t             data,
+  output logic [3:0]         in_index,
+  output uinst_t             first,
+  output logic [3:0]         first_in_index
 );
+
+  // The word at address 0 and its input-word index, as constants
+  assign first = uinst_t'(60'h191a00b80000000);
+  assign first_in_index = 4'd3;
 
   always_comb begin
     case (addr)
-      10'd0: data = uinst_t'(60'h191a00b80000000);
-      10'd1: data = uinst_t'(60'h292208b80000000);
-      10'd2: data = uinst_t'(60'h480000000000000);
-      10'd3: data = uinst_t'(60'h190208b14000000);
-      10'd4: data = uinst_t'(60'h000000000000000);
-      10'd5: data = uinst_t'(60'h000000000000000);
-      10'd6: data = uinst_t'(60'h500000004002000);
-      10'd7: data = uinst_t'(60'h500000004024000);
-      10'd8: data = uinst_t'(60'h500000004048000);
-      10'd9: data = uinst_t'(60'h500000004070000);
-      10'd10: data = uinst_t'(60'h000000000000000);
-      10'd11: data = uinst_t'(60'h000000000000000);
-      10'd12: data = uinst_t'(60'h000000000000000);
-      10'd13: data = uinst_t'(60'h000000000000000);
-      10'd14: data = uinst_t'(60'h000000000000000);
-      10'd15: data = uinst_t'(60'h000000000000000);
-      10'd16: data = uinst_t'(60'h000000000000000);
-      10'd17: data = uinst_t'(60'h000000000000000);
-      10'd18: data = uinst_t'(60'h000000000000000);
-      10'd19: data = uinst_t'(60'h000000000000000);
-      10'd20: data = uinst_t'(60'h000000000000000);
-      10'd21: data = uinst_t'(60'h000000000000000);
-      10'd22: data = uinst_t'(60'h000000000000000);
-      10'd23: data = uinst_t'(60'h191817580000000);
-      10'd24: data = uinst_t'(60'h39201f588000000);
-      10'd25: data = uinst_t'(60'h19281f50c000000);
-      10'd26: data = uinst_t'(60'h480000000000000);
-      10'd27: data = uinst_t'(60'h502800018002000);
-      10'd28: data = uinst_t'(60'h502800018024000);
-      10'd29: data = uinst_t'(60'h502800018048000);
-      10'd30: data = uinst_t'(60'h502800018070000);
-      10'd31: data = uinst_t'(60'h101020b00000000);
-      10'd32: data = uinst_t'(60'h201838b10000000);
-      10'd33: data = uinst_t'(60'h000000000000000);
-      10'd34: data = uinst_t'(60'h000000000000000);
-      10'd35: data = uinst_t'(60'h000000000000000);
-      10'd36: data = uinst_t'(60'h000000000000000);
-      10'd37: data = uinst_t'(60'h000000000000000);
-      10'd38: data = uinst_t'(60'h000000000000000);
-      10'd39: data = uinst_t'(60'h000000000000000);
-      10'd40: data = uinst_t'(60'h000000000000000);
-      10'd41: data = uinst_t'(60'h000000000000000);
-      10'd42: data = uinst_t'(60'h000000000000000);
-      10'd43: data = uinst_t'(60'h000000000000000);
-      10'd44: data = uinst_t'(60'h19086fa9c000000);
-      10'd45: data = uinst_t'(60'h19106faa0000000);
-      10'd46: data = uinst_t'(60'h480000000000000);
-      10'd47: data = uinst_t'(60'h602000024002000);
-      10'd48: data = uinst_t'(60'h602000024024000);
-      10'd49: data = uinst_t'(60'h602000024048000);
-      10'd50: data = uinst_t'(60'h602000024070000);
-      10'd51: data = uinst_t'(60'h000000000000000);
-      10'd52: data = uinst_t'(60'h000000000000000);
-      10'd53: data = uinst_t'(60'h000000000000000);
-      10'd54: data = uinst_t'(60'h000000000000000);
-      10'd55: data = uinst_t'(60'h000000000000000);
-      10'd56: data = uinst_t'(60'h000000000000000);
-      10'd57: data = uinst_t'(60'h000000000000000);
-      10'd58: data = uinst_t'(60'h000000000000000);
-      10'd59: data = uinst_t'(60'h000000000000000);
-      10'd60: data = uinst_t'(60'h000000000000000);
-      10'd61: data = uinst_t'(60'h000000000000000);
-      10'd62: data = uinst_t'(60'h000000000000000);
-      10'd63: data = uinst_t'(60'h000000000000000);
-      10'd64: data = uinst_t'(60'h10109faa8000000);
-      10'd65: data = uinst_t'(60'h10189faac000000);
-      10'd66: data = uinst_t'(60'h480000000000000);
-      10'd67: data = uinst_t'(60'h000000000000000);
-      10'd68: data = uinst_t'(60'h180200b80000000);
-      10'd69: data = uinst_t'(60'h2804a8bb0000000);
-      10'd70: data = uinst_t'(60'h180200b80000000);
-      10'd71: data = uinst_t'(60'h3804a8bb4000000);
-      10'd72: data = uinst_t'(60'h000000000000000);
-      10'd73: data = uinst_t'(60'h000000000000000);
-      10'd74: data = uinst_t'(60'h1800c0b80000000);
-      10'd75: data = uinst_t'(60'h2050c0b80000000);
-      10'd76: data = uinst_t'(60'h2058d8bb8000000);
-      10'd77: data = uinst_t'(60'h1058c0b80000000);
-      10'd78: data = uinst_t'(60'h2800d0b80000000);
-      10'd79: data = uinst_t'(60'h3050d8bbc000000);
-      10'd80: data = uinst_t'(60'h000000000000000);
-      10'd81: data = uinst_t'(60'h000000000000000);
-      10'd82: data = uinst_t'(60'h000000000000000);
-      10'd83: data = uinst_t'(60'h000000000000000);
-      10'd84: data = uinst_t'(60'h1378e0b00000000);
-      10'd85: data = uinst_t'(60'h3370f8b48000000);
-      10'd86: data = uinst_t'(60'h1038f0b00000000);
-      10'd87: data = uinst_t'(60'h3040e8b40000000);
-      10'd88: data = uinst_t'(60'h000000000000000);
-      10'd89: data = uinst_t'(60'h000000000000000);
-      10'd90: data = uinst_t'(60'h50900004c002000);
-      10'd91: data = uinst_t'(60'h50900004c024000);
-      10'd92: data = uinst_t'(60'h50900004c048000);
-      10'd93: data = uinst_t'(60'h50900004c070000);
-      10'd94: data = uinst_t'(60'h138200b00000000);
-      10'd95: data = uinst_t'(60'h337870b00000000);
-      10'd96: data = uinst_t'(60'h237088b44000000);
-      10'd97: data = uinst_t'(60'h000000000000000);
-      10'd98: data = uinst_t'(60'h000000000000000);
-      10'd99: data = uinst_t'(60'h000000000000000);
-      10'd100: data = uinst_t'(60'h000000000000000);
-      10'd101: data = uinst_t'(60'h000000000000000);
-      10'd102: data = uinst_t'(60'h000000000000000);
-      10'd103: data = uinst_t'(60'h000000000000000);
-      10'd104: data = uinst_t'(60'h000000000000000);
-      10'd105: data = uinst_t'(60'h000000000000000);
-      10'd106: data = uinst_t'(60'h000000000000000);
-      10'd107: data = uinst_t'(60'h10893f5d0000000);
-      10'd108: data = uinst_t'(60'h480000000000000);
-      10'd109: data = uinst_t'(60'h000000000000000);
-      10'd110: data = uinst_t'(60'h000000000000000);
-      10'd111: data = uinst_t'(60'h103a10a80000000);
-      10'd112: data = uinst_t'(60'h20a0e8ad4000000);
-      10'd113: data = uinst_t'(60'h104210a80000000);
-      10'd114: data = uinst_t'(60'h20a0f8ad8000000);
-      10'd115: data = uinst_t'(60'h000000000000000);
-      10'd116: data = uinst_t'(60'h193a00580000000);
-      10'd117: data = uinst_t'(60'h24aa38588000000);
-      10'd118: data = uinst_t'(60'h11aa00b00000000);
-      10'd119: data = uinst_t'(60'h32aa08b5c000000);
-      10'd120: data = uinst_t'(60'h11b200b00000000);
-      10'd121: data = uinst_t'(60'h32b208b60000000);
-      10'd122: data = uinst_t'(60'h194200580000000);
-      10'd123: data = uinst_t'(60'h24b2385b0000000);
-      10'd124: data = uinst_t'(60'h000000000000000);
-      10'd125: data = uinst_t'(60'h10bd70b80000000);
-      10'd126: data = uinst_t'(60'h20c588be4000000);
-      10'd127: data = uinst_t'(60'h000000000000000);
-      10'd128: data = uinst_t'(60'h000000000000000);
-      10'd129: data = uinst_t'(60'h000000000000000);
-      10'd130: data = uinst_t'(60'h000000000000000);
-      10'd131: data = uinst_t'(60'h14ca00b00000000);
-      10'd132: data = uinst_t'(60'h26ca08b68000000);
-      10'd133: data = uinst_t'(60'h000000000000000);
-      10'd134: data = uinst_t'(60'h000000000000000);
-      10'd135: data = uinst_t'(60'h000000000000000);
-      10'd136: data = uinst_t'(60'h000000000000000);
-      10'd137: data = uinst_t'(60'h50d00006c01e000);
-      10'd138: data = uinst_t'(60'h000000000000000);
-      10'd139: data = uinst_t'(60'h000000000000000);
-      10'd140: data = uinst_t'(60'h000000000000000);
-      10'd141: data = uinst_t'(60'h000000000000000);
-      10'd142: data = uinst_t'(60'h000000000000000);
-      10'd143: data = uinst_t'(60'h000000000000000);
-      10'd144: data = uinst_t'(60'h000000000000000);
-      10'd145: data = uinst_t'(60'h000000000000000);
-      10'd146: data = uinst_t'(60'h000000000000000);
-      10'd147: data = uinst_t'(60'h000000000000000);
-      10'd148: data = uinst_t'(60'h000000000000000);
-      10'd149: data = uinst_t'(60'h000000000000000);
-      10'd150: data = uinst_t'(60'h000000000000000);
-      10'd151: data = uinst_t'(60'h10b9bf6f0000000);
-      10'd152: data = uinst_t'(60'h10c1bf6f4000000);
-      10'd153: data = uinst_t'(60'h480000000000000);
-      10'd154: data = uinst_t'(60'h000000000000000);
-      10'd155: data = uinst_t'(60'h000000000000000);
-      10'd156: data = uinst_t'(60'h000000000000000);
-      10'd157: data = uinst_t'(60'h11e1d0a00000000);
-      10'd158: data = uinst_t'(60'h31e9c8a78000000);
-      10'd159: data = uinst_t'(60'h13e9c0a00000000);
-      10'd160: data = uinst_t'(60'h33e1d0a00000000);
-      10'd161: data = uinst_t'(60'h21e9c0a00000000);
-      10'd162: data = uinst_t'(60'h31e1d8a00000000);
-      10'd163: data = uinst_t'(60'h50f00000401e000);
-      10'd164: data = uinst_t'(60'h12e9c0a00000000);
-      10'd165: data = uinst_t'(60'h32e1d8a7c000000);
-      10'd166: data = uinst_t'(60'h000000000000000);
-      10'd167: data = uinst_t'(60'h000000000000000);
-      10'd168: data = uinst_t'(60'h000000000000000);
-      10'd169: data = uinst_t'(60'h000000000000000);
-      10'd170: data = uinst_t'(60'h000000000000000);
-      10'd171: data = uinst_t'(60'h000000000000000);
-      10'd172: data = uinst_t'(60'h000000000000000);
-      10'd173: data = uinst_t'(60'h000000000000000);
-      10'd174: data = uinst_t'(60'h000000000000000);
-      10'd175: data = uinst_t'(60'h000000000000000);
-      10'd176: data = uinst_t'(60'h000000000000000);
-      10'd177: data = uinst_t'(60'h15f81f614000000);
-      10'd178: data = uinst_t'(60'h14001f618000000);
-      10'd179: data = uinst_t'(60'h480000000000000);
-      10'd180: data = uinst_t'(60'h000000000000000);
-      10'd181: data = uinst_t'(60'h180220b00000000);
-      10'd182: data = uinst_t'(60'h202a10b00000000);
-      10'd183: data = uinst_t'(60'h203218b10000000);
-      10'd184: data = uinst_t'(60'h16ba20b00000000);
-      10'd185: data = uinst_t'(60'h26b860b00000000);
-      10'd186: data = uinst_t'(60'h37ba20b00000000);
-      10'd187: data = uinst_t'(60'h37b858b28000000);
-      10'd188: data = uinst_t'(60'h180040b00000000);
-      10'd189: data = uinst_t'(60'h202ad0b00000000);
-      10'd190: data = uinst_t'(60'h3032e8b4c000000);
-      10'd191: data = uinst_t'(60'h16c220b00000000);
-      10'd192: data = uinst_t'(60'h26c060b00000000);
-      10'd193: data = uinst_t'(60'h37c220b00000000);
-      10'd194: data = uinst_t'(60'h37c058b48000000);
-      10'd195: data = uinst_t'(60'h509800020002000);
-      10'd196: data = uinst_t'(60'h509800020024000);
-      10'd197: data = uinst_t'(60'h509800020048000);
-      10'd198: data = uinst_t'(60'h101050b00000000);
-      10'd199: data = uinst_t'(60'h37ba20b00000000);
-      10'd200: data = uinst_t'(60'h37b858b0c000000);
-      10'd201: data = uinst_t'(60'h101060b00000000);
-      10'd202: data = uinst_t'(60'h26ba20b00000000);
-      10'd203: data = uinst_t'(60'h26b868b24000000);
-      10'd204: data = uinst_t'(60'h509800020070000);
-      10'd205: data = uinst_t'(60'h106050b00000000);
-      10'd206: data = uinst_t'(60'h37c220b00000000);
-      10'd207: data = uinst_t'(60'h37c058b34000000);
-      10'd208: data = uinst_t'(60'h101040b00000000);
-      10'd209: data = uinst_t'(60'h205218b2c000000);
-      10'd210: data = uinst_t'(60'h106060b00000000);
-      10'd211: data = uinst_t'(60'h26c220b00000000);
-      10'd212: data = uinst_t'(60'h26c068b40000000);
-      10'd213: data = uinst_t'(60'h106040b00000000);
-      10'd214: data = uinst_t'(60'h209218b44000000);
-      10'd215: data = uinst_t'(60'h105a00b00000000);
-      10'd216: data = uinst_t'(60'h201ad0b00000000);
-      10'd217: data = uinst_t'(60'h304ae8b1c000000);
-      10'd218: data = uinst_t'(60'h180040b00000000);
-      10'd219: data = uinst_t'(60'h202af0b00000000);
-      10'd220: data = uinst_t'(60'h303308b64000000);
-      10'd221: data = uinst_t'(60'h108a00b00000000);
-      10'd222: data = uinst_t'(60'h206ad0b00000000);
-      10'd223: data = uinst_t'(60'h3082e8b38000000);
-      10'd224: data = uinst_t'(60'h10388f6be080000);
-      10'd225: data = uinst_t'(60'h105a00b00000000);
-      10'd226: data = uinst_t'(60'h201af0b00000000);
-      10'd227: data = uinst_t'(60'h304b08b68000000);
-      10'd228: data = uinst_t'(60'h10708f6d2500000);
-      10'd229: data = uinst_t'(60'h480000000000000);
-      10'd230: data = uinst_t'(60'h50c800070002000);
-      10'd231: data = uinst_t'(60'h50c800070024000);
-      10'd232: data = uinst_t'(60'h50c800070048000);
-      10'd233: data = uinst_t'(60'h50c800070070000);
-      10'd234: data = uinst_t'(60'h108a00b00000000);
-      10'd235: data = uinst_t'(60'h206af0b00000000);
-      10'd236: data = uinst_t'(60'h308308b6c000000);
-      10'd237: data = uinst_t'(60'h000000000000000);
-      10'd238: data = uinst_t'(60'h000000000000000);
-      10'd239: data = uinst_t'(60'h000000000000000);
-      10'd240: data = uinst_t'(60'h000000000000000);
-      10'd241: data = uinst_t'(60'h180040b00000000);
-      10'd242: data = uinst_t'(60'h202b10b00000000);
-      10'd243: data = uinst_t'(60'h303328b7c000000);
-      10'd244: data = uinst_t'(60'h105a00b00000000);
-      10'd245: data = uinst_t'(60'h201b10b00000000);
-      10'd246: data = uinst_t'(60'h304b28b00000000);
-      10'd247: data = uinst_t'(60'h10d1cf6f6100000);
-      10'd248: data = uinst_t'(60'h10d9cf6fa580000);
-      10'd249: data = uinst_t'(60'h480000000000000);
-      10'd250: data = uinst_t'(60'h50f80005c002000);
-      10'd251: data = uinst_t'(60'h50f80005c024000);
-      10'd252: data = uinst_t'(60'h50f80005c048000);
-      10'd253: data = uinst_t'(60'h50f80005c070000);
-      10'd254: data = uinst_t'(60'h108a00b00000000);
-      10'd255: data = uinst_t'(60'h206b10b00000000);
-      10'd256: data = uinst_t'(60'h308328b04000000);
-      10'd257: data = uinst_t'(60'h000000000000000);
-      10'd258: data = uinst_t'(60'h000000000000000);
-      10'd259: data = uinst_t'(60'h000000000000000);
-      10'd260: data = uinst_t'(60'h000000000000000);
-      10'd261: data = uinst_t'(60'h180040b00000000);
-      10'd262: data = uinst_t'(60'h202b30b00000000);
-      10'd263: data = uinst_t'(60'h303348b60000000);
-      10'd264: data = uinst_t'(60'h105a00b00000000);
-      10'd265: data = uinst_t'(60'h201b30b00000000);
-      10'd266: data = uinst_t'(60'h304b48b30000000);
-      10'd267: data = uinst_t'(60'h10017f68a180000);
-      10'd268: data = uinst_t'(60'h10097f6aa600000);
-      10'd269: data = uinst_t'(60'h480000000000000);
-      10'd270: data = uinst_t'(60'h50c00004c002000);
-      10'd271: data = uinst_t'(60'h50c00004c024000);
-      10'd272: data = uinst_t'(60'h50c00004c048000);
-      10'd273: data = uinst_t'(60'h50c00004c070000);
-      10'd274: data = uinst_t'(60'h108a00b00000000);
-      10'd275: data = uinst_t'(60'h206b30b00000000);
-      10'd276: data = uinst_t'(60'h308348b48000000);
-      10'd277: data = uinst_t'(60'h000000000000000);
-      10'd278: data = uinst_t'(60'h000000000000000);
-      10'd279: data = uinst_t'(60'h000000000000000);
-      10'd280: data = uinst_t'(60'h000000000000000);
-      10'd281: data = uinst_t'(60'h180040b00000000);
-      10'd282: data = uinst_t'(60'h202b50b00000000);
-      10'd283: data = uinst_t'(60'h303368b20000000);
-      10'd284: data = uinst_t'(60'h105a00b00000000);
-      10'd285: data = uinst_t'(60'h201b50b00000000);
-      10'd286: data = uinst_t'(60'h304b68b38000000);
-      10'd287: data = uinst_t'(60'h10613f69e200000);
-      10'd288: data = uinst_t'(60'h10913f6be680000);
-      10'd289: data = uinst_t'(60'h480000000000000);
-      10'd290: data = uinst_t'(60'h504000064002000);
-      10'd291: data = uinst_t'(60'h504000064024000);
-      10'd292: data = uinst_t'(60'h504000064048000);
-      10'd293: data = uinst_t'(60'h504000064070000);
-      10'd294: data = uinst_t'(60'h108a00b00000000);
-      10'd295: data = uinst_t'(60'h206b50b00000000);
-      10'd296: data = uinst_t'(60'h308368b50000000);
-      10'd297: data = uinst_t'(60'h000000000000000);
-      10'd298: data = uinst_t'(60'h000000000000000);
-      10'd299: data = uinst_t'(60'h000000000000000);
-      10'd300: data = uinst_t'(60'h000000000000000);
-      10'd301: data = uinst_t'(60'h180040b00000000);
-      10'd302: data = uinst_t'(60'h202b70b00000000);
-      10'd303: data = uinst_t'(60'h303388b6c000000);
-      10'd304: data = uinst_t'(60'h105a00b00000000);
-      10'd305: data = uinst_t'(60'h201b70b00000000);
-      10'd306: data = uinst_t'(60'h304b88b70000000);
-      10'd307: data = uinst_t'(60'h10719f6ea280000);
-      10'd308: data = uinst_t'(60'h10a19f6f6700000);
-      10'd309: data = uinst_t'(60'h480000000000000);
-      10'd310: data = uinst_t'(60'h50d80007c002000);
-      10'd311: data = uinst_t'(60'h50d80007c024000);
-      10'd312: data = uinst_t'(60'h50d80007c048000);
-      10'd313: data = uinst_t'(60'h50d80007c070000);
-      10'd314: data = uinst_t'(60'h108a00b00000000);
-      10'd315: data = uinst_t'(60'h206b70b00000000);
-      10'd316: data = uinst_t'(60'h308388b78000000);
-      10'd317: data = uinst_t'(60'h000000000000000);
-      10'd318: data = uinst_t'(60'h000000000000000);
-      10'd319: data = uinst_t'(60'h000000000000000);
-      10'd320: data = uinst_t'(60'h000000000000000);
-      10'd321: data = uinst_t'(60'h180040b00000000);
-      10'd322: data = uinst_t'(60'h202b90b00000000);
-      10'd323: data = uinst_t'(60'h3033a8b04000000);
-      10'd324: data = uinst_t'(60'h105a00b00000000);
-      10'd325: data = uinst_t'(60'h201b90b00000000);
-      10'd326: data = uinst_t'(60'h304ba8b28000000);
-      10'd327: data = uinst_t'(60'h10e1ff682300000);
-      10'd328: data = uinst_t'(60'h10f1ff68a780000);
-      10'd329: data = uinst_t'(60'h480000000000000);
-      10'd330: data = uinst_t'(60'h500800060002000);
-      10'd331: data = uinst_t'(60'h500800060024000);
-      10'd332: data = uinst_t'(60'h500800060048000);
-      10'd333: data = uinst_t'(60'h500800060070000);
-      10'd334: data = uinst_t'(60'h108a00b00000000);
-      10'd335: data = uinst_t'(60'h206b90b00000000);
-      10'd336: data = uinst_t'(60'h3083a8b5c000000);
-      10'd337: data = uinst_t'(60'h194a08b08000000);
-      10'd338: data = uinst_t'(60'h195208b78000000);
-      10'd339: data = uinst_t'(60'h000000000000000);
-      10'd340: data = uinst_t'(60'h000000000000000);
-      10'd341: data = uinst_t'(60'h180040b00000000);
-      10'd342: data = uinst_t'(60'h202bb0b00000000);
-      10'd343: data = uinst_t'(60'h3033c8b3c000000);
-      10'd344: data = uinst_t'(60'h105a00b00000000);
-      10'd345: data = uinst_t'(60'h201bb0b00000000);
-      10'd346: data = uinst_t'(60'h304bc8b48000000);
-      10'd347: data = uinst_t'(60'h10518f69e380000);
-      10'd348: data = uinst_t'(60'h10b98f6b2800000);
-      10'd349: data = uinst_t'(60'h480000000000000);
-      10'd350: data = uinst_t'(60'h507800020002000);
-      10'd351: data = uinst_t'(60'h507800020024000);
-      10'd352: data = uinst_t'(60'h507800020048000);
-      10'd353: data = uinst_t'(60'h507800020070000);
-      10'd354: data = uinst_t'(60'h108a00b00000000);
-      10'd355: data = uinst_t'(60'h206bb0b00000000);
-      10'd356: data = uinst_t'(60'h3083c8b4c000000);
-      10'd357: data = uinst_t'(60'h000000000000000);
-      10'd358: data = uinst_t'(60'h000000000000000);
-      10'd359: data = uinst_t'(60'h000000000000000);
-      10'd360: data = uinst_t'(60'h102a90b00000000);
-      10'd361: data = uinst_t'(60'h202ac0b00000000);
-      10'd362: data = uinst_t'(60'h3032a0b00000000);
-      10'd363: data = uinst_t'(60'h2022b8b1c000000);
-      10'd364: data = uinst_t'(60'h180040b00000000);
-      10'd365: data = uinst_t'(60'h202bd0b00000000);
-      10'd366: data = uinst_t'(60'h3033e8b50000000);
-      10'd367: data = uinst_t'(60'h10908f6ba400000);
-      10'd368: data = uinst_t'(60'h10988f6ea880000);
-      10'd369: data = uinst_t'(60'h480000000000000);
-      10'd370: data = uinst_t'(60'h105a00b00000000);
-      10'd371: data = uinst_t'(60'h201bd0b00000000);
-      10'd372: data = uinst_t'(60'h304be8b64000000);
-      10'd373: data = uinst_t'(60'h50a00006c002000);
-      10'd374: data = uinst_t'(60'h50a00006c024000);
-      10'd375: data = uinst_t'(60'h50a00006c048000);
-      10'd376: data = uinst_t'(60'h50a00006c070000);
-      10'd377: data = uinst_t'(60'h108a00b00000000);
-      10'd378: data = uinst_t'(60'h206bd0b00000000);
-      10'd379: data = uinst_t'(60'h3083e8b74000000);
-      10'd380: data = uinst_t'(60'h000000000000000);
-      10'd381: data = uinst_t'(60'h000000000000000);
-      10'd382: data = uinst_t'(60'h000000000000000);
-      10'd383: data = uinst_t'(60'h101a90b00000000);
-      10'd384: data = uinst_t'(60'h201ac0b00000000);
-      10'd385: data = uinst_t'(60'h304aa0b00000000);
-      10'd386: data = uinst_t'(60'h205ab8b28000000);
-      10'd387: data = uinst_t'(60'h106a90b00000000);
-      10'd388: data = uinst_t'(60'h206ac0b00000000);
-      10'd389: data = uinst_t'(60'h3082a0b00000000);
-      10'd390: data = uinst_t'(60'h208ab8b60000000);
-      10'd391: data = uinst_t'(60'h10c9bf682480000);
-      10'd392: data = uinst_t'(60'h10e9bf6f2900000);
-      10'd393: data = uinst_t'(60'h480000000000000);
-      10'd394: data = uinst_t'(60'h50100007c006000);
-      10'd395: data = uinst_t'(60'h50f00007c058000);
-      10'd396: data = uinst_t'(60'h105210a80000000);
-      10'd397: data = uinst_t'(60'h395878ab0000000);
-      10'd398: data = uinst_t'(60'h10c210a80000000);
-      10'd399: data = uinst_t'(60'h396078abc000000);
-      10'd400: data = uinst_t'(60'h000000000000000);
-      10'd401: data = uinst_t'(60'h000000000000000);
-      10'd402: data = uinst_t'(60'h000000000000000);
-      10'd403: data = uinst_t'(60'h000000000000000);
-      10'd404: data = uinst_t'(60'h000000000000000);
-      10'd405: data = uinst_t'(60'h000000000000000);
-      10'd406: data = uinst_t'(60'h000000000000000);
-      10'd407: data = uinst_t'(60'h000000000000000);
-      10'd408: data = uinst_t'(60'h000000000000000);
-      10'd409: data = uinst_t'(60'h1801ff704000000);
-      10'd410: data = uinst_t'(60'h480000000000000);
-      10'd411: data = uinst_t'(60'h000000000000000);
-      10'd412: data = uinst_t'(60'h000000000000000);
-      10'd413: data = uinst_t'(60'h000000000000000);
-      10'd414: data = uinst_t'(60'h1408c89dc000000);
-      10'd415: data = uinst_t'(60'h1608f89b8000000);
-      10'd416: data = uinst_t'(60'h000000000000000);
-      10'd417: data = uinst_t'(60'h000000000000000);
-      10'd418: data = uinst_t'(60'h000000000000000);
-      10'd419: data = uinst_t'(60'h10bd70b00000000);
-      10'd420: data = uinst_t'(60'h2074e0b00000000);
-      10'd421: data = uinst_t'(60'h203c78b48000000);
-      10'd422: data = uinst_t'(60'h000000000000000);
-      10'd423: data = uinst_t'(60'h000000000000000);
-      10'd424: data = uinst_t'(60'h000000000000000);
-      10'd425: data = uinst_t'(60'h000000000000000);
-      10'd426: data = uinst_t'(60'h509000020002000);
-      10'd427: data = uinst_t'(60'h509000020024000);
-      10'd428: data = uinst_t'(60'h503800020058000);
-      10'd429: data = uinst_t'(60'h000000000000000);
-      10'd430: data = uinst_t'(60'h000000000000000);
-      10'd431: data = uinst_t'(60'h000000000000000);
-      10'd432: data = uinst_t'(60'h000000000000000);
-      10'd433: data = uinst_t'(60'h000000000000000);
-      10'd434: data = uinst_t'(60'h000000000000000);
-      10'd435: data = uinst_t'(60'h000000000000000);
-      10'd436: data = uinst_t'(60'h000000000000000);
-      10'd437: data = uinst_t'(60'h000000000000000);
-      10'd438: data = uinst_t'(60'h000000000000000);
-      10'd439: data = uinst_t'(60'h000000000000000);
-      10'd440: data = uinst_t'(60'h000000000000000);
-      10'd441: data = uinst_t'(60'h000000000000000);
-      10'd442: data = uinst_t'(60'h10b88f64c000000);
-      10'd443: data = uinst_t'(60'h10708f668000000);
-      10'd444: data = uinst_t'(60'h10388f650000000);
-      10'd445: data = uinst_t'(60'h480000000000000);
-      10'd446: data = uinst_t'(60'h000000000000000);
-      10'd447: data = uinst_t'(60'h109930b00000000);
-      10'd448: data = uinst_t'(60'h20d1a0b00000000);
-      10'd449: data = uinst_t'(60'h20a148b00000000);
-      10'd450: data = uinst_t'(60'h16d208a2c000000);
-      10'd451: data = uinst_t'(60'h169a08a24000000);
-      10'd452: data = uinst_t'(60'h000000000000000);
-      10'd453: data = uinst_t'(60'h000000000000000);
-      10'd454: data = uinst_t'(60'h600000064012000);
-      10'd455: data = uinst_t'(60'h600000064024000);
-      10'd456: data = uinst_t'(60'h600000064048000);
-      10'd457: data = uinst_t'(60'h000000000000000);
-      10'd458: data = uinst_t'(60'h000000000000000);
-      10'd459: data = uinst_t'(60'h000000000000000);
-      10'd460: data = uinst_t'(60'h000000000000000);
-      10'd461: data = uinst_t'(60'h000000000000000);
-      10'd462: data = uinst_t'(60'h000000000000000);
-      10'd463: data = uinst_t'(60'h000000000000000);
-      10'd464: data = uinst_t'(60'h000000000000000);
-      10'd465: data = uinst_t'(60'h000000000000000);
-      10'd466: data = uinst_t'(60'h000000000000000);
-      10'd467: data = uinst_t'(60'h000000000000000);
-      10'd468: data = uinst_t'(60'h000000000000000);
-      10'd469: data = uinst_t'(60'h000000000000000);
-      10'd470: data = uinst_t'(60'h10999faec000000);
-      10'd471: data = uinst_t'(60'h10d19faf0000000);
-      10'd472: data = uinst_t'(60'h10a19faf4000000);
-      10'd473: data = uinst_t'(60'h480000000000000);
-      10'd474: data = uinst_t'(60'h000000000000000);
-      10'd475: data = uinst_t'(60'h14da08b08000000);
-      10'd476: data = uinst_t'(60'h15da08b78000000);
-      10'd477: data = uinst_t'(60'h14e208b7c000000);
-      10'd478: data = uinst_t'(60'h15e208b10000000);
-      10'd479: data = uinst_t'(60'h14ea08b14000000);
-      10'd480: data = uinst_t'(60'h15ea08b18000000);
-      10'd481: data = uinst_t'(60'h000000000000000);
-      10'd482: data = uinst_t'(60'h179820a00000000);
-      10'd483: data = uinst_t'(60'h27d1f0a00000000);
-      10'd484: data = uinst_t'(60'h27a058a0c000000);
-      10'd485: data = uinst_t'(60'h1011e0b80000000);
-      10'd486: data = uinst_t'(60'h20f840b80000000);
-      10'd487: data = uinst_t'(60'h202868ba8000000);
-      10'd488: data = uinst_t'(60'h000000000000000);
-      10'd489: data = uinst_t'(60'h000000000000000);
-      10'd490: data = uinst_t'(60'h000000000000000);
-      10'd491: data = uinst_t'(60'h101200b00000000);
-      10'd492: data = uinst_t'(60'h3051e8b30000000);
-      10'd493: data = uinst_t'(60'h10f200b00000000);
-      10'd494: data = uinst_t'(60'h305028b34000000);
-      10'd495: data = uinst_t'(60'h10fa00b00000000);
-      10'd496: data = uinst_t'(60'h305048b40000000);
-      10'd497: data = uinst_t'(60'h102200b00000000);
-      10'd498: data = uinst_t'(60'h3051f8b44000000);
-      10'd499: data = uinst_t'(60'h102a00b00000000);
-      10'd500: data = uinst_t'(60'h305068b60000000);
-      10'd501: data = uinst_t'(60'h103200b00000000);
-      10'd502: data = uinst_t'(60'h305058b3c000000);
-      10'd503: data = uinst_t'(60'h180250b80000000);
-      10'd504: data = uinst_t'(60'h280250b80000000);
-      10'd505: data = uinst_t'(60'h3060c0b80000000);
-      10'd506: data = uinst_t'(60'h308100b80000000);
-      10'd507: data = uinst_t'(60'h30c188bc8000000);
-      10'd508: data = uinst_t'(60'h180250b80000000);
-      10'd509: data = uinst_t'(60'h280250b80000000);
-      10'd510: data = uinst_t'(60'h3068d0b80000000);
-      10'd511: data = uinst_t'(60'h308910b80000000);
-      10'd512: data = uinst_t'(60'h3078f8ba0000000);
-      10'd513: data = uinst_t'(60'h50180001001e000);
-      10'd514: data = uinst_t'(60'h14aa60b00000000);
-      10'd515: data = uinst_t'(60'h26aa78b14000000);
-      10'd516: data = uinst_t'(60'h106128b5c000000);
-      10'd517: data = uinst_t'(60'h108128b38000000);
-      10'd518: data = uinst_t'(60'h10c128b1c000000);
-      10'd519: data = uinst_t'(60'h106888b00000000);
-      10'd520: data = uinst_t'(60'h108888b64000000);
-      10'd521: data = uinst_t'(60'h107888b50000000);
-      10'd522: data = uinst_t'(60'h193a00600000000);
-      10'd523: data = uinst_t'(60'h202a30600000000);
-      10'd524: data = uinst_t'(60'h395a48618000000);
-      10'd525: data = uinst_t'(60'h103800b00000000);
-      10'd526: data = uinst_t'(60'h30b948b68000000);
-      10'd527: data = uinst_t'(60'h10b990b00000000);
-      10'd528: data = uinst_t'(60'h307008b08000000);
-      10'd529: data = uinst_t'(60'h18004f9fc000000);
-      10'd530: data = uinst_t'(60'h14b260b00000000);
-      10'd531: data = uinst_t'(60'h26b278b30000000);
-      10'd532: data = uinst_t'(60'h101a88b78000000);
-      10'd533: data = uinst_t'(60'h16d970a80000000);
-      10'd534: data = uinst_t'(60'h26e0e0a80000000);
-      10'd535: data = uinst_t'(60'h26e878a90000000);
-      10'd536: data = uinst_t'(60'h16d800a80000000);
-      10'd537: data = uinst_t'(60'h26e190a80000000);
-      10'd538: data = uinst_t'(60'h26e948a94000000);
-      10'd539: data = uinst_t'(60'h107140b00000000);
-      10'd540: data = uinst_t'(60'h303998b4c000000);
-      10'd541: data = uinst_t'(60'h194200600000000);
-      10'd542: data = uinst_t'(60'h206230600000000);
-      10'd543: data = uinst_t'(60'h396248640000000);
-      10'd544: data = uinst_t'(60'h15aa60b00000000);
-      10'd545: data = uinst_t'(60'h27aa78b60000000);
-      10'd546: data = uinst_t'(60'h15b260b00000000);
-      10'd547: data = uinst_t'(60'h27b278b20000000);
-      10'd548: data = uinst_t'(60'h16dab0b00000000);
-      10'd549: data = uinst_t'(60'h26dac8b68000000);
-      10'd550: data = uinst_t'(60'h16e2b0b00000000);
-      10'd551: data = uinst_t'(60'h26e2c8b08000000);
-      10'd552: data = uinst_t'(60'h16eab0b00000000);
-      10'd553: data = uinst_t'(60'h26eac8b0c000000);
-      10'd554: data = uinst_t'(60'h193a00600000000);
-      10'd555: data = uinst_t'(60'h20c230600000000);
-      10'd556: data = uinst_t'(60'h395a48634000000);
-      10'd557: data = uinst_t'(60'h194200600000000);
-      10'd558: data = uinst_t'(60'h204230600000000);
-      10'd559: data = uinst_t'(60'h39624863c000000);
-      10'd560: data = uinst_t'(60'h10ba00b00000000);
-      10'd561: data = uinst_t'(60'h3021a8b5c000000);
-      10'd562: data = uinst_t'(60'h107200b00000000);
-      10'd563: data = uinst_t'(60'h302028b38000000);
-      10'd564: data = uinst_t'(60'h103a00b00000000);
-      10'd565: data = uinst_t'(60'h302038b1c000000);
-      10'd566: data = uinst_t'(60'h100200b00000000);
-      10'd567: data = uinst_t'(60'h3029a8b00000000);
-      10'd568: data = uinst_t'(60'h10ca00b00000000);
-      10'd569: data = uinst_t'(60'h302828b64000000);
-      10'd570: data = uinst_t'(60'h10a200b00000000);
-      10'd571: data = uinst_t'(60'h302838b50000000);
-      10'd572: data = uinst_t'(60'h140868a28000000);
-      10'd573: data = uinst_t'(60'h160908a48000000);
-      10'd574: data = uinst_t'(60'h10b990b00000000);
-      10'd575: data = uinst_t'(60'h307008b40000000);
-      10'd576: data = uinst_t'(60'h107140b00000000);
-      10'd577: data = uinst_t'(60'h303998b18000000);
-      10'd578: data = uinst_t'(60'h103800b00000000);
-      10'd579: data = uinst_t'(60'h30b948b30000000);
-      10'd580: data = uinst_t'(60'h1408d8a44000000);
-      10'd581: data = uinst_t'(60'h1608f8a4c000403);
-      10'd582: data = uinst_t'(60'h104a00c00000000);
-      10'd583: data = uinst_t'(60'h20f170c00000000);
-      10'd584: data = uinst_t'(60'h30f008c54000000);
-      10'd585: data = uinst_t'(60'h105a00c00000000);
-      10'd586: data = uinst_t'(60'h20f0e0c00000000);
-      10'd587: data = uinst_t'(60'h30f198c60000000);
-      10'd588: data = uinst_t'(60'h10f070b00000000);
-      10'd589: data = uinst_t'(60'h30f148b34000000);
-      10'd590: data = uinst_t'(60'h480000000000000);
-      10'd591: data = uinst_t'(60'h000000000000000);
-      10'd592: data = uinst_t'(60'h000000000000000);
-      10'd593: data = uinst_t'(60'h180200b80000000);
-      10'd594: data = uinst_t'(60'h306a08bd8000000);
-      10'd595: data = uinst_t'(60'h1068d8b20000000);
-      10'd596: data = uinst_t'(60'h000000000000000);
-      10'd597: data = uinst_t'(60'h000000000000000);
-      10'd598: data = uinst_t'(60'h000000000000000);
-      10'd599: data = uinst_t'(60'h10b200b00000000);
-      10'd600: data = uinst_t'(60'h20b088b58000000);
-      10'd601: data = uinst_t'(60'h104088b04000000);
-      10'd602: data = uinst_t'(60'h000000000000000);
-      10'd603: data = uinst_t'(60'h000000000000000);
-      10'd604: data = uinst_t'(60'h000000000000000);
-      10'd605: data = uinst_t'(60'h10b200b00000000);
-      10'd606: data = uinst_t'(60'h20b018b58000000);
-      10'd607: data = uinst_t'(60'h100818b3c000000);
-      10'd608: data = uinst_t'(60'h000000000000000);
-      10'd609: data = uinst_t'(60'h000000000000000);
-      10'd610: data = uinst_t'(60'h000000000000000);
-      10'd611: data = uinst_t'(60'h10b200b00000000);
-      10'd612: data = uinst_t'(60'h20b0f8b58000000);
-      10'd613: data = uinst_t'(60'h000000000000000);
-      10'd614: data = uinst_t'(60'h000000000000000);
-      10'd615: data = uinst_t'(60'h000000000000000);
-      10'd616: data = uinst_t'(60'h000000000000000);
-      10'd617: data = uinst_t'(60'h10b168bf0000000);
-      10'd618: data = uinst_t'(60'h10a960a80000000);
-      10'd619: data = uinst_t'(60'h305218a90000000);
-      10'd620: data = uinst_t'(60'h10c160a80000000);
-      10'd621: data = uinst_t'(60'h309218aec000000);
-      10'd622: data = uinst_t'(60'h10a9c8974000000);
-      10'd623: data = uinst_t'(60'h10c1c8968000000);
-      10'd624: data = uinst_t'(60'h10b288b20000000);
-      10'd625: data = uinst_t'(60'h000000000000000);
-      10'd626: data = uinst_t'(60'h10b060b00000000);
-      10'd627: data = uinst_t'(60'h30e908b08000000);
-      10'd628: data = uinst_t'(60'h10b0c0b00000000);
-      10'd629: data = uinst_t'(60'h30d108b0c000000);
-      10'd630: data = uinst_t'(60'h10ea88b04000000);
-      10'd631: data = uinst_t'(60'h10d288b3c000000);
-      10'd632: data = uinst_t'(60'h000000000000000);
-      10'd633: data = uinst_t'(60'h101040a00000000);
-      10'd634: data = uinst_t'(60'h2019b8a14000000);
-      10'd635: data = uinst_t'(60'h101020b80000000);
-      10'd636: data = uinst_t'(60'h201838bb4000000);
-      10'd637: data = uinst_t'(60'h104170b00000000);
-      10'd638: data = uinst_t'(60'h304000b00000000);
-      10'd639: data = uinst_t'(60'h300870b00000000);
-      10'd640: data = uinst_t'(60'h200948b54000000);
-      10'd641: data = uinst_t'(60'h104170b00000000);
-      10'd642: data = uinst_t'(60'h204000b00000000);
-      10'd643: data = uinst_t'(60'h300870b00000000);
-      10'd644: data = uinst_t'(60'h300948b0c000000);
-      10'd645: data = uinst_t'(60'h1040e0b00000000);
-      10'd646: data = uinst_t'(60'h304190b00000000);
-      10'd647: data = uinst_t'(60'h307870b00000000);
-      10'd648: data = uinst_t'(60'h207948b60000000);
-      10'd649: data = uinst_t'(60'h1040e0b00000000);
-      10'd650: data = uinst_t'(60'h204190b00000000);
-      10'd651: data = uinst_t'(60'h307870b00000000);
-      10'd652: data = uinst_t'(60'h307948b58000000);
-      10'd653: data = uinst_t'(60'h10f070b00000000);
-      10'd654: data = uinst_t'(60'h20f148b04000000);
-      10'd655: data = uinst_t'(60'h10a840a00000000);
-      10'd656: data = uinst_t'(60'h20c1b8a70000000);
-      10'd657: data = uinst_t'(60'h101840a00000000);
-      10'd658: data = uinst_t'(60'h20b1b8a74000000);
-      10'd659: data = uinst_t'(60'h180200b80000000);
-      10'd660: data = uinst_t'(60'h200a08ba0000000);
-      10'd661: data = uinst_t'(60'h100818b3c000000);
-      10'd662: data = uinst_t'(60'h10a950b00000000);
-      10'd663: data = uinst_t'(60'h20c188b08000000);
-      10'd664: data = uinst_t'(60'h104a00c00000000);
-      10'd665: data = uinst_t'(60'h30f170c00000000);
-      10'd666: data = uinst_t'(60'h30f008c54000000);
-      10'd667: data = uinst_t'(60'h104200b00000000);
-      10'd668: data = uinst_t'(60'h2040f8b20000000);
-      10'd669: data = uinst_t'(60'h1078f8b10000000);
-      10'd670: data = uinst_t'(60'h101830b00000000);
-      10'd671: data = uinst_t'(60'h20b168b68000000);
-      10'd672: data = uinst_t'(60'h105a00c00000000);
-      10'd673: data = uinst_t'(60'h30f0e0c00000000);
-      10'd674: data = uinst_t'(60'h30f198c60000000);
-      10'd675: data = uinst_t'(60'h104200b00000000);
-      10'd676: data = uinst_t'(60'h204048b20000000);
-      10'd677: data = uinst_t'(60'h102048b6c000000);
-      10'd678: data = uinst_t'(60'h000000000000000);
-      10'd679: data = uinst_t'(60'h000000000000000);
-      10'd680: data = uinst_t'(60'h000000000000000);
-      10'd681: data = uinst_t'(60'h104200b00000000);
-      10'd682: data = uinst_t'(60'h2041b8b20000000);
-      10'd683: data = uinst_t'(60'h000000000000000);
-      10'd684: data = uinst_t'(60'h000000000000000);
-      10'd685: data = uinst_t'(60'h000000000000000);
-      10'd686: data = uinst_t'(60'h000000000000000);
-      10'd687: data = uinst_t'(60'h104088b84000000);
-      10'd688: data = uinst_t'(60'h10a880a80000000);
-      10'd689: data = uinst_t'(60'h308a18a8c000000);
-      10'd690: data = uinst_t'(60'h10c080a80000000);
-      10'd691: data = uinst_t'(60'h309a18ad8000000);
-      10'd692: data = uinst_t'(60'h10a81893c000000);
-      10'd693: data = uinst_t'(60'h10c018910000000);
-      10'd694: data = uinst_t'(60'h000000000000000);
-      10'd695: data = uinst_t'(60'h000000000000000);
-      10'd696: data = uinst_t'(60'h104060b00000000);
-      10'd697: data = uinst_t'(60'h307908b6c000000);
-      10'd698: data = uinst_t'(60'h1040c0b00000000);
-      10'd699: data = uinst_t'(60'h302108b54000000);
-      10'd700: data = uinst_t'(60'h000000000000000);
-      10'd701: data = uinst_t'(60'h000000000000000);
-      10'd702: data = uinst_t'(60'h000000000000000);
-      10'd703: data = uinst_t'(60'h10d830a00000000);
-      10'd704: data = uinst_t'(60'h20a968a04000000);
-      10'd705: data = uinst_t'(60'h10d9b0b80000000);
-      10'd706: data = uinst_t'(60'h20a958be0000000);
-      10'd707: data = uinst_t'(60'h104288b54000000);
-      10'd708: data = uinst_t'(60'h107a88b6c000000);
-      10'd709: data = uinst_t'(60'h102288b20000000);
-      10'd710: data = uinst_t'(60'h000000000000000);
-      10'd711: data = uinst_t'(60'h000000000000000);
-      10'd712: data = uinst_t'(60'h10a970b00000000);
-      10'd713: data = uinst_t'(60'h20a800b00000000);
-      10'd714: data = uinst_t'(60'h30d870b00000000);
-      10'd715: data = uinst_t'(60'h30d948b3c000000);
-      10'd716: data = uinst_t'(60'h10a8e0b00000000);
-      10'd717: data = uinst_t'(60'h20a990b00000000);
-      10'd718: data = uinst_t'(60'h304070b00000000);
-      10'd719: data = uinst_t'(60'h304148b10000000);
-      10'd720: data = uinst_t'(60'h000000000000000);
-      10'd721: data = uinst_t'(60'h000000000000000);
-      10'd722: data = uinst_t'(60'h10e220a00000000);
-      10'd723: data = uinst_t'(60'h307830a00000000);
-      10'd724: data = uinst_t'(60'h302168a70000000);
-      10'd725: data = uinst_t'(60'h101200b00000000);
-      10'd726: data = uinst_t'(60'h2078f0b00000000);
-      10'd727: data = uinst_t'(60'h202048b08000000);
-      10'd728: data = uinst_t'(60'h10a8e0b00000000);
-      10'd729: data = uinst_t'(60'h30a990b00000000);
-      10'd730: data = uinst_t'(60'h304070b00000000);
-      10'd731: data = uinst_t'(60'h204148b3c000000);
-      10'd732: data = uinst_t'(60'h10a970b00000000);
-      10'd733: data = uinst_t'(60'h30a800b00000000);
-      10'd734: data = uinst_t'(60'h30d870b00000000);
-      10'd735: data = uinst_t'(60'h20d948b10000000);
-      10'd736: data = uinst_t'(60'h106a60c80000000);
-      10'd737: data = uinst_t'(60'h216a60c80000000);
-      10'd738: data = uinst_t'(60'h23c270c80000000);
-      10'd739: data = uinst_t'(60'h20c270c80000000);
-      10'd740: data = uinst_t'(60'h280238ca0000000);
-      10'd741: data = uinst_t'(60'h10f9f8c6c000000);
-      10'd742: data = uinst_t'(60'h10ea20a00000000);
-      10'd743: data = uinst_t'(60'h202030a00000000);
-      10'd744: data = uinst_t'(60'h207968a74000000);
-      10'd745: data = uinst_t'(60'h104200b00000000);
-      10'd746: data = uinst_t'(60'h20da08b20000000);
-      10'd747: data = uinst_t'(60'h10d200b00000000);
-      10'd748: data = uinst_t'(60'h202040b00000000);
-      10'd749: data = uinst_t'(60'h2078f8b68000000);
-      10'd750: data = uinst_t'(60'h102a60b00000000);
-      10'd751: data = uinst_t'(60'h312a60b00000000);
-      10'd752: data = uinst_t'(60'h230a70b00000000);
-      10'd753: data = uinst_t'(60'h300a78b54000000);
-      10'd754: data = uinst_t'(60'h50400000c002000);
-      10'd755: data = uinst_t'(60'h50400000c024000);
-      10'd756: data = uinst_t'(60'h50400000c048000);
-      10'd757: data = uinst_t'(60'h50400000c070000);
-      10'd758: data = uinst_t'(60'h101260d00000000);
-      10'd759: data = uinst_t'(60'h211260d00000000);
-      10'd760: data = uinst_t'(60'h20d270d00000000);
-      10'd761: data = uinst_t'(60'h23d278d10000000);
-      10'd762: data = uinst_t'(60'h000000000000000);
-      10'd763: data = uinst_t'(60'h000000000000000);
-      10'd764: data = uinst_t'(60'h10e260b00000000);
-      10'd765: data = uinst_t'(60'h21e260b00000000);
-      10'd766: data = uinst_t'(60'h20ea70b00000000);
-      10'd767: data = uinst_t'(60'h23ea78b3c000000);
-      10'd768: data = uinst_t'(60'h102200b00000000);
-      10'd769: data = uinst_t'(60'h20da08b10000000);
-      10'd770: data = uinst_t'(60'h000000000000000);
-      10'd771: data = uinst_t'(60'h10a83f7d8000000);
-      10'd772: data = uinst_t'(60'h480000000000000);
-      10'd773: data = uinst_t'(60'h000000000000000);
-      10'd774: data = uinst_t'(60'h502000034002000);
-      10'd775: data = uinst_t'(60'h502000034024000);
-      10'd776: data = uinst_t'(60'h502000034048000);
-      10'd777: data = uinst_t'(60'h502000034070000);
-      10'd778: data = uinst_t'(60'h10b260b00000000);
-      10'd779: data = uinst_t'(60'h23b278b04000000);
-      10'd780: data = uinst_t'(60'h11b260b00000000);
-      10'd781: data = uinst_t'(60'h20b278b14000000);
-      10'd782: data = uinst_t'(60'h000000000000000);
-      10'd783: data = uinst_t'(60'h000000000000000);
-      10'd784: data = uinst_t'(60'h000000000000000);
-      10'd785: data = uinst_t'(60'h000000000000000);
-      10'd786: data = uinst_t'(60'h10f810680000000);
-      10'd787: data = uinst_t'(60'h20f8586d4000000);
-      10'd788: data = uinst_t'(60'h10f810680000000);
-      10'd789: data = uinst_t'(60'h30f858688000000);
-      10'd790: data = uinst_t'(60'h000000000000000);
-      10'd791: data = uinst_t'(60'h1078df7e0000000);
-      10'd792: data = uinst_t'(60'h000000000000000);
-      10'd793: data = uinst_t'(60'h103200b00000000);
-      10'd794: data = uinst_t'(60'h301170b00000000);
-      10'd795: data = uinst_t'(60'h20a808b70000000);
-      10'd796: data = uinst_t'(60'h11c260b00000000);
-      10'd797: data = uinst_t'(60'h20c278b0c000000);
-      10'd798: data = uinst_t'(60'h106200b00000000);
-      10'd799: data = uinst_t'(60'h3010e0b00000000);
-      10'd800: data = uinst_t'(60'h20a998b10000000);
-      10'd801: data = uinst_t'(60'h108200b00000000);
-      10'd802: data = uinst_t'(60'h301070b00000000);
-      10'd803: data = uinst_t'(60'h20a948b3c000000);
-      10'd804: data = uinst_t'(60'h10f8386ec000000);
-      10'd805: data = uinst_t'(60'h10c260b00000000);
-      10'd806: data = uinst_t'(60'h23c278b20000000);
-      10'd807: data = uinst_t'(60'h10ba00b00000000);
-      10'd808: data = uinst_t'(60'h201060b00000000);
-      10'd809: data = uinst_t'(60'h30d808b74000000);
-      10'd810: data = uinst_t'(60'h107200b00000000);
-      10'd811: data = uinst_t'(60'h2010c0b00000000);
-      10'd812: data = uinst_t'(60'h30d998b34000000);
-      10'd813: data = uinst_t'(60'h103a00b00000000);
-      10'd814: data = uinst_t'(60'h201100b00000000);
-      10'd815: data = uinst_t'(60'h30d948b58000000);
-      10'd816: data = uinst_t'(60'h100200b00000000);
-      10'd817: data = uinst_t'(60'h30a860b00000000);
-      10'd818: data = uinst_t'(60'h20d978b00000000);
-      10'd819: data = uinst_t'(60'h10ca00b00000000);
-      10'd820: data = uinst_t'(60'h30a8c0b00000000);
-      10'd821: data = uinst_t'(60'h20d8e8b64000000);
-      10'd822: data = uinst_t'(60'h10a200b00000000);
-      10'd823: data = uinst_t'(60'h30a900b00000000);
-      10'd824: data = uinst_t'(60'h20d878b50000000);
-      10'd825: data = uinst_t'(60'h10f8886e8000000);
-      10'd826: data = uinst_t'(60'h10e208b18000000);
-      10'd827: data = uinst_t'(60'h10ea08b5c000000);
-      10'd828: data = uinst_t'(60'h102208b30000000);
-      10'd829: data = uinst_t'(60'h10f200b00000000);
-      10'd830: data = uinst_t'(60'h30f1a8b78000000);
-      10'd831: data = uinst_t'(60'h10fa00b00000000);
-      10'd832: data = uinst_t'(60'h20f9a8b7c000000);
-      10'd833: data = uinst_t'(60'h106a08b38000000);
-      10'd834: data = uinst_t'(60'h107a08b40000000);
-      10'd835: data = uinst_t'(60'h10b208b1c000800);
-      10'd836: data = uinst_t'(60'h104a00c00000000);
-      10'd837: data = uinst_t'(60'h20f170c00000000);
-      10'd838: data = uinst_t'(60'h30f008c60000000);
-      10'd839: data = uinst_t'(60'h105a00c00000000);
-      10'd840: data = uinst_t'(60'h20f0e0c00000000);
-      10'd841: data = uinst_t'(60'h30f198c04000000);
-      10'd842: data = uinst_t'(60'h10f070b00000000);
-      10'd843: data = uinst_t'(60'h30f148b14000000);
-      10'd844: data = uinst_t'(60'h10f070b00000000);
-      10'd845: data = uinst_t'(60'h20f148b34000000);
-      10'd846: data = uinst_t'(60'h104a00c00000000);
-      10'd847: data = uinst_t'(60'h30f170c00000000);
-      10'd848: data = uinst_t'(60'h30f008c74000000);
-      10'd849: data = uinst_t'(60'h180200b80000000);
-      10'd850: data = uinst_t'(60'h302a08ba0000000);
-      10'd851: data = uinst_t'(60'h180200b80000000);
-      10'd852: data = uinst_t'(60'h206a08bbc000000);
-      10'd853: data = uinst_t'(60'h102858b0c000000);
-      10'd854: data = uinst_t'(60'h1068d8b58000000);
-      10'd855: data = uinst_t'(60'h105a00c00000000);
-      10'd856: data = uinst_t'(60'h30f0e0c00000000);
-      10'd857: data = uinst_t'(60'h30f198c10000000);
-      10'd858: data = uinst_t'(60'h104200b00000000);
-      10'd859: data = uinst_t'(60'h204038b20000000);
-      10'd860: data = uinst_t'(60'h107a00b00000000);
-      10'd861: data = uinst_t'(60'h207968b3c000000);
-      10'd862: data = uinst_t'(60'h101838b08000000);
-      10'd863: data = uinst_t'(60'h10b168b18000000);
-      10'd864: data = uinst_t'(60'h480000000000000);
-      10'd865: data = uinst_t'(60'h10b800b80000000);
-      10'd866: data = uinst_t'(60'h207190b80000000);
-      10'd867: data = uinst_t'(60'h203948bd8000000);
-      10'd868: data = uinst_t'(60'h104200b00000000);
-      10'd869: data = uinst_t'(60'h204028b20000000);
-      10'd870: data = uinst_t'(60'h107a00b00000000);
-      10'd871: data = uinst_t'(60'h207868b3c000000);
-      10'd872: data = uinst_t'(60'h101028b54000000);
-      10'd873: data = uinst_t'(60'h103068b30000000);
-      10'd874: data = uinst_t'(60'h10ba00b00000000);
-      10'd875: data = uinst_t'(60'h30b008b18000000);
-      10'd876: data = uinst_t'(60'h104200b00000000);
-      10'd877: data = uinst_t'(60'h204158b20000000);
-      10'd878: data = uinst_t'(60'h107a00b00000000);
-      10'd879: data = uinst_t'(60'h2078c8b3c000000);
-      10'd880: data = uinst_t'(60'h100200b00000000);
-      10'd881: data = uinst_t'(60'h30b178b30000000);
-      10'd882: data = uinst_t'(60'h10c080a80000000);
-      10'd883: data = uinst_t'(60'h305218aec000000);
-      10'd884: data = uinst_t'(60'h100880a80000000);
-      10'd885: data = uinst_t'(60'h309218af0000000);
-      10'd886: data = uinst_t'(60'h10e8f0a80000000);
-      10'd887: data = uinst_t'(60'h308a18ac0000000);
-      10'd888: data = uinst_t'(60'h1020f0a80000000);
-      10'd889: data = uinst_t'(60'h309a18ae8000000);
-      10'd890: data = uinst_t'(60'h10de9897c000000);
-      10'd891: data = uinst_t'(60'h10e6a8914000000);
-      10'd892: data = uinst_t'(60'h10869890c000000);
-      10'd893: data = uinst_t'(60'h50f000048026000);
-      10'd894: data = uinst_t'(60'h10d6a8908000000);
-      10'd895: data = uinst_t'(60'h107200b00000000);
-      10'd896: data = uinst_t'(60'h30b198b44000000);
-      10'd897: data = uinst_t'(60'h10f9f0900000000);
-      10'd898: data = uinst_t'(60'h202850900000000);
-      10'd899: data = uinst_t'(60'h201830900000000);
-      10'd900: data = uinst_t'(60'h201028954000000);
-      10'd901: data = uinst_t'(60'h50f000048078000);
-      10'd902: data = uinst_t'(60'h10ca00b00000000);
-      10'd903: data = uinst_t'(60'h30b0e8b74000000);
-      10'd904: data = uinst_t'(60'h103a00b00000000);
-      10'd905: data = uinst_t'(60'h30b148b10000000);
-      10'd906: data = uinst_t'(60'h10a200b00000000);
-      10'd907: data = uinst_t'(60'h30b078b3c000000);
-      10'd908: data = uinst_t'(60'h10aa60b00000000);
-      10'd909: data = uinst_t'(60'h21aa60b00000000);
-      10'd910: data = uinst_t'(60'h23aa70b00000000);
-      10'd911: data = uinst_t'(60'h20aa78b28000000);
-      10'd912: data = uinst_t'(60'h180250b80000000);
-      10'd913: data = uinst_t'(60'h280250b80000000);
-      10'd914: data = uinst_t'(60'h303060b80000000);
-      10'd915: data = uinst_t'(60'h308910b80000000);
-      10'd916: data = uinst_t'(60'h302048bcc000000);
-      10'd917: data = uinst_t'(60'h180250b80000000);
-      10'd918: data = uinst_t'(60'h280250b80000000);
-      10'd919: data = uinst_t'(60'h3060c0b80000000);
-      10'd920: data = uinst_t'(60'h30e9d0b80000000);
-      10'd921: data = uinst_t'(60'h3078f8be8000000);
-      10'd922: data = uinst_t'(60'h165200b00000000);
-      10'd923: data = uinst_t'(60'h345208b60000000);
-      10'd924: data = uinst_t'(60'h108938b70000000);
-      10'd925: data = uinst_t'(60'h102138b40000000);
-      10'd926: data = uinst_t'(60'h10e9a8b0c000000);
-      10'd927: data = uinst_t'(60'h1079a8b14000000);
-      10'd928: data = uinst_t'(60'h180200b80000000);
-      10'd929: data = uinst_t'(60'h280588b84000000);
-      10'd930: data = uinst_t'(60'h180200b80000000);
-      10'd931: data = uinst_t'(60'h380588ba0000000);
-      10'd932: data = uinst_t'(60'h10e050b00000000);
-      10'd933: data = uinst_t'(60'h308038b7c000000);
-      10'd934: data = uinst_t'(60'h10492fa24000000);
-      10'd935: data = uinst_t'(60'h103138b6c000000);
-      10'd936: data = uinst_t'(60'h1061a8b08000000);
-      10'd937: data = uinst_t'(60'h10592fa2c000000);
-      10'd938: data = uinst_t'(60'h14f810b00000000);
-      10'd939: data = uinst_t'(60'h26f888b1c000000);
-      10'd940: data = uinst_t'(60'h14d810b00000000);
-      10'd941: data = uinst_t'(60'h26d888b78000000);
-      10'd942: data = uinst_t'(60'h141010b00000000);
-      10'd943: data = uinst_t'(60'h261088b5c000000);
-      10'd944: data = uinst_t'(60'h144810b00000000);
-      10'd945: data = uinst_t'(60'h264888b18000000);
-      10'd946: data = uinst_t'(60'h108020b00000000);
-      10'd947: data = uinst_t'(60'h30d858b54000000);
-      10'd948: data = uinst_t'(60'h18012fa34000000);
-      10'd949: data = uinst_t'(60'h10f290b00000000);
-      10'd950: data = uinst_t'(60'h20baa0b00000000);
-      10'd951: data = uinst_t'(60'h203ab0b00000000);
-      10'd952: data = uinst_t'(60'h2032c8b4e980000);
-      10'd953: data = uinst_t'(60'h14e010b00000000);
-      10'd954: data = uinst_t'(60'h26e088b48000000);
-      10'd955: data = uinst_t'(60'h141810b00000000);
-      10'd956: data = uinst_t'(60'h261888b38000000);
-      10'd957: data = uinst_t'(60'h14a810b00000000);
-      10'd958: data = uinst_t'(60'h26a888b50000000);
-      10'd959: data = uinst_t'(60'h145810b00000000);
-      10'd960: data = uinst_t'(60'h265888b44000000);
-      10'd961: data = uinst_t'(60'h10d830b00000000);
-      10'd962: data = uinst_t'(60'h30e028b60000000);
-      10'd963: data = uinst_t'(60'h109290b00000000);
-      10'd964: data = uinst_t'(60'h2072a0b00000000);
-      10'd965: data = uinst_t'(60'h20a2b0b00000000);
-      10'd966: data = uinst_t'(60'h208ac8b32a00000);
-      10'd967: data = uinst_t'(60'h148010b00000000);
-      10'd968: data = uinst_t'(60'h268088b00000000);
-      10'd969: data = uinst_t'(60'h142810b00000000);
-      10'd970: data = uinst_t'(60'h262888b64000000);
-      10'd971: data = uinst_t'(60'h14c010b00000000);
-      10'd972: data = uinst_t'(60'h26c088b58000000);
-      10'd973: data = uinst_t'(60'h146810b00000000);
-      10'd974: data = uinst_t'(60'h266888b10000000);
-      10'd975: data = uinst_t'(60'h145010b00000000);
-      10'd976: data = uinst_t'(60'h265088b3c000000);
-      10'd977: data = uinst_t'(60'h100290b00000000);
-      10'd978: data = uinst_t'(60'h20caa0b00000000);
-      10'd979: data = uinst_t'(60'h20b2b0b00000000);
-      10'd980: data = uinst_t'(60'h2022c8b76a80000);
-      10'd981: data = uinst_t'(60'h145080b00000000);
-      10'd982: data = uinst_t'(60'h265018b68000000);
-      10'd983: data = uinst_t'(60'h000000000000000);
-      10'd984: data = uinst_t'(60'h000000000000000);
-      10'd985: data = uinst_t'(60'h000000000000000);
-      10'd986: data = uinst_t'(60'h107a90b00000000);
-      10'd987: data = uinst_t'(60'h20d2a8b6eb01400);
-      default: data = '0;
+      10'd0: begin data = uinst_t'(60'h191a00b80000000); in_index = 4'd3; end
+      10'd1: begin data = uinst_t'(60'h292208b80000000); in_index = 4'd4; end
+      10'd2: begin data = uinst_t'(60'h480000000000000); in_index = 4'd0; end
+      10'd3: begin data = uinst_t'(60'h190208b14000000); in_index = 4'd0; end
+      10'd4: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd5: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd6: begin data = uinst_t'(60'h500000004002000); in_index = 4'd0; end
+      10'd7: begin data = uinst_t'(60'h500000004024000); in_index = 4'd0; end
+      10'd8: begin data = uinst_t'(60'h500000004048000); in_index = 4'd0; end
+      10'd9: begin data = uinst_t'(60'h500000004070000); in_index = 4'd0; end
+      10'd10: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd11: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd12: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd13: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd14: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd15: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd16: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd17: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd18: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd19: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd20: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd21: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd22: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd23: begin data = uinst_t'(60'h191817580000000); in_index = 4'd3; end
+      10'd24: begin data = uinst_t'(60'h39201f588000000); in_index = 4'd4; end
+      10'd25: begin data = uinst_t'(60'h19281f50c000000); in_index = 4'd5; end
+      10'd26: begin data = uinst_t'(60'h480000000000000); in_index = 4'd0; end
+      10'd27: begin data = uinst_t'(60'h502800018002000); in_index = 4'd0; end
+      10'd28: begin data = uinst_t'(60'h502800018024000); in_index = 4'd0; end
+      10'd29: begin data = uinst_t'(60'h502800018048000); in_index = 4'd0; end
+      10'd30: begin data = uinst_t'(60'h502800018070000); in_index = 4'd0; end
+      10'd31: begin data = uinst_t'(60'h101020b00000000); in_index = 4'd2; end
+      10'd32: begin data = uinst_t'(60'h201838b10000000); in_index = 4'd3; end
+      10'd33: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd34: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd35: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd36: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd37: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd38: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd39: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd40: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd41: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd42: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd43: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd44: begin data = uinst_t'(60'h19086fa9c000000); in_index = 4'd1; end
+      10'd45: begin data = uinst_t'(60'h19106faa0000000); in_index = 4'd2; end
+      10'd46: begin data = uinst_t'(60'h480000000000000); in_index = 4'd0; end
+      10'd47: begin data = uinst_t'(60'h602000024002000); in_index = 4'd0; end
+      10'd48: begin data = uinst_t'(60'h602000024024000); in_index = 4'd0; end
+      10'd49: begin data = uinst_t'(60'h602000024048000); in_index = 4'd0; end
+      10'd50: begin data = uinst_t'(60'h602000024070000); in_index = 4'd0; end
+      10'd51: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd52: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd53: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd54: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd55: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd56: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd57: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd58: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd59: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd60: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd61: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd62: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd63: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd64: begin data = uinst_t'(60'h10109faa8000000); in_index = 4'd9; end
+      10'd65: begin data = uinst_t'(60'h10189faac000000); in_index = 4'd9; end
+      10'd66: begin data = uinst_t'(60'h480000000000000); in_index = 4'd0; end
+      10'd67: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd68: begin data = uinst_t'(60'h180200b80000000); in_index = 4'd0; end
+      10'd69: begin data = uinst_t'(60'h2804a8bb0000000); in_index = 4'd10; end
+      10'd70: begin data = uinst_t'(60'h180200b80000000); in_index = 4'd0; end
+      10'd71: begin data = uinst_t'(60'h3804a8bb4000000); in_index = 4'd10; end
+      10'd72: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd73: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd74: begin data = uinst_t'(60'h1800c0b80000000); in_index = 4'd12; end
+      10'd75: begin data = uinst_t'(60'h2050c0b80000000); in_index = 4'd12; end
+      10'd76: begin data = uinst_t'(60'h2058d8bb8000000); in_index = 4'd13; end
+      10'd77: begin data = uinst_t'(60'h1058c0b80000000); in_index = 4'd12; end
+      10'd78: begin data = uinst_t'(60'h2800d0b80000000); in_index = 4'd13; end
+      10'd79: begin data = uinst_t'(60'h3050d8bbc000000); in_index = 4'd13; end
+      10'd80: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd81: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd82: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd83: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd84: begin data = uinst_t'(60'h1378e0b00000000); in_index = 4'd14; end
+      10'd85: begin data = uinst_t'(60'h3370f8b48000000); in_index = 4'd15; end
+      10'd86: begin data = uinst_t'(60'h1038f0b00000000); in_index = 4'd15; end
+      10'd87: begin data = uinst_t'(60'h3040e8b40000000); in_index = 4'd14; end
+      10'd88: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd89: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd90: begin data = uinst_t'(60'h50900004c002000); in_index = 4'd0; end
+      10'd91: begin data = uinst_t'(60'h50900004c024000); in_index = 4'd0; end
+      10'd92: begin data = uinst_t'(60'h50900004c048000); in_index = 4'd0; end
+      10'd93: begin data = uinst_t'(60'h50900004c070000); in_index = 4'd0; end
+      10'd94: begin data = uinst_t'(60'h138200b00000000); in_index = 4'd0; end
+      10'd95: begin data = uinst_t'(60'h337870b00000000); in_index = 4'd7; end
+      10'd96: begin data = uinst_t'(60'h237088b44000000); in_index = 4'd8; end
+      10'd97: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd98: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd99: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd100: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd101: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd102: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd103: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd104: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd105: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd106: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd107: begin data = uinst_t'(60'h10893f5d0000000); in_index = 4'd3; end
+      10'd108: begin data = uinst_t'(60'h480000000000000); in_index = 4'd0; end
+      10'd109: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd110: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd111: begin data = uinst_t'(60'h103a10a80000000); in_index = 4'd1; end
+      10'd112: begin data = uinst_t'(60'h20a0e8ad4000000); in_index = 4'd14; end
+      10'd113: begin data = uinst_t'(60'h104210a80000000); in_index = 4'd1; end
+      10'd114: begin data = uinst_t'(60'h20a0f8ad8000000); in_index = 4'd15; end
+      10'd115: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd116: begin data = uinst_t'(60'h193a00580000000); in_index = 4'd7; end
+      10'd117: begin data = uinst_t'(60'h24aa38588000000); in_index = 4'd3; end
+      10'd118: begin data = uinst_t'(60'h11aa00b00000000); in_index = 4'd0; end
+      10'd119: begin data = uinst_t'(60'h32aa08b5c000000); in_index = 4'd0; end
+      10'd120: begin data = uinst_t'(60'h11b200b00000000); in_index = 4'd0; end
+      10'd121: begin data = uinst_t'(60'h32b208b60000000); in_index = 4'd0; end
+      10'd122: begin data = uinst_t'(60'h194200580000000); in_index = 4'd8; end
+      10'd123: begin data = uinst_t'(60'h24b2385b0000000); in_index = 4'd3; end
+      10'd124: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd125: begin data = uinst_t'(60'h10bd70b80000000); in_index = 4'd7; end
+      10'd126: begin data = uinst_t'(60'h20c588be4000000); in_index = 4'd8; end
+      10'd127: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd128: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd129: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd130: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd131: begin data = uinst_t'(60'h14ca00b00000000); in_index = 4'd0; end
+      10'd132: begin data = uinst_t'(60'h26ca08b68000000); in_index = 4'd0; end
+      10'd133: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd134: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd135: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd136: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd137: begin data = uinst_t'(60'h50d00006c01e000); in_index = 4'd0; end
+      10'd138: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd139: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd140: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd141: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd142: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd143: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd144: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd145: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd146: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd147: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd148: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd149: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd150: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd151: begin data = uinst_t'(60'h10b9bf6f0000000); in_index = 4'd11; end
+      10'd152: begin data = uinst_t'(60'h10c1bf6f4000000); in_index = 4'd11; end
+      10'd153: begin data = uinst_t'(60'h480000000000000); in_index = 4'd0; end
+      10'd154: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd155: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd156: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd157: begin data = uinst_t'(60'h11e1d0a00000000); in_index = 4'd13; end
+      10'd158: begin data = uinst_t'(60'h31e9c8a78000000); in_index = 4'd12; end
+      10'd159: begin data = uinst_t'(60'h13e9c0a00000000); in_index = 4'd12; end
+      10'd160: begin data = uinst_t'(60'h33e1d0a00000000); in_index = 4'd13; end
+      10'd161: begin data = uinst_t'(60'h21e9c0a00000000); in_index = 4'd12; end
+      10'd162: begin data = uinst_t'(60'h31e1d8a00000000); in_index = 4'd13; end
+      10'd163: begin data = uinst_t'(60'h50f00000401e000); in_index = 4'd0; end
+      10'd164: begin data = uinst_t'(60'h12e9c0a00000000); in_index = 4'd12; end
+      10'd165: begin data = uinst_t'(60'h32e1d8a7c000000); in_index = 4'd13; end
+      10'd166: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd167: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd168: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd169: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd170: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd171: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd172: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd173: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd174: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd175: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd176: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd177: begin data = uinst_t'(60'h15f81f614000000); in_index = 4'd1; end
+      10'd178: begin data = uinst_t'(60'h14001f618000000); in_index = 4'd1; end
+      10'd179: begin data = uinst_t'(60'h480000000000000); in_index = 4'd0; end
+      10'd180: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd181: begin data = uinst_t'(60'h180220b00000000); in_index = 4'd2; end
+      10'd182: begin data = uinst_t'(60'h202a10b00000000); in_index = 4'd1; end
+      10'd183: begin data = uinst_t'(60'h203218b10000000); in_index = 4'd1; end
+      10'd184: begin data = uinst_t'(60'h16ba20b00000000); in_index = 4'd2; end
+      10'd185: begin data = uinst_t'(60'h26b860b00000000); in_index = 4'd6; end
+      10'd186: begin data = uinst_t'(60'h37ba20b00000000); in_index = 4'd2; end
+      10'd187: begin data = uinst_t'(60'h37b858b28000000); in_index = 4'd5; end
+      10'd188: begin data = uinst_t'(60'h180040b00000000); in_index = 4'd4; end
+      10'd189: begin data = uinst_t'(60'h202ad0b00000000); in_index = 4'd13; end
+      10'd190: begin data = uinst_t'(60'h3032e8b4c000000); in_index = 4'd14; end
+      10'd191: begin data = uinst_t'(60'h16c220b00000000); in_index = 4'd2; end
+      10'd192: begin data = uinst_t'(60'h26c060b00000000); in_index = 4'd6; end
+      10'd193: begin data = uinst_t'(60'h37c220b00000000); in_index = 4'd2; end
+      10'd194: begin data = uinst_t'(60'h37c058b48000000); in_index = 4'd5; end
+      10'd195: begin data = uinst_t'(60'h509800020002000); in_index = 4'd0; end
+      10'd196: begin data = uinst_t'(60'h509800020024000); in_index = 4'd0; end
+      10'd197: begin data = uinst_t'(60'h509800020048000); in_index = 4'd0; end
+      10'd198: begin data = uinst_t'(60'h101050b00000000); in_index = 4'd5; end
+      10'd199: begin data = uinst_t'(60'h37ba20b00000000); in_index = 4'd2; end
+      10'd200: begin data = uinst_t'(60'h37b858b0c000000); in_index = 4'd5; end
+      10'd201: begin data = uinst_t'(60'h101060b00000000); in_index = 4'd6; end
+      10'd202: begin data = uinst_t'(60'h26ba20b00000000); in_index = 4'd2; end
+      10'd203: begin data = uinst_t'(60'h26b868b24000000); in_index = 4'd6; end
+      10'd204: begin data = uinst_t'(60'h509800020070000); in_index = 4'd0; end
+      10'd205: begin data = uinst_t'(60'h106050b00000000); in_index = 4'd5; end
+      10'd206: begin data = uinst_t'(60'h37c220b00000000); in_index = 4'd2; end
+      10'd207: begin data = uinst_t'(60'h37c058b34000000); in_index = 4'd5; end
+      10'd208: begin data = uinst_t'(60'h101040b00000000); in_index = 4'd4; end
+      10'd209: begin data = uinst_t'(60'h205218b2c000000); in_index = 4'd1; end
+      10'd210: begin data = uinst_t'(60'h106060b00000000); in_index = 4'd6; end
+      10'd211: begin data = uinst_t'(60'h26c220b00000000); in_index = 4'd2; end
+      10'd212: begin data = uinst_t'(60'h26c068b40000000); in_index = 4'd6; end
+      10'd213: begin data = uinst_t'(60'h106040b00000000); in_index = 4'd4; end
+      10'd214: begin data = uinst_t'(60'h209218b44000000); in_index = 4'd1; end
+      10'd215: begin data = uinst_t'(60'h105a00b00000000); in_index = 4'd0; end
+      10'd216: begin data = uinst_t'(60'h201ad0b00000000); in_index = 4'd13; end
+      10'd217: begin data = uinst_t'(60'h304ae8b1c000000); in_index = 4'd14; end
+      10'd218: begin data = uinst_t'(60'h180040b00000000); in_index = 4'd4; end
+      10'd219: begin data = uinst_t'(60'h202af0b00000000); in_index = 4'd15; end
+      10'd220: begin data = uinst_t'(60'h303308b64000000); in_index = 4'd0; end
+      10'd221: begin data = uinst_t'(60'h108a00b00000000); in_index = 4'd0; end
+      10'd222: begin data = uinst_t'(60'h206ad0b00000000); in_index = 4'd13; end
+      10'd223: begin data = uinst_t'(60'h3082e8b38000000); in_index = 4'd14; end
+      10'd224: begin data = uinst_t'(60'h10388f6be080000); in_index = 4'd8; end
+      10'd225: begin data = uinst_t'(60'h105a00b00000000); in_index = 4'd0; end
+      10'd226: begin data = uinst_t'(60'h201af0b00000000); in_index = 4'd15; end
+      10'd227: begin data = uinst_t'(60'h304b08b68000000); in_index = 4'd0; end
+      10'd228: begin data = uinst_t'(60'h10708f6d2500000); in_index = 4'd8; end
+      10'd229: begin data = uinst_t'(60'h480000000000000); in_index = 4'd0; end
+      10'd230: begin data = uinst_t'(60'h50c800070002000); in_index = 4'd0; end
+      10'd231: begin data = uinst_t'(60'h50c800070024000); in_index = 4'd0; end
+      10'd232: begin data = uinst_t'(60'h50c800070048000); in_index = 4'd0; end
+      10'd233: begin data = uinst_t'(60'h50c800070070000); in_index = 4'd0; end
+      10'd234: begin data = uinst_t'(60'h108a00b00000000); in_index = 4'd0; end
+      10'd235: begin data = uinst_t'(60'h206af0b00000000); in_index = 4'd15; end
+      10'd236: begin data = uinst_t'(60'h308308b6c000000); in_index = 4'd0; end
+      10'd237: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd238: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd239: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd240: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd241: begin data = uinst_t'(60'h180040b00000000); in_index = 4'd4; end
+      10'd242: begin data = uinst_t'(60'h202b10b00000000); in_index = 4'd1; end
+      10'd243: begin data = uinst_t'(60'h303328b7c000000); in_index = 4'd2; end
+      10'd244: begin data = uinst_t'(60'h105a00b00000000); in_index = 4'd0; end
+      10'd245: begin data = uinst_t'(60'h201b10b00000000); in_index = 4'd1; end
+      10'd246: begin data = uinst_t'(60'h304b28b00000000); in_index = 4'd2; end
+      10'd247: begin data = uinst_t'(60'h10d1cf6f6100000); in_index = 4'd12; end
+      10'd248: begin data = uinst_t'(60'h10d9cf6fa580000); in_index = 4'd12; end
+      10'd249: begin data = uinst_t'(60'h480000000000000); in_index = 4'd0; end
+      10'd250: begin data = uinst_t'(60'h50f80005c002000); in_index = 4'd0; end
+      10'd251: begin data = uinst_t'(60'h50f80005c024000); in_index = 4'd0; end
+      10'd252: begin data = uinst_t'(60'h50f80005c048000); in_index = 4'd0; end
+      10'd253: begin data = uinst_t'(60'h50f80005c070000); in_index = 4'd0; end
+      10'd254: begin data = uinst_t'(60'h108a00b00000000); in_index = 4'd0; end
+      10'd255: begin data = uinst_t'(60'h206b10b00000000); in_index = 4'd1; end
+      10'd256: begin data = uinst_t'(60'h308328b04000000); in_index = 4'd2; end
+      10'd257: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd258: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd259: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd260: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd261: begin data = uinst_t'(60'h180040b00000000); in_index = 4'd4; end
+      10'd262: begin data = uinst_t'(60'h202b30b00000000); in_index = 4'd3; end
+      10'd263: begin data = uinst_t'(60'h303348b60000000); in_index = 4'd4; end
+      10'd264: begin data = uinst_t'(60'h105a00b00000000); in_index = 4'd0; end
+      10'd265: begin data = uinst_t'(60'h201b30b00000000); in_index = 4'd3; end
+      10'd266: begin data = uinst_t'(60'h304b48b30000000); in_index = 4'd4; end
+      10'd267: begin data = uinst_t'(60'h10017f68a180000); in_index = 4'd7; end
+      10'd268: begin data = uinst_t'(60'h10097f6aa600000); in_index = 4'd7; end
+      10'd269: begin data = uinst_t'(60'h480000000000000); in_index = 4'd0; end
+      10'd270: begin data = uinst_t'(60'h50c00004c002000); in_index = 4'd0; end
+      10'd271: begin data = uinst_t'(60'h50c00004c024000); in_index = 4'd0; end
+      10'd272: begin data = uinst_t'(60'h50c00004c048000); in_index = 4'd0; end
+      10'd273: begin data = uinst_t'(60'h50c00004c070000); in_index = 4'd0; end
+      10'd274: begin data = uinst_t'(60'h108a00b00000000); in_index = 4'd0; end
+      10'd275: begin data = uinst_t'(60'h206b30b00000000); in_index = 4'd3; end
+      10'd276: begin data = uinst_t'(60'h308348b48000000); in_index = 4'd4; end
+      10'd277: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd278: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd279: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd280: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd281: begin data = uinst_t'(60'h180040b00000000); in_index = 4'd4; end
+      10'd282: begin data = uinst_t'(60'h202b50b00000000); in_index = 4'd5; end
+      10'd283: begin data = uinst_t'(60'h303368b20000000); in_index = 4'd6; end
+      10'd284: begin data = uinst_t'(60'h105a00b00000000); in_index = 4'd0; end
+      10'd285: begin data = uinst_t'(60'h201b50b00000000); in_index = 4'd5; end
+      10'd286: begin data = uinst_t'(60'h304b68b38000000); in_index = 4'd6; end
+      10'd287: begin data = uinst_t'(60'h10613f69e200000); in_index = 4'd3; end
+      10'd288: begin data = uinst_t'(60'h10913f6be680000); in_index = 4'd3; end
+      10'd289: begin data = uinst_t'(60'h480000000000000); in_index = 4'd0; end
+      10'd290: begin data = uinst_t'(60'h504000064002000); in_index = 4'd0; end
+      10'd291: begin data = uinst_t'(60'h504000064024000); in_index = 4'd0; end
+      10'd292: begin data = uinst_t'(60'h504000064048000); in_index = 4'd0; end
+      10'd293: begin data = uinst_t'(60'h504000064070000); in_index = 4'd0; end
+      10'd294: begin data = uinst_t'(60'h108a00b00000000); in_index = 4'd0; end
+      10'd295: begin data = uinst_t'(60'h206b50b00000000); in_index = 4'd5; end
+      10'd296: begin data = uinst_t'(60'h308368b50000000); in_index = 4'd6; end
+      10'd297: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd298: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd299: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd300: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd301: begin data = uinst_t'(60'h180040b00000000); in_index = 4'd4; end
+      10'd302: begin data = uinst_t'(60'h202b70b00000000); in_index = 4'd7; end
+      10'd303: begin data = uinst_t'(60'h303388b6c000000); in_index = 4'd8; end
+      10'd304: begin data = uinst_t'(60'h105a00b00000000); in_index = 4'd0; end
+      10'd305: begin data = uinst_t'(60'h201b70b00000000); in_index = 4'd7; end
+      10'd306: begin data = uinst_t'(60'h304b88b70000000); in_index = 4'd8; end
+      10'd307: begin data = uinst_t'(60'h10719f6ea280000); in_index = 4'd9; end
+      10'd308: begin data = uinst_t'(60'h10a19f6f6700000); in_index = 4'd9; end
+      10'd309: begin data = uinst_t'(60'h480000000000000); in_index = 4'd0; end
+      10'd310: begin data = uinst_t'(60'h50d80007c002000); in_index = 4'd0; end
+      10'd311: begin data = uinst_t'(60'h50d80007c024000); in_index = 4'd0; end
+      10'd312: begin data = uinst_t'(60'h50d80007c048000); in_index = 4'd0; end
+      10'd313: begin data = uinst_t'(60'h50d80007c070000); in_index = 4'd0; end
+      10'd314: begin data = uinst_t'(60'h108a00b00000000); in_index = 4'd0; end
+      10'd315: begin data = uinst_t'(60'h206b70b00000000); in_index = 4'd7; end
+      10'd316: begin data = uinst_t'(60'h308388b78000000); in_index = 4'd8; end
+      10'd317: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd318: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd319: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd320: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd321: begin data = uinst_t'(60'h180040b00000000); in_index = 4'd4; end
+      10'd322: begin data = uinst_t'(60'h202b90b00000000); in_index = 4'd9; end
+      10'd323: begin data = uinst_t'(60'h3033a8b04000000); in_index = 4'd10; end
+      10'd324: begin data = uinst_t'(60'h105a00b00000000); in_index = 4'd0; end
+      10'd325: begin data = uinst_t'(60'h201b90b00000000); in_index = 4'd9; end
+      10'd326: begin data = uinst_t'(60'h304ba8b28000000); in_index = 4'd10; end
+      10'd327: begin data = uinst_t'(60'h10e1ff682300000); in_index = 4'd15; end
+      10'd328: begin data = uinst_t'(60'h10f1ff68a780000); in_index = 4'd15; end
+      10'd329: begin data = uinst_t'(60'h480000000000000); in_index = 4'd0; end
+      10'd330: begin data = uinst_t'(60'h500800060002000); in_index = 4'd0; end
+      10'd331: begin data = uinst_t'(60'h500800060024000); in_index = 4'd0; end
+      10'd332: begin data = uinst_t'(60'h500800060048000); in_index = 4'd0; end
+      10'd333: begin data = uinst_t'(60'h500800060070000); in_index = 4'd0; end
+      10'd334: begin data = uinst_t'(60'h108a00b00000000); in_index = 4'd0; end
+      10'd335: begin data = uinst_t'(60'h206b90b00000000); in_index = 4'd9; end
+      10'd336: begin data = uinst_t'(60'h3083a8b5c000000); in_index = 4'd10; end
+      10'd337: begin data = uinst_t'(60'h194a08b08000000); in_index = 4'd9; end
+      10'd338: begin data = uinst_t'(60'h195208b78000000); in_index = 4'd10; end
+      10'd339: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd340: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd341: begin data = uinst_t'(60'h180040b00000000); in_index = 4'd4; end
+      10'd342: begin data = uinst_t'(60'h202bb0b00000000); in_index = 4'd11; end
+      10'd343: begin data = uinst_t'(60'h3033c8b3c000000); in_index = 4'd12; end
+      10'd344: begin data = uinst_t'(60'h105a00b00000000); in_index = 4'd0; end
+      10'd345: begin data = uinst_t'(60'h201bb0b00000000); in_index = 4'd11; end
+      10'd346: begin data = uinst_t'(60'h304bc8b48000000); in_index = 4'd12; end
+      10'd347: begin data = uinst_t'(60'h10518f69e380000); in_index = 4'd8; end
+      10'd348: begin data = uinst_t'(60'h10b98f6b2800000); in_index = 4'd8; end
+      10'd349: begin data = uinst_t'(60'h480000000000000); in_index = 4'd0; end
+      10'd350: begin data = uinst_t'(60'h507800020002000); in_index = 4'd0; end
+      10'd351: begin data = uinst_t'(60'h507800020024000); in_index = 4'd0; end
+      10'd352: begin data = uinst_t'(60'h507800020048000); in_index = 4'd0; end
+      10'd353: begin data = uinst_t'(60'h507800020070000); in_index = 4'd0; end
+      10'd354: begin data = uinst_t'(60'h108a00b00000000); in_index = 4'd0; end
+      10'd355: begin data = uinst_t'(60'h206bb0b00000000); in_index = 4'd11; end
+      10'd356: begin data = uinst_t'(60'h3083c8b4c000000); in_index = 4'd12; end
+      10'd357: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd358: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd359: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd360: begin data = uinst_t'(60'h102a90b00000000); in_index = 4'd9; end
+      10'd361: begin data = uinst_t'(60'h202ac0b00000000); in_index = 4'd12; end
+      10'd362: begin data = uinst_t'(60'h3032a0b00000000); in_index = 4'd10; end
+      10'd363: begin data = uinst_t'(60'h2022b8b1c000000); in_index = 4'd11; end
+      10'd364: begin data = uinst_t'(60'h180040b00000000); in_index = 4'd4; end
+      10'd365: begin data = uinst_t'(60'h202bd0b00000000); in_index = 4'd13; end
+      10'd366: begin data = uinst_t'(60'h3033e8b50000000); in_index = 4'd14; end
+      10'd367: begin data = uinst_t'(60'h10908f6ba400000); in_index = 4'd8; end
+      10'd368: begin data = uinst_t'(60'h10988f6ea880000); in_index = 4'd8; end
+      10'd369: begin data = uinst_t'(60'h480000000000000); in_index = 4'd0; end
+      10'd370: begin data = uinst_t'(60'h105a00b00000000); in_index = 4'd0; end
+      10'd371: begin data = uinst_t'(60'h201bd0b00000000); in_index = 4'd13; end
+      10'd372: begin data = uinst_t'(60'h304be8b64000000); in_index = 4'd14; end
+      10'd373: begin data = uinst_t'(60'h50a00006c002000); in_index = 4'd0; end
+      10'd374: begin data = uinst_t'(60'h50a00006c024000); in_index = 4'd0; end
+      10'd375: begin data = uinst_t'(60'h50a00006c048000); in_index = 4'd0; end
+      10'd376: begin data = uinst_t'(60'h50a00006c070000); in_index = 4'd0; end
+      10'd377: begin data = uinst_t'(60'h108a00b00000000); in_index = 4'd0; end
+      10'd378: begin data = uinst_t'(60'h206bd0b00000000); in_index = 4'd13; end
+      10'd379: begin data = uinst_t'(60'h3083e8b74000000); in_index = 4'd14; end
+      10'd380: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd381: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd382: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd383: begin data = uinst_t'(60'h101a90b00000000); in_index = 4'd9; end
+      10'd384: begin data = uinst_t'(60'h201ac0b00000000); in_index = 4'd12; end
+      10'd385: begin data = uinst_t'(60'h304aa0b00000000); in_index = 4'd10; end
+      10'd386: begin data = uinst_t'(60'h205ab8b28000000); in_index = 4'd11; end
+      10'd387: begin data = uinst_t'(60'h106a90b00000000); in_index = 4'd9; end
+      10'd388: begin data = uinst_t'(60'h206ac0b00000000); in_index = 4'd12; end
+      10'd389: begin data = uinst_t'(60'h3082a0b00000000); in_index = 4'd10; end
+      10'd390: begin data = uinst_t'(60'h208ab8b60000000); in_index = 4'd11; end
+      10'd391: begin data = uinst_t'(60'h10c9bf682480000); in_index = 4'd11; end
+      10'd392: begin data = uinst_t'(60'h10e9bf6f2900000); in_index = 4'd11; end
+      10'd393: begin data = uinst_t'(60'h480000000000000); in_index = 4'd0; end
+      10'd394: begin data = uinst_t'(60'h50100007c006000); in_index = 4'd0; end
+      10'd395: begin data = uinst_t'(60'h50f00007c058000); in_index = 4'd0; end
+      10'd396: begin data = uinst_t'(60'h105210a80000000); in_index = 4'd1; end
+      10'd397: begin data = uinst_t'(60'h395878ab0000000); in_index = 4'd11; end
+      10'd398: begin data = uinst_t'(60'h10c210a80000000); in_index = 4'd1; end
+      10'd399: begin data = uinst_t'(60'h396078abc000000); in_index = 4'd12; end
+      10'd400: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd401: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd402: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd403: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd404: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd405: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd406: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd407: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd408: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd409: begin data = uinst_t'(60'h1801ff704000000); in_index = 4'd15; end
+      10'd410: begin data = uinst_t'(60'h480000000000000); in_index = 4'd0; end
+      10'd411: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd412: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd413: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd414: begin data = uinst_t'(60'h1408c89dc000000); in_index = 4'd12; end
+      10'd415: begin data = uinst_t'(60'h1608f89b8000000); in_index = 4'd15; end
+      10'd416: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd417: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd418: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd419: begin data = uinst_t'(60'h10bd70b00000000); in_index = 4'd7; end
+      10'd420: begin data = uinst_t'(60'h2074e0b00000000); in_index = 4'd14; end
+      10'd421: begin data = uinst_t'(60'h203c78b48000000); in_index = 4'd7; end
+      10'd422: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd423: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd424: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd425: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd426: begin data = uinst_t'(60'h509000020002000); in_index = 4'd0; end
+      10'd427: begin data = uinst_t'(60'h509000020024000); in_index = 4'd0; end
+      10'd428: begin data = uinst_t'(60'h503800020058000); in_index = 4'd0; end
+      10'd429: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd430: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd431: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd432: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd433: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd434: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd435: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd436: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd437: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd438: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd439: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd440: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd441: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd442: begin data = uinst_t'(60'h10b88f64c000000); in_index = 4'd8; end
+      10'd443: begin data = uinst_t'(60'h10708f668000000); in_index = 4'd8; end
+      10'd444: begin data = uinst_t'(60'h10388f650000000); in_index = 4'd8; end
+      10'd445: begin data = uinst_t'(60'h480000000000000); in_index = 4'd0; end
+      10'd446: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd447: begin data = uinst_t'(60'h109930b00000000); in_index = 4'd3; end
+      10'd448: begin data = uinst_t'(60'h20d1a0b00000000); in_index = 4'd10; end
+      10'd449: begin data = uinst_t'(60'h20a148b00000000); in_index = 4'd4; end
+      10'd450: begin data = uinst_t'(60'h16d208a2c000000); in_index = 4'd0; end
+      10'd451: begin data = uinst_t'(60'h169a08a24000000); in_index = 4'd0; end
+      10'd452: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd453: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd454: begin data = uinst_t'(60'h600000064012000); in_index = 4'd0; end
+      10'd455: begin data = uinst_t'(60'h600000064024000); in_index = 4'd0; end
+      10'd456: begin data = uinst_t'(60'h600000064048000); in_index = 4'd0; end
+      10'd457: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd458: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd459: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd460: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd461: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd462: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd463: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd464: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd465: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd466: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd467: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd468: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd469: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd470: begin data = uinst_t'(60'h10999faec000000); in_index = 4'd9; end
+      10'd471: begin data = uinst_t'(60'h10d19faf0000000); in_index = 4'd9; end
+      10'd472: begin data = uinst_t'(60'h10a19faf4000000); in_index = 4'd9; end
+      10'd473: begin data = uinst_t'(60'h480000000000000); in_index = 4'd0; end
+      10'd474: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd475: begin data = uinst_t'(60'h14da08b08000000); in_index = 4'd0; end
+      10'd476: begin data = uinst_t'(60'h15da08b78000000); in_index = 4'd0; end
+      10'd477: begin data = uinst_t'(60'h14e208b7c000000); in_index = 4'd0; end
+      10'd478: begin data = uinst_t'(60'h15e208b10000000); in_index = 4'd0; end
+      10'd479: begin data = uinst_t'(60'h14ea08b14000000); in_index = 4'd0; end
+      10'd480: begin data = uinst_t'(60'h15ea08b18000000); in_index = 4'd0; end
+      10'd481: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd482: begin data = uinst_t'(60'h179820a00000000); in_index = 4'd2; end
+      10'd483: begin data = uinst_t'(60'h27d1f0a00000000); in_index = 4'd15; end
+      10'd484: begin data = uinst_t'(60'h27a058a0c000000); in_index = 4'd5; end
+      10'd485: begin data = uinst_t'(60'h1011e0b80000000); in_index = 4'd14; end
+      10'd486: begin data = uinst_t'(60'h20f840b80000000); in_index = 4'd4; end
+      10'd487: begin data = uinst_t'(60'h202868ba8000000); in_index = 4'd6; end
+      10'd488: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd489: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd490: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd491: begin data = uinst_t'(60'h101200b00000000); in_index = 4'd0; end
+      10'd492: begin data = uinst_t'(60'h3051e8b30000000); in_index = 4'd14; end
+      10'd493: begin data = uinst_t'(60'h10f200b00000000); in_index = 4'd0; end
+      10'd494: begin data = uinst_t'(60'h305028b34000000); in_index = 4'd2; end
+      10'd495: begin data = uinst_t'(60'h10fa00b00000000); in_index = 4'd0; end
+      10'd496: begin data = uinst_t'(60'h305048b40000000); in_index = 4'd4; end
+      10'd497: begin data = uinst_t'(60'h102200b00000000); in_index = 4'd0; end
+      10'd498: begin data = uinst_t'(60'h3051f8b44000000); in_index = 4'd15; end
+      10'd499: begin data = uinst_t'(60'h102a00b00000000); in_index = 4'd0; end
+      10'd500: begin data = uinst_t'(60'h305068b60000000); in_index = 4'd6; end
+      10'd501: begin data = uinst_t'(60'h103200b00000000); in_index = 4'd0; end
+      10'd502: begin data = uinst_t'(60'h305058b3c000000); in_index = 4'd5; end
+      10'd503: begin data = uinst_t'(60'h180250b80000000); in_index = 4'd5; end
+      10'd504: begin data = uinst_t'(60'h280250b80000000); in_index = 4'd5; end
+      10'd505: begin data = uinst_t'(60'h3060c0b80000000); in_index = 4'd12; end
+      10'd506: begin data = uinst_t'(60'h308100b80000000); in_index = 4'd0; end
+      10'd507: begin data = uinst_t'(60'h30c188bc8000000); in_index = 4'd8; end
+      10'd508: begin data = uinst_t'(60'h180250b80000000); in_index = 4'd5; end
+      10'd509: begin data = uinst_t'(60'h280250b80000000); in_index = 4'd5; end
+      10'd510: begin data = uinst_t'(60'h3068d0b80000000); in_index = 4'd13; end
+      10'd511: begin data = uinst_t'(60'h308910b80000000); in_index = 4'd1; end
+      10'd512: begin data = uinst_t'(60'h3078f8ba0000000); in_index = 4'd15; end
+      10'd513: begin data = uinst_t'(60'h50180001001e000); in_index = 4'd0; end
+      10'd514: begin data = uinst_t'(60'h14aa60b00000000); in_index = 4'd6; end
+      10'd515: begin data = uinst_t'(60'h26aa78b14000000); in_index = 4'd7; end
+      10'd516: begin data = uinst_t'(60'h106128b5c000000); in_index = 4'd2; end
+      10'd517: begin data = uinst_t'(60'h108128b38000000); in_index = 4'd2; end
+      10'd518: begin data = uinst_t'(60'h10c128b1c000000); in_index = 4'd2; end
+      10'd519: begin data = uinst_t'(60'h106888b00000000); in_index = 4'd8; end
+      10'd520: begin data = uinst_t'(60'h108888b64000000); in_index = 4'd8; end
+      10'd521: begin data = uinst_t'(60'h107888b50000000); in_index = 4'd8; end
+      10'd522: begin data = uinst_t'(60'h193a00600000000); in_index = 4'd7; end
+      10'd523: begin data = uinst_t'(60'h202a30600000000); in_index = 4'd3; end
+      10'd524: begin data = uinst_t'(60'h395a48618000000); in_index = 4'd11; end
+      10'd525: begin data = uinst_t'(60'h103800b00000000); in_index = 4'd0; end
+      10'd526: begin data = uinst_t'(60'h30b948b68000000); in_index = 4'd4; end
+      10'd527: begin data = uinst_t'(60'h10b990b00000000); in_index = 4'd9; end
+      10'd528: begin data = uinst_t'(60'h307008b08000000); in_index = 4'd0; end
+      10'd529: begin data = uinst_t'(60'h18004f9fc000000); in_index = 4'd4; end
+      10'd530: begin data = uinst_t'(60'h14b260b00000000); in_index = 4'd6; end
+      10'd531: begin data = uinst_t'(60'h26b278b30000000); in_index = 4'd7; end
+      10'd532: begin data = uinst_t'(60'h101a88b78000000); in_index = 4'd8; end
+      10'd533: begin data = uinst_t'(60'h16d970a80000000); in_index = 4'd7; end
+      10'd534: begin data = uinst_t'(60'h26e0e0a80000000); in_index = 4'd14; end
+      10'd535: begin data = uinst_t'(60'h26e878a90000000); in_index = 4'd7; end
+      10'd536: begin data = uinst_t'(60'h16d800a80000000); in_index = 4'd0; end
+      10'd537: begin data = uinst_t'(60'h26e190a80000000); in_index = 4'd9; end
+      10'd538: begin data = uinst_t'(60'h26e948a94000000); in_index = 4'd4; end
+      10'd539: begin data = uinst_t'(60'h107140b00000000); in_index = 4'd4; end
+      10'd540: begin data = uinst_t'(60'h303998b4c000000); in_index = 4'd9; end
+      10'd541: begin data = uinst_t'(60'h194200600000000); in_index = 4'd8; end
+      10'd542: begin data = uinst_t'(60'h206230600000000); in_index = 4'd3; end
+      10'd543: begin data = uinst_t'(60'h396248640000000); in_index = 4'd12; end
+      10'd544: begin data = uinst_t'(60'h15aa60b00000000); in_index = 4'd6; end
+      10'd545: begin data = uinst_t'(60'h27aa78b60000000); in_index = 4'd7; end
+      10'd546: begin data = uinst_t'(60'h15b260b00000000); in_index = 4'd6; end
+      10'd547: begin data = uinst_t'(60'h27b278b20000000); in_index = 4'd7; end
+      10'd548: begin data = uinst_t'(60'h16dab0b00000000); in_index = 4'd11; end
+      10'd549: begin data = uinst_t'(60'h26dac8b68000000); in_index = 4'd12; end
+      10'd550: begin data = uinst_t'(60'h16e2b0b00000000); in_index = 4'd11; end
+      10'd551: begin data = uinst_t'(60'h26e2c8b08000000); in_index = 4'd12; end
+      10'd552: begin data = uinst_t'(60'h16eab0b00000000); in_index = 4'd11; end
+      10'd553: begin data = uinst_t'(60'h26eac8b0c000000); in_index = 4'd12; end
+      10'd554: begin data = uinst_t'(60'h193a00600000000); in_index = 4'd7; end
+      10'd555: begin data = uinst_t'(60'h20c230600000000); in_index = 4'd3; end
+      10'd556: begin data = uinst_t'(60'h395a48634000000); in_index = 4'd11; end
+      10'd557: begin data = uinst_t'(60'h194200600000000); in_index = 4'd8; end
+      10'd558: begin data = uinst_t'(60'h204230600000000); in_index = 4'd3; end
+      10'd559: begin data = uinst_t'(60'h39624863c000000); in_index = 4'd12; end
+      10'd560: begin data = uinst_t'(60'h10ba00b00000000); in_index = 4'd0; end
+      10'd561: begin data = uinst_t'(60'h3021a8b5c000000); in_index = 4'd10; end
+      10'd562: begin data = uinst_t'(60'h107200b00000000); in_index = 4'd0; end
+      10'd563: begin data = uinst_t'(60'h302028b38000000); in_index = 4'd2; end
+      10'd564: begin data = uinst_t'(60'h103a00b00000000); in_index = 4'd0; end
+      10'd565: begin data = uinst_t'(60'h302038b1c000000); in_index = 4'd3; end
+      10'd566: begin data = uinst_t'(60'h100200b00000000); in_index = 4'd0; end
+      10'd567: begin data = uinst_t'(60'h3029a8b00000000); in_index = 4'd10; end
+      10'd568: begin data = uinst_t'(60'h10ca00b00000000); in_index = 4'd0; end
+      10'd569: begin data = uinst_t'(60'h302828b64000000); in_index = 4'd2; end
+      10'd570: begin data = uinst_t'(60'h10a200b00000000); in_index = 4'd0; end
+      10'd571: begin data = uinst_t'(60'h302838b50000000); in_index = 4'd3; end
+      10'd572: begin data = uinst_t'(60'h140868a28000000); in_index = 4'd6; end
+      10'd573: begin data = uinst_t'(60'h160908a48000000); in_index = 4'd0; end
+      10'd574: begin data = uinst_t'(60'h10b990b00000000); in_index = 4'd9; end
+      10'd575: begin data = uinst_t'(60'h307008b40000000); in_index = 4'd0; end
+      10'd576: begin data = uinst_t'(60'h107140b00000000); in_index = 4'd4; end
+      10'd577: begin data = uinst_t'(60'h303998b18000000); in_index = 4'd9; end
+      10'd578: begin data = uinst_t'(60'h103800b00000000); in_index = 4'd0; end
+      10'd579: begin data = uinst_t'(60'h30b948b30000000); in_index = 4'd4; end
+      10'd580: begin data = uinst_t'(60'h1408d8a44000000); in_index = 4'd13; end
+      10'd581: begin data = uinst_t'(60'h1608f8a4c000403); in_index = 4'd15; end
+      10'd582: begin data = uinst_t'(60'h104a00c00000000); in_index = 4'd0; end
+      10'd583: begin data = uinst_t'(60'h20f170c00000000); in_index = 4'd7; end
+      10'd584: begin data = uinst_t'(60'h30f008c54000000); in_index = 4'd0; end
+      10'd585: begin data = uinst_t'(60'h105a00c00000000); in_index = 4'd0; end
+      10'd586: begin data = uinst_t'(60'h20f0e0c00000000); in_index = 4'd14; end
+      10'd587: begin data = uinst_t'(60'h30f198c60000000); in_index = 4'd9; end
+      10'd588: begin data = uinst_t'(60'h10f070b00000000); in_index = 4'd7; end
+      10'd589: begin data = uinst_t'(60'h30f148b34000000); in_index = 4'd4; end
+      10'd590: begin data = uinst_t'(60'h480000000000000); in_index = 4'd0; end
+      10'd591: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd592: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd593: begin data = uinst_t'(60'h180200b80000000); in_index = 4'd0; end
+      10'd594: begin data = uinst_t'(60'h306a08bd8000000); in_index = 4'd0; end
+      10'd595: begin data = uinst_t'(60'h1068d8b20000000); in_index = 4'd13; end
+      10'd596: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd597: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd598: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd599: begin data = uinst_t'(60'h10b200b00000000); in_index = 4'd0; end
+      10'd600: begin data = uinst_t'(60'h20b088b58000000); in_index = 4'd8; end
+      10'd601: begin data = uinst_t'(60'h104088b04000000); in_index = 4'd8; end
+      10'd602: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd603: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd604: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd605: begin data = uinst_t'(60'h10b200b00000000); in_index = 4'd0; end
+      10'd606: begin data = uinst_t'(60'h20b018b58000000); in_index = 4'd1; end
+      10'd607: begin data = uinst_t'(60'h100818b3c000000); in_index = 4'd1; end
+      10'd608: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd609: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd610: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd611: begin data = uinst_t'(60'h10b200b00000000); in_index = 4'd0; end
+      10'd612: begin data = uinst_t'(60'h20b0f8b58000000); in_index = 4'd15; end
+      10'd613: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd614: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd615: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd616: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd617: begin data = uinst_t'(60'h10b168bf0000000); in_index = 4'd6; end
+      10'd618: begin data = uinst_t'(60'h10a960a80000000); in_index = 4'd6; end
+      10'd619: begin data = uinst_t'(60'h305218a90000000); in_index = 4'd1; end
+      10'd620: begin data = uinst_t'(60'h10c160a80000000); in_index = 4'd6; end
+      10'd621: begin data = uinst_t'(60'h309218aec000000); in_index = 4'd1; end
+      10'd622: begin data = uinst_t'(60'h10a9c8974000000); in_index = 4'd12; end
+      10'd623: begin data = uinst_t'(60'h10c1c8968000000); in_index = 4'd12; end
+      10'd624: begin data = uinst_t'(60'h10b288b20000000); in_index = 4'd8; end
+      10'd625: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd626: begin data = uinst_t'(60'h10b060b00000000); in_index = 4'd6; end
+      10'd627: begin data = uinst_t'(60'h30e908b08000000); in_index = 4'd0; end
+      10'd628: begin data = uinst_t'(60'h10b0c0b00000000); in_index = 4'd12; end
+      10'd629: begin data = uinst_t'(60'h30d108b0c000000); in_index = 4'd0; end
+      10'd630: begin data = uinst_t'(60'h10ea88b04000000); in_index = 4'd8; end
+      10'd631: begin data = uinst_t'(60'h10d288b3c000000); in_index = 4'd8; end
+      10'd632: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd633: begin data = uinst_t'(60'h101040a00000000); in_index = 4'd4; end
+      10'd634: begin data = uinst_t'(60'h2019b8a14000000); in_index = 4'd11; end
+      10'd635: begin data = uinst_t'(60'h101020b80000000); in_index = 4'd2; end
+      10'd636: begin data = uinst_t'(60'h201838bb4000000); in_index = 4'd3; end
+      10'd637: begin data = uinst_t'(60'h104170b00000000); in_index = 4'd7; end
+      10'd638: begin data = uinst_t'(60'h304000b00000000); in_index = 4'd0; end
+      10'd639: begin data = uinst_t'(60'h300870b00000000); in_index = 4'd7; end
+      10'd640: begin data = uinst_t'(60'h200948b54000000); in_index = 4'd4; end
+      10'd641: begin data = uinst_t'(60'h104170b00000000); in_index = 4'd7; end
+      10'd642: begin data = uinst_t'(60'h204000b00000000); in_index = 4'd0; end
+      10'd643: begin data = uinst_t'(60'h300870b00000000); in_index = 4'd7; end
+      10'd644: begin data = uinst_t'(60'h300948b0c000000); in_index = 4'd4; end
+      10'd645: begin data = uinst_t'(60'h1040e0b00000000); in_index = 4'd14; end
+      10'd646: begin data = uinst_t'(60'h304190b00000000); in_index = 4'd9; end
+      10'd647: begin data = uinst_t'(60'h307870b00000000); in_index = 4'd7; end
+      10'd648: begin data = uinst_t'(60'h207948b60000000); in_index = 4'd4; end
+      10'd649: begin data = uinst_t'(60'h1040e0b00000000); in_index = 4'd14; end
+      10'd650: begin data = uinst_t'(60'h204190b00000000); in_index = 4'd9; end
+      10'd651: begin data = uinst_t'(60'h307870b00000000); in_index = 4'd7; end
+      10'd652: begin data = uinst_t'(60'h307948b58000000); in_index = 4'd4; end
+      10'd653: begin data = uinst_t'(60'h10f070b00000000); in_index = 4'd7; end
+      10'd654: begin data = uinst_t'(60'h20f148b04000000); in_index = 4'd4; end
+      10'd655: begin data = uinst_t'(60'h10a840a00000000); in_index = 4'd4; end
+      10'd656: begin data = uinst_t'(60'h20c1b8a70000000); in_index = 4'd11; end
+      10'd657: begin data = uinst_t'(60'h101840a00000000); in_index = 4'd4; end
+      10'd658: begin data = uinst_t'(60'h20b1b8a74000000); in_index = 4'd11; end
+      10'd659: begin data = uinst_t'(60'h180200b80000000); in_index = 4'd0; end
+      10'd660: begin data = uinst_t'(60'h200a08ba0000000); in_index = 4'd0; end
+      10'd661: begin data = uinst_t'(60'h100818b3c000000); in_index = 4'd1; end
+      10'd662: begin data = uinst_t'(60'h10a950b00000000); in_index = 4'd5; end
+      10'd663: begin data = uinst_t'(60'h20c188b08000000); in_index = 4'd8; end
+      10'd664: begin data = uinst_t'(60'h104a00c00000000); in_index = 4'd0; end
+      10'd665: begin data = uinst_t'(60'h30f170c00000000); in_index = 4'd7; end
+      10'd666: begin data = uinst_t'(60'h30f008c54000000); in_index = 4'd0; end
+      10'd667: begin data = uinst_t'(60'h104200b00000000); in_index = 4'd0; end
+      10'd668: begin data = uinst_t'(60'h2040f8b20000000); in_index = 4'd15; end
+      10'd669: begin data = uinst_t'(60'h1078f8b10000000); in_index = 4'd15; end
+      10'd670: begin data = uinst_t'(60'h101830b00000000); in_index = 4'd3; end
+      10'd671: begin data = uinst_t'(60'h20b168b68000000); in_index = 4'd6; end
+      10'd672: begin data = uinst_t'(60'h105a00c00000000); in_index = 4'd0; end
+      10'd673: begin data = uinst_t'(60'h30f0e0c00000000); in_index = 4'd14; end
+      10'd674: begin data = uinst_t'(60'h30f198c60000000); in_index = 4'd9; end
+      10'd675: begin data = uinst_t'(60'h104200b00000000); in_index = 4'd0; end
+      10'd676: begin data = uinst_t'(60'h204048b20000000); in_index = 4'd4; end
+      10'd677: begin data = uinst_t'(60'h102048b6c000000); in_index = 4'd4; end
+      10'd678: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd679: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd680: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd681: begin data = uinst_t'(60'h104200b00000000); in_index = 4'd0; end
+      10'd682: begin data = uinst_t'(60'h2041b8b20000000); in_index = 4'd11; end
+      10'd683: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd684: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd685: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd686: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd687: begin data = uinst_t'(60'h104088b84000000); in_index = 4'd8; end
+      10'd688: begin data = uinst_t'(60'h10a880a80000000); in_index = 4'd8; end
+      10'd689: begin data = uinst_t'(60'h308a18a8c000000); in_index = 4'd1; end
+      10'd690: begin data = uinst_t'(60'h10c080a80000000); in_index = 4'd8; end
+      10'd691: begin data = uinst_t'(60'h309a18ad8000000); in_index = 4'd1; end
+      10'd692: begin data = uinst_t'(60'h10a81893c000000); in_index = 4'd1; end
+      10'd693: begin data = uinst_t'(60'h10c018910000000); in_index = 4'd1; end
+      10'd694: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd695: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd696: begin data = uinst_t'(60'h104060b00000000); in_index = 4'd6; end
+      10'd697: begin data = uinst_t'(60'h307908b6c000000); in_index = 4'd0; end
+      10'd698: begin data = uinst_t'(60'h1040c0b00000000); in_index = 4'd12; end
+      10'd699: begin data = uinst_t'(60'h302108b54000000); in_index = 4'd0; end
+      10'd700: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd701: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd702: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd703: begin data = uinst_t'(60'h10d830a00000000); in_index = 4'd3; end
+      10'd704: begin data = uinst_t'(60'h20a968a04000000); in_index = 4'd6; end
+      10'd705: begin data = uinst_t'(60'h10d9b0b80000000); in_index = 4'd11; end
+      10'd706: begin data = uinst_t'(60'h20a958be0000000); in_index = 4'd5; end
+      10'd707: begin data = uinst_t'(60'h104288b54000000); in_index = 4'd8; end
+      10'd708: begin data = uinst_t'(60'h107a88b6c000000); in_index = 4'd8; end
+      10'd709: begin data = uinst_t'(60'h102288b20000000); in_index = 4'd8; end
+      10'd710: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd711: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd712: begin data = uinst_t'(60'h10a970b00000000); in_index = 4'd7; end
+      10'd713: begin data = uinst_t'(60'h20a800b00000000); in_index = 4'd0; end
+      10'd714: begin data = uinst_t'(60'h30d870b00000000); in_index = 4'd7; end
+      10'd715: begin data = uinst_t'(60'h30d948b3c000000); in_index = 4'd4; end
+      10'd716: begin data = uinst_t'(60'h10a8e0b00000000); in_index = 4'd14; end
+      10'd717: begin data = uinst_t'(60'h20a990b00000000); in_index = 4'd9; end
+      10'd718: begin data = uinst_t'(60'h304070b00000000); in_index = 4'd7; end
+      10'd719: begin data = uinst_t'(60'h304148b10000000); in_index = 4'd4; end
+      10'd720: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd721: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd722: begin data = uinst_t'(60'h10e220a00000000); in_index = 4'd2; end
+      10'd723: begin data = uinst_t'(60'h307830a00000000); in_index = 4'd3; end
+      10'd724: begin data = uinst_t'(60'h302168a70000000); in_index = 4'd6; end
+      10'd725: begin data = uinst_t'(60'h101200b00000000); in_index = 4'd0; end
+      10'd726: begin data = uinst_t'(60'h2078f0b00000000); in_index = 4'd15; end
+      10'd727: begin data = uinst_t'(60'h202048b08000000); in_index = 4'd4; end
+      10'd728: begin data = uinst_t'(60'h10a8e0b00000000); in_index = 4'd14; end
+      10'd729: begin data = uinst_t'(60'h30a990b00000000); in_index = 4'd9; end
+      10'd730: begin data = uinst_t'(60'h304070b00000000); in_index = 4'd7; end
+      10'd731: begin data = uinst_t'(60'h204148b3c000000); in_index = 4'd4; end
+      10'd732: begin data = uinst_t'(60'h10a970b00000000); in_index = 4'd7; end
+      10'd733: begin data = uinst_t'(60'h30a800b00000000); in_index = 4'd0; end
+      10'd734: begin data = uinst_t'(60'h30d870b00000000); in_index = 4'd7; end
+      10'd735: begin data = uinst_t'(60'h20d948b10000000); in_index = 4'd4; end
+      10'd736: begin data = uinst_t'(60'h106a60c80000000); in_index = 4'd6; end
+      10'd737: begin data = uinst_t'(60'h216a60c80000000); in_index = 4'd6; end
+      10'd738: begin data = uinst_t'(60'h23c270c80000000); in_index = 4'd7; end
+      10'd739: begin data = uinst_t'(60'h20c270c80000000); in_index = 4'd7; end
+      10'd740: begin data = uinst_t'(60'h280238ca0000000); in_index = 4'd3; end
+      10'd741: begin data = uinst_t'(60'h10f9f8c6c000000); in_index = 4'd15; end
+      10'd742: begin data = uinst_t'(60'h10ea20a00000000); in_index = 4'd2; end
+      10'd743: begin data = uinst_t'(60'h202030a00000000); in_index = 4'd3; end
+      10'd744: begin data = uinst_t'(60'h207968a74000000); in_index = 4'd6; end
+      10'd745: begin data = uinst_t'(60'h104200b00000000); in_index = 4'd0; end
+      10'd746: begin data = uinst_t'(60'h20da08b20000000); in_index = 4'd0; end
+      10'd747: begin data = uinst_t'(60'h10d200b00000000); in_index = 4'd0; end
+      10'd748: begin data = uinst_t'(60'h202040b00000000); in_index = 4'd4; end
+      10'd749: begin data = uinst_t'(60'h2078f8b68000000); in_index = 4'd15; end
+      10'd750: begin data = uinst_t'(60'h102a60b00000000); in_index = 4'd6; end
+      10'd751: begin data = uinst_t'(60'h312a60b00000000); in_index = 4'd6; end
+      10'd752: begin data = uinst_t'(60'h230a70b00000000); in_index = 4'd7; end
+      10'd753: begin data = uinst_t'(60'h300a78b54000000); in_index = 4'd7; end
+      10'd754: begin data = uinst_t'(60'h50400000c002000); in_index = 4'd0; end
+      10'd755: begin data = uinst_t'(60'h50400000c024000); in_index = 4'd0; end
+      10'd756: begin data = uinst_t'(60'h50400000c048000); in_index = 4'd0; end
+      10'd757: begin data = uinst_t'(60'h50400000c070000); in_index = 4'd0; end
+      10'd758: begin data = uinst_t'(60'h101260d00000000); in_index = 4'd6; end
+      10'd759: begin data = uinst_t'(60'h211260d00000000); in_index = 4'd6; end
+      10'd760: begin data = uinst_t'(60'h20d270d00000000); in_index = 4'd7; end
+      10'd761: begin data = uinst_t'(60'h23d278d10000000); in_index = 4'd7; end
+      10'd762: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd763: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd764: begin data = uinst_t'(60'h10e260b00000000); in_index = 4'd6; end
+      10'd765: begin data = uinst_t'(60'h21e260b00000000); in_index = 4'd6; end
+      10'd766: begin data = uinst_t'(60'h20ea70b00000000); in_index = 4'd7; end
+      10'd767: begin data = uinst_t'(60'h23ea78b3c000000); in_index = 4'd7; end
+      10'd768: begin data = uinst_t'(60'h102200b00000000); in_index = 4'd0; end
+      10'd769: begin data = uinst_t'(60'h20da08b10000000); in_index = 4'd0; end
+      10'd770: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd771: begin data = uinst_t'(60'h10a83f7d8000000); in_index = 4'd3; end
+      10'd772: begin data = uinst_t'(60'h480000000000000); in_index = 4'd0; end
+      10'd773: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd774: begin data = uinst_t'(60'h502000034002000); in_index = 4'd0; end
+      10'd775: begin data = uinst_t'(60'h502000034024000); in_index = 4'd0; end
+      10'd776: begin data = uinst_t'(60'h502000034048000); in_index = 4'd0; end
+      10'd777: begin data = uinst_t'(60'h502000034070000); in_index = 4'd0; end
+      10'd778: begin data = uinst_t'(60'h10b260b00000000); in_index = 4'd6; end
+      10'd779: begin data = uinst_t'(60'h23b278b04000000); in_index = 4'd7; end
+      10'd780: begin data = uinst_t'(60'h11b260b00000000); in_index = 4'd6; end
+      10'd781: begin data = uinst_t'(60'h20b278b14000000); in_index = 4'd7; end
+      10'd782: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd783: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd784: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd785: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd786: begin data = uinst_t'(60'h10f810680000000); in_index = 4'd1; end
+      10'd787: begin data = uinst_t'(60'h20f8586d4000000); in_index = 4'd5; end
+      10'd788: begin data = uinst_t'(60'h10f810680000000); in_index = 4'd1; end
+      10'd789: begin data = uinst_t'(60'h30f858688000000); in_index = 4'd5; end
+      10'd790: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd791: begin data = uinst_t'(60'h1078df7e0000000); in_index = 4'd13; end
+      10'd792: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd793: begin data = uinst_t'(60'h103200b00000000); in_index = 4'd0; end
+      10'd794: begin data = uinst_t'(60'h301170b00000000); in_index = 4'd7; end
+      10'd795: begin data = uinst_t'(60'h20a808b70000000); in_index = 4'd0; end
+      10'd796: begin data = uinst_t'(60'h11c260b00000000); in_index = 4'd6; end
+      10'd797: begin data = uinst_t'(60'h20c278b0c000000); in_index = 4'd7; end
+      10'd798: begin data = uinst_t'(60'h106200b00000000); in_index = 4'd0; end
+      10'd799: begin data = uinst_t'(60'h3010e0b00000000); in_index = 4'd14; end
+      10'd800: begin data = uinst_t'(60'h20a998b10000000); in_index = 4'd9; end
+      10'd801: begin data = uinst_t'(60'h108200b00000000); in_index = 4'd0; end
+      10'd802: begin data = uinst_t'(60'h301070b00000000); in_index = 4'd7; end
+      10'd803: begin data = uinst_t'(60'h20a948b3c000000); in_index = 4'd4; end
+      10'd804: begin data = uinst_t'(60'h10f8386ec000000); in_index = 4'd3; end
+      10'd805: begin data = uinst_t'(60'h10c260b00000000); in_index = 4'd6; end
+      10'd806: begin data = uinst_t'(60'h23c278b20000000); in_index = 4'd7; end
+      10'd807: begin data = uinst_t'(60'h10ba00b00000000); in_index = 4'd0; end
+      10'd808: begin data = uinst_t'(60'h201060b00000000); in_index = 4'd6; end
+      10'd809: begin data = uinst_t'(60'h30d808b74000000); in_index = 4'd0; end
+      10'd810: begin data = uinst_t'(60'h107200b00000000); in_index = 4'd0; end
+      10'd811: begin data = uinst_t'(60'h2010c0b00000000); in_index = 4'd12; end
+      10'd812: begin data = uinst_t'(60'h30d998b34000000); in_index = 4'd9; end
+      10'd813: begin data = uinst_t'(60'h103a00b00000000); in_index = 4'd0; end
+      10'd814: begin data = uinst_t'(60'h201100b00000000); in_index = 4'd0; end
+      10'd815: begin data = uinst_t'(60'h30d948b58000000); in_index = 4'd4; end
+      10'd816: begin data = uinst_t'(60'h100200b00000000); in_index = 4'd0; end
+      10'd817: begin data = uinst_t'(60'h30a860b00000000); in_index = 4'd6; end
+      10'd818: begin data = uinst_t'(60'h20d978b00000000); in_index = 4'd7; end
+      10'd819: begin data = uinst_t'(60'h10ca00b00000000); in_index = 4'd0; end
+      10'd820: begin data = uinst_t'(60'h30a8c0b00000000); in_index = 4'd12; end
+      10'd821: begin data = uinst_t'(60'h20d8e8b64000000); in_index = 4'd14; end
+      10'd822: begin data = uinst_t'(60'h10a200b00000000); in_index = 4'd0; end
+      10'd823: begin data = uinst_t'(60'h30a900b00000000); in_index = 4'd0; end
+      10'd824: begin data = uinst_t'(60'h20d878b50000000); in_index = 4'd7; end
+      10'd825: begin data = uinst_t'(60'h10f8886e8000000); in_index = 4'd8; end
+      10'd826: begin data = uinst_t'(60'h10e208b18000000); in_index = 4'd0; end
+      10'd827: begin data = uinst_t'(60'h10ea08b5c000000); in_index = 4'd0; end
+      10'd828: begin data = uinst_t'(60'h102208b30000000); in_index = 4'd0; end
+      10'd829: begin data = uinst_t'(60'h10f200b00000000); in_index = 4'd0; end
+      10'd830: begin data = uinst_t'(60'h30f1a8b78000000); in_index = 4'd10; end
+      10'd831: begin data = uinst_t'(60'h10fa00b00000000); in_index = 4'd0; end
+      10'd832: begin data = uinst_t'(60'h20f9a8b7c000000); in_index = 4'd10; end
+      10'd833: begin data = uinst_t'(60'h106a08b38000000); in_index = 4'd0; end
+      10'd834: begin data = uinst_t'(60'h107a08b40000000); in_index = 4'd0; end
+      10'd835: begin data = uinst_t'(60'h10b208b1c000800); in_index = 4'd0; end
+      10'd836: begin data = uinst_t'(60'h104a00c00000000); in_index = 4'd0; end
+      10'd837: begin data = uinst_t'(60'h20f170c00000000); in_index = 4'd7; end
+      10'd838: begin data = uinst_t'(60'h30f008c60000000); in_index = 4'd0; end
+      10'd839: begin data = uinst_t'(60'h105a00c00000000); in_index = 4'd0; end
+      10'd840: begin data = uinst_t'(60'h20f0e0c00000000); in_index = 4'd14; end
+      10'd841: begin data = uinst_t'(60'h30f198c04000000); in_index = 4'd9; end
+      10'd842: begin data = uinst_t'(60'h10f070b00000000); in_index = 4'd7; end
+      10'd843: begin data = uinst_t'(60'h30f148b14000000); in_index = 4'd4; end
+      10'd844: begin data = uinst_t'(60'h10f070b00000000); in_index = 4'd7; end
+      10'd845: begin data = uinst_t'(60'h20f148b34000000); in_index = 4'd4; end
+      10'd846: begin data = uinst_t'(60'h104a00c00000000); in_index = 4'd0; end
+      10'd847: begin data = uinst_t'(60'h30f170c00000000); in_index = 4'd7; end
+      10'd848: begin data = uinst_t'(60'h30f008c74000000); in_index = 4'd0; end
+      10'd849: begin data = uinst_t'(60'h180200b80000000); in_index = 4'd0; end
+      10'd850: begin data = uinst_t'(60'h302a08ba0000000); in_index = 4'd0; end
+      10'd851: begin data = uinst_t'(60'h180200b80000000); in_index = 4'd0; end
+      10'd852: begin data = uinst_t'(60'h206a08bbc000000); in_index = 4'd0; end
+      10'd853: begin data = uinst_t'(60'h102858b0c000000); in_index = 4'd5; end
+      10'd854: begin data = uinst_t'(60'h1068d8b58000000); in_index = 4'd13; end
+      10'd855: begin data = uinst_t'(60'h105a00c00000000); in_index = 4'd0; end
+      10'd856: begin data = uinst_t'(60'h30f0e0c00000000); in_index = 4'd14; end
+      10'd857: begin data = uinst_t'(60'h30f198c10000000); in_index = 4'd9; end
+      10'd858: begin data = uinst_t'(60'h104200b00000000); in_index = 4'd0; end
+      10'd859: begin data = uinst_t'(60'h204038b20000000); in_index = 4'd3; end
+      10'd860: begin data = uinst_t'(60'h107a00b00000000); in_index = 4'd0; end
+      10'd861: begin data = uinst_t'(60'h207968b3c000000); in_index = 4'd6; end
+      10'd862: begin data = uinst_t'(60'h101838b08000000); in_index = 4'd3; end
+      10'd863: begin data = uinst_t'(60'h10b168b18000000); in_index = 4'd6; end
+      10'd864: begin data = uinst_t'(60'h480000000000000); in_index = 4'd0; end
+      10'd865: begin data = uinst_t'(60'h10b800b80000000); in_index = 4'd0; end
+      10'd866: begin data = uinst_t'(60'h207190b80000000); in_index = 4'd9; end
+      10'd867: begin data = uinst_t'(60'h203948bd8000000); in_index = 4'd4; end
+      10'd868: begin data = uinst_t'(60'h104200b00000000); in_index = 4'd0; end
+      10'd869: begin data = uinst_t'(60'h204028b20000000); in_index = 4'd2; end
+      10'd870: begin data = uinst_t'(60'h107a00b00000000); in_index = 4'd0; end
+      10'd871: begin data = uinst_t'(60'h207868b3c000000); in_index = 4'd6; end
+      10'd872: begin data = uinst_t'(60'h101028b54000000); in_index = 4'd2; end
+      10'd873: begin data = uinst_t'(60'h103068b30000000); in_index = 4'd6; end
+      10'd874: begin data = uinst_t'(60'h10ba00b00000000); in_index = 4'd0; end
+      10'd875: begin data = uinst_t'(60'h30b008b18000000); in_index = 4'd0; end
+      10'd876: begin data = uinst_t'(60'h104200b00000000); in_index = 4'd0; end
+      10'd877: begin data = uinst_t'(60'h204158b20000000); in_index = 4'd5; end
+      10'd878: begin data = uinst_t'(60'h107a00b00000000); in_index = 4'd0; end
+      10'd879: begin data = uinst_t'(60'h2078c8b3c000000); in_index = 4'd12; end
+      10'd880: begin data = uinst_t'(60'h100200b00000000); in_index = 4'd0; end
+      10'd881: begin data = uinst_t'(60'h30b178b30000000); in_index = 4'd7; end
+      10'd882: begin data = uinst_t'(60'h10c080a80000000); in_index = 4'd8; end
+      10'd883: begin data = uinst_t'(60'h305218aec000000); in_index = 4'd1; end
+      10'd884: begin data = uinst_t'(60'h100880a80000000); in_index = 4'd8; end
+      10'd885: begin data = uinst_t'(60'h309218af0000000); in_index = 4'd1; end
+      10'd886: begin data = uinst_t'(60'h10e8f0a80000000); in_index = 4'd15; end
+      10'd887: begin data = uinst_t'(60'h308a18ac0000000); in_index = 4'd1; end
+      10'd888: begin data = uinst_t'(60'h1020f0a80000000); in_index = 4'd15; end
+      10'd889: begin data = uinst_t'(60'h309a18ae8000000); in_index = 4'd1; end
+      10'd890: begin data = uinst_t'(60'h10de9897c000000); in_index = 4'd9; end
+      10'd891: begin data = uinst_t'(60'h10e6a8914000000); in_index = 4'd10; end
+      10'd892: begin data = uinst_t'(60'h10869890c000000); in_index = 4'd9; end
+      10'd893: begin data = uinst_t'(60'h50f000048026000); in_index = 4'd0; end
+      10'd894: begin data = uinst_t'(60'h10d6a8908000000); in_index = 4'd10; end
+      10'd895: begin data = uinst_t'(60'h107200b00000000); in_index = 4'd0; end
+      10'd896: begin data = uinst_t'(60'h30b198b44000000); in_index = 4'd9; end
+      10'd897: begin data = uinst_t'(60'h10f9f0900000000); in_index = 4'd15; end
+      10'd898: begin data = uinst_t'(60'h202850900000000); in_index = 4'd5; end
+      10'd899: begin data = uinst_t'(60'h201830900000000); in_index = 4'd3; end
+      10'd900: begin data = uinst_t'(60'h201028954000000); in_index = 4'd2; end
+      10'd901: begin data = uinst_t'(60'h50f000048078000); in_index = 4'd0; end
+      10'd902: begin data = uinst_t'(60'h10ca00b00000000); in_index = 4'd0; end
+      10'd903: begin data = uinst_t'(60'h30b0e8b74000000); in_index = 4'd14; end
+      10'd904: begin data = uinst_t'(60'h103a00b00000000); in_index = 4'd0; end
+      10'd905: begin data = uinst_t'(60'h30b148b10000000); in_index = 4'd4; end
+      10'd906: begin data = uinst_t'(60'h10a200b00000000); in_index = 4'd0; end
+      10'd907: begin data = uinst_t'(60'h30b078b3c000000); in_index = 4'd7; end
+      10'd908: begin data = uinst_t'(60'h10aa60b00000000); in_index = 4'd6; end
+      10'd909: begin data = uinst_t'(60'h21aa60b00000000); in_index = 4'd6; end
+      10'd910: begin data = uinst_t'(60'h23aa70b00000000); in_index = 4'd7; end
+      10'd911: begin data = uinst_t'(60'h20aa78b28000000); in_index = 4'd7; end
+      10'd912: begin data = uinst_t'(60'h180250b80000000); in_index = 4'd5; end
+      10'd913: begin data = uinst_t'(60'h280250b80000000); in_index = 4'd5; end
+      10'd914: begin data = uinst_t'(60'h303060b80000000); in_index = 4'd6; end
+      10'd915: begin data = uinst_t'(60'h308910b80000000); in_index = 4'd1; end
+      10'd916: begin data = uinst_t'(60'h302048bcc000000); in_index = 4'd4; end
+      10'd917: begin data = uinst_t'(60'h180250b80000000); in_index = 4'd5; end
+      10'd918: begin data = uinst_t'(60'h280250b80000000); in_index = 4'd5; end
+      10'd919: begin data = uinst_t'(60'h3060c0b80000000); in_index = 4'd12; end
+      10'd920: begin data = uinst_t'(60'h30e9d0b80000000); in_index = 4'd13; end
+      10'd921: begin data = uinst_t'(60'h3078f8be8000000); in_index = 4'd15; end
+      10'd922: begin data = uinst_t'(60'h165200b00000000); in_index = 4'd0; end
+      10'd923: begin data = uinst_t'(60'h345208b60000000); in_index = 4'd0; end
+      10'd924: begin data = uinst_t'(60'h108938b70000000); in_index = 4'd3; end
+      10'd925: begin data = uinst_t'(60'h102138b40000000); in_index = 4'd3; end
+      10'd926: begin data = uinst_t'(60'h10e9a8b0c000000); in_index = 4'd10; end
+      10'd927: begin data = uinst_t'(60'h1079a8b14000000); in_index = 4'd10; end
+      10'd928: begin data = uinst_t'(60'h180200b80000000); in_index = 4'd0; end
+      10'd929: begin data = uinst_t'(60'h280588b84000000); in_index = 4'd8; end
+      10'd930: begin data = uinst_t'(60'h180200b80000000); in_index = 4'd0; end
+      10'd931: begin data = uinst_t'(60'h380588ba0000000); in_index = 4'd8; end
+      10'd932: begin data = uinst_t'(60'h10e050b00000000); in_index = 4'd5; end
+      10'd933: begin data = uinst_t'(60'h308038b7c000000); in_index = 4'd3; end
+      10'd934: begin data = uinst_t'(60'h10492fa24000000); in_index = 4'd2; end
+      10'd935: begin data = uinst_t'(60'h103138b6c000000); in_index = 4'd3; end
+      10'd936: begin data = uinst_t'(60'h1061a8b08000000); in_index = 4'd10; end
+      10'd937: begin data = uinst_t'(60'h10592fa2c000000); in_index = 4'd2; end
+      10'd938: begin data = uinst_t'(60'h14f810b00000000); in_index = 4'd1; end
+      10'd939: begin data = uinst_t'(60'h26f888b1c000000); in_index = 4'd8; end
+      10'd940: begin data = uinst_t'(60'h14d810b00000000); in_index = 4'd1; end
+      10'd941: begin data = uinst_t'(60'h26d888b78000000); in_index = 4'd8; end
+      10'd942: begin data = uinst_t'(60'h141010b00000000); in_index = 4'd1; end
+      10'd943: begin data = uinst_t'(60'h261088b5c000000); in_index = 4'd8; end
+      10'd944: begin data = uinst_t'(60'h144810b00000000); in_index = 4'd1; end
+      10'd945: begin data = uinst_t'(60'h264888b18000000); in_index = 4'd8; end
+      10'd946: begin data = uinst_t'(60'h108020b00000000); in_index = 4'd2; end
+      10'd947: begin data = uinst_t'(60'h30d858b54000000); in_index = 4'd5; end
+      10'd948: begin data = uinst_t'(60'h18012fa34000000); in_index = 4'd2; end
+      10'd949: begin data = uinst_t'(60'h10f290b00000000); in_index = 4'd9; end
+      10'd950: begin data = uinst_t'(60'h20baa0b00000000); in_index = 4'd10; end
+      10'd951: begin data = uinst_t'(60'h203ab0b00000000); in_index = 4'd11; end
+      10'd952: begin data = uinst_t'(60'h2032c8b4e980000); in_index = 4'd12; end
+      10'd953: begin data = uinst_t'(60'h14e010b00000000); in_index = 4'd1; end
+      10'd954: begin data = uinst_t'(60'h26e088b48000000); in_index = 4'd8; end
+      10'd955: begin data = uinst_t'(60'h141810b00000000); in_index = 4'd1; end
+      10'd956: begin data = uinst_t'(60'h261888b38000000); in_index = 4'd8; end
+      10'd957: begin data = uinst_t'(60'h14a810b00000000); in_index = 4'd1; end
+      10'd958: begin data = uinst_t'(60'h26a888b50000000); in_index = 4'd8; end
+      10'd959: begin data = uinst_t'(60'h145810b00000000); in_index = 4'd1; end
+      10'd960: begin data = uinst_t'(60'h265888b44000000); in_index = 4'd8; end
+      10'd961: begin data = uinst_t'(60'h10d830b00000000); in_index = 4'd3; end
+      10'd962: begin data = uinst_t'(60'h30e028b60000000); in_index = 4'd2; end
+      10'd963: begin data = uinst_t'(60'h109290b00000000); in_index = 4'd9; end
+      10'd964: begin data = uinst_t'(60'h2072a0b00000000); in_index = 4'd10; end
+      10'd965: begin data = uinst_t'(60'h20a2b0b00000000); in_index = 4'd11; end
+      10'd966: begin data = uinst_t'(60'h208ac8b32a00000); in_index = 4'd12; end
+      10'd967: begin data = uinst_t'(60'h148010b00000000); in_index = 4'd1; end
+      10'd968: begin data = uinst_t'(60'h268088b00000000); in_index = 4'd8; end
+      10'd969: begin data = uinst_t'(60'h142810b00000000); in_index = 4'd1; end
+      10'd970: begin data = uinst_t'(60'h262888b64000000); in_index = 4'd8; end
+      10'd971: begin data = uinst_t'(60'h14c010b00000000); in_index = 4'd1; end
+      10'd972: begin data = uinst_t'(60'h26c088b58000000); in_index = 4'd8; end
+      10'd973: begin data = uinst_t'(60'h146810b00000000); in_index = 4'd1; end
+      10'd974: begin data = uinst_t'(60'h266888b10000000); in_index = 4'd8; end
+      10'd975: begin data = uinst_t'(60'h145010b00000000); in_index = 4'd1; end
+      10'd976: begin data = uinst_t'(60'h265088b3c000000); in_index = 4'd8; end
+      10'd977: begin data = uinst_t'(60'h100290b00000000); in_index = 4'd9; end
+      10'd978: begin data = uinst_t'(60'h20caa0b00000000); in_index = 4'd10; end
+      10'd979: begin data = uinst_t'(60'h20b2b0b00000000); in_index = 4'd11; end
+      10'd980: begin data = uinst_t'(60'h2022c8b76a80000); in_index = 4'd12; end
+      10'd981: begin data = uinst_t'(60'h145080b00000000); in_index = 4'd8; end
+      10'd982: begin data = uinst_t'(60'h265018b68000000); in_index = 4'd1; end
+      10'd983: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd984: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd985: begin data = uinst_t'(60'h000000000000000); in_index = 4'd0; end
+      10'd986: begin data = uinst_t'(60'h107a90b00000000); in_index = 4'd9; end
+      10'd987: begin data = uinst_t'(60'h20d2a8b6eb01400); in_index = 4'd10; end
+      default: begin data = '0; in_index = '0; end
     endcase
   end
 

@@ -2,8 +2,14 @@ Lane pipeline and sequencer
 ---------------------------
 
 The sequencer (``pose_sequencer``) fetches one microinstruction a cycle from the microcode ROM and holds it in
-the ``uinst`` register, where every lane (``mac_lane``) executes it in the same cycle. The next address comes
-from the fetched instruction's own ``sq`` field, so loops and calls cost no cycle and there are no delay slots.
+the ``uinst`` register, where every lane (``mac_lane``) executes it in the same cycle. Each lane holds its own
+copy of ``uinst``, loaded from the sequencer's ``uinst_next`` at the same edge as the sequencer's register, and
+the exchange selects with the lanes' copies; the copies equal ``uinst`` in every cycle (see Lane clock), so the
+instruction leaves a register beside each lane's register file instead of crossing the die from the sequencer.
+The next address comes from the fetched instruction's own ``sq`` field, so loops and calls cost no cycle and
+there are no delay slots. At ``mom_valid`` the word of address 0 comes from a constant output of the ROM, and the
+ROM gives each word's input-word index beside it, so that neither ``mom_valid`` nor the index decode follows
+the ROM's own decode in the same cycle.
 Each lane reads its operands in the issue cycle, multiplies in two stages, accumulates and then writes a window
 of the accumulator back to its register file. The operand exchange (``operand_exchange``) is combinational and
 lets operand A come from the same register of any lane.
@@ -184,17 +190,21 @@ Lane clock
 ~~~~~~~~~~
 
 The lanes run on the gated clock ``clk_lanes``. The sequencer computes ``lanes_clk_en`` from its own registers
-on the free clock. It is high in every cycle from ``T_SEQ_START`` to ``t_END + 5`` and in cycles t+1 to t+13 of
-every reciprocal issued in t, and low otherwise. The clock gate latches the enable while the clock is low, so the
-edge that ends each such cycle reaches the lanes. Cycle t+5 is included so that the emit and saturation pulses of
-the last instruction return to zero. Between candidates the lanes hold their register files, ``ACC`` and ``E``.
+on the free clock. It is high in every cycle from ``T_SEQ_START - 1`` (the fetch of address 0) to ``t_END + 5``
+and in cycles t+1 to t+13 of every reciprocal issued in t, and low otherwise. The clock gate latches the enable
+while the clock is low, so the edge that ends each such cycle reaches the lanes. The edge that ends cycle
+``T_SEQ_START - 1`` loads instruction 0 into the lanes' copies of ``uinst``; the lanes' pipeline flags are then
+all clear, so that edge acts as a NOP. Cycle t+5 is included so that the emit and saturation pulses of the last
+instruction return to zero. Every edge that the gate holds back comes after a cycle in which the sequencer was
+neither fetching nor issuing, so ``uinst`` and its copies are both zero there. Between candidates the lanes hold
+their register files, ``ACC`` and ``E``.
 
 Timing budget
 ~~~~~~~~~~~~~
 
 At 84.375 MHz the period is 11.851 ns. Uncertainty takes 0.371 ns and the ss setup time about 0.3 ns, and with the
-5% late derate and some clock skew about 9 ns are left for logic and wire in each stage. We checked the lanes, the
-exchange and the sequencer together by synthesis with the flow's settings (yosys, the area script of abc,
+5% late derate and some clock skew about 9 ns are left for logic and wire in each stage. The estimates below come
+from a synthesis of the lanes, the exchange and the sequencer together with the flow's settings (yosys, the area script of abc,
 Kogge-Stone adders, no full-adder cell mapping) to ``sky130_fd_sc_hd`` at ss_100C_1v60, and OpenSTA at 11.851 ns
 with the ``Small`` wire-load model, 5% late derate and ideal clocks. Arrival times include the clock-to-output
 delay. They are estimates before placement.
@@ -206,7 +216,8 @@ delay. They are estimates before placement.
      - Worst path
      - Arrival, ns
    * - issue
-     - ``uinst.srca`` through read port A, the exchange and the A selection
+     - ``uinst.srca`` through read port A, the exchange and the A selection (before the lanes had copies of
+       ``uinst``; the copies take the wire from the sequencer out of this stage)
      - 5.4
    * - multiply 1
      - ``factor_b`` through Booth recoding and five compressor levels
