@@ -184,8 +184,9 @@ Mutation check
 --------------
 
 The sign-off mutation check draws 30 mutants over all modules and 20 in control logic. The runs above catch 27
-of the 30 and 17 of the 20. These survivors change nothing that the ports show under the specified clocks,
-resets and scan inputs:
+of the 30, and 16 of the 20 since the moment bank's ``bank_xx`` and ``bank_yy`` became packed vectors (17 of
+20 before, when the draw had another mutant there). These survivors change nothing that the ports show under
+the specified clocks, resets and scan inputs:
 
 .. list-table::
    :header-rows: 1
@@ -208,3 +209,11 @@ resets and scan inputs:
    * - ``bank_write`` stuck at 0 for ``bank_exp``
      - The microprogram never reads ``IN_EXP``. The line fit works on the scaled moments, whose common scale
        cancels.
+   * - ``bank_write`` stuck at 1 for ``bank_yy``
+     - ``bank_yy`` is then loaded in every cycle instead of once, in the bank write. The microprogram reads
+       ``IN_CYY`` only at ``T_SEQ_START`` + 0 and + 23, a fixed distance after the bank write, and the contour
+       intake admits candidates at least ``INTERVAL`` (1,600) cycles apart, so no port sequence moves those
+       reads. A probe of the workload run with this change applied to the RTL (not committed) printed
+       ``bank_yy`` at every read: it held the bank write's value in each. Why the last side's window, which
+       the probe saw change after the bank write when unmutated, is back at that value at the reads is not
+       established, so this row rests on the probe and the fixed schedule, not on a proof.
