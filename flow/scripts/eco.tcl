@@ -78,8 +78,11 @@ check_placement -verbose
 global_connect
 global_route -end_incremental -allow_congestion
 
-# Diodes on the nets that still break a ratio, with the margin of the routing stage
-repair_antennas -iterations 3 -ratio_margin 30
+# Diodes on the nets that still break a ratio, with the margin of the routing stage; no jumpers, which
+# would edit the wires of nets that keep their routing. The antenna repair's own global routing stopped on
+# run D with GRT-0232 (congestion too high) after two rounds of diodes; like the incremental route above,
+# it now allows congestion.
+repair_antennas -diode_only -allow_congestion -iterations 3 -ratio_margin 30
 check_placement -verbose
 
 # Wires off every net whose pins changed or moved, then detailed routing of those
@@ -111,6 +114,29 @@ dict for {name members} [net_pins] {
   }
 }
 utl::info FLW 960 "eco: [dict size $moved] cells new or moved, $rerouted nets to route again"
+
+# Wires with an extended point (POINT_EXT) off too. In the first two tries of this stage (run C), detailed
+# routing stopped on 82 wires that it read back as askew in x and y (DRT-1010), although every segment of
+# them is orthogonal in the database; each of the ten looked at has an extended point, as 1,323 of the
+# 135,747 routed nets do. Those nets are routed again from their guides.
+set extended 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net isSpecial] || $wire eq "NULL"} {
+    continue
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op == $odb::dbWireDecoder_POINT_EXT} {
+      odb::dbWire_destroy $wire
+      incr extended
+      break
+    }
+  }
+}
+utl::info FLW 961 "eco: $extended more nets with extended points to route again"
+
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_route_eco_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
