@@ -18,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
   WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
 PLACED ?= $(FLOW_RESULTS)/3_place.odb
 
-.PHONY: synth floorplan place place-gp cts route final views power-sources unit-cells check-floorplan check-floorplan-broken place-report
+.PHONY: synth floorplan place place-gp cts route final views power-sources unit-cells check-floorplan check-floorplan-broken place-report routed-picture
 
 SRAM_VIEWS = $(FLOW_WORK)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 
@@ -115,6 +115,12 @@ place-report:
 	ODB=$(PLACED) OUT=$(FLOW_REPORTS)/placed_cells.txt openroad -no_splash -no_init -exit flow/scripts/dump_cells.tcl > /dev/null
 	klayout -b -r flow/scripts/layout_image.py -rd cells=$(FLOW_REPORTS)/placed_cells.txt -rd png=runs/img/placed.png \
 	  -rd width=1200 -rd height=620
+
+# Picture of the final database by unit, filler left out, with the router's remaining violations as crosses
+routed-picture:
+	ODB=$(FLOW_RESULTS)/6_final.odb OUT=$(FLOW_REPORTS)/final_cells.txt openroad -no_splash -no_init -exit flow/scripts/dump_cells.tcl > /dev/null
+	klayout -b -r flow/scripts/layout_image.py -rd cells=$(FLOW_REPORTS)/final_cells.txt -rd drc=$(FLOW_REPORTS)/5_route_drc.rpt \
+	  -rd png=runs/img/routed.png -rd width=1200 -rd height=620
 
 # Timing, slew and antenna ECO on the routed database of FLOW_VARIANT, in a variant folder of its own;
 # the filler cells, the final database and the GDS follow there (signoff run ... -D variant=$(ECO_VARIANT))

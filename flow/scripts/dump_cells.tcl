@@ -6,7 +6,8 @@ set die [$block getDieArea]
 puts $out "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[string match *tapvpwrvgnd* [$master getName]]} {
+  if {[string match *tapvpwrvgnd* [$master getName]] || [string match *__fill_* [$master getName]]
+      || [string match *__decap_* [$master getName]]} {
     continue
   }
   set box [$inst getBBox]

@@ -1,5 +1,6 @@
-# Picture of a placed design, cells coloured by unit; run with klayout -b -r, with cells (from
-# dump_cells.tcl), png, width and height set by -rd
+# Picture of a placed or routed design, cells coloured by unit; run with klayout -b -r, with cells (from
+# dump_cells.tcl), png, width and height set by -rd. An optional -rd drc=FILE (the router's DRC report)
+# marks each violation with a black cross of 60 um.
 
 import re
 
@@ -19,6 +20,8 @@ UNITS = (
     ("macro", "#404040"),
     ("other", "#c0c0c0"),
 )
+# Marker layer first, so that it is drawn above the cells
+UNITS = (("marker", "#000000"),) + UNITS
 
 layout = pya.Layout()
 layout.dbu = 0.001
@@ -37,6 +40,20 @@ for line in open(cells):
             break
     top.shapes(layers[name]).insert(pya.Box(*map(int, fields[1:])))
 top.shapes(layers["other"]).insert(pya.Box(die.left, die.bottom, die.left, die.bottom))
+
+# Router violations as crosses, from lines "bbox = (x0, y0) - (x1, y1) on Layer ..." in um
+markers = 0
+if "drc" in globals() and drc:
+    for line in open(drc):
+        found = re.search(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)", line)
+        if not found:
+            continue
+        x0, y0, x1, y1 = (float(value) * 1000 for value in found.groups())
+        x, y, arm = int((x0 + x1) / 2), int((y0 + y1) / 2), 30000
+        top.shapes(layers["marker"]).insert(pya.Box(x - arm, y - arm // 5, x + arm, y + arm // 5))
+        top.shapes(layers["marker"]).insert(pya.Box(x - arm // 5, y - arm, x + arm // 5, y + arm))
+        markers += 1
+    print(f"{markers} router violations marked")
 
 view = pya.LayoutView()
 view.create_layout(False)
