@@ -3,7 +3,7 @@
 One row a run that decided something. Figures at ss_100C_1v60 with 5% OCV and the setup uncertainty, ideal
 clocks before the tree. "Tree" is the commit, or the working tree where a run was made before its inputs
 were committed. `signoff.csv` holds the figures of the last whole sign-off run, as written by
-`signoff run signoff/ersa_fpe.toml --record` (run C, a74bce0).
+`signoff run signoff/ersa_fpe.toml --record` (run D: RTL 5639f20, flow b477a19).
 
 | Run | Tree | Stage reached | Period (ns) | WNS (ns) | TNS (ns) | Hold (ns) | Overflow | DRC | Cells | Std-cell area (um2) | Record |
 |---|---|---|---|---|---|---|---|---|---|---|---|
@@ -39,3 +39,9 @@ were committed. `signoff.csv` holds the figures of the last whole sign-off run, 
 | global route, met1 0.7 and met2 0.4 kept back | run C's database | stopped: 22,588 overflow after 20 rounds | | | | | 22,588 | | | | route_second.rst |
 | run C, routed | a74bce0 | 8 rounds of detailed routing, fill, GDS; whole sign-off run | 12.345 | -2.674 (signoff, func, ss) | | met | 0 | 586 | 117,570 (sign-off count) | | route_second.rst |
 | CI, clean clone | 1153939 | all CI steps pass, 442 s | | | | | | | | | ci_parallel.rst |
+| run D, placement of the lane copies of uinst | 5639f20 RTL, b477a19 flow | detailed placement | 12.345 | -0.070 | -0.3 | +0.556 (ideal) | 12 (estimate) | | 122,429 | 756,628 | route_third.rst |
+| same | same | same | 11.851 | -0.545 | -26.4 | | | | | | route_third.rst |
+| trial, density 0.70 | same netlist | detailed placement (resize step's report, flow SDC) | 12.345 | -0.36 | -221.6 | | | | | | route_third.rst |
+| run D, routed | 5639f20 RTL, b477a19 flow | 8 rounds of detailed routing (37 min, 14 threads), fill, GDS; whole sign-off run, SIGNOFF OPEN | 12.345 | -2.156 (signoff, func, ss) | | met | 0 | 33 | 115,440 (sign-off count) | 1,064,574 routed | route_third.rst |
+| ECO, second try | run C's database, diodes only | stopped in detailed routing, DRT-1010 on the same 82 wires | | | | | | | | | route_third.rst |
+| ECO, first try on run D | run D's database | stopped in antenna repair, GRT-0232 | | | | | | | | | route_third.rst |
