@@ -184,9 +184,10 @@ Mutation check
 --------------
 
 The sign-off mutation check draws 30 mutants over all modules and 20 in control logic. The runs above catch 27
-of the 30, and 16 of the 20 since the moment bank's ``bank_xx`` and ``bank_yy`` became packed vectors (17 of
-20 before, when the draw had another mutant there). These survivors change nothing that the ports show under
-the specified clocks, resets and scan inputs:
+of the 30 and 17 of the 20 with the moment bank's unsigned arrays packed (16 of 20 in the draw of 5639f20,
+where only ``bank_xx`` and ``bank_yy`` were). The draw follows the text of each expression, so the survivors
+move a little with the RTL; the table lists those of the last draws. None is known to change anything that the ports
+show under the specified clocks, resets and scan inputs:
 
 .. list-table::
    :header-rows: 1
@@ -206,7 +207,7 @@ the specified clocks, resets and scan inputs:
    * - ``consume_used`` of the sampler never reset, or held at 0
      - The head tile is consumed only after a complete sample, so it is complete. Marking it doomed instead
        of free frees it in the same cycle.
-   * - ``bank_write`` stuck at 0 for ``bank_exp``
+   * - ``bank_write`` stuck at 0 for ``bank_exp`` (earlier draws)
      - The microprogram never reads ``IN_EXP``. The line fit works on the scaled moments, whose common scale
        cancels.
    * - ``bank_write`` stuck at 1 for ``bank_yy``

@@ -564,14 +564,15 @@ module moment_accumulator
   assign result_yy = DW'(acc_yy >>> result_exp);
   assign result_xy = DW'(acc_xy >>> result_exp);
 
-  // Moment bank, written once per candidate in cycle T_MOM_DONE
-  logic [9:0]         bank_count [SIDES];
+  // Moment bank, written once per candidate in cycle T_MOM_DONE. The unsigned arrays are packed, so that
+  // synthesis keeps one register per bit under its own name instead of a memory of merged words.
+  logic [SIDES-1:0][9:0]    bank_count;
   logic signed [20:0] bank_x [SIDES];
   logic signed [20:0] bank_y [SIDES];
-  logic [SIDES-1:0][DW-1:0] bank_xx;  // packed, so that synthesis keeps one register per bit under its own name
+  logic [SIDES-1:0][DW-1:0] bank_xx;
   logic [SIDES-1:0][DW-1:0] bank_yy;
-  logic [DW-1:0]      bank_xy [SIDES];
-  logic [4:0]         bank_exp [SIDES];
+  logic [SIDES-1:0][DW-1:0] bank_xy;
+  logic [SIDES-1:0][4:0]    bank_exp;
   logic [10:0]        bank_origin_x;
   logic [10:0]        bank_origin_y;
 
