@@ -153,5 +153,24 @@ cause. In run C's routed database every segment of those wires is orthogonal (a 
 routed nets, not kept, found none askew), and each of the ten nets looked at has an extended point (POINT_EXT), as 1,323 of the
 routed nets do. The stage now also takes the wires off every net with an extended point. On run D it then
 stopped earlier, in the antenna repair's own global routing (GRT-0232, congestion too high, after two rounds
-of 560 and 125 diodes); the antenna repair now allows congestion as the incremental route does. Its third try
-on run D is recorded in the README.
+of 560 and 125 diodes); the antenna repair now allows congestion as the incremental route does.
+
+The next try on run D (``make eco NUM_CORES=4``) got through every repair. Its own report, flow SDC with
+``scan_en`` free::
+
+    eco before:   worst slack max -2.982   tns max -13051.257   worst slack min -0.006
+    repair_timing -setup: WNS -1.900; 615 resized, 389 cloned, 49 pin swaps (602 s); 40 hold buffers
+    repair_antennas: 560, 125 and 117 diodes
+    [INFO FLW-0960] eco: 2841 cells new or moved, 2831 nets to route again
+    [INFO FLW-0961] eco: 1075 more nets with extended points to route again
+
+Detailed routing then read the database without DRT-1010, but its first round ended far from clean::
+
+    [INFO DRT-0199]   Number of violations = 1126709.
+    Short        met1 115468   met2 494529   met3 162157   met4 30277
+    Metal Spacing met1 7331    met2 190730   met3 40938    met4 703
+    (20 min 41 s on 4 threads)
+
+Run D's own detailed routing started at 89,605. A count that size means the rerouted nets collide with the
+kept wires nearly everywhere, not only around the 2,841 moved cells, so the run was stopped before its second
+round; the cause is not found.

@@ -26,12 +26,13 @@ the whole `signoff run signoff/ersa_fpe.toml --record` in both modes `func` and 
 timed apart. The verdict is `SIGNOFF OPEN`: 20 groups pass, and size, rtl, routing, antenna, drc, lvs,
 slack, clocks and electrical are open, each with its row in `signoff/pending`.
 
-**RTL freeze** is declared at 5639f20 (the RTL of run D; later commits change no RTL file): 122,429 cells
-at synthesis (756,628 um2), die 3,439.88 x 1,732.64 um, core (10.12, 10.88) to (3,429.76, 1,721.76) um,
-46.55% starting utilization (cells and the nine macros over the core; 52.90% routed). From here an RTL
-change needs a reason from a report, a review or a failing test, written in its commit. Two are already
-known from run D's sign-off: the remaining bank arrays of the moment accumulator are to be packed like
-`bank_xx` and `bank_yy` (rtl check), and the exchange path misses setup by 2.16 ns (below).
+**RTL freeze** is declared at 5639f20 (the RTL of run D): 122,429 cells at synthesis (756,628 um2), die
+3,439.88 x 1,732.64 um, core (10.12, 10.88) to (3,429.76, 1,721.76) um, 46.55% starting utilization (cells
+and the nine macros over the core; 52.90% routed). From here an RTL change needs a reason from a report, a
+review or a failing test, written in its commit. One has been made since: cbcc5e9 packs the moment bank's
+`bank_xy`, `bank_count` and `bank_exp`, for run D's rtl check (below); it is not yet laid out, so every
+layout figure here is run D's, on the RTL of 5639f20. CI (`.ci/run`) passed on a clean clone of d253b43
+in 597 s. The exchange path, which misses setup by 2.16 ns, is the other known RTL question (below).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -75,18 +76,21 @@ known from run D's sign-off: the remaining bank arrays of the moment accumulator
   about 5.5 ns in repeaters. Registering the exchange needs one more lane stage, and the microprogram
   assembled that way needs 1,065 words for the ROM's 1,024 (`runs/route_third.rst`). Next in the list are
   lane write-backs into the register files and the moment accumulator's Booth steps.
-- The ECO stage (`make eco`, `flow/scripts/eco.tcl`) has not yet produced a database: detailed routing
-  stopped on wires that it reads back as askew (DRT-1010) on run C, and the antenna repair's global
-  routing on congestion (GRT-0232) on run D. Both are changed; the try on run D that followed is described
-  below. Slew (3,084 pins at ss), capacitance (two SRAM outputs), antennas (113 nets) and clock slew at tt
-  (794 pins) wait for a repair on the routed database.
+- The ECO stage (`make eco`, `flow/scripts/eco.tcl`) has not yet produced a database. On run C detailed
+  routing stopped on wires that it read back as askew (DRT-1010); on run D the antenna repair's global
+  routing stopped on congestion (GRT-0232). With both changed, the next try on run D got through the
+  repair (flow WNS -2.982 to -1.900 ns, 615 cells resized, 389 cloned, 40 hold buffers, 802 diodes) and
+  into detailed routing, whose first round ended with 1,126,709 violations (494,529 met2 shorts); that run
+  was stopped as not converging (`runs/route_third.rst`). Slew (3,084 pins at ss), capacitance (two SRAM
+  outputs), antennas (113 nets) and clock slew at tt (794 pins) wait for that repair.
 - Detailed routing leaves 33 violations in two spots in lanes 1 and 2, which give the 6 DRC errors and the
   2 LVS shorts.
 - Clock skew is 0.652 ns at ss against the 0.30 ns that `make clock-report` holds; three SRAMs are clocked
   0.24 to 0.36 ns away from the registers that face them.
-- The final netlist's `bank_xy` registers are named differently from the RTL (synthesis stores the four
+- Run D's final netlist names the `bank_xy` registers differently from the RTL (synthesis stored the four
   words as two of 48 bits), which fails sign-off's comparison with the RTL; `bank_xx` and `bank_yy`, packed
-  in 5639f20, pass. Equivalence with the synthesized netlist and the gate-level bench pass.
+  in 5639f20, pass. cbcc5e9 packs the rest and waits for the next layout. Equivalence with the synthesized
+  netlist and the gate-level bench pass.
 - The design is 3.2 times the planned cell count (122,429 against about 38,000; `runs/first_synthesis.rst`,
   `runs/placed_merged.rst`). LANES stays at 4, the only value the microprogram supports. The lock's planned
   size (`cells = 76000`) is twice the requirements' 38,000; the size check reads it as given.

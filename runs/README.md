@@ -45,3 +45,4 @@ were committed. `signoff.csv` holds the figures of the last whole sign-off run, 
 | run D, routed | 5639f20 RTL, b477a19 flow | 8 rounds of detailed routing (37 min, 14 threads), fill, GDS; whole sign-off run, SIGNOFF OPEN | 12.345 | -2.156 (signoff, func, ss) | | met | 0 | 33 | 115,440 (sign-off count) | 1,064,574 routed | route_third.rst |
 | ECO, second try | run C's database, diodes only | stopped in detailed routing, DRT-1010 on the same 82 wires | | | | | | | | | route_third.rst |
 | ECO, first try on run D | run D's database | stopped in antenna repair, GRT-0232 | | | | | | | | | route_third.rst |
+| ECO, second try on run D | run D's database, db99b27 stage | repair done (flow WNS -2.982 to -1.900); detailed routing round 0 at 1,126,709 violations, stopped | 12.345 | -1.900 (flow SDC) | | | | 1,126,709 (round 0) | | | route_third.rst |
