@@ -31,8 +31,8 @@ slack, clocks and electrical are open, each with its row in `signoff/pending`.
 and the nine macros over the core; 52.90% routed). From here an RTL change needs a reason from a report, a
 review or a failing test, written in its commit. One has been made since: cbcc5e9 packs the moment bank's
 `bank_xy`, `bank_count` and `bank_exp`, for run D's rtl check (below); it is not yet laid out, so every
-layout figure here is run D's, on the RTL of 5639f20. CI (`.ci/run`) passed on a clean clone of d253b43
-in 597 s. The exchange path, which misses setup by 2.16 ns, is the other known RTL question (below).
+layout figure here is run D's, on the RTL of 5639f20. CI (`.ci/run`) passed on clean clones of d253b43
+(597 s) and 61e2964 (562 s). The exchange path, which misses setup by 2.16 ns, is the other known RTL question (below).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -40,7 +40,7 @@ in 597 s. The exchange path, which misses setup by 2.16 ns, is the other known R
 | Latency, every record | constant, at most 2,200 | 2,176 for every record (spread 0) | bench, all 12 runs; `make latency-check`, CI |
 | Bench, goals | all runs pass | 12 of 12 pass; goals pass | `signoff`, run D |
 | Coverage | 90% of lines and branches | 94.3% of lines, 92.5% of branches | `signoff`, run D |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | `signoff`, run D |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20; 27 of 30, 17 of 20 on cbcc5e9 | `signoff`, run D; `signoff --only`, cbcc5e9 |
 | Gate-level bench, synthesis and final netlists | every run, random and all-ones starts | 24 of 24 items pass | `signoff`, run D |
 | Structure, equivalence, crossings | clean, final netlist equal to synthesis, every crossing listed | pass | `signoff`, run D |
 | Final netlist against the RTL | every register | fails on a naming mismatch of the moment bank's `bank_xy` (57 registers, see `signoff/pending`) | `signoff`, run D |
