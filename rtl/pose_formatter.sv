@@ -3,7 +3,8 @@
 // Every admitted candidate takes one of two record slots, which collects its pose words from the emit
 // bus, its status flags and its match. A countdown started at admit marks cycle LATENCY - 1, in which
 // beat 0 is pushed into the two-entry output register so that it is presented at LATENCY. A record
-// that cannot be presented then is marked late and follows as soon as the register has room.
+// that cannot be presented then is marked late and follows as soon as the register has room. Only the
+// output register's advance sees m_pose_tready; the rest of the unit works from a registered transfer.
 module pose_formatter
   import fpe_pkg::*;
 (
@@ -133,18 +134,52 @@ module pose_formatter
   logic fill;
   logic [2:0] beat;
   logic [1:0] ready;
-  logic [1:0] late_now;
 
   assign pop = out_valid[0] && m_pose_tready;
   assign push = stage_valid && !out_valid[1];
   assign fill = (ready[send_slot] || due[send_slot] || early[send_slot]) && (!stage_valid || push);
 
-  // Beat 0 is on time when it waits in the staging register and lands in entry 0 this cycle
-  for (genvar slot = 0; slot < 2; slot++) begin : g_late
-    assign late_now[slot] = due[slot]
-                          && !(stage_valid && stage_first && (stage_slot == slot[0]) && !out_valid[1]
-                               && (!out_valid[0] || m_pose_tready));
+  // Registered transfer
+  logic taken;
+  logic taken_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      taken <= 1'b0;
+      taken_last <= 1'b0;
+    end else begin
+      taken <= m_pose_tvalid && m_pose_tready;
+      taken_last <= m_pose_tvalid && m_pose_tready && m_pose_tlast;
+    end
   end
+
+  // Late check
+  //
+  // Beat 0 is on time when it waits in the staging register in its due cycle, entry 1 is empty and
+  // entry 0 is empty or transfers. The last condition is only known from the registered transfer, so a
+  // beat 0 pushed behind a full entry 0 is judged one cycle later, when it sits in entry 1 if late.
+  logic [1:0] staged;
+  logic [1:0] late_due;
+  logic held;
+  logic late_seen;
+  logic late_held;
+
+  for (genvar slot = 0; slot < 2; slot++) begin : g_late
+    assign staged[slot] = stage_valid && stage_first && (stage_slot == slot[0]) && !out_valid[1];
+    assign late_due[slot] = due[slot] && !staged[slot];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held <= 1'b0;
+      late_seen <= 1'b0;
+    end else begin
+      held <= ((due & staged) != '0) && out_valid[0];
+      late_seen <= late_due != '0;
+    end
+  end
+
+  assign late_held = held && !taken;
 
   // Slot flags
   logic [2:0] slot_admit_status [2];
@@ -176,7 +211,7 @@ module pose_formatter
         if (window && (seq_slot == slot[0]) && (lane_saturated != '0)) begin
           slot_saturated[slot] <= 1'b1;
         end
-        if (late_now[slot]) begin
+        if (late_due[slot]) begin
           slot_record_late[slot] <= 1'b1;
         end
       end
@@ -356,6 +391,7 @@ module pose_formatter
   logic stage_high_negate;
   logic [31:0] late_mark;
   logic push_late;
+  logic [63:0] held_mark;
 
   always_ff @(posedge clk) begin
     if (fill) begin
@@ -369,9 +405,9 @@ module pose_formatter
     end
   end
 
-  assign push_late = stage_first
-                     && (slot_record_late[stage_slot] || (due[stage_slot] && m_pose_tvalid && !m_pose_tready));
+  assign push_late = stage_first && slot_record_late[stage_slot];
   assign late_mark = 32'(push_late) << (16 + ST_RECORD_LATE);
+  assign held_mark = 64'(late_held) << (16 + ST_RECORD_LATE);
   assign beat_data[31:0] = (stage_low_negate ? extend(negate(stage_low[DW-1:0])) : stage_low) | late_mark;
   assign beat_data[63:32] = stage_high_negate ? extend(negate(stage_high[DW-1:0])) : stage_high;
 
@@ -405,6 +441,9 @@ module pose_formatter
   end
 
   // Two-entry output register, advanced by m_pose_tready
+  //
+  // A late beat 0 judged in cycle LATENCY already sits in entry 1, so its mark is added on the way to
+  // entry 0 and kept in entry 1 while the stall lasts.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= '0;
@@ -421,7 +460,7 @@ module pose_formatter
       end
 
       if (!out_valid[0] || m_pose_tready) begin
-        head_data <= out_valid[1] ? next_data : beat_data;
+        head_data <= out_valid[1] ? (next_data | held_mark) : beat_data;
         head_last <= out_valid[1] ? next_last : stage_last;
       end
     end
@@ -431,6 +470,8 @@ module pose_formatter
     if (!out_valid[1]) begin
       next_data <= beat_data;
       next_last <= stage_last;
+    end else begin
+      next_data <= next_data | held_mark;
     end
   end
 
@@ -438,12 +479,10 @@ module pose_formatter
   assign m_pose_tvalid = out_valid[0];
   assign m_pose_tlast = head_last;
 
-  // Counters and admission
-  logic last_transfer;
+  // Counters and admission, a cycle behind the transfer
   logic [1:0] inflight_next;
 
-  assign last_transfer = pop && head_last;
-  assign inflight_next = inflight + 2'(admit) - 2'(last_transfer);
+  assign inflight_next = inflight + 2'(admit) - 2'(taken_last);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -461,10 +500,10 @@ module pose_formatter
         candidate_count <= candidate_count + 16'd1;
         alloc_slot <= !alloc_slot;
       end
-      if (last_transfer) begin
+      if (taken_last) begin
         record_count <= record_count + 16'd1;
       end
-      if (late_now != '0) begin
+      if (late_seen || late_held) begin
         late_count <= late_count + 16'd1;
       end
       if (match_valid) begin
