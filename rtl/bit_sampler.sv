@@ -4,9 +4,10 @@
 // x and y of each cell group back to back (tags 1, 10, 2, 11 and so on), so after tag 18 the x of group
 // 0 sits at the chain's end with its y one stage before it, and the chain moves on two stages per group.
 // From the cycle after tag 18 we convert one coordinate every two cycles through a shared 21x9
-// multiplier (low and high half of the scale factor, each as three 3-bit products), read one tile bit
-// per cell and shift it into the payload. The readout runs the same steps whether or not the tile is
-// complete, so payload_valid always comes 154 cycles after tag 18.
+// multiplier (low and high half of the scale factor, nine partial products reduced to a sum and a carry
+// word in the first stage and added in the second), read one tile bit per cell and shift it into the
+// payload. The readout runs the same steps whether or not the tile is complete, so payload_valid always
+// comes 154 cycles after tag 18.
 module bit_sampler
   import fpe_pkg::*;
 (
@@ -240,7 +241,8 @@ module bit_sampler
   // Scale multiply: low nine factor bits in the first cycle, high eight in the second
   logic [4:0] stage_valid;
   logic [8:0] digit;
-  logic [CW+2:0] product [3];
+  logic [CW+8:0] product_sum;
+  logic [CW+8:0] product_carry;
   logic product_y;
   logic product_negative;
 
@@ -257,10 +259,44 @@ module bit_sampler
     digit <= offset_valid ? {1'b0, factor[16:9]} : factor[8:0];
   end
 
+  // Carry-save tree, nine partial products to two words in four adder levels. The words are added in
+  // the next stage, so this one has no carry chain. Carries out of bit CW+8 are dropped, which is exact
+  // because the product stays below 2^(CW+9).
+  typedef logic [CW+8:0] word_t;
+
+  function automatic word_t carry_sum(input word_t a, input word_t b, input word_t c);
+    carry_sum = a ^ b ^ c;
+  endfunction
+
+  function automatic word_t carry_out(input word_t a, input word_t b, input word_t c);
+    carry_out = ((a & b) | (a & c) | (b & c)) << 1;
+  endfunction
+
+  word_t partial [9];
+  word_t level1 [6];
+  word_t level2 [4];
+  word_t level3 [3];
+
+  for (genvar index = 0; index < 9; index++) begin : g_partial
+    assign partial[index] = digit[index] ? word_t'(offset) << index : '0;
+  end
+
+  for (genvar group = 0; group < 3; group++) begin : g_level1
+    assign level1[2*group] = carry_sum(partial[3*group], partial[3*group + 1], partial[3*group + 2]);
+    assign level1[2*group + 1] = carry_out(partial[3*group], partial[3*group + 1], partial[3*group + 2]);
+  end
+
+  assign level2[0] = carry_sum(level1[0], level1[1], level1[2]);
+  assign level2[1] = carry_out(level1[0], level1[1], level1[2]);
+  assign level2[2] = carry_sum(level1[3], level1[4], level1[5]);
+  assign level2[3] = carry_out(level1[3], level1[4], level1[5]);
+  assign level3[0] = carry_sum(level2[0], level2[1], level2[2]);
+  assign level3[1] = carry_out(level2[0], level2[1], level2[2]);
+  assign level3[2] = level2[3];
+
   always_ff @(posedge clk) begin
-    for (int group = 0; group < 3; group++) begin
-      product[group] <= offset * digit[3*group +: 3];
-    end
+    product_sum <= carry_sum(level3[0], level3[1], level3[2]);
+    product_carry <= carry_out(level3[0], level3[1], level3[2]);
     if (stage_valid[0]) begin
       product_y <= offset_y;
       product_negative <= offset_negative;
@@ -272,7 +308,7 @@ module bit_sampler
   logic [CW+8:0] part_low;
 
   always_ff @(posedge clk) begin
-    part <= (CW+9)'(product[0]) + (CW+9)'({product[1], 3'd0}) + {product[2], 6'd0};
+    part <= product_sum + product_carry;
     part_low <= part;
   end
 
