@@ -358,7 +358,8 @@ own frame:
 
 Negation saturates (-2^23 gives 2^23 - 1). Beat 0 of the record is presented in cycle ``LATENCY`` when the
 output register is free. The output register has two entries and ``m_pose_tready`` advances it directly, so
-``m_pose_tdata``, ``m_pose_tvalid`` and ``m_pose_tlast`` still come from flip-flops. A record that cannot be
+``m_pose_tdata``, ``m_pose_tvalid`` and ``m_pose_tlast`` still come from flip-flops. Nothing else in the
+formatter depends on ``m_pose_tready`` within the cycle. A record that cannot be
 presented in its cycle, because the stream is stalled, leaves as soon as it can with ``ST_RECORD_LATE`` set.
 
 .. include:: spec/front_end.rst

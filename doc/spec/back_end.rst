@@ -22,9 +22,11 @@ and 2^21 - 1 converts to a coordinate above 89 for every origin and scale, so th
 payload bit and the same ``ST_OUTSIDE`` as the full centre.
 
 One multiplier of 21 by 9 bits converts a coordinate in two cycles, the low nine bits of ``R(scale)`` first and
-the high eight second. The x and y of a cell are converted one after the other, then the bit address
-``90*v + u`` is formed and the word is read from the head tile's buffer. The whole readout runs whether or not
-the tile is complete, so its timing never changes.
+the high eight second. Its first stage reduces the nine partial products to a sum and a carry word in a
+carry-save tree, and the next stage adds the two words, so only that stage has a carry chain. The x and y
+of a cell are converted one after the other, then the bit address ``90*v + u`` is formed and the word is read
+from the head tile's buffer. The whole readout runs whether or not the tile is complete, so its timing never
+changes.
 
 .. list-table:: Sampler timing, cycle 0 is the cycle in which tag 18 is on the emit bus
    :header-rows: 1
@@ -133,15 +135,24 @@ formatter stages beat 0 at the end of cycle ``LATENCY`` - 2.
 
 The beats pass a staging register and then the two-entry output register. The staging register is filled one
 beat ahead of the output register, from the end of cycle ``LATENCY`` - 2 for beat 0, and the turn's negation
-is applied after it. ``m_pose_tready`` advances the output register directly.
+is applied after it. ``m_pose_tready`` advances the output register directly, and that is its only use
+within the cycle. The late check, the counters and the slot release work from a registered copy of the
+transfer (``m_pose_tvalid`` and ``m_pose_tready`` sampled at the clock edge), so they see a transfer one
+cycle after it happens.
 
 Beat 0 is presented in cycle ``LATENCY`` (``m_pose_tvalid`` high with beat 0 on ``m_pose_tdata``) exactly
 when, in cycle ``LATENCY`` - 1, all beats of earlier records have already entered the output register, its
 entry 1 is empty, and its entry 0 is empty or transfers in that cycle. Otherwise the record is late. Then
-``ST_RECORD_LATE`` is set in beat 0, ``late_count`` is incremented at the end of cycle ``LATENCY`` - 1, and
+``ST_RECORD_LATE`` is set in beat 0, ``late_count`` is incremented at the end of cycle ``LATENCY``, and
 beat 0 enters the output register as soon as it has room. For example, a sink that stalls on the previous
 record's beat 7 in cycle ``LATENCY`` - 1 makes the record late, and beat 0 is then presented in the cycle
 after that beat is taken.
+
+Whether entry 0 transfers in cycle ``LATENCY`` - 1 is known only in cycle ``LATENCY``. In that case beat 0
+is pushed in cycle ``LATENCY`` - 1 anyway, into entry 0 if it is freed and into entry 1 otherwise. A beat 0
+left in entry 1 is marked late in cycle ``LATENCY`` and takes the mark with it into entry 0. In every other
+late case beat 0 is still in the staging register at the end of cycle ``LATENCY`` - 1 and is marked when it
+is pushed.
 
 .. list-table:: Formatter counters and flags
    :header-rows: 1
@@ -149,13 +160,14 @@ after that beat is taken.
    * - Output
      - Rule
    * - ``inflight``
-     - candidates admitted whose beat 7 has not been transferred, 0 to 2
+     - candidates admitted whose beat 7 has not been transferred, 0 to 2, lowered one cycle after the
+       transfer
    * - ``record_slot_free``
      - flip-flop, high while ``inflight`` is below 2
    * - ``candidate_count``
      - counts ``admit`` pulses, 16 bits, wraps
    * - ``record_count``
-     - counts beat 7 transfers, 16 bits, wraps
+     - counts beat 7 transfers one cycle after each, 16 bits, wraps
    * - ``late_count``
      - counts late records, 16 bits, wraps
 
