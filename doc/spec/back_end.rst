@@ -105,8 +105,8 @@ address. The port is used in cycle c + 1 only, so requests may follow each other
      - untouched
      - ``dict_ack``, ``dict_ack_error`` = 1, ``dict_ack_rdata`` = 0
 
-In the full block ``engine_idle`` is low from admission until the last record beat is sent, so a refused
-access is the only outcome while candidates are in flight and no scan can meet a served access.
+In the full block ``engine_idle`` is low from admission until the cycle after the last record beat is sent,
+so a refused access is the only outcome while candidates are in flight and no scan can meet a served access.
 
 Output formatter
 ~~~~~~~~~~~~~~~~
