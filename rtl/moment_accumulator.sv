@@ -601,6 +601,16 @@ module moment_accumulator
     end
   end
 
+  // Bank held between writes. The sequencer reads the bank only at fixed cycles after the write, where a
+  // bank that kept loading while the gated clock runs still reads right, so no port shows a lost enable.
+  bank_held: assert property (@(posedge clk)
+    !bank_write |=> $stable({bank_count, bank_xx, bank_yy, bank_xy, bank_exp, bank_origin_x, bank_origin_y}));
+
+  for (genvar k = 0; k < SIDES; k++) begin : g_bank_held
+    bank_side_held: assert property (@(posedge clk)
+      !bank_write |=> $stable({bank_x[k], bank_y[k]}));
+  end
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_bank
     localparam int BASE = lane * 9 * DW;
     if (lane < SIDES) begin : g_side
