@@ -35,8 +35,13 @@ SHORT_COUNT = 64
 FULL_COUNT = 1000
 
 # Expected record of each candidate for: intrinsics A, intrinsics B, a late tile (each with the short
-# dictionary), intrinsics A with the full dictionary, and with the full dictionary after the rewrites
-VARIANTS = 5
+# dictionary), intrinsics A with the full dictionary, with the full dictionary after the rewrites, and with
+# all 1,024 codes compared after the rewrites
+VARIANTS = 6
+V_ALL_CODES = 5
+
+# Codes at both ends of the dictionary, each matched in all four rotations
+END_CODES = (0, 1, CODES - 2, CODES - 1)
 
 # Intrinsics as (fx, fy, cx, cy) in pixels, sent as unsigned Q14.10
 INTRINSICS_A = (1400.0, 1400.0, 1023.5, 1023.5)
@@ -410,6 +415,41 @@ def search_recip(first, count):
             print(f"    {seed}: {shown},", flush=True)
 
 
+# Codes at the ends of the dictionary
+
+def end_marker(pool, code, turns, seed):
+    """An ordinary marker carrying the code turned by the given quarter turns."""
+    rng = np.random.default_rng(seed)
+    marker = Marker(INTRINSICS_A, (rng.uniform(300, 1700), rng.uniform(300, 1700)), float(rng.uniform(80, 250)),
+                    rng.uniform(0, 2 * math.pi), rng.uniform(0, 0.5), rng.uniform(0, 2 * math.pi))
+    points = int(rng.integers(100, 400))
+    contour, corners = contour_points(marker.corners(), points, int(rng.integers(0, points)), 0.4, rng)
+    flagged, scores = corner_flags(corners, len(contour), 3, rng)
+    return contour_words(contour, flagged, scores), tile_for(marker, rotate_code(pool.code(code), turns))
+
+
+def match_fields(beat):
+    """(found, code, q, distance) of a record's beat 0."""
+    return (beat >> 50) & 1, (beat >> 32) & 0x3FF, (beat >> 42) & 3, (beat >> 44) & 0x3F
+
+
+def end_markers(pool):
+    """One marker for each code of END_CODES and each q. The rotation seen by the matcher also depends on the
+    corner at which the contour starts, so the tile's turn is tried until the model gives the wanted q."""
+    engine = engine_for(INTRINSICS_A, CODES, pool.dictionary)
+    for code in END_CODES:
+        for q in range(4):
+            for turns in range(4):
+                words, tile = end_marker(pool, code, turns, 4 * code + q)
+                found, matched, turned, distance = match_fields(engine.candidate(words, tile, 0)[0])
+                if found and matched == code and turned == q:
+                    pool.add("ends", f"code {code} at q {q}, distance {distance}", words, tile)
+                    pool.candidates[-1].wanted = (code, q)
+                    break
+            else:
+                sys.exit(f"no marker of code {code} matches at q {q}")
+
+
 # Candidate pool
 
 class Candidate:
@@ -419,6 +459,7 @@ class Candidate:
         self.contour = contour
         self.tile = tile
         self.records = []
+        self.wanted = None
 
 
 def rotate_code(code, turns):
@@ -543,11 +584,14 @@ def build_pool():
 
     # Bent sides whose 1/sqrt results a forced low bit of the D0 partial product moves across a step
     recip_markers(pool)
+
+    # Codes 0, 1, 1,022 and 1,023 in every rotation, from their own seeds
+    end_markers(pool)
     return pool
 
 
 GROUPS = ("workload", "backtoback", "order", "geometry", "stalls", "dictionary", "intrinsics", "extent", "reset",
-          "recip")
+          "recip", "ends")
 
 def engine_for(intrinsics, code_count, dictionary):
     engine = Engine()
@@ -581,9 +625,18 @@ def expected_records(pool):
     for index, word in changes:
         dictionary_after[index] = word
 
-    engine = engine_for(INTRINSICS_A, FULL_COUNT, dictionary_after)
+    rewritten = engine_for(INTRINSICS_A, FULL_COUNT, dictionary_after)
+    every_code = engine_for(INTRINSICS_A, CODES, dictionary_after)
     for candidate in pool.candidates:
-        candidate.records.append(engine.candidate(candidate.contour, candidate.tile, 0))
+        candidate.records.append(rewritten.candidate(candidate.contour, candidate.tile, 0))
+        candidate.records.append(every_code.candidate(candidate.contour, candidate.tile, 0))
+
+    # The end markers run after the rewrites, which must leave their codes alone
+    for candidate in pool.candidates:
+        if candidate.group == "ends":
+            found, code, q, _ = match_fields(candidate.records[V_ALL_CODES][0])
+            if not found or (code, q) != candidate.wanted:
+                sys.exit(f"{candidate.note}: the rewritten dictionary gives code {code} at q {q}")
     return changes
 
 
@@ -643,8 +696,9 @@ def main():
         sys.exit("rolling tag: the reported attitude depends on the contour's start point")
 
     found = 0
+    shown = {"dictionary": 3, "ends": V_ALL_CODES}
     for number, candidate in enumerate(pool.candidates):
-        beat = candidate.records[3 if candidate.group == "dictionary" else 0][0]
+        beat = candidate.records[shown.get(candidate.group, 0)][0]
         status = (beat >> 16) & 0xFFFF
         if (beat >> 50) & 1:
             found += 1

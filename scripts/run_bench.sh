@@ -37,7 +37,7 @@ seconds() { printf '%d.%01d' $(( ($(ms) - $1) / 1000 )) $(( ($(ms) - $1) % 1000 
 # Build
 start=$(ms)
 if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-    -DFUNCTIONAL -DUNIT_DELAY= --top-module ersa_fpe_tb -j 4 \
+    -DFUNCTIONAL -DUNIT_DELAY= --top-module ersa_fpe_tb -j "${BENCH_JOBS:-4}" \
     --Mdir "$work/obj" -o ersa_fpe_tb "${rtl[@]}" "${bench[@]}" "${models[@]}" > "$work/build.log" 2>&1; then
   tail -40 "$work/build.log"
   echo "bench build failed, see $work/build.log"

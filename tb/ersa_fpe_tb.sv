@@ -28,12 +28,13 @@ module ersa_fpe_tb;
   // Case files
   localparam int MAX_WORDS = 1 << 16;
   localparam int MAX_CANDIDATES = 128;
-  localparam int VARIANTS = 5;
+  localparam int VARIANTS = 6;
   localparam int V_SHORT_A = 0;
   localparam int V_SHORT_B = 1;
   localparam int V_LATE_TILE = 2;
   localparam int V_FULL = 3;
   localparam int V_REWRITTEN = 4;
+  localparam int V_ALL_CODES = 5;
 
   localparam int G_WORKLOAD = 0;
   localparam int G_BACKTOBACK = 1;
@@ -45,6 +46,7 @@ module ersa_fpe_tb;
   localparam int G_EXTENT = 7;
   localparam int G_RESET = 8;
   localparam int G_RECIP = 9;
+  localparam int G_ENDS = 10;
 
   // Tracer orders
   localparam int TOGETHER = 0;
@@ -731,6 +733,15 @@ module ersa_fpe_tb;
     for (int i = 2; i < group_size(G_DICTIONARY); i++)
       send(first + i, V_REWRITTEN, TOGETHER);
     drain(3 * INTERVAL + 2 * LATENCY);
+
+    // Every code compared: codes 0, 1, 1,022 and 1,023, each matched at every q
+    first = group_first(G_ENDS);
+    if (group_size(G_ENDS) == 0)
+      fail("the case files hold no markers of the end codes");
+    set_control(1'b1, CODES);
+    for (int i = 0; i < group_size(G_ENDS); i++)
+      send(first + i, V_ALL_CODES, TOGETHER);
+    drain(group_size(G_ENDS) * INTERVAL + 2 * LATENCY);
     run_slow_crossings(full_count());
   endtask
 
