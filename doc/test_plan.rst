@@ -35,9 +35,10 @@ longer one), each plus a random part of a period.
 The candidates, the dictionary and the expected records come from ``scripts/gen_cases.py``, which builds
 synthetic markers (a square tag seen by a pinhole camera, its contour with corner flags and a rendered 90x90
 tile) and runs each through ``model.engine``. It writes ``tests/cases/*.hex``, which the bench reads with
-``$readmemh``. Each candidate has five expected records: intrinsics set A, set B, a late tile (all with the
-first 64 codes loaded), the full dictionary of 1,000 codes, and the full dictionary after the dictionary run has
-rewritten three words, one of them the code that its third candidate matches. The bench inserts the sequence
+``$readmemh``. Each candidate has six expected records: intrinsics set A, set B, a late tile (all with the
+first 64 codes loaded), the full dictionary of 1,000 codes, the full dictionary after the dictionary run has
+rewritten three words, one of them the code that its third candidate matches, and all 1,024 codes compared after
+those rewrites. The bench inserts the sequence
 number and the record-late bit itself. The script also checks that the tag rolling across the contour start
 gives the same attitude from every start point, and that each edge tile (run ``extent``) samples exactly its
 code and has its centre one LSB below a pixel edge. Run ``make cases`` after any change of the model or the
@@ -69,6 +70,10 @@ These checks are active in every run once the first reset has acted:
   received and the late records seen at the ports since the last ``rst_n``. ``CTRL`` and ``STATUS`` must read their
   reset values after the first reset.
 * Every run has a watchdog, and at its end no contour beat, tile beat or record may be outstanding.
+
+The moment accumulator carries two assertions of its own (``bank_held`` and ``bank_side_held``): the moment bank
+must not change except in the cycle after its write. The sequencer reads the bank only at fixed cycles after that
+write, so a bank that keeps loading can pass every port check, and these assertions are active in every run.
 
 The workload run prints ``FIGURE candidate_interval``, ``FIGURE lanes``, ``FIGURE latency``,
 ``FIGURE max_latency`` and ``FIGURE min_latency`` for the sign-off goals.
@@ -121,7 +126,10 @@ Runs
        dictionary command, write-only registers reading 0, and ``paddr[1:0]`` ignored. At the end ``clk`` runs
        at a fifth of its rate, slower than ``pclk``, and crossing accesses go back to back: every control write is
        read back at once, and every dictionary write command is followed at once by a read command of the same
-       word. Each must be carried out once and answered with its own result.
+       word. Each must be carried out once and answered with its own result. Before that phase ``code_count`` is
+       set to 1,024 and sixteen markers are sent, one for each of codes 0, 1, 1,022 and 1,023 at each rotation q.
+       ``scripts/gen_cases.py`` picks each marker's tile turn so that the model matches it at that q, and
+       checks that the rewrites leave these four words alone. No other run compares words 1,000 to 1,023.
      - R4
    * - ``intrinsics``
      - FX and FY of set B written before a candidate, CX, CY and the commit after its admission, so it must run on
@@ -184,17 +192,18 @@ Mutation check
 --------------
 
 The sign-off mutation check draws 30 mutants over all modules and 20 in control logic. The runs above catch 27
-of the 30 and 17 of the 20 with the moment bank's unsigned arrays packed (16 of 20 in the draw of 5639f20,
-where only ``bank_xx`` and ``bank_yy`` were). The draw follows the text of each expression, so the survivors
-move a little with the RTL; the table lists those of the last draws. None is known to change anything that the ports
-show under the specified clocks, resets and scan inputs:
+of the 30 and 17 of the 20 in the draw of 69668e8 (``signoff run signoff/ersa_fpe.toml --only mutants -j 3``),
+as they did in the draw of cbcc5e9, and 16 of the 20 in the draw of 5639f20. The draw follows the text of each
+expression, so the survivors move a little with the RTL. The table lists those of the last draws. Apart from the
+last row, none is known to change anything that the ports show under the specified clocks, resets and scan
+inputs:
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
    * - Mutant
-     - Why no run can see it
+     - Why the ports don't show it
    * - ``gate_test`` inverted in ``ersa_fpe``, and the test enable of ``u_cg_match`` inverted
      - The gates are then open all the time. Every register behind them has its own enable or takes only
        values that nothing reads while the gate would be closed, so an open gate costs power only.
@@ -210,11 +219,12 @@ show under the specified clocks, resets and scan inputs:
    * - ``bank_write`` stuck at 0 for ``bank_exp`` (earlier draws)
      - The microprogram never reads ``IN_EXP``. The line fit works on the scaled moments, whose common scale
        cancels.
-   * - ``bank_write`` stuck at 1 for ``bank_yy``
-     - ``bank_yy`` is then loaded in every cycle instead of once, in the bank write. The microprogram reads
-       ``IN_CYY`` only at ``T_SEQ_START`` + 0 and + 23, a fixed distance after the bank write, and the contour
-       intake admits candidates at least ``INTERVAL`` (1,600) cycles apart, so no port sequence moves those
-       reads. A probe of the workload run with this change applied to the RTL (not committed) printed
-       ``bank_yy`` at every read: it held the bank write's value in each. Why the last side's window, which
-       the probe saw change after the bank write when unmutated, is back at that value at the reads is not
-       established, so this row rests on the probe and the fixed schedule, not on a proof.
+   * - ``bank_write`` stuck at 1 for ``bank_yy`` (``rtl/moment_accumulator.sv``, the condition of
+       ``if (bank_write)`` in the logic of ``bank_yy``)
+     - ``bank_yy`` then follows the side sums and the Booth units whenever the gated clock ``clk_mom`` runs,
+       from ``admit`` until the gate closes just after the bank write, and holds while the gate is closed. The
+       sign-off check's runs show that it then holds the written words when the microprogram reads ``IN_CYY``
+       (``T_SEQ_START`` + 0 and + 23), so the records are unchanged. The assertion ``bank_held`` fails on it.
+       With the change applied by hand to a copy of the RTL, all 12 runs stopped at that assertion during the
+       first candidate's moment pass. The sign-off check still counts it as a survivor, because it simulates
+       each mutant as a flattened netlist, which holds none of the RTL's assertions.
