@@ -168,7 +168,7 @@ marker centre, ``v - 2 (v.ray) ray``, which is the planar two-fold ambiguity to 
 A and lanes 2 and 3 carry B. Each lane of a pair takes two corners: lanes 0 and 2 corners 0 and 1, lanes 1 and 3
 corners 2 and 3.
 
-Refinement (three steps, ``LOOP 3``). Each lane projects its two corners in coordinates scaled by the distance,
+Refinement (three steps, ``LOOP 3``), a reduced four-parameter Gauss-Newton. Each lane projects its two corners in coordinates scaled by the distance,
 ``P = sigma R (X, Y, 0) + (tx/tz, ty/tz, 1)``, with ``1/P_z`` from ``(1 - e)(1 + e^2)(1 + e^4)(1 + e^8)`` for
 ``P_z = 1 + e`` (no reciprocal, relative error ``e^16``). The step varies four parameters: the tilt about the two
 diagonals of the marker, the spin about its normal and the scale sigma. The centre stays on its image ray. Each
@@ -187,12 +187,13 @@ chosen ``[R | t]``, tag 22 the chosen residual (lane 0) and the other (lane 1).
 Simplifications
 ~~~~~~~~~~~~~~~
 
-* The refinement is not the full 6-DoF Gauss-Newton. The marker centre stays on the image ray through the
-  projective centre of the quad (the crossing of its diagonals), so the lateral position is not refined, and the
-  normal equations are solved block by block (tilts, spin, scale) without their cross terms. The full step does
-  not fit the cycle budget: each 6 x 6 solve needs six dependent reciprocals, each in its own exponent epoch.
-  After three steps the median residual of solution A is 0.18 px^2, where thirty steps of the same method reach
-  0.014 px^2.
+* The refinement is a reduced four-parameter Gauss-Newton (the two tilts, the spin and the scale), not the full
+  six-parameter one. The marker centre stays on the image ray through the projective centre of the quad (the
+  crossing of its diagonals), so the lateral position is not refined, and the normal equations are solved block
+  by block without their cross terms. The full step does not fit the cycle budget: each 6 x 6 solve needs six
+  dependent reciprocals, each in its own exponent epoch. After three steps the median residual of solution A is
+  0.18 px^2, where thirty steps of the same method reach 0.014 px^2. The cost in pose error is measured below
+  (Refinement against the true pose).
 * Solution B starts from the first-order mirror image of A with the same centre ray, not from the exact second
   solution of the homography.
 * The rotation update is first order and R is made orthonormal once, after the last step.
@@ -306,6 +307,92 @@ Cell centres are within 0.005 px in 99% of the markers and within 0.03 px for qu
 largest difference, 0.32 px, is a 10 px quad with two corners on top of each other. Two markers saturated (a sliver
 quad and a 10 px marker with collapsed corners) and five chose the other solution of a tie. Small markers have the
 largest errors because their tilt is barely observable: the refinement amplifies rounding where the double-precision
-result is itself uncertain by far more (against the rendered truth, the median rotation error of 12 to 30 px markers
-is 0.3 after refinement and 0.57 before it, of 100 to 400 px markers 0.0008 and 0.003). ``tests/test_microprogram.py``
-checks 120 of these markers against ``1/side + 2e-4`` (R), ``0.2/side + 2e-4`` (t) and 0.01 px (cells).
+result is itself uncertain by far more (next section). ``tests/test_microprogram.py`` checks 120 of these markers
+against ``1/side + 2e-4`` (R), ``0.2/side + 2e-4`` (t) and 0.01 px (cells).
+
+Refinement against the true pose
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures above compare the engine with its own algorithm. To see what the reduced refinement costs, we compared
+poses with the true scene pose instead, using ``scripts/refinement_error.py 1000 2024`` at commit d5e1ac8. The
+script draws 1,000 scenes from ``tests/scenes.py`` with sides of 12 to 400 px (log-uniform), tilt up to 1 radian
+and fx of 700 to 2,400 px. Each contour has one point a pixel, rounded to whole pixels and without other noise,
+and starts at corner 0. The rotation error is the angle between the true rotation and the rotation nearest to
+the reported R, and the translation error is ``|t - t_true| / |t_true|``. Two scenes saturated in the engine and
+are left out. Every double-precision method starts from the same two seeds as the engine (``model/reference.py``)
+and keeps the solution with the lower corner residual. The full refinement (``model/full_pose.py``) takes
+Gauss-Newton steps on all six parameters, rotation and translation, on the same four corners.
+
+.. list-table:: Rotation error in degrees against the true pose, median / 95th percentile
+   :header-rows: 1
+
+   * - Method
+     - 12 to 30 px (273)
+     - 30 to 100 px (343)
+     - 100 to 400 px (382)
+   * - engine (reduced, 3 steps, fixed point)
+     - 27.3 / 129
+     - 1.14 / 15.1
+     - 0.047 / 0.30
+   * - no refinement (better seed)
+     - 47.2 / 133
+     - 4.84 / 31.9
+     - 0.182 / 1.12
+   * - reduced, 3 steps
+     - 27.9 / 129
+     - 1.15 / 15.1
+     - 0.047 / 0.30
+   * - reduced, 30 steps
+     - 11.1 / 131
+     - 0.203 / 4.88
+     - 0.026 / 0.13
+   * - full six-parameter, 3 steps
+     - 9.33 / 125
+     - 0.164 / 3.66
+     - 0.024 / 0.13
+   * - full six-parameter, 30 steps
+     - 4.08 / 124
+     - 0.165 / 2.07
+     - 0.024 / 0.13
+
+.. list-table:: Translation error relative to ``|t|`` against the true pose, median / 95th percentile
+   :header-rows: 1
+
+   * - Method
+     - 12 to 30 px
+     - 30 to 100 px
+     - 100 to 400 px
+   * - engine (reduced, 3 steps, fixed point)
+     - 7.5e-2 / 6.3e-1
+     - 4.6e-3 / 4.7e-2
+     - 1.7e-4 / 1.6e-3
+   * - no refinement (better seed)
+     - 2.7e-1 / 8.7e-1
+     - 1.6e-2 / 2.5e-1
+     - 4.4e-4 / 1.0e-2
+   * - reduced, 3 steps
+     - 7.5e-2 / 6.3e-1
+     - 4.6e-3 / 4.7e-2
+     - 1.7e-4 / 1.6e-3
+   * - reduced, 30 steps
+     - 2.7e-2 / 5.8e-1
+     - 7.8e-4 / 2.1e-2
+     - 8.3e-5 / 6.7e-4
+   * - full six-parameter, 3 steps
+     - 2.7e-2 / 6.0e-1
+     - 5.8e-4 / 9.7e-3
+     - 7.6e-5 / 6.7e-4
+   * - full six-parameter, 30 steps
+     - 1.2e-2 / 6.2e-1
+     - 5.6e-4 / 7.4e-3
+     - 7.6e-5 / 6.7e-4
+
+The engine and the reduced method in double precision agree within 1% above 30 px and within 0.6 degrees in the
+median below, so the engine's pose error is that of the method after three steps and not of its arithmetic. The three steps cut the median rotation error of
+markers over 30 px about four times against the seed. Three full six-parameter steps would halve it again for
+markers over 100 px and cut it about seven times for 30 to 100 px. Most of that gap is convergence, since the
+block-wise reduced step needs about thirty steps to come near the full one, and the fixed centre ray accounts for
+the rest. Below 30 px every method has a 95th percentile above 120 degrees. The two planar solutions then fit the
+four corners about equally well, and the residual often picks the wrong one. After thirty full steps, 34 of the
+273 small markers are off by more than 90 degrees, and in 29 of them the other solution lies within 20 degrees of
+the true pose. No refinement of four corners can settle that choice.
