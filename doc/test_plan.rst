@@ -129,7 +129,9 @@ Runs
        word. Each must be carried out once and answered with its own result. Before that phase ``code_count`` is
        set to 1,024 and sixteen markers are sent, one for each of codes 0, 1, 1,022 and 1,023 at each rotation q.
        ``scripts/gen_cases.py`` picks each marker's tile turn so that the model matches it at that q, and
-       checks that the rewrites leave these four words alone. No other run compares words 1,000 to 1,023.
+       checks that the rewrites leave these four words alone. No other run compares words 1,000 to 1,023. The
+       markers go into this run because it already holds the whole dictionary, and sign-off allows no more than
+       the twelve runs listed here.
      - R4
    * - ``intrinsics``
      - FX and FY of set B written before a candidate, CX, CY and the commit after its admission, so it must run on
@@ -168,7 +170,9 @@ in reset, a last beat taken early, tdata moving while stalled, a wrong record wo
 lost, a late bit without a stall, beat 0 one cycle late, a contour port that never takes a beat, a wrong
 counter and ``pready`` high in reset) failed the
 matching check in each case. The read-back checks of the slow ``clk`` phase failed on a design whose ``busy``
-synchronizer was held at 0.
+synchronizer was held at 0. The end-code markers failed on a matcher that compares one word fewer than
+``code_count`` (the dictionary run alone, at the marker of code 1,023), and ``bank_held`` failed in every run on a
+moment bank that loads ``bank_yy`` in every cycle of its gated clock.
 
 Not covered
 -----------
