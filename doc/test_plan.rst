@@ -198,9 +198,9 @@ Mutation check
 The sign-off mutation check draws 30 mutants over all modules and 20 in control logic. The runs above catch 27
 of the 30 and 17 of the 20 in the draw of 69668e8 (``signoff run signoff/ersa_fpe.toml --only mutants -j 3``),
 as they did in the draw of cbcc5e9, and 16 of the 20 in the draw of 5639f20. The draw follows the text of each
-expression, so the survivors move a little with the RTL. The table lists those of the last draws. Apart from the
-last row, none is known to change anything that the ports show under the specified clocks, resets and scan
-inputs:
+expression, so the survivors move a little with the RTL. The table lists those of the last draws. None is known
+to change anything that the ports show under the specified clocks, resets and scan inputs, and the last one is
+caught by an assertion in the RTL:
 
 .. list-table::
    :header-rows: 1
@@ -229,6 +229,6 @@ inputs:
        from ``admit`` until the gate closes just after the bank write, and holds while the gate is closed. The
        sign-off check's runs show that it then holds the written words when the microprogram reads ``IN_CYY``
        (``T_SEQ_START`` + 0 and + 23), so the records are unchanged. The assertion ``bank_held`` fails on it.
-       With the change applied by hand to a copy of the RTL, all 12 runs stopped at that assertion during the
-       first candidate's moment pass. The sign-off check still counts it as a survivor, because it simulates
+       With the change applied by hand to a copy of the RTL, all 12 runs stopped at that assertion at their
+       first candidate. The sign-off check still counts it as a survivor, because it simulates
        each mutant as a flattened netlist, which holds none of the RTL's assertions.
