@@ -115,3 +115,19 @@ scan-flush:
 # One chain broken in a copy of the netlist; the check must fail on that chain alone
 scan-flush-broken:
 	ODB=$${ODB:-$(FLOW_RESULTS)/6_final.odb} bash scripts/scan_flush.sh --broken $(BUILD)/scan_flush/broken
+
+# Setup slack at ss at one list of endpoints through the stages (runs record table). The list is written
+# from the placed database's worst endpoints at the first call; TRACE_ODB, TRACE_STAGE, SPEF or
+# PARASITICS=global_routing and CLOCKS=propagated select the database and its parasitics.
+.PHONY: endpoint-trace
+TRACE_DIR = $(FLOW_REPORTS)/trace
+TRACE_ODB ?= $(FLOW_RESULTS)/3_place.odb
+TRACE_STAGE ?= place
+endpoint-trace:
+	mkdir -p $(TRACE_DIR)
+	for period in 12.345 11.851; do \
+	  PERIOD=$$period ODB=$(TRACE_ODB) STAGE=$(TRACE_STAGE) ENDPOINTS=$(TRACE_DIR)/endpoints.txt COUNT=20 \
+	    SRAM_VIEW_DIR=$(FLOW_WORK)/views $(if $(SPEF),SPEF=$(SPEF)) \
+	    openroad -no_splash -no_init -exit flow/scripts/endpoint_trace.tcl > $(TRACE_DIR)/$(TRACE_STAGE)_$$period.log 2>&1 || exit 1; \
+	  grep -E "^(stage|worst|tns|endpoint)" $(TRACE_DIR)/$(TRACE_STAGE)_$$period.log; \
+	done
