@@ -9,6 +9,7 @@
     "rtl/config_sync.sv",
     "rtl/contour_intake.sv",
     "rtl/ersa_fpe.sv",
+    "rtl/exchange_pairs_pkg.sv",
     "rtl/lane_multiplier.sv",
     "rtl/lane_window.sv",
     "rtl/mac_lane.sv",

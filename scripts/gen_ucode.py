@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes the microcode ROM, the lane constant ROM and the listing from ucode/pose.py."""
+"""Writes the microcode ROM, the lane constant ROM, the exchange pairs and the listing from ucode/pose.py."""
 
 import sys
 from pathlib import Path
@@ -52,6 +52,45 @@ def const_rom(table):
     return "\n".join(lines)
 
 
+def operand_source(word, lane):
+    """Lane whose R[srca] gives operand A of lane for an instruction, or None for ONE and IN."""
+    if word.asel < 4:
+        return (lane + word.asel) % P.LANES
+    if word.asel < 8:
+        return word.asel - 4
+    return None
+
+
+def exchange_pairs(rom):
+    """(source, destination) pairs of the operands that MUL, MAC, MSU and SETE use, and the reciprocal lanes."""
+    reads_a = (P.OP_MUL, P.OP_MAC, P.OP_MSU, P.OP_SETE)
+    pairs = set()
+    for word in rom:
+        if word.op in reads_a:
+            for lane in range(P.LANES):
+                source = operand_source(word, lane)
+                if source is not None:
+                    pairs.add((source, lane))
+    rcp_lanes = {word.rlane for word in rom if word.op in (P.OP_RCP, P.OP_RSQ)}
+    return pairs, rcp_lanes
+
+
+def pairs_package(pairs, rcp_lanes):
+    pair_bits = "".join("1" if (source, lane) in pairs else "0"
+                        for lane in reversed(range(P.LANES)) for source in reversed(range(P.LANES)))
+    rcp_bits = "".join("1" if lane in rcp_lanes else "0" for lane in reversed(range(P.LANES)))
+    width = P.LANES * P.LANES
+    used = ", ".join(f"{source}>{lane}" for source, lane in sorted(pairs, key=lambda pair: (pair[1], pair[0])))
+    lines = [GENERATED, "package exchange_pairs_pkg;", "",
+             f"  // Operand A pairs (source>destination) read by MUL, MAC, MSU and SETE: {used}",
+             "  // Bit destination * LANES + source",
+             f"  parameter logic [{width - 1}:0] OPERAND_PAIRS = {width}'b{pair_bits};", "",
+             "  // Lanes that give a reciprocal operand, bit rlane",
+             f"  parameter logic [{P.LANES - 1}:0] RCP_SOURCES = {P.LANES}'b{rcp_bits};", "",
+             "endpackage", ""]
+    return "\n".join(lines)
+
+
 def phase_cycles(phases, order):
     """(phase, first issue cycle, last issue cycle) in order of first issue."""
     spans = {}
@@ -95,6 +134,7 @@ def main():
     order = isa.sequence(rom)
     (ROOT / "rtl" / "pose_ucode_rom.sv").write_text(ucode_rom(rom))
     (ROOT / "rtl" / "pose_const_rom.sv").write_text(const_rom(table))
+    (ROOT / "rtl" / "exchange_pairs_pkg.sv").write_text(pairs_package(*exchange_pairs(rom)))
     (ROOT / "ucode" / "pose.lst").write_text(listing(rom, notes, order, program.word_phase))
     print(f"{len(rom)} words, {len(order)} cycles")
 
