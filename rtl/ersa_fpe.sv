@@ -253,8 +253,6 @@ module ersa_fpe
 
   // Sequencer, lanes, exchange and reciprocal unit
   uinst_t                uinst_next;
-  logic [LANES*4-1:0]    lane_asel;
-  logic [LANES*2-1:0]    lane_rlane;
   logic [LANES*DW-1:0]   in_data;
   logic [LANES*DW-1:0]   rf_read_a;
   logic [LANES*DW-1:0]   operand_a;
@@ -292,8 +290,9 @@ module ersa_fpe
   );
 
   operand_exchange u_exchange (
-    .lane_asel  (lane_asel),
-    .lane_rlane (lane_rlane),
+    .clk        (clk_lanes),
+    .rst_n      (rst_clk_n),
+    .uinst_next (uinst_next),
     .rf_read_a  (rf_read_a),
     .operand_a  (operand_a),
     .rcp_operand(rcp_operand)
@@ -317,9 +316,7 @@ module ersa_fpe
     mac_lane #(.INDEX(lane)) u_lane (
       .clk       (clk_lanes),
       .rst_n     (rst_clk_n),
-      .uinst_next (uinst_next),
-      .uinst_asel (lane_asel[lane*4 +: 4]),
-      .uinst_rlane(lane_rlane[lane*2 +: 2]),
+      .uinst_next(uinst_next),
       .in_word   (in_data[lane*DW +: DW]),
       .rf_read_a (rf_read_a[lane*DW +: DW]),
       .operand_a (operand_a[lane*DW +: DW]),

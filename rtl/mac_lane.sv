@@ -6,8 +6,9 @@
 // t+4. The accumulate loop is only the add back into ACC. E is read and written in
 // the accumulate cycle, and reciprocal results from the shared unit are written
 // beside the lane writeback. The lane keeps its own copy of the sequencer's issue
-// register, loaded from uinst_next, so that the instruction leaves a flop beside the
-// register file; the copy equals the sequencer's uinst in every cycle.
+// register, loaded from uinst_next, and beside it the operand selects decoded from
+// uinst_next a cycle ahead: one-hot word selects of both read ports and the A and B
+// source choices, one copy for each eight bits of the operand.
 module mac_lane
   import fpe_pkg::*;
 #(
@@ -16,8 +17,6 @@ module mac_lane
   input  logic          clk,
   input  logic          rst_n,
   input  uinst_t        uinst_next,
-  output logic [3:0]    uinst_asel,
-  output logic [1:0]    uinst_rlane,
   input  logic [DW-1:0] in_word,
   output logic [DW-1:0] rf_read_a,
   input  logic [DW-1:0] operand_a,
@@ -71,8 +70,60 @@ module mac_lane
     end
   end
 
-  assign uinst_asel = uinst.asel;
-  assign uinst_rlane = uinst.rlane;
+  // Operand selects, a cycle ahead
+  localparam int SLICE_BITS = 8;
+  localparam int SLICES = DW / SLICE_BITS;
+
+  typedef struct packed {
+    logic [RF_DEPTH-1:0] read_a;
+    logic [RF_DEPTH-1:0] read_b;
+    logic                a_in;
+    logic                b_rf;
+    logic                b_const;
+    logic                b_in;
+  } slice_select_t;
+
+  // ONE and the SIGN words have bits in the top slice alone
+  typedef struct packed {
+    logic a_one;
+    logic b_sign;
+  } top_select_t;
+
+  // verilator lint_off UNUSEDSIGNAL
+  function automatic slice_select_t decode_slice(uinst_t word);
+    slice_select_t select;
+    select.read_a = RF_DEPTH'(1) << word.srca;
+    select.read_b = RF_DEPTH'(1) << word.srcb;
+    select.a_in = word.asel[3] & word.asel[0];
+    select.b_rf = word.bsel == BSEL_RF;
+    select.b_const = word.bsel == BSEL_CONST;
+    select.b_in = word.bsel == BSEL_IN;
+    return select;
+  endfunction
+
+  function automatic top_select_t decode_top(uinst_t word);
+    top_select_t select;
+    select.a_one = word.asel[3] & !word.asel[0];
+    select.b_sign = word.bsel == BSEL_SIGN;
+    return select;
+  endfunction
+  // verilator lint_on UNUSEDSIGNAL
+
+  // The copies have equal inputs and are kept apart on purpose, one beside each slice of the
+  // read multiplexers, so keep stops synthesis from merging them into one register.
+  slice_select_t [SLICES-1:0] selects;
+  top_select_t   top_select;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    for (int slice = 0; slice < SLICES; slice++) begin
+      selects[slice] <= decode_slice(uinst_next);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    top_select <= decode_top(uinst_next);
+  end
 
   // Register file
   logic [DW-1:0]      registers [RF_DEPTH];
@@ -81,8 +132,18 @@ module mac_lane
   logic [RADDR_W-1:0] rf_write_addr;
   logic [DW-1:0]      rf_write_data;
 
-  assign rf_read_a = registers[uinst.srca];
-  assign rf_read_b = registers[uinst.srcb];
+  always_comb begin
+    rf_read_a = '0;
+    rf_read_b = '0;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int word = 0; word < RF_DEPTH; word++) begin
+        rf_read_a[slice*SLICE_BITS +: SLICE_BITS] |=
+          registers[word][slice*SLICE_BITS +: SLICE_BITS] & {SLICE_BITS{selects[slice].read_a[word]}};
+        rf_read_b[slice*SLICE_BITS +: SLICE_BITS] |=
+          registers[word][slice*SLICE_BITS +: SLICE_BITS] & {SLICE_BITS{selects[slice].read_b[word]}};
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rf_write) begin
@@ -90,7 +151,7 @@ module mac_lane
     end
   end
 
-  // Operand selection
+  // Operand selection. The exchange gives zero when A is not a lane word.
   logic [DW-1:0] const_word;
   logic [DW-1:0] select_a;
   logic [DW-1:0] select_b;
@@ -101,24 +162,23 @@ module mac_lane
   );
 
   always_comb begin
-    if (!uinst.asel[3]) begin
-      select_a = operand_a;
+    select_a = operand_a;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      select_a[slice*SLICE_BITS +: SLICE_BITS] |=
+        in_word[slice*SLICE_BITS +: SLICE_BITS] & {SLICE_BITS{selects[slice].a_in}};
     end
-    else if (uinst.asel[0]) begin
-      select_a = in_word;
-    end
-    else begin
-      select_a = ONE;
-    end
+    select_a |= ONE & {DW{top_select.a_one}};
   end
 
   always_comb begin
-    case (uinst.bsel)
-      BSEL_RF:    select_b = rf_read_b;
-      BSEL_CONST: select_b = const_word;
-      BSEL_SIGN:  select_b = rf_read_b[DW-1] ? -ONE : ONE;
-      default:    select_b = in_word;
-    endcase
+    for (int slice = 0; slice < SLICES; slice++) begin
+      select_b[slice*SLICE_BITS +: SLICE_BITS] =
+        (rf_read_b[slice*SLICE_BITS +: SLICE_BITS] & {SLICE_BITS{selects[slice].b_rf}}) |
+        (const_word[slice*SLICE_BITS +: SLICE_BITS] & {SLICE_BITS{selects[slice].b_const}}) |
+        (in_word[slice*SLICE_BITS +: SLICE_BITS] & {SLICE_BITS{selects[slice].b_in}});
+    end
+    // -ONE is ONE with the sign bit set
+    select_b |= (ONE | {rf_read_b[DW-1], (DW-1)'(0)}) & {DW{top_select.b_sign}};
   end
 
   // Issue decode
@@ -326,6 +386,32 @@ module mac_lane
     if (wb_emit) begin
       emit_data <= wb_word;
     end
+  end
+
+  // Select checks
+  // The selects are unknown from reset to the first lane clock edge, which loads them together with
+  // uinst, so the checks start after that edge. Only the assertions read selects_loaded, and synthesis
+  // removes it.
+  logic selects_loaded;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      selects_loaded <= 1'b0;
+    end
+    else begin
+      selects_loaded <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int slice = 0; slice < SLICES; slice++) begin
+      assert (!selects_loaded || selects[slice] === decode_slice(uinst))
+        else $error("lane %0d: selects of slice %0d differ from the decode of uinst", INDEX, slice);
+    end
+    assert (!selects_loaded || top_select === decode_top(uinst))
+      else $error("lane %0d: ONE and SIGN selects differ from the decode of uinst", INDEX);
+    assert (!selects_loaded || (rf_read_a === registers[uinst.srca] && rf_read_b === registers[uinst.srcb]))
+      else $error("lane %0d: a read port differs from R[srca] or R[srcb]", INDEX);
   end
 
 endmodule
