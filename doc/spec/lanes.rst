@@ -4,15 +4,17 @@ Lane pipeline and sequencer
 The sequencer (``pose_sequencer``) fetches one microinstruction a cycle from the microcode ROM and holds it in
 the ``uinst`` register, where every lane (``mac_lane``) executes it in the same cycle. Each lane holds its own
 copy of ``uinst``, loaded from the sequencer's ``uinst_next`` at the same edge as the sequencer's register, and
-the exchange selects with the lanes' copies; the copies equal ``uinst`` in every cycle (see Lane clock), so the
-instruction leaves a register beside each lane's register file instead of crossing the die from the sequencer.
+beside it the operand selects of that instruction, decoded from ``uinst_next`` a cycle ahead. The exchange
+registers its own selects in the same way. Copies and selects equal ``uinst`` and its decode in every cycle in
+which they are used (see Issue register copies and operand selects), so the instruction leaves registers beside
+each lane's register file instead of crossing the die from the sequencer.
 The next address comes from the fetched instruction's own ``sq`` field, so loops and calls cost no cycle and
 there are no delay slots. At ``mom_valid`` the word of address 0 comes from a constant output of the ROM, and the
 ROM gives each word's input-word index beside it, so that neither ``mom_valid`` nor the index decode follows
 the ROM's own decode in the same cycle.
 Each lane reads its operands in the issue cycle, multiplies in two stages, accumulates and then writes a window
-of the accumulator back to its register file. The operand exchange (``operand_exchange``) is combinational and
-lets operand A come from the same register of any lane.
+of the accumulator back to its register file. The operand exchange (``operand_exchange``) lets operand A come
+from the same register of any lane. Its data path is combinational and its selects are registered.
 
 Issue
 ~~~~~
@@ -199,6 +201,111 @@ instruction return to zero. Every edge that the gate holds back comes after a cy
 neither fetching nor issuing, so ``uinst`` and its copies are both zero there. Between candidates the lanes hold
 their register files, ``ACC`` and ``E``.
 
+Issue register copies and operand selects
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The issue stage reads the register file, passes operand A through the exchange and picks both operands. Its
+selects do not come from ``uinst`` itself. Each lane and the exchange decode ``uinst_next`` into one-hot selects
+and register them at the same lane clock edge that loads the lanes' copies of ``uinst``. Read port A, for
+example, is an AND-OR of the 32 words with the registered one-hot ``srca``, so no binary address and no fan-out
+tree sits between a register and the multiplexer.
+
+Every select that drives a whole word is kept in three copies, one for each eight bits (a slice), and a copy
+only drives the multiplexer gates of its own slice. One select bit therefore has eight gate loads. The copies
+have equal inputs, and their ``always_ff`` carries a ``keep`` attribute, because Yosys would otherwise merge
+them into one register. ``ONE`` and the ``SIGN`` words have bits 22 and 23 alone, so those two selects have one
+copy each.
+
+.. list-table:: Select registers, decoded from ``uinst_next``
+   :header-rows: 1
+
+   * - Register
+     - Place
+     - Decode
+     - Copies
+     - Bits per copy
+   * - ``read_a``
+     - lane
+     - one-hot ``srca``
+     - 3
+     - 32
+   * - ``read_b``
+     - lane
+     - one-hot ``srcb``
+     - 3
+     - 32
+   * - ``a_in``
+     - lane
+     - ``asel[3] & asel[0]``
+     - 3
+     - 1
+   * - ``b_rf``, ``b_const``, ``b_in``
+     - lane
+     - ``bsel`` is ``RF``, ``CONST`` or ``IN``
+     - 3
+     - 3
+   * - ``a_one``, ``b_sign``
+     - lane
+     - ``asel[3] & !asel[0]``, ``bsel`` is ``SIGN``
+     - 1
+     - 2
+   * - ``source``
+     - exchange
+     - one-hot source lane of each destination's operand A, zero for ``asel`` above 7
+     - 3
+     - 16
+   * - ``rcp``
+     - exchange
+     - one-hot ``rlane``
+     - 3
+     - 4
+
+That is 206 registers in a lane and 60 in the exchange. All of them are resetless. Because the exchange gives
+zero when operand A is ``ONE`` or ``IN``, the lane forms A as the OR of the exchange word, the input word and
+``ONE``, each but the first gated by its select. B is the AND-OR of read port B, the constant word and the input
+word, with ``SIGN`` adding bit 22 and the read sign in bit 23. The constant ROM still decodes the lane's copy of
+``srcb``, because that path does not pass the exchange.
+
+The exchange has a multiplexer input only for the (source lane, destination lane) pairs that the microprogram
+uses. ``scripts/gen_ucode.py`` lists them in ``exchange_pairs_pkg``: a pair is used when a ``MUL``, ``MAC``,
+``MSU`` or ``SETE`` word's ``asel`` names it for that destination, and a reciprocal source lane is used when a
+``RCP`` or ``RSQ`` word names it in ``rlane``. The present microprogram uses all 16 pairs and all four reciprocal
+lanes, so nothing is left out yet. A microprogram that stops using a pair drops its input when the ROM is
+generated again.
+
+Why the selects equal the decode of ``uinst``
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Write ``D(w)`` for the decode of an instruction word ``w``. We claim that from the first lane clock edge after
+reset onwards, every select register holds ``D(uinst)``, where ``uinst`` is the lane's copy, and that the
+selects have no effect before that edge.
+
+The select registers and the copies of ``uinst`` are clocked by the same gated clock ``clk_lanes``, from the
+same clock gate, and both load at every edge it passes, with no enable, from the same ``uinst_next``. After any
+lane edge the copy holds the ``uinst_next`` sampled at that edge and the selects hold its decode, so the
+selects equal ``D(uinst)``. Between lane edges neither changes. This includes the cycles in which the gate holds
+the edge back, because ``lanes_clk_en`` stops both or neither. The gating therefore needs no separate argument.
+
+Reset clears the copy of ``uinst`` to zero and leaves the selects as they were, unknown after power-up. While
+``rst_n`` is low and afterwards until the sequencer fetches, ``lanes_clk_en`` is low (its sources are cleared by
+reset), so the lanes get no edge and no lane register loads anything read with those selects. The first lane
+edge is the one that ends cycle ``T_SEQ_START - 1``. It loads instruction 0 into the copies and ``D`` of it into
+the selects, and from then on the claim holds. At that same edge the operand registers (``factor_a``,
+``factor_b``) take whatever the unknown selects gave, but ``flags[1]`` loads the decode of the copy's zero, a
+``NOP``, so those operands move down the multiply stages with every flag clear and reach neither ``ACC``, ``E``,
+the register file nor the emit bus. The reciprocal unit loads ``rcp_operand`` only with ``rcp_start``, which
+first rises in an issue cycle, after that edge. The register file itself has no reset, so the words read at that
+edge were unknown before these changes as well. A reset in the middle of a sequence is handled the same way,
+because it also stops the lane clock until the next fetch. The four-state reset check (``make reset-check``)
+covers the outputs after reset with the selects unknown.
+
+Both modules check the claim in the benches. At every lane edge after the first, ``mac_lane`` asserts that each
+copy of its selects equals ``D(uinst)`` and that read ports A and B equal ``R[srca]`` and ``R[srcb]``.
+``operand_exchange`` holds a copy of ``op``, ``asel`` and ``rlane``, loaded and reset like the lanes' copies,
+and asserts that its selects equal the decode of that copy. It also asserts that no ``MUL``, ``MAC``, ``MSU``
+or ``SETE`` asks for a pair left out of the exchange, and that no ``RCP`` or ``RSQ`` names a lane left out.
+Synthesis ignores the assertions and removes the registers that only they read.
+
 Timing budget
 ~~~~~~~~~~~~~
 
@@ -217,7 +324,8 @@ delay. They are estimates before placement.
      - Arrival, ns
    * - issue
      - ``uinst.srca`` through read port A, the exchange and the A selection (before the lanes had copies of
-       ``uinst``; the copies take the wire from the sequencer out of this stage)
+       ``uinst`` and registered selects, which take the wire from the sequencer and the select fan-out out of
+       this stage)
      - 5.4
    * - multiply 1
      - ``factor_b`` through Booth recoding and five compressor levels
@@ -240,3 +348,8 @@ delay. They are estimates before placement.
    * - sequencer issue
      - ``running`` through its fanout to the ``uinst`` load
      - 8.3
+
+The issue figure was not measured again with the registered selects. On the new path a select or register-file
+flop drives an AND-OR read multiplexer of five gate levels, the exchange adds two levels (an ``a222oi`` and a
+``nand2`` for each bit) and the lane one more in front of ``factor_a``, so the stage holds eight gate levels plus
+the wires to the exchange and back.
