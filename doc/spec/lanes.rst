@@ -349,7 +349,8 @@ delay. They are estimates before placement.
      - ``running`` through its fanout to the ``uinst`` load
      - 8.3
 
-The issue figure was not measured again with the registered selects. On the new path a select or register-file
-flop drives an AND-OR read multiplexer of five gate levels, the exchange adds two levels (an ``a222oi`` and a
-``nand2`` for each bit) and the lane one more in front of ``factor_a``, so the stage holds eight gate levels plus
-the wires to the exchange and back.
+The issue figure was not measured again with the registered selects. A synthesis of one lane and of the
+exchange on their own (yosys and abc to ``sky130_fd_sc_hd`` at ss_100C_1v60, RTL of c43c2c8, OpenSTA with no
+wire load) gives five gate levels from a select or register-file flop through the read multiplexer, two in the
+exchange (an ``a222oi`` and a ``nand2`` for each bit) and one in the lane in front of ``factor_a``. The stage
+therefore holds eight gate levels plus the wires to the exchange and back.
