@@ -99,6 +99,8 @@ def test_generated_files_are_current():
     assert (ROOT / "rtl" / "pose_const_rom.sv").read_text() == gen_ucode.const_rom(table)
     listing = gen_ucode.listing(rom, notes, isa.sequence(rom), program.word_phase)
     assert (ROOT / "ucode" / "pose.lst").read_text() == listing
+    pairs = gen_ucode.pairs_package(*gen_ucode.exchange_pairs(rom))
+    assert (ROOT / "rtl" / "exchange_pairs_pkg.sv").read_text() == pairs
     assert table[0][0] == 1 << 22
 
 
