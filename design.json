@@ -11,6 +11,7 @@
     "rtl/ersa_fpe.sv",
     "rtl/lane_multiplier.sv",
     "rtl/lane_window.sv",
+    "rtl/lane_window_select.sv",
     "rtl/mac_lane.sv",
     "rtl/moment_accumulator.sv",
     "rtl/operand_exchange.sv",

@@ -263,7 +263,6 @@ module mac_lane
   logic               wb_emit;
   logic [RADDR_W-1:0] wb_dst;
   logic [5:0]         wb_tag;
-  logic [6:0]         wb_amount;
   logic [DW-1:0]      wb_word;
   logic               wb_clamped;
 
@@ -281,12 +280,13 @@ module mac_lane
   always_ff @(posedge clk) begin
     wb_dst <= fields[3].dst;
     wb_tag <= fields[3].tag;
-    wb_amount <= window_amount;
   end
 
+  // The window registers its own decoded copy of the amount
   lane_window u_window (
+    .clk        (clk),
+    .amount_next(window_amount),
     .accumulator(accumulator),
-    .amount     (wb_amount),
     .word       (wb_word),
     .clamped    (wb_clamped)
   );

@@ -116,8 +116,8 @@ Lane stages
    * - t+3
      - accumulate
      - ``ACC`` loaded with the product plus the rounding constant, or added to, or subtracted from, E written
-       by ``SETE``
-     - ``ACC``, ``E``
+       by ``SETE``, window amount decoded
+     - ``ACC``, ``E``, window selects and mask
    * - t+4
      - writeback
      - window shift and saturation of ``ACC``, write of ``R[dst]``
@@ -134,6 +134,18 @@ A ``MUL`` loads ``P + 2^(s-1)`` for ``1 <= s <= 52`` and ``P`` otherwise, the 52
 either case. The adder in the accumulate loop is the only one in that cycle. The carry-in completes the negation
 of the product that stage two inverted for ``MSU``, and the rounding bit is decoded from the registered window
 amount.
+
+The window amount is already registered in the accumulate cycle, so the lane decodes it there and the
+writeback cycle only selects bits. With the amount written as ``8h + l`` (``h`` from 0 to 9, ``l`` from 0 to
+7), a one-hot coarse select picks frame bits ``j + 8h`` for the 31 positions ``j`` that the word can still
+need, and a one-hot fine select picks ``j = i + l`` for word bit ``i``. Frame bits above 75 read as the sign.
+Word bit ``i`` is therefore frame bit ``i + 8h + l``, the same bit that the arithmetic shift by the amount
+gives. The word fits when every frame bit from ``23 + amount`` to 75 equals the sign. A registered
+thermometer mask has bit ``n`` set when ``n < amount``, and the test is the AND over the frame bits 23 to 74
+of (bit equals sign) OR mask bit ``n = bit - 23``. Bit 75 is the sign itself. From an amount of 52 upward the
+mask is all ones and the word always fits, as the range then holds the sign bit or nothing. The result is bit-identical to the plain shift and mask
+for every amount from 0 to 77, the range that the clamp allows. Each select register has one copy per slice
+of eight output bits, so that no select drives more than about ten gates.
 
 Writeback is not tied to the opcode. Any instruction with ``wb`` set writes the window of ``ACC`` as it stands
 after that instruction's own accumulate cycle, so a ``NOP`` with ``wb`` writes the same accumulator again with
