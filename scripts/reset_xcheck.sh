@@ -77,7 +77,7 @@ else
   if ! yosys -q -l "$work/yosys.log" -p "
       read_verilog -lib $(printf "$sram/%s.v " "${macros[@]}")
       read_liberty -lib $cells/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
-      read_slang --top ersa_fpe ${rtl[*]}
+      read_slang --ignore-assertions --top ersa_fpe ${rtl[*]}
       hierarchy -check -top ersa_fpe
       proc
       opt -keepdc
