@@ -433,10 +433,16 @@ module moment_accumulator
   logic signed [31:0] job_yy;
   logic signed [31:0] job_xy;
 
+  logic signed [20:0] load_x;
+  logic signed [20:0] load_y;
+
+  assign load_x = offset_side[job_load_side] ? next_x : sum_x[job_load_side];
+  assign load_y = offset_side[job_load_side] ? next_y : sum_y[job_load_side];
+
   always_ff @(posedge clk) begin
     if (job_load) begin
-      job_x <= offset_side[job_load_side] ? next_x : sum_x[job_load_side];
-      job_y <= offset_side[job_load_side] ? next_y : sum_y[job_load_side];
+      job_x <= load_x;
+      job_y <= load_y;
       job_count <= count[job_load_side];
     end
     if (job_step == 4'd1) begin
@@ -447,15 +453,14 @@ module moment_accumulator
   end
 
   // Radix-4 Booth digits, most significant first: step i takes digit 10-i of the sums and,
-  // from step 5 on, the same digit of the count. Every digit after the first is picked a cycle
-  // ahead, so that the steps start from registers.
+  // from step 5 on, the same digit of the count. Every digit and the first-step flag are picked a
+  // cycle ahead, so that the steps start from registers. The first digit comes from the load value
+  // after a load. After the step counter wraps from 15, next_digit is 10, which picks the same top
+  // digit of the held sums and no count digit.
   logic [3:0]  next_digit;
   logic [22:0] booth_x;
   logic [22:0] booth_y;
   logic [12:0] booth_count;
-  logic [2:0]  ahead_x;
-  logic [2:0]  ahead_y;
-  logic [2:0]  ahead_count;
   logic [2:0]  digit_x;
   logic [2:0]  digit_y;
   logic [2:0]  digit_count;
@@ -467,15 +472,17 @@ module moment_accumulator
   assign booth_count = {2'b00, job_count, 1'b0};
 
   always_ff @(posedge clk) begin
-    ahead_x <= booth_x[2*next_digit +: 3];
-    ahead_y <= booth_y[2*next_digit +: 3];
-    ahead_count <= (next_digit <= 4'd5) ? booth_count[2*next_digit +: 3] : 3'b000;
+    first_step <= job_load || (job_step == 4'd15);
+    if (job_load) begin
+      digit_x <= {load_x[20], load_x[20:19]};
+      digit_y <= {load_y[20], load_y[20:19]};
+      digit_count <= 3'b000;
+    end else begin
+      digit_x <= booth_x[2*next_digit +: 3];
+      digit_y <= booth_y[2*next_digit +: 3];
+      digit_count <= (next_digit <= 4'd5) ? booth_count[2*next_digit +: 3] : 3'b000;
+    end
   end
-
-  assign first_step = job_step == 4'd0;
-  assign digit_x = first_step ? booth_x[22:20] : ahead_x;
-  assign digit_y = first_step ? booth_y[22:20] : ahead_y;
-  assign digit_count = first_step ? 3'b000 : ahead_count;
 
   // Each unit adds digit * S and subtracts digit * U; the two carry-ins of the negated terms sit in
   // the two zero bits below the shifted accumulator

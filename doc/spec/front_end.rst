@@ -170,7 +170,8 @@ time, in 44-bit accumulators. Each job takes 12 cycles. In step i (0 to 10) ever
 left by two bits, subtracts radix-4 Booth digit 10-i of the second factor (``Sx``, ``Sy`` and ``Sy``) times
 the first (``Sx``, ``Sy`` and ``Sx``), and from step 5 on adds digit 10-i of n times the second moment. The sums are taken from the side registers at the job's start and
 the second moments two cycles later, which is what lets the last job start before the last squares have
-settled.
+settled. Each step's digits and the first-step flag are registered in the cycle before, the first digit from the
+value that the job load takes, so a step starts from registers and not from a decode of the step counter.
 
 .. list-table:: Jobs (cycle E is the job's step 0)
    :header-rows: 1
