@@ -4,7 +4,8 @@
 // pair, while the four strongest corner candidates are kept in point order. The last beat is accepted
 // only when admission allows it; in the cycle after its transfer, admit hands the buffer, the length,
 // the corners and the special-case flags to the moment accumulator. The admit outputs other than admit
-// itself are combinational in that cycle, because the last beat can still change the corners.
+// itself and admit_status are combinational in that cycle, because the last beat can still change the
+// corners; admit_status follows from a register in the next cycle.
 module contour_intake
   import fpe_pkg::*;
 (
@@ -226,7 +227,13 @@ module contour_intake
   assign admit_corners = few_corners
     ? {three_quarters, half, quarter, 9'd0}
     : {held_index_next[3], held_index_next[2], held_index_next[1], held_index_next[0]};
-  assign admit_status = {1'b0, length < 10'(SHORT_POINTS), overflow || !kept, few_corners};
+  // The status crosses the block to the formatter, so it leaves from a register and is valid in the
+  // cycle after admit
+  always_ff @(posedge clk) begin
+    if (admit) begin
+      admit_status <= {1'b0, length < 10'(SHORT_POINTS), overflow || !kept, few_corners};
+    end
+  end
 
   // The admit cycle counts as busy, so that idle stays low until the candidate is in flight
   assign busy = in_contour || admit;

@@ -51,6 +51,22 @@ module pose_formatter
 
   // Slot pointers, each stepping once per candidate in admission order
   logic alloc_slot;
+
+  // admit_status arrives registered, a cycle after admit
+  logic status_due;
+  logic status_slot;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status_due <= 1'b0;
+      status_slot <= 1'b0;
+    end else begin
+      status_due <= admit;
+      if (admit) begin
+        status_slot <= alloc_slot;
+      end
+    end
+  end
   logic start_slot;
   logic seq_slot;
   logic match_slot;
@@ -220,6 +236,8 @@ module pose_formatter
     always_ff @(posedge clk) begin
       if (admit && (alloc_slot == slot[0])) begin
         slot_seq[slot] <= candidate_count;
+      end
+      if (status_due && (status_slot == slot[0])) begin
         slot_admit_status[slot] <= admit_status[2:0];
       end
       if (match_valid && (match_slot == slot[0])) begin

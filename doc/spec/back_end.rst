@@ -121,7 +121,7 @@ the next ``match_valid`` and the slot being sent. The sequence number is ``candi
    * - Input
      - Taken
    * - ``admit_status`` bits 0 to 2
-     - at ``admit``, as ``ST_FEW_CORNERS``, ``ST_OVERFLOW``, ``ST_SHORT``
+     - in the cycle after ``admit``, as ``ST_FEW_CORNERS``, ``ST_OVERFLOW``, ``ST_SHORT``
    * - ``rcp_degenerate``, ``lane_saturated``
      - ORed from cycle ``T_SEQ_START`` to the ``seq_done`` cycle, both included
    * - tags 19 to 22

@@ -29,8 +29,10 @@ terms are flip-flops.
    * - 0
      - last beat transferred
    * - 1
-     - last beat written, ``admit`` high with ``admit_buf``, ``admit_len``, ``admit_corners`` and
-       ``admit_status``, which are valid in this cycle only
+     - last beat written, ``admit`` high with ``admit_buf``, ``admit_len`` and ``admit_corners``, which
+       are valid in this cycle only
+   * - 2
+     - ``admit_status`` valid, from a register loaded at ``admit``; it holds until the next ``admit``
    * - 1
      - first cycle in which the first beat of the next contour can be transferred
    * - ``INTERVAL``
@@ -40,10 +42,11 @@ terms are flip-flops.
 beat and ``record_slot_free`` was high in cycle c-1. After ``rst_n`` the interval counts as elapsed. A tracer
 that is faster than the interval waits on its last beat, and nothing else of the contour is held.
 
-The admit outputs other than ``admit`` itself are combinational in cycle 1, because the last beat can still
+The admit outputs other than ``admit`` itself and ``admit_status`` are combinational in cycle 1, because the last beat can still
 be one of the four strongest candidates. ``busy`` is high from the cycle after the first beat's transfer up
 to and including cycle 1, so the engine never looks idle between the last beat and the moment the formatter
-counts the candidate in flight.
+counts the candidate in flight. ``admit_status`` crosses the core to the formatter, at the far end of the
+spine, so it leaves the intake from a register and the formatter takes it in cycle 2.
 
 .. list-table:: ``admit_status``
    :header-rows: 1
