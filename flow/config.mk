@@ -70,9 +70,16 @@ export MIN_CLK_ROUTING_LAYER = met3
 export SKIP_REPORT_METRICS = 1
 
 # Placement
+# The SRAM capture registers are held beside the data pins through global placement (sram_capture.tcl,
+# which also sources rom_spread.tcl). After the second global placement the lanes are drawn 2x2 around the
+# exchange, with the sequencer and reciprocal unit beside them, and placed again from there
+# (lane_cluster.tcl). A starting density penalty of 0.05 (the default is 0.00008) keeps the placer from
+# first pulling the drawn units together and then spreading them anew.
 # The microcode ROM takes about four times its area through global placement (rom_spread.tcl) and its
 # own gates again before repair_design (pre_resize.tcl), so that it is placed at a quarter of the density
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scripts/rom_spread.tcl
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scripts/sram_capture.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/lane_cluster.tcl
+export CLUSTER_DENSITY_PENALTY = 0.05
 export ROM_SPREAD = 4.0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/scripts/pin_place.tcl
