@@ -88,19 +88,23 @@ BROKEN = $(FLOW_WORK)/broken
 check-floorplan:
 	ODB=$(PLACED) FLOW_CONFIG=flow/config.mk $(CHECK_ENV) openroad -no_splash -no_init -exit scripts/check_floorplan.tcl
 
-# The same check on a hand-edited copy: u_dict1 mirrored so that its data pins face the core edge, and a
-# config that lets signals onto met5. It must fail on both.
+# The same check on a hand-edited copy: u_dict1 mirrored so that its data pins face the core edge (and its
+# capture cells are left behind), lane 1 moved to the west end of the spine, and a config that lets signals
+# onto met5. It must fail on each.
 check-floorplan-broken:
 	mkdir -p $(BROKEN)
 	echo 'read_db $(PLACED); write_def $(BROKEN)/placed.def' > $(BROKEN)/write_def.tcl
 	openroad -no_splash -no_init -exit $(BROKEN)/write_def.tcl > $(BROKEN)/write_def.log
-	sed -E '/^ *- u_dict1\/\S+ sky130_sram_/s/\) N ;/) FS ;/' $(BROKEN)/placed.def > $(BROKEN)/broken.def
+	sed -E -e '/^ *- u_dict1\/\S+ sky130_sram_/s/\) N ;/) FS ;/' \
+	  -e '/^ *- g_lane\\\[1\\\]\.u_lane\//s/\( -?[0-9]+ -?[0-9]+ \)/( 300000 900000 )/' $(BROKEN)/placed.def > $(BROKEN)/broken.def
 	sed -e 's/^export MAX_ROUTING_LAYER = met4/export MAX_ROUTING_LAYER = met5/' flow/config.mk > $(BROKEN)/config.mk
 	! DEF=$(BROKEN)/broken.def LEFS="$(FLOW_LEFS)" FLOW_CONFIG=$(BROKEN)/config.mk $(CHECK_ENV) \
 	  openroad -no_splash -no_init -exit scripts/check_floorplan.tcl > $(BROKEN)/check.log 2>&1
 	grep "^FAIL" $(BROKEN)/check.log
 	grep -q "^FAIL macro u_dict1: orientation MX" $(BROKEN)/check.log
 	grep -q "^FAIL routing layers" $(BROKEN)/check.log
+	grep -q "^FAIL lane route" $(BROKEN)/check.log
+	grep -q "^FAIL SRAM capture" $(BROKEN)/check.log
 	@echo "check_floorplan failed on the broken copy, as it must"
 
 # Placed timing at ss_100C_1v60 for the base and the 84.375 MHz period, a congestion estimate and a picture

@@ -305,6 +305,141 @@ if {[dict size $macros] == 9} {
   }
 }
 
+# Lane cluster: an operand A leaves its lane's read mux, crosses u_exchange and enters a lane's factor_a in
+# one cycle. The route from lane i's centroid through the exchange's to lane j's, plus half of the largest
+# lane's span for the way inside the lane, must stay within the budget that the floorplan specification
+# derives for the 11.851 ns period (2.5 mm).
+set route_budget 2500.0
+proc cells_under {prefix} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[string equal -length [string length $prefix] $prefix [$inst getName]] && [$inst getPlacementStatus] ne "NONE"} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+proc centre {insts} {
+  set xs {}
+  set ys {}
+  foreach inst $insts {
+    set box [$inst getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+  }
+  set count [llength $xs]
+  set xs [lsort -real $xs]
+  set ys [lsort -real $ys]
+  set low [expr {int(0.05 * $count)}]
+  set high [expr {int(0.95 * $count)}]
+  list [expr {[tcl::mathop::+ {*}$xs] / $count}] [expr {[tcl::mathop::+ {*}$ys] / $count}] \
+    [expr {[lindex $xs $high] - [lindex $xs $low] + [lindex $ys $high] - [lindex $ys $low]}]
+}
+set exchange [cells_under u_exchange/]
+set lane_reach {}
+set lane_span 0.0
+set missing {}
+for {set lane 0} {$lane < 4} {incr lane} {
+  set insts [cells_under "g_lane\\\[$lane\\\].u_lane/"]
+  if {![llength $insts]} {
+    lappend missing "lane $lane"
+    continue
+  }
+  lassign [centre $insts] x y span
+  dict set lane_reach $lane [list $x $y]
+  set lane_span [expr {max($lane_span, $span)}]
+}
+if {![llength $exchange]} {
+  lappend missing u_exchange
+}
+if {[llength $missing]} {
+  check "lane route" 0 "no placed cells under [join $missing {, }]"
+} else {
+  lassign [centre $exchange] exchange_x exchange_y
+  set reaches {}
+  dict for {lane point} $lane_reach {
+    lassign $point x y
+    set reach [expr {abs($x - $exchange_x) + abs($y - $exchange_y)}]
+    dict set lane_reach $lane $reach
+    lappend reaches $reach
+    puts [format "INFO lane %d: centroid (%.0f, %.0f) um, %.0f um from the exchange's (%.0f, %.0f)" \
+      $lane $x $y $reach $exchange_x $exchange_y]
+  }
+  set far [lindex [lsort -real -decreasing $reaches] 0]
+  set route [expr {2 * $far + $lane_span / 2}]
+  check "lane route" [expr {$route <= $route_budget}] \
+    [format "%.0f um lane to exchange to lane (2 x %.0f + %.0f inside the lane), budget %.0f um" \
+      $route $far [expr {$lane_span / 2}] $route_budget]
+}
+
+# SRAM read data: every cell on a dout0 net lies within 50 um of the pin, and the capture register behind
+# it within 100 um, which keeps the net well under the 27.56 fF limit of the macro's output. Unread bits
+# (dout0[22] to [31] of the contour buffers) have no load.
+proc capture_loads {net wrapper depth} {
+  set found {}
+  foreach load [$net getITerms] {
+    set cell [$load getInst]
+    if {![$load isInputSignal] || [[$cell getMaster] isBlock] || ![string match "$wrapper/*" [$cell getName]]} {
+      continue
+    }
+    if {[[$cell getMaster] isSequential]} {
+      lappend found [list $cell 1]
+    } elseif {$depth > 0} {
+      foreach output [$cell getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          set beyond [capture_loads [$output getNet] $wrapper [expr {$depth - 1}]]
+          if {[llength $beyond]} {
+            lappend found [list $cell 0] {*}$beyond
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+if {[dict size $macros] == 9} {
+  set far_cells {}
+  set worst 0.0
+  set registers 0
+  dict for {name macro} $macros {
+    foreach iterm [$macro getITerms] {
+      if {![string match {dout0\[*\]} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set pin [$iterm getBBox]
+      set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2.0}]
+      set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2.0}]
+      set loads [capture_loads [$iterm getNet] $name 2]
+      set direct {}
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal] && [$load getInst] ne $macro} {
+          lappend direct [$load getInst]
+        }
+      }
+      set found_register 0
+      foreach entry $loads {
+        lassign $entry cell register
+        set box [$cell getBBox]
+        set distance [um [expr {abs(([$box xMin] + [$box xMax]) / 2.0 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2.0 - $pin_y)}]]
+        set limit [expr {$cell in $direct ? 50.0 : 100.0}]
+        if {$register} {
+          incr registers
+          set found_register 1
+        }
+        set worst [expr {max($worst, $distance / $limit)}]
+        if {$distance > $limit} {
+          lappend far_cells [format "%s %.0f um from %s/%s" [$cell getName] $distance $name [[$iterm getMTerm] getName]]
+        }
+      }
+      if {!$found_register && [llength $direct]} {
+        lappend far_cells "$name/[[$iterm getMTerm] getName] has no capture register"
+      }
+    }
+  }
+  check "SRAM capture" [expr {![llength $far_cells] && $registers}] \
+    "$registers capture registers, [llength $far_cells] cells too far from their dout0 pin [lrange $far_cells 0 3]"
+}
+
 # Routing layers: signals on met1 to met4, met5 for the grid alone
 set low [setting MIN_ROUTING_LAYER]
 set high [setting MAX_ROUTING_LAYER]
