@@ -11,7 +11,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set box [$inst getBBox]
-  set unit [expr {[$master isBlock] ? "macro" : [lindex [split [$inst getName] /] 0]}]
+  set unit [expr {[$master isBlock] ? "macro" : [string map {\\ ""} [lindex [split [$inst getName] /] 0]]}]
   puts $out "$unit [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
 }
 close $out
