@@ -140,14 +140,134 @@ spine, has a soft blockage. The global placer leaves it free for the wires that 
 buffers may still use it. Logic packed into the mouths is what overflows global routing first in a
 floorplan of this kind. The pin window is left open for the APB logic above it.
 
-Placement follows the data without fences: intake at the west mouth, the moment accumulator between the
-contour buffers, the tile reader between the tile buffers, the lanes and the reciprocal unit in the middle of
-the spine, the matcher under the dictionary and the formatter at the east mouth.
+Placement follows the data: intake at the west mouth, the moment accumulator between the contour buffers,
+the tile reader between the tile buffers, the matcher under the dictionary and the formatter at the east
+mouth. The lane cluster in the middle of the spine and the SRAM read-data registers are placed by script
+(below).
 
 High-fanout data nets get buffer trees by location before the repair of slew and capacitance. Left to
 ``repair_design``, the bit sampler's load enable for its 1,512 centre flops became a chain of 60 buffers,
 12 ns long, and the reset from ``u_rst_clk`` a chain of 15. With a buf_4 for every 32 nearby loads and a
 buf_8 above every 16 of those, the worst slack at placement went from -3.9 ns to -0.7 ns.
+
+Lane cluster
+~~~~~~~~~~~~
+
+Every operand A leaves its lane's register-file read mux, crosses ``u_exchange`` and enters a lane's
+``factor_a`` register in the cycle that reads it. In run D, global placement spread the four lanes over
+2.5 mm of the spine, and the worst placed path at 11.851 ns (lane 1's ``uinst[47]`` to its own
+``factor_a[8]``, slack -0.545 ns) spent 5.5 ns of the cycle in 20 wire repeaters. The lanes therefore sit
+2x2 in the middle of the spine around the exchange, the sequencer west of them and the reciprocal unit
+east, and the length of that route is budgeted here and checked on every placement.
+
+Route budget
+^^^^^^^^^^^^
+
+The logic of the path is taken from run D's placed timing report at 11.851 ns (``make place-report``,
+ss_100C_1v60, estimated parasitics). Everything that is not a wire repeater counts as logic, the buffer
+trees that fan the read select out to the register file included.
+
+.. list-table:: The read path's logic at ss, run D placed (RTL 5639f20)
+   :header-rows: 1
+
+   * - Part
+     - Cells
+     - Delay (ns)
+   * - clock to Q of the lane's ``uinst`` copy
+     - sdfrbp_2
+     - 0.775
+   * - read select fan-out
+     - two buffer trees, an inverter, two load buffers
+     - 2.621
+   * - register-file read mux
+     - o21ai, o221ai, a31oi, a32oi
+     - 1.391
+   * - exchange multiplexer
+     - inv, nand2, nand3, nand2
+     - 0.745
+   * - operand path into ``factor_a``
+     - inv, o22ai
+     - 0.508
+   * - setup of ``factor_a``
+     - sdfxtp_4
+     - 0.478
+   * - setup uncertainty
+     -
+     - 0.371
+   * - total
+     -
+     - 6.889
+
+That leaves 11.851 - 6.889 = 4.962 ns for repeated wire. The wire delay per mm is a measured figure, from
+the 14 buf_6 repeaters of the same report on the way to the exchange and back. Each takes 0.245 to 0.268 ns
+(0.254 on average) and drives 23 to 33 fF, of which 4.6 fF is the next repeater's input, so each drives
+about 23 fF of wire. Placement estimates signal wires on met1 at 0.172 fF/um (the platform's wire RC), so a
+stage covers about 135 um, which is 1.88 ns/mm. Routed on met2 (0.136 fF/um) a stage would reach 171 um,
+and on met3 (0.215 fF/um) 108 um, that is 1.5 to 2.4 ns/mm, so the met1 estimate lies between the two. The
+period then allows 4.962 / 1.88 = 2.65 mm of wire on the whole path, and we hold the route to 2.5 mm, which
+leaves about 0.28 ns for routing detours.
+
+``make check-floorplan`` measures the route on the placed database as twice the largest Manhattan distance
+from a lane's cell centroid to the exchange's, plus half of the largest lane's span (the width plus the
+height of the box that holds the middle 90% of its cells, halved) for the way from a register inside the
+lane to its read mux. The global placement of current main without the cluster (run E0, 69668e8) measures
+3.08 mm on this rule, with lane 1's centroid 1.03 mm from the exchange.
+
+Placing the cluster
+^^^^^^^^^^^^^^^^^^^
+
+``flow/scripts/lane_cluster.tcl`` runs after the second global placement. It sizes a box for each lane, the
+exchange, the sequencer and the reciprocal unit from its cells' area, padded as global placement pads them,
+at 0.45 of the box, so that the placer has little left to spread below its density of 0.6. The lanes share
+the rows of the spine between the SRAM capture rows (below), with a gap of at least 100 um between them in
+each direction, and the exchange takes the crossing of the two gaps. The sequencer and the reciprocal unit
+get the spine's full height, 40 um west and east of the lanes. Each unit's cells are then drawn into its box
+in the arrangement that global placement gave them, every lane mirrored so that its cells on the exchange's
+nets face the centre. Any other cell in a box is moved just outside it, and global placement runs again from
+there, without a new initial placement and with a starting density penalty of 0.05 (the default is 0.00008).
+With the default penalty the placer first pulled everything together and then spread it out anew, which
+undid the cluster.
+
+.. list-table:: Cluster boxes on the frozen outline (lane_cluster.tcl log of the placement of f062392, synthesis of run E0)
+   :header-rows: 1
+
+   * - Unit
+     - Box (um)
+     - Size (um)
+   * - lanes 0 and 1 (north), 2 and 3 (south)
+     - x 859.7 to 1653.7 and 1786.2 to 2580.1, y 473.3 to 816.0 and 916.6 to 1259.4
+     - 794.0 x 342.7 each
+   * - ``u_exchange``
+     - x 1653.7 to 1786.2, y 816.0 to 916.6
+     - 132.5 x 100.6
+   * - ``u_sequencer`` (microcode ROM at four times its area)
+     - x 489.9 to 819.7, y 473.3 to 1259.4
+     - 329.8 x 786.1
+   * - ``u_recip``
+     - x 2620.2 to 2932.5, y 473.3 to 1259.4
+     - 312.3 x 786.1
+
+The boxes are not fences. We first set them as placement regions before global placement, and the placer's
+top level did not converge: its overflow stayed at 0.3 for 1,000 iterations while the wire length grew
+twentyfold. A fence would also keep every repair and clock buffer, which joins no group, out of the lanes,
+and legalisation moves such cells up to 135 um. So the cells may leave their box in the second global
+placement, and the route check on the placed design is what holds the plan.
+
+SRAM read data
+^^^^^^^^^^^^^^
+
+Each wrapper registers ``dout0`` at the rising edge after a read, through a hold mux that synthesis builds
+of one or two gates (a mux2, or a nand2 into a nand2). In run D global placement pulled those registers to
+their readers, and two read-data nets broke the macro's output limit of 27.56 fF (``u_dict3`` ``dout0[4]``
+at 35 fF, ``u_cbuf0`` ``dout0[11]`` at 29 fF). ``flow/scripts/sram_capture.tcl`` finds, for every
+``dout0`` bit, the gates and the register behind it inside the wrapper (444 cells for 148 bits, since the
+contour buffers leave ``dout0[22]`` to ``[31]`` unread) and sets them on the first row beyond the macro's
+halo at the pin's x. They are held there (FIRM) through both global placements and freed before repair,
+so that legalisation spreads each group along its row.
+
+``make check-floorplan`` requires every cell that a ``dout0`` pin drives to lie within 50 um of the pin
+(Manhattan, pin centre to cell centre) and the register behind it within 100 um. At the estimated
+0.172 fF/um, 50 um of wire and two gate inputs of about 2 fF are under 13 fF, half the limit.
 
 Pins
 ~~~~
@@ -427,11 +547,12 @@ results go to ``build/flow/results/sky130hd/ersa_fpe/base``, one database for ea
    * - floorplan
      - outline as above; checks of the flow SDC; scan flops; macros; taps; grid; supply check
    * - placement
-     - global placement, scan stitching, pin windows, global placement, buffer trees by location on the
+     - SRAM capture cells beside the data pins, global placement, scan stitching, pin windows, global
+       placement, the lane cluster drawn and placed again (section Lane cluster), buffer trees by location on the
        data nets of 100 loads or more (``fanout_trees.tcl``), repair of slew and capacitance,
        setup repair at both corners (0.5 ns margin, worst fifth of the failing endpoints, chains of four
        or more ``rebuffer`` cells taken out again, since one chain of 51 cost 11 ns), detailed
-       placement. Global placement aims at a density of 0.5 and is neither timing- nor routability-driven:
+       placement. Global placement aims at a density of 0.6 and is neither timing- nor routability-driven:
        its timing mode's own buffering ran for over 20 minutes at this size without finishing, and its
        routability mode oscillated for 3,000 iterations at an estimated congestion of 1.25. Instead every
        cell is padded by one site on each side in global placement, which spreads the small gates of the
@@ -457,7 +578,8 @@ The flow stops on any of these:
 
 ``make check-floorplan`` holds the placed design and the flow settings to this plan: outline and aspect,
 starting utilization, every macro's orientation, position and pin sides, channels, end gaps, the pin window,
-halos and mouth blockages, pin sides and the clock pin, routing layers, supply connections and straps, scan
-flops and chains. It prints each check and exits 1 on any miss. ``make check-floorplan-broken`` runs it on a
-hand-edited copy of the placed design, with ``u_dict1`` mirrored and a config that lets signals onto met5,
-and passes only if the check fails on both.
+halos and mouth blockages, pin sides and the clock pin, the lane route and the SRAM capture cells, routing
+layers, supply connections and straps, scan flops and chains. It prints each check and exits 1 on any miss.
+``make check-floorplan-broken`` runs it on a hand-edited copy of the placed design, with ``u_dict1``
+mirrored, lane 1's cells moved to (300, 900) um and a config that lets signals onto met5, and passes only
+if the check fails on each (the mirrored macro also leaves its capture cells behind).
