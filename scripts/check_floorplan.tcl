@@ -374,20 +374,29 @@ if {[llength $missing]} {
 
 # SRAM read data: every cell on a dout0 net lies within 50 um of the pin, and the capture register behind
 # it within 100 um, which keeps the net well under the 27.56 fF limit of the macro's output. Unread bits
-# (dout0[22] to [31] of the contour buffers) have no load.
+# (dout0[22] to [31] of the contour buffers) have no load. Repair buffers on the way count as gates but
+# not against the two gates of the hold mux.
+# Buffers and delay cells, which chains and read-data nets pass through
+proc passes_through {inst} {
+  regexp {^sky130_fd_sc_hd__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)} [[$inst getMaster] getName]
+}
 proc capture_loads {net wrapper depth} {
   set found {}
   foreach load [$net getITerms] {
     set cell [$load getInst]
-    if {![$load isInputSignal] || [[$cell getMaster] isBlock] || ![string match "$wrapper/*" [$cell getName]]} {
+    if {![$load isInputSignal] || [[$cell getMaster] isBlock]} {
+      continue
+    }
+    set buffer [passes_through $cell]
+    if {!$buffer && ![string match "$wrapper/*" [$cell getName]]} {
       continue
     }
     if {[[$cell getMaster] isSequential]} {
       lappend found [list $cell 1]
-    } elseif {$depth > 0} {
+    } elseif {$depth > 0 || $buffer} {
       foreach output [$cell getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          set beyond [capture_loads [$output getNet] $wrapper [expr {$depth - 1}]]
+          set beyond [capture_loads [$output getNet] $wrapper [expr {$buffer ? $depth : $depth - 1}]]
           if {[llength $beyond]} {
             lappend found [list $cell 0] {*}$beyond
           }
@@ -399,7 +408,7 @@ proc capture_loads {net wrapper depth} {
 }
 if {[dict size $macros] == 9} {
   set far_cells {}
-  set worst 0.0
+  set farthest {0.0 0.0}
   set registers 0
   dict for {name macro} $macros {
     foreach iterm [$macro getITerms] {
@@ -426,7 +435,8 @@ if {[dict size $macros] == 9} {
           incr registers
           set found_register 1
         }
-        set worst [expr {max($worst, $distance / $limit)}]
+        set slot [expr {$cell in $direct ? 0 : 1}]
+        lset farthest $slot [expr {max([lindex $farthest $slot], $distance)}]
         if {$distance > $limit} {
           lappend far_cells [format "%s %.0f um from %s/%s" [$cell getName] $distance $name [[$iterm getMTerm] getName]]
         }
@@ -437,7 +447,8 @@ if {[dict size $macros] == 9} {
     }
   }
   check "SRAM capture" [expr {![llength $far_cells] && $registers}] \
-    "$registers capture registers, [llength $far_cells] cells too far from their dout0 pin [lrange $far_cells 0 3]"
+    [format "%d capture registers, farthest cells %.0f um (on the pin's net) and %.0f um (behind it), %d too far %s" \
+      $registers {*}$farthest [llength $far_cells] [lrange $far_cells 0 3]]
 }
 
 # Routing layers: signals on met1 to met4, met5 for the grid alone
@@ -567,9 +578,6 @@ check "synchronizers" [expr {[llength $synchronizers] && ![llength $scanned_sync
   "[llength $synchronizers] synchronizer wrappers, [llength $scanned_sync] of their flops made scan flops"
 
 # Chains: scan_in[i] through SCD and Q to scan_out[i], across buffers and delay cells
-proc passes_through {inst} {
-  regexp {^sky130_fd_sc_hd__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)} [[$inst getMaster] getName]
-}
 proc next_flop {net} {
   set found {}
   foreach iterm [$net getITerms] {
