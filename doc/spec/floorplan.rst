@@ -211,7 +211,8 @@ leaves about 0.28 ns for routing detours.
 from a lane's cell centroid to the exchange's, plus half of the largest lane's span (the width plus the
 height of the box that holds the middle 90% of its cells, halved) for the way from a register inside the
 lane to its read mux. The global placement of current main without the cluster (run E0, 69668e8) measures
-3.08 mm on this rule, with lane 1's centroid 1.03 mm from the exchange.
+3.08 mm on this rule, with lane 1's centroid 1.03 mm from the exchange. The placement of f062392 on the
+same floorplan measures 1.99 mm (lane 1's centroid 684 um from the exchange's, lane spans of 1.24 mm).
 
 Placing the cluster
 ^^^^^^^^^^^^^^^^^^^
