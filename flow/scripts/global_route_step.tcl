@@ -39,7 +39,12 @@ if {!$::env(SKIP_INCREMENTAL_REPAIR)} {
   repair_design_helper
   route_changed post_repair_design
   estimate_parasitics -global_routing
-  repair_timing_helper
+  # Setup in the functional mode as sign-off times it, hold with the scan ports free (post_cts.tcl)
+  set test_ports [get_ports {scan_en scan_mode}]
+  set_case_analysis 0 $test_ports
+  repair_timing_helper -setup
+  unset_case_analysis $test_ports
+  repair_timing_helper -hold
   route_changed post_repair_timing
   route_report "after repair"
 }

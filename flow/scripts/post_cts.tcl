@@ -21,7 +21,14 @@ report_checks -path_delay max -format full_clock_expanded -digits 3
 report_checks -path_delay min -format full_clock_expanded -digits 3
 
 # Setup and hold at both corners
-repair_timing_helper
+# Setup is repaired in the functional mode, with scan_en and scan_mode held low as sign-off times it at
+# this period; the scan-enable paths belong to the 40 ns shift mode. Hold is repaired with both free, so
+# that the shift paths get their buffers too.
+set test_ports [get_ports {scan_en scan_mode}]
+set_case_analysis 0 $test_ports
+repair_timing_helper -setup
+unset_case_analysis $test_ports
+repair_timing_helper -hold
 source $::env(PROJECT_DIR)/flow/scripts/cell_padding.tcl
 detailed_placement
 check_placement -verbose
