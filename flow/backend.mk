@@ -1,15 +1,22 @@
 # Ersa-FPE flow settings from the clock tree to the GDS, by stage; included by flow/config.mk
 
+# Wire RC
+# Layer, via and wire figures extracted with the kit's OpenRCX rules that sign-off uses, max at the slow
+# corner and min at the fast one (set_rc.tcl, written by layer_rc.py). The platform's figures have met1
+# and met2 at about half the resistance. Every stage that loads a database reads this file.
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/scripts/set_rc.tcl
+
 # Clock tree
 # The tree script takes the SRAM clock pins off clk and sets the cells; the builder's own timing repair is
 # skipped, since the port budgets must first be read against the built tree (flow/scripts/post_cts.tcl).
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/scripts/cts_clk.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_buffer sky130_fd_sc_hd__clkbuf_8 -repair_clock_nets
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/post_cts.tcl
 
 # Repair after the tree and at global routing: setup at slow and hold at both corners, with the margins
-# set in flow/config.mk
+# set in flow/config.mk. Setup is repaired with scan_en and scan_mode held low, as sign-off times the
+# functional mode, and hold with them free (post_cts.tcl, global_route_step.tcl).
 
 # Routing: signals on met1 to met4, clocks on met3 and met4, met5 for the grid alone
 export MIN_ROUTING_LAYER = met1
@@ -25,11 +32,12 @@ export SKIP_INCREMENTAL_REPAIR = 0
 # Antennas
 # Diodes after global routing, wherever a net comes within 30% of the ratio (antenna_repair.tcl). The SRAM
 # inputs carry a gate area in the run-time LEF copies (sram_views.py), so nets into the macros are judged
-# too. In the first routed run this repair rerouted in the ROM's congested field for over 40 minutes; with
-# the ROM spread out it runs again. The router's own repair after detailed routing is left to the ECO
-# stage, since each round costs another detailed route.
+# too. Detailed routing still left 113 nets over a ratio in run D, since its wires are longer than their
+# guides, so the router's own repair runs after it as well. Each round costs another detailed route over
+# the changed nets, and two rounds are allowed.
 export SKIP_ANTENNA_REPAIR = 0
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 0
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 
 # Detailed routing
 # The router's own limit is 64 rounds. At this size a round takes 12 minutes on 10 threads while the

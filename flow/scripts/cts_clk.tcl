@@ -2,20 +2,28 @@
 
 source [file join [file dirname [info script]] clock_sinks.tcl]
 
-# Buffers and wires
+# Legalization after the tree
+source [file join [file dirname [info script]] cell_padding.tcl]
+
+# Buffers and clusters
 # The builder finds both roots, the clk and pclk ports, and gives each its own tree. Clock wires are
-# estimated on met3 and met4, where global routing will put them.
-set_wire_rc -clock -layers {met3 met4}
+# estimated on met3 and met4 with the extracted figures of set_rc.tcl, where global routing puts them.
+# This builder takes no slew target of its own, and the Liberty's 1.5 ns lets it hang many registers on a
+# small buffer: in run D 794 clock pins were over 150 ps at the typical corner after routing. Leaves
+# therefore get a clkbuf_8 for at most 12 registers within 40 um, and the tree no clkbuf_4.
 # No macro clock pin stays on the tree (below), so no delay buffers are spent balancing a macro tree.
 set_cts_config \
-  -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
+  -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
   -root_buf sky130_fd_sc_hd__clkbuf_16 \
+  -sink_clustering_size 12 \
+  -sink_clustering_max_diameter 40 \
   -delay_buffer_derate 0.0 \
   -apply_ndr none
 report_cts_config
 
-# Slew at a clock pin, slow corner, for the steps below: about 0.15 ns at the typical corner
-set ::clock_slew_limit 0.25
+# Slew at a clock pin, slow corner, for the steps below. Sign-off allows 150 ps at the typical corner,
+# about 0.25 ns here; routed leaves came out about half again slower than their estimate in run D.
+set ::clock_slew_limit 0.16
 
 # SRAM clock pins off the tree
 # The builder would put every macro clock pin on one early tree of its own, with buffers beside the
