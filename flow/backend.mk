@@ -38,6 +38,8 @@ export SKIP_INCREMENTAL_REPAIR = 0
 export SKIP_ANTENNA_REPAIR = 0
 export SKIP_ANTENNA_REPAIR_POST_DRT = 0
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+# The diodes of that repair are legalized in the routing session, so conb_1 gets its padding there too
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/cell_padding.tcl
 
 # Detailed routing
 # The router's own limit is 64 rounds. At this size a round takes 12 minutes on 10 threads while the
