@@ -21,9 +21,12 @@ Cells and wires
    * - root of each tree
      - ``clkbuf_16``
      - builder
-   * - tree and leaf buffers
-     - ``clkbuf_4``, ``clkbuf_8``, ``clkbuf_16``
-     - builder, leaf sizes changed by the trim below
+   * - tree buffers
+     - ``clkbuf_8``, ``clkbuf_16``
+     - builder
+   * - leaf buffers
+     - ``clkbuf_8``
+     - builder, sizes changed by the trim below
    * - delay in front of a clock gate
      - ``clkbuf_2``
      - ``balance_gated_branches``
@@ -37,15 +40,20 @@ Cells and wires
      - ``clkbuf_8``
      - ``hang_sram_clocks``
 
-The builder's sink clusters come out at about 20 registers within 50 um. Clock nets are routed on met3 and
-met4, and the tree is estimated on those layers while it is built. Every clock net whose loads are all
+The builder takes no slew target of its own. It reads the Liberty's default of 1.5 ns, and with its
+default clusters of about 20 registers within 50 um it left 794 clock pins over 150 ps at the typical
+corner in run D once the tree was routed. Clusters are therefore limited to 12 registers within 40 um,
+each driven by a ``clkbuf_8``, and ``clkbuf_4`` is left out of the tree. Clock nets are routed on met3 and
+met4, and the tree is estimated on those layers with the extracted figures of the next section while it
+is built. Every clock net whose loads are all
 clock buffers (the trunks, 111 nets in the run of dac9f2a) gets the rule ``clock_trunk``, twice the
 default width and spacing on met1 to met4 (0.28 um on met1 and met2, 0.6 um on met3 and met4). Leaf
 nets keep the default rule, so that the register pins stay easy to reach. Global routing may drop the
 rule on a trunk in a crowded region, and says so in its log (GRT-0273).
 
-The leaf trim and the SRAM step below keep the slew at a clock pin within 0.25 ns at ss_100C_1v60, which
-is about 0.15 ns at the typical corner.
+The leaf trim and the SRAM step below keep the estimated slew at a clock pin within 0.16 ns at
+ss_100C_1v60. Sign-off allows 150 ps at the typical corner, about 0.25 ns at ss, and in run D the routed
+leaves came out about half again slower than their estimate.
 
 Finishing the trees
 ~~~~~~~~~~~~~~~~~~~
@@ -223,3 +231,119 @@ of its own behind it, and the free registers are delayed by the builder to match
 span of ``clk`` comes from the upper levels of the tree, where one ``clkbuf_16`` drives up to 21 leaves.
 Cloning the clock gates per region, so that every gate sits at a leaf of one tree, would shorten the
 insertion delay by about one gate and one subtree, and is not done yet.
+
+Parasitics and repair
+---------------------
+
+The flow estimates wires with the extraction rules that sign-off uses, and repairs timing in the modes
+that sign-off times. This section covers the wire figures, the repair modes, antennas and the repair of
+the clock tree once it is routed.
+
+Wire RC
+~~~~~~~
+
+``flow/scripts/set_rc.tcl`` gives each routing layer and via a resistance and capacitance for each corner,
+together with the wire figures that placement and the tree builder use for nets that are not yet routed.
+Every stage that loads a database reads it (``LAYER_PARASITICS_FILE``). ``flow/scripts/layer_rc.py``
+writes it. For each layer, ``flow/scripts/layer_rc_probe.tcl`` lays a 200 um wire among parallel wires
+on every second track of its own layer, under and over wires on every second track of the crossing
+layers, and extracts it with the kit's OpenRCX rules: ``rules.openrcx.sky130A.max.calibre`` for the slow
+corner and ``rules.openrcx.sky130A.min.calibre`` for the fast one, as sign-off does. Coupling counts in
+full. Global routing of run D used 34 to 44% of the tracks on met1 to met3 and 17% on met4, so every
+second track is somewhat more crowded than the average, as are the regions that long nets cross. Vias
+take the kit's contact resistance from its magic technology file (9.3 ohm for mcon, 4.5 for via, 3.41
+for via2 and via3, 0.38 for via4). To write the file again::
+
+    FLOW_HOME=/opt/orfs/flow python3 flow/scripts/layer_rc.py \
+      --rules $PDK_ROOT/sky130A/libs.tech/openlane --out flow/scripts/set_rc.tcl
+
+.. list-table:: Wire figures per micron, written by ``layer_rc.py`` at 5fbfbdc, against the platform's ``setRC.tcl``
+   :header-rows: 1
+
+   * - Layer
+     - ss R (ohm)
+     - ss C (fF)
+     - ff R (ohm)
+     - ff C (fF)
+     - platform R (ohm)
+     - platform C (fF)
+   * - met1
+     - 1.666
+     - 0.168
+     - 0.937
+     - 0.138
+     - 0.893
+     - 0.172
+   * - met2
+     - 1.666
+     - 0.156
+     - 0.937
+     - 0.123
+     - 0.893
+     - 0.136
+   * - met3
+     - 0.233
+     - 0.200
+     - 0.127
+     - 0.157
+     - 0.157
+     - 0.215
+   * - met4
+     - 0.233
+     - 0.173
+     - 0.127
+     - 0.136
+     - 0.157
+     - 0.148
+   * - met5
+     - 0.024
+     - 0.209
+     - 0.014
+     - 0.151
+     - 0.018
+     - 0.154
+
+At ss the rules give met1 and met2 nearly twice the platform's resistance and met3 and met4 half as much
+again, while the capacitances are close. With the platform's figures, placement and the tree saw every
+long wire as faster than sign-off does, which accounts for part of the 2.1 ns of setup that run D lost
+between placement and sign-off. Signal nets that are not yet routed are estimated on met3 across and on
+the mean of met2 and met4 upright (1.67 and 0.23 ohm/um), the layers that long nets take. Clock nets are
+estimated on met3 and met4. A session that loads one corner only takes the slow figures.
+
+The probe lays its wires on the layers' tracks. Off the tracks the extractor found 27% more capacitance
+on met3, so a change to the probe should keep that.
+
+Repair modes
+~~~~~~~~~~~~
+
+Sign-off times the functional mode at 12.345 ns with ``scan_en`` and ``scan_mode`` held low, and the
+shift mode at 40 ns. The flow SDC leaves both ports free, so that hold repair sees the shift paths. Setup
+repair, however, then also works on the scan-enable paths, which no mode times at 12.345 ns. After the
+tree (``post_cts.tcl``) and at global routing (``global_route_step.tcl``) setup is therefore repaired with
+``set_case_analysis 0`` on both ports, and hold after ``unset_case_analysis``. The reports that the two
+steps print still time with the ports free.
+
+Antennas
+~~~~~~~~
+
+The SRAM LEF copies give every macro input ``ANTENNAGATEAREA 0.06`` (``sram_views.py``), since the kit's
+views carry no antenna figures and the router would otherwise leave nets into the macros unjudged.
+After global routing, ``repair_antennas -iterations 5 -ratio_margin 30`` puts a diode on every net that
+comes within 30% of its ratio (``antenna_repair.tcl``). Detailed routing makes wires longer than their
+guides, and run D still had 113 nets over a ratio at the end, so the router's own repair now runs after
+detailed routing too, for up to two rounds. Each round routes the changed nets again.
+
+``sky130_fd_sc_hd__conb_1`` keeps one free site on each side (``cell_padding.tcl``) at every
+legalization: detailed placement, the tree, the repair after it, global routing with its incremental
+passes, and the routing session where the antenna diodes are placed. Next to some cells it otherwise
+breaks the kit's npc.2 rule.
+
+Clock repair after routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``repair_design`` works on signal nets only, so no stage repaired the clock tree with routed parasitics
+in run D. ``flow/scripts/clock_repair.tcl`` defines ``repair_routed_clocks``, for a stage that has read
+routed parasitics. It upsizes each clock buffer whose loads see more than the given slew at the slow
+corner (0.22 ns by default), one size at a time up to ``clkbuf_16``, lists the nets that stay over, and
+returns the resized instances. The wires stay as routed, so the caller legalizes those cells and routes
+their nets again, as the ECO stage does for its own changes.
