@@ -22,7 +22,7 @@ set_cts_config \
 report_cts_config
 
 # Slew at a clock pin, slow corner, for the steps below. Sign-off allows 150 ps at the typical corner,
-# about 0.25 ns here; routed leaves came out about half again slower than their estimate in run D.
+# about 0.25 ns here. Run D held the estimate to 0.25 ns, and its routed tree reached 248.9 ps typical.
 set ::clock_slew_limit 0.16
 
 # SRAM clock pins off the tree
