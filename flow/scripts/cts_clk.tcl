@@ -88,18 +88,30 @@ proc gated_clock_pins {gate} {
   return $pins
 }
 
+# Takes out the delay buffer that feeds a pin, when it overshoots
+proc remove_delay {cell pin_name} {
+  set pin [$cell findITerm $pin_name]
+  set net [$pin getNet]
+  set buffer [[$net getFirstOutput] getInst]
+  set feed [[$buffer findITerm A] getNet]
+  $pin disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+  $pin connect $feed
+}
+
 proc mean_arrival {pins} {
   expr {[tcl::mathop::+ {*}[lmap pin $pins { clock_arrival $pin }]] / [llength $pins]}
 }
 
-# One clkbuf_2 in front of a clock gate, stacked beside it
-proc delay_gate {gate index} {
+# One clkbuf_2 in front of a clock gate or a leaf buffer, stacked beside it
+proc delay_gate {gate index {pin_name CLK}} {
   set block [$gate getBlock]
   set label "[string map {/ _} [$gate getName]]_$index"
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_2] clkbuf_delay_$label]
   set net [odb::dbNet_create $block clk_delay_$label]
   $net setSigType CLOCK
-  set clock_pin [$gate findITerm CLK]
+  set clock_pin [$gate findITerm $pin_name]
   set feed [$clock_pin getNet]
   $clock_pin disconnect
   [$buffer findITerm A] connect $feed
@@ -235,9 +247,10 @@ proc clock_slew {pins} {
 }
 
 # Leaf trim
-# Leaves that arrive early against the mean of their clock get a smaller buffer, and late ones a larger,
-# as long as the slew at their registers stays within the limit. Registers that hang on a trunk net
-# beside other tree cells are first moved behind a buffer of their own, so that they can be trimmed alone.
+# Leaves that arrive early against the late end of their clock get a delay and then a smaller buffer,
+# and late ones a larger, as long as the slew at their registers stays within the limit. Registers that
+# hang on a trunk net beside other tree cells are first moved behind a buffer of their own, so that they
+# can be trimmed alone.
 proc trim_leaf_skew {port} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -266,12 +279,47 @@ proc trim_leaf_skew {port} {
   }
   estimate_parasitics -placement
 
+  # Target: the late end of the leaves, their 95th percentile, so that a few far leaves do not set it
   set leaves [tree_leaves $port]
   set all {}
+  set means {}
   foreach leaf $leaves {
     lappend all {*}[lindex $leaf 2]
+    lappend means [mean_arrival [lindex $leaf 2]]
   }
-  set target [mean_arrival $all]
+  set sorted [lsort -real $means]
+  set target [lindex $sorted [expr {int(0.95 * ([llength $sorted] - 1))}]]
+
+  # Delay in front of early leaves
+  # Smaller leaf buffers alone cannot slow a leaf by much within the slew limit, so a leaf that arrives
+  # more than 0.05 ns early gets a chain of clkbuf_2 in front of it: one buffer to learn the step, then as
+  # many as the rest of its offset needs.
+  set early {}
+  set delayed 0
+  foreach leaf $leaves mean $means {
+    if {$target - $mean > 0.05 && [string match sky130_fd_sc_hd__clkbuf_* [[[lindex $leaf 0] getMaster] getName]]} {
+      dict set early [[lindex $leaf 0] getName] [list [lindex $leaf 2] $mean]
+      delay_gate [lindex $leaf 0] 0 A
+    }
+  }
+  if {[dict size $early]} {
+    estimate_parasitics -placement
+    dict for {name entry} $early {
+      lassign $entry registers before
+      set now [mean_arrival $registers]
+      if {abs($target - $now) > abs($target - $before)} {
+        remove_delay [$block findInst $name] A
+        continue
+      }
+      set count [expr {round(($target - $now) / max(0.05, $now - $before))}]
+      for {set stage 1} {$stage <= $count} {incr stage} {
+        delay_gate [$block findInst $name] $stage A
+      }
+      incr delayed [expr {$count + 1}]
+    }
+    estimate_parasitics -placement
+  }
+
   set trimmed 0
   foreach leaf $leaves {
     lassign $leaf driver net registers
@@ -295,8 +343,8 @@ proc trim_leaf_skew {port} {
       incr trimmed
     }
   }
-  puts [format "%s: %d registers on %d leaves, %d leaves resized, %d split from trunks" \
-    $port [llength $all] [llength $leaves] $trimmed $index]
+  puts [format "%s: %d registers on %d leaves, target %.3f ns, %d delay buffers, %d leaves resized,\
+    %d split from trunks" $port [llength $all] [llength $leaves] $target $delayed $trimmed $index]
 }
 
 # Buffers of the clk tree that no clock gate stops
