@@ -374,8 +374,10 @@ proc free_clock_buffers {} {
 # that feeds that leaf (their depth) or from the leaf's own net (one level deeper). Where the registers
 # stand too far from the macro for a clean edge, it stands beside clk0 instead, behind a clkbuf_16
 # repeater at the leaf that is fed one level higher to make up for the added stage.
-# Of every feed, stage count and size we keep the one that brings clk0 closest to the capture registers'
-# mean arrival within the slew limit. All macros are tried together, one estimate for each choice.
+# Of every feed, stage count and size we keep the one that brings clk0 closest to both the capture
+# registers' and the launch registers' mean arrival (the larger offset counts) within the slew limit. In
+# the run of dac9f2a, matching the capture registers alone left four macros 0.17 to 0.28 ns early
+# against their launch registers. All macros are tried together, one estimate for each choice.
 proc hang_sram_clocks {} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -441,8 +443,18 @@ proc hang_sram_clocks {} {
     if {[$upper getFirstOutput] ne "NULL" && [[[$upper getFirstOutput] getInst] findITerm A] ne "NULL"} {
       set top [[[[$upper getFirstOutput] getInst] findITerm A] getNet]
     }
+
+    # Registers that launch the macro's inputs
+    set inputs [get_pins -quiet [lmap pattern {addr0* din0* csb0 web0 wmask0*} { expr {"$inst_name/$pattern"} }]]
+    set launch {}
+    foreach pin [get_fanin -to $inputs -flat -startpoints_only] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm ne "NULL" && [[$iterm getMTerm] getName] eq "CLK" && ![[[$iterm getInst] getMaster] isBlock]} {
+        lappend launch "[[$iterm getInst] getName]/CLK"
+      }
+    }
     dict set hung $wrapper [list $inst_name $buffer $repeater $link \
-      [list $top $upper [[$leaf findITerm X] getNet]] $pins [$leaf getLocation] [list $x $y]]
+      [list $top $upper [[$leaf findITerm X] getNet]] $pins [$leaf getLocation] [list $x $y] [lsort -unique $launch]]
   }
 
   # Every feed, stage count and size, all macros at once. Feeds count levels above the leaf's net.
@@ -469,13 +481,16 @@ proc hang_sram_clocks {} {
       }
       estimate_parasitics -placement
       dict for {wrapper entry} $hung {
-        lassign $entry inst_name buffer repeater link feeds pins
+        lassign $entry inst_name buffer repeater link feeds pins leaf_place pin_place launch
         if {[clock_slew [list $inst_name/clk0]] > $::clock_slew_limit} {
           continue
         }
-        set offset [expr {[clock_arrival $inst_name/clk0] - [mean_arrival $pins]}]
-        if {![dict exists $choices $wrapper] || abs($offset) < abs([lindex [dict get $choices $wrapper] 3])} {
-          dict set choices $wrapper [list $feed $stages $size $offset]
+        set arrival [clock_arrival $inst_name/clk0]
+        set offset [expr {$arrival - [mean_arrival $pins]}]
+        set launch_offset [expr {[llength $launch] ? $arrival - [mean_arrival $launch] : $offset}]
+        set cost [expr {max(abs($offset), abs($launch_offset))}]
+        if {![dict exists $choices $wrapper] || $cost < [lindex [dict get $choices $wrapper] 5]} {
+          dict set choices $wrapper [list $feed $stages $size $offset $launch_offset $cost]
         }
       }
     }
@@ -486,7 +501,7 @@ proc hang_sram_clocks {} {
     if {![dict exists $choices $wrapper]} {
       utl::error FLW 954 "$inst_name: no buffer keeps the slew at clk0 within $::clock_slew_limit ns"
     }
-    lassign [dict get $choices $wrapper] feed stages size offset
+    lassign [dict get $choices $wrapper] feed stages size offset launch_offset
     foreach cell [list $buffer $repeater] {
       if {[[$cell findITerm A] getNet] ne "NULL"} {
         [$cell findITerm A] disconnect
@@ -504,9 +519,10 @@ proc hang_sram_clocks {} {
       [$buffer findITerm A] connect $link
       $buffer setLocation {*}$pin_place
     }
-    puts [format "%-8s %3d capture registers, clkbuf_%-2d %s, fed from %s, clk0 %+.3f against their mean" \
+    puts [format "%-8s %3d capture registers, clkbuf_%-2d %s, fed from %s, clk0 %+.3f against their mean,\
+      %+.3f against the launch registers" \
       $wrapper [llength $pins] $size [expr {$stages == 1 ? "beside the leaf" : "beside clk0 behind a repeater"}] \
-      [lindex {"their leaf" "above their leaf" "two above their leaf"} $feed] $offset]
+      [lindex {"their leaf" "above their leaf" "two above their leaf"} $feed] $offset $launch_offset]
   }
 
   # Port 1 is unused, so its clock pin only needs a clean edge. Its pin is far from any register, so a
