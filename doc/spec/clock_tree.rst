@@ -66,9 +66,14 @@ offset needs. There one buffer each left every branch within 0.10 ns of the free
 
 ``trim_leaf_skew`` then compares every leaf buffer's registers with the mean arrival of their clock and
 gives early leaves a smaller buffer and late ones a larger, within the slew limit. It resized 745 of 884
-leaves of ``clk`` and 12 of 32 of ``pclk`` in the run of dac9f2a. A register that the builder hung on a
-trunk net beside other tree cells is first moved behind a buffer of its own, so that it can be trimmed
-alone (none in that run).
+leaves of ``clk`` and 12 of 32 of ``pclk`` in the run of dac9f2a, and the span of ``clk`` still came out at
+0.663 ns at ss (below). With the lower slew target a smaller buffer has even less room, so the trim now
+aims at the late end of the clock, the 95th percentile of the leaves' mean arrivals, and first puts a
+chain of ``clkbuf_2`` in front of every leaf that arrives more than 0.05 ns before it. One buffer is tried
+first to learn the step, and taken out again where it overshoots; the resizing then corrects what the
+whole buffers leave. The insertion delay grows by about the old span, well within its limit. A register
+that the builder hung on a trunk net beside other tree cells is first moved behind a buffer of its own,
+so that it can be trimmed alone (none in that run).
 
 SRAM clock pins
 ~~~~~~~~~~~~~~~
@@ -87,8 +92,9 @@ leaf's own net. The wire to ``clk0`` then hangs on the new buffer and not on a t
 registers stand so far from the macro that this wire would break the slew limit, the buffer stands beside
 ``clk0`` and a ``clkbuf_16`` repeater at the leaf drives the wire, fed one level higher to make up for
 the added stage. Every feed, stage count and buffer size is tried on all macros at once, and each macro
-keeps the choice that brings ``clk0`` closest to the mean arrival of its capture registers. A macro
-whose capture registers hang behind a clock gate stops the flow, since its clock must not pass a gate.
+keeps the choice whose larger offset, against the mean arrival of its capture registers or of the
+registers that launch its inputs, is the smaller. A macro whose capture registers hang behind a clock
+gate stops the flow, since its clock must not pass a gate.
 
 Port 1 is unused and its clock pin has no timing path, but the wrappers clock it with the port deselected. Its pin
 lies on the far side of the macro, often on the core edge, where the builder would put a buffer outside
@@ -161,7 +167,8 @@ the long wire so that the tree does not.
 
 Against the capture registers every macro is within 0.11 ns at ss. Against the registers that drive its
 address and data the dictionary macros ``u_dict0`` to ``u_dict2`` and ``u_tbuf0`` are clocked 0.17 to
-0.28 ns early, which costs their input paths that much. ``u_dict0`` and ``u_tbuf1`` need the repeater
+0.28 ns early, which costs their input paths that much. That run matched the capture registers alone,
+which is why the launch registers now count as well. ``u_dict0`` and ``u_tbuf1`` need the repeater
 because their capture registers were placed several hundred microns from the macro.
 
 Results
