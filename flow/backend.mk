@@ -15,8 +15,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/post_cts.tcl
 
 # Repair after the tree and at global routing: setup at slow and hold at both corners, with the margins
-# set in flow/config.mk. Setup is repaired with scan_en and scan_mode held low, as sign-off times the
-# functional mode, and hold with them free (post_cts.tcl, global_route_step.tcl).
+# set in flow/config.mk. Setup and hold are repaired with scan_en and scan_mode held low, as sign-off
+# times the functional mode, and hold again with both held high for the shift paths (post_cts.tcl,
+# global_route_step.tcl).
 
 # Routing: signals on met1 to met4, clocks on met3 and met4, met5 for the grid alone
 export MIN_ROUTING_LAYER = met1

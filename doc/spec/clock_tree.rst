@@ -324,11 +324,13 @@ Repair modes
 ~~~~~~~~~~~~
 
 Sign-off times the functional mode at 12.345 ns with ``scan_en`` and ``scan_mode`` held low, and the
-shift mode at 40 ns. The flow SDC leaves both ports free, so that hold repair sees the shift paths. Setup
-repair, however, then also works on the scan-enable paths, which no mode times at 12.345 ns. After the
-tree (``post_cts.tcl``) and at global routing (``global_route_step.tcl``) setup is therefore repaired with
-``set_case_analysis 0`` on both ports, and hold after ``unset_case_analysis``. The reports that the two
-steps print still time with the ports free.
+shift mode at 40 ns with both held high. The flow SDC leaves both ports free, so that hold repair sees
+the shift paths. Setup repair, however, then also works on the scan-enable paths, which no mode times at
+12.345 ns, and hold repair refuses a buffer wherever such a path misses setup at the same flop. After the
+tree (``post_cts.tcl``) and at global routing (``global_route_step.tcl``) setup and hold are therefore
+repaired with ``set_case_analysis 0`` on both ports, and hold once more with ``set_case_analysis 1``,
+before ``unset_case_analysis``. Hold does not depend on the period, so the flow's 12.345 ns serves the
+shift mode too. The reports that the two steps print still time with the ports free.
 
 Antennas
 ~~~~~~~~

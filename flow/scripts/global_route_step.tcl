@@ -39,12 +39,14 @@ if {!$::env(SKIP_INCREMENTAL_REPAIR)} {
   repair_design_helper
   route_changed post_repair_design
   estimate_parasitics -global_routing
-  # Setup in the functional mode as sign-off times it, hold with the scan ports free (post_cts.tcl)
+  # Setup and hold in the functional mode, hold again in the shift mode (post_cts.tcl)
   set test_ports [get_ports {scan_en scan_mode}]
   set_case_analysis 0 $test_ports
   repair_timing_helper -setup
-  unset_case_analysis $test_ports
   repair_timing_helper -hold
+  set_case_analysis 1 $test_ports
+  repair_timing_helper -hold
+  unset_case_analysis $test_ports
   route_changed post_repair_timing
   route_report "after repair"
 }

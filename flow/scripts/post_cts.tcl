@@ -20,15 +20,19 @@ report_worst_slack -min -digits 3
 report_checks -path_delay max -format full_clock_expanded -digits 3
 report_checks -path_delay min -format full_clock_expanded -digits 3
 
-# Setup and hold at both corners
-# Setup is repaired in the functional mode, with scan_en and scan_mode held low as sign-off times it at
-# this period; the scan-enable paths belong to the 40 ns shift mode. Hold is repaired with both free, so
-# that the shift paths get their buffers too.
+# Setup and hold at both corners, by mode
+# The flow SDC leaves scan_en and scan_mode free, which would also time the scan-enable paths at this
+# period, though sign-off times them only in the 40 ns shift mode. Setup and hold are therefore repaired
+# with both held low, as sign-off's functional mode holds them, and hold once more with both held high,
+# for the shift paths. With the ports free, hold repair would refuse buffers wherever a scan-enable path
+# missed setup at the same flop.
 set test_ports [get_ports {scan_en scan_mode}]
 set_case_analysis 0 $test_ports
 repair_timing_helper -setup
-unset_case_analysis $test_ports
 repair_timing_helper -hold
+set_case_analysis 1 $test_ports
+repair_timing_helper -hold
+unset_case_analysis $test_ports
 source $::env(PROJECT_DIR)/flow/scripts/cell_padding.tcl
 detailed_placement
 check_placement -verbose
