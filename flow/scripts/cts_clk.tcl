@@ -368,12 +368,53 @@ proc free_clock_buffers {} {
   return $buffers
 }
 
+# One setting (stage count, feed, size) for each macro in settings, all estimated at once; returns the
+# choices with each macro's best so far (feed, stages, size, capture offset, launch offset, cost)
+proc try_sram_clocks {hung settings choices} {
+  set db [ord::get_db]
+  dict for {wrapper setting} $settings {
+    lassign [dict get $hung $wrapper] inst_name buffer repeater link feeds pins leaf_place pin_place
+    lassign $setting stages feed size
+    foreach cell [list $buffer $repeater] {
+      if {[[$cell findITerm A] getNet] ne "NULL"} {
+        [$cell findITerm A] disconnect
+      }
+    }
+    $buffer swapMaster [$db findMaster sky130_fd_sc_hd__clkbuf_$size]
+    set source [lindex $feeds end-$feed]
+    if {$stages == 1} {
+      [$buffer findITerm A] connect $source
+      $buffer setLocation {*}$leaf_place
+    } else {
+      [$repeater findITerm A] connect $source
+      [$buffer findITerm A] connect $link
+      $buffer setLocation {*}$pin_place
+    }
+  }
+  estimate_parasitics -placement
+  dict for {wrapper setting} $settings {
+    lassign [dict get $hung $wrapper] inst_name buffer repeater link feeds pins leaf_place pin_place launch
+    lassign $setting stages feed size
+    if {[clock_slew [list $inst_name/clk0]] > $::clock_slew_limit} {
+      continue
+    }
+    set arrival [clock_arrival $inst_name/clk0]
+    set offset [expr {$arrival - [mean_arrival $pins]}]
+    set launch_offset [expr {[llength $launch] ? $arrival - [mean_arrival $launch] : $offset}]
+    set cost [expr {max(abs($offset), abs($launch_offset))}]
+    if {![dict exists $choices $wrapper] || $cost < [lindex [dict get $choices $wrapper] 5]} {
+      dict set choices $wrapper [list $feed $stages $size $offset $launch_offset $cost]
+    }
+  }
+  return $choices
+}
+
 # SRAM clock pins back on the tree
 # Each macro gets a clock buffer of its own for clk0. It stands beside the leaf buffer of the macro's
-# capture registers, so that the wire to clk0 hangs on it and not on the trunk, and is fed from the net
-# that feeds that leaf (their depth) or from the leaf's own net (one level deeper). Where the registers
-# stand too far from the macro for a clean edge, it stands beside clk0 instead, behind a clkbuf_16
-# repeater at the leaf that is fed one level higher to make up for the added stage.
+# capture registers, so that the wire to clk0 hangs on it and not on the trunk, and is fed from the
+# leaf's own net or from a net up to eight levels above it, through the leaf's delay chain and the tree.
+# Where the registers stand too far from the macro for a clean edge, it stands beside clk0 instead,
+# behind a clkbuf_16 repeater at the leaf.
 # Of every feed, stage count and size we keep the one that brings clk0 closest to both the capture
 # registers' and the launch registers' mean arrival (the larger offset counts) within the slew limit. In
 # the run of dac9f2a, matching the capture registers alone left four macros 0.17 to 0.28 ns early
@@ -438,10 +479,17 @@ proc hang_sram_clocks {} {
     } else {
       set y [expr {[$box yMax] + $clear}]
     }
-    set upper [[$leaf findITerm A] getNet]
-    set top $upper
-    if {[$upper getFirstOutput] ne "NULL" && [[[$upper getFirstOutput] getInst] findITerm A] ne "NULL"} {
-      set top [[[[$upper getFirstOutput] getInst] findITerm A] getNet]
+
+    # Feeds from the leaf's own net up through the delay chain and the tree, at most eight levels
+    set feeds [list [[$leaf findITerm X] getNet]]
+    set feed_net [[$leaf findITerm A] getNet]
+    while {[llength $feeds] < 9 && $feed_net ne "NULL"} {
+      set feeds [linsert $feeds 0 $feed_net]
+      set driver [$feed_net getFirstOutput]
+      if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+        break
+      }
+      set feed_net [[[$driver getInst] findITerm A] getNet]
     }
 
     # Registers that launch the macro's inputs
@@ -454,46 +502,27 @@ proc hang_sram_clocks {} {
       }
     }
     dict set hung $wrapper [list $inst_name $buffer $repeater $link \
-      [list $top $upper [[$leaf findITerm X] getNet]] $pins [$leaf getLocation] [list $x $y] [lsort -unique $launch]]
+      $feeds $pins [$leaf getLocation] [list $x $y] [lsort -unique $launch]]
   }
 
-  # Every feed, stage count and size, all macros at once. Feeds count levels above the leaf's net.
+  # Every feed and stage count with a clkbuf_8, all macros at once, then the other sizes at each macro's
+  # best. Feeds count levels above the leaf's net.
+  set depth [tcl::mathfunc::max {*}[lmap {wrapper entry} $hung { llength [lindex $entry 4] }]]
   set choices {}
-  foreach {stages feed} {1 1 1 0 2 2 2 1} {
-    foreach size {2 4 8 16} {
+  foreach stages {1 2} {
+    for {set feed [expr {$stages - 1}]} {$feed < $depth} {incr feed} {
+      set settings {}
       dict for {wrapper entry} $hung {
-        lassign $entry inst_name buffer repeater link feeds pins leaf_place pin_place
-        foreach cell [list $buffer $repeater] {
-          if {[[$cell findITerm A] getNet] ne "NULL"} {
-            [$cell findITerm A] disconnect
-          }
-        }
-        $buffer swapMaster [$db findMaster sky130_fd_sc_hd__clkbuf_$size]
-        set source [lindex $feeds end-$feed]
-        if {$stages == 1} {
-          [$buffer findITerm A] connect $source
-          $buffer setLocation {*}$leaf_place
-        } else {
-          [$repeater findITerm A] connect $source
-          [$buffer findITerm A] connect $link
-          $buffer setLocation {*}$pin_place
+        if {$feed < [llength [lindex $entry 4]]} {
+          dict set settings $wrapper [list $stages $feed 8]
         }
       }
-      estimate_parasitics -placement
-      dict for {wrapper entry} $hung {
-        lassign $entry inst_name buffer repeater link feeds pins leaf_place pin_place launch
-        if {[clock_slew [list $inst_name/clk0]] > $::clock_slew_limit} {
-          continue
-        }
-        set arrival [clock_arrival $inst_name/clk0]
-        set offset [expr {$arrival - [mean_arrival $pins]}]
-        set launch_offset [expr {[llength $launch] ? $arrival - [mean_arrival $launch] : $offset}]
-        set cost [expr {max(abs($offset), abs($launch_offset))}]
-        if {![dict exists $choices $wrapper] || $cost < [lindex [dict get $choices $wrapper] 5]} {
-          dict set choices $wrapper [list $feed $stages $size $offset $launch_offset $cost]
-        }
-      }
+      set choices [try_sram_clocks $hung $settings $choices]
     }
+  }
+  foreach size {2 4 16} {
+    set settings [dict map {wrapper choice} $choices { list [lindex $choice 1] [lindex $choice 0] $size }]
+    set choices [try_sram_clocks $hung $settings $choices]
   }
 
   dict for {wrapper entry} $hung {
@@ -519,10 +548,10 @@ proc hang_sram_clocks {} {
       [$buffer findITerm A] connect $link
       $buffer setLocation {*}$pin_place
     }
-    puts [format "%-8s %3d capture registers, clkbuf_%-2d %s, fed from %s, clk0 %+.3f against their mean,\
-      %+.3f against the launch registers" \
+    puts [format "%-8s %3d capture registers, clkbuf_%-2d %s, fed %d levels above their leaf,\
+      clk0 %+.3f against their mean, %+.3f against the launch registers" \
       $wrapper [llength $pins] $size [expr {$stages == 1 ? "beside the leaf" : "beside clk0 behind a repeater"}] \
-      [lindex {"their leaf" "above their leaf" "two above their leaf"} $feed] $offset $launch_offset]
+      $feed $offset $launch_offset]
   }
 
   # Port 1 is unused, so its clock pin only needs a clean edge. Its pin is far from any register, so a
