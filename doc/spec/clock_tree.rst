@@ -34,7 +34,7 @@ Cells and wires
      - ``clkbuf_2`` to ``clkbuf_16``
      - ``trim_leaf_skew``
    * - SRAM ``clk0`` buffer, and its repeater
-     - ``clkbuf_2`` to ``clkbuf_16``, ``clkbuf_16``
+     - ``clkbuf_2`` to ``clkbuf_16``, ``clkbuf_4`` to ``clkbuf_16``
      - ``hang_sram_clocks``
    * - SRAM ``clk1`` buffer (port 1, unused)
      - ``clkbuf_8``
@@ -87,11 +87,13 @@ before the builder runs and hang them on the finished register tree.
 
 For ``clk0``, the registers that capture the macro's read data are found through any repair buffers
 behind ``dout0``, and the leaf buffer that drives most of them is taken. The macro gets a buffer of its
-own beside that leaf, fed from the net above the leaf, so that it stands at their depth, or from the
-leaf's own net. The wire to ``clk0`` then hangs on the new buffer and not on a trunk. Where the capture
-registers stand so far from the macro that this wire would break the slew limit, the buffer stands beside
-``clk0`` and a ``clkbuf_16`` repeater at the leaf drives the wire, fed one level higher to make up for
-the added stage. Every feed, stage count and buffer size is tried on all macros at once, and each macro
+own beside that leaf, fed from the leaf's own net or from a net up to eight levels above it, through the
+leaf's delay chain and the tree. The wire to ``clk0`` then hangs on the new buffer and not on a trunk.
+Where the capture registers stand so far from the macro that this wire would break the slew limit, the
+buffer stands beside ``clk0`` and a repeater at the leaf drives the wire. Every feed and stage count is
+tried with a ``clkbuf_8`` on all macros at once, then the other buffer sizes at each macro's best, and
+last a ``clkbuf_4`` or ``clkbuf_8`` repeater in place of the ``clkbuf_16``, whose added delay is finer
+than a level. Each macro
 keeps the choice whose larger offset, against the mean arrival of its capture registers or of the
 registers that launch its inputs, is the smaller. A macro whose capture registers hang behind a clock
 gate stops the flow, since its clock must not pass a gate.

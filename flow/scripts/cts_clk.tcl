@@ -368,19 +368,21 @@ proc free_clock_buffers {} {
   return $buffers
 }
 
-# One setting (stage count, feed, size) for each macro in settings, all estimated at once; returns the
-# choices with each macro's best so far (feed, stages, size, capture offset, launch offset, cost)
+# One setting (stage count, feed, size, repeater size) for each macro in settings, all estimated at once;
+# returns the choices with each macro's best so far (feed, stages, size, capture offset, launch offset,
+# cost, repeater size)
 proc try_sram_clocks {hung settings choices} {
   set db [ord::get_db]
   dict for {wrapper setting} $settings {
     lassign [dict get $hung $wrapper] inst_name buffer repeater link feeds pins leaf_place pin_place
-    lassign $setting stages feed size
+    lassign $setting stages feed size repeater_size
     foreach cell [list $buffer $repeater] {
       if {[[$cell findITerm A] getNet] ne "NULL"} {
         [$cell findITerm A] disconnect
       }
     }
     $buffer swapMaster [$db findMaster sky130_fd_sc_hd__clkbuf_$size]
+    $repeater swapMaster [$db findMaster sky130_fd_sc_hd__clkbuf_$repeater_size]
     set source [lindex $feeds end-$feed]
     if {$stages == 1} {
       [$buffer findITerm A] connect $source
@@ -394,7 +396,7 @@ proc try_sram_clocks {hung settings choices} {
   estimate_parasitics -placement
   dict for {wrapper setting} $settings {
     lassign [dict get $hung $wrapper] inst_name buffer repeater link feeds pins leaf_place pin_place launch
-    lassign $setting stages feed size
+    lassign $setting stages feed size repeater_size
     if {[clock_slew [list $inst_name/clk0]] > $::clock_slew_limit} {
       continue
     }
@@ -403,7 +405,7 @@ proc try_sram_clocks {hung settings choices} {
     set launch_offset [expr {[llength $launch] ? $arrival - [mean_arrival $launch] : $offset}]
     set cost [expr {max(abs($offset), abs($launch_offset))}]
     if {![dict exists $choices $wrapper] || $cost < [lindex [dict get $choices $wrapper] 5]} {
-      dict set choices $wrapper [list $feed $stages $size $offset $launch_offset $cost]
+      dict set choices $wrapper [list $feed $stages $size $offset $launch_offset $cost $repeater_size]
     }
   }
   return $choices
@@ -506,7 +508,8 @@ proc hang_sram_clocks {} {
   }
 
   # Every feed and stage count with a clkbuf_8, all macros at once, then the other sizes at each macro's
-  # best. Feeds count levels above the leaf's net.
+  # best, and last smaller repeaters, whose added delay is finer than a level. Feeds count levels above
+  # the leaf's net.
   set depth [tcl::mathfunc::max {*}[lmap {wrapper entry} $hung { llength [lindex $entry 4] }]]
   set choices {}
   foreach stages {1 2} {
@@ -514,14 +517,23 @@ proc hang_sram_clocks {} {
       set settings {}
       dict for {wrapper entry} $hung {
         if {$feed < [llength [lindex $entry 4]]} {
-          dict set settings $wrapper [list $stages $feed 8]
+          dict set settings $wrapper [list $stages $feed 8 16]
         }
       }
       set choices [try_sram_clocks $hung $settings $choices]
     }
   }
   foreach size {2 4 16} {
-    set settings [dict map {wrapper choice} $choices { list [lindex $choice 1] [lindex $choice 0] $size }]
+    set settings [dict map {wrapper choice} $choices { list [lindex $choice 1] [lindex $choice 0] $size 16 }]
+    set choices [try_sram_clocks $hung $settings $choices]
+  }
+  foreach repeater_size {4 8} {
+    set settings {}
+    dict for {wrapper choice} $choices {
+      if {[lindex $choice 1] == 2} {
+        dict set settings $wrapper [list 2 [lindex $choice 0] [lindex $choice 2] $repeater_size]
+      }
+    }
     set choices [try_sram_clocks $hung $settings $choices]
   }
 
@@ -530,13 +542,14 @@ proc hang_sram_clocks {} {
     if {![dict exists $choices $wrapper]} {
       utl::error FLW 954 "$inst_name: no buffer keeps the slew at clk0 within $::clock_slew_limit ns"
     }
-    lassign [dict get $choices $wrapper] feed stages size offset launch_offset
+    lassign [dict get $choices $wrapper] feed stages size offset launch_offset cost repeater_size
     foreach cell [list $buffer $repeater] {
       if {[[$cell findITerm A] getNet] ne "NULL"} {
         [$cell findITerm A] disconnect
       }
     }
     $buffer swapMaster [$db findMaster sky130_fd_sc_hd__clkbuf_$size]
+    $repeater swapMaster [$db findMaster sky130_fd_sc_hd__clkbuf_$repeater_size]
     set source [lindex $feeds end-$feed]
     if {$stages == 1} {
       [$buffer findITerm A] connect $source
@@ -550,7 +563,8 @@ proc hang_sram_clocks {} {
     }
     puts [format "%-8s %3d capture registers, clkbuf_%-2d %s, fed %d levels above their leaf,\
       clk0 %+.3f against their mean, %+.3f against the launch registers" \
-      $wrapper [llength $pins] $size [expr {$stages == 1 ? "beside the leaf" : "beside clk0 behind a repeater"}] \
+      $wrapper [llength $pins] $size \
+      [expr {$stages == 1 ? "beside the leaf" : "beside clk0 behind a clkbuf_$repeater_size repeater"}] \
       $feed $offset $launch_offset]
   }
 
