@@ -93,10 +93,9 @@ Where the capture registers stand so far from the macro that this wire would bre
 buffer stands beside ``clk0`` and a repeater at the leaf drives the wire. Every feed and stage count is
 tried with a ``clkbuf_8`` on all macros at once, then the other buffer sizes at each macro's best, and
 last a ``clkbuf_4`` or ``clkbuf_8`` repeater in place of the ``clkbuf_16``, whose added delay is finer
-than a level. Each macro
-keeps the choice whose larger offset, against the mean arrival of its capture registers or of the
-registers that launch its inputs, is the smaller. A macro whose capture registers hang behind a clock
-gate stops the flow, since its clock must not pass a gate.
+than a level. Each macro keeps the choice whose larger offset, against the mean arrival of its capture
+registers or of the registers that launch its inputs, is the smaller. A macro whose capture registers
+hang behind a clock gate stops the flow, since its clock must not pass a gate.
 
 Port 1 is unused and its clock pin has no timing path, but the wrappers clock it with the port deselected. Its pin
 lies on the far side of the macro, often on the core edge, where the builder would put a buffer outside
