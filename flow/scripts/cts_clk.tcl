@@ -248,9 +248,9 @@ proc clock_slew {pins} {
 
 # Leaf trim
 # Leaves that arrive early against the late end of their clock get a delay and then a smaller buffer,
-# and late ones a larger, as long as the slew at their registers stays within the limit. Registers that
-# hang on a trunk net beside other tree cells are first moved behind a buffer of their own, so that they
-# can be trimmed alone.
+# and late ones a larger, as long as the slew at their registers stays within the limit, or a feed one
+# level up. Registers that hang on a trunk net beside other tree cells are first moved behind a buffer of
+# their own, so that they can be trimmed alone.
 proc trim_leaf_skew {port} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -343,8 +343,53 @@ proc trim_leaf_skew {port} {
       incr trimmed
     }
   }
+
+  # Late leaves one level up
+  # A leaf that still arrives more than 0.1 ns late is fed from the net above its own, which saves it a
+  # tree stage. All such leaves move at once, and each goes back where the move leaves it further off.
+  set raised {}
+  estimate_parasitics -placement
+  foreach leaf $leaves {
+    lassign $leaf driver net registers
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      continue
+    }
+    set offset [expr {[mean_arrival $registers] - $target}]
+    set feed [$input getNet]
+    set upper_driver [$feed getFirstOutput]
+    if {$offset <= 0.1 || $upper_driver eq "NULL" || [[$upper_driver getInst] findITerm A] eq "NULL"} {
+      continue
+    }
+    lappend raised [list $input $feed $registers $offset]
+  }
+  foreach entry $raised {
+    lassign $entry input feed
+    set upper [[[[$feed getFirstOutput] getInst] findITerm A] getNet]
+    $input disconnect
+    $input connect $upper
+  }
+  set kept 0
+  if {[llength $raised]} {
+    estimate_parasitics -placement
+    set returned 0
+    foreach entry $raised {
+      lassign $entry input feed registers before
+      if {abs([mean_arrival $registers] - $target) > abs($before)} {
+        $input disconnect
+        $input connect $feed
+        incr returned
+      } else {
+        incr kept
+      }
+    }
+    if {$returned} {
+      estimate_parasitics -placement
+    }
+  }
+
   puts [format "%s: %d registers on %d leaves, target %.3f ns, %d delay buffers, %d leaves resized,\
-    %d split from trunks" $port [llength $all] [llength $leaves] $target $delayed $trimmed $index]
+    %d raised, %d split from trunks" $port [llength $all] [llength $leaves] $target $delayed $trimmed $kept $index]
 }
 
 # Buffers of the clk tree that no clock gate stops
