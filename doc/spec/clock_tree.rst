@@ -71,7 +71,9 @@ leaves of ``clk`` and 12 of 32 of ``pclk`` in the run of dac9f2a, and the span o
 aims at the late end of the clock, the 95th percentile of the leaves' mean arrivals, and first puts a
 chain of ``clkbuf_2`` in front of every leaf that arrives more than 0.05 ns before it. One buffer is tried
 first to learn the step, and taken out again where it overshoots; the resizing then corrects what the
-whole buffers leave. The insertion delay grows by about the old span, well within its limit. A register
+whole buffers leave. A leaf that is still more than 0.1 ns late is fed from the net one level up, which
+saves it a tree stage, unless that leaves it further off. The insertion delay grows by about the old
+span, well within its limit. A register
 that the builder hung on a trunk net beside other tree cells is first moved behind a buffer of its own,
 so that it can be trimmed alone (none in that run).
 
