@@ -5,8 +5,9 @@
 # corner and min at the fast one (set_rc.tcl, written by layer_rc.py). The platform's figures have met1
 # and met2 at about half the resistance. Every stage that loads a database reads this file.
 export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/scripts/set_rc.tcl
-# The final report and the ECO stage extract with sign-off's slow-corner rules instead of the platform's
-export RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+# The final report and the ECO stage extract with sign-off's slow-corner rules instead of the platform's.
+# The platform's settings are read after these and set their own rules, hence the override.
+override export RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 
 # Clock tree
 # The tree script takes the SRAM clock pins off clk and sets the cells; the builder's own timing repair is
