@@ -318,7 +318,9 @@ again, while the capacitances are close. With the platform's figures, placement 
 long wire as faster than sign-off does, which accounts for part of the 2.1 ns of setup that run D lost
 between placement and sign-off. Signal nets that are not yet routed are estimated on met3 across and on
 the mean of met2 and met4 upright (1.67 and 0.23 ohm/um), the layers that long nets take. Clock nets are
-estimated on met3 and met4. A session that loads one corner only takes the slow figures.
+estimated on met3 and met4. A session that loads one corner only takes the slow figures. Where the
+flow extracts a routed database itself, in its final report and in the ECO stage, it uses the max rules
+too (``RCX_RULES``), in place of the platform's own rules.
 
 The probe lays its wires on the layers' tracks. Off the tracks the extractor found 27% more capacitance
 on met3, so a change to the probe should keep that.
