@@ -614,7 +614,8 @@ proc hang_sram_clocks {} {
   }
 
   # Port 1 is unused, so its clock pin only needs a clean edge. Its pin is far from any register, so a
-  # clkbuf_8 beside the nearest buffer of the free clk tree drives the long wire, and the tree does not.
+  # clkbuf_16 beside the nearest buffer of the free clk tree drives the long wire, and the tree does not.
+  # A clkbuf_8 there left clk1 at 346 ps (typical corner, estimated) on runE0's placement.
   set sources {}
   foreach source [free_clock_buffers] {
     if {![string match clkbuf_sram_* [$source getName]] && ![string match clkbuf_delay_* [$source getName]]} {
@@ -640,14 +641,38 @@ proc hang_sram_clocks {} {
       }
     }
     set source [lindex $nearest 0]
-    set buffer [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__clkbuf_8] "clkbuf_sram_${wrapper}_port1"]
+    set buffer [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__clkbuf_16] "clkbuf_sram_${wrapper}_port1"]
     set net [odb::dbNet_create $block "clk_sram_${wrapper}_port1"]
     $net setSigType CLOCK
     [$buffer findITerm A] connect [[$source findITerm X] getNet]
     [$buffer findITerm X] connect $net
-    $pin connect $net
     $buffer setLocation {*}[$source getLocation]
     $buffer setPlacementStatus PLACED
+
+    # The wire ends at a clkbuf_4 beside clk1, outside the halo, so that the pin itself sees a clean edge
+    set end [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__clkbuf_4] "clkbuf_sram_${wrapper}_port1_pin"]
+    set pin_net [odb::dbNet_create $block "clk_sram_${wrapper}_port1_pin"]
+    $pin_net setSigType CLOCK
+    [$end findITerm A] connect $net
+    [$end findITerm X] connect $pin_net
+    $pin connect $pin_net
+    set box [$inst getBBox]
+    set clear [expr {round(($::env(MACRO_HALO) + 2.0) * [$block getDbUnitsPerMicron])}]
+    if {[[$pin getBBox] xMin] <= [$box xMin]} {
+      set x [expr {[$box xMin] - $clear - [[$end getMaster] getWidth]}]
+    } elseif {[[$pin getBBox] xMax] >= [$box xMax]} {
+      set x [expr {[$box xMax] + $clear}]
+    } elseif {[[$pin getBBox] yMin] <= [$box yMin]} {
+      set y [expr {[$box yMin] - $clear - [[$end getMaster] getHeight]}]
+    } else {
+      set y [expr {[$box yMax] + $clear}]
+    }
+    # Pins on the core edge would put it outside every row, so it stays inside the core
+    set core [$block getCoreArea]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$end getMaster] getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [[$end getMaster] getHeight])}]
+    $end setLocation $x $y
+    $end setPlacementStatus PLACED
     puts [format "%-8s clk1 fed beside %s, %.0f um away" $wrapper [$source getName] \
       [expr {[lindex $nearest 1] / double([$block getDbUnitsPerMicron])}]]
   }
