@@ -242,6 +242,53 @@ span of ``clk`` comes from the upper levels of the tree, where one ``clkbuf_16``
 Cloning the clock gates per region, so that every gate sits at a leaf of one tree, would shorten the
 insertion delay by about one gate and one subtree, and is not done yet.
 
+Tree of 9807587 on the placement of runE0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree step of 9807587 (``make do-cts`` of the flow, 4 threads, 13 minutes) was run on the placed
+database of runE0, a run of 69668e8, beside the tree step of runE0 itself on the same placement. Both
+databases were then read by ``make clock-report`` (placement parasitics, the platform's figures in that
+report), by sign-off's functional SDC with ``set_rc.tcl`` at ss, and at the typical corner for the clock
+pin slew. Routing has not been run on either.
+
+.. list-table:: After the tree step, same placement
+   :header-rows: 1
+
+   * - Figure
+     - 69668e8 (runE0)
+     - 9807587
+   * - ``clk`` span, ss / ff (limit 0.30 / 0.15 ns)
+     - 0.473 / 0.204
+     - 0.323 / 0.140
+   * - ``pclk`` span, ss / ff
+     - 0.421 / 0.171
+     - 0.168 / 0.060
+   * - SRAMs off their registers, ss / ff
+     - 3 / 2 (worst -0.205 ns)
+     - 4 / 2 (worst +0.150 ns)
+   * - clock pins over 150 ps, typical corner
+     - 2,169 of 11,701
+     - 0 (worst 127 ps)
+   * - clock buffers (``clkbuf_2``, 4, 8, 16)
+     - 3, 344, 544, 382
+     - 1,383, 72, 1,047, 425
+   * - setup endpoints that the repair took on
+     - 13,748 (ports free)
+     - 1,668 (functional)
+   * - repair time, setup and hold
+     - 987 s
+     - 325 s
+   * - functional setup at ss, WNS / TNS
+     - -1.397 / -342.3 ns
+     - -1.024 / -42.9 ns
+
+The registers alone span 0.293 ns at ss; the rest of the 0.323 ns is ``u_cbuf0``'s ``clk0``, 0.10 ns
+before its registers. ``u_cbuf1``, ``u_dict1`` and ``u_tbuf1`` are clocked 0.10 to 0.15 ns after the
+registers that launch their inputs, although within 0.09 ns of their capture registers, since a level of
+the delay chain or tree is about 0.15 ns at ss and no feed brings both means within 0.10 ns. The tree
+script's own estimate, with the extracted figures, put ``u_dict3`` within 0.06 ns and ``u_cbuf0`` within
+0.08 ns. Both skew checks still need the routed SPEF, which is how run D's figures were read.
+
 Parasitics and repair
 ---------------------
 
