@@ -277,7 +277,7 @@ pin slew. Routing has not been run on either.
      - 1,668 (functional)
    * - repair time, setup and hold
      - 987 s
-     - 325 s
+     - about 300 s
    * - functional setup at ss, WNS / TNS
      - -1.397 / -342.3 ns
      - -1.024 / -42.9 ns
