@@ -2,20 +2,28 @@
 
 source [file join [file dirname [info script]] clock_sinks.tcl]
 
-# Buffers and wires
+# Legalization after the tree
+source [file join [file dirname [info script]] cell_padding.tcl]
+
+# Buffers and clusters
 # The builder finds both roots, the clk and pclk ports, and gives each its own tree. Clock wires are
-# estimated on met3 and met4, where global routing will put them.
-set_wire_rc -clock -layers {met3 met4}
+# estimated on met3 and met4 with the extracted figures of set_rc.tcl, where global routing puts them.
+# This builder takes no slew target of its own, and the Liberty's 1.5 ns lets it hang many registers on a
+# small buffer: in run D 794 clock pins were over 150 ps at the typical corner after routing. Leaves
+# therefore get a clkbuf_8 for at most 12 registers within 40 um, and the tree no clkbuf_4.
 # No macro clock pin stays on the tree (below), so no delay buffers are spent balancing a macro tree.
 set_cts_config \
-  -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
+  -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
   -root_buf sky130_fd_sc_hd__clkbuf_16 \
+  -sink_clustering_size 12 \
+  -sink_clustering_max_diameter 40 \
   -delay_buffer_derate 0.0 \
   -apply_ndr none
 report_cts_config
 
-# Slew at a clock pin, slow corner, for the steps below: about 0.15 ns at the typical corner
-set ::clock_slew_limit 0.25
+# Slew at a clock pin, slow corner, for the steps below. Sign-off allows 150 ps at the typical corner,
+# about 0.25 ns here. Run D held the estimate to 0.25 ns, and its routed tree reached 248.9 ps typical.
+set ::clock_slew_limit 0.16
 
 # SRAM clock pins off the tree
 # The builder would put every macro clock pin on one early tree of its own, with buffers beside the
@@ -80,18 +88,30 @@ proc gated_clock_pins {gate} {
   return $pins
 }
 
+# Takes out the delay buffer that feeds a pin, when it overshoots
+proc remove_delay {cell pin_name} {
+  set pin [$cell findITerm $pin_name]
+  set net [$pin getNet]
+  set buffer [[$net getFirstOutput] getInst]
+  set feed [[$buffer findITerm A] getNet]
+  $pin disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+  $pin connect $feed
+}
+
 proc mean_arrival {pins} {
   expr {[tcl::mathop::+ {*}[lmap pin $pins { clock_arrival $pin }]] / [llength $pins]}
 }
 
-# One clkbuf_2 in front of a clock gate, stacked beside it
-proc delay_gate {gate index} {
+# One clkbuf_2 in front of a clock gate or a leaf buffer, stacked beside it
+proc delay_gate {gate index {pin_name CLK}} {
   set block [$gate getBlock]
   set label "[string map {/ _} [$gate getName]]_$index"
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_2] clkbuf_delay_$label]
   set net [odb::dbNet_create $block clk_delay_$label]
   $net setSigType CLOCK
-  set clock_pin [$gate findITerm CLK]
+  set clock_pin [$gate findITerm $pin_name]
   set feed [$clock_pin getNet]
   $clock_pin disconnect
   [$buffer findITerm A] connect $feed
@@ -227,9 +247,10 @@ proc clock_slew {pins} {
 }
 
 # Leaf trim
-# Leaves that arrive early against the mean of their clock get a smaller buffer, and late ones a larger,
-# as long as the slew at their registers stays within the limit. Registers that hang on a trunk net
-# beside other tree cells are first moved behind a buffer of their own, so that they can be trimmed alone.
+# Leaves that arrive early against the late end of their clock get a delay and then a smaller buffer,
+# and late ones a larger, as long as the slew at their registers stays within the limit, or a feed one
+# level up. Registers that hang on a trunk net beside other tree cells are first moved behind a buffer of
+# their own, so that they can be trimmed alone.
 proc trim_leaf_skew {port} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -258,12 +279,47 @@ proc trim_leaf_skew {port} {
   }
   estimate_parasitics -placement
 
+  # Target: the late end of the leaves, their 95th percentile, so that a few far leaves do not set it
   set leaves [tree_leaves $port]
   set all {}
+  set means {}
   foreach leaf $leaves {
     lappend all {*}[lindex $leaf 2]
+    lappend means [mean_arrival [lindex $leaf 2]]
   }
-  set target [mean_arrival $all]
+  set sorted [lsort -real $means]
+  set target [lindex $sorted [expr {int(0.95 * ([llength $sorted] - 1))}]]
+
+  # Delay in front of early leaves
+  # Smaller leaf buffers alone cannot slow a leaf by much within the slew limit, so a leaf that arrives
+  # more than 0.05 ns early gets a chain of clkbuf_2 in front of it: one buffer to learn the step, then as
+  # many as the rest of its offset needs.
+  set early {}
+  set delayed 0
+  foreach leaf $leaves mean $means {
+    if {$target - $mean > 0.05 && [string match sky130_fd_sc_hd__clkbuf_* [[[lindex $leaf 0] getMaster] getName]]} {
+      dict set early [[lindex $leaf 0] getName] [list [lindex $leaf 2] $mean]
+      delay_gate [lindex $leaf 0] 0 A
+    }
+  }
+  if {[dict size $early]} {
+    estimate_parasitics -placement
+    dict for {name entry} $early {
+      lassign $entry registers before
+      set now [mean_arrival $registers]
+      if {abs($target - $now) > abs($target - $before)} {
+        remove_delay [$block findInst $name] A
+        continue
+      }
+      set count [expr {round(($target - $now) / max(0.05, $now - $before))}]
+      for {set stage 1} {$stage <= $count} {incr stage} {
+        delay_gate [$block findInst $name] $stage A
+      }
+      incr delayed [expr {$count + 1}]
+    }
+    estimate_parasitics -placement
+  }
+
   set trimmed 0
   foreach leaf $leaves {
     lassign $leaf driver net registers
@@ -287,8 +343,53 @@ proc trim_leaf_skew {port} {
       incr trimmed
     }
   }
-  puts [format "%s: %d registers on %d leaves, %d leaves resized, %d split from trunks" \
-    $port [llength $all] [llength $leaves] $trimmed $index]
+
+  # Late leaves one level up
+  # A leaf that still arrives more than 0.1 ns late is fed from the net above its own, which saves it a
+  # tree stage. All such leaves move at once, and each goes back where the move leaves it further off.
+  set raised {}
+  estimate_parasitics -placement
+  foreach leaf $leaves {
+    lassign $leaf driver net registers
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      continue
+    }
+    set offset [expr {[mean_arrival $registers] - $target}]
+    set feed [$input getNet]
+    set upper_driver [$feed getFirstOutput]
+    if {$offset <= 0.1 || $upper_driver eq "NULL" || [[$upper_driver getInst] findITerm A] eq "NULL"} {
+      continue
+    }
+    lappend raised [list $input $feed $registers $offset]
+  }
+  foreach entry $raised {
+    lassign $entry input feed
+    set upper [[[[$feed getFirstOutput] getInst] findITerm A] getNet]
+    $input disconnect
+    $input connect $upper
+  }
+  set kept 0
+  if {[llength $raised]} {
+    estimate_parasitics -placement
+    set returned 0
+    foreach entry $raised {
+      lassign $entry input feed registers before
+      if {abs([mean_arrival $registers] - $target) > abs($before)} {
+        $input disconnect
+        $input connect $feed
+        incr returned
+      } else {
+        incr kept
+      }
+    }
+    if {$returned} {
+      estimate_parasitics -placement
+    }
+  }
+
+  puts [format "%s: %d registers on %d leaves, target %.3f ns, %d delay buffers, %d leaves resized,\
+    %d raised, %d split from trunks" $port [llength $all] [llength $leaves] $target $delayed $trimmed $kept $index]
 }
 
 # Buffers of the clk tree that no clock gate stops
@@ -312,14 +413,59 @@ proc free_clock_buffers {} {
   return $buffers
 }
 
+# One setting (stage count, feed, size, repeater size) for each macro in settings, all estimated at once;
+# returns the choices with each macro's best so far (feed, stages, size, capture offset, launch offset,
+# cost, repeater size)
+proc try_sram_clocks {hung settings choices} {
+  set db [ord::get_db]
+  dict for {wrapper setting} $settings {
+    lassign [dict get $hung $wrapper] inst_name buffer repeater link feeds pins leaf_place pin_place
+    lassign $setting stages feed size repeater_size
+    foreach cell [list $buffer $repeater] {
+      if {[[$cell findITerm A] getNet] ne "NULL"} {
+        [$cell findITerm A] disconnect
+      }
+    }
+    $buffer swapMaster [$db findMaster sky130_fd_sc_hd__clkbuf_$size]
+    $repeater swapMaster [$db findMaster sky130_fd_sc_hd__clkbuf_$repeater_size]
+    set source [lindex $feeds end-$feed]
+    if {$stages == 1} {
+      [$buffer findITerm A] connect $source
+      $buffer setLocation {*}$leaf_place
+    } else {
+      [$repeater findITerm A] connect $source
+      [$buffer findITerm A] connect $link
+      $buffer setLocation {*}$pin_place
+    }
+  }
+  estimate_parasitics -placement
+  dict for {wrapper setting} $settings {
+    lassign [dict get $hung $wrapper] inst_name buffer repeater link feeds pins leaf_place pin_place launch
+    lassign $setting stages feed size repeater_size
+    if {[clock_slew [list $inst_name/clk0]] > $::clock_slew_limit} {
+      continue
+    }
+    set arrival [clock_arrival $inst_name/clk0]
+    set offset [expr {$arrival - [mean_arrival $pins]}]
+    set launch_offset [expr {[llength $launch] ? $arrival - [mean_arrival $launch] : $offset}]
+    set cost [expr {max(abs($offset), abs($launch_offset))}]
+    if {![dict exists $choices $wrapper] || $cost < [lindex [dict get $choices $wrapper] 5]} {
+      dict set choices $wrapper [list $feed $stages $size $offset $launch_offset $cost $repeater_size]
+    }
+  }
+  return $choices
+}
+
 # SRAM clock pins back on the tree
 # Each macro gets a clock buffer of its own for clk0. It stands beside the leaf buffer of the macro's
-# capture registers, so that the wire to clk0 hangs on it and not on the trunk, and is fed from the net
-# that feeds that leaf (their depth) or from the leaf's own net (one level deeper). Where the registers
-# stand too far from the macro for a clean edge, it stands beside clk0 instead, behind a clkbuf_16
-# repeater at the leaf that is fed one level higher to make up for the added stage.
-# Of every feed, stage count and size we keep the one that brings clk0 closest to the capture registers'
-# mean arrival within the slew limit. All macros are tried together, one estimate for each choice.
+# capture registers, so that the wire to clk0 hangs on it and not on the trunk, and is fed from the
+# leaf's own net or from a net up to eight levels above it, through the leaf's delay chain and the tree.
+# Where the registers stand too far from the macro for a clean edge, it stands beside clk0 instead,
+# behind a clkbuf_16 repeater at the leaf.
+# Of every feed, stage count and size we keep the one that brings clk0 closest to both the capture
+# registers' and the launch registers' mean arrival (the larger offset counts) within the slew limit. In
+# the run of dac9f2a, matching the capture registers alone left four macros 0.17 to 0.28 ns early
+# against their launch registers. All macros are tried together, one estimate for each choice.
 proc hang_sram_clocks {} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -380,49 +526,60 @@ proc hang_sram_clocks {} {
     } else {
       set y [expr {[$box yMax] + $clear}]
     }
-    set upper [[$leaf findITerm A] getNet]
-    set top $upper
-    if {[$upper getFirstOutput] ne "NULL" && [[[$upper getFirstOutput] getInst] findITerm A] ne "NULL"} {
-      set top [[[[$upper getFirstOutput] getInst] findITerm A] getNet]
+
+    # Feeds from the leaf's own net up through the delay chain and the tree, at most eight levels
+    set feeds [list [[$leaf findITerm X] getNet]]
+    set feed_net [[$leaf findITerm A] getNet]
+    while {[llength $feeds] < 9 && $feed_net ne "NULL"} {
+      set feeds [linsert $feeds 0 $feed_net]
+      set driver [$feed_net getFirstOutput]
+      if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+        break
+      }
+      set feed_net [[[$driver getInst] findITerm A] getNet]
+    }
+
+    # Registers that launch the macro's inputs
+    set inputs [get_pins -quiet [lmap pattern {addr0* din0* csb0 web0 wmask0*} { expr {"$inst_name/$pattern"} }]]
+    set launch {}
+    foreach pin [get_fanin -to $inputs -flat -startpoints_only] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm ne "NULL" && [[$iterm getMTerm] getName] eq "CLK" && ![[[$iterm getInst] getMaster] isBlock]} {
+        lappend launch "[[$iterm getInst] getName]/CLK"
+      }
     }
     dict set hung $wrapper [list $inst_name $buffer $repeater $link \
-      [list $top $upper [[$leaf findITerm X] getNet]] $pins [$leaf getLocation] [list $x $y]]
+      $feeds $pins [$leaf getLocation] [list $x $y] [lsort -unique $launch]]
   }
 
-  # Every feed, stage count and size, all macros at once. Feeds count levels above the leaf's net.
+  # Every feed and stage count with a clkbuf_8, all macros at once, then the other sizes at each macro's
+  # best, and last smaller repeaters, whose added delay is finer than a level. Feeds count levels above
+  # the leaf's net.
+  set depth [tcl::mathfunc::max {*}[lmap {wrapper entry} $hung { llength [lindex $entry 4] }]]
   set choices {}
-  foreach {stages feed} {1 1 1 0 2 2 2 1} {
-    foreach size {2 4 8 16} {
+  foreach stages {1 2} {
+    for {set feed [expr {$stages - 1}]} {$feed < $depth} {incr feed} {
+      set settings {}
       dict for {wrapper entry} $hung {
-        lassign $entry inst_name buffer repeater link feeds pins leaf_place pin_place
-        foreach cell [list $buffer $repeater] {
-          if {[[$cell findITerm A] getNet] ne "NULL"} {
-            [$cell findITerm A] disconnect
-          }
-        }
-        $buffer swapMaster [$db findMaster sky130_fd_sc_hd__clkbuf_$size]
-        set source [lindex $feeds end-$feed]
-        if {$stages == 1} {
-          [$buffer findITerm A] connect $source
-          $buffer setLocation {*}$leaf_place
-        } else {
-          [$repeater findITerm A] connect $source
-          [$buffer findITerm A] connect $link
-          $buffer setLocation {*}$pin_place
+        if {$feed < [llength [lindex $entry 4]]} {
+          dict set settings $wrapper [list $stages $feed 8 16]
         }
       }
-      estimate_parasitics -placement
-      dict for {wrapper entry} $hung {
-        lassign $entry inst_name buffer repeater link feeds pins
-        if {[clock_slew [list $inst_name/clk0]] > $::clock_slew_limit} {
-          continue
-        }
-        set offset [expr {[clock_arrival $inst_name/clk0] - [mean_arrival $pins]}]
-        if {![dict exists $choices $wrapper] || abs($offset) < abs([lindex [dict get $choices $wrapper] 3])} {
-          dict set choices $wrapper [list $feed $stages $size $offset]
-        }
+      set choices [try_sram_clocks $hung $settings $choices]
+    }
+  }
+  foreach size {2 4 16} {
+    set settings [dict map {wrapper choice} $choices { list [lindex $choice 1] [lindex $choice 0] $size 16 }]
+    set choices [try_sram_clocks $hung $settings $choices]
+  }
+  foreach repeater_size {4 8} {
+    set settings {}
+    dict for {wrapper choice} $choices {
+      if {[lindex $choice 1] == 2} {
+        dict set settings $wrapper [list 2 [lindex $choice 0] [lindex $choice 2] $repeater_size]
       }
     }
+    set choices [try_sram_clocks $hung $settings $choices]
   }
 
   dict for {wrapper entry} $hung {
@@ -430,13 +587,14 @@ proc hang_sram_clocks {} {
     if {![dict exists $choices $wrapper]} {
       utl::error FLW 954 "$inst_name: no buffer keeps the slew at clk0 within $::clock_slew_limit ns"
     }
-    lassign [dict get $choices $wrapper] feed stages size offset
+    lassign [dict get $choices $wrapper] feed stages size offset launch_offset cost repeater_size
     foreach cell [list $buffer $repeater] {
       if {[[$cell findITerm A] getNet] ne "NULL"} {
         [$cell findITerm A] disconnect
       }
     }
     $buffer swapMaster [$db findMaster sky130_fd_sc_hd__clkbuf_$size]
+    $repeater swapMaster [$db findMaster sky130_fd_sc_hd__clkbuf_$repeater_size]
     set source [lindex $feeds end-$feed]
     if {$stages == 1} {
       [$buffer findITerm A] connect $source
@@ -448,13 +606,16 @@ proc hang_sram_clocks {} {
       [$buffer findITerm A] connect $link
       $buffer setLocation {*}$pin_place
     }
-    puts [format "%-8s %3d capture registers, clkbuf_%-2d %s, fed from %s, clk0 %+.3f against their mean" \
-      $wrapper [llength $pins] $size [expr {$stages == 1 ? "beside the leaf" : "beside clk0 behind a repeater"}] \
-      [lindex {"their leaf" "above their leaf" "two above their leaf"} $feed] $offset]
+    puts [format "%-8s %3d capture registers, clkbuf_%-2d %s, fed %d levels above their leaf,\
+      clk0 %+.3f against their mean, %+.3f against the launch registers" \
+      $wrapper [llength $pins] $size \
+      [expr {$stages == 1 ? "beside the leaf" : "beside clk0 behind a clkbuf_$repeater_size repeater"}] \
+      $feed $offset $launch_offset]
   }
 
   # Port 1 is unused, so its clock pin only needs a clean edge. Its pin is far from any register, so a
-  # clkbuf_8 beside the nearest buffer of the free clk tree drives the long wire, and the tree does not.
+  # clkbuf_16 beside the nearest buffer of the free clk tree drives the long wire, and the tree does not.
+  # A clkbuf_8 there left clk1 at 346 ps (typical corner, estimated) on runE0's placement.
   set sources {}
   foreach source [free_clock_buffers] {
     if {![string match clkbuf_sram_* [$source getName]] && ![string match clkbuf_delay_* [$source getName]]} {
@@ -480,14 +641,38 @@ proc hang_sram_clocks {} {
       }
     }
     set source [lindex $nearest 0]
-    set buffer [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__clkbuf_8] "clkbuf_sram_${wrapper}_port1"]
+    set buffer [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__clkbuf_16] "clkbuf_sram_${wrapper}_port1"]
     set net [odb::dbNet_create $block "clk_sram_${wrapper}_port1"]
     $net setSigType CLOCK
     [$buffer findITerm A] connect [[$source findITerm X] getNet]
     [$buffer findITerm X] connect $net
-    $pin connect $net
     $buffer setLocation {*}[$source getLocation]
     $buffer setPlacementStatus PLACED
+
+    # The wire ends at a clkbuf_4 beside clk1, outside the halo, so that the pin itself sees a clean edge
+    set end [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__clkbuf_4] "clkbuf_sram_${wrapper}_port1_pin"]
+    set pin_net [odb::dbNet_create $block "clk_sram_${wrapper}_port1_pin"]
+    $pin_net setSigType CLOCK
+    [$end findITerm A] connect $net
+    [$end findITerm X] connect $pin_net
+    $pin connect $pin_net
+    set box [$inst getBBox]
+    set clear [expr {round(($::env(MACRO_HALO) + 2.0) * [$block getDbUnitsPerMicron])}]
+    if {[[$pin getBBox] xMin] <= [$box xMin]} {
+      set x [expr {[$box xMin] - $clear - [[$end getMaster] getWidth]}]
+    } elseif {[[$pin getBBox] xMax] >= [$box xMax]} {
+      set x [expr {[$box xMax] + $clear}]
+    } elseif {[[$pin getBBox] yMin] <= [$box yMin]} {
+      set y [expr {[$box yMin] - $clear - [[$end getMaster] getHeight]}]
+    } else {
+      set y [expr {[$box yMax] + $clear}]
+    }
+    # Pins on the core edge would put it outside every row, so it stays inside the core
+    set core [$block getCoreArea]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$end getMaster] getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [[$end getMaster] getHeight])}]
+    $end setLocation $x $y
+    $end setPlacementStatus PLACED
     puts [format "%-8s clk1 fed beside %s, %.0f um away" $wrapper [$source getName] \
       [expr {[lindex $nearest 1] / double([$block getDbUnitsPerMicron])}]]
   }
