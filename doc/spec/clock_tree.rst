@@ -45,11 +45,13 @@ default clusters of about 20 registers within 50 um it left 794 clock pins over 
 corner in run D once the tree was routed. Clusters are therefore limited to 12 registers within 40 um,
 each driven by a ``clkbuf_8``, and ``clkbuf_4`` is left out of the tree. Clock nets are routed on met3 and
 met4, and the tree is estimated on those layers with the extracted figures of the next section while it
-is built. Every clock net whose loads are all
-clock buffers (the trunks, 111 nets in the run of dac9f2a) gets the rule ``clock_trunk``, twice the
-default width and spacing on met1 to met4 (0.28 um on met1 and met2, 0.6 um on met3 and met4). Leaf
-nets keep the default rule, so that the register pins stay easy to reach. Global routing may drop the
-rule on a trunk in a crowded region, and says so in its log (GRT-0273).
+is built. The plan gives every clock net whose loads are all
+clock buffers (the trunks, 111 nets in the run of dac9f2a) the rule ``clock_trunk``, twice the default
+width and spacing on met1 to met4, and ``assign_trunk_rule`` in the tree script sets it. The flow does not
+call it at present. In run E0 the antenna repair at global routing stopped on a trunk net with GRT-0183
+(heap underflow during 3D maze routing), and OpenROAD's global router is known to fail that way on nets with
+a non-default rule, so the trunks are routed at the default width and spacing until the rule can be
+applied without it.
 
 The leaf trim and the SRAM step below keep the estimated slew at a clock pin within 0.16 ns at
 ss_100C_1v60. Sign-off allows 150 ps at the typical corner, about 0.25 ns at ss. Run D held the estimate

@@ -44,4 +44,6 @@ report_tns -digits 3
 report_worst_slack -min -digits 3
 report_clock_skew -digits 3
 
-assign_trunk_rule
+# The trunk rule (assign_trunk_rule) is left off: with it, run E0's antenna repair at global routing
+# stopped on a trunk net (GRT-0183, heap underflow in 3D maze routing), the failure that taking a tree's
+# non-default rules off is known to cure.
