@@ -46,3 +46,10 @@ were committed. `signoff.csv` holds the figures of the last whole sign-off run, 
 | ECO, second try | run C's database, diodes only | stopped in detailed routing, DRT-1010 on the same 82 wires | | | | | | | | | route_third.rst |
 | ECO, first try on run D | run D's database | stopped in antenna repair, GRT-0232 | | | | | | | | | route_third.rst |
 | ECO, second try on run D | run D's database, db99b27 stage | repair done (flow WNS -2.982 to -1.900); detailed routing round 0 at 1,126,709 violations, stopped | 12.345 | -1.900 (flow SDC) | | | | 1,126,709 (round 0) | | | route_third.rst |
+| run E0, placement (new machine) | cbcc5e9 RTL, b477a19 flow, 6 threads | detailed placement | 12.345 | -0.641 | -52.8 | | 13 (estimate) | | 123,391 | 759,725 | route_fourth.rst |
+| same | same | same | 11.851 | -1.135 | -251.5 | | | | | | route_fourth.rst |
+| lane cluster placement | f062392 on run E0's floorplan, 4 threads | detailed placement | 12.345 | -0.076 | -0.1 | | 50 (estimate) | | | | placed_lane_cluster.rst |
+| same | same | same | 11.851 | -0.492 | -7.8 | | | | | | placed_lane_cluster.rst |
+| run E0, clock tree | same as run E0 | tree and repair (flow SDC, scan_en free) | 12.345 | -1.397 (func, wires at the extracted RC) | -342.3 | | | | | | route_fourth.rst |
+| tree trial | 9807587 tree on run E0's placement, 4 threads | tree and repair, scan_en held low for setup | 12.345 | -1.024 (func, wires at the extracted RC) | -42.9 | | | | | | route_fourth.rst |
+| run E0, global routing | same as run E0 | stopped in the antenna repair after 1,195 diodes: GRT-0183 (heap underflow) on clock trunk clknet_5_24_0_clk_lanes; 21 overflow before repair | 12.345 | -2.817 (flow SDC, scan_en free, after repair) | -27,333.5 | -0.099 (flow SDC) | 21 | | | | route_fourth.rst |
