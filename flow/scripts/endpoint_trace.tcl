@@ -16,8 +16,8 @@ if {[info exists ::env(CLOCKS)] && $::env(CLOCKS) eq "propagated"} {
   set ::clock_tree_built 1
 }
 read_sdc constraints/ersa_fpe_func.sdc
-source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
-set_wire_rc -clock -layers {met3 met4}
+# Wire RC as the flow estimates it at ss (extracted figures)
+source [file join [file dirname [info script]] set_rc.tcl]
 if {[info exists ::clock_tree_built]} {
   set_propagated_clock [all_clocks]
 }

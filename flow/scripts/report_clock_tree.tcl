@@ -115,7 +115,11 @@ cd [file dirname [file dirname $script_dir]]
 source constraints/ersa_fpe_flow.sdc
 cd $work_dir
 set_propagated_clock [all_clocks]
-source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+# Wire RC as the flow estimates it, from the max rules at ss and the min rules at ff
+source [file join $script_dir set_rc.tcl]
+if {[string match ff* $::env(CORNER)]} {
+  set_flow_rc {} $fast_rc
+}
 set parasitics [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : ""}]
 if {$parasitics eq ""} {
   set parasitics [expr {[grt::have_routes] ? "global_routing" : "placement"}]
