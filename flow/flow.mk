@@ -3,7 +3,7 @@
 # make synth | floorplan | place       stages, results in $(FLOW_WORK)/results/sky130hd/ersa_fpe/base
 # make cts | route | final             clock trees, global and detailed routing, fill cells and GDS
 # make views                           hand-off views under $(BUILD)/views
-# make place-gp                        through the first global placement, scan stitching and pins (CI)
+# make place-gp                        through both global placements: scan stitching, pins, lane cluster (CI)
 # make unit-cells                      synthesized cells by unit
 # make check-floorplan                 floorplan and scan targets on the placed design
 # make check-floorplan-broken            the same check on a deliberately broken copy, which must fail
@@ -36,7 +36,7 @@ place: floorplan
 	$(ORFS) place
 
 place-gp: floorplan
-	$(ORFS) 3_2_place_iop
+	$(ORFS) 3_3_place_gp
 
 cts: place
 	$(ORFS) cts

@@ -255,3 +255,6 @@ foreach name {lane0 lane1 lane2 lane3 exchange sequencer recip} {
   utl::info FLW 919 [format "%s after global placement: 96%% of its cells in (%.0f %.0f) (%.0f %.0f)" $name \
     [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]]
 }
+
+# The port buffers that global placement adds have no supply yet; the floorplan check reads this database
+global_connect
