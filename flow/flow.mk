@@ -121,10 +121,15 @@ place-report:
 	  -rd width=1200 -rd height=620
 
 # Picture of the final database by unit, filler left out, with the router's remaining violations as crosses
+# and the ten worst setup paths at ss (final SPEF) as lines
 routed-picture:
 	ODB=$(FLOW_RESULTS)/6_final.odb OUT=$(FLOW_REPORTS)/final_cells.txt openroad -no_splash -no_init -exit flow/scripts/dump_cells.tcl > /dev/null
+	rm -f $(FLOW_REPORTS)/final_endpoints.txt
+	CLOCKS=propagated PERIOD=12.345 ODB=$(FLOW_RESULTS)/6_final.odb SPEF=$(FLOW_RESULTS)/6_final.spef STAGE=final \
+	  ENDPOINTS=$(FLOW_REPORTS)/final_endpoints.txt COUNT=10 PATHS_OUT=$(FLOW_REPORTS)/final_paths.txt \
+	  SRAM_VIEW_DIR=$(FLOW_WORK)/views openroad -no_splash -no_init -exit flow/scripts/endpoint_trace.tcl > $(FLOW_REPORTS)/final_paths.log
 	klayout -b -r flow/scripts/layout_image.py -rd cells=$(FLOW_REPORTS)/final_cells.txt -rd drc=$(FLOW_REPORTS)/5_route_drc.rpt \
-	  -rd png=runs/img/routed.png -rd width=1200 -rd height=620
+	  -rd paths=$(FLOW_REPORTS)/final_paths.txt -rd png=runs/img/routed.png -rd width=1200 -rd height=620
 
 # Timing, slew and antenna ECO on the routed database of FLOW_VARIANT, in a variant folder of its own;
 # the filler cells, the final database and the GDS follow there (signoff run ... -D variant=$(ECO_VARIANT))

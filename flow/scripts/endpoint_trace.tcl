@@ -43,6 +43,27 @@ if {![llength $endpoints]} {
   error "no endpoints in $::env(ENDPOINTS)"
 }
 
+# Cell centres along each path, in database units, for the layout picture (PATHS_OUT)
+proc path_places {points} {
+  set block [ord::get_db_block]
+  set places {}
+  foreach point $points {
+    set name [get_full_name [get_property $point pin]]
+    set separator [string last / $name]
+    if {$separator < 0} {
+      continue
+    }
+    set inst [$block findInst [string range $name 0 [expr {$separator - 1}]]]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set box [$inst getBBox]
+    lappend places [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return $places
+}
+set paths_out [expr {[info exists ::env(PATHS_OUT)] ? [open $::env(PATHS_OUT) w] : ""}]
+
 # Slack, data arrival and the arrival at the startpoint (launch clock and clock-to-Q) at each endpoint
 puts "stage $::env(STAGE) period $clk_period"
 report_worst_slack -max -digits 3
@@ -62,6 +83,12 @@ foreach name $endpoints {
   set points [get_property $path points]
   set launch [get_property [lindex $points 0] arrival]
   set arrival [get_property [lindex $points end] arrival]
+  if {$paths_out ne ""} {
+    puts $paths_out "path $name [path_places $points]"
+  }
   puts [format "endpoint %-60s slack %7.3f arrival %7.3f start_arrival %6.3f start %s" \
     $name $slack $arrival $launch $start]
+}
+if {$paths_out ne ""} {
+  close $paths_out
 }

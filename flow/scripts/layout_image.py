@@ -1,6 +1,7 @@
 # Picture of a placed or routed design, cells coloured by unit; run with klayout -b -r, with cells (from
 # dump_cells.tcl), png, width and height set by -rd. An optional -rd drc=FILE (the router's DRC report)
-# marks each violation with a black cross of 60 um.
+# marks each violation with a black cross of 60 um, and -rd paths=FILE (endpoint_trace.tcl's PATHS_OUT)
+# draws each traced path as a black line through its cells.
 
 import re
 
@@ -58,6 +59,20 @@ if "drc" in globals() and drc:
         top.shapes(layers["marker"]).insert(pya.Box(x - arm // 5, y - arm, x + arm // 5, y + arm))
         markers += 1
     print(f"{markers} router violations marked")
+
+# Worst paths as lines through their cells, from lines "path ENDPOINT x y x y ..." in database units
+if "paths" in globals() and paths:
+    drawn = 0
+    for line in open(paths):
+        fields = line.split()
+        if not fields or fields[0] != "path":
+            continue
+        coordinates = list(map(int, fields[2:]))
+        points = [pya.Point(coordinates[i], coordinates[i + 1]) for i in range(0, len(coordinates) - 1, 2)]
+        if len(points) > 1:
+            top.shapes(layers["marker"]).insert(pya.Path(points, 6000))
+            drawn += 1
+    print(f"{drawn} paths drawn")
 
 view = pya.LayoutView()
 view.create_layout(False)
