@@ -1,9 +1,16 @@
-# Timing, slew and antenna ECO on the routed database (make eco)
+# Routed repair stage: edits on 5_2_route.odb, with new wires only where the edits reach (make eco)
 #
-# The routed block is extracted and repaired in place: slew and capacitance first, then setup at the slow
-# corner and hold at both, then diodes. Cells that the repairs leave alone are locked while the new and
-# resized ones are legalized, so only those move, and only the nets whose pins changed lose their wires and
-# are routed again.
+# Parasitic extraction orders every wire of the database again (ITERM and junction codes), and the router
+# misreads many of the rewritten wires: askew (DRT-1010) or in the wrong place. Run D's try of this stage
+# extracted first and began detailed routing at 1.1 million violations. Extraction therefore runs in a
+# session of its own (ECO_STEP=extract) that writes only the SPEF, and at the end after the database is
+# written.
+#
+# The edits come from ECO_EDITS (an ECO round under eco/) or, without it, from the repair below. Once they
+# are made, every cell they left alone is locked, so no legalizer can move it. A net loses its wires when
+# its pins changed or it reaches a new, resized or moved cell. The incremental global route destroys the
+# wires of every net it reroutes, so its list is checked against ours. While the router runs, every other
+# net is held as a special net, which it can neither rip up nor route over, and is given back unchanged.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_route.sdc
 set block [ord::get_db_block]
@@ -16,8 +23,21 @@ proc eco_report {tag} {
   report_check_types -max_slew -max_capacitance -violators
 }
 
-# Pins of every signal net, to find the nets that an edit touches
-proc net_pins {} {
+proc eco_extract {spef} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+}
+
+proc eco_places {} {
+  set places {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $places
+}
+
+proc eco_pins {} {
   set pins {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net isSpecial]} {
@@ -27,128 +47,285 @@ proc net_pins {} {
     foreach iterm [$net getITerms] {
       lappend members "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }
+    foreach bterm [$net getBTerms] {
+      lappend members [$bterm getName]
+    }
     dict set pins [$net getName] [lsort $members]
   }
   return $pins
 }
 
-proc instance_places {} {
-  set places {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+# Cells that are new, resized or moved since the start
+proc eco_changed_cells {} {
+  set changed {}
+  dict for {name place} [eco_places] {
+    if {![dict exists $::eco_places_start $name] || [dict get $::eco_places_start $name] ne $place} {
+      dict set changed $name 1
+    }
   }
-  return $places
+  return $changed
 }
 
-# Parasitics of the routed wires
+# Wires off every net that the edits reach; returns the nets that have to be routed
+proc eco_release_nets {tag} {
+  set block [ord::get_db_block]
+  set changed [eco_changed_cells]
+  set to_route {}
+  set lost 0
+  dict for {name members} [eco_pins] {
+    set reached [expr {![dict exists $::eco_pins_start $name] || [dict get $::eco_pins_start $name] ne $members}]
+    foreach member $members {
+      if {[dict exists $changed [file dirname $member]]} {
+        set reached 1
+        break
+      }
+    }
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$reached} {
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      dict set to_route $name 1
+    } elseif {$wire eq "NULL" && [llength $members] > 1} {
+      # Lost its wires to an earlier step although no edit reaches it: route it too, and say so
+      incr lost
+      dict set to_route $name 1
+      if {$lost <= 20} {
+        puts "eco $tag: $name has no wires, and no edit reaches it"
+      }
+    }
+  }
+  utl::info FLW 960 "eco $tag: [dict size $changed] cells new, resized or moved, [dict size $to_route] nets\
+    to route, $lost of them without wires but not reached by an edit"
+  return $to_route
+}
+
+proc eco_shapes {wire} {
+  set shapes {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      lappend shapes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  return [lsort -unique $shapes]
+}
+
+# Every other routed net is held: its wire is detached, so that the router neither reads it nor, when it
+# writes its results, destroys it, and its shapes stand in its place as special wires, which the router
+# can neither rip up nor cross. The special boxes are COREWIRE, so that the router reads them as they are
+# and does not extend their ends, and a box with both sides odd grows by one unit (the router reads no
+# such box, DRT-0102). The net's guides are kept aside, since the router refuses guides on a special
+# net (DRT-0218).
+proc eco_hold_nets {to_route} {
+  set held {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [dict exists $to_route [$net getName]]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          set origin [$path_shape cget -point]
+          odb::dbSBox_create $swire $via [$origin getX] [$origin getY] COREWIRE
+        } else {
+          set x2 [$shape xMax]
+          if {([$shape getDX] % 2) && ([$shape getDY] % 2)} {
+            incr x2
+          }
+          odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] $x2 [$shape yMax] COREWIRE
+        }
+      }
+    }
+    set guides {}
+    foreach guide [$net getGuides] {
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
+    }
+    $net clearGuides
+    $wire detach
+    $net setSpecial
+    lappend held [list $net $wire $guides]
+  }
+  utl::info FLW 962 "eco: [llength $held] routed nets held while the router runs"
+  return $held
+}
+
+# The router writes a wire of its own for every held net, from the special boxes; that wire gives way to
+# the held one. A held net whose written shapes are not its own was routed again, so its place may now
+# be taken: it is counted, and the stage fails on it.
+proc eco_release_held {held} {
+  set moved 0
+  foreach entry $held {
+    lassign $entry net wire guides
+    set written [$net getWire]
+    if {$written ne "NULL"} {
+      if {[eco_shapes $written] ne [eco_shapes $wire]} {
+        incr moved
+        if {$moved <= 20} {
+          puts "eco: held net [$net getName] was routed again"
+        }
+      }
+      odb::dbWire_destroy $written
+    }
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+    $wire attach $net
+    foreach guide $guides {
+      odb::dbGuide_create $net {*}$guide
+    }
+  }
+  if {$moved > 0} {
+    utl::error FLW 964 "eco: $moved held nets were routed again"
+  }
+}
+
+# Access points that the base's router stored are cleared, so that it computes them all again. With some
+# nets held as special nets, it otherwise stops while writing its results (DRT-0300) and loses them.
+proc eco_clear_access {} {
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      $iterm clearPrefAccessPoints
+    }
+    set master [$inst getMaster]
+    set index [$inst getPinAccessIdx]
+    if {![dict exists $masters $master] || [dict get $masters $master] < $index} {
+      dict set masters $master $index
+    }
+  }
+  dict for {master last} $masters {
+    for {set index 0} {$index <= $last} {incr index} {
+      $master clearPinAccess $index
+    }
+  }
+}
+
+# Detailed routing of the released nets with the flow's own arguments
+proc eco_route {tag} {
+  set to_route [eco_release_nets $tag]
+  if {[dict size $to_route] == 0} {
+    return
+  }
+  set held [eco_hold_nets $to_route]
+  eco_clear_access
+  set args ""
+  append_env_var args dbProcessNode -db_process_node 1
+  append_env_var args OR_SEED -or_seed 1
+  append_env_var args OR_K -or_k 1
+  append_env_var args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var args DISABLE_VIA_GEN -disable_via_gen 0
+  append_env_var args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  append args " -verbose 1"
+  if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
+    set args $::env(DETAILED_ROUTE_ARGS)
+  }
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_2_route_eco_${tag}_drc.rpt {*}$args
+  eco_release_held $held
+}
+
+# Constraints of the revision, read again against the built tree (PERIOD from the environment)
+if {[env_var_exists_and_non_empty ECO_SDC]} {
+  set ::clock_tree_built 1
+  set flow_dir [pwd]
+  cd $::env(PROJECT_DIR)
+  source $::env(ECO_SDC)
+  cd $flow_dir
+}
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_2_route_eco.spef
-read_spef $::env(RESULTS_DIR)/5_2_route_eco.spef
+
+# Parasitics of the routed wires, from the session of ECO_STEP=extract
+set spef_before $::env(RESULTS_DIR)/5_2_route_eco_before.spef
+if {[env_var_equals ECO_STEP extract]} {
+  eco_extract $spef_before
+  exit
+}
+read_spef $spef_before
 eco_report "before"
 
-set pins_before [net_pins]
-set places_before [instance_places]
+set eco_places_start [eco_places]
+set eco_pins_start [eco_pins]
 
-# Repairs
+# Edits
+# Resizing and buffering only: gate cloning, pin swaps and buffer removal change the netlist beyond what
+# an ECO round may touch.
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 global_route -start_incremental
-repair_design_helper
-repair_timing_helper -setup
-repair_timing_helper -hold
+if {[env_var_exists_and_non_empty ECO_EDITS]} {
+  source $::env(ECO_EDITS)
+} else {
+  repair_design_helper
+  set repair_args [list -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -verbose]
+  append_env_var repair_args SETUP_SLACK_MARGIN -setup_margin 1
+  append_env_var repair_args HOLD_SLACK_MARGIN -hold_margin 1
+  repair_timing -setup {*}$repair_args
+  repair_timing -hold {*}$repair_args
+}
+if {[env_var_exists_and_non_empty ECO_CLOCK_TCL]} {
+  source $::env(ECO_CLOCK_TCL)
+}
 
-# Only new and resized cells move in legalization
-set unchanged {}
+# Legalization moves only the new and resized cells
+set changed [eco_changed_cells]
+set locked {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places_before $name]
-      && [lindex [dict get $places_before $name] 0] eq [[$inst getMaster] getName]} {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
     $inst setPlacementStatus LOCKED
-    lappend unchanged $inst
+    lappend locked $inst
   }
 }
-source $::env(PROJECT_DIR)/flow/scripts/cell_padding.tcl
-detailed_placement
-foreach inst $unchanged {
-  $inst setPlacementStatus PLACED
+utl::info FLW 963 "eco: [llength $locked] cells locked, [dict size $changed] changed by the edits"
+if {[env_var_exists_and_non_empty PRE_DETAIL_PLACE_TCL]} {
+  source $::env(PRE_DETAIL_PLACE_TCL)
 }
+detailed_placement
 check_placement -verbose
 global_connect
 global_route -end_incremental -allow_congestion
+eco_route "edits"
 
-# Diodes on the nets that still break a ratio, with the margin of the routing stage; no jumpers, which
-# would edit the wires of nets that keep their routing. The antenna repair's own global routing stopped on
-# run D with GRT-0232 (congestion too high) after two rounds of diodes; like the incremental route above,
-# it now allows congestion.
-repair_antennas -diode_only -allow_congestion -iterations 3 -ratio_margin 30
-check_placement -verbose
-
-# Wires off every net whose pins changed or moved, then detailed routing of those
-set places_after [instance_places]
-set moved {}
-dict for {name place} $places_after {
-  if {![dict exists $places_before $name] || [dict get $places_before $name] ne $place} {
-    dict set moved $name 1
+# Antenna repair, then routing of the nets that got diodes, up to three times
+# The wires are final here, so diodes go only where a ratio comes within 10% of its limit.
+for {set round 1} {$round <= 3} {incr round} {
+  if {[check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_$round.log] == 0} {
+    break
   }
+  repair_antennas -diode_only -allow_congestion -iterations 1 -ratio_margin 10
+  check_placement -verbose
+  eco_route "antennas_$round"
 }
-set rerouted 0
-dict for {name members} [net_pins] {
-  set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $members}]
-  if {!$changed} {
-    foreach member $members {
-      if {[dict exists $moved [file dirname $member]]} {
-        set changed 1
-        break
-      }
-    }
-  }
-  if {$changed} {
-    set net [$block findNet $name]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    incr rerouted
-  }
-}
-utl::info FLW 960 "eco: [dict size $moved] cells new or moved, $rerouted nets to route again"
-
-# Wires with an extended point (POINT_EXT) off too. In the first two tries of this stage (run C), detailed
-# routing stopped on 82 wires that it read back as askew in x and y (DRT-1010), although every segment of
-# them is orthogonal in the database; each of the ten looked at has an extended point, as 1,323 of the
-# 135,747 routed nets do. Those nets are routed again from their guides.
-set extended 0
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {[$net isSpecial] || $wire eq "NULL"} {
-    continue
-  }
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-    if {$op == $odb::dbWireDecoder_POINT_EXT} {
-      odb::dbWire_destroy $wire
-      incr extended
-      break
-    }
-  }
-}
-utl::info FLW 961 "eco: $extended more nets with extended points to route again"
-
-
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_route_eco_drc.rpt \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
-if {[env_var_exists_and_non_empty OR_SEED]} {
-  lappend route_args -or_seed $::env(OR_SEED)
-}
-detailed_route {*}$route_args
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_2_route_eco.spef
-read_spef $::env(RESULTS_DIR)/5_2_route_eco.spef
-eco_report "after"
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+
+set spef_after $::env(RESULTS_DIR)/5_2_route_eco_after.spef
+eco_extract $spef_after
+read_spef $spef_after
+eco_report "after"
