@@ -2,7 +2,8 @@
 #
 # make synth | floorplan | place       stages, results in $(FLOW_WORK)/results/sky130hd/ersa_fpe/base
 # make cts | route | final             clock trees, global and detailed routing, fill cells and GDS
-# make views                           hand-off views under $(BUILD)/views
+# make views                           hand-off views under $(BUILD)/views/VIEW_VARIANT
+# make eco | eco84 | eco-proof         routed repair stage, the 84.375 MHz rounds, the one-cell proof
 # make place-gp                        through the first global placement, scan stitching and pins (CI)
 # make unit-cells                      synthesized cells by unit
 # make check-floorplan                 floorplan and scan targets on the placed design
@@ -52,25 +53,6 @@ route: cts
 # Filler cells, the final database and DEF, the merged GDS
 final: route
 	$(ORFS) finish
-
-# Hand-off views for chip integration: GDS, DEF, abstract LEF, a timing model for each corner (each written
-# in a session of its own, since with both corners loaded the fast model gets the slow delays), netlist,
-# SPEF and the sign-off SDC of each mode
-VIEWS = $(BUILD)/views
-views: final
-	$(ORFS) do-generate_abstract CORNERS=slow
-	$(ORFS) do-generate_abstract CORNERS=fast
-	mkdir -p $(VIEWS)
-	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/ersa_fpe.gds
-	cp $(FLOW_RESULTS)/6_final.def $(VIEWS)/ersa_fpe.def
-	cp $(FLOW_RESULTS)/ersa_fpe.lef $(VIEWS)/ersa_fpe.lef
-	cp $(FLOW_RESULTS)/ersa_fpe_slow.lib $(VIEWS)/ersa_fpe_ss_100C_1v60.lib
-	cp $(FLOW_RESULTS)/ersa_fpe_fast.lib $(VIEWS)/ersa_fpe_ff_n40C_1v95.lib
-	cp $(FLOW_RESULTS)/6_final.v $(VIEWS)/ersa_fpe.v
-	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/ersa_fpe.spef
-	mkdir -p $(VIEWS)/constraints
-	cp constraints/ersa_fpe_*.sdc $(VIEWS)/constraints/
-	ls -l $(VIEWS)
 
 # Feed points for the IR-drop check, both ends of every met5 strap (committed, with this generator)
 power-sources:
@@ -122,15 +104,118 @@ routed-picture:
 	klayout -b -r flow/scripts/layout_image.py -rd cells=$(FLOW_REPORTS)/final_cells.txt -rd drc=$(FLOW_REPORTS)/5_route_drc.rpt \
 	  -rd png=runs/img/routed.png -rd width=1200 -rd height=620
 
-# Timing, slew and antenna ECO on the routed database of FLOW_VARIANT, in a variant folder of its own;
-# the filler cells, the final database and the GDS follow there (signoff run ... -D variant=$(ECO_VARIANT))
+# Routed repair stage (flow/scripts/eco.tcl) on a copy of the routed database of FLOW_VARIANT, in the
+# variant folder ECO_VARIANT; fill cells, the final database and the GDS follow there. ECO_EDITS names a
+# round's edits (default: the stage's own repair), ECO_CLOCK_TCL the clock-tree repair after routing.
 ECO_VARIANT ?= eco
+ECO_EDITS ?=
+ECO_CLOCK_TCL ?=
+ECO_SDC = $(CURDIR)/constraints/ersa_fpe_flow.sdc
 ECO_RESULTS = $(FLOW_WORK)/results/sky130hd/ersa_fpe/$(ECO_VARIANT)
-.PHONY: eco
-eco:
+ECO_REPORTS = $(FLOW_WORK)/reports/sky130hd/ersa_fpe/$(ECO_VARIANT)
+ECO_STAGE = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) ECO_SDC=$(ECO_SDC) ECO_CLOCK_TCL=$(ECO_CLOCK_TCL) \
+  run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl
+
+# A fresh variant folder holding a copy of the routed database
+define eco_copy
 	test -f $(FLOW_RESULTS)/5_2_route.odb
-	rm -rf $(ECO_RESULTS) $(FLOW_WORK)/logs/sky130hd/ersa_fpe/$(ECO_VARIANT) $(FLOW_WORK)/reports/sky130hd/ersa_fpe/$(ECO_VARIANT)
+	rm -rf $(ECO_RESULTS) $(FLOW_WORK)/logs/sky130hd/ersa_fpe/$(ECO_VARIANT) $(ECO_REPORTS)
 	mkdir -p $(ECO_RESULTS)
 	cp -p $(FLOW_RESULTS)/* $(ECO_RESULTS)/
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco
+endef
+
+# One pass of the stage: parasitics in a session of their own, then the edits and the routing
+define eco_pass
+	$(ECO_STAGE) ECO_STEP=extract RUN_LOG_NAME_STEM=5_2_route_$(1)_extract
+	$(ECO_STAGE) ECO_EDITS=$(2) ECO_SHARE_PCT=$(ECO_SHARE_PCT) RUN_LOG_NAME_STEM=5_2_route_$(1)
+endef
+
+.PHONY: eco eco84 eco-share eco-share-broken eco-proof
+eco:
+	$(eco_copy)
+	$(call eco_pass,eco,$(if $(ECO_EDITS),$(abspath $(ECO_EDITS))))
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) finish
+
+# The 84.375 MHz revision: every round under eco/, in order, each on the database that the round before
+# it left, from a copy of the base's routed database; then fill, final database and GDS
+ECO84_ROUNDS = $(sort $(wildcard eco/round*.tcl))
+eco84: ECO_VARIANT = eco84
+eco84: ECO_SHARE_PCT = 3.0
+eco84: export PERIOD = 11.851
+eco84:
+	test -n "$(ECO84_ROUNDS)"
+	$(eco_copy)
+	for round in $(ECO84_ROUNDS); do \
+	  name=$$(basename $$round .tcl); \
+	  $(ECO_STAGE) ECO_STEP=extract RUN_LOG_NAME_STEM=5_2_route_$${name}_extract || exit 1; \
+	  $(ECO_STAGE) ECO_EDITS=$(CURDIR)/$$round ECO_SHARE_PCT=$(ECO_SHARE_PCT) RUN_LOG_NAME_STEM=5_2_route_$$name || exit 1; \
+	  cp -p $(ECO_RESULTS)/5_2_route.odb $(ECO_RESULTS)/5_2_route_$$name.odb; \
+	done
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) finish
+	$(MAKE) --no-print-directory eco-share ECO_FINAL=$(ECO_RESULTS)/5_2_route.odb
+
+# The ECO's share of the base's instances, from the two databases (scripts/eco_compare.tcl)
+ECO_START ?= $(FLOW_RESULTS)/5_2_route.odb
+ECO_FINAL ?= $(FLOW_WORK)/results/sky130hd/ersa_fpe/eco84/5_2_route.odb
+eco-share:
+	START=$(ECO_START) FINAL=$(ECO_FINAL) TOUCHED=$(dir $(ECO_FINAL))eco_touched.txt \
+	  openroad -no_splash -no_init -exit scripts/eco_compare.tcl
+
+# A copy of the start in which every 25th placed cell has moved by two sites and one routed net has lost
+# its wires; the share (4%) and the wires must fail
+eco-share-broken:
+	mkdir -p $(BROKEN)
+	printf '%s\n' 'read_db $(ECO_START)' 'set index 0' 'set cut ""' \
+	  'foreach inst [[ord::get_db_block] getInsts] {' \
+	  '  if {[$$inst getPlacementStatus] eq "PLACED" && [incr index] % 25 == 0} {' \
+	  '    lassign [$$inst getLocation] x y' '    $$inst setLocation [expr {$$x + 920}] $$y' '  }' '}' \
+	  'foreach net [[ord::get_db_block] getNets] {' \
+	  '  if {$$cut eq "" && ![$$net isSpecial] && [$$net getWire] ne "NULL" && [llength [$$net getITerms]] > 1} {' \
+	  '    odb::dbWire_destroy [$$net getWire]' '    set cut [$$net getName]' '  }' '}' \
+	  'puts "broken: $$index cells counted, wires cut from $$cut"' 'write_db $(BROKEN)/eco_broken.odb' \
+	  > $(BROKEN)/eco_broken.tcl
+	openroad -no_splash -no_init -exit $(BROKEN)/eco_broken.tcl > $(BROKEN)/eco_broken.log
+	! START=$(ECO_START) FINAL=$(BROKEN)/eco_broken.odb WIRES_EXACT=1 \
+	  openroad -no_splash -no_init -exit scripts/eco_compare.tcl > $(BROKEN)/eco_compare.log 2>&1
+	grep "^FAIL" $(BROKEN)/eco_compare.log
+	grep -q "^FAIL share" $(BROKEN)/eco_compare.log
+	grep -q "^FAIL wires" $(BROKEN)/eco_compare.log
+	@echo "eco_compare failed on the broken copy, as it must"
+
+# The stage on a one-cell change (tests/cases/eco_one_cell.tcl: one resize, one buffer). Every net but
+# those of the two cells must keep its wires, and the two databases are compared to show it.
+eco-proof: ECO_VARIANT = ecoproof
+eco-proof:
+	$(eco_copy)
+	$(call eco_pass,proof,$(CURDIR)/tests/cases/eco_one_cell.tcl)
+	START=$(FLOW_RESULTS)/5_2_route.odb FINAL=$(ECO_RESULTS)/5_2_route.odb WIRES_EXACT=1 \
+	  TOUCHED=$(ECO_RESULTS)/eco_touched.txt openroad -no_splash -no_init -exit scripts/eco_compare.tcl \
+	  | tee $(ECO_REPORTS)/eco_proof.txt
+
+# Hand-off views of one revision under $(BUILD)/views/VIEW_VARIANT (base at 12.345 ns, eco84 at 11.851):
+# GDS, abstract LEF, gate netlist, and for each of ss, tt and ff a timing model and SPEF, each corner in a
+# session of its own, since with several corners loaded the fast model gets the slow delays; the SDC of
+# each mode as the sign-off reads it
+VIEW_VARIANT ?= base
+VIEW_PERIOD = $(if $(filter eco84,$(VIEW_VARIANT)),11.851,12.345)
+VIEW_RESULTS = $(FLOW_WORK)/results/sky130hd/ersa_fpe/$(VIEW_VARIANT)
+VIEW_OUT = $(BUILD)/views/$(VIEW_VARIANT)
+SC_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+RCX_DIR = $(PDK_ROOT)/sky130A/libs.tech/openlane
+SRAM_TT_LIBS = $(wildcard $(FLOW_WORK)/views/*_TT_1p8V_25C.lib)
+VIEW_ENV = ODB=$(VIEW_RESULTS)/6_final.odb OUT=$(VIEW_OUT) PERIOD=$(VIEW_PERIOD)
+views:
+	test -f $(VIEW_RESULTS)/6_final.odb
+	mkdir -p $(VIEW_OUT)
+	cp $(VIEW_RESULTS)/6_final.gds $(VIEW_OUT)/ersa_fpe.gds
+	$(VIEW_ENV) CORNER=ss_100C_1v60 LIBS="$(SC_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_TT_LIBS)" \
+	  RULES=$(RCX_DIR)/rules.openrcx.sky130A.max.calibre openroad -no_splash -no_init -exit flow/scripts/views.tcl
+	$(VIEW_ENV) CORNER=tt_025C_1v80 LIBS="$(SC_LIBS)/sky130_fd_sc_hd__tt_025C_1v80.lib $(SRAM_TT_LIBS)" \
+	  RULES=$(RCX_DIR)/rules.openrcx.sky130A.nom.calibre SHARED=1 openroad -no_splash -no_init -exit flow/scripts/views.tcl
+	$(VIEW_ENV) CORNER=ff_n40C_1v95 LIBS="$(SC_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_TT_LIBS)" \
+	  RULES=$(RCX_DIR)/rules.openrcx.sky130A.min.calibre openroad -no_splash -no_init -exit flow/scripts/views.tcl
+	for mode in func shift; do \
+	  $(VIEW_ENV) MODE=$$mode LIBS="$(SC_LIBS)/sky130_fd_sc_hd__tt_025C_1v80.lib $(SRAM_TT_LIBS)" \
+	    openroad -no_splash -no_init -exit flow/scripts/views.tcl || exit 1; \
+	done
+	ls -l $(VIEW_OUT)

@@ -298,6 +298,21 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 963 "eco: [llength $locked] cells locked, [dict size $changed] changed by the edits"
+
+# A round that touches more than its share stops here, before the routing; fill and tap cells do not count
+if {[env_var_exists_and_non_empty ECO_SHARE_PCT]} {
+  set counted 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ni {CORE_SPACER CORE_WELLTAP}} {
+      incr counted
+    }
+  }
+  set limit [expr {int($::env(ECO_SHARE_PCT) * $counted / 100.0)}]
+  if {[dict size $changed] > $limit} {
+    utl::error FLW 965 "eco: the edits touch [dict size $changed] cells, more than $limit ($::env(ECO_SHARE_PCT)% of $counted)"
+  }
+}
 if {[env_var_exists_and_non_empty PRE_DETAIL_PLACE_TCL]} {
   source $::env(PRE_DETAIL_PLACE_TCL)
 }
@@ -324,6 +339,9 @@ foreach inst $locked {
 }
 
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+if {[env_var_exists_and_non_empty ECO_SDC]} {
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
+}
 
 set spef_after $::env(RESULTS_DIR)/5_2_route_eco_after.spef
 eco_extract $spef_after
