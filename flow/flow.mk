@@ -202,10 +202,11 @@ VIEW_RESULTS = $(FLOW_WORK)/results/sky130hd/ersa_fpe/$(VIEW_VARIANT)
 VIEW_OUT = $(BUILD)/views/$(VIEW_VARIANT)
 SC_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 RCX_DIR = $(PDK_ROOT)/sky130A/libs.tech/openlane
-SRAM_TT_LIBS = $(wildcard $(FLOW_WORK)/views/*_TT_1p8V_25C.lib)
+SRAM_TT_LIBS = $(foreach macro,sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8 \
+  sky130_sram_1kbyte_1rw1r_8x1024_8,$(FLOW_WORK)/views/$(macro)_TT_1p8V_25C.lib)
 VIEW_ENV = ODB=$(VIEW_RESULTS)/6_final.odb OUT=$(VIEW_OUT) PERIOD=$(VIEW_PERIOD)
 views:
-	test -f $(VIEW_RESULTS)/6_final.odb
+	ls $(VIEW_RESULTS)/6_final.odb $(VIEW_RESULTS)/6_final.gds $(SRAM_TT_LIBS) > /dev/null
 	mkdir -p $(VIEW_OUT)
 	cp $(VIEW_RESULTS)/6_final.gds $(VIEW_OUT)/ersa_fpe.gds
 	$(VIEW_ENV) CORNER=ss_100C_1v60 LIBS="$(SC_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_TT_LIBS)" \

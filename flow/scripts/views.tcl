@@ -1,18 +1,16 @@
-# Hand-off views of one corner (CORNER) or the SDC of one mode (MODE), from the final database (make views)
+# Hand-off views of one corner (CORNER) or the SDC of one mode (MODE), from the final database (make views,
+# run from the project root, where the constraints are read)
 
 read_db $::env(ODB)
 foreach lib $::env(LIBS) {
   read_liberty $lib
 }
 set out $::env(OUT)
-set flow_dir [pwd]
 
 # SDC of a mode, as the sign-off reads it, against the built tree
 if {[info exists ::env(MODE)]} {
   set ::clock_tree_built 1
-  cd $::env(PROJECT_DIR)
   source constraints/ersa_fpe_$::env(MODE).sdc
-  cd $flow_dir
   write_sdc -no_timestamp $out/ersa_fpe_$::env(MODE).sdc
   exit
 }
@@ -30,9 +28,7 @@ set clk_period $::env(PERIOD)
 set pclk_period 20.0
 set clk_setup_uncertainty 0.371
 set pclk_setup_uncertainty 0.600
-cd $::env(PROJECT_DIR)
 source constraints/ersa_fpe_clocks.sdc
-cd $flow_dir
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
 set_propagated_clock [all_clocks]
