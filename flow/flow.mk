@@ -130,7 +130,7 @@ define eco_pass
 	$(ECO_STAGE) ECO_EDITS=$(2) ECO_SHARE_PCT=$(ECO_SHARE_PCT) RUN_LOG_NAME_STEM=5_2_route_$(1)
 endef
 
-.PHONY: eco eco84 eco-share eco-share-broken eco-proof
+.PHONY: eco eco84 eco-share eco-share-broken eco-proof signoff-eco
 eco:
 	$(eco_copy)
 	$(call eco_pass,eco,$(if $(ECO_EDITS),$(abspath $(ECO_EDITS))))
@@ -154,6 +154,10 @@ eco84:
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) finish
 	$(MAKE) --no-print-directory eco-share ECO_FINAL=$(ECO_RESULTS)/5_2_route.odb
 
+# Sign-off of the 84.375 MHz revision
+signoff-eco:
+	signoff run signoff/ersa_fpe_eco.toml
+
 # The ECO's share of the base's instances, from the two databases (scripts/eco_compare.tcl)
 ECO_START ?= $(FLOW_RESULTS)/5_2_route.odb
 ECO_FINAL ?= $(FLOW_WORK)/results/sky130hd/ersa_fpe/eco84/5_2_route.odb
@@ -161,8 +165,8 @@ eco-share:
 	START=$(ECO_START) FINAL=$(ECO_FINAL) TOUCHED=$(dir $(ECO_FINAL))eco_touched.txt \
 	  openroad -no_splash -no_init -exit scripts/eco_compare.tcl
 
-# A copy of the start in which every 25th placed cell has moved by two sites and one routed net has lost
-# its wires; the share (4%) and the wires must fail
+# A copy of the start in which every 25th placed cell has moved by two sites, one routed net has lost its
+# wires and one supply net a special wire; the share (4%), the wires and the grid must fail
 eco-share-broken:
 	mkdir -p $(BROKEN)
 	printf '%s\n' 'read_db $(ECO_START)' 'set index 0' 'set cut ""' \
@@ -172,6 +176,9 @@ eco-share-broken:
 	  'foreach net [[ord::get_db_block] getNets] {' \
 	  '  if {$$cut eq "" && ![$$net isSpecial] && [$$net getWire] ne "NULL" && [llength [$$net getITerms]] > 1} {' \
 	  '    odb::dbWire_destroy [$$net getWire]' '    set cut [$$net getName]' '  }' '}' \
+	  'foreach net [[ord::get_db_block] getNets] {' \
+	  '  if {[$$net isSpecial] && [llength [$$net getSWires]] > 0} {' \
+	  '    odb::dbSWire_destroy [lindex [$$net getSWires] 0]' '    break' '  }' '}' \
 	  'puts "broken: $$index cells counted, wires cut from $$cut"' 'write_db $(BROKEN)/eco_broken.odb' \
 	  > $(BROKEN)/eco_broken.tcl
 	openroad -no_splash -no_init -exit $(BROKEN)/eco_broken.tcl > $(BROKEN)/eco_broken.log
@@ -180,6 +187,7 @@ eco-share-broken:
 	grep "^FAIL" $(BROKEN)/eco_compare.log
 	grep -q "^FAIL share" $(BROKEN)/eco_compare.log
 	grep -q "^FAIL wires" $(BROKEN)/eco_compare.log
+	grep -q "^FAIL grid" $(BROKEN)/eco_compare.log
 	@echo "eco_compare failed on the broken copy, as it must"
 
 # The stage on a one-cell change (tests/cases/eco_one_cell.tcl: one resize, one buffer). Every net but

@@ -1,8 +1,9 @@
 # ECO share of the base's instances, and the nets whose wiring changed (START and FINAL databases)
 #
 # An instance is any cell of START but fill, decap and tap cells. It is touched when FINAL adds it,
-# removes it, gives it another master or another place or orientation. WIRES_EXACT=1 also fails when
-# a net changed its wiring although none of its cells was touched and its pins are the same.
+# removes it, gives it another master or another place or orientation. A moved macro and any change to
+# the special nets (the power grid) fail. WIRES_EXACT=1 also fails when a net changed its wiring although
+# none of its cells was touched and its pins are the same.
 
 proc load_block {path} {
   if {![file exists $path]} {
@@ -64,6 +65,35 @@ proc net_wiring {block} {
     dict set wiring [$net getName] [expr {$wire eq "NULL" ? {} : [wire_shapes $wire]}]
   }
   return $wiring
+}
+
+# Boxes of every special net, sorted
+proc grid_boxes {block} {
+  set boxes {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    set shapes {}
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        set layer [expr {[$box isVia] ? "via" : [[$box getTechLayer] getName]}]
+        lappend shapes "$layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+      }
+    }
+    dict set boxes [$net getName] [lsort $shapes]
+  }
+  return $boxes
+}
+
+proc macro_places {block} {
+  set places {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      dict set places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+    }
+  }
+  return $places
 }
 
 proc net_pins {block} {
@@ -165,8 +195,36 @@ foreach name [lrange $stray 0 19] {
   puts "  rewired, not touched: $name"
 }
 
+# Macros and grid
+set macros_moved {}
+set macros_after [macro_places $final]
+dict for {name place} [macro_places $start] {
+  if {![dict exists $macros_after $name] || [dict get $macros_after $name] ne $place} {
+    lappend macros_moved $name
+  }
+}
+set grid_changed {}
+set grid_after [grid_boxes $final]
+dict for {name boxes} [grid_boxes $start] {
+  if {![dict exists $grid_after $name] || [dict get $grid_after $name] ne $boxes} {
+    lappend grid_changed $name
+  }
+}
+
 # Verdict
 set failed 0
+if {[llength $macros_moved] > 0} {
+  puts "FAIL macros: [join $macros_moved {, }] moved or removed"
+  set failed 1
+} else {
+  puts "PASS macros: [dict size $macros_after] in place"
+}
+if {[llength $grid_changed] > 0} {
+  puts "FAIL grid: special wiring of [join $grid_changed {, }] changed"
+  set failed 1
+} else {
+  puts "PASS grid: special wiring unchanged"
+}
 if {$share > $limit_pct} {
   puts [format "FAIL share: %d of %d instances touched, %.3f%% (at most %.1f%%)" \
     [llength $touched] [dict size $before] $share $limit_pct]
