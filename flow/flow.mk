@@ -124,10 +124,15 @@ define eco_copy
 	cp -p $(FLOW_RESULTS)/* $(ECO_RESULTS)/
 endef
 
-# One pass of the stage: parasitics in a session of their own, then the edits and the routing
+# One pass of the stage, each step in a session of its own: parasitics, the edits and their routing, up
+# to three rounds of antenna repair, parasitics and timing again
 define eco_pass
 	$(ECO_STAGE) ECO_STEP=extract RUN_LOG_NAME_STEM=5_2_route_$(1)_extract
 	$(ECO_STAGE) ECO_EDITS=$(2) ECO_SHARE_PCT=$(ECO_SHARE_PCT) RUN_LOG_NAME_STEM=5_2_route_$(1)
+	for round in 1 2 3; do \
+	  $(ECO_STAGE) ECO_STEP=antennas RUN_LOG_NAME_STEM=5_2_route_$(1)_antennas_$$round || exit 1; \
+	done
+	$(ECO_STAGE) ECO_STEP=report RUN_LOG_NAME_STEM=5_2_route_$(1)_report
 endef
 
 .PHONY: eco eco84 eco-share eco-share-broken eco-proof signoff-eco
@@ -149,6 +154,10 @@ eco84:
 	  name=$$(basename $$round .tcl); \
 	  $(ECO_STAGE) ECO_STEP=extract RUN_LOG_NAME_STEM=5_2_route_$${name}_extract || exit 1; \
 	  $(ECO_STAGE) ECO_EDITS=$(CURDIR)/$$round ECO_SHARE_PCT=$(ECO_SHARE_PCT) RUN_LOG_NAME_STEM=5_2_route_$$name || exit 1; \
+	  for pass in 1 2 3; do \
+	    $(ECO_STAGE) ECO_STEP=antennas RUN_LOG_NAME_STEM=5_2_route_$${name}_antennas_$$pass || exit 1; \
+	  done; \
+	  $(ECO_STAGE) ECO_STEP=report RUN_LOG_NAME_STEM=5_2_route_$${name}_report || exit 1; \
 	  cp -p $(ECO_RESULTS)/5_2_route.odb $(ECO_RESULTS)/5_2_route_$$name.odb; \
 	done
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) finish

@@ -2,9 +2,9 @@
 #
 # Parasitic extraction orders every wire of the database again (ITERM and junction codes), and the router
 # misreads many of the rewritten wires: askew (DRT-1010) or in the wrong place. Run D's try of this stage
-# extracted first and began detailed routing at 1.1 million violations. Extraction therefore runs in a
-# session of its own (ECO_STEP=extract) that writes only the SPEF, and at the end after the database is
-# written.
+# extracted first and began detailed routing at 1.1 million violations. Extraction therefore runs in
+# sessions of their own (ECO_STEP=extract before the edits, report after them), and so does each round of
+# antenna repair (antennas).
 #
 # The edits come from ECO_EDITS (an ECO round under eco/) or, without it, from the repair below. Once they
 # are made, every cell they left alone is locked, so no legalizer can move it. A net loses its wires when
@@ -255,17 +255,91 @@ if {[env_var_exists_and_non_empty ECO_SDC]} {
 }
 set_propagated_clock [all_clocks]
 
-# Parasitics of the routed wires, from the session of ECO_STEP=extract
+set eco_places_start [eco_places]
+set eco_pins_start [eco_pins]
+
+proc eco_lock {changed} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  return $locked
+}
+
+proc eco_write {locked} {
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+}
+
+# Each step runs in a session of its own. The router keeps its own model of the design from one call to
+# the next in a session, and a net that it met there as a held special net it can no longer route
+# (DRT-0218); extraction rewrites every wire.
 set spef_before $::env(RESULTS_DIR)/5_2_route_eco_before.spef
+set spef_after $::env(RESULTS_DIR)/5_2_route_eco_after.spef
+
+# Parasitics of the routed wires before the edits
 if {[env_var_equals ECO_STEP extract]} {
   eco_extract $spef_before
   exit
 }
+
+# Parasitics and timing after the edits and diodes
+if {[env_var_equals ECO_STEP report]} {
+  eco_extract $spef_after
+  read_spef $spef_after
+  eco_report "after"
+  check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+  exit
+}
+
+# Antenna repair: diodes where a ratio still comes within 10% of its limit (the wires are final here),
+# then routing of the nets that got one. The step does nothing on a clean database.
+if {[env_var_equals ECO_STEP antennas]} {
+  if {[check_antennas] == 0} {
+    puts "eco antennas: no violation"
+    exit
+  }
+  set locked [eco_lock {}]
+  repair_antennas -diode_only -allow_congestion -iterations 1 -ratio_margin 10
+  check_placement -verbose
+
+  # The repair leaves the guides of the nets with diodes as they were, and the router refuses a guide
+  # that misses a diode's pin (DRT-0218). The global router already holds those pins, so it takes the
+  # nets as changed only when the diodes leave and come back: two incremental passes give new guides.
+  set diodes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL" && ![dict exists $eco_places_start [$inst getName]]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          lappend diodes [list $iterm $net]
+        }
+      }
+    }
+  }
+  global_route -start_incremental
+  foreach diode $diodes {
+    [lindex $diode 0] disconnect
+  }
+  global_route -end_incremental -allow_congestion
+  global_route -start_incremental
+  foreach diode $diodes {
+    lassign $diode iterm net
+    $iterm connect $net
+  }
+  global_route -end_incremental -allow_congestion
+  eco_route "antennas"
+  eco_write $locked
+  exit
+}
+
 read_spef $spef_before
 eco_report "before"
-
-set eco_places_start [eco_places]
-set eco_pins_start [eco_pins]
 
 # Edits
 # Resizing and buffering only: gate cloning, pin swaps and buffer removal change the netlist beyond what
@@ -290,13 +364,7 @@ if {[env_var_exists_and_non_empty ECO_CLOCK_TCL]} {
 
 # Legalization moves only the new and resized cells
 set changed [eco_changed_cells]
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
+set locked [eco_lock $changed]
 utl::info FLW 963 "eco: [llength $locked] cells locked, [dict size $changed] changed by the edits"
 
 # A round that touches more than its share stops here, before the routing; fill and tap cells do not count
@@ -322,28 +390,7 @@ global_connect
 global_route -end_incremental -allow_congestion
 eco_route "edits"
 
-# Antenna repair, then routing of the nets that got diodes, up to three times
-# The wires are final here, so diodes go only where a ratio comes within 10% of its limit.
-for {set round 1} {$round <= 3} {incr round} {
-  if {[check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_$round.log] == 0} {
-    break
-  }
-  repair_antennas -diode_only -allow_congestion -iterations 1 -ratio_margin 10
-  check_placement -verbose
-  eco_route "antennas_$round"
-}
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+eco_write $locked
 if {[env_var_exists_and_non_empty ECO_SDC]} {
   write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
 }
-
-set spef_after $::env(RESULTS_DIR)/5_2_route_eco_after.spef
-eco_extract $spef_after
-read_spef $spef_after
-eco_report "after"
