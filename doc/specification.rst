@@ -374,3 +374,5 @@ presented in its cycle, because the stream is stalled, leaves as soon as it can 
 .. include:: spec/floorplan.rst
 
 .. include:: spec/clock_tree.rst
+
+.. include:: spec/eco.rst
