@@ -1,0 +1,134 @@
+ECO rounds to 84.375 MHz
+========================
+
+This record holds one entry for each round of the 84.375 MHz revision (``make eco84``), in the order the
+rounds ran, and the checks of the routed repair stage that the rounds rely on. Figures come from the
+stage's own reports (``eco before`` and ``eco after`` in the round's logs, flow SDC with ``scan_en`` free),
+from ``make eco-share`` and from ``signoff run signoff/ersa_fpe_eco.toml``. An empty cell has not been
+measured.
+
+Rounds
+------
+
+.. list-table:: Rounds, each on the database that the round before it left
+   :header-rows: 1
+
+   * - Round
+     - Script, commit
+     - Start database
+     - WNS at ss (ns)
+     - TNS at ss (ns)
+     - Hold, ss / ff (ns)
+     - Cells touched (added, resized, moved)
+     - Share of the base
+     - Router violations
+     - Antenna nets
+   * - before round 1
+     -
+     - base routed database, run
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 1
+     - ``eco/round1.tcl``,
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+
+.. list-table:: Sign-off of the revision
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Verdict
+     - Setup, func / shift at ss (ns)
+     - Hold at ss / ff (ns)
+     - ``eco_touched_pct``
+     - Open items
+   * -
+     -
+     -
+     -
+     -
+     -
+     -
+
+For each round, a few paragraphs follow here: what the round changed and why, the report lines that show
+it (``eco before`` and ``eco after``, the ``FLW-0960`` and ``FLW-0962`` lines, the router's last round),
+the figures before and after, and what failed or was not checked.
+
+Checks of the routed repair stage
+---------------------------------
+
+The stage was developed on the flow's own ``gcd`` example for sky130hd (about 470 cells, routed with
+4 threads in a build folder of its own; it is not part of the repository), since no routed database of
+the full design existed on the machine at the time.
+
+Cause of run D's 1.1 million violations
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The earlier stage extracted parasitics before it repaired. ``extract_parasitics`` orders every wire of the
+database again, and the detailed router then misreads the rewritten wires. On the small block, with one
+net's wires removed and nothing else changed, detailed routing gave::
+
+    without extraction:   [INFO DRT-0199]   Number of violations = 7.
+    after extraction:     [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(39.33, 33.83)
+                          end=(40.71, 34.17), layer met1 on net net_1
+    after extraction, nets with an extended point removed (as the earlier stage did):
+                          [INFO DRT-0199]   Number of violations = 1369.
+                          Short  met1 70  met2 683 ...   Metal Spacing  met2 339 ...
+
+The first error is run C's, and the last count, mostly met2 shorts, has the shape of run D's first round
+(494,529 of its 1,126,709 violations were met2 shorts). The other suspects were each looked at on the same
+block. Cells that the repair left alone stayed in place under the lock, the incremental global route
+destroyed the wires only of the nets it rerouted (the nets of changed cells and diodes), and gate cloning is
+now left out of every repair.
+
+The stage on a one-cell change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One resize and one added buffer, then ``scripts/eco_compare.tcl`` with ``WIRES_EXACT=1`` between the routed
+database and the stage's result::
+
+    [INFO FLW-0960] eco edits: 2 cells new, resized or moved, 4 nets to route, 0 of them without wires
+                    but not reached by an edit
+    [INFO FLW-0962] eco: 497 routed nets held while the router runs
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 0.
+    instances: 467 in the start, 1 added, 0 removed, 1 resized, 0 moved
+    nets: 501 in the final database, 2 with new wiring, 0 of them on no touched cell
+    ECO COMPARE PASS
+
+.. list-table:: The stage before and after the fix, one resize and one buffer on the small block
+   :header-rows: 1
+
+   * - Stage
+     - Router's iteration 0
+     - Clean at
+     - Nets with new wires that no edit reaches
+   * - no extraction, other nets left to the router
+     - 8 violations
+     - iteration 3
+     - 5
+   * - no extraction, other nets held
+     - 1 violation
+     - iteration 1
+     - 0
+
+Two runs of the stage with the same inputs and 4 threads gave the same database (``eco_compare.tcl``
+between them: no cell and no net changed). A forced antenna round (45 diodes, margin raised to 90% to
+make the repair act) rerouted only the 29 nets that got diodes and ended at 0 violations. The
+``eco-share-broken`` copy (every 25th cell moved, one net's wires cut, one supply wire removed) failed on
+share, wires and grid, as it must.
+
+Not yet run: the stage on the full design (``make eco-proof`` and ``make eco84``). Those need a routed base
+database, and its time and the held-net conversion at 140,000 nets are not yet measured.
