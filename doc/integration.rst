@@ -1,0 +1,246 @@
+Ersa-FPE integration notes
+==========================
+
+``ersa_fpe`` is a hard block of 3,439.88 x 1,732.64 um in sky130hd, delivered in two revisions from one
+netlist function: the base at 81 MHz (``clk`` 12.345 ns) and the timing ECO at 84.375 MHz (11.851 ns).
+It sits between the contour tracer, which abuts its west edge, and the DMA bridge east of it. This note
+gives what the chip needs to place and connect it. Function, registers and the pose record are in the
+interface document (Ersa-FPE interface), and the derivations behind the figures below in the
+specification (Ersa-FPE specification). Figures marked run D come from the third full pass of the base
+(RTL of 5639f20), which is not signed off. No layout of the 84.375 MHz revision exists yet.
+
+Views
+-----
+
+``make views`` writes the hand-off views of one revision under ``build/views/base``, and with
+``VIEW_VARIANT=eco84`` those of the ECO revision under ``build/views/eco84``. None of them is committed.
+
+.. list-table:: Hand-off views
+   :header-rows: 1
+
+   * - View
+     - File
+     - Note
+   * - layout
+     - ``ersa_fpe.gds``
+     - with the SRAMs' own GDS merged in
+   * - abstract
+     - ``ersa_fpe.lef``
+     - every layer the block uses, met1 to met5, blocked over the whole block; signal pins on met2 and
+       met3, supply pins on met5
+   * - timing models
+     - ``ersa_fpe_ss_100C_1v60.lib``, ``ersa_fpe_tt_025C_1v80.lib``, ``ersa_fpe_ff_n40C_1v95.lib``
+     - each written in a session with only its own corner loaded; estimates on every arc that passes an
+       SRAM (below)
+   * - parasitics
+     - ``ersa_fpe_ss_100C_1v60.spef``, ``..._tt_025C_1v80.spef``, ``..._ff_n40C_1v95.spef``
+     - extracted with the kit's max, nominal and min rules
+   * - gate netlist
+     - ``ersa_fpe.v``
+     - without fill, decap and tap cells
+   * - constraints
+     - ``ersa_fpe_func.sdc``, ``ersa_fpe_shift.sdc``
+     - as sign-off reads them, against the built clock tree
+
+Pins
+----
+
+Every signal pin is placed in one of three windows, chosen so that the data crosses the block once from
+west to east. The flow orders the pins within each window.
+
+.. list-table:: Pins
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Window
+     - Layer
+   * - ``s_cnt_*``, ``s_tile_*`` (70 pins)
+     - west
+     - the spine's mouth, from 20 um above ``u_cbuf1`` to 20 um below ``u_cbuf0``
+     - met3
+   * - ``m_pose_*`` (67 pins)
+     - east
+     - the spine's mouth, from 20 um above ``u_dict4`` to 20 um below ``u_dict2``
+     - met3
+   * - ``clk``
+     - south
+     - the centre of the 900 um pin window between ``u_tbuf1`` and ``u_dict3``, within 1 um
+     - met2
+   * - ``rst_n``
+     - south
+     - 4 to 10 um east of ``clk``
+     - met2
+   * - APB (``pclk``, ``presetn``, ``paddr``, ``psel``, ``penable``, ``pwrite``, ``pwdata``, ``prdata``,
+       ``pready``, ``pslverr``), ``scan_en``, ``scan_mode``, ``scan_in[8:0]``, ``scan_out[8:0]``
+     - south
+     - the pin window, 20 um clear of ``u_tbuf1`` and ``u_dict3``
+     - met2
+
+The north edge has no pins. The SRAMs' unused second ports face the north and south core edges, 10.88 um
+from the die edge, and are tied inside the block.
+
+Clocks and resets
+-----------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Base
+     - ECO revision
+     - Scan shift
+     - Insertion delay at ss, run D
+   * - ``clk``
+     - 12.345 ns
+     - 11.851 ns
+     - 40 ns
+     - 4.35 to 5.00 ns, mean 4.69 ns over 11,388 sinks
+   * - ``pclk``
+     - 20 ns, asynchronous to ``clk``
+     - 20 ns
+     - 40 ns
+     - not reported
+
+The port budgets below count from the mean arrival of each clock at the block's registers, so the chip
+must launch and capture at the ports with the block's insertion delay taken into account, from its
+timing models. Both resets are active low, asserted asynchronously and released inside the block through
+two-flop synchronizers. ``rst_n`` must stay low for at least 2 ``clk`` periods and ``presetn`` for at least
+3 ``pclk`` periods, with the clock running. In scan shift, ``scan_en`` and ``scan_mode`` are high, the tester
+drives ``clk`` and ``pclk`` at 25 MHz, and nine chains run from ``scan_in[k]`` to ``scan_out[k]``, chains 0
+to 7 on ``clk`` and chain 8 on ``pclk``. In functional operation both are held low.
+
+Port budgets and loads
+----------------------
+
+Each budget is the share of the period that the chip may spend outside the block, as a maximum input or
+output delay. Minimum delays are 0, so every port keeps its hold check.
+
+.. list-table:: Port budgets (maximum delay outside the block)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Inputs, base / ECO
+     - Outputs, base / ECO
+     - Driver assumed
+     - Load assumed
+   * - ``s_cnt_*``, ``s_tile_*``
+     - ``clk``
+     - 40%, 4.938 / 4.740 ns
+     - 40%, 4.938 / 4.740 ns
+     - buf_2
+     - 10 fF
+   * - ``m_pose_*``
+     - ``clk``
+     - 50%, 6.173 / 5.926 ns
+     - 50%, 6.173 / 5.926 ns
+     - buf_2
+     - 25 fF
+   * - APB
+     - ``pclk``
+     - 45%, 9.0 ns
+     - 45%, 9.0 ns
+     - buf_2
+     - 20 fF
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en``, ``scan_mode``
+     - ``clk``
+     - 40%
+     - 50%
+     - buf_2
+     - 20 fF
+   * - ``scan_in[8]``, ``scan_out[8]``
+     - ``pclk``
+     - 40%
+     - 50%
+     - buf_2
+     - 20 fF
+   * - ``clk``, ``pclk``
+     -
+     -
+     -
+     - clkbuf_8
+     -
+   * - ``rst_n``, ``presetn``
+     -
+     - asynchronous, within one period of their own clock
+     -
+     - buf_4
+     -
+
+One path runs from an input to an output: ``s_cnt_tlast`` gates ``s_cnt_tready`` through one gate at the
+west mouth, with 20% of the period inside the block. The tracer must therefore not spend more than its
+40% on either side of that loop. ``m_pose_tready`` drives the block's output register directly.
+Every other input is registered at once and every other output comes from a flip-flop. Ports switch with
+a slew of at most 0.5 ns.
+
+Supply
+------
+
+The supply nets are ``VPWR`` (1.8 V) and ``VGND``. The block's supply pins are its met5 straps, 3.2 um wide,
+running east-west over the whole block, the SRAMs included, from the west die edge to the east die edge.
+Each net has 31 straps at a pitch of 54.4 um, the two nets alternating every 27.2 um.
+
+.. list-table:: met5 straps
+   :header-rows: 1
+
+   * - Net
+     - First strap, centre y (um)
+     - Last strap, centre y (um)
+     - Pitch (um)
+   * - ``VPWR``
+     - 1,697.28
+     - 65.28
+     - 54.4
+   * - ``VGND``
+     - 1,670.08
+     - 38.08
+     - 54.4
+
+The chip grid must feed every strap at both of its ends, at x = 1.6 um and x = 3,438.28 um, where it
+continues them. These 124 points are the feed points of the block's IR-drop check
+(``signoff/power_sources.toml``). The block takes the whole 3% per rail of static drop from those points
+inward, and measured 0.52% (9.3 mV) at 156.3 mW on the workload (run D). The chip grid's drop up to the
+strap ends adds to that and is the chip's to budget.
+
+Routing over the block
+----------------------
+
+Signals use met1 to met4 and met5 carries only the grid, so no layer is free over the block. The only room
+left is east-west on met5, in the 24.0 um between neighbouring straps. The abstract of ``make views``
+blocks met5 as a whole, so a chip that wants those gaps needs an abstract of the straps' own shapes.
+
+Estimates
+---------
+
+The SRAMs have a typical view only. Every figure that rests on them is therefore an estimate: any timing
+through an SRAM at ss and ff (sign-off derates their delays by 10% instead), the ss and ff timing models
+on every arc that passes an SRAM, the block's power (each SRAM taken at 4 mW when active) and the IR drop
+built on that power.
+
+Known misses
+------------
+
+The base is not signed off. At run D, with the RTL of 5639f20:
+
+.. list-table:: Open items, run D
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - setup in ``func`` at ss, 12.345 ns
+     - -2.156 ns, 981 of 23,612 endpoints, on the lanes' operand exchange
+   * - slew and capacitance
+     - 3,084 pins over 0.5 ns at ss, two SRAM outputs over their capacitance limit
+   * - antennas
+     - 113 nets
+   * - detailed routing
+     - 33 violations left, giving 6 DRC errors (m1.2) and 2 LVS shorts
+   * - clock slew at tt
+     - 248.9 ps against 150 ps, 794 pins
+   * - clock skew
+     - 0.652 ns at ss against the block's own 0.30 ns, three SRAMs 0.24 to 0.36 ns off their registers
+   * - final netlist against the RTL
+     - 57 registers of the moment bank named apart from the RTL
+   * - 84.375 MHz revision
+     - not yet run; the placed design missed 11.851 ns by 0.545 ns at run D
