@@ -116,6 +116,10 @@ ECO_REPORTS = $(FLOW_WORK)/reports/sky130hd/ersa_fpe/$(ECO_VARIANT)
 ECO_STAGE = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) ECO_SDC=$(ECO_SDC) ECO_CLOCK_TCL=$(ECO_CLOCK_TCL) \
   run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl
 
+# Fill cells, the final database and the GDS of the variant by the flow's own steps, without their
+# dependencies: the copied results are older than the RTL, and the flow's targets would synthesize again
+ECO_FINISH = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-5_3_fillcell do-5_route do-finish do-gds
+
 # A fresh variant folder holding a copy of the routed database
 define eco_copy
 	test -f $(FLOW_RESULTS)/5_2_route.odb
@@ -139,7 +143,7 @@ endef
 eco:
 	$(eco_copy)
 	$(call eco_pass,eco,$(if $(ECO_EDITS),$(abspath $(ECO_EDITS))))
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) finish
+	$(ECO_FINISH)
 
 # The 84.375 MHz revision: every round under eco/, in order, each on the database that the round before
 # it left, from a copy of the base's routed database; then fill, final database and GDS
@@ -160,7 +164,7 @@ eco84:
 	  $(ECO_STAGE) ECO_STEP=report RUN_LOG_NAME_STEM=5_2_route_$${name}_report || exit 1; \
 	  cp -p $(ECO_RESULTS)/5_2_route.odb $(ECO_RESULTS)/5_2_route_$$name.odb; \
 	done
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) finish
+	$(ECO_FINISH)
 	$(MAKE) --no-print-directory eco-share ECO_FINAL=$(ECO_RESULTS)/5_2_route.odb
 
 # Sign-off of the 84.375 MHz revision
