@@ -67,7 +67,10 @@ stage's steps, each in an OpenROAD session of its own.
    routing of the nets that got them.
 5. Extraction and a timing report at the slow corner.
 
-Fill cells, the final database and the GDS follow once for the whole revision, then ``make eco-share``.
+Each round's routed database is kept as ``5_2_route_ROUND.odb`` in the variant folder, so a round can be
+judged alone with ``signoff run signoff/ersa_fpe_eco.toml -D stage=5_2_route_round1`` (the GDS checks then
+read the last round's GDS). Fill cells, the final database and the GDS follow once for the whole revision,
+then ``make eco-share``.
 The revision is signed off by ``signoff run signoff/ersa_fpe_eco.toml`` (``make signoff-eco``), with the
 same limits as the base, ``clk`` at 11.851 ns in ``func`` and the base's 0.371 ns setup uncertainty, which
 is above 3% of the new period. Each round is recorded in the runs record of ECO rounds with its WNS, TNS,
