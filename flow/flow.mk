@@ -214,7 +214,7 @@ eco-proof: ECO_VARIANT = ecoproof
 eco-proof:
 	$(eco_copy)
 	$(call eco_edits,proof,$(CURDIR)/tests/cases/eco_one_cell.tcl)
-	START=$(FLOW_RESULTS)/5_2_route.odb FINAL=$(ECO_RESULTS)/5_2_route.odb WIRES_EXACT=1 \
+	set -o pipefail; START=$(FLOW_RESULTS)/5_2_route.odb FINAL=$(ECO_RESULTS)/5_2_route.odb WIRES_EXACT=1 \
 	  TOUCHED=$(ECO_RESULTS)/eco_touched.txt openroad -no_splash -no_init -exit scripts/eco_compare.tcl \
 	  | tee $(ECO_REPORTS)/eco_proof.txt
 
