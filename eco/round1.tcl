@@ -2,8 +2,8 @@
 
 repair_design_helper
 
-# Margins of 50 ps rather than the base flow's 0.5 ns: the routed parasitics come from extraction, which
-# left the stage within 50 ps of sign-off, and every repair past the target spends the 3% share
+# Margins of 50 ps rather than the base flow's 0.5 ns: the parasitics are extracted from the routed wires
+# here, as sign-off's are, and every repair past the target spends the 3% share
 set round_args [list -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -repair_tns 100 -verbose]
 repair_timing -setup -setup_margin 0.05 {*}$round_args
 repair_timing -hold -hold_margin 0.05 {*}$round_args
