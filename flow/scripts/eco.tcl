@@ -20,7 +20,7 @@ proc eco_report {tag} {
   report_worst_slack -max -digits 3
   report_tns -digits 3
   report_worst_slack -min -digits 3
-  report_check_types -max_slew -max_capacitance -violators
+  puts "slew violations [sta::max_slew_violation_count], capacitance violations [sta::max_capacitance_violation_count]"
 }
 
 proc eco_extract {spef} {
