@@ -258,6 +258,30 @@ set_propagated_clock [all_clocks]
 set eco_places_start [eco_places]
 set eco_pins_start [eco_pins]
 
+# Fresh guides for the nets at the given pins. The global router loads its routes from the guides in a
+# new session and takes a net as changed only when its pins differ from those, so the pins leave their
+# nets in one incremental pass and come back in a second.
+proc eco_guides {iterms} {
+  set pairs {}
+  foreach iterm $iterms {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend pairs [list $iterm $net]
+    }
+  }
+  global_route -start_incremental
+  foreach pair $pairs {
+    [lindex $pair 0] disconnect
+  }
+  global_route -end_incremental -allow_congestion
+  global_route -start_incremental
+  foreach pair $pairs {
+    lassign $pair iterm net
+    $iterm connect $net
+  }
+  global_route -end_incremental -allow_congestion
+}
+
 proc eco_lock {changed} {
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -309,30 +333,15 @@ if {[env_var_equals ECO_STEP antennas]} {
   check_placement -verbose
 
   # The repair leaves the guides of the nets with diodes as they were, and the router refuses a guide
-  # that misses a diode's pin (DRT-0218). The global router already holds those pins, so it takes the
-  # nets as changed only when the diodes leave and come back: two incremental passes give new guides.
-  set diodes {}
+  # that misses a diode's pin (DRT-0218)
+  source_step_tcl PRE GLOBAL_ROUTE
+  set diode_pins {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL" && ![dict exists $eco_places_start [$inst getName]]} {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-          lappend diodes [list $iterm $net]
-        }
-      }
+      lappend diode_pins {*}[$inst getITerms]
     }
   }
-  global_route -start_incremental
-  foreach diode $diodes {
-    [lindex $diode 0] disconnect
-  }
-  global_route -end_incremental -allow_congestion
-  global_route -start_incremental
-  foreach diode $diodes {
-    lassign $diode iterm net
-    $iterm connect $net
-  }
-  global_route -end_incremental -allow_congestion
+  eco_guides $diode_pins
   eco_route "antennas"
   eco_write $locked
   exit
@@ -347,6 +356,9 @@ eco_report "before"
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
+# The global router follows the edits from here, with the flow's layers and capacity. On a routed
+# database the repair needs it: without it, it crashed in the router's callback on the first resized cell.
+source_step_tcl PRE GLOBAL_ROUTE
 global_route -start_incremental
 if {[env_var_exists_and_non_empty ECO_EDITS]} {
   source $::env(ECO_EDITS)
@@ -387,6 +399,7 @@ if {[env_var_exists_and_non_empty PRE_DETAIL_PLACE_TCL]} {
 detailed_placement
 check_placement -verbose
 global_connect
+
 global_route -end_incremental -allow_congestion
 eco_route "edits"
 
