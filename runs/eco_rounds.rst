@@ -69,9 +69,11 @@ the figures before and after, and what failed or was not checked.
 Checks of the routed repair stage
 ---------------------------------
 
-The stage was developed on the flow's own ``gcd`` example for sky130hd (about 470 cells, routed with
-4 threads in a build folder of its own; it is not part of the repository), since no routed database of
-the full design existed on the machine at the time.
+No routed database of the full design existed on the machine while the stage was rewritten (the run of
+the current main stopped in global routing with GRT-0183 on a clock net). The stage was developed on two
+small routed blocks in a build folder of its own, with 4 threads, and neither is part of the repository:
+the flow's own ``gcd`` example for sky130hd (about 470 cells) and this project's ``recip_unit`` routed alone
+with the flow's defaults (6,789 cells at synthesis, 12.345 ns).
 
 Cause of run D's 1.1 million violations
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -87,7 +89,9 @@ net's wires removed and nothing else changed, detailed routing gave::
                           [INFO DRT-0199]   Number of violations = 1369.
                           Short  met1 70  met2 683 ...   Metal Spacing  met2 339 ...
 
-The first error is run C's, and the last count, mostly met2 shorts, has the shape of run D's first round
+The same on ``recip_unit``: 5 violations without extraction, DRT-1010 on ``net26`` and others after it, and
+18,344 violations (7,737 of them met2 shorts) once the 531 nets with an extended point were removed. The
+first error is run C's, and the last count, mostly met2 shorts, has the shape of run D's first round
 (494,529 of its 1,126,709 violations were met2 shorts). The other suspects were each looked at on the same
 block. Cells that the repair left alone stayed in place under the lock, the incremental global route
 destroyed the wires only of the nets it rerouted (the nets of changed cells and diodes), and gate cloning is
@@ -124,11 +128,28 @@ database and the stage's result::
      - iteration 1
      - 0
 
+On ``recip_unit`` the same change gave 11, 8 and 0 violations in the router's first three iterations,
+4 nets with new wiring and none on an untouched cell, with 7,893 nets held; the edit step took 13 s.
+
 Two runs of the stage with the same inputs and 4 threads gave the same database (``eco_compare.tcl``
 between them: no cell and no net changed). A forced antenna round (45 diodes, margin raised to 90% to
 make the repair act) rerouted only the 29 nets that got diodes and ended at 0 violations. The
 ``eco-share-broken`` copy (every 25th cell moved, one net's wires cut, one supply wire removed) failed on
 share, wires and grid, as it must.
+
+A repair round (``eco/round1.tcl``) on ``recip_unit`` against a 7.0 ns clock (WNS -1.445 ns) stopped in
+the repair's buffering::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin '_12086_/COUT' and net '_00420_'
+    at grid (65550, 196650): found route to 1 pins, expected 2
+
+Without the incremental global route the repair crashed instead, in the router's callback on its first
+resized cell. With buffering left out (``-skip_buffering``) the round resized 97 cells (setup -1.445 to
+-0.795 ns at the repair's own estimate), and the stage found 8 nets that the incremental global route had
+stripped of their wires although no edit reached them, and routed them with the 274 nets of the edits.
+The router started that pass at 145 violations against 7,619 held nets; its end was not recorded here.
+Run D's repair, with the same incremental global route, buffered without this error, so the round keeps
+buffering, and ``-skip_buffering`` is the way out if the full design meets RSZ-0074.
 
 Not yet run: the stage on the full design (``make eco-proof`` and ``make eco84``). Those need a routed base
 database, and its time and the held-net conversion at 140,000 nets are not yet measured.
