@@ -147,7 +147,9 @@ Without the incremental global route the repair crashed instead, in the router's
 resized cell. With buffering left out (``-skip_buffering``) the round resized 97 cells (setup -1.445 to
 -0.795 ns at the repair's own estimate), and the stage found 8 nets that the incremental global route had
 stripped of their wires although no edit reached them, and routed them with the 274 nets of the edits.
-The router started that pass at 145 violations against 7,619 held nets; its end was not recorded here.
+The router started that pass at 145 violations against 7,619 held nets and came down to 4 by its tenth
+iteration, where it stayed until the run was stopped: a violation against a held net is one the router
+cannot mend. The stage does not yet release such a neighbour and route again.
 Run D's repair, with the same incremental global route, buffered without this error, so the round keeps
 buffering, and ``-skip_buffering`` is the way out if the full design meets RSZ-0074.
 
