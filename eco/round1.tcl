@@ -1,0 +1,9 @@
+# Round 1 at 11.851 ns: slew and capacitance, setup at ss, hold at ss and ff, by resizing and buffering
+
+repair_design_helper
+
+# Margins of 50 ps rather than the base flow's 0.5 ns: the parasitics are extracted from the routed wires
+# here, as sign-off's are, and every repair past the target spends the 3% share
+set round_args [list -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -repair_tns 100 -verbose]
+repair_timing -setup -setup_margin 0.05 {*}$round_args
+repair_timing -hold -hold_margin 0.05 {*}$round_args
