@@ -118,7 +118,7 @@ routed-picture:
 # round's edits (default: the stage's own repair), ECO_CLOCK_TCL the clock-tree repair after routing.
 ECO_VARIANT ?= eco
 ECO_EDITS ?=
-ECO_CLOCK_TCL ?=
+ECO_CLOCK_TCL ?= $(CURDIR)/flow/scripts/eco_clock.tcl
 ECO_SDC = $(CURDIR)/constraints/ersa_fpe_flow.sdc
 ECO_RESULTS = $(FLOW_WORK)/results/sky130hd/ersa_fpe/$(ECO_VARIANT)
 ECO_REPORTS = $(FLOW_WORK)/reports/sky130hd/ersa_fpe/$(ECO_VARIANT)

@@ -367,8 +367,14 @@ if {[env_var_exists_and_non_empty ECO_EDITS]} {
   set repair_args [list -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -verbose]
   append_env_var repair_args SETUP_SLACK_MARGIN -setup_margin 1
   append_env_var repair_args HOLD_SLACK_MARGIN -hold_margin 1
+  # Setup and hold in the functional mode, as sign-off times them, and hold again in the shift mode
+  set test_ports [get_ports {scan_en scan_mode}]
+  set_case_analysis 0 $test_ports
   repair_timing -setup {*}$repair_args
   repair_timing -hold {*}$repair_args
+  set_case_analysis 1 $test_ports
+  repair_timing -hold {*}$repair_args
+  unset_case_analysis $test_ports
 }
 if {[env_var_exists_and_non_empty ECO_CLOCK_TCL]} {
   source $::env(ECO_CLOCK_TCL)
