@@ -7,7 +7,7 @@
 # make synth|floorplan|place|cts|route|final   flow stages (flow/flow.mk)
 # make check-floorplan   floorplan and scan targets on the placed design
 # make signoff-quick     signoff groups that need only the sources
-# make signoff       the whole sign-off run on the final database
+# make signoff       both revisions to GDS, both sign-off runs and the own checks
 
 SHELL := /bin/bash
 PYTHON ?= python3
@@ -42,8 +42,31 @@ lint:
 signoff-quick:
 	signoff run signoff/ersa_fpe.toml --only lock,design,bench --out $(BUILD)/signoff-quick
 
-signoff:
-	signoff run signoff/ersa_fpe.toml
+# Both revisions from this checkout to GDS, both sign-off configurations and the project's own checks on
+# each final database. A failing step is reported and the others still run; the exit status is 1 if any failed.
+signoff: final
+	status=0; \
+	signoff run signoff/ersa_fpe.toml -j $(NUM_CORES) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	if $(MAKE) --no-print-directory eco84; then \
+	  signoff run signoff/ersa_fpe_eco.toml -j $(NUM_CORES) || status=1; \
+	  $(MAKE) --no-print-directory own-checks FLOW_VARIANT=eco84 || status=1; \
+	else \
+	  status=1; \
+	fi; \
+	exit $$status
+
+# The project's own checks on the final database of FLOW_VARIANT, each run whatever the others gave
+.PHONY: own-checks
+own-checks:
+	status=0; \
+	$(MAKE) --no-print-directory bench || status=1; \
+	$(MAKE) --no-print-directory latency-check || status=1; \
+	$(MAKE) --no-print-directory reset-check || status=1; \
+	$(MAKE) --no-print-directory utilization || status=1; \
+	$(MAKE) --no-print-directory clock-report CLOCK_ODB=$(FLOW_RESULTS)/6_final.odb SPEF=$(FLOW_RESULTS)/6_final.spef || status=1; \
+	$(MAKE) --no-print-directory scan-flush ODB=$(FLOW_RESULTS)/6_final.odb || status=1; \
+	exit $$status
 
 -include flow/flow.mk
 
