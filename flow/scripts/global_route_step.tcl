@@ -21,7 +21,11 @@ proc route_changed {tag} {
   # Legalize what repair added or resized and route the nets that changed
   global_route -start_incremental
   source $::env(PROJECT_DIR)/flow/scripts/cell_padding.tcl
-  detailed_placement
+  # A failed legalization leaves its database behind for the cells that it names
+  if {[catch {detailed_placement} message]} {
+    write_db $::env(RESULTS_DIR)/5_1_grt_unplaced_$tag.odb
+    error $message
+  }
   global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_$tag.rpt
 }
