@@ -107,3 +107,92 @@ with ``scan_en`` and ``scan_mode`` held at 0 for setup were tried on run E0's pl
 
 The skew at ss stayed over the limit by 0.023 ns: the registers alone span 0.293 ns, and ``u_cbuf0``'s
 ``clk0`` arrives 0.10 ns early.
+
+Run F: the whole flow on the changed RTL and settings
+------------------------------------------------------
+
+Run F is the RTL and flow of 2edddef, from a worktree with ``build`` linked to a folder of its own::
+
+    make synth NUM_CORES=9
+    make cts NUM_CORES=9                        (floorplan, placement and the tree)
+    make final NUM_CORES=12                     (global and detailed routing, fill, final database, GDS)
+
+Later commits change reports, checks and the ECO stage but no step that made run F's database, except that
+e82ddd6 connects the port buffers' supplies at the end of the cluster step, which the flow does later in
+any case. Synthesis gave 121,439 cells (763,976 um2; lanes 55,392, moment accumulator 20,313).
+
+Placement took 45 minutes, 25 of them in ``repair_design``: with the extracted wire RC the placer's repair
+buffers more (area +7.6% in that step against run E0's +4.9%). The placed report, now with the same RC::
+
+    period 12.345 ns    worst slack max -0.434   tns max -3.3
+      u_moment -> u_moment          -0.434    16
+      u_sequencer -> u_sequencer    -0.106     1
+    period 11.851 ns    worst slack max -0.928   tns max -17.6
+      u_moment -> u_moment          -0.928    35
+      u_sequencer -> u_sequencer    -0.600     6
+
+No lane path fails any more. The worst path runs from ``u_moment/square_side[3]`` through 2.4 ns of wire
+buffers and a fan-out tree into the side-sum adders (``sum_xx``), and the sequencer's from ``loop_count``
+through the next-address logic into the ROM. The tree step took 11 minutes and its repair, now only on the
+functional paths, 57 s for setup. After it, with propagated clocks and placement parasitics
+(``make endpoint-trace``)::
+
+    period 12.345 ns    worst slack max +0.460   tns max 0.0
+    period 11.851 ns    worst slack max -0.034   tns max -0.1    (u_moment 3, u_sequencer 3)
+
+``make clock-report`` on the tree (estimated wires at the extracted RC)::
+
+    FAIL clk skew: 0.582 ns, limit 0.30          (ff: 0.215 ns, limit 0.15)
+    PASS clk insertion: min 4.131, mean 4.321, max 4.713 ns over 12631 sinks
+    FAIL SRAM u_dict0, u_dict1, u_dict2, u_dict3, u_dict4, u_tbuf0: 0.11 to 0.19 ns from their registers
+
+Global routing ended its 30 rounds with 513 overflowed edges (met3 272, met4 134, met2 80, met1 27)::
+
+    Layer    Resource   Demand    Usage (%)   Max H / Max V / Total Overflow
+    met1     589299     300034    50.91%      1 /  0 /  27
+    met2     700818     309419    44.15%      1 /  1 /  80
+    met3     698291     308705    44.21%      2 /  1 / 272
+    met4     446643     123152    27.57%      1 /  2 / 134
+
+Nearly all of it lies in and around the crossing between the four lane boxes (x 1,400 to 2,000 um, y 600
+to 1,000 um in the tenth round's report), where the exchange, the sequencer's ``in_data`` and the
+reciprocal results meet the lanes, and a smaller part over the microcode ROM (around (600, 400) um). The
+cluster's gaps are 133 um across and 101 um high, sized for the exchange's cells rather than for the wires
+that cross there. The flow SDC's slack after global routing (``scan_en`` free) was -8.585 ns.
+
+The repair at global routing then ran ``repair_design`` for 2,207 s, and the legalization after it
+stopped::
+
+    [INFO DPL-0034] Detailed placement failed on the following 6 instances:
+    [INFO DPL-0035]  u_sequencer/u_rom/wire18509
+    ...
+    [ERROR DPL-0036] Detailed placement failed.
+    Error: global_route_step.tcl, 52 DPL-0036
+
+Six wire buffers that the repair put on the microcode ROM's nets found no legal site within the
+legalizer's window (500 sites by 100 rows). The step kept no database, so where they stood is not known;
+the step now writes one when legalization fails (ce3c69e), and the same step was started again on the same
+tree database to keep it. Run F therefore has no routed database, and no detailed routing, sign-off run or
+ECO ran on it. Even without that failure, detailed routing would have started from 513 overflowed edges.
+
+Endpoints followed through the stages
+-------------------------------------
+
+``make endpoint-trace`` takes run F's worst placed endpoints and reports the same ones on each later
+database, at ss with the functional SDC and the flow's extracted wire RC (placement parasitics; propagated
+clocks after the tree). Slack in ns; five of the twenty::
+
+    endpoint                          placed 12.345   tree 12.345   placed 11.851   tree 11.851
+    u_moment/sum_xx[0][30]/D              -0.434         +0.522         -0.928          +0.028
+    u_moment/sum_xx[3][30]/D              -0.389         +0.611         -0.883          +0.117
+    u_moment/sum_xx[1][29]/D              -0.356         +0.531         -0.850          +0.037
+    u_sequencer/in_index[1]/D             -0.106         +0.497         -0.600          +0.003
+    u_moment/job_x[13]/D                  -0.037         +0.598         -0.531          +0.104
+
+The repair after the tree, with its 0.5 ns margin, gained about 1 ns on each of them. The columns for
+global routing and the sign-off SPEF, which would show where run D's 2.1 ns went, are missing, since
+run F stopped in global routing. The flow's own report after global routing, on the flow SDC with
+``scan_en`` free, read -8.585 ns before repair; on what paths is not known, since the database was lost.
+What run F changed against run D's loss is the wire RC: the flow now estimates met1 and met2 at
+1.67 ohm/um (the platform's figure was 0.89) and met3 and met4 at 0.233 (0.157), from the rules that
+sign-off extracts with, so placement and the tree repair against wires as slow as sign-off will see them.

@@ -11,95 +11,120 @@ on the routed database is to take it to 84.375 MHz.
 
 ![Routed layout](runs/img/routed.png)
 
-The picture is the routed design of run D (RTL of 5639f20, flow of b477a19): the nine SRAMs along the north
-and south edges, the standard cells between them coloured by unit (lanes red, moment accumulator green,
-reciprocal unit orange, sequencer and exchange purple), and the router's 33 remaining violations as black
-crosses in lanes 1 and 2 (`make routed-picture`). The placed picture is `runs/img/placed.png`.
+The picture is the routed design of run D (RTL of 5639f20, flow of b477a19), the last one routed: the nine
+SRAMs along the north and south edges, the standard cells between them coloured by unit, and the router's
+33 remaining violations as black crosses (`make routed-picture`). `runs/img/placed.png` is the placement
+with the lane cluster (lanes 2x2 around the exchange in the middle of the spine, each lane in a colour of
+its own; `runs/placed_lane_cluster.rst`). The next routed picture also draws the ten worst setup paths.
 
 ## Status
 
-The RTL, the reference model, the testbench, the constraints and the flow from synthesis to GDS exist at
-full size. Nothing is signed off. The third full pass (run D: RTL of 5639f20, flow settings of b477a19)
-placed within 0.07 ns of the 81 MHz period, routed to 33 router violations in 8 rounds, and went through
-the whole `signoff run signoff/ersa_fpe.toml --record` in both modes `func` and `shift` (figures in
-`runs/signoff.csv`, record in `runs/route_third.rst`). The block is one flat level, so no hierarchy is
-timed apart. The verdict is `SIGNOFF OPEN`: 20 groups pass, and size, rtl, routing, antenna, drc, lvs,
-slack, clocks and electrical are open, each with its row in `signoff/pending`.
+**Nothing is signed off.** The last whole sign-off run is run D's (RTL of 5639f20, flow of b477a19):
+`SIGNOFF OPEN`, with setup -2.156 ns after routing and rtl, routing, antenna, drc, lvs, clocks and electrical
+open (`runs/route_third.rst`, `runs/signoff.csv`). This session's pass, run F (RTL and flow of 2edddef,
+`runs/route_fourth.rst`), takes the causes of run D's misses at their source: the lanes are placed 2x2
+around the exchange, the lanes' read selects, write-back window and the moment accumulator's Booth digits
+are registered a cycle ahead, the flow estimates wires with the RC of the extraction rules that sign-off
+uses, setup is repaired in the functional mode only, and the clock tree is rebuilt. Run F met setup at
+12.345 ns after the clock tree (+0.460 ns, placement parasitics; -0.034 ns at 11.851 ns) with no lane path
+failing, but global routing left 513 overflowed edges at the lane crossing and the legalization after its
+repair failed on six ROM wire buffers (DPL-0036). So run F has no routed database, and neither the
+sign-off run, the routed repair stage nor the 84.375 MHz ECO has run on the full design this session.
 
-**RTL freeze** is declared at 5639f20 (the RTL of run D): 122,429 cells at synthesis (756,628 um2), die
-3,439.88 x 1,732.64 um, core (10.12, 10.88) to (3,429.76, 1,721.76) um, 46.55% starting utilization (cells
-and the nine macros over the core; 52.90% routed). From here an RTL change needs a reason from a report, a
-review or a failing test, written in its commit. One has been made since: cbcc5e9 packs the moment bank's
-`bank_xy`, `bank_count` and `bank_exp`, for run D's rtl check (below); it is not yet laid out, so every
-layout figure here is run D's, on the RTL of 5639f20. CI (`.ci/run`) passed on clean clones of d253b43
-(597 s) and 61e2964 (562 s). The exchange path, which misses setup by 2.16 ns, is the other known RTL question (below).
+The routed repair stage (`make eco`) is rebuilt. Run D's 1.1 million router violations came from
+extracting parasitics before routing, which rewrites every wire in the database; the stage now extracts
+in a session of its own, holds every other net byte-identical and routes only the nets that an edit
+touched. It passed the one-cell proof (one resize, one buffer) on two small routed blocks (`make
+eco-proof`, `runs/eco_rounds.rst`), not yet on this design.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Candidate interval x lanes | at most 6,400 cycles | 1,600 x 4 = 6,400 | bench `test=workload,seed=1`; `signoff` bench, run D |
-| Latency, every record | constant, at most 2,200 | 2,176 for every record (spread 0) | bench, all 12 runs; `make latency-check`, CI |
-| Bench, goals | all runs pass | 12 of 12 pass; goals pass | `signoff`, run D |
-| Coverage | 90% of lines and branches | 94.3% of lines, 92.5% of branches | `signoff`, run D |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20; 27 of 30, 17 of 20 on cbcc5e9 | `signoff`, run D; `signoff --only`, cbcc5e9 |
-| Gate-level bench, synthesis and final netlists | every run, random and all-ones starts | 24 of 24 items pass | `signoff`, run D |
-| Structure, equivalence, crossings | clean, final netlist equal to synthesis, every crossing listed | pass | `signoff`, run D |
-| Final netlist against the RTL | every register | fails on a naming mismatch of the moment bank's `bank_xy` (57 registers, see `signoff/pending`) | `signoff`, run D |
-| No unknown control output after reset | four-state simulation | passes, fails on the broken copy | `make reset-check`, CI |
-| Constraints, taps (early) | clean | lock, sdc, constrained, exceptions and placement pass | `signoff --early` on the first global placement, CI |
-| Floorplan and scan targets | plan's rows, channels, pins, nine chains | all pass | `make check-floorplan`, CI |
-| Scan flush | every chain shifts | 9 of 9 chains, 11,669 scan flops | `make scan-flush` on run D's final database, and CI |
-| Cells | about 38,000 | 122,429 at synthesis (756,628 um2); 115,440 by sign-off's count | run D; `signoff` size open against the lock's 76,000 |
-| Starting utilization, aspect | 46%, 2:1 | 46.55%, 2.00:1 | `make utilization`, run D |
-| Placed setup at ss, 12.345 ns | WNS about -0.6 ns or better | -0.070 ns (TNS -0.3) | run D (`runs/reports/placed_runD.txt`) |
-| Placed setup at ss, 11.851 ns | met after the ECO | -0.545 ns (TNS -26.4) | run D |
-| Clock skew, routed, ss / ff | 0.30 / 0.15 ns | 0.652 / 0.264 ns over registers and SRAM clocks | `make clock-report` with the final SPEF, run D |
-| Insertion delay, clk, ss | at most 8 ns | 4.35 to 5.00 ns | same |
-| Utilization, routed | reported | 52.90% (cells, taps and macros over the core) | `make utilization`, run D |
-| Global routing | no overflow | none (met1 44.6% of capacity) | run D |
-| Detailed routing | clean | 33 violations after 8 rounds (24 met1 shorts, 9 met1 spacing) | run D; `signoff` routing |
-| Setup at ss, 12.345 ns, routed | met in func and shift | -2.156 ns in func (981 endpoints); shift met | `signoff` slack, run D |
-| Hold at ss and ff | met | met (worst 0.005 ns) | same |
-| Slew, capacitance | Liberty and SDC limits | 3,084 pins over slew at ss (worst 2.454 ns), two SRAM outputs over capacitance | `signoff` electrical, run D |
-| Antennas | none | 113 nets | `signoff` antenna, run D |
-| Clocks (sign-off) | clock slew 150 ps at tt | 248.9 ps (794 pins over) | `signoff` clocks, run D |
-| Power, IR drop | drop at most 3% per rail, fed at both ends of every met5 strap | 156.3 mW on the workload; drop 0.52% (9.3 mV) | `signoff` power and ir, run D |
-| Grid, placement, macros, parasitics, corners, sdc, constrained, exceptions | pass | pass | `signoff`, run D |
-| LVS | pass | 2 shorts at the router's violations; 11 of 12 items pass | `signoff` lvs, run D |
-| DRC | pass | 6 m1.2 spacing errors at the router's violations | `signoff` drc, run D |
-| 84.375 MHz ECO | setup met, hold met at ss and ff, at most 3% of instances | not run | |
+The RTL of run F changed from the freeze declared at 5639f20, each change for a timing path named in its
+commit and in `runs/route_fourth.rst`: registered read and exchange selects in the lanes, a registered
+write-back window, registered Booth digits in the moment accumulator, `m_pose_tready` driving only the
+output register's advance, a carry-save sampler multiply and a registered `admit_status`. Each keeps the
+ports cycle-exact (latency 2,176), except that the formatter's `late_count`, `record_count` and
+`engine_idle` now change one cycle later (specification, Formatter). No netlist freeze is declared yet: it
+belongs to the commit of the base's whole sign-off run, which has not been made on this RTL. The outline
+stays as frozen: die 3,439.88 x 1,732.64 um, core (10.12, 10.88) to (3,429.76, 1,721.76) um.
+
+CI (`.ci/run`) passed on a clean clone of e82ddd6 in 861 s.
+
+## Targets and results
+
+Base revision at 81 MHz (12.345 ns) unless the row says otherwise. "Run F" is the layout of 2edddef
+(`runs/route_fourth.rst`); run D (RTL 5639f20) is the last one with a whole sign-off run.
+
+| Target | Specification | Base, 81 MHz | ECO, 84.375 MHz | Run |
+|---|---|---|---|---|
+| Candidate interval x lanes | at most 6,400 cycles | 1,600 x 4 = 6,400 | same RTL | bench `test=workload,seed=1`; `make latency-check`, CI |
+| Latency, every record | constant, at most 2,200 | 2,176 for every record (spread 0) | same RTL | bench, all 12 runs; `make latency-check`, CI on e82ddd6 |
+| Bench | all runs pass | 12 of 12 | same RTL | `make test`, CI on e82ddd6 |
+| Coverage | 90% of lines and branches | 94.85% of lines, 93.28% of branches | same RTL | `signoff --only coverage`, 55953de |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | same RTL | `signoff --only mutants`, rtl-wb at 022e580 |
+| No unknown control output after reset | four-state simulation | passes, fails on the broken copy | same RTL | `make reset-check`, CI |
+| Cells | about 122,000 planned (at most 244,000) | 121,439 at synthesis; 115,199 by sign-off's count | | run F; `signoff --only size` on run F's tree |
+| Outline (goal) | die 5,955,000 to 5,965,000 um2 | 3,439.88 x 1,732.64 um (die_area_um2 5.9601e6) | same outline | `signoff --only placement,goals` figures on run E0's floorplan, same outline; the goals check itself runs only in a whole run |
+| Starting utilization, aspect | 46%, 2:1 | 46.6%, 2.00:1 | | `make check-floorplan`, run F |
+| Lane route | at most 2.5 mm (specification, Floorplan) | 2.21 mm | | `make check-floorplan` on run F's second global placement |
+| Floorplan and scan targets | plan's rows, channels, pins, nine chains | all pass | | `make check-floorplan`, CI on e82ddd6 |
+| Scan flush | every chain shifts | 9 of 9 chains | | `make scan-flush`, CI on e82ddd6 (run D: 11,669 scan flops on its final database) |
+| Placed setup at ss, 12.345 ns | WNS about -0.6 ns or better | -0.434 ns (TNS -3.3) | | run F, extracted wire RC |
+| Placed setup at ss, 11.851 ns | met after the ECO | -0.928 ns (TNS -17.6) | | run F |
+| Setup after the tree, ss | met, 0.5 ns margin in the base | +0.460 ns at 12.345 | -0.034 ns at 11.851 (6 endpoints) | run F, placement parasitics |
+| Clock skew, ss / ff | 0.30 / 0.15 ns | 0.582 / 0.215 ns after the tree (estimated wires); run D routed 0.652 / 0.264 | | `make clock-report`, run F and run D |
+| Insertion delay, clk, ss | at most 8 ns | 4.13 to 4.71 ns after the tree | | same, run F |
+| Clock-pin slew, tt | 150 ps | 0 pins over on the tree trial (worst 127 ps, estimated); run D routed 248.9 ps | | tree trial on run E0's placement; `signoff` clocks, run D |
+| Global routing | no overflow | 513 overflowed edges, stopped in legalization (DPL-0036) | | run F |
+| Setup at ss, routed | met in func and shift | not routed; run D -2.156 ns (981 endpoints) | not run | `signoff` slack, run D |
+| Hold at ss and ff | met | run D met (worst 0.005 ns) | not run | `signoff`, run D |
+| Routing, DRC, LVS, antennas | clean | run D: 33 router violations, 6 DRC, 2 LVS shorts, 113 antenna nets | not run | `signoff`, run D |
+| Slew, capacitance | Liberty and SDC limits | run D: 3,084 slew pins at ss, two SRAM outputs over capacitance | not run | `signoff`, run D |
+| Power, IR drop | drop at most 3% per rail | run D: 156.3 mW, 0.52% | not run | `signoff`, run D |
+| Equivalence, structure | final netlist equal to synthesis | pass on run F's tree netlist | not run | `signoff --only equiv,structure` on run F's tree |
+| Netlist against the RTL | every register | bank_xy now pairs; 43 registers reported different (lanes' window_amount and exponent[7], behind 27 unpaired u_recip.control registers; `signoff/pending`) | not run | `signoff --only rtl` on run F's tree |
+| ECO share | at most 3% of the base's instances | | not run | `make eco-share` (seen to fail on a broken copy) |
 
 ## What is open
 
-- Setup after routing: -2.156 ns in run D (981 endpoints). Every operand A passes the operand exchange,
-  the own lane's too, and the exchange sits between four lanes that span 2.5 mm of the core: the worst
-  path, from lane 1's copy of `uinst` through its read port to `u_exchange` and back into lane 1, spends
-  about 5.5 ns in repeaters. Registering the exchange needs one more lane stage, and the microprogram
-  assembled that way needs 1,065 words for the ROM's 1,024 (`runs/route_third.rst`). Next in the list are
-  lane write-backs into the register files and the moment accumulator's Booth steps.
-- The ECO stage (`make eco`, `flow/scripts/eco.tcl`) has not yet produced a database. On run C detailed
-  routing stopped on wires that it read back as askew (DRT-1010); on run D the antenna repair's global
-  routing stopped on congestion (GRT-0232). With both changed, the next try on run D got through the
-  repair (flow WNS -2.982 to -1.900 ns, 615 cells resized, 389 cloned, 40 hold buffers, 802 diodes) and
-  into detailed routing, whose first round ended with 1,126,709 violations (494,529 met2 shorts); that run
-  was stopped as not converging (`runs/route_third.rst`). Slew (3,084 pins at ss), capacitance (two SRAM
-  outputs), antennas (113 nets) and clock slew at tt (794 pins) wait for that repair.
-- Detailed routing leaves 33 violations in two spots in lanes 1 and 2, which give the 6 DRC errors and the
-  2 LVS shorts.
-- Clock skew is 0.652 ns at ss against the 0.30 ns that `make clock-report` holds; three SRAMs are clocked
-  0.24 to 0.36 ns away from the registers that face them.
-- Run D's final netlist names the `bank_xy` registers differently from the RTL (synthesis stored the four
-  words as two of 48 bits), which fails sign-off's comparison with the RTL; `bank_xx` and `bank_yy`, packed
-  in 5639f20, pass. cbcc5e9 packs the rest and waits for the next layout. Equivalence with the synthesized
-  netlist and the gate-level bench pass.
-- The design is 3.2 times the planned cell count (122,429 against about 38,000; `runs/first_synthesis.rst`,
-  `runs/placed_merged.rst`). LANES stays at 4, the only value the microprogram supports. The lock's planned
-  size (`cells = 76000`) is twice the requirements' 38,000; the size check reads it as given.
-- The pose refinement is a reduced four-parameter Gauss-Newton (tilts, spin and scale), not the full six
-  degrees of freedom (specification, Pose microsequence).
-- The flow SDC leaves `scan_en` free, so the repair counts reported by the flow include every flop's scan
-  enable; sign-off holds it by case analysis.
-- A mutant in control logic survives the bench (`bank_write` stuck at 1 for `bank_yy`); the test plan lists
-  it with a probe that backs it, not a proof.
+- No routed database of the current RTL. Run F's global routing left 513 overflowed edges around the lane
+  crossing: the cluster's gaps (133 by 101 um) were sized for the exchange's cells, not for the wires of
+  the exchange, the sequencer's `in_data` and the reciprocal results that cross there. The repair's
+  legalization then failed on six ROM wire buffers (DPL-0036). The gaps and the ROM's room are the next
+  floorplan change; the global routing step now keeps the database when legalization fails.
+- The 2.1 ns that run D lost between placement and sign-off is not yet followed to routing: run F's table
+  (`runs/route_fourth.rst`) stops after the tree. The flow now estimates wires with the extraction rules'
+  RC, which is the change expected to close most of it.
+- Setup at 11.851 ns after run F's tree misses by 0.034 ns in the moment accumulator's side sums
+  (`square_side` to `sum_xx`, 2.4 ns of wire buffers before a fan-out into the adders) and the sequencer's
+  next-address logic into the ROM. Neither has an RTL fix yet; both are the kind that resizing and
+  buffering can take, which is what the ECO may do.
+- Clock skew after run F's tree is 0.582 ns at ss and 0.215 ns at ff against the project's 0.30 and 0.15,
+  and six SRAMs are clocked 0.11 to 0.19 ns away from their registers (`make clock-report`). The trunks
+  keep the default rule, not the plan's double-width rule, since run E0's global routing stopped on a trunk
+  with GRT-0183.
+- The routed repair stage has passed its one-cell proof only on small blocks (`runs/eco_rounds.rst`). On a
+  small block a full repair round stalled at 4 router violations against held nets, which the stage cannot
+  yet release. The 84.375 MHz rounds, `make views` and `signoff/ersa_fpe_eco.toml` have not run.
+- Sign-off's own rows (`signoff/pending`) keep run D's figures for every layout check.
+- The bank_yy mutant (`bank_write` stuck at 1) is caught by the moment bank's RTL assertions in the bench,
+  but sign-off's mutant check simulates without assertions and still counts it as a survivor.
+- A late-record case of the formatter (beat 0 pushed behind a full entry in cycle 2,175) is not reached by
+  any bench run; the formatter change was checked against the old formatter in a lock-step run outside
+  the repository, which is not kept.
+- The design is about 3.2 times the requirements' 38,000 cells. The locked plan (244,000 as the ceiling of
+  about 122,000 planned) holds it; LANES stays 4, the only value the microprogram supports.
+
+## Pose refinement
+
+The pose refinement is a reduced four-parameter Gauss-Newton (the tilts about the marker's two diagonals,
+the spin and the scale, with the centre kept on its image ray), three steps, not the full six-parameter
+one. Against the true pose of 1,000 generated scenes (`scripts/refinement_error.py 1000 2024`, commit
+d5e1ac8) the engine's median rotation error is 0.047 degrees for markers of 100 to 400 px, 1.14 degrees for
+30 to 100 px and 27 degrees for 12 to 30 px. Three full six-parameter steps in double precision give 0.024,
+0.16 and 9.3 degrees, and no refinement 0.18, 4.8 and 47 degrees. The engine matches the reduced method in
+double precision, so the gap is the method's (specification, Pose microsequence). Below 30 px every method
+is poor (95th percentile above 120 degrees), often because the residual picks the wrong one of the two
+planar solutions.
+
 
 ## Using it
 
@@ -113,15 +138,21 @@ and the sky130A kit in `$PDK_ROOT` (sky130_fd_sc_hd and sky130_sram_macros). The
 | `make lint` | Verilator lint of the RTL |
 | `make ucode` / `make cases` | regenerate the microcode ROM / the bench's cases from the model |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | flow stages, results under `build/flow/results/sky130hd/ersa_fpe/base` |
-| `make eco` | repair on the routed database in the variant folder `eco` (state in What is open) |
+| `make eco` | routed repair stage on the base's routed database, in the variant folder `eco` |
+| `make eco84` | the 84.375 MHz rounds (`eco/round*.tcl`) on a copy of the base's routed database, then `make eco-share` |
+| `make eco-proof` | the routed repair stage on a one-cell change (one resize, one buffer), compared wire by wire |
+| `make eco-share`, `eco-share-broken` | the ECO's share of the base's instances, from the two databases |
 | `make routed-picture` | `runs/img/routed.png` from the final database, with the router's violations marked |
-| `make views` | hand-off views (GDS, DEF, LEF, Liberty per corner, netlist, SPEF, SDC) under `build/views` |
+| `make views` | hand-off views (GDS, LEF, Liberty and SPEF at ss, tt and ff, netlist, SDC by mode) under `build/views/base`, or `build/views/eco84` with `VIEW_VARIANT=eco84` |
 | `make power-sources` | the IR check's feed points, `signoff/power_sources.toml`, from the floorplan database |
 | `make place-report` | placed timing at both periods, congestion estimate, `runs/img/placed.png` |
+| `make endpoint-trace` | setup slack at one list of endpoints on any stage's database (`TRACE_ODB`, `TRACE_STAGE`, `SPEF`) |
 | `make check-floorplan`, `utilization`, `clock-report`, `latency-check`, `reset-check`, `scan-flush` | the project's own checks; each has a `-broken` target that must see it fail |
 | `make signoff-quick` | `signoff run --only lock,design,bench` |
-| `make signoff` | the whole sign-off run on the final database |
+| `make signoff` | both revisions from this checkout to GDS, both sign-off configurations and `make own-checks` on each |
+| `make signoff-eco` | `signoff run signoff/ersa_fpe_eco.toml` on the 84.375 MHz revision |
 
-Documents: `doc/specification.rst` (function, formats, schedule, microsequence, floorplan, clocking and
-the clock tree), `doc/interface.rst` (ports, registers, record), `doc/design_review.rst` (review table),
+Documents: `doc/specification.rst` (function, formats, schedule, microsequence, floorplan, clocking, the
+clock tree and the timing ECO), `doc/interface.rst` (ports, registers, record), `doc/integration.rst` (what
+chip integration needs to place and connect the block), `doc/design_review.rst` (review table),
 `doc/test_plan.rst` (bench runs and what they cover). `runs/README.md` lists the runs and their records.

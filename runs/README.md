@@ -53,3 +53,10 @@ were committed. `signoff.csv` holds the figures of the last whole sign-off run, 
 | run E0, clock tree | same as run E0 | tree and repair (flow SDC, scan_en free) | 12.345 | -1.397 (func, wires at the extracted RC) | -342.3 | | | | | | route_fourth.rst |
 | tree trial | 9807587 tree on run E0's placement, 4 threads | tree and repair, scan_en held low for setup | 12.345 | -1.024 (func, wires at the extracted RC) | -42.9 | | | | | | route_fourth.rst |
 | run E0, global routing | same as run E0 | stopped in the antenna repair after 1,195 diodes: GRT-0183 (heap underflow) on clock trunk clknet_5_24_0_clk_lanes; 21 overflow before repair | 12.345 | -2.817 (flow SDC, scan_en free, after repair) | -27,333.5 | -0.099 (flow SDC) | 21 | | | | route_fourth.rst |
+| run F, placement | 2edddef (RTL and flow), 9 threads | detailed placement, extracted wire RC | 12.345 | -0.434 | -3.3 | +0.573 (ideal) | | | 121,439 | 763,976 | route_fourth.rst |
+| same | same | same | 11.851 | -0.928 | -17.6 | | | | | | route_fourth.rst |
+| run F, clock tree | same | tree and repair (setup with scan_en low) | 12.345 | +0.460 (func, propagated, placement parasitics) | 0.0 | | | | | | route_fourth.rst |
+| same | same | same | 11.851 | -0.034 | -0.1 | | | | | | route_fourth.rst |
+| run F, global routing | same, 12 threads | 513 overflow after 30 rounds; repair_design 2,207 s, then legalization failed (DPL-0036, six ROM wire buffers) | 12.345 | -8.585 (flow SDC, scan_en free, before repair) | -35,882.7 | -0.757 (flow SDC) | 513 | | | | route_fourth.rst |
+| run F, netlist checks | run F's tree database | signoff --only size,rtl,equiv,structure: size, equiv, structure pass; rtl open (43 registers) | | | | | | | 115,199 (sign-off count) | | route_fourth.rst |
+| CI, clean clone | e82ddd6 | all CI steps pass, 861 s (beside run F) | | | | | | | | | |
