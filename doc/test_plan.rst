@@ -191,6 +191,10 @@ Not covered
 * Scan inputs are held at 0. Scan shift is covered by its own simulation.
 * ``clk`` runs slower than its target only in the last phase of the dictionary run. No other clock ratio and
   no other ``pclk`` period is tested.
+* The formatter marks one late case only at cycle 2,176: beat 0 of a record pushed behind a full output entry
+  in cycle 2,175, which then leaves from the second entry. No run reaches it, neither late nor on time, and
+  no stall seed tried did. A directed stall that ends exactly there would cover it.
+* Matcher ties, two codes at the same distance, are not produced at the ports.
 
 Mutation check
 --------------
