@@ -150,6 +150,7 @@ and the sky130A kit in `$PDK_ROOT` (sky130_fd_sc_hd and sky130_sram_macros). The
 | `make check-floorplan`, `utilization`, `clock-report`, `latency-check`, `reset-check`, `scan-flush` | the project's own checks; each has a `-broken` target that must see it fail |
 | `make signoff-quick` | `signoff run --only lock,design,bench` |
 | `make signoff` | both revisions from this checkout to GDS, both sign-off configurations and `make own-checks` on each |
+| `make own-checks` | bench, latency, reset check, utilization, clock report with the final SPEF and scan flush on the final database of `FLOW_VARIANT` |
 | `make signoff-eco` | `signoff run signoff/ersa_fpe_eco.toml` on the 84.375 MHz revision |
 
 Documents: `doc/specification.rst` (function, formats, schedule, microsequence, floorplan, clocking, the
