@@ -170,7 +170,10 @@ stopped::
     Error: global_route_step.tcl, 52 DPL-0036
 
 Six wire buffers that the repair put on the microcode ROM's nets found no legal site within the
-legalizer's window (500 sites by 100 rows). The step kept no database, so where they stood is not known;
+legalizer's window (500 sites by 100 rows). On the tree database the ROM's 4,900 gates sit at y 400 to 600 um and x 400 to
+1,000 um, around the mouth of the channel between ``u_cbuf1`` and ``u_tbuf1`` (tops at about 470 um), where
+the rows are cut by the macros' halos and the mouth's soft blockage, and where the congestion reports also
+show the second cluster of overflow. The six buffers most likely fell among them; that is not confirmed. The step kept no database, so where they stood is not known;
 the step now writes one when legalization fails (ce3c69e), and the same step was started again on the same
 tree database to keep it. Run F therefore has no routed database, and no detailed routing, sign-off run or
 ECO ran on it. Even without that failure, detailed routing would have started from 513 overflowed edges.
