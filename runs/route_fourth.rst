@@ -172,10 +172,15 @@ stopped::
 Six wire buffers that the repair put on the microcode ROM's nets found no legal site within the
 legalizer's window (500 sites by 100 rows). On the tree database the ROM's 4,900 gates sit at y 400 to 600 um and x 400 to
 1,000 um, around the mouth of the channel between ``u_cbuf1`` and ``u_tbuf1`` (tops at about 470 um), where
-the rows are cut by the macros' halos and the mouth's soft blockage, and where the congestion reports also
-show the second cluster of overflow. The six buffers most likely fell among them; that is not confirmed. The step kept no database, so where they stood is not known;
-the step now writes one when legalization fails (ce3c69e), and the same step was started again on the same
-tree database to keep it. Run F therefore has no routed database, and no detailed routing, sign-off run or
+the congestion reports also show the second cluster of overflow. The step now writes its database when legalization fails
+(ce3c69e). Run again on the same tree database with the same thread count, it stopped at the same six
+cells, so the step repeats. The database shows where the repair had put them: six ``buf_16`` wire
+buffers on the core's bottom edge at x 50 to 150 um and one at (10.6, 57.1) um, under ``u_cbuf1``, whose
+halo and outline leave no row within the window. Legalizing that database again with a window four times
+as wide and high (``detailed_placement -max_displacement {2000 400}``) succeeded, moving them to the
+channel at about (720, 25) um and to the strip west of the macro (max displacement 690.6 um). The step now
+takes that second try before it gives up; the buffers then sit far from where the repair meant them, so
+their nets are repaired again by the timing repair that follows. Run F therefore has no routed database, and no detailed routing, sign-off run or
 ECO ran on it. Even without that failure, detailed routing would have started from 513 overflowed edges.
 
 Endpoints followed through the stages

@@ -21,10 +21,15 @@ proc route_changed {tag} {
   # Legalize what repair added or resized and route the nets that changed
   global_route -start_incremental
   source $::env(PROJECT_DIR)/flow/scripts/cell_padding.tcl
-  # A failed legalization leaves its database behind for the cells that it names
+  # Run F's repair put six ROM wire buffers where the legalizer's window (500 sites by 100 rows) held no
+  # free site (DPL-0036), so a failed legalization is tried again with a window four times as wide and
+  # high. If that fails too, the database is left behind for the cells that it names.
   if {[catch {detailed_placement} message]} {
-    write_db $::env(RESULTS_DIR)/5_1_grt_unplaced_$tag.odb
-    error $message
+    utl::warn FLW 970 "legalization after $tag failed, tried again with a larger window"
+    if {[catch {detailed_placement -max_displacement {2000 400}} message]} {
+      write_db $::env(RESULTS_DIR)/5_1_grt_unplaced_$tag.odb
+      error $message
+    }
   }
   global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_$tag.rpt
