@@ -180,7 +180,7 @@ halo and outline leave no row within the window. Legalizing that database again 
 as wide and high (``detailed_placement -max_displacement {2000 400}``) succeeded, moving them to the
 channel at about (720, 25) um and to the strip west of the macro (max displacement 690.6 um). The step now
 takes that second try before it gives up; the buffers then sit far from where the repair meant them, so
-their nets are repaired again by the timing repair that follows. Run F therefore has no routed database, and no detailed routing, sign-off run or
+the timing repair that follows sees their nets again. Run F therefore has no routed database, and no detailed routing, sign-off run or
 ECO ran on it. Even without that failure, detailed routing would have started from 513 overflowed edges.
 
 Endpoints followed through the stages

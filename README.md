@@ -88,8 +88,10 @@ Base revision at 81 MHz (12.345 ns) unless the row says otherwise. "Run F" is th
 - No routed database of the current RTL. Run F's global routing left 513 overflowed edges around the lane
   crossing: the cluster's gaps (133 by 101 um) were sized for the exchange's cells, not for the wires of
   the exchange, the sequencer's `in_data` and the reciprocal results that cross there. The repair's
-  legalization then failed on six ROM wire buffers (DPL-0036). The gaps and the ROM's room are the next
-  floorplan change; the global routing step now keeps the database when legalization fails.
+  legalization then failed (DPL-0036) on six wire buffers that the repair had put under `u_cbuf1`; the
+  step now tries again with a wider window, which legalized them on the kept database, but has not run
+  through since. The crossing's gaps and the ROM's place by the `u_cbuf1`-`u_tbuf1` channel are the next
+  floorplan change.
 - The 2.1 ns that run D lost between placement and sign-off is not yet followed to routing: run F's table
   (`runs/route_fourth.rst`) stops after the tree. The flow now estimates wires with the extraction rules'
   RC, which is the change expected to close most of it.

@@ -60,3 +60,5 @@ were committed. `signoff.csv` holds the figures of the last whole sign-off run, 
 | run F, global routing | same, 12 threads | 513 overflow after 30 rounds; repair_design 2,207 s, then legalization failed (DPL-0036, six ROM wire buffers) | 12.345 | -8.585 (flow SDC, scan_en free, before repair) | -35,882.7 | -0.757 (flow SDC) | 513 | | | | route_fourth.rst |
 | run F, netlist checks | run F's tree database | signoff --only size,rtl,equiv,structure: size, equiv, structure pass; rtl open (43 registers) | | | | | | | 115,199 (sign-off count) | | route_fourth.rst |
 | CI, clean clone | e82ddd6 | all CI steps pass, 861 s (beside run F) | | | | | | | | | |
+| run F, global routing again | ce3c69e step on run F's tree database, 12 threads | stopped at the same six cells (DPL-0036), database kept: buffers under u_cbuf1; a wider legalization window placed them | | | | | | | | | route_fourth.rst |
+| CI, clean clone | abaa78c | all CI steps pass, 563 s | | | | | | | | | |
