@@ -204,3 +204,7 @@ run F stopped in global routing. The flow's own report after global routing, on 
 What run F changed against run D's loss is the wire RC: the flow now estimates met1 and met2 at
 1.67 ohm/um (the platform's figure was 0.89) and met3 and met4 at 0.233 (0.157), from the rules that
 sign-off extracts with, so placement and the tree repair against wires as slow as sign-off will see them.
+
+A third start of the step with the second try in it (7ecf7f9, 12 threads) gave the same 513 overflowed
+edges and was stopped by hand inside ``repair_design``, after 105,000 of about 139,000 nets in 50 minutes,
+so the second try has legalized only the kept database, not yet inside the flow.

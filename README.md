@@ -46,7 +46,7 @@ ports cycle-exact (latency 2,176), except that the formatter's `late_count`, `re
 belongs to the commit of the base's whole sign-off run, which has not been made on this RTL. The outline
 stays as frozen: die 3,439.88 x 1,732.64 um, core (10.12, 10.88) to (3,429.76, 1,721.76) um.
 
-CI (`.ci/run`) passed on clean clones of e82ddd6 (861 s) and abaa78c (563 s).
+CI (`.ci/run`) passed on clean clones of e82ddd6 (861 s), abaa78c (563 s) and 7ecf7f9 (585 s).
 
 ## Targets and results
 

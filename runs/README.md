@@ -62,3 +62,5 @@ were committed. `signoff.csv` holds the figures of the last whole sign-off run, 
 | CI, clean clone | e82ddd6 | all CI steps pass, 861 s (beside run F) | | | | | | | | | |
 | run F, global routing again | ce3c69e step on run F's tree database, 12 threads | stopped at the same six cells (DPL-0036), database kept: buffers under u_cbuf1; a wider legalization window placed them | | | | | | | | | route_fourth.rst |
 | CI, clean clone | abaa78c | all CI steps pass, 563 s | | | | | | | | | |
+| run F, global routing, third start | 7ecf7f9 step on run F's tree database, 12 threads | the same 513 overflow; stopped by hand in repair_design (105,000 of 139,000 nets after 50 min) to land, before the legalization retry | | | | | 513 | | | | route_fourth.rst |
+| CI, clean clone | 7ecf7f9 | all CI steps pass, 585 s | | | | | | | | | |
