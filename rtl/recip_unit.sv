@@ -97,7 +97,9 @@ module recip_unit
   logic [4:0]    lead_zeros;
   logic [4:0]    exponent;
   logic [22:0]   fraction_2;
-  control_t      control [2:11];
+  // Packed, so that each stage's flags keep one flat name in the netlist (control[stage] is bits
+  // 19*(stage-2) and up); as an unpacked array synthesis renamed it and the RTL check could not pair it.
+  control_t [11:2] control;
 
   assign lead_zeros[4] = magnitude_1[DW-1:8] == '0;
   assign shift_16 = lead_zeros[4] ? {magnitude_1[7:0], 16'd0} : magnitude_1;
@@ -119,12 +121,7 @@ module recip_unit
     control[2].odd <= exponent[0];
     control[2].shift <= 6'd23 + (rsq_1 ? 6'(exponent[4:1]) : 6'(exponent));
     control[2].tag <= tag_1;
-  end
-
-  for (genvar stage = 3; stage <= 11; stage++) begin : g_control
-    always_ff @(posedge clk) begin
-      control[stage] <= control[stage-1];
-    end
+    control[11:3] <= control[10:2];
   end
 
   // Stage 3: seed N0 in F9, indexed by 8 fraction bits (rcp) or the parity and 7 bits (rsq)

@@ -233,10 +233,33 @@ utl::info FLW 916 [format "lane cluster: lanes %.1f x %.1f um, gaps %.1f and %.1
   [expr {$lane_width / double($dbu)}] [expr {$lane_height / double($dbu)}] [expr {$gap_x / double($dbu)}] \
   [expr {$gap_y / double($dbu)}] $evicted]
 
+# A partial blockage over the crossing for this placement only. In run F the placer drew the four lanes
+# inward over the gaps (lane 0's cells reached x 2,026 um, east of the crossing) and packed the crossing to
+# the same density as everywhere else, while every lane-exchange net, in_data and the reciprocal results
+# cross it: global routing then overflowed on 357 gcells, 316 of them within 300 um of the crossing in x
+# and 250 um in y, by one or two tracks of 12 to 15 (runs/route_fourth.rst). The global placer blocks
+# that share of the sites under a blockage of the given maximum density, so the cells there are spread to
+# a lower density and the tracks they free carry the crossing nets. The blockage is removed again before
+# legalisation, which would treat it as a hard one.
+set crossing_density [expr {[info exists ::env(CROSSING_MAX_DENSITY)] ? $::env(CROSSING_MAX_DENSITY) : 50}]
+set crossing_half_x [expr {round([expr {[info exists ::env(CROSSING_HALF_X)] ? $::env(CROSSING_HALF_X) : 300}] * $dbu)}]
+set crossing_half_y [expr {round([expr {[info exists ::env(CROSSING_HALF_Y)] ? $::env(CROSSING_HALF_Y) : 250}] * $dbu)}]
+set crossing_y [expr {($low + $high) / 2}]
+set crossing [odb::dbBlockage_create $block [expr {$centre_x - $crossing_half_x}] \
+  [expr {max($band_y0, $crossing_y - $crossing_half_y)}] [expr {$centre_x + $crossing_half_x}] \
+  [expr {min($band_y1, $crossing_y + $crossing_half_y)}]]
+$crossing setMaxDensity $crossing_density
+set crossing_box [$crossing getBBox]
+utl::info FLW 918 [format "crossing blockage for global placement: (%.1f %.1f) (%.1f %.1f), max density %s%%" \
+  [expr {[$crossing_box xMin] / double($dbu)}] [expr {[$crossing_box yMin] / double($dbu)}] \
+  [expr {[$crossing_box xMax] / double($dbu)}] [expr {[$crossing_box yMax] / double($dbu)}] $crossing_density]
+
 # Global placement from here
 log_cmd global_placement -skip_initial_place -density [place_density_with_lb_addon] \
   -init_density_penalty $::env(CLUSTER_DENSITY_PENALTY) \
   -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
+
+odb::dbBlockage_destroy $crossing
 
 # The SRAM capture cells (sram_capture.tcl) free for legalisation
 set freed 0
