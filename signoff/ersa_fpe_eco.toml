@@ -75,6 +75,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace plain flops at the floorplan and the nine chains are stitched by location after global placement"
 
+# Synthesis maps the sampler's scale-factor table (bit_sampler.sv, scale_factor) to a ROM and moves the
+# six-bit scale register behind it, as a 17-bit register of the factor (u_sampler.factor in the netlist)
+[[retimed]]
+registers = ["u_sampler.scale"]
+reason = "synthesis maps the scale-factor case table to a ROM and moves the scale register that addresses it to the ROM's output"
+
 # Clock-domain crossings
 [[crossing]]
 scheme = "reset"
