@@ -1,0 +1,102 @@
+Fifth pass: runs G and H, the lane crossing opened
+====================================================
+
+What run F left
+---------------
+
+Run F (2edddef, ``runs/route_fourth.rst``) met setup after the clock tree but stopped in global routing
+with 513 overflowed edges, and its netlist failed the rtl check on 43 registers. Three causes were read off
+its databases and reports before these runs.
+
+1. Congestion. The overflowed gcells of run F's last global-routing report (``congestion.rpt``, 357
+   gcells with one or two tracks over a capacity of 12 to 15) binned by 200 um::
+
+       x 1,800 y 600: 73     x 1,600 y 600: 71     x 1,800 y 800: 70     x 1,600 y 800: 57
+       x 1,400 y 600: 23     x 1,800 y 1,000: 22   x 600 y 400: 11       all others: 30
+
+   316 of the 357 lie within 300 um in x and 250 um in y of the crossing of the lane cluster's gaps
+   (1,720, 866) um. The cluster step's own lines show why: after its global placement lane 0, drawn west
+   of the crossing (x 827 to 1,653 um), had 96% of its cells in x 997 to 2,026 um, and lane 1, drawn east
+   (from 1,787 um), in x 1,620 to 2,621 um. The placer pulled the four lanes in over the gaps and packed
+   the crossing to the same density as the rest, while every lane-exchange net, ``in_data`` and the
+   reciprocal results cross there. The nets named in the report are those: ``u_exchange/selects``,
+   ``in_data[47]``, ``rf_read_a``, the lanes' registers and selects.
+
+2. rtl. The 27 unpaired netlist registers ``u_recip.control[0][...]`` are the reciprocal unit's stage
+   flags, an unpacked array of packed structs (``control_t control [2:11]``) that synthesis stored under
+   one flat name. The lane registers reported different (``window_amount``, ``exponent[7]``) read
+   ``rcp_shift`` and ``rcp_tag``, which come from those flags.
+
+3. The six ROM wire buffers that legalization could not place (DPL-0036) are taken by the step's second
+   try with a wider window (209440b), seen on the kept database only.
+
+Changes (5a2bc5e, 65bac11)
+--------------------------
+
+- ``rtl/recip_unit.sv``: ``control_t [11:2] control``, a packed array, shifted in one process. Same
+  function: bench 12 of 12.
+- ``flow/scripts/lane_cluster.tcl``: a partial placement blockage over the crossing, 600 x 500 um centred
+  on it, for the cluster's global placement only, removed before legalization (the global placer blocks
+  the share ``100 - max density`` of the sites under it with dummy cells; the legalizer would read it as a
+  hard blockage). Run G has a maximum density of 50% (the default), run H 35% (``CROSSING_MAX_DENSITY``).
+- ``signoff/ersa_fpe.toml`` and ``ersa_fpe_eco.toml``: the sampler's ``scale`` register listed under
+  ``[[retimed]]``. With the reciprocal flags paired, the rtl check on the synthesized netlist of 5a2bc5e
+  left 9 registers (``u_sampler.digit``) different behind 17 unpaired ``u_sampler.factor`` registers:
+  synthesis maps the scale-factor table to a ROM and moves the 6-bit ``scale`` register that addresses
+  it to the ROM's 17-bit output. With the entry, ``signoff --only rtl -D stage=1_synth`` passed 7 of 8
+  items and failed only on the pending row, which is removed; 104 of 39,354 compare points
+  (``u_matcher.distance``) rest on 20,000 random cycles rather than a proof.
+
+Runs G and H are the same commit from empty build folders, ``make final NUM_CORES=7`` side by side.
+
+Placement
+---------
+
+Cluster step lines (``3_3_place_gp.log``), 96% of each unit's cells after its global placement, in um::
+
+    unit        run F                      run G (50%)               run H (35%)
+    lane 0      (997 739) (2026 1166)      (875 809) (1825 1234)     (867 806) (1814 1246)
+    lane 1      (1620 865) (2621 1253)     (1848 913) (2716 1260)    (1891 913) (2737 1260)
+    lane 2      (1049 389) (1826 755)      (1053 337) (1892 854)     (1039 328) (1947 861)
+    lane 3      (1789 362) (2587 750)      (1778 419) (2661 881)     (1758 420) (2683 883)
+    exchange    (1598 761) (1921 805)      (1679 744) (1974 832)     (1702 733) (2060 831)
+
+``make check-floorplan`` on run G's second global placement passes every item, with the lane route at
+2,174 um against the budget of 2,500 um (run F: 2,210).
+
+Placed timing of run G (``flow/scripts/report_placed.tcl``, ss, extracted wire RC, ideal clocks)::
+
+    period 12.345 ns    worst slack max -0.033   tns max -0.0     (u_moment, 1 endpoint)
+    period 11.851 ns    worst slack max -0.527   tns max -14.2    (u_moment 53, u_sequencer 3)
+
+Run F had -0.434 and -0.928 at the same two periods. After the tree and its repair (functional mode,
+scan_en low) the repair's own table ends at +0.420 ns at 12.345 ns; the step's closing report on the flow
+SDC with ``scan_en`` free reads -2.242 ns, as in run F, since it times the shift paths at the functional
+period.
+
+Global routing: the crossing opened, the microcode ROM left
+-----------------------------------------------------------
+
+Overflowed gcells in the tenth round's congestion report, binned by 200 um (``congestion-10.rpt``)::
+
+    run     gcells   overflow   crossing (x 1,400-2,000, y 600-1,000)   ROM region (x 300-1,100, y 150-900)
+    F       883      989        about 645                                about 160
+    G       619      694        under 30                                 about 540
+    H       732      850        under 30                                 about 660
+
+The blockage cleared the crossing. What is left sits over the microcode ROM: of the nets named in run G's
+report inside the ROM region, 5,215 mentions are ROM nets (``u_sequencer/u_rom``), 1,131 the moment
+accumulator's and 373 the sequencer's. The ROM's 3,712 gates (16,486 um2; 69,906 um2 as spread for global
+placement) lie in a strip 650 um wide and 145 um high (5th to 95th percentile x 375 to 1,022 um, y 447 to
+591 um) between the south SRAM row and the moment accumulator, which run G's placement moved down by
+about 70 um (its 5th percentile in y from 708 to 635 um). Cell density there is low (19 to 36% in 100 um
+bins), so the demand is the ROM's own wiring, pressed into a strip that can only grow sideways; most of
+the overflow is horizontal (500 of 619 gcells). Run H's lower density at the crossing pushed more cells
+west and made it worse, so run H was stopped after its tenth round.
+
+Run I takes run G's synthesis and floorplan and places again with the ROM's gates spread eight times
+(``ROM_SPREAD=8.0`` in place of 4.0) through global placement, so that the ROM takes about twice the area.
+
+A ``kill`` of run H's process group also ended run G, whose make had been started from the same shell
+and shared the group; run G's global routing was started again from its tree database (same commit and
+thread count), and each run now starts in a session of its own.
