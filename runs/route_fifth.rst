@@ -100,3 +100,32 @@ Run I takes run G's synthesis and floorplan and places again with the ROM's gate
 A ``kill`` of run H's process group also ended run G, whose make had been started from the same shell
 and shared the group; run G's global routing was started again from its tree database (same commit and
 thread count), and each run now starts in a session of its own.
+
+Run G's global routing ended its 30 rounds with 260 overflowed edges (met1 44, met2 36, met3 135, met4
+45; run F 513), on 193 gcells, all of them over the ROM (x 400 to 800 um, y 400 to 600 um, and a few
+beside)::
+
+    Layer    Resource   Demand    Usage (%)   Max H / Max V / Total Overflow
+    met1     589166     306836    52.08%      2 /  0 /  44
+    met2     700818     304012    43.38%      0 /  2 /  36
+    met3     698291     315514    45.18%      1 /  1 / 135
+    met4     446643     105495    23.62%      1 /  1 /  45
+
+Before repair, on the flow SDC (``scan_en`` free), the worst slack was -6.580 ns. ``repair_design`` took
+1,798 s (2,148 slew and 5 capacitance violations; 791 buffers), and its legalization failed again, now on
+16 ROM wire buffers (``u_sequencer/u_rom/wire19129`` and 15 more, DPL-0036). The wider window of the
+second try placed them, but up to 688 um from where they were put, and the setup repair that followed
+started from -4.569 ns at ``u_sequencer/fetched[40]``, the ROM's output register (212 endpoints).
+
+Why the repair puts buffers where no row is: it buffers along each net's global route, and in the
+congested ROM region the router detours. Run F's kept database shows it: a two-pin ROM net from (444.8,
+505.9) to (783.4, 505.9) um got a ``buf_16`` at (10.6, 57.1) um, in the strip between ``u_cbuf1`` and the
+core's west edge, and five others on that macro's bottom edge; the route had gone round over the macro on
+met4. Moving such buffers back near their nets by a wider legalization window only makes the detour a
+real one. The step now (aab3c67) takes out the data buffers that stand on a macro, its halo or a row piece
+under 30 um when legalization fails, so that their nets are as before the repair, and legalizes again;
+on run F's kept database that took out 18 ROM wire buffers and legalization passed. The cause itself is
+the ROM's congestion.
+
+Run J takes the same synthesis and floorplan with the ROM spread twelve times (``ROM_SPREAD=12.0``) and
+the new step (aab3c67), beside run I, in case run I's spread of eight leaves overflow.
