@@ -64,3 +64,12 @@ were committed. `signoff.csv` holds the figures of the last whole sign-off run, 
 | CI, clean clone | abaa78c | all CI steps pass, 563 s | | | | | | | | | |
 | run F, global routing, third start | 7ecf7f9 step on run F's tree database, 12 threads | the same 513 overflow; stopped by hand in repair_design (105,000 of 139,000 nets after 50 min) to land, before the legalization retry | | | | | 513 | | | | route_fourth.rst |
 | CI, clean clone | 7ecf7f9 | all CI steps pass, 585 s | | | | | | | | | |
+| rtl check, synthesis | 5a2bc5e synthesis (run G), signoff --only rtl -D stage=1_synth | reciprocal flags pair; 9 sampler registers differ behind 17 unpaired u_sampler.factor (scale register moved behind the ROM) | | | | | | | | | route_fifth.rst |
+| same with [[retimed]] | 65bac11 | rtl passes 7 of 8 items, fails only on its pending row (removed) | | | | | | | | | route_fifth.rst |
+| run G, placement | 5a2bc5e, 7 threads, crossing blockage at 50% | detailed placement, extracted wire RC | 12.345 | -0.033 | -0.0 | | | | 121,258 | 760,211 | route_fifth.rst |
+| same | same | same | 11.851 | -0.527 | -14.2 | | | | | | route_fifth.rst |
+| run G, clock tree | same | tree and repair (setup with scan_en low); clock report skew 0.611 ss / 0.216 ff | 12.345 | +0.420 (repair table, func) | | | | | | | route_fifth.rst |
+| run H | 5a2bc5e, 7 threads, crossing blockage at 35% | stopped in global routing after ten rounds: 732 overflowed gcells, more over the ROM than run G | | | | | 850 (round 10) | | | | route_fifth.rst |
+| run G, global routing | same | 260 overflow after 30 rounds (ROM); repair_design 1,798 s; legalization failed on 16 ROM wire buffers, wide window moved them up to 688 um; setup repair from -4.569 ns, stopped by hand after 2,000 passes at -2.73 | 12.345 | -6.580 (flow SDC, before repair) | -28,353.6 | -0.522 (flow SDC) | 260 | | | | route_fifth.rst |
+| run I, placement | 65bac11, ROM_SPREAD=8.0, 7 threads | tree and repair | 12.345 | +0.079 (repair table, func) | | | | | | | route_fifth.rst |
+| run I, global routing | same | 162 overflow after 30 rounds (ROM); stopped before its repair to take the new step | | | | | 162 | | | | route_fifth.rst |
