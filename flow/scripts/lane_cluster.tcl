@@ -254,12 +254,31 @@ utl::info FLW 918 [format "crossing blockage for global placement: (%.1f %.1f) (
   [expr {[$crossing_box xMin] / double($dbu)}] [expr {[$crossing_box yMin] / double($dbu)}] \
   [expr {[$crossing_box xMax] / double($dbu)}] [expr {[$crossing_box yMax] / double($dbu)}] $crossing_density]
 
+# Optionally a second blockage for this placement: a strip along the tops of the south SRAM row, west of
+# the lanes, where run I's microcode ROM lay on u_cbuf1's top edge and its routes overflowed over the
+# macro, which leaves only met4 there (runs/route_fifth.rst). SOUTH_EDGE_HEIGHT (um, 0 for none) and
+# SOUTH_EDGE_MAX_DENSITY (%) set it; it is removed with the other one.
+set edge_height [expr {[info exists ::env(SOUTH_EDGE_HEIGHT)] ? $::env(SOUTH_EDGE_HEIGHT) : 0}]
+set edge_blockage ""
+if {$edge_height > 0} {
+  set edge_density [expr {[info exists ::env(SOUTH_EDGE_MAX_DENSITY)] ? $::env(SOUTH_EDGE_MAX_DENSITY) : 0}]
+  set edge_blockage [odb::dbBlockage_create $block [$core xMin] $spine_y0 $west \
+    [expr {$spine_y0 + round($edge_height * $dbu)}]]
+  $edge_blockage setMaxDensity $edge_density
+  utl::info FLW 914 [format "south edge blockage for global placement: (%.1f %.1f) (%.1f %.1f), max density %s%%" \
+    [expr {[$core xMin] / double($dbu)}] [expr {$spine_y0 / double($dbu)}] [expr {$west / double($dbu)}] \
+    [expr {$spine_y0 / double($dbu) + $edge_height}] $edge_density]
+}
+
 # Global placement from here
 log_cmd global_placement -skip_initial_place -density [place_density_with_lb_addon] \
   -init_density_penalty $::env(CLUSTER_DENSITY_PENALTY) \
   -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
 
 odb::dbBlockage_destroy $crossing
+if {$edge_blockage ne ""} {
+  odb::dbBlockage_destroy $edge_blockage
+}
 
 # The SRAM capture cells (sram_capture.tcl) free for legalisation
 set freed 0
