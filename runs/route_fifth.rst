@@ -129,3 +129,28 @@ the ROM's congestion.
 
 Run J takes the same synthesis and floorplan with the ROM spread twelve times (``ROM_SPREAD=12.0``) and
 the new step (aab3c67), beside run I, in case run I's spread of eight leaves overflow.
+
+Run I's global routing ended its 30 rounds with 162 overflowed edges (met1 14, met2 12, met3 109, met4
+27), on 77 gcells, again all at the ROM: x 450 to 750 um and y 400 to 650 um, that is on and just above
+the top edge of ``u_cbuf1`` (x 27.6 to 710.7 um), where the macro leaves only met4 and the ROM's
+horizontal demand has no track. 751 of the net mentions there are ROM nets and 187 the moment
+accumulator's.
+
+The spread of eight was not what run I got: the cluster step's line reads ``16486 um2 to 70858 um2 (4.30
+times)`` against run G's 4.24. ``rom_spread.tcl`` takes for each gate the drive of its family whose area
+is at least ROM_SPREAD times its own, or the largest there is, and at four times most families already
+end, so ROM_SPREAD above about 4.3 changes nothing. Run J (twelve) had the same 4.30 and gave the same
+global routing figures as run I to the edge, and was stopped. The difference between runs G and I comes
+from the placement's response to a 1.4% larger ROM, not from a spread ROM. The ROM's congestion needs
+another lever: where it lies (off the macro's edge) rather than how large it is drawn.
+
+The legalization fix of aab3c67 did not hold in run I: ``remove_buffers`` inside the incremental global
+routing started by ``global_route -start_incremental`` logged ``[ERROR GRT-0703] No segment was found in
+the routing that connects to the pin position`` and then re-routed every dirty net of the failed
+legalization in the congested region (seen in a stack of the running process:
+``rsz::remove_buffers_cmd`` -> ``IncrementalParasiticsGuard`` -> ``GlobalRouter::updateDirtyRoutes`` ->
+``FastRouteCore::mazeRouteMSMD``), still running after 25 minutes.
+
+Run K (06f34c6, run I's synthesis, floorplan and first placement) keeps the ROM off the macro's edge: a
+blockage strip of 80 um at 0% along the south row's tops west of the lanes (x 10.1 to 831.7 um, y 457.3
+to 537.3 um) for the cluster's global placement only (``SOUTH_EDGE_HEIGHT=80 SOUTH_EDGE_MAX_DENSITY=0``).
