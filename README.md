@@ -11,7 +11,7 @@ on the routed database is to take it to 84.375 MHz.
 
 ![Routed layout](runs/img/routed.png)
 
-The picture is the routed design of run D (RTL of 5639f20, flow of b477a19), the last one routed: the nine
+The picture is the routed design of run D (RTL of 5639f20, flow of b477a19), still the last one routed: the nine
 SRAMs along the north and south edges, the standard cells between them coloured by unit, and the router's
 33 remaining violations as black crosses (`make routed-picture`). `runs/img/placed.png` is the placement
 with the lane cluster (lanes 2x2 around the exchange in the middle of the spine, each lane in a colour of
@@ -19,39 +19,49 @@ its own; `runs/placed_lane_cluster.rst`). The next routed picture also draws the
 
 ## Status
 
-**Nothing is signed off.** The last whole sign-off run is run D's (RTL of 5639f20, flow of b477a19):
-`SIGNOFF OPEN`, with setup -2.156 ns after routing and rtl, routing, antenna, drc, lvs, clocks and electrical
-open (`runs/route_third.rst`, `runs/signoff.csv`). This session's pass, run F (RTL and flow of 2edddef,
-`runs/route_fourth.rst`), takes the causes of run D's misses at their source: the lanes are placed 2x2
-around the exchange, the lanes' read selects, write-back window and the moment accumulator's Booth digits
-are registered a cycle ahead, the flow estimates wires with the RC of the extraction rules that sign-off
-uses, setup is repaired in the functional mode only, and the clock tree is rebuilt. Run F met setup at
-12.345 ns after the clock tree (+0.460 ns, placement parasitics; -0.034 ns at 11.851 ns) with no lane path
-failing, but global routing left 513 overflowed edges at the lane crossing and the legalization after its
-repair failed on six ROM wire buffers (DPL-0036). So run F has no routed database, and neither the
-sign-off run, the routed repair stage nor the 84.375 MHz ECO has run on the full design this session.
+**Nothing is signed off, and the current RTL has no routed database.** The last whole sign-off run is run
+D's (RTL of 5639f20, flow of b477a19): `SIGNOFF OPEN`, with setup -2.156 ns after routing and rtl,
+routing, antenna, drc, lvs, clocks and electrical open (`runs/route_third.rst`, `runs/signoff.csv`).
 
-The routed repair stage (`make eco`) is rebuilt. Run D's 1.1 million router violations came from
-extracting parasitics before routing, which rewrites every wire in the database; the stage now extracts
-in a session of its own, holds every other net byte-identical and routes only the nets that an edit
-touched. It passed the one-cell proof (one resize, one buffer) on two small routed blocks (`make
-eco-proof`, `runs/eco_rounds.rst`), not yet on this design.
+Runs F to K (`runs/route_fourth.rst`, `runs/route_fifth.rst`) take the causes of run D's misses at their
+source: lanes 2x2 around the exchange, registered read, exchange and write-back selects, registered Booth
+digits, wire RC from the extraction rules, setup repair in the functional mode, a new clock tree. Setup
+after the tree is met at 12.345 ns (run G: +0.420 ns in the repair's own table; run F +0.460 with
+placement parasitics). What stops the layout now is global routing over the microcode ROM:
 
-The RTL of run F changed from the freeze declared at 5639f20, each change for a timing path named in its
-commit and in `runs/route_fourth.rst`: registered read and exchange selects in the lanes, a registered
-write-back window, registered Booth digits in the moment accumulator, `m_pose_tready` driving only the
-output register's advance, a carry-save sampler multiply and a registered `admit_status`. Each keeps the
-ports cycle-exact (latency 2,176), except that the formatter's `late_count`, `record_count` and
-`engine_idle` now change one cycle later (specification, Formatter). No netlist freeze is declared yet: it
-belongs to the commit of the base's whole sign-off run, which has not been made on this RTL. The outline
-stays as frozen: die 3,439.88 x 1,732.64 um, core (10.12, 10.88) to (3,429.76, 1,721.76) um.
+- Run F (2edddef) overflowed on 513 edges, most at the lane crossing. A partial placement blockage over
+  the crossing during the cluster's global placement (5a2bc5e) cleared it: run G overflowed on 260
+  edges and run I on 162, all of them at the ROM, which lies on the top edge of the SRAM `u_cbuf1`, where
+  the macro leaves only met4 for its horizontal wires.
+- In that congestion the global router detours ROM nets over the macro, and `repair_design` buffers
+  along the detours. Run G's legalization could not place 16 such buffers; the wider second window
+  moved them up to 688 um, and setup at global routing started from -4.569 ns at the ROM's output
+  register. Taking the buffers out instead (aab3c67) ran into the incremental router (GRT-0703 and a long
+  re-route) in run I.
+- Drawing the ROM larger does not help: `ROM_SPREAD` above about 4.3 changes nothing, since the gates'
+  families end there (run J equal to run I). Run K keeps the ROM off the macro's edge with a second
+  blockage strip during the same placement (06f34c6, off by default); its global routing is the next
+  figure.
+
+The rtl check now passes on the synthesized netlist of 5a2bc5e: the reciprocal unit's stage flags are a
+packed array (27 registers were unpaired), and the sampler's scale register, which synthesis moves
+behind its scale-factor ROM, is listed under `[[retimed]]` (`signoff --only rtl -D stage=1_synth`:
+7 of 8 items, the eighth the pending row, since removed; 104 of 39,354 points rest on random cycles).
+
+No netlist freeze is declared: it belongs to the commit of the base's whole sign-off run, which has not
+been made on this RTL. The RTL changed since the freeze declared at 5639f20, each change for a timing
+path or a check named in its commit. The outline stays as frozen: die 3,439.88 x 1,732.64 um, core
+(10.12, 10.88) to (3,429.76, 1,721.76) um. The 84.375 MHz ECO, its sign-off and the hand-off views have
+not run on the full design; the routed repair stage has passed its one-cell proof only on two small
+blocks (`runs/eco_rounds.rst`).
 
 CI (`.ci/run`) passed on clean clones of e82ddd6 (861 s), abaa78c (563 s) and 7ecf7f9 (585 s).
 
 ## Targets and results
 
-Base revision at 81 MHz (12.345 ns) unless the row says otherwise. "Run F" is the layout of 2edddef
-(`runs/route_fourth.rst`); run D (RTL 5639f20) is the last one with a whole sign-off run.
+Base revision at 81 MHz (12.345 ns) unless the row says otherwise. Run G is the layout of 5a2bc5e and
+run I of 65bac11 with the same RTL (`runs/route_fifth.rst`); run F is 2edddef (`runs/route_fourth.rst`);
+run D (RTL 5639f20) is the last one with a whole sign-off run.
 
 | Target | Specification | Base, 81 MHz | ECO, 84.375 MHz | Run |
 |---|---|---|---|---|
@@ -61,52 +71,52 @@ Base revision at 81 MHz (12.345 ns) unless the row says otherwise. "Run F" is th
 | Coverage | 90% of lines and branches | 94.85% of lines, 93.28% of branches | same RTL | `signoff --only coverage`, 55953de |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | same RTL | `signoff --only mutants`, rtl-wb at 022e580 |
 | No unknown control output after reset | four-state simulation | passes, fails on the broken copy | same RTL | `make reset-check`, CI |
-| Cells | about 122,000 planned (at most 244,000) | 121,439 at synthesis; 115,199 by sign-off's count | | run F; `signoff --only size` on run F's tree |
+| Cells | about 122,000 planned (at most 244,000) | 121,258 at synthesis (760,211 um2); run F's tree 115,199 by sign-off's count | | run G (`make unit-cells`); `signoff --only size` on run F's tree |
 | Outline (goal) | die 5,955,000 to 5,965,000 um2 | 3,439.88 x 1,732.64 um (die_area_um2 5.9601e6) | same outline | `signoff --only placement,goals` figures on run E0's floorplan, same outline; the goals check itself runs only in a whole run |
 | Starting utilization, aspect | 46%, 2:1 | 46.6%, 2.00:1 | | `make check-floorplan`, run F |
-| Lane route | at most 2.5 mm (specification, Floorplan) | 2.21 mm | | `make check-floorplan` on run F's second global placement |
+| Lane route | at most 2.5 mm (specification, Floorplan) | 2.17 mm | | `make check-floorplan` on run G's second global placement (all items pass) |
 | Floorplan and scan targets | plan's rows, channels, pins, nine chains | all pass | | `make check-floorplan`, CI on e82ddd6 |
 | Scan flush | every chain shifts | 9 of 9 chains | | `make scan-flush`, CI on e82ddd6 (run D: 11,669 scan flops on its final database) |
-| Placed setup at ss, 12.345 ns | WNS about -0.6 ns or better | -0.434 ns (TNS -3.3) | | run F, extracted wire RC |
-| Placed setup at ss, 11.851 ns | met after the ECO | -0.928 ns (TNS -17.6) | | run F |
-| Setup after the tree, ss | met, 0.5 ns margin in the base | +0.460 ns at 12.345 | -0.034 ns at 11.851 (6 endpoints) | run F, placement parasitics |
-| Clock skew, ss / ff | 0.30 / 0.15 ns | 0.582 / 0.215 ns after the tree (estimated wires); run D routed 0.652 / 0.264 | | `make clock-report`, run F and run D |
-| Insertion delay, clk, ss | at most 8 ns | 4.13 to 4.71 ns after the tree | | same, run F |
+| Placed setup at ss, 12.345 ns | WNS about -0.6 ns or better | -0.033 ns (TNS -0.0) | | run G, extracted wire RC (run F -0.434) |
+| Placed setup at ss, 11.851 ns | met after the ECO | -0.527 ns (TNS -14.2) | | run G (run F -0.928) |
+| Setup after the tree, ss | met, 0.5 ns margin in the base | +0.420 ns at 12.345 (repair table, func) | run F: -0.034 ns at 11.851 (6 endpoints) | run G; run F with placement parasitics |
+| Clock skew, ss / ff | 0.30 / 0.15 ns | 0.611 / 0.216 ns after the tree (estimated wires); run D routed 0.652 / 0.264 | | `make clock-report`, run G and run D |
+| Insertion delay, clk, ss | at most 8 ns | 4.38 to 4.99 ns after the tree | | same, run G |
 | Clock-pin slew, tt | 150 ps | 0 pins over on the tree trial (worst 127 ps, estimated); run D routed 248.9 ps | | tree trial on run E0's placement; `signoff` clocks, run D |
-| Global routing | no overflow | 513 overflowed edges, stopped in legalization (DPL-0036) | | run F |
+| Global routing | no overflow | 162 overflowed edges, all at the ROM on `u_cbuf1`'s top edge (run G 260, run F 513) | | run I; run G; run F |
 | Setup at ss, routed | met in func and shift | not routed; run D -2.156 ns (981 endpoints) | not run | `signoff` slack, run D |
 | Hold at ss and ff | met | run D met (worst 0.005 ns) | not run | `signoff`, run D |
 | Routing, DRC, LVS, antennas | clean | run D: 33 router violations, 6 DRC, 2 LVS shorts, 113 antenna nets | not run | `signoff`, run D |
 | Slew, capacitance | Liberty and SDC limits | run D: 3,084 slew pins at ss, two SRAM outputs over capacitance | not run | `signoff`, run D |
 | Power, IR drop | drop at most 3% per rail | run D: 156.3 mW, 0.52% | not run | `signoff`, run D |
 | Equivalence, structure | final netlist equal to synthesis | pass on run F's tree netlist | not run | `signoff --only equiv,structure` on run F's tree |
-| Netlist against the RTL | every register | bank_xy now pairs; 43 registers reported different (lanes' window_amount and exponent[7], behind 27 unpaired u_recip.control registers; `signoff/pending`) | not run | `signoff --only rtl` on run F's tree |
+| Netlist against the RTL | every register | passes on the synthesized netlist (104 of 39,354 points on random cycles); not run on a layout of this RTL | not run | `signoff --only rtl -D stage=1_synth`, 65bac11 on run G's synthesis |
 | ECO share | at most 3% of the base's instances | | not run | `make eco-share` (seen to fail on a broken copy) |
 
 ## What is open
 
-- No routed database of the current RTL. Run F's global routing left 513 overflowed edges around the lane
-  crossing: the cluster's gaps (133 by 101 um) were sized for the exchange's cells, not for the wires of
-  the exchange, the sequencer's `in_data` and the reciprocal results that cross there. The repair's
-  legalization then failed (DPL-0036) on six wire buffers that the repair had put under `u_cbuf1`; the
-  step now tries again with a wider window, which legalized them on the kept database, but has not run
-  through since. The crossing's gaps and the ROM's place by the `u_cbuf1`-`u_tbuf1` channel are the next
-  floorplan change.
-- The 2.1 ns that run D lost between placement and sign-off is not yet followed to routing: run F's table
-  (`runs/route_fourth.rst`) stops after the tree. The flow now estimates wires with the extraction rules'
-  RC, which is the change expected to close most of it.
-- Setup at 11.851 ns after run F's tree misses by 0.034 ns in the moment accumulator's side sums
-  (`square_side` to `sum_xx`, 2.4 ns of wire buffers before a fan-out into the adders) and the sequencer's
-  next-address logic into the ROM. Neither has an RTL fix yet; both are the kind that resizing and
-  buffering can take, which is what the ECO may do.
-- Clock skew after run F's tree is 0.582 ns at ss and 0.215 ns at ff against the project's 0.30 and 0.15,
-  and six SRAMs are clocked 0.11 to 0.19 ns away from their registers (`make clock-report`). The trunks
-  keep the default rule, not the plan's double-width rule, since run E0's global routing stopped on a trunk
-  with GRT-0183.
+- No routed database of the current RTL, so no sign-off run, no routed WNS and TNS at 11.851 ns, no ECO
+  round and no hand-off views of it. Global routing overflows at the microcode ROM, which the cluster's
+  placement lays on `u_cbuf1`'s top edge (run I: 162 edges). Run K tries a blockage strip that keeps it
+  off the edge; failing that, the next levers are a ROM box of its own in the cluster step, or a wider
+  halo on the south row's tops.
+- The legalization after the repair at global routing fails on buffers that the repair puts on the
+  detours over the macro. Neither a wider window (run G: buffers 688 um away, -4.569 ns) nor taking them
+  out inside the incremental routing (run I: GRT-0703 and a long re-route) is right; the cause is the
+  ROM's congestion, and a repair at global routing should start from none.
+- Clock skew after run G's tree is 0.611 ns at ss and 0.216 ns at ff against the project's 0.30 and
+  0.15, and four SRAMs (`u_cbuf0`, `u_dict1`, `u_dict2`, `u_dict3`) are clocked 0.16 to 0.26 ns away from
+  their registers at ss (`make clock-report`). The trunks keep the default rule, not the plan's
+  double-width rule, since run E0's global routing stopped on a trunk with GRT-0183.
+- Setup at 11.851 ns after placement misses by up to 0.527 ns in the moment accumulator
+  (`offset_side`/`square_side` into `job_y`, `digit_y` and the side sums) and the sequencer, both of the
+  kind that resizing and buffering can take, which is what the ECO may do.
 - The routed repair stage has passed its one-cell proof only on small blocks (`runs/eco_rounds.rst`). On a
   small block a full repair round stalled at 4 router violations against held nets, which the stage cannot
   yet release. The 84.375 MHz rounds, `make views` and `signoff/ersa_fpe_eco.toml` have not run.
 - Sign-off's own rows (`signoff/pending`) keep run D's figures for every layout check.
+- The rtl check leaves 104 compare points (`u_matcher.distance`) to 20,000 random cycles rather than a
+  proof.
 - The bank_yy mutant (`bank_write` stuck at 1) is caught by the moment bank's RTL assertions in the bench,
   but sign-off's mutant check simulates without assertions and still counts it as a survivor.
 - A late-record case of the formatter (beat 0 pushed behind a full entry in cycle 2,175) is not reached by
