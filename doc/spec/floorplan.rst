@@ -229,6 +229,16 @@ there, without a new initial placement and with a starting density penalty of 0.
 With the default penalty the placer first pulled everything together and then spread it out anew, which
 undid the cluster.
 
+For that placement alone a partial blockage of 600 x 500 um at a maximum density of 50% lies over the
+crossing of the gaps. Without it (run F) the placer drew the lanes in over the gaps and packed the
+crossing as densely as anywhere else, while every lane-exchange net, ``in_data`` and the reciprocal
+results cross there, and global routing overflowed on 316 gcells within that box. With it (run G) the
+crossing had no overflow left. The global placer blocks that share of the sites under the blockage with
+dummy cells; the blockage is removed before legalization, which would read it as a hard one. An optional
+strip along the south row's tops west of the lanes (``SOUTH_EDGE_HEIGHT``, off by default) is on trial to
+keep the microcode ROM off ``u_cbuf1``'s top edge, where the remaining overflow lies
+(``runs/route_fifth.rst``).
+
 .. list-table:: Cluster boxes on the frozen outline (lane_cluster.tcl log of the placement of f062392, synthesis of run E0)
    :header-rows: 1
 
