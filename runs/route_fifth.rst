@@ -154,3 +154,10 @@ legalization in the congested region (seen in a stack of the running process:
 Run K (06f34c6, run I's synthesis, floorplan and first placement) keeps the ROM off the macro's edge: a
 blockage strip of 80 um at 0% along the south row's tops west of the lanes (x 10.1 to 831.7 um, y 457.3
 to 537.3 um) for the cluster's global placement only (``SOUTH_EDGE_HEIGHT=80 SOUTH_EDGE_MAX_DENSITY=0``).
+
+Run I's ``remove_buffers`` ended after about 35 minutes of re-routing: the parasitics update inside it ran
+the legalization of the incremental routing, which failed again on the same 22 buffers (DPL-0036, logged
+as ``[WARNING EST-0165] Exception during parasitic update``), and the step stopped with GRT-0703. The step
+is back to the wider-window retry (the stranded buffers stay where it puts them), and the record of both
+tries stands: the cause is the congestion that makes the router detour, and the repair at global routing
+has to start without overflow at the ROM.
