@@ -72,4 +72,6 @@ were committed. `signoff.csv` holds the figures of the last whole sign-off run, 
 | run H | 5a2bc5e, 7 threads, crossing blockage at 35% | stopped in global routing after ten rounds: 732 overflowed gcells, more over the ROM than run G | | | | | 850 (round 10) | | | | route_fifth.rst |
 | run G, global routing | same | 260 overflow after 30 rounds (ROM); repair_design 1,798 s; legalization failed on 16 ROM wire buffers, wide window moved them up to 688 um; setup repair from -4.569 ns, stopped by hand after 2,000 passes at -2.73 | 12.345 | -6.580 (flow SDC, before repair) | -28,353.6 | -0.522 (flow SDC) | 260 | | | | route_fifth.rst |
 | run I, placement | 65bac11, ROM_SPREAD=8.0, 7 threads | tree and repair | 12.345 | +0.079 (repair table, func) | | | | | | | route_fifth.rst |
-| run I, global routing | same | 162 overflow after 30 rounds (ROM); stopped before its repair to take the new step | | | | | 162 | | | | route_fifth.rst |
+| run I, global routing | same | 162 overflow after 30 rounds (ROM on u_cbuf1's top edge); stopped before its repair to take the new step | | | | | 162 | | | | route_fifth.rst |
+| run G and run I, global routing again | aab3c67 step (stranded buffers taken out) on their tree databases | run G stopped by hand in repair_design (same overflow, the step known to fail); run I: remove_buffers inside incremental routing, GRT-0703, then DPL-0036 in the parasitics update, stopped after 35 min | | | | | 260 / 162 | | | | route_fifth.rst |
+| run J | aab3c67, ROM_SPREAD=12.0 from run G's floorplan | same spread as run I (4.30 times, families end) and the same global routing to the edge; stopped | | | | | 162 | | | | route_fifth.rst |
