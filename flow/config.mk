@@ -80,7 +80,15 @@ export SKIP_REPORT_METRICS = 1
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scripts/sram_capture.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/lane_cluster.tcl
 export CLUSTER_DENSITY_PENALTY = 0.05
-export ROM_SPREAD = 4.0
+# Each ROM gate takes the drive of its family at least this many times its area, or the largest there is;
+# most families end before eight, so 8.0 gives 4.30 times in all (4.0 gave 4.24; runs/route_fifth.rst)
+export ROM_SPREAD = 8.0
+# A strip 80 um high along the south SRAM row's tops west of the lanes is blocked for the cluster's
+# global placement (lane_cluster.tcl). Without it the ROM lay on u_cbuf1's top edge, where the macro leaves
+# only met4, and global routing overflowed there (run I: 162 edges); with it the ROM moved 300 um east and
+# the tenth-to-twentieth rounds left one overflowed gcell (run K).
+export SOUTH_EDGE_HEIGHT = 80
+export SOUTH_EDGE_MAX_DENSITY = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/scripts/pin_place.tcl
 export IO_PLACER_H = met3
