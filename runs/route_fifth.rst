@@ -161,3 +161,34 @@ as ``[WARNING EST-0165] Exception during parasitic update``), and the step stopp
 is back to the wider-window retry (the stranded buffers stay where it puts them), and the record of both
 tries stands: the cause is the congestion that makes the router detour, and the repair at global routing
 has to start without overflow at the ROM.
+
+Run K: no overflow
+------------------
+
+Run K's cluster step placed the ROM 300 um east of run I's (5th to 95th percentile x 687 to 1,200 um,
+y 444 to 648 um; run I x 391 to 1,041, y 450 to 594), off ``u_cbuf1``'s top edge. Its tenth and
+twentieth rounds left one overflowed gcell, and global routing ended with none::
+
+    Layer    Resource   Demand    Usage (%)   Max H / Max V / Total Overflow
+    met1     588991     294602    50.02%      0 / 0 / 0
+    met2     700818     264195    37.70%      0 / 0 / 0
+    met3     698291     298215    42.71%      0 / 0 / 0
+    met4     446643      89587    20.06%      0 / 0 / 0
+
+Figures of the steps (functional mode, ``scan_en`` low, from the repairs' own tables; the flow SDC with
+``scan_en`` free reads the shift paths at the functional period and is not sign-off's figure)::
+
+    step                      run G                        run K
+    tree, setup after repair  +0.420 ns                    +0.486 ns (post_cts.tcl 500 s)
+    global routing overflow   260                          0
+    repair_design at GRT      1,798 s, 791 buffers         324 s
+    legalization after it     DPL-0036, 16 buffers moved   passed at the first try
+                              up to 688 um
+    setup after GRT repair    -2.73 ns after 2,000 passes  +0.321 ns (u_sequencer/in_index[1], 178 s)
+    hold after GRT repair                                  +0.040 ns (flow SDC)
+    antenna diodes            not reached                  338 (39 nets left for the router's repair)
+
+The south-edge strip and ROM_SPREAD 8.0 are now the flow's defaults (20bd541); run K made them by
+environment with the same values from 06f34c6, so ``make`` at 20bd541 repeats it. Placement, the tree
+and global routing ran at 7 threads; detailed routing was started again at 14 threads from the global
+routing database (``make final NUM_CORES=14``).
