@@ -39,9 +39,11 @@ placement parasitics). What stops the layout now is global routing over the micr
   register. Taking the buffers out instead (aab3c67) ran into the incremental router (GRT-0703 and a long
   re-route) in run I.
 - Drawing the ROM larger does not help: `ROM_SPREAD` above about 4.3 changes nothing, since the gates'
-  families end there (run J equal to run I). Run K keeps the ROM off the macro's edge with a second
-  blockage strip during the same placement (06f34c6, off by default); its global routing is the next
-  figure.
+  families end there (run J equal to run I). Run K keeps the ROM off the macro's edge with a blockage
+  strip along the south row's tops during the same placement, now the flow's default (20bd541): its
+  global routing ended with **no overflow**, the repair there took 324 s and left setup at +0.321 ns in
+  the functional mode, and its legalization passed at the first try. Run K is in detailed routing; its
+  figures after routing and the sign-off run are not in this commit.
 
 The rtl check now passes on the synthesized netlist of 5a2bc5e: the reciprocal unit's stage flags are a
 packed array (27 registers were unpaired), and the sampler's scale register, which synthesis moves
@@ -55,7 +57,7 @@ path or a check named in its commit. The outline stays as frozen: die 3,439.88 x
 not run on the full design; the routed repair stage has passed its one-cell proof only on two small
 blocks (`runs/eco_rounds.rst`).
 
-CI (`.ci/run`) passed on clean clones of e82ddd6 (861 s), abaa78c (563 s) and 7ecf7f9 (585 s).
+CI (`.ci/run`) passed on clean clones of 3439bbb (577 s) and 20bd541 (758 s, beside run K's detailed routing); later commits change records and documents only.
 
 ## Targets and results
 
@@ -83,7 +85,8 @@ run D (RTL 5639f20) is the last one with a whole sign-off run.
 | Clock skew, ss / ff | 0.30 / 0.15 ns | 0.611 / 0.216 ns after the tree (estimated wires); run D routed 0.652 / 0.264 | | `make clock-report`, run G and run D |
 | Insertion delay, clk, ss | at most 8 ns | 4.38 to 4.99 ns after the tree | | same, run G |
 | Clock-pin slew, tt | 150 ps | 0 pins over on the tree trial (worst 127 ps, estimated); run D routed 248.9 ps | | tree trial on run E0's placement; `signoff` clocks, run D |
-| Global routing | no overflow | 162 overflowed edges, all at the ROM on `u_cbuf1`'s top edge (run G 260, run F 513) | | run I; run G; run F |
+| Global routing | no overflow | 0 overflowed edges (run I 162 at the ROM on `u_cbuf1`'s top edge, run G 260, run F 513) | | run K (20bd541 settings); runs I, G, F |
+| Setup after the repair at global routing, ss | met, 0.5 ns margin | +0.321 ns (func, repair table; hold +0.040 flow SDC) | | run K |
 | Setup at ss, routed | met in func and shift | not routed; run D -2.156 ns (981 endpoints) | not run | `signoff` slack, run D |
 | Hold at ss and ff | met | run D met (worst 0.005 ns) | not run | `signoff`, run D |
 | Routing, DRC, LVS, antennas | clean | run D: 33 router violations, 6 DRC, 2 LVS shorts, 113 antenna nets | not run | `signoff`, run D |
@@ -95,15 +98,12 @@ run D (RTL 5639f20) is the last one with a whole sign-off run.
 
 ## What is open
 
-- No routed database of the current RTL, so no sign-off run, no routed WNS and TNS at 11.851 ns, no ECO
-  round and no hand-off views of it. Global routing overflows at the microcode ROM, which the cluster's
-  placement lays on `u_cbuf1`'s top edge (run I: 162 edges). Run K tries a blockage strip that keeps it
-  off the edge; failing that, the next levers are a ROM box of its own in the cluster step, or a wider
-  halo on the south row's tops.
-- The legalization after the repair at global routing fails on buffers that the repair puts on the
-  detours over the macro. Neither a wider window (run G: buffers 688 um away, -4.569 ns) nor taking them
-  out inside the incremental routing (run I: GRT-0703 and a long re-route) is right; the cause is the
-  ROM's congestion, and a repair at global routing should start from none.
+- No routed database of the current RTL in this commit, so no sign-off run, no routed WNS and TNS at
+  11.851 ns, no ECO round and no hand-off views of it. Run K (no overflow) is in detailed routing.
+- The legalization after the repair at global routing failed in runs F, G and I on buffers that the repair
+  put on the router's detours over `u_cbuf1`. Neither a wider window (run G: buffers 688 um away,
+  -4.569 ns) nor taking them out inside the incremental routing (run I: GRT-0703 and a long re-route) is
+  right; the step keeps the wider window as its last try. Without overflow (run K) it did not occur.
 - Clock skew after run G's tree is 0.611 ns at ss and 0.216 ns at ff against the project's 0.30 and
   0.15, and four SRAMs (`u_cbuf0`, `u_dict1`, `u_dict2`, `u_dict3`) are clocked 0.16 to 0.26 ns away from
   their registers at ss (`make clock-report`). The trunks keep the default rule, not the plan's
