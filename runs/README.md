@@ -75,3 +75,7 @@ were committed. `signoff.csv` holds the figures of the last whole sign-off run, 
 | run I, global routing | same | 162 overflow after 30 rounds (ROM on u_cbuf1's top edge); stopped before its repair to take the new step | | | | | 162 | | | | route_fifth.rst |
 | run G and run I, global routing again | aab3c67 step (stranded buffers taken out) on their tree databases | run G stopped by hand in repair_design (same overflow, the step known to fail); run I: remove_buffers inside incremental routing, GRT-0703, then DPL-0036 in the parasitics update, stopped after 35 min | | | | | 260 / 162 | | | | route_fifth.rst |
 | run J | aab3c67, ROM_SPREAD=12.0 from run G's floorplan | same spread as run I (4.30 times, families end) and the same global routing to the edge; stopped | | | | | 162 | | | | route_fifth.rst |
+| run K, placement and tree | 06f34c6 with SOUTH_EDGE_HEIGHT=80, SOUTH_EDGE_MAX_DENSITY=0, ROM_SPREAD=8.0 (the defaults of 20bd541), run I's synthesis and floorplan, 7 threads | tree and repair (setup with scan_en low) | 12.345 | +0.486 (repair table, func) | | | | | | | route_fifth.rst |
+| run K, global routing | same, 7 threads | no overflow; repair_design 324 s; legalization passed; setup repair 178 s | 12.345 | +0.321 (repair table, func) | | +0.040 (flow SDC) | 0 | | | | route_fifth.rst |
+| CI, clean clone | 3439bbb | all CI steps pass, 577 s | | | | | | | | | |
+| CI, clean clone | 20bd541 | all CI steps pass, 758 s (beside run K's detailed routing) | | | | | | | | | |
