@@ -192,3 +192,11 @@ The south-edge strip and ROM_SPREAD 8.0 are now the flow's defaults (20bd541); r
 environment with the same values from 06f34c6, so ``make`` at 20bd541 repeats it. Placement, the tree
 and global routing ran at 7 threads; detailed routing was started again at 14 threads from the global
 routing database (``make final NUM_CORES=14``).
+
+Run K's detailed routing, 14 threads (``make final NUM_CORES=14`` from the global-routing database),
+took 55 minutes for routing and the router's two antenna rounds. The first routing went from 87,338
+violations in round 0 to 46,042, 42,305, 6,818, 719, 90, 7 and 0; each antenna round added diodes and
+routed the changed nets again (4,675 down to 0, then 55 down to 0). The router's antenna check then
+still reports 9 nets. Wire length 6,704,851 um, 1,025,585 vias. Fill, the final database and the GDS
+followed (``6_final.odb``, ``6_final.gds`` at 10:13). The whole sign-off run on it
+(``signoff run signoff/ersa_fpe.toml --record -j 14``) started at 10:17.

@@ -42,8 +42,9 @@ placement parasitics). What stops the layout now is global routing over the micr
   families end there (run J equal to run I). Run K keeps the ROM off the macro's edge with a blockage
   strip along the south row's tops during the same placement, now the flow's default (20bd541): its
   global routing ended with **no overflow**, the repair there took 324 s and left setup at +0.321 ns in
-  the functional mode, and its legalization passed at the first try. Run K is in detailed routing; its
-  figures after routing and the sign-off run are not in this commit.
+  the functional mode, and its legalization passed at the first try. Detailed routing (14 threads, 55
+  minutes with two antenna rounds) ended with **no router violations**; the router's antenna check still
+  reports 9 nets. Its whole sign-off run has started; its verdict is not in this commit.
 
 The rtl check now passes on the synthesized netlist of 5a2bc5e: the reciprocal unit's stage flags are a
 packed array (27 registers were unpaired), and the sampler's scale register, which synthesis moves
@@ -98,8 +99,9 @@ run D (RTL 5639f20) is the last one with a whole sign-off run.
 
 ## What is open
 
-- No routed database of the current RTL in this commit, so no sign-off run, no routed WNS and TNS at
-  11.851 ns, no ECO round and no hand-off views of it. Run K (no overflow) is in detailed routing.
+- Run K is routed (no router violations, 9 antenna nets by the router's check), but its sign-off
+  verdict, its routed WNS and TNS at 11.851 ns, the ECO rounds and the hand-off views are not in this
+  commit.
 - The legalization after the repair at global routing failed in runs F, G and I on buffers that the repair
   put on the router's detours over `u_cbuf1`. Neither a wider window (run G: buffers 688 um away,
   -4.569 ns) nor taking them out inside the incremental routing (run I: GRT-0703 and a long re-route) is
