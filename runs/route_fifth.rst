@@ -200,3 +200,61 @@ routed the changed nets again (4,675 down to 0, then 55 down to 0). The router's
 still reports 9 nets. Wire length 6,704,851 um, 1,025,585 vias. Fill, the final database and the GDS
 followed (``6_final.odb``, ``6_final.gds`` at 10:13). The whole sign-off run on it
 (``signoff run signoff/ersa_fpe.toml --record -j 14``) started at 10:17.
+
+Run K's sign-off run
+--------------------
+
+``signoff run signoff/ersa_fpe.toml --record -j 14`` on run K's final database (52 minutes)::
+
+    PASS  design size bench structure equiv coverage crossings placement mutants gatesim grid power
+          macros parasitics corners constrained exceptions sdc rtl ir goals
+    FAIL  routing      6 of 7 items passed   only: nothing fails under the pending row ersa_fpe:routing
+    FAIL  lvs          12 of 13 items passed only: nothing fails under the pending row ersa_fpe:lvs
+    FAIL  drc          3 of 4 items passed   only: nothing fails under the pending row ersa_fpe:drc
+    OPEN  antenna      9 nets break an antenna rule (u_moment/net2191 on met3, ratio 548.75 against 400;
+                       u_tbuf1 din0[2] and din0[21] on met4, about 9,300 to 9,600 against 7,138)
+    OPEN  slack        setup/func/ss -0.98945 ns, loop_count[0][7] to u_sequencer/fetched[39]; 2 of 26,098
+                       endpoints, 1.063 ns in all; hold/func/tt -0.043 ns (12 endpoints, u_recip/control[139]
+                       to a lane register's SCD), hold/func/ff -0.036 ns (33 endpoints); shift the same
+    OPEN  electrical   slew at ss 2,862 pins (worst u_sequencer/u_rom/_6922_/B 1.863 ns), tt 63, ff 3;
+                       capacitance 1 pin (u_sequencer/u_rom/_6862_/Y 210.9 fF, at most 167.6)
+    OPEN  clocks       clock-pin slew at tt 224.16 ps on 6 of 12,926 pins (at most 150)
+    SIGNOFF FAIL ersa_fpe (not signed off): 21 passed; failed: routing, drc, lvs; open: antenna, slack,
+    clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Routing, DRC and LVS pass on their own items: the three pending rows came from run D and are removed.
+Other figures: coverage 95.04% of lines, 93.30% of branches; mutants 28 of 30, 17 of 20 in control;
+power 169.5 mW, IR drop 0.57% (10.3 mV); rtl passes with 102 of 39,354 points on random cycles; sign-off's
+cell count 115,012. The lock class read not applicable, since the run was made from a worktree whose
+parent folder holds no locked limits.
+
+The project's own checks on the same database: ``make scan-flush`` passes (9 chains, 1,833 cycles);
+``make utilization`` passes (54.45% with macros, cells +51.9% on synthesis); ``make clock-report`` with
+the final SPEF fails on skew, 0.889 ns at ss and 0.395 ns at ff against 0.30 and 0.15, and on four SRAMs
+(u_cbuf1, u_dict2, u_dict3, u_tbuf1) 0.11 to 0.35 ns from their registers; insertion 4.61 to 5.50 ns.
+
+Routed setup at the ECO's period, ss, final SPEF, propagated clocks (``endpoint_trace.tcl``,
+PERIOD=11.851): worst slack **-1.481 ns, TNS -18.6 ns**; at 12.345 ns the same script reads -0.987 and
+-1.1, as sign-off does.
+
+Endpoints followed through the stages (run K; the twenty worst placed endpoints, ss, functional SDC;
+five shown)::
+
+    endpoint                           placed    tree     global route   sign-off SPEF   placed     SPEF
+                                       12.345    12.345   12.345         12.345          11.851     11.851
+    u_moment/sum_xx[1][30]/D           -0.489    +0.542   +0.441         +0.104          -0.983     -0.390
+    u_moment/sum_xx[3][30]/D           -0.476    +0.532   +0.458         +0.110          -0.970     -0.384
+    u_moment/sum_xx[0][30]/D           -0.474    +0.557   +0.496         +0.119          -0.968     -0.375
+    u_moment/sum_xx[3][27]/D           -0.408    +0.660   +0.650         +0.234          -0.902     -0.260
+    u_moment/sum_xx[0][27]/D           -0.382    +0.689   +0.685         +0.256          -0.876     -0.238
+    whole design, worst                -0.489    +0.482   -0.655         -0.987
+
+Between global routing and sign-off these endpoints lose 0.34 to 0.43 ns (run D lost 2.1 ns between
+placement and sign-off); the wire RC from the extraction rules holds the estimate close. The design's
+worst path moved to the ROM: with global-routing parasitics it was already -0.655 ns, and the repair
+there (+0.321 ns in its own table, on the flow SDC with its margins) did not reach it. The ten worst
+sign-off paths, drawn in ``runs/img/routed.png``, all run through the ROM from the sequencer's
+``loop_count`` and address registers into ``fetched``.
+
+``make eco`` (the routed repair stage) was started on run K's database after the sign-off run began; it
+had reached the antenna rounds when this record was written.
