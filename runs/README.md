@@ -3,7 +3,7 @@
 One row a run that decided something. Figures at ss_100C_1v60 with 5% OCV and the setup uncertainty, ideal
 clocks before the tree. "Tree" is the commit, or the working tree where a run was made before its inputs
 were committed. `signoff.csv` holds the figures of the last whole sign-off run, as written by
-`signoff run signoff/ersa_fpe.toml --record` (run D: RTL 5639f20, flow b477a19).
+`signoff run signoff/ersa_fpe.toml --record` (run K: RTL 5a2bc5e, flow settings 20bd541).
 
 | Run | Tree | Stage reached | Period (ns) | WNS (ns) | TNS (ns) | Hold (ns) | Overflow | DRC | Cells | Std-cell area (um2) | Record |
 |---|---|---|---|---|---|---|---|---|---|---|---|
@@ -79,3 +79,6 @@ were committed. `signoff.csv` holds the figures of the last whole sign-off run, 
 | run K, global routing | same, 7 threads | no overflow; repair_design 324 s; legalization passed; setup repair 178 s | 12.345 | +0.321 (repair table, func) | | +0.040 (flow SDC) | 0 | | | | route_fifth.rst |
 | CI, clean clone | 3439bbb | all CI steps pass, 577 s | | | | | | | | | |
 | CI, clean clone | 20bd541 | all CI steps pass, 758 s (beside run K's detailed routing) | | | | | | | | | |
+| run K, routed | same, detailed routing at 14 threads (55 min, two antenna rounds), fill, GDS | no router violations; 9 antenna nets by the router's check | 12.345 | | | | 0 | 0 | | 1,154,899 (cells) | route_fifth.rst |
+| run K, sign-off | signoff run --record -j 14 on run K's final database (52 min) | SIGNOFF FAIL: 21 pass; routing, drc, lvs failed only on stale pending rows (removed); antenna, slack, clocks, electrical open | 12.345 | -0.989 (func, ss, 2 endpoints) | -1.063 | -0.043 (tt), -0.036 (ff) | | clean | 115,012 (sign-off count) | | route_fifth.rst, signoff.csv |
+| run K, routed, ECO period | endpoint_trace.tcl with the final SPEF | | 11.851 | -1.481 | -18.6 | | | | | | route_fifth.rst |
