@@ -258,3 +258,12 @@ sign-off paths, drawn in ``runs/img/routed.png``, all run through the ROM from t
 
 ``make eco`` (the routed repair stage) was started on run K's database after the sign-off run began; it
 had reached the antenna rounds when this record was written.
+
+``make eco`` on run K's database (7 threads) ran its steps in turn: the edits (repair_design and the
+timing repair at the stage's margins) changed 1,035 cells (75 buffers in 728 nets, 188 resized), with
+144,980 cells locked and 134,062 routed nets held; 2,849 nets were routed again, the router going from
+10,288 violations to 0, and three antenna rounds followed. The closing report step then stopped with a
+segmentation fault inside OpenSTA (``sta::ArrivalVisitor::enqueueRefPinInputDelays``, make error 139),
+so the stage wrote no final database or GDS and its result has not been signed off. The cause is not
+found; the report step is the one to take apart next, in a session of its own on the stage's
+``5_2_route.odb``.

@@ -101,8 +101,10 @@ the same RTL; run F is 2edddef (`runs/route_fourth.rst`).
 - The base is not signed off: slack, electrical, antenna and clocks are open on run K (Status), and the
   project's clock report fails on skew (0.889 ns at ss, 0.395 ns at ff) and on four SRAMs' clock offsets.
   The routed repair stage (`make eco`) is meant to take slew, capacitance, setup, hold, the clock tree and
-  the antennas; it has passed its one-cell proof only on two small blocks and was still running on run
-  K's database when this commit was made. The flow does not yet end with it, so `make signoff` judges the
+  the antennas; it has passed its one-cell proof only on two small blocks. On run K's database it changed
+  1,035 cells, routed 2,849 nets again down to no router violations and ran three antenna rounds, then its
+  report step stopped with a segmentation fault in OpenSTA (`runs/route_fifth.rst`), so no repaired
+  database exists. The flow does not yet end with it, so `make signoff` judges the
   database before repair.
 - The microcode ROM carries the worst paths and nearly all slew misses: 3,712 small gates decoding 988
   words, placed beside the sequencer in the south-west of the spine.
