@@ -55,8 +55,8 @@ No netlist freeze is declared: it belongs to the commit of a base sign-off run t
 does not. The outline stays as frozen: die 3,439.88 x 1,732.64 um, core (10.12, 10.88) to (3,429.76,
 1,721.76) um. The 84.375 MHz ECO, its sign-off and the hand-off views have not run on the full design.
 
-CI (`.ci/run`) passed on clean clones of 3439bbb (577 s) and 20bd541 (758 s, beside run K's detailed
-routing); later commits change records, documents, the pending rows and the sign-off figures only.
+CI (`.ci/run`) passed on clean clones of 3439bbb (577 s), 20bd541 (758 s, beside run K's detailed
+routing) and 771f8eb (539 s, with run K's pending rows); later commits change records and documents only.
 
 ## Targets and results
 

@@ -82,3 +82,4 @@ were committed. `signoff.csv` holds the figures of the last whole sign-off run, 
 | run K, routed | same, detailed routing at 14 threads (55 min, two antenna rounds), fill, GDS | no router violations; 9 antenna nets by the router's check | 12.345 | | | | 0 | 0 | | 1,154,899 (cells) | route_fifth.rst |
 | run K, sign-off | signoff run --record -j 14 on run K's final database (52 min) | SIGNOFF FAIL: 21 pass; routing, drc, lvs failed only on stale pending rows (removed); antenna, slack, clocks, electrical open | 12.345 | -0.989 (func, ss, 2 endpoints) | -1.063 | -0.043 (tt), -0.036 (ff) | | clean | 115,012 (sign-off count) | | route_fifth.rst, signoff.csv |
 | run K, routed, ECO period | endpoint_trace.tcl with the final SPEF | | 11.851 | -1.481 | -18.6 | | | | | | route_fifth.rst |
+| CI, clean clone | 771f8eb | all CI steps pass, 539 s | | | | | | | | | |
