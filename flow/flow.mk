@@ -58,8 +58,11 @@ route: cts
 REPAIR_VARIANT = repaired
 REPAIR_RESULTS = $(FLOW_WORK)/results/sky130hd/ersa_fpe/$(REPAIR_VARIANT)
 final: route
-	if [ ! -f $(REPAIR_RESULTS)/6_final.gds ] || [ $(FLOW_RESULTS)/5_2_route.odb -nt $(REPAIR_RESULTS)/6_final.gds ]; then \
-	  $(MAKE) --no-print-directory eco ECO_VARIANT=$(REPAIR_VARIANT) || exit 1; \
+	if [ ! -f $(REPAIR_RESULTS)/5_2_route_first.odb ] || [ $(FLOW_RESULTS)/5_2_route.odb -nt $(REPAIR_RESULTS)/5_2_route_first.odb ]; then \
+	  $(MAKE) --no-print-directory eco-first ECO_VARIANT=$(REPAIR_VARIANT) || exit 1; \
+	fi
+	if [ ! -f $(REPAIR_RESULTS)/6_final.gds ] || [ $(REPAIR_RESULTS)/5_2_route_first.odb -nt $(REPAIR_RESULTS)/6_final.gds ]; then \
+	  $(MAKE) --no-print-directory eco-second ECO_VARIANT=$(REPAIR_VARIANT) || exit 1; \
 	fi
 
 # Feed points for the IR-drop check, both ends of every met5 strap (committed, with this generator)
@@ -152,6 +155,9 @@ ECO_STAGE = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) ECO_SDC=$(ECO_SDC) ECO_CLOCK_TCL
   ECO_HOLD_NETS=$(ECO_HOLD_NETS) DETAILED_ROUTE_END_ITERATION=$(ECO_ROUTE_ITERATIONS) \
   run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl
 
+# The edit step, resumed from its released database with the pins of a DRT-1231 stop (flow/scripts/eco_edit_step.sh)
+ECO_EDIT_STEP = bash $(CURDIR)/flow/scripts/eco_edit_step.sh $(abspath $(FLOW_WORK))/logs/sky130hd/ersa_fpe/$(ECO_VARIANT)
+
 # Fill cells, the final database and the GDS of the variant by the flow's own steps, without their
 # dependencies: the copied results are older than the RTL, and the flow's targets would synthesize again
 ECO_FINISH = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-5_3_fillcell do-5_route do-finish do-gds
@@ -169,26 +175,39 @@ endef
 # and timing again
 define eco_edits
 	$(ECO_STAGE) ECO_STEP=extract RUN_LOG_NAME_STEM=5_2_route_$(1)_extract
-	$(ECO_STAGE) ECO_EDITS=$(2) ECO_SHARE_PCT=$(ECO_SHARE_PCT) RUN_LOG_NAME_STEM=5_2_route_$(1)
+	$(ECO_EDIT_STEP) 5_2_route_$(1) $(ECO_STAGE) ECO_EDITS=$(2) ECO_SHARE_PCT=$(ECO_SHARE_PCT)
 endef
 
 define eco_pass
 	$(call eco_edits,$(1),$(2))
 	for round in 1 2 3 4 5; do \
-	  $(ECO_STAGE) ECO_STEP=antennas RUN_LOG_NAME_STEM=5_2_route_$(1)_antennas_$$round || exit 1; \
+	  $(ECO_STAGE) $(3) ECO_STEP=antennas RUN_LOG_NAME_STEM=5_2_route_$(1)_antennas_$$round || exit 1; \
 	done
-	$(ECO_STAGE) ECO_STEP=extract_after RUN_LOG_NAME_STEM=5_2_route_$(1)_extract_after
-	$(ECO_STAGE) ECO_STEP=report RUN_LOG_NAME_STEM=5_2_route_$(1)_report
+	$(ECO_STAGE) $(3) ECO_STEP=extract_after RUN_LOG_NAME_STEM=5_2_route_$(1)_extract_after
+	$(ECO_STAGE) $(3) ECO_STEP=report RUN_LOG_NAME_STEM=5_2_route_$(1)_report
 endef
 
 .PHONY: eco eco84 eco-share eco-share-broken eco-proof signoff-eco
 # The second pass resizes the drivers of the pins that the extraction after the first still shows over
 # 0.45 ns at ss (flow/scripts/repair_slew.tcl); the first pass repairs on global-route parasitics, which
 # read slews lower
+#
+# Each pass can be run again on its own: the first keeps its result as 5_2_route_first.odb, from which the
+# second starts. The second pass buffers too (insert_buffer), which needs the SPEF's parasitics alone.
 eco:
+	$(MAKE) --no-print-directory eco-first
+	$(MAKE) --no-print-directory eco-second
+
+.PHONY: eco-first eco-second
+eco-first:
 	$(eco_copy)
 	$(call eco_pass,eco,$(if $(ECO_EDITS),$(abspath $(ECO_EDITS))))
-	$(call eco_pass,slew,$(CURDIR)/flow/scripts/repair_slew.tcl)
+	cp -p $(ECO_RESULTS)/5_2_route.odb $(ECO_RESULTS)/5_2_route_first.odb
+
+eco-second:
+	test -f $(ECO_RESULTS)/5_2_route_first.odb
+	cp -p $(ECO_RESULTS)/5_2_route_first.odb $(ECO_RESULTS)/5_2_route.odb
+	$(call eco_pass,slew,$(CURDIR)/flow/scripts/repair_slew.tcl,ECO_PARASITICS=spef)
 	$(ECO_FINISH)
 
 # The 84.375 MHz revision: every round under eco/, in order, each on the database that the round before
@@ -204,7 +223,7 @@ eco84:
 	for round in $(ECO84_ROUNDS); do \
 	  name=$$(basename $$round .tcl); \
 	  $(ECO_STAGE) ECO_STEP=extract RUN_LOG_NAME_STEM=5_2_route_$${name}_extract || exit 1; \
-	  $(ECO_STAGE) ECO_EDITS=$(CURDIR)/$$round ECO_SHARE_PCT=$(ECO_SHARE_PCT) RUN_LOG_NAME_STEM=5_2_route_$$name || exit 1; \
+	  $(ECO_EDIT_STEP) 5_2_route_$$name $(ECO_STAGE) ECO_EDITS=$(CURDIR)/$$round ECO_SHARE_PCT=$(ECO_SHARE_PCT) || exit 1; \
 	  for pass in 1 2 3 4 5; do \
 	    $(ECO_STAGE) ECO_STEP=antennas RUN_LOG_NAME_STEM=5_2_route_$${name}_antennas_$$pass || exit 1; \
 	  done; \
