@@ -213,6 +213,8 @@ eco-second:
 # The 84.375 MHz revision: every round under eco/, in order, each on the database that the round before
 # it left, from a copy of the repaired base's routed database; then fill, final database and GDS
 ECO84_ROUNDS = $(sort $(wildcard eco/round*.tcl))
+# Rounds that buffer by insert_buffer time on the SPEF alone
+ECO84_SPEF_ROUNDS = round2
 eco84: ECO_VARIANT = eco84
 eco84: ECO_FROM = $(REPAIR_RESULTS)
 eco84: ECO_SHARE_PCT = 3.0
@@ -223,7 +225,9 @@ eco84:
 	for round in $(ECO84_ROUNDS); do \
 	  name=$$(basename $$round .tcl); \
 	  $(ECO_STAGE) ECO_STEP=extract RUN_LOG_NAME_STEM=5_2_route_$${name}_extract || exit 1; \
-	  $(ECO_EDIT_STEP) 5_2_route_$$name $(ECO_STAGE) ECO_EDITS=$(CURDIR)/$$round ECO_SHARE_PCT=$(ECO_SHARE_PCT) || exit 1; \
+	  parasitics=$(ECO_PARASITICS); case " $(ECO84_SPEF_ROUNDS) " in *" $$name "*) parasitics=spef;; esac; \
+	  $(ECO_EDIT_STEP) 5_2_route_$$name $(ECO_STAGE) ECO_PARASITICS=$$parasitics ECO_EDITS=$(CURDIR)/$$round \
+	    ECO_SHARE_PCT=$(ECO_SHARE_PCT) || exit 1; \
 	  for pass in 1 2 3 4 5; do \
 	    $(ECO_STAGE) ECO_STEP=antennas RUN_LOG_NAME_STEM=5_2_route_$${name}_antennas_$$pass || exit 1; \
 	  done; \

@@ -56,8 +56,15 @@ The routed repair stage
 The base revision's final database is made by the same stage: ``make final`` runs it on the base flow's
 routed database in the variant folder ``repaired``, with the stage's own repair in place of a round
 (repair_design, setup repair with the flow's 0.5 ns margin in the functional mode, hold repair in both
-modes, the clock-tree repair), and sign-off judges that folder. The 84.375 MHz rounds start from the
-repaired base's routed database, and their share is counted against it.
+modes, the clock-tree repair), and sign-off judges that folder. The stage runs twice there. The first
+pass (``make eco-first``) makes the repair above and keeps its result as ``5_2_route_first.odb``. The second
+(``make eco-second``, ``flow/scripts/repair_slew.tcl``) works on the extraction of the first pass's result,
+because the global routes read slews lower than the extraction. It resizes the driver of every pin over
+0.45 ns at ss, a step at a time and up to three steps, and then buffers each net that still has a pin over.
+A clock net gets a copy of its driver on the driver's own input net, placed beside the far half of the
+loads, so that the tree keeps its depth. Any other net gets a ``buf_8`` halfway from the driver to its far
+loads, moved out of the macros' halos. The 84.375 MHz rounds start from the repaired base's routed
+database, and their share is counted against it.
 
 The steps, each in an OpenROAD session of its own:
 
@@ -72,8 +79,10 @@ The steps, each in an OpenROAD session of its own:
 3. Every net whose pins changed, or that reaches a new, resized or moved cell, loses its wires, and the
    database is written as ``5_2_route_released.odb``. The detailed router then routes those nets with
    access points computed anew for every pin, and may rip up and reroute their neighbours where it needs
-   room, with up to 20 iterations. ``ECO_STEP=route`` resumes from the released database, and
-   ``ECO_RELEASE_PINS`` names pins whose nets lose their wires too (the pins of a DRT-1231 stop).
+   room, with up to 20 iterations. When the router stops with DRT-1231 (a pin without access point) on a
+   net that no edit reached, ``flow/scripts/eco_edit_step.sh`` resumes from the released database
+   (``ECO_STEP=route``) with the nets of the named pins released too (``ECO_RELEASE_PINS``), up to three
+   times.
 4. Up to five rounds of antenna repair, each with diodes where a ratio comes within 10% of its limit, and
    routing of the nets that got them; a round on a clean database ends at once.
 5. Extraction after the edits (``ECO_STEP=extract_after``), then the timing report at the slow corner
@@ -115,8 +124,8 @@ Each of these behaviours of the tools was seen on this flow.
   below, where it shows that no other wire changes.
 * With the base router's stored access points, the router stopped with DRT-1231 (a pin without access
   point) on two untouched flops' reset pins beside resized cells.
-* ``insert_buffer`` stops with EST-0104 once an estimate is made in the session, so the proof, which uses
-  it, keeps the SPEF's parasitics alone (``ECO_PARASITICS=spef``) and runs no clock repair.
+* ``insert_buffer`` stops with EST-0104 once an estimate is made in the session, so the proof and the
+  passes that buffer by it keep the SPEF's parasitics alone (``ECO_PARASITICS=spef``).
 
 ``make eco-proof`` shows the stage's isolation on the design. It runs the stage on a one-cell change
 (``tests/cases/eco_one_cell.tcl``, one resize and one buffer in the pose formatter) with the other nets

@@ -104,3 +104,170 @@ puts "repair_slew: [dict size $resized] cells resized"
 dict for {name master} $resized {
   puts "repair_slew:   $name -> $master"
 }
+
+# Buffering
+# Pins still over the target after resizing sit at the far end of long wires (run K: the APB outputs, 1.2 mm
+# from their output buffers round u_dict3, and leaves of the pclk tree). Each such net's loads are split
+# in two groups, those nearer the driver and those nearer the pins over the target. A clock net gets a
+# copy of its driver, fed from the driver's own input, for the far group, so that the tree keeps its
+# depth. Any other net gets a repeater halfway from the driver to the far group. insert_buffer needs the
+# SPEF's parasitics alone (EST-0104 after any estimate), so the stage's second pass runs with
+# ECO_PARASITICS=spef; the new nets are timed by the extraction after routing.
+if {![info exists ::env(ECO_PARASITICS)] || $::env(ECO_PARASITICS) ne "spef"} {
+  puts "repair_slew: buffering skipped, the stage estimated parasitics (ECO_PARASITICS is not spef)"
+  return
+}
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set halo 10000
+    lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+}
+
+# A point moved out of the macros' halos to the nearest edge, and into the core
+proc repair_slew_free_point {x y} {
+  foreach box $::macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+        [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+      lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+    }
+  }
+  set x [expr {max([$::core xMin], min([$::core xMax] - 20000, $x))}]
+  set y [expr {max([$::core yMin], min([$::core yMax] - 5000, $y))}]
+  return [list $x $y]
+}
+
+proc repair_slew_is_port {object} {
+  expr {[sta::object_type $object] eq "Port"}
+}
+
+# Location of a pin or port in database units
+proc repair_slew_xy {pin} {
+  if {[repair_slew_is_port $pin]} {
+    set box [lindex [[lindex [[sta::sta_to_db_port $pin] getBPins] 0] getBoxes] 0]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
+  return [list $x $y]
+}
+
+proc repair_slew_centroid {points} {
+  set sum_x 0
+  set sum_y 0
+  foreach point $points {
+    lassign $point x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [llength $points]
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+proc repair_slew_distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# Nets with a pin over the target, and the pins over, by net name
+set over_nets {}
+set over_pins {}
+foreach pin [get_pins -hierarchical *] {
+  if {[get_property $pin direction] eq "input"} {
+    set slew [get_property $pin slew_max]
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne "" && $slew ne "" && $slew > $slew_target} {
+      dict set over_nets [get_full_name $net] $net
+      dict lappend over_pins [get_full_name $net] $pin
+    }
+  }
+}
+foreach port [get_ports -quiet *] {
+  if {[get_property $port direction] eq "output"} {
+    set slew [get_property $port slew_max]
+    set net [get_nets -quiet [get_full_name $port]]
+    if {$net ne "" && $slew ne "" && $slew > $slew_target} {
+      dict set over_nets [get_full_name $net] $net
+      dict lappend over_pins [get_full_name $net] $port
+    }
+  }
+}
+puts "repair_slew: [dict size $over_nets] nets with a pin over $slew_target ns after resizing"
+
+set buffered 0
+dict for {net_name net} $over_nets {
+  set over [dict get $over_pins $net_name]
+  set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $drivers] != 1} {
+    puts "repair_slew: $net_name left, not driven by one cell"
+    continue
+  }
+  set driver [lindex $drivers 0]
+  set driver_cell [get_cells -of_objects $driver]
+  set driver_master [get_property $driver_cell ref_name]
+  if {![string match sky130_fd_sc_hd__* $driver_master]} {
+    puts "repair_slew: $net_name left, driven by $driver_master"
+    continue
+  }
+  set driver_xy [repair_slew_xy $driver]
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  foreach port [get_ports -quiet *] {
+    if {[get_property $port direction] eq "output" && [get_full_name $port] eq $net_name} {
+      lappend loads $port
+    }
+  }
+
+  # Two groups: the far group grows round the pins over the target
+  set far_xy [repair_slew_centroid [lmap pin $over {repair_slew_xy $pin}]]
+  set over_names [lmap pin $over {get_full_name $pin}]
+  set far {}
+  set far_points {}
+  foreach pin $loads {
+    set xy [repair_slew_xy $pin]
+    if {[get_full_name $pin] in $over_names || [repair_slew_distance $xy $far_xy] < [repair_slew_distance $xy $driver_xy]} {
+      lappend far $pin
+      lappend far_points $xy
+    }
+  }
+  set far_xy [repair_slew_centroid $far_points]
+  incr buffered
+  set db_net [sta::sta_to_db_net $net]
+
+  if {[$db_net getSigType] eq "CLOCK" && [string match sky130_fd_sc_hd__clkbuf_* $driver_master]} {
+    # Copy of the clock driver beside the far group, on the driver's input net
+    set driver_inst [sta::sta_to_db_inst $driver_cell]
+    set input_net [[$driver_inst findITerm A] getNet]
+    set copy [odb::dbInst_create $block [$db findMaster $driver_master] slew_copy_$buffered]
+    set copy_net [odb::dbNet_create $block slew_copy_net_$buffered]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect $input_net
+    [$copy findITerm X] connect $copy_net
+    foreach pin $far {
+      set iterm [sta::sta_to_db_pin $pin]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    lassign [repair_slew_free_point {*}$far_xy] x y
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    puts [format "repair_slew: %s (%s) copied as %s for %d of %d loads at (%.1f, %.1f) um" $net_name \
+      $driver_master [$copy getName] [llength $far] [llength $loads] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+  } else {
+    # Repeater halfway to the far group
+    set mid_x [expr {([lindex $driver_xy 0] + [lindex $far_xy 0]) / 2}]
+    set mid_y [expr {([lindex $driver_xy 1] + [lindex $far_xy 1]) / 2}]
+    lassign [repair_slew_free_point $mid_x $mid_y] x y
+    set location [list [format %.3f [expr {$x / 1000.0}]] [format %.3f [expr {$y / 1000.0}]]]
+    set buffer [insert_buffer -net $net -load_pins $far -location $location -buffer_cell sky130_fd_sc_hd__buf_8 \
+      -buffer_name slew_buffer_$buffered -net_name slew_net_$buffered]
+    puts [format "repair_slew: %s (%s) buffered by %s for %d of %d loads at (%.1f, %.1f) um" $net_name \
+      $driver_master [get_full_name $buffer] [llength $far] [llength $loads] {*}$location]
+  }
+}
+puts "repair_slew: $buffered nets buffered"
