@@ -200,20 +200,20 @@ foreach port [get_ports -quiet *] {
 }
 puts "repair_slew: [dict size $over_nets] nets with a pin over $slew_target ns after resizing"
 
-set buffered 0
-dict for {net_name net} $over_nets {
-  set over [dict get $over_pins $net_name]
+# One net: the far group of loads gets its own driver; returns 1 if the net was buffered
+proc repair_slew_buffer_net {net_name net over tag} {
+  set block [ord::get_db_block]
   set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
   if {[llength $drivers] != 1} {
     puts "repair_slew: $net_name left, not driven by one cell"
-    continue
+    return 0
   }
   set driver [lindex $drivers 0]
   set driver_cell [get_cells -of_objects $driver]
   set driver_master [get_property $driver_cell ref_name]
   if {![string match sky130_fd_sc_hd__* $driver_master]} {
     puts "repair_slew: $net_name left, driven by $driver_master"
-    continue
+    return 0
   }
   set driver_xy [repair_slew_xy $driver]
   set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
@@ -236,15 +236,14 @@ dict for {net_name net} $over_nets {
     }
   }
   set far_xy [repair_slew_centroid $far_points]
-  incr buffered
   set db_net [sta::sta_to_db_net $net]
 
   if {[$db_net getSigType] eq "CLOCK" && [string match sky130_fd_sc_hd__clkbuf_* $driver_master]} {
     # Copy of the clock driver beside the far group, on the driver's input net
     set driver_inst [sta::sta_to_db_inst $driver_cell]
     set input_net [[$driver_inst findITerm A] getNet]
-    set copy [odb::dbInst_create $block [$db findMaster $driver_master] slew_copy_$buffered]
-    set copy_net [odb::dbNet_create $block slew_copy_net_$buffered]
+    set copy [odb::dbInst_create $block [[ord::get_db] findMaster $driver_master] slew_copy_$tag]
+    set copy_net [odb::dbNet_create $block slew_copy_net_$tag]
     $copy_net setSigType CLOCK
     [$copy findITerm A] connect $input_net
     [$copy findITerm X] connect $copy_net
@@ -265,9 +264,15 @@ dict for {net_name net} $over_nets {
     lassign [repair_slew_free_point $mid_x $mid_y] x y
     set location [list [format %.3f [expr {$x / 1000.0}]] [format %.3f [expr {$y / 1000.0}]]]
     set buffer [insert_buffer -net $net -load_pins $far -location $location -buffer_cell sky130_fd_sc_hd__buf_8 \
-      -buffer_name slew_buffer_$buffered -net_name slew_net_$buffered]
+      -buffer_name slew_buffer_$tag -net_name slew_net_$tag]
     puts [format "repair_slew: %s (%s) buffered by %s for %d of %d loads at (%.1f, %.1f) um" $net_name \
       $driver_master [get_full_name $buffer] [llength $far] [llength $loads] {*}$location]
   }
+  return 1
+}
+
+set buffered 0
+dict for {net_name net} $over_nets {
+  incr buffered [repair_slew_buffer_net $net_name $net [dict get $over_pins $net_name] [expr {$buffered + 1}]]
 }
 puts "repair_slew: $buffered nets buffered"
