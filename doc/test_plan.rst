@@ -72,8 +72,10 @@ These checks are active in every run once the first reset has acted:
 * Every run has a watchdog, and at its end no contour beat, tile beat or record may be outstanding.
 
 The moment accumulator carries two assertions of its own (``bank_held`` and ``bank_side_held``): the moment bank
-must not change except in the cycle after its write. The sequencer reads the bank only at fixed cycles after that
-write, so a bank that keeps loading can pass every port check, and these assertions are active in every run.
+must not change except in the cycle after its write. With the scan inputs low the sequencer reads the bank only at
+fixed cycles after that write, while ``clk_mom`` is stopped, so a bank that keeps loading passes every port check
+there. These assertions are active in every run. The second half of the ``backtoback`` run holds the clock gates
+open, and there such a bank also shows in the records.
 
 The workload run prints ``FIGURE candidate_interval``, ``FIGURE lanes``, ``FIGURE latency``,
 ``FIGURE max_latency`` and ``FIGURE min_latency`` for the sign-off goals.
@@ -93,7 +95,9 @@ Runs
        stalls. Gives the throughput and latency figures and the activity for power.
      - R1
    * - ``backtoback``
-     - 512-point and 12- to 40-point contours alternating back to back, latency checked on every record.
+     - 512-point and 12- to 40-point contours alternating back to back, latency checked on every record. Then
+       the same six candidates with ``scan_mode`` high and ``scan_en`` low, which holds every clock gate open as
+       in scan capture. The records must not change.
      - R1
    * - ``order``
      - Contour first (the tile starts only after the contour's last beat is taken), tile first, both together,
@@ -114,7 +118,11 @@ Runs
      -
    * - ``stalls``
      - Random single-cycle stalls on 30% of the cycles, then stalls of up to 200 cycles, then one stall of 3,500
-       cycles from beat 1 of a record, which makes the next record late and holds admission.
+       cycles from beat 1 of a record, which makes the next record late and holds admission. Then two directed
+       stalls hold beat 7 of a record alone in the output register until cycle 2,175 of the next record, whose
+       beat 0 is pushed behind it in that cycle. With ``m_pose_tready`` still low in cycle 2,175 the next record
+       must leave late at 2,177, from the second entry, and with it high there the record must leave on time at
+       2,176. Each prints the cycle in which its beat 0 was presented.
      - R9, R10
    * - ``dictionary``
      - Loads and reads back all 1,024 words. Writes and reads while enabled and while disabled with candidates
@@ -172,7 +180,11 @@ counter and ``pready`` high in reset) failed the
 matching check in each case. The read-back checks of the slow ``clk`` phase failed on a design whose ``busy``
 synchronizer was held at 0. The end-code markers failed on a matcher that compares one word fewer than
 ``code_count`` (the dictionary run alone, at the marker of code 1,023), and ``bank_held`` failed in every run on a
-moment bank that loads ``bank_yy`` in every cycle of its gated clock.
+moment bank that loads ``bank_yy`` in every cycle of its gated clock. The same bank with the assertions removed
+failed the ``backtoback`` run at all six records of its ``scan_mode`` phase and passed the other eleven runs.
+The directed stalls of the ``stalls`` run failed on a formatter that drops the late mark of a beat 0 waiting in
+the second entry (a late record without ``ST_RECORD_LATE``, and ``LATE`` one short), and with the first stall one
+cycle shorter (the port check in cycle 2,175 and the presentation cycle).
 
 Not covered
 -----------
@@ -188,23 +200,40 @@ Not covered
 * A candidate admitted while a commit crosses (either set is allowed) is not tested.
 * A tile stream that runs more than one tile ahead of the contours, and a tile with no contour, are not tested.
   The enable bit is checked only on the contour stream.
-* Scan inputs are held at 0. Scan shift is covered by its own simulation.
+* ``scan_en`` and ``scan_in`` are held at 0. ``scan_mode`` is high only in the second half of the ``backtoback``
+  run, with no reset applied, and at the functional ``clk`` period, which sign-off does not time with
+  ``scan_mode`` high. That phase checks the logic with the clock gates open, not a mode of operation. Scan
+  shift is covered by its own simulation.
 * ``clk`` runs slower than its target only in the last phase of the dictionary run. No other clock ratio and
   no other ``pclk`` period is tested.
-* The formatter marks one late case only at cycle 2,176: beat 0 of a record pushed behind a full output entry
-  in cycle 2,175, which then leaves from the second entry. No run reaches it, neither late nor on time, and
-  no stall seed tried did. A directed stall that ends exactly there would cover it.
 * Matcher ties, two codes at the same distance, are not produced at the ports.
 
 Mutation check
 --------------
 
-The sign-off mutation check draws 30 mutants over all modules and 20 in control logic. The runs above catch 27
-of the 30 and 17 of the 20 in the draw of 69668e8 (``signoff run signoff/ersa_fpe.toml --only mutants -j 3``),
-as they did in the draw of cbcc5e9, and 16 of the 20 in the draw of 5639f20. The draw follows the text of each
-expression, so the survivors move a little with the RTL. The table lists those of the last draws. None is known
-to change anything that the ports show under the specified clocks, resets and scan inputs, and the last one is
-caught by an assertion in the RTL:
+The sign-off mutation check draws 30 mutants over all modules and 20 in control logic. The runs above catch 28
+of the 30 and 18 of the 20 in the draw of a1ad578, with the bench as described here (``signoff run
+signoff/ersa_fpe.toml --only mutants -j 4``, 312 s). Before the ``scan_mode`` phase and the directed stalls were
+added, the same draw gave 28 and 17 (the same command on 4217355, whose RTL, bench and ``design.json`` are those
+of a1ad578). Earlier draws gave 27 of 30 and 17 of 20 (69668e8 and cbcc5e9) and 16 of 20 (5639f20). The draw
+follows the text of each expression, so the survivors move a little with the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 10
+
+   * - Draw
+     - all modules
+     - control logic
+   * - 4217355, bench before
+     - 28 of 30
+     - 17 of 20
+   * - a1ad578, bench as described
+     - 28 of 30
+     - 18 of 20
+
+The table below lists the survivors of the last draws. None is known to change anything that the ports show
+under the specified clocks, resets and scan inputs:
 
 .. list-table::
    :header-rows: 1
@@ -227,12 +256,24 @@ caught by an assertion in the RTL:
    * - ``bank_write`` stuck at 0 for ``bank_exp`` (earlier draws)
      - The microprogram never reads ``IN_EXP``. The line fit works on the scaled moments, whose common scale
        cancels.
-   * - ``bank_write`` stuck at 1 for ``bank_yy`` (``rtl/moment_accumulator.sv``, the condition of
-       ``if (bank_write)`` in the logic of ``bank_yy``)
-     - ``bank_yy`` then follows the side sums and the Booth units whenever the gated clock ``clk_mom`` runs,
-       from ``admit`` until the gate closes just after the bank write, and holds while the gate is closed. The
-       sign-off check's runs show that it then holds the written words when the microprogram reads ``IN_CYY``
-       (``T_SEQ_START`` + 0 and + 23), so the records are unchanged. The assertion ``bank_held`` fails on it.
-       With the change applied by hand to a copy of the RTL, all 12 runs stopped at that assertion at their
-       first candidate. The sign-off check still counts it as a survivor, because it simulates
-       each mutant as a flattened netlist, which holds none of the RTL's assertions.
+
+``bank_write`` stuck at 1 for ``bank_yy`` (``rtl/moment_accumulator.sv``, the condition of ``if (bank_write)`` in
+the logic of ``bank_yy``) survived every draw up to 4217355 and is now caught by the ``backtoback`` run. With the
+scan inputs low no stimulus shows it. ``bank_yy`` then loads on every edge of ``clk_mom``, which runs from the
+``admit`` cycle (1) to the edge at the end of cycle 530, one edge after the bank write in cycle 529. That last
+edge loads the same words, because the last job's accumulators and exponent hold from the write on. The
+microprogram reads ``IN_CYY`` at addresses 1 and 24, which take the bank word in cycles 532 and 555. The next
+``admit`` comes at cycle 1,601 at the earliest (``INTERVAL``), and ``rst_n`` stops the sequencer together with
+the moment pass, so no read falls in a window in which the mutant's bank differs.
+
+With ``scan_mode`` high the gate stays open after the write. The Booth units then repeat the last side's job
+every 16 cycles from the held sums, and the last side's ``bank_yy`` word follows their partial results from
+cycle 535 on. It equals the written word again in only 6 of every 16 cycles, and the read in cycle 555 takes a
+partial result. The mutant was applied by hand to a copy of the RTL outside the repository, with the
+assertions removed as the sign-off check reads the RTL. ``make bench`` on that copy::
+
+    FAIL  test=backtoback,seed=2  0.4 s  (ERROR cycle 15785: candidate 9 seq 6: record beats 1 2 3 4 5 6 7 differ (first difference 0x00032219003c46c9))
+
+All six records of the ``scan_mode`` phase differed (two of them also lost their match), the six before it
+were right, and the other eleven runs passed. The real RTL passes all twelve runs. In the sign-off check the
+mutant (number 113 of the control draw) is caught by ``test=backtoback,seed=2``.

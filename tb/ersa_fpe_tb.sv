@@ -97,6 +97,7 @@ module ersa_fpe_tb;
   logic [31:0] prdata;
   logic        pready;
   logic        pslverr;
+  logic        scan_mode = 1'b0;
   logic [8:0]  scan_out;
 
   ersa_fpe dut (
@@ -125,7 +126,7 @@ module ersa_fpe_tb;
     .pready       (pready),
     .pslverr      (pslverr),
     .scan_en      (1'b0),
-    .scan_mode    (1'b0),
+    .scan_mode    (scan_mode),
     .scan_in      (9'd0),
     .scan_out     (scan_out)
   );
@@ -558,6 +559,17 @@ module ersa_fpe_tb;
     for (int i = 0; i < group_size(G_BACKTOBACK); i++)
       send(first + i, V_SHORT_A, TOGETHER);
     drain(group_size(G_BACKTOBACK) * INTERVAL + 4 * LATENCY);
+
+    // The same candidates with every clock gate held open, as in scan capture (scan_mode high, scan_en
+    // low). The moment bank must still hold its words between writes. rst_n has no effect until
+    // scan_mode falls, so none is applied in this phase.
+    @(negedge clk);
+    scan_mode = 1'b1;
+    for (int i = 0; i < group_size(G_BACKTOBACK); i++)
+      send(first + i, V_SHORT_A, TOGETHER);
+    drain(group_size(G_BACKTOBACK) * INTERVAL + 4 * LATENCY);
+    @(negedge clk);
+    scan_mode = 1'b0;
   endtask
 
   // Contour first, tile first, both together, and a tile past its deadline
@@ -665,6 +677,48 @@ module ersa_fpe_tb;
     drain((count - 2) * INTERVAL + 6 * LATENCY);
     if (u_check.records_late == 0)
       fail("the long stall made no record late");
+
+    stall_behind_last_beat(first, 1'b1);
+    stall_behind_last_beat(first + 2, 1'b0);
+  endtask
+
+  // Beat 7 of one record waits alone in the output register, stalled, while beat 0 of the next is pushed
+  // in its due cycle LATENCY - 1. With tready low in that cycle too, beat 0 goes to the second entry and
+  // must leave late in the cycle after beat 7. With tready high there, it must leave on time.
+  task automatic stall_behind_last_beat(input int first, input logic late);
+    longint due;
+    longint presented;
+    logic ready_at_due;
+    int unsigned done;
+    done = u_check.records_checked;
+    send(first, V_SHORT_A, TOGETHER);
+    send(first + 1, V_SHORT_A, TOGETHER);
+
+    // Stall from the cycle after beat 6 of the first record
+    do
+      @(negedge clk);
+    while (!(u_check.inflight.size() == 2 && u_check.beat_index == 6 && m_pose_tvalid && m_pose_tready));
+    due = u_check.inflight[1].admit_cycle + LATENCY - 1;
+    u_sink.stall_for(int'(due - cycle) - (late ? 0 : 1));
+
+    while (cycle < due)
+      @(negedge clk);
+    ready_at_due = m_pose_tready;
+    if (!(m_pose_tvalid && m_pose_tlast) || m_pose_tready === late)
+      fail($sformatf("cycle LATENCY - 1 of candidate %0d: tvalid %0d, tlast %0d, tready %0d, not the last beat %s",
+                     first + 1, m_pose_tvalid, m_pose_tlast, m_pose_tready, late ? "stalled" : "leaving"));
+
+    // Beat 0 of the second record
+    do
+      @(negedge clk);
+    while (!(u_check.records_checked == done + 1 && m_pose_tvalid));
+    presented = cycle - (due - (LATENCY - 1));
+    $display("beat 0 pushed behind a stalled last beat in cycle %0d, tready %0d there: presented at %0d", LATENCY - 1,
+             ready_at_due, presented);
+    if (presented != LATENCY + (late ? 1 : 0))
+      fail($sformatf("candidate %0d: beat 0 pushed behind a stalled last beat presented at %0d, expected %0d",
+                     first + 1, presented, LATENCY + (late ? 1 : 0)));
+    drain(2 * LATENCY);
   endtask
 
   // Dictionary reads and writes while enabled, while draining and once idle

@@ -103,10 +103,10 @@ runs named in the Run column, whose figures are in `runs/signoff.csv` (base) and
   E0).
 - The rtl check leaves 103 compare points (`u_matcher.distance`) to 20,000 random cycles rather than a
   proof.
-- The bank_yy mutant (`bank_write` stuck at 1) is caught by the moment bank's RTL assertions in the bench,
-  but sign-off's mutant check simulates without assertions and still counts it as a survivor.
-- A late-record case of the formatter (beat 0 pushed behind a full entry in cycle 2,175) is not reached by
-  any bench run.
+- The sign-off mutation check leaves four survivors in its draw (28 of 30 over all modules, 18 of 20 in
+  control logic, `signoff run signoff/ersa_fpe.toml --only mutants -j 4` on a1ad578's RTL with this bench):
+  an inverted clock-gate test enable, a reset synchronizer stage stuck at 1 and two sampler `consume_used`
+  mutants, none of which is known to show at the ports (`doc/test_plan.rst`, Mutation check).
 - The design is about 3.2 times the requirements' 38,000 cells. The locked plan (244,000 as the ceiling of
   about 122,000 planned) holds it; LANES stays 4, the only value the microprogram supports.
 - Release 1.0 is not named: `make signoff` on a clean checkout has not been run end to end, and the items
