@@ -175,11 +175,11 @@ endef
 # and timing again
 define eco_edits
 	$(ECO_STAGE) ECO_STEP=extract RUN_LOG_NAME_STEM=5_2_route_$(1)_extract
-	$(ECO_EDIT_STEP) 5_2_route_$(1) $(ECO_STAGE) ECO_EDITS=$(2) ECO_SHARE_PCT=$(ECO_SHARE_PCT)
+	$(ECO_EDIT_STEP) 5_2_route_$(1) $(ECO_STAGE) $(3) ECO_EDITS=$(2) ECO_SHARE_PCT=$(ECO_SHARE_PCT)
 endef
 
 define eco_pass
-	$(call eco_edits,$(1),$(2))
+	$(call eco_edits,$(1),$(2),$(3))
 	for round in 1 2 3 4 5; do \
 	  $(ECO_STAGE) $(3) ECO_STEP=antennas RUN_LOG_NAME_STEM=5_2_route_$(1)_antennas_$$round || exit 1; \
 	done
