@@ -219,11 +219,18 @@ eco84: ECO_VARIANT = eco84
 eco84: ECO_FROM = $(REPAIR_RESULTS)
 eco84: ECO_SHARE_PCT = 3.0
 eco84: export PERIOD = 11.851
+# ECO84_RESUME=roundN starts again at that round, from the database that the round before it left
+ECO84_RESUME ?=
 eco84:
 	test -n "$(ECO84_ROUNDS)"
-	$(eco_copy)
+	$(if $(ECO84_RESUME),,$(eco_copy))
+	if [ -n "$(ECO84_RESUME)" ]; then \
+	  previous=$$(for round in $(ECO84_ROUNDS); do basename $$round .tcl; done | awk '$$0 < "$(ECO84_RESUME)"' | tail -1); \
+	  cp -p $(ECO_RESULTS)/5_2_route_$$previous.odb $(ECO_RESULTS)/5_2_route.odb; \
+	fi
 	for round in $(ECO84_ROUNDS); do \
 	  name=$$(basename $$round .tcl); \
+	  if [ -n "$(ECO84_RESUME)" ] && [[ "$$name" < "$(ECO84_RESUME)" ]]; then continue; fi; \
 	  $(ECO_STAGE) ECO_STEP=extract RUN_LOG_NAME_STEM=5_2_route_$${name}_extract || exit 1; \
 	  parasitics=$(ECO_PARASITICS); case " $(ECO84_SPEF_ROUNDS) " in *" $$name "*) parasitics=spef;; esac; \
 	  $(ECO_EDIT_STEP) 5_2_route_$$name $(ECO_STAGE) ECO_PARASITICS=$$parasitics ECO_EDITS=$(CURDIR)/$$round \

@@ -107,12 +107,11 @@ dict for {name master} $resized {
 
 # Buffering
 # Pins still over the target after resizing sit at the far end of long wires (run K: the APB outputs, 1.2 mm
-# from their output buffers round u_dict3, and leaves of the pclk tree). Each such net's loads are split
-# in two groups, those nearer the driver and those nearer the pins over the target. A clock net gets a
-# copy of its driver, fed from the driver's own input, for the far group, so that the tree keeps its
-# depth. Any other net gets a repeater halfway from the driver to the far group. insert_buffer needs the
-# SPEF's parasitics alone (EST-0104 after any estimate), so the stage's second pass runs with
-# ECO_PARASITICS=spef; the new nets are timed by the extraction after routing.
+# from their output buffers round u_dict3). Each such net gets a buf_8 halfway from its driver to the loads
+# nearer the pins over the target than to the driver. Clock nets are left alone: a copy of the driver
+# beside the far loads, tried on run L, took every load of three tree roots, moved their trees and left
+# hold at -1.3 ns. insert_buffer needs the SPEF's parasitics alone (EST-0104 after any estimate), so the
+# stage's second pass runs with ECO_PARASITICS=spef; the new nets are timed by the extraction after routing.
 if {![info exists ::env(ECO_PARASITICS)] || $::env(ECO_PARASITICS) ne "spef"} {
   puts "repair_slew: buffering skipped, the stage estimated parasitics (ECO_PARASITICS is not spef)"
   return
@@ -200,7 +199,7 @@ foreach port [get_ports -quiet *] {
 }
 puts "repair_slew: [dict size $over_nets] nets with a pin over $slew_target ns after resizing"
 
-# One net: the far group of loads gets its own driver; returns 1 if the net was buffered
+# One net: a repeater for the far group of loads; returns 1 if the net was buffered
 proc repair_slew_buffer_net {net_name net over tag} {
   set block [ord::get_db_block]
   set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
@@ -238,36 +237,19 @@ proc repair_slew_buffer_net {net_name net over tag} {
   set far_xy [repair_slew_centroid $far_points]
   set db_net [sta::sta_to_db_net $net]
 
-  if {[$db_net getSigType] eq "CLOCK" && [string match sky130_fd_sc_hd__clkbuf_* $driver_master]} {
-    # Copy of the clock driver beside the far group, on the driver's input net
-    set driver_inst [sta::sta_to_db_inst $driver_cell]
-    set input_net [[$driver_inst findITerm A] getNet]
-    set copy [odb::dbInst_create $block [[ord::get_db] findMaster $driver_master] slew_copy_$tag]
-    set copy_net [odb::dbNet_create $block slew_copy_net_$tag]
-    $copy_net setSigType CLOCK
-    [$copy findITerm A] connect $input_net
-    [$copy findITerm X] connect $copy_net
-    foreach pin $far {
-      set iterm [sta::sta_to_db_pin $pin]
-      $iterm disconnect
-      $iterm connect $copy_net
-    }
-    lassign [repair_slew_free_point {*}$far_xy] x y
-    $copy setLocation $x $y
-    $copy setPlacementStatus PLACED
-    puts [format "repair_slew: %s (%s) copied as %s for %d of %d loads at (%.1f, %.1f) um" $net_name \
-      $driver_master [$copy getName] [llength $far] [llength $loads] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
-  } else {
-    # Repeater halfway to the far group
-    set mid_x [expr {([lindex $driver_xy 0] + [lindex $far_xy 0]) / 2}]
-    set mid_y [expr {([lindex $driver_xy 1] + [lindex $far_xy 1]) / 2}]
-    lassign [repair_slew_free_point $mid_x $mid_y] x y
-    set location [list [format %.3f [expr {$x / 1000.0}]] [format %.3f [expr {$y / 1000.0}]]]
-    set buffer [insert_buffer -net $net -load_pins $far -location $location -buffer_cell sky130_fd_sc_hd__buf_8 \
-      -buffer_name slew_buffer_$tag -net_name slew_net_$tag]
-    puts [format "repair_slew: %s (%s) buffered by %s for %d of %d loads at (%.1f, %.1f) um" $net_name \
-      $driver_master [get_full_name $buffer] [llength $far] [llength $loads] {*}$location]
+  if {[$db_net getSigType] eq "CLOCK"} {
+    puts "repair_slew: $net_name left, a clock net ($driver_master)"
+    return 0
   }
+  # Repeater halfway to the far group
+  set mid_x [expr {([lindex $driver_xy 0] + [lindex $far_xy 0]) / 2}]
+  set mid_y [expr {([lindex $driver_xy 1] + [lindex $far_xy 1]) / 2}]
+  lassign [repair_slew_free_point $mid_x $mid_y] x y
+  set location [list [format %.3f [expr {$x / 1000.0}]] [format %.3f [expr {$y / 1000.0}]]]
+  set buffer [insert_buffer -net $net -load_pins $far -location $location -buffer_cell sky130_fd_sc_hd__buf_8 \
+    -buffer_name slew_buffer_$tag -net_name slew_net_$tag]
+  puts [format "repair_slew: %s (%s) buffered by %s for %d of %d loads at (%.1f, %.1f) um" $net_name \
+    $driver_master [get_full_name $buffer] [llength $far] [llength $loads] {*}$location]
   return 1
 }
 
