@@ -14,18 +14,32 @@ on the routed database is to take it to 84.375 MHz.
 The picture is the base revision's final database (run K, RTL of 5a2bc5e, after the routed repair
 stage): the nine SRAMs along the north and south edges, the standard cells between them coloured by unit,
 each lane in a colour of its own, and the ten worst setup paths at ss with the final SPEF as black lines
-(`make routed-picture FLOW_VARIANT=repaired`). `runs/img/placed.png` is the placement with the lane
-cluster (`runs/placed_lane_cluster.rst`).
+(`make routed-picture FLOW_VARIANT=repaired`). Run L, below, rebuilt the same database cell for cell.
+`runs/img/placed.png` is the placement with the lane cluster (`runs/placed_lane_cluster.rst`).
 
 ## Status
 
-**Base revision, 81 MHz: SIGNOFF OPEN (not signed off).** Run K's final database (RTL of 5a2bc5e; placement, tree and routing
-with the flow settings of 20bd541; the routed repair stage in two passes, `runs/route_sixth.rst`) went through the
-whole sign-off (`signoff run signoff/ersa_fpe.toml --record -j 7`, run from the project root, lock
-compared): 28 classes pass, among them **slack** (setup +0.052 ns at ss in func; hold +0.004 ns, worst at ff), **routing, drc, lvs, antenna, clocks, ir, power, equiv, rtl, gatesim, coverage, mutants, size and goals**; only **electrical** is open, on its pending row: 50 pins over the 0.5 ns slew limit at ss (What is open). The run took 59 minutes at commit 3211c9f; its figures are in `runs/signoff.csv`.
+Every result was rebuilt from this repository in an empty build folder (run L, `runs/rebuild_runL.rst`),
+after run K's databases were lost with the machine that held them: the base flow at 4217355 (`make route`),
+the routed repair stage at b605daa (`make final`), the ECO rounds (round 1 at b605daa, round 2 at 786294e,
+`make eco84 ECO84_RESUME=round2`) and the sign-off runs from clean checkouts. Run L repeats run K figure for
+figure up to the final base: 121,258 cells, the same repair tables, router and antenna counts, the same
+edits in both passes of the repair stage, and a sign-off record (`runs/signoff.csv`) that did not change.
+The flow repeats at 7 and 14 threads.
 
-**84.375 MHz revision: not signed off.** Two ECO rounds (`eco/round1.tcl`, `eco/round2.tcl`) on a copy of the
-repaired base's routed database before its slew pass: 465 of 147,160 instances touched (0.316%, `make eco-share` passes), routed to no router violation and no antenna net, GDS streamed. The stage's own reports at 11.851 ns give setup -0.223 ns (TNS -0.343 ns) and 50 slew pins at ss, both listed in `signoff/pending`. The first whole sign-off run of this revision (`signoff run signoff/ersa_fpe_eco.toml -D base=repaired_pass1 -j 7`, beside the base's run) was ended by the kernel's out-of-memory killer after 15 minutes, with lock, design, size, structure, bench, equiv, coverage, antenna, gatesim, frozen, placement and mutants passed; a second run, started alone, had by this commit passed lock, design, size, bench, structure, equiv, coverage, frozen, gatesim, mutants, crossings, rtl, antenna, grid, placement, lvs, parasitics, corners, macros, exceptions, constrained, clocks and sdc, with slack open (setup -0.225 ns at ss in func on 2 of 26,098 endpoints, TNS -0.349 ns, `u_sequencer/in_index[0]` to `in_data[85]`) and electrical open (50 slew pins at ss, worst `prdata[7]` 0.772 ns), both on their pending rows; power failed on the configuration (its workload ran clk at 12.345 ns, where this revision is signed off at 11.851 ns) and ir could not run on it. The configuration now passes the bench `+period_ns=11.851` (validated, not yet run). Routing and drc had not ended, and the revision has no verdict.
+**Base revision, 81 MHz: SIGNOFF OPEN (not signed off).** `signoff run signoff/ersa_fpe.toml --record -j 7`
+on run L's final base, from a clean checkout of b605daa, 66 minutes: 27 classes pass, among them **slack**
+(setup +0.052 ns at ss in func, hold +0.004 ns at ff), **routing, drc, lvs, antenna, clocks, ir, power,
+equiv, rtl, gatesim, coverage, mutants, size and goals**; only **electrical** is open, on its pending row:
+50 pins over the 0.5 ns slew limit at ss (What is open). The lock is compared only in the project's own
+checkout, where `signoff lock` passes; the run from the separate checkout gives it N/A.
+
+**84.375 MHz revision: not signed off.** Two ECO rounds on a copy of run L's final base: round 1
+(`eco/round1.tcl`, resizing and hold repair, 273 cells) took setup at 11.851 ns from -0.439 ns (TNS -13.25 ns)
+to -0.219 ns (TNS -2.97 ns), and round 2 (`eco/round2.tcl`, resizing and repeaters on 55 data nets) took the
+stage's slew count from 52 pins to 42, with one capacitance pin, and left setup at -0.219 ns (TNS -2.98 ns).
+Both rounds routed to no router violation and no antenna net. Its sign-off run had not ended at this
+commit; run K's rounds had setup -0.225 ns on 2 endpoints by sign-off and no verdict.
 
 **Netlist freeze** is declared at the base's sign-off commit 3211c9f: RTL of 5a2bc5e (latency constant
 2,176 cycles), nine scan chains, the macro placement, pins, outline (die 3,439.88 x 1,732.64 um, core
@@ -33,11 +47,12 @@ repaired base's routed database before its slew pass: 465 of 147,160 instances t
 cells by sign-off's count, 147,160 instances in the repaired base's routed database without fill, decap
 and tap cells. From here on only the ECO's resizing, buffering and moves change the layout.
 
-The project's own checks on the base's final database: scan flush 9 of 9 chains, utilization passes,
-latency 2,176 for every record, reset check passes; the clock report fails on skew (0.903 ns at ss and 0.393 ns at ff against 0.30 and
-0.15 ns) and on four SRAMs' clock offsets (What is open).
+The project's own checks on run L's final base (`make own-checks FLOW_VARIANT=repaired` at b605daa): bench
+12 of 12, latency 2,176 for every record, reset check, utilization (54.10% without taps) and scan flush (9
+of 9 chains) pass; the clock report fails on skew (0.903 ns at ss and 0.393 ns at ff against 0.30 and 0.15
+ns) and on four SRAMs' clock offsets (What is open).
 
-CI (`.ci/run`) passed on clean clones of 9885821 (842 s) and 0fa5b8c (751 s); the commit after it changes the README, the runs table and the ECO sign-off configuration, which CI does not read.
+CI (`.ci/run`) passed on a clean clone of b605daa (782 s).
 
 ## Targets and results
 
@@ -77,12 +92,19 @@ runs named in the Run column, whose figures are in `runs/signoff.csv` (base) and
 
 ## What is open
 
-- Base, electrical: 50 pins over the 0.5 ns slew limit at ss (4 at tt), worst `prdata[7]` 0.771 ns and `pready` 0.713 ns: fourteen APB outputs (`prdata`, `pready`, `pslverr`), 29 pins on the pclk tree under `clkbuf_2_2_0_pclk` and their diodes, and seven data pins. The routed repair stage's first pass repairs slew on global-route
-  parasitics with a 20% margin, and the extraction reads some nets higher still; its second pass resizes
-  the drivers of the pins left over 0.45 ns, and those still over are driven by cells at their family's
-  largest size (`sdfxtp_4`, `buf_16`, `clkbuf_16`, `nand4_4`), which only an added buffer would mend. Three
-  attempts are recorded in `runs/route_sixth.rst`: the stage on the SPEF alone (899 pins, new nets on the
-  wire-load model), on global routes with margins (62 pins by sign-off), and the resizing pass.
+- Base, electrical: 50 pins over the 0.5 ns slew limit at ss (4 at tt), worst `prdata[7]` 0.771 ns and
+  `pready` 0.713 ns: fourteen APB outputs (`prdata`, `pready`, `pslverr`), 29 pins on the pclk tree under
+  `clkbuf_2_2_0_pclk` and their diodes, and seven data pins. The APB outputs end 1.2 mm from their output
+  buffers, round `u_dict3`. The stage's first pass repairs slew on global-route parasitics with a 20%
+  margin, and the extraction reads some nets higher still; its second pass resizes the drivers of the pins
+  left over 0.45 ns, and those still over are driven by cells at their family's largest size. Four
+  attempts: the stage on the SPEF alone (899 pins, new nets on the wire-load model), on global routes with
+  margins (62 pins by sign-off), the resizing pass (50 pins, `runs/route_sixth.rst`), and a buffering pass
+  (run L's trial, `runs/rebuild_runL.rst`): repeaters halfway along the data nets and copies of the clock
+  drivers took the stage's count to 36 pins, but the copies moved three tree roots and hold fell to
+  -1.3 ns. The pass now buffers data nets only (786294e); the base with it has not been built, so the
+  signed-off base still has the resizing pass alone, because `make final` at b605daa never passed the
+  SPEF setting to the pass (fixed in 69ad843).
 - ECO revision: no verdict: its first whole sign-off run was killed for memory, and the second (incomplete at this commit) found setup -0.225 ns on 2 endpoints (TNS -0.349 ns) and 50 slew pins at 11.851 ns, and failed power on its configuration (corrected, not rerun). Round 1's setup repair could only resize, because buffering along the repaired
   base's global routes stops with RSZ-0074: the routes read back from the database's guides miss pins on
   over a thousand nets after the stage's detailed routing moved neighbours (`runs/eco_rounds.rst`). A
@@ -93,10 +115,6 @@ runs named in the Run column, whose figures are in `runs/signoff.csv` (base) and
   `u_cbuf1`, `u_dict2`, `u_dict3` and `u_tbuf1` (0.11 to 0.34 ns at ss): the tree builder does not balance
   the gated branches (`u_cg_lanes` alone spans 0.62 ns) against the free ones, and no repair after routing
   moves insertion. Sign-off's own clock checks (clock-pin slew, port skew) pass.
-- `make final` on a clean checkout runs the repair stage from its start. On run K its first routing
-  stopped with DRT-1231 on two untouched reset pins, and was resumed from the released database with
-  those nets released too (`ECO_STEP=route ECO_RELEASE_PINS=...`, `runs/route_sixth.rst`); `make` does
-  not do that by itself, so the run stops there and the resume is a command of the record.
 - The stage's one-cell proof on the full design (`make eco-proof`) keeps every other wire but leaves two
   router violations against a held net.
 - The clock trunks keep the default rule, not the plan's double-width rule (GRT-0183 on a trunk in run
@@ -145,8 +163,8 @@ and the sky130A kit in `$PDK_ROOT` (sky130_fd_sc_hd and sky130_sram_macros). The
 | `make ucode` / `make cases` | regenerate the microcode ROM / the bench's cases from the model |
 | `make synth`, `floorplan`, `place`, `cts`, `route` | flow stages, results under `build/flow/results/sky130hd/ersa_fpe/base` |
 | `make final` | the base revision's final database: the routed repair stage on the routed base (two passes), fill and GDS, under `build/flow/results/sky130hd/ersa_fpe/repaired`, which sign-off judges |
-| `make eco` | the routed repair stage on the base's routed database, in the variant folder `repaired` (`ECO_VARIANT`); `ECO_STEP=route` and `ECO_RELEASE_PINS` resume its routing (`doc/spec/eco.rst`) |
-| `make eco84` | the 84.375 MHz rounds (`eco/round*.tcl`) on a copy of the repaired base's routed database, then `make eco-share` |
+| `make eco` | the routed repair stage on the base's routed database, in the variant folder `repaired` (`ECO_VARIANT`): `make eco-first` (repair) then `make eco-second` (slew pass from the first's `5_2_route_first.odb`); a DRT-1231 stop of the router is resumed by itself (`doc/spec/eco.rst`) |
+| `make eco84` | the 84.375 MHz rounds (`eco/round*.tcl`) on a copy of the repaired base's routed database, then `make eco-share`; `ECO84_RESUME=round2` starts again at a round |
 | `make eco-proof` | the routed repair stage on a one-cell change (one resize, one buffer), compared wire by wire |
 | `make eco-share`, `eco-share-broken` | the ECO's share of the base's instances, from the two databases |
 | `make routed-picture` | `runs/img/routed.png` from the final database, with the router's violations marked |

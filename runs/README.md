@@ -100,3 +100,12 @@ were committed. `signoff.csv` holds the figures of the last whole sign-off run, 
 | hand-off views | make views VIEW_VARIANT=repaired and =eco84 (3211c9f checkouts), one session a corner | GDS, LEF, netlist, Liberty and SPEF at ss, tt and ff, SDC of func and shift, for both revisions, under build/views (not committed); clk to m_pose_tvalid 5.46 / 3.00 / 1.96 ns at ss / tt / ff on run K before repair | | | | | | | | | |
 | run K, ECO revision, second sign-off | signoff run signoff/ersa_fpe_eco.toml -D base=repaired_pass1 -j 6, started from the 9885821 checkout (alone, then beside CI) | incomplete at this record: 23 classes pass; slack and electrical open on their rows; power failed on the configuration (workload at 12.345 ns), ir not run; routing and drc still running | 11.851 | -0.225 (2 endpoints) | -0.349 | | | | 115,012 | | eco_rounds.rst |
 | CI, clean clone | 0fa5b8c | all CI steps pass, 751 s (beside the ECO sign-off) | | | | | | | | | |
+| mutants, new bench | b605daa's bench on 4217355's RTL, signoff --only mutants -j 4 | bank_yy mutant caught by the backtoback run's scan_mode phase | | | | | | | | | test_plan.rst (Mutation check) |
+| gatesim, new bench | b605daa's bench, signoff --only gatesim -D variant=base -D stage=4_cts (run L's tree database) | 24 of 24 items pass, 287 s | | | | | | | | | |
+| CI, clean clone | b605daa | all CI steps pass, 782 s (beside run L's detailed routing) | | | | | | | | | |
+| run L, base flow | 4217355, make route NUM_CORES=14 in an empty build folder | every figure equal to run K's: 121,258 cells, repair table +0.321 ns, no overflow, router 87,338 to 0, 9 antenna nets; 2 h 10 min | 12.345 | +0.321 (repair table, func) | | +0.040 (flow SDC) | 0 | 0 | 121,258 | 760,211 | rebuild_runL.rst |
+| run L, repair stage, first pass | b605daa, make final NUM_CORES=14 | the same edits as run K (9,255 cells); DRT-1231 on the same two reset pins, resumed by eco_edit_step.sh; router 81,411 to 0; antenna 51, 6, 1 nets; report setup +0.052, 62 slew pins | 12.345 | +0.052 (stage report) | 0.0 | -0.067 (stage report) | | 0 | | | rebuild_runL.rst |
+| run L, final base (repair stage, slew pass) | b605daa, same make final | resizing only (its buffering did not run, ECO_PARASITICS not passed on): 173 drivers resized, router to 0, antenna 8 nets then none; report setup +0.055, 50 slew pins, run K's figures | 12.345 | +0.055 (stage report) | 0.0 | -0.068 (stage report) | | 0 | | | rebuild_runL.rst |
+| run L, slew pass with buffering (trial) | 69ad843, make eco-second ECO_VARIANT=repairedb, 4 threads | 52 repeaters (the APB outputs among them) and 6 clock-driver copies; router to 0, antenna 9 nets; 36 slew pins, but the copies moved three tree roots: hold -1.323, setup -0.056 (stage report) | 12.345 | -0.056 (stage report) | -0.188 | -1.323 (stage report) | | 0 | | | rebuild_runL.rst |
+| run L, ECO round 1 | b605daa, make eco84 NUM_CORES=7, from run L's final base | 273 cells (resizing; repair_design stopped with RSZ-0074 as in run K); 630 nets rerouted to 0; no antenna net | 11.851 | -0.219 (stage report; -0.439 before) | -2.971 | -0.068 (stage report) | | 0 | | | rebuild_runL.rst |
+| run L, own checks, final base | b605daa, make own-checks FLOW_VARIANT=repaired | bench 12 of 12, latency 2,176, reset check, utilization 54.10%, scan flush 9 of 9 pass; clock report fails: skew 0.903 ss / 0.393 ff, four SRAM offsets (run K's figures) | | | | | | | | | rebuild_runL.rst |
