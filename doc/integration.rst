@@ -7,8 +7,9 @@ It sits between the contour tracer, which abuts its west edge, and the DMA bridg
 gives what the chip needs to place and connect it. Function, registers and the pose record are in the
 interface document (Ersa-FPE interface), and the derivations behind the figures below in the
 specification (Ersa-FPE specification). Figures marked run K come from the base's final database (RTL of
-5a2bc5e, after the routed repair stage), and those of the 84.375 MHz revision from its two ECO rounds on
-that layout; the Known misses below say what of either is not signed off.
+5a2bc5e, after the routed repair stage), which run L rebuilt cell for cell from the repository, and those
+of the 84.375 MHz revision from its two ECO rounds on run L's base; the Known misses below say what of
+either is not signed off.
 
 Views
 -----
@@ -222,10 +223,11 @@ built on that power.
 Known misses
 ------------
 
-Both revisions come from run K. The figures are those of the whole sign-off runs of the base's final
-database and of the ECO revision (the README gives their commits and the runs record their lines).
+The base comes from run L, equal to run K, and the ECO revision from run L's two rounds on it. The figures
+are those of the whole sign-off runs of both (the README gives their commits and the runs record their
+lines).
 
-.. list-table:: Open items, run K
+.. list-table:: Open items, run L
    :header-rows: 1
 
    * - Item
@@ -233,22 +235,23 @@ database and of the ECO revision (the README gives their commits and the runs re
      - ECO revision, 84.375 MHz
    * - setup in ``func`` at ss
      - met, +0.052 ns at 12.345 ns
-     - -0.223 ns at 11.851 ns (TNS -0.343 ns) by the stage's report; no sign-off figure
+     - -0.222 ns at 11.851 ns on 26 endpoints (TNS -3.003 ns)
    * - hold, every corner
      - met, +0.004 ns at ff
-     - -0.068 ns by the stage's report, which read -0.067 ns on the base where sign-off found +0.004 ns;
-       no sign-off figure
+     - met, +0.004 ns at ff
    * - slew at ss
      - 50 pins over 0.5 ns: the APB outputs ``prdata``, ``pready``, ``pslverr`` (worst ``prdata[7]``
        0.771 ns), the pclk tree under ``clkbuf_2_2_0_pclk``, seven data pins; at tt 4 pins
-     - 50 pins by the stage's report
+     - 42 pins over 0.5 ns and one pin over its capacitance limit; worst a repeater's input,
+       ``u_sequencer/slew_buffer_4021199/A``, 1.564 ns; at tt 2 pins
    * - clock skew, the block's own limits
      - 0.903 ns at ss, 0.393 ns at ff against 0.30 and 0.15 ns; ``u_cbuf1``, ``u_dict2``, ``u_dict3`` and
        ``u_tbuf1`` 0.11 to 0.34 ns off their registers at ss
-     - the same (0.903 and 0.395 ns)
+     - the same (0.903 and 0.392 ns)
    * - sign-off verdict
-     - SIGNOFF OPEN: 28 classes pass, electrical open
-     - none: the one whole run was ended for memory after twelve classes passed
+     - SIGNOFF OPEN: 27 classes pass, electrical open
+     - SIGNOFF FAIL: 27 classes pass, slack and electrical open, and the record check failed for want of the
+       configuration's row in ``runs/signoff.csv``
 
 The APB outputs' slew means that the chip sees edges of up to 0.77 ns at ss on ``prdata``, ``pready`` and
 ``pslverr`` with the 20 fF load of the port budget; a chip-level buffer beside those pins, or a smaller

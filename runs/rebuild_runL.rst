@@ -100,3 +100,75 @@ of its tree's first level and shifted the whole tree. At ff, a lane's scan input
 ``u_sequencer/intrinsics_active[83]`` then missed hold by 0.585 ns, with ``slew_copy_43`` (clk_regs)
 adding 0.17 ns to the launch and ``slew_copy_45`` (clk_lanes) 0.25 ns to the capture. 786294e leaves clock
 nets out of the buffering and lists them.
+
+ECO rounds
+----------
+
+``make eco84 NUM_CORES=7`` at b605daa, on a copy of run L's final base (run K's rounds had started from the
+first pass's database). Round 1 made run K's kind of repair: ``repair_design`` stopped at once with
+RSZ-0074 on ``u_sequencer/u_rom/_0016_``, as in run K, and setup and hold repair resized 273 cells. The
+router took 630 nets (19 of them ROM nets that the stopped ``repair_design`` had left without wires) to no
+violation in seven iterations, and no antenna net was left.
+
+Round 2 at b605daa would have copied clock drivers as in the trial above, so it was stopped in its routing
+and run again from round 1's database at 786294e (``make eco84 ECO84_RESUME=round2``; round 1's script
+and the stage did not change between the two commits, so ``make eco84`` at 786294e makes the same round 1).
+It resized 19 drivers, found 61 nets still over 0.45 ns, left the clock nets among them and put a ``buf_8``
+on 55 data nets (the lanes' operand and select nets, ``emit_data``, ``cfg_req_data`` and moment nets). The
+router took 179 nets to no violation, and the antenna rounds mended 4 nets.
+
+.. list-table:: Stage reports at 11.851 ns, ss, func
+   :header-rows: 1
+
+   * - Database
+     - Setup WNS (ns)
+     - TNS (ns)
+     - Hold (ns, stage's two corners)
+     - Slew pins
+     - Cells touched
+   * - run L's final base
+     - -0.439
+     - -13.252
+     - -0.068
+     - 50
+     -
+   * - after round 1
+     - -0.219
+     - -2.971
+     - -0.068
+     - 52
+     - 273
+   * - after round 2
+     - -0.219
+     - -2.976
+     - -0.068
+     - 42 (and 1 capacitance pin)
+     - 74
+
+``make eco-share``: 351 of 147,173 instances touched (0.238%), macros in place, special wiring unchanged.
+The project's own checks on the revision (``make own-checks FLOW_VARIANT=eco84``) pass but for the clock
+report: skew 0.903 ns at ss and 0.392 ns at ff, and the four SRAMs' offsets as on the base.
+
+Sign-off
+--------
+
+Both configurations ran in full on run L's databases, each from a clean checkout of the repository::
+
+    signoff run signoff/ersa_fpe.toml --record -j 7            (b605daa, 66 minutes)
+    SIGNOFF OPEN ersa_fpe (not signed off): 27 passed; open: electrical
+    OPEN  electrical   fail slew/func/ss_100C_1v60: 50 pins over; worst prdata[7] 0.7714 ns (at most 0.5)
+
+    signoff run signoff/ersa_fpe_eco.toml -j 8                 (75b7eb6, 49 minutes)
+    SIGNOFF FAIL ersa_fpe_eco (not signed off): 27 passed; failed: record; open: slack, electrical
+    OPEN  slack        fail setup/func/ss_100C_1v60: -0.22227 ns, u_sequencer/in_index[0]$_DFF_P_/Q to
+                       u_sequencer/in_data[85]$_DFFE_PP_/D; 26 of 26098 endpoints miss, by 3.003 ns in all
+    OPEN  electrical   fail slew/func/ss_100C_1v60: 42 pins over; worst u_sequencer/slew_buffer_4021199/A 1.564 ns
+                       fail capacitance/func/ss_100C_1v60: 1 pins over; worst u_sequencer/_5809_/Y 145.8 fF
+    ERROR record       runs/signoff.csv has no row for ersa_fpe_eco: run once with --record, and commit it
+
+The base's record (``runs/signoff.csv``) came out unchanged from run K's. The ECO revision passes hold at
+every corner (+0.004 ns at ff), routing, drc, lvs, antenna, clocks, ir (0.59%), power (176.0 mW),
+equivalence, rtl, gatesim, frozen and its goals. Its worst slew pin is round 2's repeater on the net of
+``u_sequencer/_5809_`` (``a21oi_4``): the buffer stands 61 um from the driver, yet the net read 145.8 fF after
+routing. That net was not looked into. The ECO configuration has no row in ``runs/signoff.csv`` yet, so its
+record check fails until one run is made with ``--record`` and its row committed.

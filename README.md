@@ -36,10 +36,10 @@ checkout, where `signoff lock` passes; the run from the separate checkout gives 
 
 **84.375 MHz revision: not signed off.** Two ECO rounds on a copy of run L's final base: round 1
 (`eco/round1.tcl`, resizing and hold repair, 273 cells) took setup at 11.851 ns from -0.439 ns (TNS -13.25 ns)
-to -0.219 ns (TNS -2.97 ns), and round 2 (`eco/round2.tcl`, resizing and repeaters on 55 data nets) took the
-stage's slew count from 52 pins to 42, with one capacitance pin, and left setup at -0.219 ns (TNS -2.98 ns).
-Both rounds routed to no router violation and no antenna net. Its sign-off run had not ended at this
-commit; run K's rounds had setup -0.225 ns on 2 endpoints by sign-off and no verdict.
+to -0.219 ns (TNS -2.97 ns) by the stage's report, and round 2 (`eco/round2.tcl`, 19 drivers resized and
+repeaters on 55 data nets) took its slew count from 52 pins to 42. Both rounds routed to no router
+violation and no antenna net; `make eco-share` counts 351 of 147,173 instances touched (0.238%).
+`signoff run signoff/ersa_fpe_eco.toml -j 8` from a clean checkout of 75b7eb6: **SIGNOFF FAIL**, 49 minutes. 27 classes pass, among them hold (+0.004 ns at ff), **routing, drc, lvs, antenna, clocks, ir** (0.59%, 10.7 mV), **power** (176.0 mW on the workload at 11.851 ns), **equiv, rtl, gatesim, frozen and goals** (period 11.851 ns, share). **Slack** (setup -0.222 ns on 26 endpoints) and **electrical** (42 slew pins, one capacitance pin) are open on their pending rows, and **record** failed because `runs/signoff.csv` has no row for this configuration yet: it wants one run with `--record`, committed (What is open).
 
 **Netlist freeze** is declared at the base's sign-off commit 3211c9f: RTL of 5a2bc5e (latency constant
 2,176 cycles), nine scan chains, the macro placement, pins, outline (die 3,439.88 x 1,732.64 um, core
@@ -56,18 +56,19 @@ CI (`.ci/run`) passed on a clean clone of b605daa (782 s).
 
 ## Targets and results
 
-Base revision at 81 MHz (12.345 ns), ECO revision at 84.375 MHz (11.851 ns). Run K is the one layout of
-the frozen RTL (5a2bc5e) that reached sign-off: routed with the flow settings of 20bd541, then mended by
-the routed repair stage (`runs/route_sixth.rst`); the rows marked `signoff` come from the whole sign-off
-runs named in the Run column, whose figures are in `runs/signoff.csv` (base) and `runs/route_sixth.rst`.
+Base revision at 81 MHz (12.345 ns), ECO revision at 84.375 MHz (11.851 ns). Run K is the layout of the
+frozen RTL (5a2bc5e) that first reached sign-off, routed with the flow settings of 20bd541 and mended by the
+routed repair stage (`runs/route_sixth.rst`); run L rebuilt it cell for cell and carries the ECO rounds
+(`runs/rebuild_runL.rst`). The rows marked `signoff` come from run L's whole sign-off runs (base at b605daa,
+ECO revision at 75b7eb6), whose figures are in `runs/signoff.csv` (base) and `runs/rebuild_runL.rst`.
 
 | Target | Specification | Base, 81 MHz | ECO, 84.375 MHz | Run |
 |---|---|---|---|---|
 | Candidate interval x lanes | at most 6,400 cycles | 1,600 x 4 = 6,400 | same RTL | bench `test=workload,seed=1`; `make latency-check`, CI |
 | Latency, every record | constant, at most 2,200 | 2,176 for every record (spread 0) | same RTL | bench, all 12 runs; `make latency-check`, CI |
 | Bench | all runs pass | 12 of 12 | same RTL | `make test`, CI |
-| Coverage | 90% of lines and branches | 95.04% of lines, 93.30% of branches | same RTL | `signoff`, run K repaired |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | same RTL | `signoff`, run K repaired |
+| Coverage | 90% of lines and branches | 95.04% of lines, 93.30% of branches | same RTL | `signoff`, run L |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | same RTL | `signoff`, run L |
 | No unknown control output after reset | four-state simulation | passes, fails on the broken copy | same RTL | `make reset-check`, CI |
 | Cells | about 122,000 planned (at most 244,000) | 121,258 at synthesis (760,211 um2); 115,012 by sign-off's count | 115,012 by sign-off's count (sizes differ; 18 cells added: 2 hold buffers and 16 antenna diodes) | `make unit-cells`; `signoff`, run K |
 | Outline (goal) | die 5,955,000 to 5,965,000 um2 | 3,439.88 x 1,732.64 um (die_area_um2 5.9601e6), goals pass | same outline | `signoff`, run K |
@@ -77,18 +78,18 @@ runs named in the Run column, whose figures are in `runs/signoff.csv` (base) and
 | Scan flush | every chain shifts | 9 of 9 chains (1,833 shift cycles) | 9 of 9 chains (1,833 shift cycles) | `make scan-flush` on the final databases; CI on the placed database |
 | Global routing | no overflow | 0 overflowed edges (run I 162, run G 260, run F 513) | | run K |
 | Setup at ss, routed, 12.345 ns | met in func and shift | +0.052 ns in func (worst `u_sequencer/in_index[0]` to `in_data[85]`); shift met with 13.3 ns | | `signoff`, run K final base |
-| Setup at ss, routed, 11.851 ns | met in func and shift | -0.439 ns (TNS -13.3) on the final base (`make endpoint-trace` with its final SPEF); -0.442 ns (TNS -12.9) on the first pass, where the ECO started (stage report) | -0.225 ns on 2 endpoints (TNS -0.349) by sign-off after rounds 1 and 2 (stage report -0.223) | stage report; `signoff_eco`, run K rounds 1 and 2 |
-| Hold at every corner | met | +0.004 ns at ff, +0.005 ns at tt, +0.087 ns at ss (func and shift, at a lane's scan input) | -0.068 ns by the stage report (the base read -0.067 there and +0.004 at sign-off); no sign-off figure | `signoff` |
-| Routing, DRC, LVS, antennas | clean | routing, DRC, LVS and antennas clean | no router violation; antenna and LVS pass at sign-off (second run); routing and DRC had not ended | `signoff` |
-| Slew, capacitance | Liberty and SDC limits | 50 pins over 0.5 ns at ss (4 at tt, none at ff), worst `prdata[7]` 0.771 ns: 14 APB outputs, 29 pins of the pclk tree and their diodes, 7 data pins; no capacitance pin (first pass: 62 pins; run K before the stage: 2,862) | 50 pins over 0.5 ns at ss by sign-off (worst `prdata[7]` 0.772 ns) | `signoff` |
-| Clock-pin slew, tt | 150 ps | 124.7 ps at tt, no pin over | clocks pass (second run) | `signoff` |
-| Clock skew, ss / ff | 0.30 / 0.15 ns | 0.903 ns at ss, 0.393 ns at ff | 0.903 ns at ss, 0.395 ns at ff | `make clock-report` with the final SPEF |
+| Setup at ss, routed, 11.851 ns | met in func and shift | -0.439 ns (TNS -13.25) on the final base (stage report of ECO round 1, before its edits) | -0.222 ns on 26 of 26,098 endpoints (TNS -3.003) by sign-off after rounds 1 and 2 (stage report -0.219) | `signoff_eco`, run L rounds 1 and 2 |
+| Hold at every corner | met | +0.004 ns at ff, +0.005 ns at tt, +0.087 ns at ss (func and shift, at a lane's scan input) | +0.004 ns at ff, +0.005 ns at tt, +0.086 ns at ss by sign-off | `signoff` |
+| Routing, DRC, LVS, antennas | clean | routing, DRC, LVS and antennas clean | routing, DRC, LVS and antennas clean by sign-off | `signoff` |
+| Slew, capacitance | Liberty and SDC limits | 50 pins over 0.5 ns at ss (4 at tt, none at ff), worst `prdata[7]` 0.771 ns: 14 APB outputs, 29 pins of the pclk tree and their diodes, 7 data pins; no capacitance pin (first pass: 62 pins; run K before the stage: 2,862) | 42 pins over 0.5 ns at ss (2 at tt) and 1 capacitance pin by sign-off, worst `u_sequencer/slew_buffer_4021199/A` 1.564 ns | `signoff` |
+| Clock-pin slew, tt | 150 ps | 124.7 ps at tt, no pin over | clocks pass | `signoff` |
+| Clock skew, ss / ff | 0.30 / 0.15 ns | 0.903 ns at ss, 0.393 ns at ff | 0.903 ns at ss, 0.392 ns at ff | `make clock-report` with the final SPEF |
 | Insertion delay, clk, ss | at most 8 ns | 4.60 to 5.50 ns (mean 4.95) over 12,631 sinks | 4.60 to 5.50 ns (mean 4.95) | same |
-| Power, IR drop | drop at most 3% per rail | 170.9 mW at tt on the workload; IR drop 0.58% (10.4 mV) per rail; SRAMs from their typical view | failed on its configuration (workload at 12.345 ns; corrected, not rerun) | `signoff` |
-| Equivalence, structure, netlist against the RTL | final netlist equal to synthesis; every register | pass (103 of 39,354 register compare points on 20,000 random cycles rather than a proof) | equiv, structure and rtl pass (second run) | `signoff` |
-| ECO share | at most 3% of the base's instances | | 465 of 147,160 instances (0.316%): 18 added, 447 resized, 0 moved; `make eco-share` passes | `make eco-share` (seen to fail on a broken copy); `signoff_eco` goal |
-| Hand-off views | GDS, LEF, Liberty and SPEF at ss, tt and ff, netlist, SDC by mode | built (`make views`), not committed | built (`make views VIEW_VARIANT=eco84`), not committed | run K |
-| Period (goal) | 11.851 ns for the ECO | 12.345 | 11.851 in the configuration; goals not judged (the run had not ended) | `signoff_eco` |
+| Power, IR drop | drop at most 3% per rail | 170.9 mW at tt on the workload; IR drop 0.58% (10.4 mV) per rail; SRAMs from their typical view | 176.0 mW at tt on the workload at 11.851 ns; IR drop 0.59% (10.7 mV) per rail; SRAMs from their typical view | `signoff` |
+| Equivalence, structure, netlist against the RTL | final netlist equal to synthesis; every register | pass (103 of 39,354 register compare points on 20,000 random cycles rather than a proof) | equiv, structure and rtl pass | `signoff` |
+| ECO share | at most 3% of the base's instances | | 351 of 147,173 instances (0.238%); `make eco-share` passes | `make eco-share` (seen to fail on a broken copy); `signoff_eco` goal |
+| Hand-off views | GDS, LEF, Liberty and SPEF at ss, tt and ff, netlist, SDC by mode | built (`make views`), not committed | built (`make views VIEW_VARIANT=eco84`), not committed | run L (b605daa) |
+| Period (goal) | 11.851 ns for the ECO | 12.345 | 11.851; goals pass (7 of 7) | `signoff_eco` |
 
 ## What is open
 
@@ -105,12 +106,19 @@ runs named in the Run column, whose figures are in `runs/signoff.csv` (base) and
   -1.3 ns. The pass now buffers data nets only (786294e); the base with it has not been built, so the
   signed-off base still has the resizing pass alone, because `make final` at b605daa never passed the
   SPEF setting to the pass (fixed in 69ad843).
-- ECO revision: no verdict: its first whole sign-off run was killed for memory, and the second (incomplete at this commit) found setup -0.225 ns on 2 endpoints (TNS -0.349 ns) and 50 slew pins at 11.851 ns, and failed power on its configuration (corrected, not rerun). Round 1's setup repair could only resize, because buffering along the repaired
-  base's global routes stops with RSZ-0074: the routes read back from the database's guides miss pins on
-  over a thousand nets after the stage's detailed routing moved neighbours (`runs/eco_rounds.rst`). A
-  round that rebuilds the global routes of the whole database before buffering was not tried. The rounds
-  started from the repaired base before its slew pass (`repaired_pass1`); `make eco84` now starts from the
-  two-pass base, which has not been run.
+- ECO revision, slack: setup -0.222 ns at ss in func on 26 of 26,098 endpoints (TNS -3.003 ns), worst
+  `u_sequencer/in_index[0]` to `in_data[85]`, by sign-off. Round 1's setup repair can only resize, because
+  buffering along the repaired base's global routes stops with RSZ-0074: the routes read back from the
+  database's guides miss pins after the stage's detailed routing moved neighbours (`runs/eco_rounds.rst`).
+  A round that rebuilds the global routes of the whole database before buffering was not tried, nor a
+  third round.
+- ECO revision, electrical: 42 pins over 0.5 ns at ss and one pin over its capacitance limit, by sign-off.
+  The worst is a repeater of round 2 (`u_sequencer/slew_buffer_4021199/A`, 1.564 ns), whose input net from
+  `u_sequencer/_5809_` read 145.8 fF after routing although the two cells stand 61 um apart; that net was
+  not looked into. The clock-tree pins are left to a later round.
+- ECO revision, record: sign-off's record check compares a run's figures with its row in
+  `runs/signoff.csv`, which holds only the base's row. The revision's configuration needs one whole run
+  with `--record`, whose row is then committed; run L's run was made without it, so the check failed.
 - The clock report fails on skew (0.903 ns at ss, 0.393 ns at ff against 0.30 and 0.15 ns) and on the clock offsets of
   `u_cbuf1`, `u_dict2`, `u_dict3` and `u_tbuf1` (0.11 to 0.34 ns at ss): the tree builder does not balance
   the gated branches (`u_cg_lanes` alone spans 0.62 ns) against the free ones, and no repair after routing
@@ -127,15 +135,17 @@ runs named in the Run column, whose figures are in `runs/signoff.csv` (base) and
   mutants, none of which is known to show at the ports (`doc/test_plan.rst`, Mutation check).
 - The design is about 3.2 times the requirements' 38,000 cells. The locked plan (244,000 as the ceiling of
   about 122,000 planned) holds it; LANES stays 4, the only value the microprogram supports.
-- Release 1.0 is not named: `make signoff` on a clean checkout has not been run end to end, and the items
-  above are open.
+- Release 1.0 is not named: run L rebuilt both revisions from the repository and both sign-off
+  configurations ran in full on them, but from checkouts of two commits and with the ECO's round 2 resumed
+  (`runs/rebuild_runL.rst`), not as one `make signoff`, and the items above are open.
 
 ## Release
 
 Release 1.0 is not named. Its condition is `make signoff` on a clean checkout, rebuilding both revisions
-to GDS and running both sign-off configurations and the project's own checks, with every verdict passing;
-the verdicts of both revisions above come from whole sign-off runs on run K's databases, not from such a
-rebuild, and the items under What is open stay open.
+to GDS and running both sign-off configurations and the project's own checks, with every verdict passing.
+Run L came closest: both revisions were rebuilt from the repository and both configurations ran in full
+(base SIGNOFF OPEN at b605daa, ECO revision as above at 75b7eb6), but its steps ran from checkouts of
+several commits, not as one `make signoff`, and the items under What is open stay open.
 
 ## Pose refinement
 

@@ -109,3 +109,9 @@ were committed. `signoff.csv` holds the figures of the last whole sign-off run, 
 | run L, slew pass with buffering (trial) | 69ad843, make eco-second ECO_VARIANT=repairedb, 4 threads | 52 repeaters (the APB outputs among them) and 6 clock-driver copies; router to 0, antenna 9 nets; 36 slew pins, but the copies moved three tree roots: hold -1.323, setup -0.056 (stage report) | 12.345 | -0.056 (stage report) | -0.188 | -1.323 (stage report) | | 0 | | | rebuild_runL.rst |
 | run L, ECO round 1 | b605daa, make eco84 NUM_CORES=7, from run L's final base | 273 cells (resizing; repair_design stopped with RSZ-0074 as in run K); 630 nets rerouted to 0; no antenna net | 11.851 | -0.219 (stage report; -0.439 before) | -2.971 | -0.068 (stage report) | | 0 | | | rebuild_runL.rst |
 | run L, own checks, final base | b605daa, make own-checks FLOW_VARIANT=repaired | bench 12 of 12, latency 2,176, reset check, utilization 54.10%, scan flush 9 of 9 pass; clock report fails: skew 0.903 ss / 0.393 ff, four SRAM offsets (run K's figures) | | | | | | | | | rebuild_runL.rst |
+| run L, ECO round 2 | 786294e, make eco84 ECO84_RESUME=round2 NUM_CORES=7 (a first start at b605daa, with clock-driver copies, stopped in its routing) | 19 drivers resized, repeaters on 55 data nets, clock nets left; 179 nets rerouted to 0, antenna 4 nets then none; make eco-share: 351 of 147,173 instances (0.238%), pass | 11.851 | -0.219 (stage report) | -2.976 | -0.068 (stage report) | | 0 | | | rebuild_runL.rst |
+| run L, own checks, ECO revision | 786294e, make own-checks FLOW_VARIANT=eco84 | all pass but the clock report (skew 0.903 ss / 0.392 ff, four SRAM offsets) | | | | | | | | | rebuild_runL.rst |
+| hand-off views, run L | b605daa, make views VIEW_VARIANT=repaired and =eco84 | both revisions' views built under build/views (not committed), about 7 minutes each | | | | | | | | | |
+| CI, clean clone | 75b7eb6 | all CI steps pass, 612 s (beside the ECO sign-off) | | | | | | | | | |
+| run L, final base, sign-off | signoff run signoff/ersa_fpe.toml --record -j 7 from a clean checkout of b605daa, 66 min (beside ECO rounds) | SIGNOFF OPEN: 27 pass, electrical open (50 slew pins at ss); runs/signoff.csv written unchanged | 12.345 | +0.052 | 0.0 | +0.004 (ff) | | clean | 115,012 (sign-off count) | 1,198,304 (cell area) | rebuild_runL.rst, signoff.csv |
+| run L, ECO revision, sign-off | signoff run signoff/ersa_fpe_eco.toml -j 8 from a clean checkout of 75b7eb6, 49 min | SIGNOFF FAIL: 27 pass; slack and electrical open; record failed (no row for the configuration in signoff.csv) | 11.851 | -0.222 (26 endpoints) | -3.003 | +0.004 (ff) | | clean | | 1,200,400 (cell area) | rebuild_runL.rst |
