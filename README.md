@@ -52,7 +52,7 @@ The project's own checks on run L's final base (`make own-checks FLOW_VARIANT=re
 of 9 chains) pass; the clock report fails on skew (0.903 ns at ss and 0.393 ns at ff against 0.30 and 0.15
 ns) and on four SRAMs' clock offsets (What is open).
 
-CI (`.ci/run`) passed on a clean clone of b605daa (782 s).
+CI (`.ci/run`) passed on clean clones of b605daa (782 s) and 75b7eb6 (612 s); the commits after 75b7eb6 change documents, the runs record and the pending rows only.
 
 ## Targets and results
 
