@@ -1,12 +1,17 @@
-# Slew repair on the extracted wires by resizing alone: every pin over ECO_SLEW_TARGET (default 0.45 ns)
-# at ss on the stage's extraction of its start (the SPEF of its extract step) has the cell that drives it
-# given the next larger drive of its family, up to three steps while the pin stays over. No net is
-# created, so the extracted parasitics of every other net stand. The routed repair stage's second pass
-# (make final) and the 84.375 MHz round 2 (eco/round2.tcl) run it.
+# Slew repair on the extracted wires: every pin over ECO_SLEW_TARGET (default 0.45 ns) at ss on the stage's
+# extraction of its start (the SPEF of its extract step) has the cell that drives it given the next larger
+# drive of its family, a step at a time while the pin stays over, up to eight steps; then long nets whose
+# drivers are at their largest size get repeaters (below). Resizing creates no net, so the extracted
+# parasitics of every other net stand. The routed repair stage's second pass (make final) and the
+# 84.375 MHz round 2 (eco/round2.tcl) run it.
 #
 # The stage's first pass repairs slew on global-route parasitics, which read lower than the extraction:
 # run K's repaired base still had 62 pins at ss over 0.5 ns by sign-off (the APB outputs prdata, pready
 # and pslverr, the pclk and clk_lanes trunks, a few data pins) that the global routes did not show.
+#
+# Steps: a resized cell loads the net before it more. Run L's final base (three steps) upsized
+# g_lane[2].u_lane/_07845_ to nor2_8 and u_moment/_22164_ to a21oi_4 in its third step, and their
+# drivers (nand4_2, a21oi_1, never resized) then read 0.586 and 0.503 ns at sign-off.
 
 read_spef $::spef_before
 
@@ -80,7 +85,7 @@ proc repair_slew_violators {target} {
 }
 
 set resized {}
-for {set step 1} {$step <= 3} {incr step} {
+for {set step 1} {$step <= 8} {incr step} {
   set drivers [repair_slew_violators $slew_target]
   puts "repair_slew: step $step, [llength $drivers] driving cells with a pin over $slew_target ns"
   set changed 0
@@ -107,11 +112,12 @@ dict for {name master} $resized {
 
 # Buffering
 # Pins still over the target after resizing sit at the far end of long wires (run K: the APB outputs, 1.2 mm
-# from their output buffers round u_dict3). Each such net gets a buf_8 halfway from its driver to the loads
-# nearer the pins over the target than to the driver. Clock nets are left alone: a copy of the driver
-# beside the far loads, tried on run L, took every load of three tree roots, moved their trees and left
-# hold at -1.3 ns. insert_buffer needs the SPEF's parasitics alone (EST-0104 after any estimate), so the
-# stage's second pass runs with ECO_PARASITICS=spef; the new nets are timed by the extraction after routing.
+# from their output buffers round u_dict3) or on short nets whose drivers are at their family's largest
+# size. Long nets get buf_8 repeaters (repair_slew_buffer_net); short ones are left and listed. Clock nets
+# are left alone: a copy of the driver beside the far loads, tried on run L, took every load of three tree
+# roots, moved their trees and left hold at -1.3 ns. insert_buffer needs the SPEF's parasitics alone
+# (EST-0104 after any estimate), so the stage's second pass runs with ECO_PARASITICS=spef; the new nets
+# are timed by the extraction after routing.
 if {![info exists ::env(ECO_PARASITICS)] || $::env(ECO_PARASITICS) ne "spef"} {
   puts "repair_slew: buffering skipped, the stage estimated parasitics (ECO_PARASITICS is not spef)"
   return
@@ -199,9 +205,45 @@ foreach port [get_ports -quiet *] {
 }
 puts "repair_slew: [dict size $over_nets] nets with a pin over $slew_target ns after resizing"
 
-# One net: a repeater for the far group of loads; returns 1 if the net was buffered
+# A point a fraction of the way from a to b
+proc repair_slew_between {a b fraction} {
+  list [expr {round([lindex $a 0] + ([lindex $b 0] - [lindex $a 0]) * $fraction)}] \
+    [expr {round([lindex $a 1] + ([lindex $b 1] - [lindex $a 1]) * $fraction)}]
+}
+
+# A buf_8 on net for load_pins, at a point moved out of the halos; returns the buffer
+proc repair_slew_insert {net load_pins xy tag} {
+  lassign [repair_slew_free_point {*}$xy] x y
+  set location [list [format %.3f [expr {$x / 1000.0}]] [format %.3f [expr {$y / 1000.0}]]]
+  return [insert_buffer -net $net -load_pins $load_pins -location $location \
+    -buffer_cell sky130_fd_sc_hd__buf_8 -buffer_name slew_buffer_$tag -net_name slew_net_$tag]
+}
+
+# Repeaters at equal steps of at most repair_slew_step from the driver to the point far_xy, for the loads
+# far: the one nearest far_xy is inserted first and takes the loads, each further one takes the input of the
+# one inserted before it. Returns the number of buffers.
+set ::repair_slew_step 450000
+proc repair_slew_chain {net driver_xy far_xy far count tag} {
+  set loads $far
+  for {set index $count} {$index >= 1} {incr index -1} {
+    set xy [repair_slew_between $driver_xy $far_xy [expr {double($index) / ($count + 1)}]]
+    set buffer [repair_slew_insert $net $loads $xy ${tag}_$index]
+    set loads [get_pins [get_full_name $buffer]/A]
+  }
+  return $count
+}
+
+# One net with pins over the target; returns the number of buffers added. By the span from the driver
+# to the loads over the target:
+# - an output port among them: a buffer at the port, and repeaters at most 450 um apart from the driver to
+#   it. Run L's round 2 put one buffer halfway, and the APB outputs still read 0.51 to 0.57 ns at ss over
+#   the 0.8 mm from that buffer to the pins on the bottom edge;
+# - under 200 um: left, since the wire is short and a buffer would take the driver's slew over to its own
+#   input. Run L's round 2 put u_sequencer/slew_buffer_4021199 halfway along such a net (a21oi_4, 61 um to
+#   it), and the router then took the driver's net round a 230 um detour (1.56 ns at ss);
+# - else repeaters at most 450 um apart (one halfway up to 900 um, as in run L's round 2) for the loads
+#   nearer the pins over the target than the driver.
 proc repair_slew_buffer_net {net_name net over tag} {
-  set block [ord::get_db_block]
   set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
   if {[llength $drivers] != 1} {
     puts "repair_slew: $net_name left, not driven by one cell"
@@ -214,6 +256,11 @@ proc repair_slew_buffer_net {net_name net over tag} {
     puts "repair_slew: $net_name left, driven by $driver_master"
     return 0
   }
+  set db_net [sta::sta_to_db_net $net]
+  if {[$db_net getSigType] eq "CLOCK"} {
+    puts "repair_slew: $net_name left, a clock net ($driver_master)"
+    return 0
+  }
   set driver_xy [repair_slew_xy $driver]
   set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
   foreach port [get_ports -quiet *] {
@@ -221,8 +268,20 @@ proc repair_slew_buffer_net {net_name net over tag} {
       lappend loads $port
     }
   }
+  set ports [lmap pin $over {expr {[repair_slew_is_port $pin] ? $pin : [continue]}}]
+  if {[llength $ports] == 1} {
+    set port [lindex $ports 0]
+    set port_xy [repair_slew_xy $port]
+    set span [repair_slew_distance $driver_xy $port_xy]
+    set count [expr {int(ceil(double($span) / $::repair_slew_step)) - 1}]
+    set buffer [repair_slew_insert $net [list $port] $port_xy ${tag}_port]
+    set count [repair_slew_chain $net $driver_xy $port_xy [get_pins [get_full_name $buffer]/A] $count $tag]
+    puts [format "repair_slew: %s (%s) buffered at its port and by %d repeaters over %.1f um" $net_name \
+      $driver_master $count [expr {$span / 1000.0}]]
+    return [expr {$count + 1}]
+  }
 
-  # Two groups: the far group grows round the pins over the target
+  # The far group grows round the pins over the target
   set far_xy [repair_slew_centroid [lmap pin $over {repair_slew_xy $pin}]]
   set over_names [lmap pin $over {get_full_name $pin}]
   set far {}
@@ -235,26 +294,26 @@ proc repair_slew_buffer_net {net_name net over tag} {
     }
   }
   set far_xy [repair_slew_centroid $far_points]
-  set db_net [sta::sta_to_db_net $net]
-
-  if {[$db_net getSigType] eq "CLOCK"} {
-    puts "repair_slew: $net_name left, a clock net ($driver_master)"
+  set span [repair_slew_distance $driver_xy $far_xy]
+  if {$span < 200000} {
+    puts [format "repair_slew: %s (%s) left, a short net (%.1f um to the far loads)" $net_name $driver_master \
+      [expr {$span / 1000.0}]]
     return 0
   }
-  # Repeater halfway to the far group
-  set mid_x [expr {([lindex $driver_xy 0] + [lindex $far_xy 0]) / 2}]
-  set mid_y [expr {([lindex $driver_xy 1] + [lindex $far_xy 1]) / 2}]
-  lassign [repair_slew_free_point $mid_x $mid_y] x y
-  set location [list [format %.3f [expr {$x / 1000.0}]] [format %.3f [expr {$y / 1000.0}]]]
-  set buffer [insert_buffer -net $net -load_pins $far -location $location -buffer_cell sky130_fd_sc_hd__buf_8 \
-    -buffer_name slew_buffer_$tag -net_name slew_net_$tag]
-  puts [format "repair_slew: %s (%s) buffered by %s for %d of %d loads at (%.1f, %.1f) um" $net_name \
-    $driver_master [get_full_name $buffer] [llength $far] [llength $loads] {*}$location]
-  return 1
+  set count [expr {max(1, int(ceil(double($span) / $::repair_slew_step)) - 1)}]
+  repair_slew_chain $net $driver_xy $far_xy $far $count $tag
+  puts [format "repair_slew: %s (%s) buffered by %d repeaters for %d of %d loads over %.1f um" $net_name \
+    $driver_master $count [llength $far] [llength $loads] [expr {$span / 1000.0}]]
+  return $count
 }
 
-set buffered 0
+set buffered_nets 0
+set buffers 0
 dict for {net_name net} $over_nets {
-  incr buffered [repair_slew_buffer_net $net_name $net [dict get $over_pins $net_name] [expr {$buffered + 1}]]
+  set added [repair_slew_buffer_net $net_name $net [dict get $over_pins $net_name] [expr {$buffered_nets + 1}]]
+  if {$added > 0} {
+    incr buffered_nets
+    incr buffers $added
+  }
 }
-puts "repair_slew: $buffered nets buffered"
+puts "repair_slew: $buffered_nets nets buffered by $buffers buffers"
