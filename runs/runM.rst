@@ -74,3 +74,81 @@ The 40 pins over 0.5 ns at ss on the stage's extraction (OpenROAD on ``6_final.o
 (``clknet_2_2_0_pclk``, the clk_lanes and clk_regs roots), the three small drivers above (0.50 to 0.57 ns),
 the first repeaters of the ``scan_out[7]`` and ``prdata[10]`` chains (0.541 and 0.514 ns: the driver's first
 segment runs round ``u_dict3``), and ``u_sequencer/u_rom/load_slew4074/X`` (0.533 ns).
+
+Sign-off and own checks of the base
+-----------------------------------
+
+``signoff run signoff/ersa_fpe.toml --record -j 7`` from a clean checkout of 85d6c11 (the final base above),
+41 minutes: **SIGNOFF OPEN**, 27 classes pass and electrical is open on its pending row. Slew is over
+0.5 ns at 42 pins at ss (worst ``clkbuf_1_1_0_clk_lanes/A`` 0.588 ns, ``u_sequencer/u_rom/_6151_/Y``
+0.574 ns) and at none at tt, where run L had 4. Setup is +0.045 ns at ss in func and hold +0.0046 ns at ff.
+The record was rewritten (``runs/signoff.csv``): cell area 1.19894e6 um2, 170.864 mW, wire length
+6.717e6 um.
+
+``make own-checks FLOW_VARIANT=repaired`` at 85d6c11: bench 12 of 12, latency 2,176, reset check,
+utilization (54.11% without taps) and scan flush (9 of 9 chains) pass. The clock report fails as before:
+skew 0.900 ns at ss and 0.392 ns at ff, and the clock offsets of ``u_cbuf1``, ``u_dict2``, ``u_dict3`` and
+``u_tbuf1``.
+
+ECO round 3: useful skew
+------------------------
+
+Run L's ECO sign-off left 26 endpoints short, by up to -0.222 ns. They sit behind 11 leaf buffers of the
+clk_regs and clk_mom trees. A probe on that sign-off's extraction, per leaf, gave setup into its flops
+-0.008 to -0.222 ns. The paths that start at those flops had 3.3 to 8.7 ns of setup to spare. Hold into
+them was 0.15 to 0.23 ns at ff, the same in func and shift. The worst path
+(``u_sequencer/in_index[0]`` to ``in_data[85]``) is wire-bound. It runs through eleven buf_16 and buf_8
+wire repeaters on a select fan-out, and its capture clock arrives 0.46 ns before its launch clock, 0.28 ns
+after the reconvergence credit. A later capture leaf moves slack from the paths that leave its flops to the
+paths that reach them. ``eco/round3.tcl`` (85d6c11) puts ``clkbuf_1`` cells in front of such leaves, one at
+a time (see the specification, Timing ECO).
+
+It was first tried on run L's round-2 database without routing: 12 leaves and 19 buffers (each about
++0.13 ns at ss and +0.05 ns at ff). Stage setup went from -0.219 to +0.019 ns, and hold did not change.
+
+The rounds on run M's base
+--------------------------
+
+``make eco84 NUM_CORES=8`` at 85d6c11, from a copy of run M's final base, 84 minutes. Each figure is from
+the stage's report on its extraction after routing, at 11.851 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Edits
+     - Routing
+     - Setup (TNS)
+     - Hold (stage)
+     - Slew pins
+   * - before
+     -
+     -
+     - -0.446 ns (-13.59)
+     - -0.067
+     - 42
+   * - 1
+     - 273 cells (repair_design stopped with RSZ-0074 on ``u_sequencer/u_rom/_0016_``, as in runs K and L;
+       19 ROM nets routed again)
+     - 630 nets to 0; antenna 1 net, then none
+     - -0.226 ns (-0.687)
+     - -0.067
+     - 50
+   * - 2
+     - 29 drivers resized in two steps; of the 42 nets still over, 36 were shorter than 200 um and 6 were
+       clock nets, so none was buffered
+     - 96 nets, 926 violations to 0; no antenna net
+     - -0.226 ns (-0.688)
+     - -0.067
+     - 31
+   * - 3
+     - 10 ``clkbuf_1`` on 9 leaves (``clkbuf_leaf_568_clk_regs`` two, the others one), each kept; the
+       edits' timing gave +0.026 ns, hold 0.086 ns at ss
+     - 17 nets to 0; antenna 1 net, then none
+     - +0.026 ns (0.0)
+     - -0.067
+     - 31
+
+The stage's hold figure (-0.067 ns) is not sign-off's: on the same databases sign-off read +0.004 ns at ff
+(run L's rounds, run M's base). The difference was not traced. ``make eco-share``: 314 of 147,213 instances touched
+(0.213%), pass.

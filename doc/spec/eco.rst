@@ -60,10 +60,18 @@ modes, the clock-tree repair), and sign-off judges that folder. The stage runs t
 pass (``make eco-first``) makes the repair above and keeps its result as ``5_2_route_first.odb``. The second
 (``make eco-second``, ``flow/scripts/repair_slew.tcl``) works on the extraction of the first pass's result,
 because the global routes read slews lower than the extraction. It resizes the driver of every pin over
-0.45 ns at ss, a step at a time and up to three steps, and then buffers each net that still has a pin over.
-A clock net gets a copy of its driver on the driver's own input net, placed beside the far half of the
-loads, so that the tree keeps its depth. Any other net gets a ``buf_8`` halfway from the driver to its far
-loads, moved out of the macros' halos. The 84.375 MHz rounds start from the repaired base's routed
+0.45 ns at ss, a step at a time and up to eight steps, and then buffers each net that still has a pin over,
+by its span from the driver to the loads over the target:
+
+* an output port among them gets a ``buf_8`` at the port and repeaters at most 450 um apart back to the
+  driver;
+* a net under 200 um is left, since a buffer there only takes the driver's slew over to its own input;
+* any other net gets repeaters at most 450 um apart towards its far loads (one halfway up to 900 um).
+
+Repeaters are moved out of the macros' halos. Clock nets are left to the rounds: a copy of a clock driver
+moves its subtree's insertion (rounds 3 and 4 below). The pass runs on the SPEF alone, which
+``insert_buffer`` needs.
+The 84.375 MHz rounds start from the repaired base's routed
 database, and their share is counted against it.
 
 The steps, each in an OpenROAD session of its own:
@@ -100,6 +108,32 @@ Each round's routed database is kept as ``5_2_route_ROUND.odb`` in the variant f
 judged alone with ``signoff run signoff/ersa_fpe_eco.toml -D stage=5_2_route_round1`` (the GDS checks then
 read the last round's GDS). Fill cells, the final database and the GDS follow once for the whole revision,
 then ``make eco-share``.
+The rounds:
+
+.. list-table:: ECO rounds
+   :header-rows: 1
+
+   * - Round
+     - Edits
+     - Parasitics of the edits
+   * - ``round1.tcl``
+     - repair_design, setup repair by resizing with a 0.4 ns margin, hold repair with the flow's 50 ps in
+       both modes
+     - global routes
+   * - ``round2.tcl``
+     - the base's slew pass (``repair_slew.tcl``) at 11.851 ns
+     - the round's extraction
+   * - ``round3.tcl``
+     - useful skew: ``clkbuf_1`` cells in front of the leaf buffers that clock the endpoints still under
+       +0.03 ns at ss, one at a time and up to three for each leaf, each kept only while the incoming setup
+       of the leaf's flops improves and their outgoing setup at ss and incoming hold at ss and ff (with
+       ``scan_en`` free) stay above 0.03 ns
+     - the round's extraction; a new net is timed without wires until routed
+
+Delaying a leaf moves slack from the paths that start at its flops to the paths that end at them. It does
+not change any register, so the share counts only the added clock buffers; the skew that it adds is
+reported by ``make clock-report``.
+
 The revision is signed off by ``signoff run signoff/ersa_fpe_eco.toml`` (``make signoff-eco``), with the
 same limits as the base, ``clk`` at 11.851 ns in ``func`` and the base's 0.371 ns setup uncertainty, which
 is above 3% of the new period. Each round is recorded in the runs record of ECO rounds with its WNS, TNS,

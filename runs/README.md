@@ -3,7 +3,8 @@
 One row a run that decided something. Figures at ss_100C_1v60 with 5% OCV and the setup uncertainty, ideal
 clocks before the tree. "Tree" is the commit, or the working tree where a run was made before its inputs
 were committed. `signoff.csv` holds the figures of the last whole sign-off run, as written by
-`signoff run signoff/ersa_fpe.toml --record` (run K's repaired base; RTL 5a2bc5e).
+`signoff run signoff/ersa_fpe.toml --record` (run M's final base, 85d6c11; RTL 5a2bc5e) and, for the ECO
+revision, `signoff run signoff/ersa_fpe_eco.toml --record`.
 
 | Run | Tree | Stage reached | Period (ns) | WNS (ns) | TNS (ns) | Hold (ns) | Overflow | DRC | Cells | Std-cell area (um2) | Record |
 |---|---|---|---|---|---|---|---|---|---|---|---|
@@ -115,3 +116,11 @@ were committed. `signoff.csv` holds the figures of the last whole sign-off run, 
 | CI, clean clone | 75b7eb6 | all CI steps pass, 612 s (beside the ECO sign-off) | | | | | | | | | |
 | run L, final base, sign-off | signoff run signoff/ersa_fpe.toml --record -j 7 from a clean checkout of b605daa, 66 min (beside ECO rounds) | SIGNOFF OPEN: 27 pass, electrical open (50 slew pins at ss); runs/signoff.csv written unchanged | 12.345 | +0.052 | 0.0 | +0.004 (ff) | | clean | 115,012 (sign-off count) | 1,198,304 (cell area) | rebuild_runL.rst, signoff.csv |
 | run L, ECO revision, sign-off | signoff run signoff/ersa_fpe_eco.toml -j 8 from a clean checkout of 75b7eb6, 49 min | SIGNOFF FAIL: 27 pass; slack and electrical open; record failed (no row for the configuration in signoff.csv) | 11.851 | -0.222 (26 endpoints) | -3.003 | +0.004 (ff) | | clean | | 1,200,400 (cell area) | rebuild_runL.rst |
+| probes of run L's sign-off | OpenROAD on run L's final databases with sign-off's SPEF | slew pins by cause: APB outputs 0.8 mm past round 2's halfway buffer, a router detour after a halfway buffer on a 127 um net, three small drivers whose upsized loads legalization moved, three clock nets set by their load | | | | | | | | | runM.rst |
+| round 3 trial (no routing) | eco/round3.tcl on run L's round-2 database, 2 threads | 12 leaves, 19 clkbuf_1; stage setup -0.219 to +0.019 ns, hold unchanged | 11.851 | +0.019 (edits' timing) | | | | | | | runM.rst |
+| run M, final base (repair stage, slew pass) | 78377ec, make eco-second ECO_VARIANT=repaired NUM_CORES=14, from run L's first pass, 29 min | 173 resized; 43 buf_8 on 19 nets (12 ports: a buffer at the port and 2 repeaters each); router 5,184 to 0; antenna 7 nets then none; report 42 slew pins | 12.345 | +0.048 (stage report) | 0.0 | -0.067 (stage report) | | 0 | | | runM.rst |
+| run M, final base, sign-off | signoff run --record -j 7 from a clean checkout of 85d6c11, 41 min | SIGNOFF OPEN: 27 pass; electrical open (42 slew pins at ss, none at tt) | 12.345 | +0.045 | 0.0 | +0.0046 (ff) | | clean | 115,012 (sign-off count) | 1,198,940 (cell area) | runM.rst, signoff.csv |
+| run M, own checks, final base | 85d6c11, make own-checks FLOW_VARIANT=repaired | bench, latency, reset check, utilization (54.11%), scan flush pass; clock report fails (skew 0.900 ss / 0.392 ff, four SRAM offsets) | | | | | | | | | runM.rst |
+| CI, clean clone | 2283b74 | all CI steps pass, 633 s (beside ECO rounds) | | | | | | | | | |
+| round 4 trial (no routing) | eco/round4.tcl's first form on run M's final base, 1 thread | root splits of clk_regs, clk_mom, clk_lanes each left 37 to 136 hold violators at ff (to -0.066 ns on global routes); the pclk split alone kept (0.585 to 0.439 ns) | 11.851 | | | | | | | | runM.rst |
+| run M, ECO rounds 1 to 3 | 85d6c11, make eco84 NUM_CORES=8, 84 min | round 1: 273 cells, -0.446 to -0.226 ns (TNS -13.59 to -0.69), RSZ-0074 as before; round 2: 29 resized, no net long enough to buffer, slew 50 to 31; round 3: 10 clkbuf_1 on 9 leaves, -0.226 to +0.026; make eco-share: 314 of 147,213 (0.213%) | 11.851 | +0.026 (stage report) | 0.0 | -0.067 (stage report) | | 0 | | | runM.rst |
