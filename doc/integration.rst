@@ -7,9 +7,10 @@ It sits between the contour tracer, which abuts its west edge, and the DMA bridg
 gives what the chip needs to place and connect it. Function, registers and the pose record are in the
 interface document (Ersa-FPE interface), and the derivations behind the figures below in the
 specification (Ersa-FPE specification). Figures marked run K come from the base's final database (RTL of
-5a2bc5e, after the routed repair stage), which run L rebuilt cell for cell from the repository, and those
-of the 84.375 MHz revision from its two ECO rounds on run L's base; the Known misses below say what of
-either is not signed off.
+5a2bc5e, after the routed repair stage), which run L rebuilt cell for cell from the repository. Run M
+rebuilt the stage's second pass with repeaters at the slow ports and on long nets, and the 84.375 MHz
+revision comes from run M's ECO rounds on that base. The Known misses below say what of either is not
+signed off.
 
 Views
 -----
@@ -202,7 +203,8 @@ Each net has 31 straps at a pitch of 54.4 um, the two nets alternating every 27.
 The chip grid must feed every strap at both of its ends, at x = 1.6 um and x = 3,438.28 um, where it
 continues them. These 124 points are the feed points of the block's IR-drop check
 (``signoff/power_sources.toml``). The block takes the whole 3% per rail of static drop from those points
-inward, and measured 0.58% (10.4 mV) per rail at 170.9 mW on the workload (run K, base). The chip grid's drop up to the
+inward, and measured 0.58% (10.4 mV) per rail at 170.9 mW on the workload (run K's base; run M's base
+reads 170.9 mW too). The chip grid's drop up to the
 strap ends adds to that and is the chip's to budget.
 
 Routing over the block
@@ -223,36 +225,37 @@ built on that power.
 Known misses
 ------------
 
-The base comes from run L, equal to run K, and the ECO revision from run L's two rounds on it. The figures
-are those of the whole sign-off runs of both (the README gives their commits and the runs record their
-lines).
+The base comes from run M (``runs/runM.rst``): run L's base flow and first repair pass, which equal run
+K's, with the second pass built again at 78377ec. The ECO revision comes from run M's rounds on that base.
+The figures are those of the whole sign-off runs of both (the README gives their commits, and the runs
+record their lines).
 
-.. list-table:: Open items, run L
+.. list-table:: Open items, run M
    :header-rows: 1
 
    * - Item
      - Base, 81 MHz
      - ECO revision, 84.375 MHz
    * - setup in ``func`` at ss
-     - met, +0.052 ns at 12.345 ns
-     - -0.222 ns at 11.851 ns on 26 endpoints (TNS -3.003 ns)
+     - met, +0.045 ns at 12.345 ns
+     - met, +0.023 ns at 11.851 ns (rounds 1 to 3; round 3 is useful skew)
    * - hold, every corner
-     - met, +0.004 ns at ff
-     - met, +0.004 ns at ff
+     - met, +0.0046 ns at ff
+     - met, +0.0019 ns at tt, +0.0023 ns at ff
    * - slew at ss
-     - 50 pins over 0.5 ns: the APB outputs ``prdata``, ``pready``, ``pslverr`` (worst ``prdata[7]``
-       0.771 ns), the pclk tree under ``clkbuf_2_2_0_pclk``, seven data pins; at tt 4 pins
-     - 42 pins over 0.5 ns and one pin over its capacitance limit; worst a repeater's input,
-       ``u_sequencer/slew_buffer_4021199/A``, 1.564 ns; at tt 2 pins
+     - 42 pins over 0.5 ns: 29 on ``clknet_2_2_0_pclk`` and the clk_lanes and clk_regs roots with their
+       diodes (worst ``clkbuf_1_1_0_clk_lanes/A`` 0.588 ns), 13 data pins, among them the APB outputs
+       ``prdata[5]`` (0.545 ns) and ``prdata[24]`` (0.515 ns); none at tt
+     - 31 pins over 0.5 ns (worst ``clkbuf_1_1_0_clk_lanes/A`` 0.588 ns), on the same clock nets and the two
+       APB outputs; none at tt
    * - clock skew, the block's own limits
-     - 0.903 ns at ss, 0.393 ns at ff against 0.30 and 0.15 ns; ``u_cbuf1``, ``u_dict2``, ``u_dict3`` and
+     - 0.900 ns at ss, 0.392 ns at ff against 0.30 and 0.15 ns; ``u_cbuf1``, ``u_dict2``, ``u_dict3`` and
        ``u_tbuf1`` 0.11 to 0.34 ns off their registers at ss
-     - the same (0.903 and 0.392 ns)
+     - 0.902 ns at ss, 0.392 ns at ff, with round 3's ten skew buffers
    * - sign-off verdict
      - SIGNOFF OPEN: 27 classes pass, electrical open
-     - SIGNOFF FAIL: 27 classes pass, slack and electrical open, and the record check failed for want of the
-       configuration's row in ``runs/signoff.csv``
+     - SIGNOFF OPEN: 28 classes pass, electrical open
 
-The APB outputs' slew means that the chip sees edges of up to 0.77 ns at ss on ``prdata``, ``pready`` and
-``pslverr`` with the 20 fF load of the port budget; a chip-level buffer beside those pins, or a smaller
-load, keeps its own inputs within their limits.
+Two APB outputs of the base, ``prdata[5]`` and ``prdata[24]``, have edges of up to 0.55 ns at ss with the
+20 fF load of the port budget. The other APB outputs have a buffer beside their pins. A chip-level buffer
+beside those two pins, or a smaller load, keeps the chip's own inputs within their limits.

@@ -214,7 +214,7 @@ eco-second:
 # it left, from a copy of the repaired base's routed database; then fill, final database and GDS
 ECO84_ROUNDS = $(sort $(wildcard eco/round*.tcl))
 # Rounds that buffer by insert_buffer time on the SPEF alone
-ECO84_SPEF_ROUNDS = round2 round3 round4
+ECO84_SPEF_ROUNDS = round2 round3
 eco84: ECO_VARIANT = eco84
 eco84: ECO_FROM = $(REPAIR_RESULTS)
 eco84: ECO_SHARE_PCT = 3.0

@@ -68,9 +68,10 @@ by its span from the driver to the loads over the target:
 * a net under 200 um is left, since a buffer there only takes the driver's slew over to its own input;
 * any other net gets repeaters at most 450 um apart towards its far loads (one halfway up to 900 um).
 
-Repeaters are moved out of the macros' halos. Clock nets are left to the rounds: a copy of a clock driver
-moves its subtree's insertion (rounds 3 and 4 below). The pass runs on the SPEF alone, which
-``insert_buffer`` needs.
+Repeaters are moved out of the macros' halos. Clock nets are left alone: a copy of a clock driver beside
+it moves its whole subtree earlier. Run M tried such splits as an ECO round with a hold round after it
+(``eco/trials/``). They left hold at tt short on a scan input and raised the clock skew, and they are not
+part of ``make eco84``. The pass runs on the SPEF alone, which ``insert_buffer`` needs.
 The 84.375 MHz rounds start from the repaired base's routed
 database, and their share is counted against it.
 

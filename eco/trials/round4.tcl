@@ -1,6 +1,12 @@
 # Round 4 at 11.851 ns: clock nets over the slew limit, each split between its driver and a copy of it
 # placed beside it (round 5 then repairs hold)
 #
+# Not a round of make eco84: run M ran it, with round 5, on its round-3 database (files then under eco/,
+# make eco84 ECO_VARIANT=eco84b ECO84_RESUME=round4 ECO84_SPEF_ROUNDS="round2 round3 round4"). Slew fell
+# from 31 pins to 4 by sign-off, but hold at tt missed by 0.011 ns on one scan input (the flow repairs hold
+# at ss and ff only) and the clock report's skew rose to 1.18 ns at ss, so the revision keeps rounds 1
+# to 3 (runs/runM.rst).
+#
 # Run L's ECO sign-off counted 31 clock-tree pins among its 42 slew pins at ss: clknet_2_2_0_pclk (15 leaf
 # buffers, 0.56 ns at ss), the clk_lanes root (two buffers and five diodes on a long wire, 0.58 ns) and
 # the clk_regs root (0.50 ns), each driven by a clkbuf_16, the family's largest. Run L's trial on the base

@@ -1,5 +1,7 @@
 # Round 5 at 11.851 ns: hold, after round 4's clock splits
 #
+# Not a round of make eco84: run M's trial with round 4 (see eco/trials/round4.tcl and runs/runM.rst).
+#
 # A split clock root reaches its flops earlier at every corner, so paths from its tree into the others lose
 # hold: on run M's final base, the roots of clk_regs, clk_mom and clk_lanes, split alone, left 37 to 136
 # violators at ff on global routes (worst -0.066 ns; runs/runM.rst). This round repairs hold as round 1

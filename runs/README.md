@@ -124,3 +124,8 @@ revision, `signoff run signoff/ersa_fpe_eco.toml --record`.
 | CI, clean clone | 2283b74 | all CI steps pass, 633 s (beside ECO rounds) | | | | | | | | | |
 | round 4 trial (no routing) | eco/round4.tcl's first form on run M's final base, 1 thread | root splits of clk_regs, clk_mom, clk_lanes each left 37 to 136 hold violators at ff (to -0.066 ns on global routes); the pclk split alone kept (0.585 to 0.439 ns) | 11.851 | | | | | | | | runM.rst |
 | run M, ECO rounds 1 to 3 | 85d6c11, make eco84 NUM_CORES=8, 84 min | round 1: 273 cells, -0.446 to -0.226 ns (TNS -13.59 to -0.69), RSZ-0074 as before; round 2: 29 resized, no net long enough to buffer, slew 50 to 31; round 3: 10 clkbuf_1 on 9 leaves, -0.226 to +0.026; make eco-share: 314 of 147,213 (0.213%) | 11.851 | +0.026 (stage report) | 0.0 | -0.067 (stage report) | | 0 | | | runM.rst |
+| run M, ECO revision after rounds 1 to 3, sign-off | signoff run signoff/ersa_fpe_eco.toml --record -j 7 from a clean checkout of ba9624d, 49 min | SIGNOFF OPEN: 28 pass; slack passes; electrical open (31 slew pins at ss, 29 on three clock nets); the configuration's first row in signoff.csv | 11.851 | +0.023 | 0.0 | +0.002 (tt) | | clean | 115,012 | 1,200,270 (cell area) | runM.rst |
+| run M, own checks, ECO rounds 1 to 3 | ee7bd07, make own-checks FLOW_VARIANT=eco84 | all pass but the clock report (skew 0.902 ss / 0.392 ff, four SRAM offsets) | | | | | | | | | runM.rst |
+| run M, ECO rounds 4 and 5 | acc7222's rounds, make eco84 ECO_VARIANT=eco84b ECO84_RESUME=round4 NUM_CORES=7; round 5's routing killed (out of memory beside a sign-off) and resumed at 14 threads | round 4: clk_regs, clk_lanes and pclk nets split (3 copies), slew pins 31 to 4; round 5: 188 hold buffers; make eco-share 516 of 147,213 (0.351%) | 11.851 | +0.024 (stage report) | 0.0 | -0.050 (stage report) | | 0 | | | runM.rst |
+| hand-off views, run M | ee7bd07, make views VIEW_VARIANT=repaired and =eco84 (rounds 1 to 5) | built under build/views (not committed), 6 and 8 minutes | | | | | | | | | |
+| run M, ECO rounds 1 to 5 (trial), sign-off | signoff run signoff/ersa_fpe_eco.toml --record -j 9 from a clean checkout of 81bac69 (record row not kept) | SIGNOFF FAIL: hold at tt -0.011 ns on one scan input, clk port skew 0.510 ns; electrical 4 slew pins; own clock report skew 1.182 ns at ss; rounds 4 and 5 moved to eco/trials | 11.851 | | | -0.011 (tt) | | | | | runM.rst |
