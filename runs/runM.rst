@@ -267,6 +267,8 @@ Rounds 1 to 5, the same command from a clean checkout of 81bac69 (rounds 4 and 5
 - Clocks failed on clk's port skew: 0.510 ns against 0.5 ns, with 9 of 185 port registers over (earliest
   ``u_contour_intake/gap[4]`` at 4.061 ns against a mean of 4.571). The split clk_regs root clocks those
   registers earlier.
+- Routing ended in an error, not a verdict: one of its tile processes (``tile37``) was killed (-9, no output)
+  while CI ran beside the sign-off; the other 5 of its 6 items passed. DRC, LVS, antenna and ir passed.
 - Electrical stays open with 4 pins: ``prdata[5]`` 0.544 ns, ``prdata[24]`` 0.517 ns,
   ``clkbuf_leaf_51_pclk/A`` and its diode 0.509 ns.
 
@@ -282,7 +284,7 @@ Hand-off views
 
 ``make views VIEW_VARIANT=repaired`` at ee7bd07 (6 minutes) wrote the base's views under
 ``build/views/repaired``. The ECO revision's views were written again after the folders were renamed back
-(``make views VIEW_VARIANT=eco84``). Neither set is committed.
+(``make views VIEW_VARIANT=eco84`` at 2a2cb8b). Neither set is committed.
 
 Open after run M
 ----------------

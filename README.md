@@ -30,8 +30,8 @@ checkouts of the commits named below.
 on run M's final base, from a clean checkout of 85d6c11, 41 minutes: 27 classes pass, among them **slack**
 (setup +0.045 ns at ss in func, hold +0.0046 ns at ff), **routing, drc, lvs, antenna, clocks, ir, power,
 equiv, rtl, gatesim, coverage, mutants, size and goals**. Only **electrical** is open, on its pending row:
-42 pins over the 0.5 ns slew limit at ss and none at tt (What is open). The APB outputs, the worst pins of
-run L, are now within the limit. The lock is compared only in the project's own checkout, where
+42 pins over the 0.5 ns slew limit at ss and none at tt (What is open). Twelve of run L's 14 APB pins over
+the limit, its worst, are now within it. The lock is compared only in the project's own checkout, where
 `signoff lock` passes; the run from the separate checkout gives it N/A.
 
 **84.375 MHz revision: SIGNOFF OPEN (not signed off).** Three ECO rounds on a copy of run M's final base
@@ -47,7 +47,8 @@ at ff), **routing, drc, lvs, antenna, clocks, ir** (0.59%, 10.7 mV), **power** (
 on its pending row: 31 pins over 0.5 ns at ss, nearly all on three clock nets. Its first record row is in
 `runs/signoff.csv`. Two more rounds were tried on top (clock-net splits, then hold repair, `eco/trials/`).
 They took slew to 4 pins, but sign-off (81bac69) then failed on hold at tt (-0.011 ns on one scan input) and
-on clk's port skew (0.510 ns against 0.5), and the clock report's skew rose to 1.18 ns at ss. The revision therefore stays at rounds 1 to 3 (What is open).
+on clk's port skew (0.510 ns against 0.5); its routing check ended in an error (a tool process killed
+beside CI). The clock report's skew rose to 1.18 ns at ss. The revision therefore stays at rounds 1 to 3 (What is open).
 
 **Netlist freeze** is declared at the base's sign-off commit 3211c9f: RTL of 5a2bc5e (latency constant
 2,176 cycles), nine scan chains, the macro placement, pins, outline (die 3,439.88 x 1,732.64 um, core
@@ -59,9 +60,12 @@ moves change the layout.
 The project's own checks on run M's final base (`make own-checks FLOW_VARIANT=repaired` at 85d6c11): bench
 12 of 12, latency 2,176 for every record, reset check, utilization (54.11% without taps) and scan flush
 (9 of 9 chains) pass. The clock report fails on skew (0.900 ns at ss and 0.392 ns at ff against 0.30 and
-0.15 ns) and on four SRAMs' clock offsets (What is open).
+0.15 ns) and on four SRAMs' clock offsets (What is open). On the ECO revision
+(`make own-checks FLOW_VARIANT=eco84` at ee7bd07) the same checks pass and the clock report fails the same
+way (0.902 ns at ss, 0.392 ns at ff).
 
-CI (`.ci/run`) passed on a clean clone of 2283b74 (633 s). CI_FINAL
+CI (`.ci/run`) passed on clean clones of 2283b74 (633 s) and 2a2cb8b (492 s); the commits after 2a2cb8b change
+documents and the runs record only.
 
 ## Targets and results
 
@@ -98,7 +102,7 @@ in `runs/signoff.csv`.
 | Power, IR drop | drop at most 3% per rail | 170.9 mW at tt on the workload; IR drop 0.58% (10.4 mV) per rail; SRAMs from their typical view | 175.9 mW at tt on the workload at 11.851 ns; IR drop 0.59% (10.7 mV) per rail; SRAMs from their typical view | `signoff` |
 | Equivalence, structure, netlist against the RTL | final netlist equal to synthesis; every register | pass (103 of 39,354 register compare points on 20,000 random cycles rather than a proof) | equiv, structure, rtl and frozen pass | `signoff` |
 | ECO share | at most 3% of the base's instances | | 314 of 147,213 instances (0.213%); `make eco-share` passes; sign-off's formula 0.310% | `make eco-share` (seen to fail on a broken copy); `signoff_eco` goal |
-| Hand-off views | GDS, LEF, Liberty and SPEF at ss, tt and ff, netlist, SDC by mode | built (`make views`, ee7bd07), not committed | built (`make views VIEW_VARIANT=eco84`, ee7bd07), not committed | run M |
+| Hand-off views | GDS, LEF, Liberty and SPEF at ss, tt and ff, netlist, SDC by mode | built (`make views`, ee7bd07), not committed | built (`make views VIEW_VARIANT=eco84`, 2a2cb8b), not committed | run M |
 | Period (goal) | 11.851 ns for the ECO | 12.345 | 11.851; goals pass (7 of 7) | `signoff_eco` |
 
 ## What is open

@@ -128,4 +128,5 @@ revision, `signoff run signoff/ersa_fpe_eco.toml --record`.
 | run M, own checks, ECO rounds 1 to 3 | ee7bd07, make own-checks FLOW_VARIANT=eco84 | all pass but the clock report (skew 0.902 ss / 0.392 ff, four SRAM offsets) | | | | | | | | | runM.rst |
 | run M, ECO rounds 4 and 5 | acc7222's rounds, make eco84 ECO_VARIANT=eco84b ECO84_RESUME=round4 NUM_CORES=7; round 5's routing killed (out of memory beside a sign-off) and resumed at 14 threads | round 4: clk_regs, clk_lanes and pclk nets split (3 copies), slew pins 31 to 4; round 5: 188 hold buffers; make eco-share 516 of 147,213 (0.351%) | 11.851 | +0.024 (stage report) | 0.0 | -0.050 (stage report) | | 0 | | | runM.rst |
 | hand-off views, run M | ee7bd07, make views VIEW_VARIANT=repaired and =eco84 (rounds 1 to 5) | built under build/views (not committed), 6 and 8 minutes | | | | | | | | | |
-| run M, ECO rounds 1 to 5 (trial), sign-off | signoff run signoff/ersa_fpe_eco.toml --record -j 9 from a clean checkout of 81bac69 (record row not kept) | SIGNOFF FAIL: hold at tt -0.011 ns on one scan input, clk port skew 0.510 ns; electrical 4 slew pins; own clock report skew 1.182 ns at ss; rounds 4 and 5 moved to eco/trials | 11.851 | | | -0.011 (tt) | | | | | runM.rst |
+| run M, ECO rounds 1 to 5 (trial), sign-off | signoff run signoff/ersa_fpe_eco.toml --record -j 9 from a clean checkout of 81bac69 (record row not kept) | SIGNOFF FAIL: routing errored (a tile process killed beside CI), hold at tt -0.011 ns on one scan input, clk port skew 0.510 ns; electrical 4 slew pins; own clock report skew 1.182 ns at ss; rounds 4 and 5 moved to eco/trials | 11.851 | | | -0.011 (tt) | | | | | runM.rst |
+| CI, clean clone | 2a2cb8b | all CI steps pass, 492 s (beside the trial's sign-off) | | | | | | | | | |
