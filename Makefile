@@ -44,15 +44,24 @@ signoff-quick:
 
 # Both revisions from this checkout to GDS, both sign-off configurations and the project's own checks on
 # each final database. A failing step is reported and the others still run; the exit status is 1 if any failed.
+# The base's sign-off and own checks (log in $(BUILD)/signoff_base.log) run beside the ECO rounds, on
+# SIGNOFF_JOBS and ECO84_CORES threads (6 + 8 of 15 cores by default); the ECO's sign-off follows on NUM_CORES.
+SIGNOFF_JOBS ?= 6
+ECO84_CORES ?= 8
 signoff: final
-	status=0; \
-	signoff run signoff/ersa_fpe.toml -j $(NUM_CORES) || status=1; \
-	$(MAKE) --no-print-directory own-checks FLOW_VARIANT=repaired || status=1; \
-	if $(MAKE) --no-print-directory eco84; then \
+	rm -f $(BUILD)/signoff_base.status
+	( status=0; \
+	  signoff run signoff/ersa_fpe.toml -j $(SIGNOFF_JOBS) || status=1; \
+	  $(MAKE) --no-print-directory own-checks FLOW_VARIANT=repaired NUM_CORES=2 || status=1; \
+	  echo $$status > $(BUILD)/signoff_base.status ) > $(BUILD)/signoff_base.log 2>&1 & \
+	status=0; eco=0; \
+	$(MAKE) --no-print-directory eco84 NUM_CORES=$(ECO84_CORES) && eco=1 || status=1; \
+	wait; \
+	cat $(BUILD)/signoff_base.log; \
+	test "$$(cat $(BUILD)/signoff_base.status 2>/dev/null)" = 0 || status=1; \
+	if [ $$eco = 1 ]; then \
 	  signoff run signoff/ersa_fpe_eco.toml -j $(NUM_CORES) || status=1; \
 	  $(MAKE) --no-print-directory own-checks FLOW_VARIANT=eco84 || status=1; \
-	else \
-	  status=1; \
 	fi; \
 	exit $$status
 
