@@ -135,8 +135,11 @@ in `runs/signoff.csv`.
   no repair after routing moves insertion. The ECO revision's round 3 adds useful skew on purpose. Sign-off's
   own clock checks (clock-pin slew, port skew) pass.
 - The stage's hold reading differs from sign-off's: the stage reports -0.067 ns (base) where sign-off
-  reads +0.0046 ns at ff. The difference was not traced. Round 5 repairs hold on the stage's global routes,
-  so its margin at sign-off rests on that difference.
+  reads +0.0046 ns at ff. The cause is the stage's parasitics: it extracts once with the max-RC rules and
+  times its fast corner on that SPEF too. On a min-RC extraction the same database reads +0.0079 ns
+  (`flow/scripts/hold_rc_probe.tcl`, `runs/release1.rst`). The stage's hold repair is therefore
+  pessimistic at ff and does not time tt; round 5's trial missed at tt for that reason. The stage is
+  unchanged.
 - The stage's one-cell proof on the full design (`make eco-proof`) keeps every other wire but leaves two
   router violations against a held net.
 - The clock trunks keep the default rule, not the plan's double-width rule (GRT-0183 on a trunk in run
