@@ -26,3 +26,20 @@ from the max-RC wires than the 0.24 ns data path does. With a min-RC extraction 
 The stage's hold repair at the fast corner (ECO round 1) therefore works to a pessimistic figure, which
 costs buffers but no hold margin; its tt corner is not timed at all. The stage was left as it is, since the
 release run was already building with it.
+
+The release bars on run M's databases
+-------------------------------------
+
+``signoff run signoff/ersa_fpe.toml --release -j 5`` from a clean checkout of 4f33e78, on run M's final
+base (the build folder's flow results of run M), 44 minutes, beside the release run's placement and clock
+tree: **SIGNOFF FAIL**, 29 checks pass and only electrical fails, on the 42 slew pins at ss of its pending
+row (the release bars fail an open item). lock, design, size, structure, bench, equiv, coverage, gatesim,
+antenna, placement, mutants, rtl, crossings, lvs, parasitics, slack, corners, power, grid, constrained,
+clocks, exceptions, sdc, macros, ir, routing, drc, goals and record pass; frozen, rebuilt, levels and
+faults have nothing to judge. Excerpt: ``runs/reports/signoff_release_bars.txt``.
+
+``signoff run signoff/ersa_fpe_eco.toml --release -j 5`` on run M's ECO revision, from the same checkout,
+was killed by the out-of-memory killer after 30 minutes (its Python process held 17 GB while the release
+run's detailed routing held about 9 GB); lock, design, size, bench, structure, equiv, coverage, placement,
+frozen, gatesim, mutants, power and rtl had passed. It was not run again: a sign-off needs the machine's
+memory to itself or beside one run of at most about 11 GB.
