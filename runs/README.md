@@ -130,3 +130,7 @@ revision, `signoff run signoff/ersa_fpe_eco.toml --record`.
 | hand-off views, run M | ee7bd07, make views VIEW_VARIANT=repaired and =eco84 (rounds 1 to 5) | built under build/views (not committed), 6 and 8 minutes | | | | | | | | | |
 | run M, ECO rounds 1 to 5 (trial), sign-off | signoff run signoff/ersa_fpe_eco.toml --record -j 9 from a clean checkout of 81bac69 (record row not kept) | SIGNOFF FAIL: routing errored (a tile process killed beside CI), hold at tt -0.011 ns on one scan input, clk port skew 0.510 ns; electrical 4 slew pins; own clock report skew 1.182 ns at ss; rounds 4 and 5 moved to eco/trials | 11.851 | | | -0.011 (tt) | | | | | runM.rst |
 | CI, clean clone | 2a2cb8b | all CI steps pass, 492 s (beside the trial's sign-off) | | | | | | | | | |
+| CI, clean clone | 4f33e78 | all CI steps pass, 725 s (beside the release run's placement) | | | | | | | | | |
+| stage hold probe | b225d1c, flow/scripts/hold_rc_probe.tcl on run M's final base, 2 threads | hold at ff -0.0664 ns on the stage's max-RC SPEF, +0.0079 ns on a min-RC extraction (sign-off +0.0046): the stage's hold figure is its parasitics | | | | -0.066 / +0.008 (ff) | | | | | release1.rst |
+| release bars, run M's base | signoff run signoff/ersa_fpe.toml --release -j 5 from a clean checkout of 4f33e78, 44 min | SIGNOFF FAIL: 29 pass, electrical fails on its open row (42 slew pins at ss) | 12.345 | +0.045 | | +0.0046 | | clean | 115,012 | | release1.rst |
+| release bars, run M's ECO revision | signoff run signoff/ersa_fpe_eco.toml --release -j 5, same checkout | killed by the out-of-memory killer after 30 min beside the release run's detailed routing; 13 checks had passed; not run again | 11.851 | | | | | | | | release1.rst |
