@@ -43,3 +43,45 @@ was killed by the out-of-memory killer after 30 minutes (its Python process held
 run's detailed routing held about 9 GB); lock, design, size, bench, structure, equiv, coverage, placement,
 frozen, gatesim, mutants, power and rtl had passed. It was not run again: a sign-off needs the machine's
 memory to itself or beside one run of at most about 11 GB.
+
+make signoff
+------------
+
+``make signoff NUM_CORES=14`` in a clean clone of 4f33e78, its build folder an empty directory, started at
+09:25 with nothing else of the project's on the machine but the probes and the release bars above. Since
+4f33e78 the target runs the base's sign-off (6 jobs) and its own checks beside the ECO rounds (8 threads),
+and the ECO's sign-off after them (14 jobs).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - End
+     - Result
+   * - base flow (synthesis to detailed routing, ``make route``)
+     - 11:40 (2 h 15 min)
+     - 121,258 cells at synthesis; router 87,338 violations at iteration 0, then 0; as runs K, L and M
+   * - routed repair stage, first pass (``make eco-first``)
+     - 12:44
+     - DRT-1231 on the same two reset pins as run L, resumed by ``eco_edit_step.sh``; stage report setup
+       +0.052 ns, hold -0.067 ns, 62 slew pins, as run L
+   * - second pass, fill, GDS (``make eco-second``)
+     - 13:10
+     - 19 nets buffered by 43 buffers, as run M
+   * - base sign-off (``signoff run signoff/ersa_fpe.toml -j 6``)
+     - 13:55 (44 min)
+     - **SIGNOFF OPEN**, 29 pass, electrical open
+   * - base, own checks (``make own-checks FLOW_VARIANT=repaired``)
+     - 14:02
+     - all pass but the clock report (skew 0.900 ns at ss, 0.392 ns at ff, four SRAM offsets)
+
+The release's routed base equals run M's: ``scripts/eco_compare.tcl`` with ``WIRES_EXACT=1`` on run M's
+``repaired/5_2_route.odb`` and the release's reads 0 of 147,213 instances touched and 0 nets with new
+wiring. The base sign-off's figures are run M's to the last digit (setup +0.04488 ns, hold +0.004631 ns,
+170.86 mW, cell area 1.1989e6 um2, wire length 6.7174e6 um), its record check passes against
+``runs/signoff.csv``, and its slew pins and worst paths are run M's (``runs/reports/signoff_release1.txt``).
+Run M's records therefore stand for the release's base.
+
+The base sign-off and the ECO rounds side by side left as little as 6.2 GB of the machine's 47 GB free
+(13:33: the sign-off's Python process at 14 GB and two OpenROAD processes at about 10 GB each), sampled
+every 30 seconds.

@@ -133,7 +133,11 @@ in `runs/signoff.csv`.
   and on the clock offsets of `u_cbuf1`, `u_dict2`, `u_dict3` and `u_tbuf1` (0.11 to 0.34 ns at ss). The tree
   builder does not balance the gated branches (`u_cg_lanes` alone spans 0.62 ns) against the free ones, and
   no repair after routing moves insertion. The ECO revision's round 3 adds useful skew on purpose. Sign-off's
-  own clock checks (clock-pin slew, port skew) pass.
+  own clock checks (clock-pin slew, port skew) pass. Attempts, each recorded: run E0's tree (0.473 ns at
+  ss at the tree stage), the tree script of 9807587 with small leaf clusters, trimmed early leaves and the
+  SRAMs' clk0 matched to their registers (0.323 ns at the tree stage, `runs/route_fourth.rst`), run G's
+  tree with the lane cluster (0.611 ns, `runs/route_fifth.rst`), and the routed bases of runs K, L and M
+  with the final SPEF (0.889 to 0.903 ns); the routed figure has never come near the tree stage's.
 - The stage's hold reading differs from sign-off's: the stage reports -0.067 ns (base) where sign-off
   reads +0.0046 ns at ff. The cause is the stage's parasitics: it extracts once with the max-RC rules and
   times its fast corner on that SPEF too. On a min-RC extraction the same database reads +0.0079 ns
