@@ -74,6 +74,17 @@ and the ECO's sign-off after them (14 jobs).
    * - base, own checks (``make own-checks FLOW_VARIANT=repaired``)
      - 14:02
      - all pass but the clock report (skew 0.900 ns at ss, 0.392 ns at ff, four SRAM offsets)
+   * - ECO rounds 1 to 3 and ``make eco-share`` (``make eco84``, 8 threads, beside the two rows above)
+     - 14:33 (1 h 23 min)
+     - stage reports: setup -0.446 ns (TNS -13.59) before round 1, -0.226 after it, -0.226 after round 2
+       (slew 50 to 31), +0.026 after round 3; hold -0.067 throughout; 314 of 147,213 instances touched
+       (0.213%), as run M
+   * - ECO sign-off (``signoff run signoff/ersa_fpe_eco.toml -j 14``)
+     - 15:21 (48 min)
+     - **SIGNOFF OPEN**, 30 pass, electrical open (31 slew pins at ss)
+   * - ECO, own checks (``make own-checks FLOW_VARIANT=eco84``)
+     - 15:28
+     - all pass but the clock report (skew 0.902 ns at ss, 0.392 ns at ff, four SRAM offsets)
 
 The release's routed base equals run M's: ``scripts/eco_compare.tcl`` with ``WIRES_EXACT=1`` on run M's
 ``repaired/5_2_route.odb`` and the release's reads 0 of 147,213 instances touched and 0 nets with new
@@ -85,3 +96,15 @@ Run M's records therefore stand for the release's base.
 The base sign-off and the ECO rounds side by side left as little as 6.2 GB of the machine's 47 GB free
 (13:33: the sign-off's Python process at 14 GB and two OpenROAD processes at about 10 GB each), sampled
 every 30 seconds.
+
+The ECO revision equals run M's too: ``scripts/eco_compare.tcl`` with ``WIRES_EXACT=1`` on run M's
+``eco84/5_2_route.odb`` and the release's reads 0 of 147,227 instances touched and 0 nets with new wiring.
+Its sign-off figures are those of run M's ECO sign-off at ba9624d (setup +0.022826 ns at 11.851 ns, hold
++0.001944 ns, 175.95 mW, cell area 1.2003e6 um2, sign-off's ECO share 0.310%), and its record check
+passes against ``runs/signoff.csv``. lock and record, not applicable in that run, pass here: 30 classes
+pass and only electrical is open, on its pending row.
+
+The whole run took 6 h 3 min, from 09:25 to 15:28, and ``make`` ended with status 2: the project's own
+clock report fails on both revisions (its pending row ``clock-report``), and the target reports that,
+after running every other step. Both sign-off verdicts are SIGNOFF OPEN, so neither revision is signed
+off. Release 1.0 is this commit with these verdicts and the open items that the README lists.

@@ -19,36 +19,40 @@ each lane in a colour of its own, and the ten worst setup paths at ss with the f
 
 ## Status
 
-Run M (`runs/runM.rst`) is the current build. It keeps run L's base flow and the first pass of the routed
-repair stage (run L rebuilt both from the repository, cell for cell equal to run K, `runs/rebuild_runL.rst`).
-It then rebuilt the stage's second pass at 78377ec (`make eco-second`), whose buffering now puts a buffer
-at each slow output port and repeaters along long nets, and ran the ECO rounds again on that base at
-85d6c11 (`make eco84`), with a new round 3 of useful skew. Both sign-off runs were made from clean
-checkouts of the commits named below.
+**Release 1.0 is commit 4f33e78** (Release). Its build is one `make signoff NUM_CORES=14` from a clean
+checkout of that commit in an empty build folder (`runs/release1.rst`), 09:25 to 15:28 (6 h 3 min): it rebuilt both
+revisions to GDS, ran both sign-off configurations and the project's own checks on each. Every stage came out
+as run M's (`runs/runM.rst`): the routed base is run M's instance for instance and wire for wire
+(`scripts/eco_compare.tcl`, 0 of 147,213 instances and 0 nets changed), and the ECO rounds made run M's 314
+edits. Run M's records therefore describe the release's databases. Run M kept run L's base flow and
+the first pass of the routed repair stage (run L rebuilt both from the repository, cell for cell equal to run
+K, `runs/rebuild_runL.rst`), rebuilt the stage's second pass at 78377ec, whose buffering puts a buffer at
+each slow output port and repeaters along long nets, and ran the ECO rounds again with a round 3 of useful
+skew.
 
-**Base revision, 81 MHz: SIGNOFF OPEN (not signed off).** `signoff run signoff/ersa_fpe.toml --record -j 7`
-on run M's final base, from a clean checkout of 85d6c11, 41 minutes: 27 classes pass, among them **slack**
-(setup +0.045 ns at ss in func, hold +0.0046 ns at ff), **routing, drc, lvs, antenna, clocks, ir, power,
-equiv, rtl, gatesim, coverage, mutants, size and goals**. Only **electrical** is open, on its pending row:
-42 pins over the 0.5 ns slew limit at ss and none at tt (What is open). Twelve of run L's 14 APB pins over
-the limit, its worst, are now within it. The lock is compared only in the project's own checkout, where
-`signoff lock` passes; the run from the separate checkout gives it N/A.
+**Base revision, 81 MHz: SIGNOFF OPEN (not signed off).** `signoff run signoff/ersa_fpe.toml -j 6` in
+release 1.0's `make signoff`, 44 minutes: 29 classes pass, among them **slack** (setup +0.045 ns at ss in
+func, hold +0.0046 ns at ff), **routing, drc, lvs, antenna, clocks, ir, power, equiv, rtl, gatesim,
+coverage, mutants, crossings, size, lock, record and goals**. Only **electrical** is open, on its pending
+row: 42 pins over the 0.5 ns slew limit at ss and none at tt (What is open). Every figure equals run M's
+sign-off from a clean checkout of 85d6c11. With the release bars (`signoff run --release`, on run M's
+equal database from a clean checkout of 4f33e78) the verdict is SIGNOFF FAIL on electrical alone.
 
-**84.375 MHz revision: SIGNOFF OPEN (not signed off).** Three ECO rounds on a copy of run M's final base
-(`make eco84` at 85d6c11, 84 minutes). Round 1 (`eco/round1.tcl`, resizing and hold repair, 273 cells) took
-setup at 11.851 ns from -0.446 ns (TNS -13.59 ns) to -0.226 ns by the stage's report. Round 2
-(`eco/round2.tcl`, the slew pass, 29 drivers resized) took the slew count from 50 to 31. Round 3
-(`eco/round3.tcl`, useful skew: 10 `clkbuf_1` in front of 9 leaf buffers) took setup to +0.026 ns. Every
-round routed to no router violation, and `make eco-share` counts 314 of 147,213 instances touched (0.213%).
-`signoff run signoff/ersa_fpe_eco.toml --record -j 7` from a clean checkout of ba9624d, 49 minutes: 28
-classes pass, among them **slack** (setup +0.023 ns at ss in func, hold +0.0019 ns at tt and +0.0023 ns
-at ff), **routing, drc, lvs, antenna, clocks, ir** (0.59%, 10.7 mV), **power** (175.9 mW on the workload at
-11.851 ns), **equiv, rtl, gatesim, frozen and goals** (period 11.851 ns, share). Only **electrical** is open,
-on its pending row: 31 pins over 0.5 ns at ss, nearly all on three clock nets. Its first record row is in
-`runs/signoff.csv`. Two more rounds were tried on top (clock-net splits, then hold repair, `eco/trials/`).
-They took slew to 4 pins, but sign-off (81bac69) then failed on hold at tt (-0.011 ns on one scan input) and
-on clk's port skew (0.510 ns against 0.5); its routing check ended in an error (a tool process killed
-beside CI). The clock report's skew rose to 1.18 ns at ss. The revision therefore stays at rounds 1 to 3 (What is open).
+**84.375 MHz revision: SIGNOFF OPEN (not signed off).** `signoff run signoff/ersa_fpe_eco.toml -j 14` in
+release 1.0's `make signoff`, after `make eco84` on a copy of its final base (1 h 23 min), 48 minutes: 30
+classes pass, among them **slack** (setup +0.023 ns at ss in func at 11.851 ns, hold +0.0019 ns at tt and
++0.0023 ns at ff), **routing, drc, lvs, antenna, clocks, ir** (0.59%, 10.7 mV), **power** (175.9 mW on the
+workload at 11.851 ns), **equiv, rtl, gatesim, frozen, lock, record and goals** (period 11.851 ns, share).
+Only **electrical** is open, on its pending row: 31 pins over 0.5 ns at ss, nearly all on three clock nets.
+Every figure equals run M's ECO sign-off from a clean checkout of ba9624d. Round 1 (`eco/round1.tcl`,
+resizing and hold repair, 273 cells) took setup at 11.851 ns from -0.446 ns (TNS -13.59 ns) to -0.226 ns
+by the stage's report. Round 2 (`eco/round2.tcl`, the slew pass, 29 drivers resized) took the slew count
+from 50 to 31. Round 3 (`eco/round3.tcl`, useful skew: 10 `clkbuf_1` in front of 9 leaf buffers) took
+setup to +0.026 ns. Every round routed to no router violation, and `make eco-share` counts 314 of 147,213
+instances touched (0.213%). Two more rounds were tried on top in run M (clock-net splits, then hold
+repair, `eco/trials/`). They took slew to 4 pins, but sign-off (81bac69) then failed on hold at tt
+(-0.011 ns on one scan input) and on clk's port skew (0.510 ns against 0.5), so the revision stays at
+rounds 1 to 3 (What is open).
 
 **Netlist freeze** is declared at the base's sign-off commit 3211c9f: RTL of 5a2bc5e (latency constant
 2,176 cycles), nine scan chains, the macro placement, pins, outline (die 3,439.88 x 1,732.64 um, core
@@ -57,15 +61,14 @@ cells by sign-off's count, 147,160 instances in the repaired base's routed datab
 and tap cells (147,213 in run M's, with its repeaters). From here on only the ECO's resizing, buffering and
 moves change the layout.
 
-The project's own checks on run M's final base (`make own-checks FLOW_VARIANT=repaired` at 85d6c11): bench
-12 of 12, latency 2,176 for every record, reset check, utilization (54.11% without taps) and scan flush
-(9 of 9 chains) pass. The clock report fails on skew (0.900 ns at ss and 0.392 ns at ff against 0.30 and
-0.15 ns) and on four SRAMs' clock offsets (What is open). On the ECO revision
-(`make own-checks FLOW_VARIANT=eco84` at ee7bd07) the same checks pass and the clock report fails the same
-way (0.902 ns at ss, 0.392 ns at ff).
+The project's own checks in release 1.0's `make signoff` (`make own-checks` on each final database): bench
+12 of 12, latency 2,176 for every record, reset check, utilization (54.11% without taps on the base,
+54.13% on the ECO revision) and scan flush (9 of 9 chains) pass on both. The clock report fails on both, on
+skew (0.900 ns at ss and 0.392 ns at ff on the base, 0.902 and 0.392 ns on the ECO revision, against 0.30
+and 0.15 ns) and on four SRAMs' clock offsets (What is open).
 
-CI (`.ci/run`) passed on clean clones of 2283b74 (633 s) and 2a2cb8b (492 s); the commits after 2a2cb8b change
-documents and the runs record only.
+CI (`.ci/run`) passed on clean clones of 2a2cb8b (492 s) and 4f33e78, release 1.0 (725 s); the commits after
+4f33e78 change documents, the runs record and one probe script.
 
 ## Targets and results
 
@@ -74,7 +77,8 @@ frozen RTL (5a2bc5e) that first reached sign-off, routed with the flow settings 
 routed repair stage (`runs/route_sixth.rst`); run L rebuilt it cell for cell (`runs/rebuild_runL.rst`), and
 run M rebuilt the stage's second pass and ran the five ECO rounds (`runs/runM.rst`). The rows marked
 `signoff` come from run M's whole sign-off runs (base at 85d6c11, ECO revision at ba9624d), whose figures are
-in `runs/signoff.csv`.
+in `runs/signoff.csv`; release 1.0's `make signoff` at 4f33e78 gave every one of them again, on databases
+equal to run M's (`runs/release1.rst`).
 
 | Target | Specification | Base, 81 MHz | ECO, 84.375 MHz | Run |
 |---|---|---|---|---|
@@ -156,19 +160,31 @@ in `runs/signoff.csv`.
   mutants, none of which is known to show at the ports (`doc/test_plan.rst`, Mutation check).
 - The design is about 3.2 times the requirements' 38,000 cells. The locked plan (244,000 as the ceiling of
   about 122,000 planned) holds it; LANES stays 4, the only value the microprogram supports.
-- Release 1.0 is not named. Run M's steps ran from two commits (78377ec for the repair stage's second
-  pass, 85d6c11 for the ECO rounds), and its sign-off runs from clean checkouts of 85d6c11 and ba9624d
-  (`runs/runM.rst`), not as one `make signoff`. The items above are open.
+- Release 1.0 (4f33e78) carries the items above: its verdicts are SIGNOFF OPEN for both revisions (Release).
 
 ## Release
 
-Release 1.0 is not named. Its condition is `make signoff` on a clean checkout, rebuilding both revisions
-to GDS and running both sign-off configurations and the project's own checks, with every verdict passing.
-Run M came closest. Both configurations ran in full from clean checkouts (base SIGNOFF OPEN at 85d6c11,
-ECO revision SIGNOFF OPEN at ba9624d), on databases built by the flow's make steps from the committed scripts.
-Its steps, though, ran from several commits and not as one `make signoff`, and the items under What is
-open stay open. A whole `make signoff` takes about 7 hours on this machine: the base flow 2 h 10 min, the
-repair stage about 1 h 40 min, the three ECO rounds about 1 h 30 min and both sign-off runs 1 h 30 min.
+**Release 1.0 is commit 4f33e78.** `make signoff NUM_CORES=14` from a clean checkout of it, in an empty
+build folder, rebuilt both revisions to GDS and ran both sign-off configurations and the project's own
+checks (`runs/release1.rst`, excerpts in `runs/reports/signoff_release1.txt`):
+
+| Revision | Sign-off verdict | Own checks |
+|---|---|---|
+| Base, 81 MHz (`signoff/ersa_fpe.toml`) | SIGNOFF OPEN: 29 pass, electrical open | all pass but the clock report |
+| ECO, 84.375 MHz (`signoff/ersa_fpe_eco.toml`) | SIGNOFF OPEN: 30 pass, electrical open | all pass but the clock report |
+
+Neither revision is signed off. The open items, each with its figure and cause under What is open:
+
+- electrical, both revisions: slew over 0.5 ns at ss on 42 pins (base) and 31 pins (ECO), most of them on
+  three clock nets driven by clkbuf_16 cells;
+- the project's clock report, both revisions: clk skew 0.900 ns at ss and 0.392 ns at ff against 0.30 and
+  0.15 ns, and four SRAMs' clock offsets.
+
+`signoff run signoff/ersa_fpe.toml --release` on the base (run M's database, equal to the release's, from a
+clean checkout of 4f33e78) gives SIGNOFF FAIL on electrical alone, 29 checks passing. The same run of the
+ECO configuration was killed for memory beside the release build and has not been run again. Commits after
+4f33e78 change documents, records and one probe script (`flow/scripts/hold_rc_probe.tcl`), nothing that
+`make signoff` builds or runs.
 
 ## Pose refinement
 

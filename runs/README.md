@@ -134,3 +134,4 @@ revision, `signoff run signoff/ersa_fpe_eco.toml --record`.
 | stage hold probe | b225d1c, flow/scripts/hold_rc_probe.tcl on run M's final base, 2 threads | hold at ff -0.0664 ns on the stage's max-RC SPEF, +0.0079 ns on a min-RC extraction (sign-off +0.0046): the stage's hold figure is its parasitics | | | | -0.066 / +0.008 (ff) | | | | | release1.rst |
 | release bars, run M's base | signoff run signoff/ersa_fpe.toml --release -j 5 from a clean checkout of 4f33e78, 44 min | SIGNOFF FAIL: 29 pass, electrical fails on its open row (42 slew pins at ss) | 12.345 | +0.045 | | +0.0046 | | clean | 115,012 | | release1.rst |
 | release bars, run M's ECO revision | signoff run signoff/ersa_fpe_eco.toml --release -j 5, same checkout | killed by the out-of-memory killer after 30 min beside the release run's detailed routing; 13 checks had passed; not run again | 11.851 | | | | | | | | release1.rst |
+| release 1.0, make signoff | make signoff NUM_CORES=14 in a clean clone of 4f33e78, empty build folder, 6 h 3 min | base SIGNOFF OPEN (29 pass, electrical open), ECO SIGNOFF OPEN (30 pass, electrical open); own checks pass but the clock report on both; both routed databases equal run M's (eco_compare, 0 instances and 0 nets changed) | 12.345 / 11.851 | +0.045 / +0.023 | 0.0 | +0.0046 / +0.0019 | 0 | clean | 115,012 (sign-off count) | 1,198,940 / 1,200,270 | release1.rst |
