@@ -111,7 +111,8 @@ equal to run M's (`runs/release1.rst`).
 
 ## What is open
 
-- Base, electrical: 42 pins over the 0.5 ns slew limit at ss (none at tt), by sign-off at 85d6c11. 29
+- Base, electrical: 42 pins over the 0.5 ns slew limit at ss (none at tt), by sign-off at 85d6c11 and in
+  release 1.0 (4f33e78). 29
   are on three clock nets, each driven by a clkbuf_16 whose load sets its slew: `clknet_2_2_0_pclk`
   (15 leaf buffers), and the clk_lanes and clk_regs roots (worst `clkbuf_1_1_0_clk_lanes/A`, 0.588 ns). The
   other 13 lie on 8 data nets. Three are small drivers whose loads the slew pass upsized and legalization
@@ -120,9 +121,10 @@ equal to run M's (`runs/release1.rst`).
   Attempts, each recorded: the stage on the SPEF alone (899 pins), on global routes with margins (62), the
   resizing pass (50, `runs/route_sixth.rst`), the halfway repeaters with clock-driver copies beside the far
   loads (36, but hold -1.3 ns, `runs/rebuild_runL.rst`), and run M's repeaters at the ports and along long
-  nets (42, `runs/runM.rst`). The clock nets are mended in the ECO revision by round 4's splits and round 5's
-  hold repair. The base's own routed repair stage has neither round, so the base keeps them.
-- ECO revision, electrical: 31 pins over 0.5 ns at ss by sign-off at ba9624d (worst
+  nets (42, `runs/runM.rst`). Run M's trial rounds 4 and 5 (`eco/trials/`, clock-net splits and a hold
+  repair) mended the clock nets on the ECO revision but missed hold at tt (below). Neither the base's routed
+  repair stage nor `make eco84` runs them, so both revisions keep the clock nets' pins.
+- ECO revision, electrical: 31 pins over 0.5 ns at ss by sign-off at ba9624d and in release 1.0 (worst
   `clkbuf_1_1_0_clk_lanes/A` 0.588 ns, `clkbuf_leaf_51_pclk/A` 0.574 ns): the same three clock nets as the
   base, and the APB outputs `prdata[5]` and `prdata[24]`. Round 4 of run M's trial (`eco/trials/round4.tcl`)
   split each of the three nets between its driver and a copy beside it. A split root reaches its whole tree
