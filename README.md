@@ -67,7 +67,7 @@ The project's own checks in release 1.0's `make signoff` (`make own-checks` on e
 skew (0.900 ns at ss and 0.392 ns at ff on the base, 0.902 and 0.392 ns on the ECO revision, against 0.30
 and 0.15 ns) and on four SRAMs' clock offsets (What is open).
 
-CI (`.ci/run`) passed on clean clones of 2a2cb8b (492 s) and 4f33e78, release 1.0 (725 s); the commits after
+CI (`.ci/run`) passed on clean clones of 4f33e78, release 1.0 (725 s), and 871951e (611 s); the commits after
 4f33e78 change documents, the runs record and one probe script.
 
 ## Targets and results
