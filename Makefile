@@ -43,26 +43,39 @@ signoff-quick:
 	signoff run signoff/ersa_fpe.toml --only lock,design,bench --out $(BUILD)/signoff-quick
 
 # Both revisions from this checkout to GDS, both sign-off configurations and the project's own checks on
-# each final database. A failing step is reported and the others still run; the exit status is 1 if any failed.
-# The base's sign-off and own checks (log in $(BUILD)/signoff_base.log) run beside the ECO rounds, on
-# SIGNOFF_JOBS and ECO84_CORES threads (6 + 8 of 15 cores by default); the ECO's sign-off follows on NUM_CORES.
+# each final database, stage by stage (scripts/stage.sh). A build folder that an earlier make signoff of the
+# same sources left carries on from its last finished stage; the stage times are in $(BUILD)/stamps/times.
+# A failing flow stage stops the run. A failing sign-off or own check is reported and the rest still
+# runs; the exit status is then 1. The base's sign-off and own checks (log in $(BUILD)/signoff_base.log)
+# run beside the ECO rounds, on SIGNOFF_JOBS and ECO84_CORES threads (6 + 8 of 15 cores by default); the
+# ECO's sign-off follows on NUM_CORES.
 SIGNOFF_JOBS ?= 6
 ECO84_CORES ?= 8
-signoff: final
+STAGE = NUM_CORES=$(NUM_CORES) SIGNOFF_JOBS=$(SIGNOFF_JOBS) ECO84_CORES=$(ECO84_CORES) BUILD=$(BUILD) bash scripts/stage.sh
+signoff:
+	$(STAGE) resume
+	$(STAGE) run synth $(MAKE) --no-print-directory synth
+	$(STAGE) run floorplan $(MAKE) --no-print-directory floorplan
+	$(STAGE) run place $(MAKE) --no-print-directory place
+	$(STAGE) run cts $(MAKE) --no-print-directory cts
+	$(STAGE) run route $(MAKE) --no-print-directory route
+	$(STAGE) run repair-first $(MAKE) --no-print-directory final-first
+	$(STAGE) run repair-second $(MAKE) --no-print-directory final
 	rm -f $(BUILD)/signoff_base.status
 	( status=0; \
-	  signoff run signoff/ersa_fpe.toml -j $(SIGNOFF_JOBS) || status=1; \
-	  $(MAKE) --no-print-directory own-checks FLOW_VARIANT=repaired NUM_CORES=2 || status=1; \
+	  $(STAGE) run signoff-base signoff run signoff/ersa_fpe.toml -j $(SIGNOFF_JOBS) || status=1; \
+	  $(STAGE) run checks-base $(MAKE) --no-print-directory own-checks FLOW_VARIANT=repaired NUM_CORES=2 || status=1; \
 	  echo $$status > $(BUILD)/signoff_base.status ) > $(BUILD)/signoff_base.log 2>&1 & \
 	status=0; eco=0; \
-	$(MAKE) --no-print-directory eco84 NUM_CORES=$(ECO84_CORES) && eco=1 || status=1; \
+	$(STAGE) run eco84 $(MAKE) --no-print-directory eco84 NUM_CORES=$(ECO84_CORES) && eco=1 || status=1; \
 	wait; \
 	cat $(BUILD)/signoff_base.log; \
 	test "$$(cat $(BUILD)/signoff_base.status 2>/dev/null)" = 0 || status=1; \
 	if [ $$eco = 1 ]; then \
-	  signoff run signoff/ersa_fpe_eco.toml -j $(NUM_CORES) || status=1; \
-	  $(MAKE) --no-print-directory own-checks FLOW_VARIANT=eco84 || status=1; \
+	  $(STAGE) run signoff-eco signoff run signoff/ersa_fpe_eco.toml -j $(NUM_CORES) || status=1; \
+	  $(STAGE) run checks-eco $(MAKE) --no-print-directory own-checks FLOW_VARIANT=eco84 || status=1; \
 	fi; \
+	$(STAGE) times; \
 	exit $$status
 
 # The project's own checks on the final database of FLOW_VARIANT, each run whatever the others gave

@@ -13,7 +13,9 @@ override export RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx
 # The tree script takes the SRAM clock pins off clk and sets the cells; the builder's own timing repair is
 # skipped, since the port budgets must first be read against the built tree (flow/scripts/post_cts.tcl).
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/scripts/cts_clk.tcl
-export CTS_ARGS = -sink_clustering_enable -sink_clustering_buffer sky130_fd_sc_hd__clkbuf_8 -repair_clock_nets
+# A buffer at least every 300 um along the trunks, where a clkbuf_16 at ss keeps 0.16 ns (flow/scripts/cts_clk.tcl)
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_buffer sky130_fd_sc_hd__clkbuf_8 -repair_clock_nets \
+  -distance_between_buffers 300
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/post_cts.tcl
 

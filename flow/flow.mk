@@ -19,7 +19,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
   WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
 PLACED ?= $(FLOW_RESULTS)/3_place.odb
 
-.PHONY: synth floorplan place place-gp cts route final views power-sources unit-cells check-floorplan check-floorplan-broken place-report routed-picture
+.PHONY: synth floorplan place place-gp cts route final final-first views power-sources unit-cells check-floorplan check-floorplan-broken place-report routed-picture
 
 SRAM_VIEWS = $(FLOW_WORK)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 
@@ -57,12 +57,15 @@ route: cts
 # newer than its GDS.
 REPAIR_VARIANT = repaired
 REPAIR_RESULTS = $(FLOW_WORK)/results/sky130hd/ersa_fpe/$(REPAIR_VARIANT)
-final: route
-	if [ ! -f $(REPAIR_RESULTS)/5_2_route_first.odb ] || [ $(FLOW_RESULTS)/5_2_route.odb -nt $(REPAIR_RESULTS)/5_2_route_first.odb ]; then \
-	  $(MAKE) --no-print-directory eco-first ECO_VARIANT=$(REPAIR_VARIANT) || exit 1; \
-	fi
+final: final-first
 	if [ ! -f $(REPAIR_RESULTS)/6_final.gds ] || [ $(REPAIR_RESULTS)/5_2_route_first.odb -nt $(REPAIR_RESULTS)/6_final.gds ]; then \
 	  $(MAKE) --no-print-directory eco-second ECO_VARIANT=$(REPAIR_VARIANT) || exit 1; \
+	fi
+
+.PHONY: final-first
+final-first: route
+	if [ ! -f $(REPAIR_RESULTS)/5_2_route_first.odb ] || [ $(FLOW_RESULTS)/5_2_route.odb -nt $(REPAIR_RESULTS)/5_2_route_first.odb ]; then \
+	  $(MAKE) --no-print-directory eco-first ECO_VARIANT=$(REPAIR_VARIANT) || exit 1; \
 	fi
 
 # Feed points for the IR-drop check, both ends of every met5 strap (committed, with this generator)
@@ -138,6 +141,7 @@ ECO_EDITS ?=
 ECO_CLOCK_TCL ?= $(CURDIR)/flow/scripts/eco_clock.tcl
 ECO_SDC = $(CURDIR)/constraints/ersa_fpe_flow.sdc
 ECO_RESULTS = $(FLOW_WORK)/results/sky130hd/ersa_fpe/$(ECO_VARIANT)
+ECO_LOGS = $(FLOW_WORK)/logs/sky130hd/ersa_fpe/$(ECO_VARIANT)
 ECO_REPORTS = $(FLOW_WORK)/reports/sky130hd/ersa_fpe/$(ECO_VARIANT)
 # The stage's edits time nets on their global routes, whose slews at ss ran about 10% below the
 # extraction's (median 0.905 of it over the 2,163 input pins over 0.5 ns in run K's routed base, lowest
@@ -150,7 +154,12 @@ ECO_PARASITICS ?= global_routing
 # to 20 iterations rather than the flow's 8
 ECO_HOLD_NETS ?= 0
 ECO_ROUTE_ITERATIONS ?= 20
-ECO_STAGE = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) ECO_SDC=$(ECO_SDC) ECO_CLOCK_TCL=$(ECO_CLOCK_TCL) \
+# The stage times ss, tt and ff, each on its own extraction (max, nom and min rules)
+ECO_TYP_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
+  $(foreach macro,sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8 \
+  sky130_sram_1kbyte_1rw1r_8x1024_8,$(abspath $(FLOW_WORK))/views/$(macro)_TT_1p8V_25C.lib)
+ECO_STAGE = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) CORNERS="slow typ fast" TYP_LIB_FILES="$(ECO_TYP_LIBS)" \
+  ECO_SDC=$(ECO_SDC) ECO_CLOCK_TCL=$(ECO_CLOCK_TCL) \
   SLEW_MARGIN=$(ECO_SLEW_MARGIN) CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_PARASITICS=$(ECO_PARASITICS) \
   ECO_HOLD_NETS=$(ECO_HOLD_NETS) DETAILED_ROUTE_END_ITERATION=$(ECO_ROUTE_ITERATIONS) \
   run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl
@@ -161,6 +170,18 @@ ECO_EDIT_STEP = bash $(CURDIR)/flow/scripts/eco_edit_step.sh $(abspath $(FLOW_WO
 # Fill cells, the final database and the GDS of the variant by the flow's own steps, without their
 # dependencies: the copied results are older than the RTL, and the flow's targets would synthesize again
 ECO_FINISH = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-5_3_fillcell do-5_route do-finish do-gds
+
+# Extraction at the three corners (flow/scripts/eco_extract.sh)
+ECO_EXTRACT = bash $(CURDIR)/flow/scripts/eco_extract.sh $(ECO_RESULTS)
+
+# Antenna rounds until one finds nothing to repair (run K's pass left 16, 5, 2 and 1 nets after its
+# first three), at most five
+define eco_antennas
+	for round in 1 2 3 4 5; do \
+	  $(ECO_STAGE) $(2) ECO_STEP=antennas RUN_LOG_NAME_STEM=$(1)_antennas_$$round || exit 1; \
+	  grep -q '^eco antennas: no violation' $(ECO_LOGS)/$(1)_antennas_$$round.log && break; \
+	done; true
+endef
 
 # A fresh variant folder holding a copy of the routed database
 define eco_copy
@@ -174,16 +195,14 @@ endef
 # to five rounds of antenna repair (run K's pass left 16, 5, 2 and 1 nets after its first three), parasitics
 # and timing again
 define eco_edits
-	$(ECO_STAGE) ECO_STEP=extract RUN_LOG_NAME_STEM=5_2_route_$(1)_extract
+	$(ECO_EXTRACT) extract 5_2_route_$(1)_extract $(ECO_STAGE) $(3)
 	$(ECO_EDIT_STEP) 5_2_route_$(1) $(ECO_STAGE) $(3) ECO_EDITS=$(2) ECO_SHARE_PCT=$(ECO_SHARE_PCT)
 endef
 
 define eco_pass
 	$(call eco_edits,$(1),$(2),$(3))
-	for round in 1 2 3 4 5; do \
-	  $(ECO_STAGE) $(3) ECO_STEP=antennas RUN_LOG_NAME_STEM=5_2_route_$(1)_antennas_$$round || exit 1; \
-	done
-	$(ECO_STAGE) $(3) ECO_STEP=extract_after RUN_LOG_NAME_STEM=5_2_route_$(1)_extract_after
+	$(call eco_antennas,5_2_route_$(1),$(3))
+	$(ECO_EXTRACT) extract_after 5_2_route_$(1)_extract_after $(ECO_STAGE) $(3)
 	$(ECO_STAGE) $(3) ECO_STEP=report RUN_LOG_NAME_STEM=5_2_route_$(1)_report
 endef
 
@@ -199,9 +218,10 @@ eco:
 	$(MAKE) --no-print-directory eco-second
 
 .PHONY: eco-first eco-second
+# The first pass also sizes the clock tree's leaves anew on the extracted wires (eco_clock_trim.tcl)
 eco-first:
 	$(eco_copy)
-	$(call eco_pass,eco,$(if $(ECO_EDITS),$(abspath $(ECO_EDITS))))
+	$(call eco_pass,eco,$(if $(ECO_EDITS),$(abspath $(ECO_EDITS))),ECO_CLOCK_TCL=$(CURDIR)/flow/scripts/eco_clock_trim.tcl)
 	cp -p $(ECO_RESULTS)/5_2_route.odb $(ECO_RESULTS)/5_2_route_first.odb
 
 eco-second:
@@ -231,14 +251,15 @@ eco84:
 	for round in $(ECO84_ROUNDS); do \
 	  name=$$(basename $$round .tcl); \
 	  if [ -n "$(ECO84_RESUME)" ] && [[ "$$name" < "$(ECO84_RESUME)" ]]; then continue; fi; \
-	  $(ECO_STAGE) ECO_STEP=extract RUN_LOG_NAME_STEM=5_2_route_$${name}_extract || exit 1; \
+	  $(ECO_EXTRACT) extract 5_2_route_$${name}_extract $(ECO_STAGE) || exit 1; \
 	  parasitics=$(ECO_PARASITICS); case " $(ECO84_SPEF_ROUNDS) " in *" $$name "*) parasitics=spef;; esac; \
 	  $(ECO_EDIT_STEP) 5_2_route_$$name $(ECO_STAGE) ECO_PARASITICS=$$parasitics ECO_EDITS=$(CURDIR)/$$round \
 	    ECO_SHARE_PCT=$(ECO_SHARE_PCT) || exit 1; \
 	  for pass in 1 2 3 4 5; do \
 	    $(ECO_STAGE) ECO_STEP=antennas RUN_LOG_NAME_STEM=5_2_route_$${name}_antennas_$$pass || exit 1; \
+	    grep -q '^eco antennas: no violation' $(ECO_LOGS)/5_2_route_$${name}_antennas_$$pass.log && break; \
 	  done; \
-	  $(ECO_STAGE) ECO_STEP=extract_after RUN_LOG_NAME_STEM=5_2_route_$${name}_extract_after || exit 1; \
+	  $(ECO_EXTRACT) extract_after 5_2_route_$${name}_extract_after $(ECO_STAGE) || exit 1; \
 	  $(ECO_STAGE) ECO_STEP=report RUN_LOG_NAME_STEM=5_2_route_$${name}_report || exit 1; \
 	  cp -p $(ECO_RESULTS)/5_2_route.odb $(ECO_RESULTS)/5_2_route_$$name.odb; \
 	done

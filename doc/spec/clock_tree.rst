@@ -53,9 +53,34 @@ call it at present. In run E0 the antenna repair at global routing stopped on a 
 a non-default rule, so the trunks are routed at the default width and spacing until the rule can be
 applied without it.
 
-The leaf trim and the SRAM step below keep the estimated slew at a clock pin within 0.16 ns at
-ss_100C_1v60. Sign-off allows 150 ps at the typical corner, about 0.25 ns at ss. Run D held the estimate
-to that 0.25 ns, and its routed tree reached 248.9 ps at the typical corner.
+Slew target
+~~~~~~~~~~~
+
+Every clock net, trunks and roots included, is held to one slew at ss_100C_1v60. Sign-off allows 150 ps
+at a clock pin at tt. A ``clkbuf_16`` at ss ramps about 1.5 times as slowly as at tt for the same load
+(1.4 against 0.94 ns/pF in the Liberty tables), and the slow wires add a little more, so 150 ps at tt is
+about 0.24 ns at ss. That is the target for the routed tree with the final SPEF, 0.26 ns under the
+0.5 ns that sign-off allows any pin at ss. The routed slew reads about 1.5 times the estimate of the
+tree step: run D held the estimate to 0.25 ns and its routed tree reached 248.9 ps at tt, about 0.40 ns at
+ss. The tree step therefore holds its estimate to 0.16 ns.
+
+In run M only the leaves were held to it. Three upper nets routed to 0.50 to 0.59 ns at ss and gave 29 of
+the 42 pins that sign-off counted over 0.5 ns: the roots of the ``clk_lanes`` and ``clk_regs`` trees (a
+``clkbuf_16`` driving two buffers and their diodes) and ``clknet_2_2_0_pclk`` (a ``clkbuf_16`` driving 15
+leaf buffers). Each was a ``clkbuf_16`` whose net held about 0.36 pF, roughly 1.5 mm of met3 and met4.
+A ``clkbuf_16`` at ss rises in about 0.04 ns plus 1.4 ns/pF, so 0.16 ns leaves it about 0.085 pF: a
+buffer input of 7.5 fF and some 350 um of wire at 0.2 fF/um. Three steps now hold every net to that:
+
+* each clock gate is put at the mean place of the registers it clocks before the builder runs
+  (``centre_clock_gates``), since the builder roots the gated tree at the gate, and the placer had left the
+  gates beside the logic of their enables;
+* the builder puts a buffer at least every 300 um along its trunks (``-distance_between_buffers``), and
+  keeps the number of buffer levels alike on both sides of a clock gate (``-balance_levels``);
+* after the tree, every clock net whose estimated slew at a load is over the target gets a larger driver,
+  up to ``clkbuf_16``, and a net that ``clkbuf_16`` cannot drive is split: its loads go into two to six
+  groups by place, each behind a ``clkbuf_16`` of its own at the group's centre, so that every load of
+  the net gains the same stage (``hold_clock_slew``). Once the tree is balanced, the same step only
+  upsizes, and ``report_clock_nets`` lists what is left over the target.
 
 Finishing the trees
 ~~~~~~~~~~~~~~~~~~~

@@ -61,7 +61,11 @@ pass (``make eco-first``) makes the repair above and keeps its result as ``5_2_r
 (``make eco-second``, ``flow/scripts/repair_slew.tcl``) works on the extraction of the first pass's result,
 because the global routes read slews lower than the extraction. It resizes the driver of every pin over
 0.45 ns at ss, a step at a time and up to eight steps, and then buffers each net that still has a pin over,
-by its span from the driver to the loads over the target:
+by its span from the driver to the loads over the target. Between the two, the resized cells are
+legalized with every other cell locked, and where one of them moved more than 5 um, the driver of each of
+its inputs takes the next size up if its drive is 1 or 2. On run M's base legalization had moved upsized
+cells up to 38 um from such drivers, which the SPEF did not show, and ten of the 13 data pins over
+0.5 ns at sign-off came from them. The buffering:
 
 * an output port among them gets a ``buf_8`` at the port and repeaters at most 450 um apart back to the
   driver;
@@ -77,11 +81,18 @@ database, and their share is counted against it.
 
 The steps, each in an OpenROAD session of its own:
 
-1. Extraction of the routed wires, written as a SPEF only (``ECO_STEP=extract``).
+1. Extraction of the routed wires, written as a SPEF only (``ECO_STEP=extract``), once for each corner
+   with the kit's rules for it, as sign-off extracts: max for ss, nom for tt and min for ff
+   (``ECO_RC_CORNER``, ``flow/scripts/eco_extract.sh``). The three run side by side. Where the database
+   is the one that the previous pass or round extracted after its edits, checked by its checksum, those
+   SPEFs are taken instead. With the max rules alone the stage timed ff on slow wires: it read hold
+   -0.066 ns on run M's base, where sign-off read +0.0046 ns and a min-rule extraction +0.0079 ns
+   (``flow/scripts/hold_rc_probe.tcl``), and it did not time tt at all.
 2. The edits. The database is loaded without constraints and the revision's SDC is read once
    (``PERIOD`` = 11.851 for the rounds), then timed with the SPEF for the report before the edits. The
-   edits themselves are timed on global-route parasitics (``estimate_parasitics -global_routing`` after
-   ``global_route -start_incremental``), so that a net that an edit creates gets a route-based estimate;
+   stage loads ss, tt and ff, each with its own SPEF, so that setup and hold repair see every corner
+   that sign-off times. The edits themselves are timed on global-route parasitics
+   (``estimate_parasitics -global_routing`` after ``global_route -start_incremental``), so that a net that an edit creates gets a route-based estimate;
    repair_design runs with a 20% margin on slew and capacitance, since the global routes read slews about
    10% below the extraction. A round that touches more than 3% of the cells stops here. The cells that
    the edits left alone are locked while the legalizer places the new and resized ones.
@@ -93,10 +104,10 @@ The steps, each in an OpenROAD session of its own:
    (``ECO_STEP=route``) with the nets of the named pins released too (``ECO_RELEASE_PINS``), up to three
    times.
 4. Up to five rounds of antenna repair, each with diodes where a ratio comes within 10% of its limit, and
-   routing of the nets that got them; a round on a clean database ends at once.
-5. Extraction after the edits (``ECO_STEP=extract_after``), then the timing report at the slow corner
+   routing of the nets that got them. The rounds stop at the first that finds no violation.
+5. Extraction after the edits (``ECO_STEP=extract_after``) at the three corners, then the timing report
    with ``scan_en`` and ``scan_mode`` at 0, as sign-off times the functional mode, and hold again with
-   both at 1 (``ECO_STEP=report``).
+   both at 1 (``ECO_STEP=report``). The report gives the worst setup and hold slack of each corner.
 
 Fill cells, the final database and the GDS follow, by the flow's own steps.
 

@@ -21,6 +21,62 @@ set_cts_config \
   -apply_ndr none
 report_cts_config
 
+# Clock gates at the centre of their registers
+# The placer leaves each gate beside the logic of its enable, and the builder roots the gated tree at the
+# gate, so in run M the first buffer of clk_lanes drove its two halves over a wire that routed to 0.55 ns
+# at ss. Each gate is put at the mean place of the registers it clocks, outside any macro and its halo;
+# the tree's legalization finds it a site there.
+proc centre_clock_gates {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set clear [expr {round(($::env(MACRO_HALO) + 2.0) * $dbu)}]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros [$inst getBBox]
+    }
+  }
+  foreach gate [$block getInsts] {
+    if {![string match *dlclkp* [[$gate getMaster] getName]]} {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set box [[$iterm getInst] getBBox]
+      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      incr count
+    }
+    if {!$count} {
+      continue
+    }
+    set x [expr {$sum_x / $count}]
+    set y [expr {$sum_y / $count}]
+    foreach box $macros {
+      if {$x > [$box xMin] - $clear && $x < [$box xMax] + $clear && $y > [$box yMin] - $clear && $y < [$box yMax] + $clear} {
+        set moves [list \
+          [list [expr {[$box xMin] - $clear}] $y] [list [expr {[$box xMax] + $clear}] $y] \
+          [list $x [expr {[$box yMin] - $clear}]] [list $x [expr {[$box yMax] + $clear}]]]
+        set moves [lsort -integer -index 2 [lmap move $moves {
+          list {*}$move [expr {abs([lindex $move 0] - $x) + abs([lindex $move 1] - $y)}]
+        }]]
+        lassign [lindex $moves 0] x y
+      }
+    }
+    lassign [$gate getLocation] old_x old_y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    puts [format "%s moved %.0f um to the centre of its %d registers" [$gate getName] \
+      [expr {(abs($x - $old_x) + abs($y - $old_y)) / double($dbu)}] $count]
+  }
+}
+centre_clock_gates
+
 # Slew at a clock pin, slow corner, for the steps below. Sign-off allows 150 ps at the typical corner,
 # about 0.25 ns here. Run D held the estimate to 0.25 ns, and its routed tree reached 248.9 ps typical.
 set ::clock_slew_limit 0.16
@@ -713,4 +769,219 @@ proc assign_trunk_rule {} {
     }
   }
   puts "clock trunk rule on $count nets"
+}
+
+# Every clock net within the slew limit
+# The builder holds no net to a slew, and the limit above reached only the leaves: in run M two roots of
+# gated trees and one pclk net of 15 leaf buffers routed to 0.50 to 0.59 ns at ss. Each clock net whose
+# estimated slew at a load is over the limit gets a larger driver, up to clkbuf_16. A net that clkbuf_16
+# cannot drive is split: its loads go into groups by place, each behind a clkbuf_16 of its own at the
+# group's centre, so every load of the net gains the same stage. A clkbuf_16 at ss rises in about
+# 0.04 ns plus 1.4 ns/pF, which gives the first count of groups; a net still over gets one group more, up
+# to three times. Resizing keeps the wires, so only the splits need the parasitics estimated again. With
+# split 0 nets are only upsized, for use after the tree has been balanced.
+proc hold_clock_slew {limit {split 1}} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set sizes {2 4 8 16}
+  estimate_parasitics -placement
+  set resized 0
+  set over {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set loads [clock_net_loads $net]
+    if {![llength $loads] || [clock_slew $loads] <= $limit} {
+      continue
+    }
+    set cell [[$net getFirstOutput] getInst]
+    if {[regexp {^sky130_fd_sc_hd__clkbuf_([0-9]+)$} [[$cell getMaster] getName] -> size]} {
+      while {[clock_slew $loads] > $limit && $size < 16} {
+        set size [lindex $sizes [expr {[lsearch $sizes $size] + 1}]]
+        $cell swapMaster [$db findMaster sky130_fd_sc_hd__clkbuf_$size]
+        incr resized
+      }
+    }
+    if {[clock_slew $loads] > $limit} {
+      lappend over $net
+    }
+  }
+
+  set splits {}
+  if {$split} {
+    foreach net $over {
+      set loads [clock_net_loads $net]
+      set driver [[[$net getFirstOutput] getInst] getMaster]
+      if {[llength $loads] < 2 || [$driver getName] ne "sky130_fd_sc_hd__clkbuf_16"} {
+        continue
+      }
+      set groups [expr {min(8, max(2, int(ceil(([clock_slew $loads] - 0.04) / ($limit - 0.04)))))}]
+      dict set splits [$net getName] [list $net $groups [split_clock_net $net $groups [incr ::clock_split_index]]]
+    }
+    for {set round 1} {$round <= 3 && [dict size $splits]} {incr round} {
+      estimate_parasitics -placement
+      set again 0
+      dict for {name entry} $splits {
+        lassign $entry net groups added
+        if {[split_slew $net $added] <= $limit || $groups >= min(8, [llength [clock_net_loads $net]] + [llength $added])} {
+          continue
+        }
+        unsplit_clock_net $net $added
+        incr groups
+        dict set splits $name [list $net $groups [split_clock_net $net $groups [incr ::clock_split_index]]]
+        incr again
+      }
+      if {!$again} {
+        break
+      }
+    }
+    estimate_parasitics -placement
+  }
+
+  set left {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [$net getFirstOutput] ne "NULL"} {
+      set loads [clock_net_loads $net]
+      if {[llength $loads] && [clock_slew $loads] > $limit} {
+        lappend left [list [$net getName] [clock_slew $loads]]
+      }
+    }
+  }
+  puts [format "clock slew: %d size steps, %d nets split, %d nets over %.3f ns" $resized [dict size $splits] \
+    [llength $left] $limit]
+  foreach entry [lsort -real -decreasing -index 1 $left] {
+    puts [format "  %-50s %.3f ns" {*}$entry]
+  }
+}
+
+set ::clock_split_index -1
+
+# Worst slew on a split net and its branches
+proc split_slew {net added} {
+  set worst 0.0
+  foreach branch [concat [list $net] [lmap buffer $added { [$buffer findITerm X] getNet }]] {
+    set loads [clock_net_loads $branch]
+    if {[llength $loads]} {
+      set worst [expr {max($worst, [clock_slew $loads])}]
+    }
+  }
+  return $worst
+}
+
+# Input pins on a net, by STA name
+proc clock_net_loads {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return $pins
+}
+
+# Loads of a net into groups by place (k-means from the ends of the longer side), each behind a new
+# clkbuf_16 at its centre; returns the new buffers
+proc split_clock_net {net groups index} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+  set points {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      lappend points [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  set xs [lmap point $points { lindex $point 1 }]
+  set ys [lmap point $points { lindex $point 2 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $points]
+  set centres {}
+  for {set group 0} {$group < $groups} {incr group} {
+    set point [lindex $sorted [expr {int(($group + 0.5) * [llength $sorted] / $groups)}]]
+    lappend centres [lrange $point 1 2]
+  }
+  for {set pass 0} {$pass < 10} {incr pass} {
+    set members [lrepeat $groups {}]
+    foreach point $points {
+      set best 0
+      set best_distance -1
+      for {set group 0} {$group < $groups} {incr group} {
+        lassign [lindex $centres $group] cx cy
+        set distance [expr {abs([lindex $point 1] - $cx) + abs([lindex $point 2] - $cy)}]
+        if {$best_distance < 0 || $distance < $best_distance} {
+          set best $group
+          set best_distance $distance
+        }
+      }
+      lset members $best [concat [lindex $members $best] [list $point]]
+    }
+    set centres [lmap group $members centre $centres {
+      if {![llength $group]} {
+        set centre
+      } else {
+        list [expr {[tcl::mathop::+ {*}[lmap point $group { lindex $point 1 }]] / [llength $group]}] \
+          [expr {[tcl::mathop::+ {*}[lmap point $group { lindex $point 2 }]] / [llength $group]}]
+      }
+    }]
+  }
+  set added {}
+  foreach group $members centre $centres {
+    if {![llength $group]} {
+      continue
+    }
+    set buffer [odb::dbInst_create $block $master "clkbuf_split_${index}_[llength $added]"]
+    set branch [odb::dbNet_create $block "clk_split_${index}_[llength $added]"]
+    $branch setSigType CLOCK
+    foreach point $group {
+      set iterm [lindex $point 0]
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    $buffer setLocation {*}$centre
+    $buffer setPlacementStatus PLACED
+    lappend added $buffer
+  }
+  return $added
+}
+
+proc unsplit_clock_net {net buffers} {
+  foreach buffer $buffers {
+    set branch [[$buffer findITerm X] getNet]
+    foreach iterm [$branch getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $branch
+  }
+}
+
+# Clock nets over a slew, with driver, loads and estimated worst slew at a load
+proc report_clock_nets {limit} {
+  estimate_parasitics -placement
+  set rows {}
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set loads [clock_net_loads $net]
+    if {![llength $loads]} {
+      continue
+    }
+    incr count
+    set slew [clock_slew $loads]
+    if {$slew > $limit} {
+      lappend rows [list [$net getName] [[[[$net getFirstOutput] getInst] getMaster] getName] [llength $loads] $slew]
+    }
+  }
+  puts [format "clock nets: %d, %d over %.3f ns (estimate, slow corner)" $count [llength $rows] $limit]
+  foreach row [lsort -real -decreasing -index 3 $rows] {
+    puts [format "  %-44s %-28s %4d loads %.3f ns" {*}$row]
+  }
 }

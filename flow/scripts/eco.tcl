@@ -42,17 +42,47 @@ proc eco_report {tag} {
   report_worst_slack -max -digits 3
   report_tns -digits 3
   report_worst_slack -min -digits 3
+  eco_corner_slacks
   puts "slew violations [sta::max_slew_violation_count], capacitance violations [sta::max_capacitance_violation_count]"
   set_case_analysis 1 $test_ports
   puts "scan_en and scan_mode at 1:"
   report_worst_slack -min -digits 3
+  eco_corner_slacks
   unset_case_analysis $test_ports
 }
 
-proc eco_extract {spef} {
+# Worst setup and hold slack of each corner, on that corner's own extraction
+proc eco_corner_slacks {} {
+  foreach name [sta::scenes] {
+    set scene [sta::find_scene $name]
+    puts [format "corner %-5s setup %8.4f hold %8.4f" $name \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+  }
+}
+
+# Extraction for one corner (ECO_RC_CORNER: max, nom or min rules, for ss, tt and ff), as sign-off
+# extracts each corner with its own rules. With the max rules alone the stage timed ff on slow wires and
+# read hold 0.07 ns worse than sign-off on run M's base, and it did not time tt.
+proc eco_extract {stem} {
+  set rc_corner $::env(ECO_RC_CORNER)
+  set rules [string map [list .max. .$rc_corner.] $::env(RCX_RULES)]
+  if {![file readable $rules]} {
+    utl::error FLW 967 "eco: no extraction rules $rules"
+  }
   define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+  extract_parasitics -ext_model_file $rules
+  write_spef ${stem}_$rc_corner.spef
+}
+
+# Each corner's parasitics from its own SPEF
+set eco_spef_corners {slow max typ nom fast min}
+proc eco_read_spef {stem} {
+  foreach {corner rc_corner} $::eco_spef_corners {
+    if {$corner ni $::env(CORNERS)} {
+      utl::error FLW 968 "eco: corner $corner is not loaded (CORNERS $::env(CORNERS))"
+    }
+    read_spef -corner $corner ${stem}_$rc_corner.spef
+  }
 }
 
 proc eco_places {} {
@@ -347,8 +377,8 @@ proc eco_write {locked} {
 # Each step runs in a session of its own. The router keeps its own model of the design from one call to
 # the next in a session, and a net that it met there as a held special net it can no longer route
 # (DRT-0218); extraction rewrites every wire.
-set spef_before $::env(RESULTS_DIR)/5_2_route_eco_before.spef
-set spef_after $::env(RESULTS_DIR)/5_2_route_eco_after.spef
+set spef_before $::env(RESULTS_DIR)/5_2_route_eco_before
+set spef_after $::env(RESULTS_DIR)/5_2_route_eco_after
 
 # Parasitics of the routed wires before the edits
 if {[env_var_equals ECO_STEP extract]} {
@@ -364,7 +394,7 @@ if {[env_var_equals ECO_STEP extract_after]} {
 
 # Timing after the edits and diodes
 if {[env_var_equals ECO_STEP report]} {
-  read_spef $spef_after
+  eco_read_spef $spef_after
   eco_report "after"
   check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
   exit
@@ -423,7 +453,7 @@ if {[env_var_equals ECO_STEP route]} {
   exit
 }
 
-read_spef $spef_before
+eco_read_spef $spef_before
 eco_report "before"
 
 # Edits
@@ -436,6 +466,11 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 # database the repair needs it: without it, it crashed in the router's callback on the first resized cell.
 source_step_tcl PRE GLOBAL_ROUTE
 global_route -start_incremental
+# The clock tree is repaired first, on the extracted wires, so that the timing repair sees its final
+# arrivals; in run M the clock repair came after the hold repair and could undo it
+if {[env_var_exists_and_non_empty ECO_CLOCK_TCL]} {
+  source $::env(ECO_CLOCK_TCL)
+}
 # The repairs time every net on its global route, as the flow's repair after global routing does. With
 # the SPEF alone, a net that an edit makes has no parasitics (EST-0027) and is timed on the wire-load
 # model: run K's first pass of this stage put a buf_1 on a ROM net that routed to 0.219 pF (slew 4.0 ns),
@@ -461,9 +496,6 @@ if {[env_var_exists_and_non_empty ECO_EDITS]} {
   set_case_analysis 1 $test_ports
   repair_timing -hold {*}$repair_args
   unset_case_analysis $test_ports
-}
-if {[env_var_exists_and_non_empty ECO_CLOCK_TCL]} {
-  source $::env(ECO_CLOCK_TCL)
 }
 
 # Legalization moves only the new and resized cells

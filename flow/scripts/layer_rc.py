@@ -52,6 +52,11 @@ proc set_flow_rc {{corner_args figures}} {{
 if {{[info exists ::env(CORNERS)] && "slow" in $::env(CORNERS) && "fast" in $::env(CORNERS)}} {{
   set_flow_rc {{-corner slow}} $slow_rc
   set_flow_rc {{-corner fast}} $fast_rc
+  # The routed repair stage also times tt, on its own SPEF; the few nets that it estimates take the min
+  # figures there, which errs towards hold
+  if {{"typ" in $::env(CORNERS)}} {{
+    set_flow_rc {{-corner typ}} $fast_rc
+  }}
 }} else {{
   set_flow_rc {{}} $slow_rc
 }}

@@ -1,9 +1,13 @@
 # After the tree: gated branches, leaf trim, SRAM clock pins, constraints against the built tree, repair
 
+report_clock_nets $::clock_slew_limit
+hold_clock_slew $::clock_slew_limit
 balance_gated_branches
 trim_leaf_skew clk
 trim_leaf_skew pclk
 hang_sram_clocks
+hold_clock_slew $::clock_slew_limit 0
+report_clock_nets $::clock_slew_limit
 
 # Constraints against the built tree
 # The port budgets count from the registers' mean clock arrival, which exists only now. The SDC sources

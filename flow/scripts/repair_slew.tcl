@@ -13,7 +13,7 @@
 # g_lane[2].u_lane/_07845_ to nor2_8 and u_moment/_22164_ to a21oi_4 in its third step, and their
 # drivers (nand4_2, a21oi_1, never resized) then read 0.586 and 0.503 ns at sign-off.
 
-read_spef $::spef_before
+eco_read_spef $::spef_before
 
 set slew_target 0.45
 if {[info exists ::env(ECO_SLEW_TARGET)]} {
@@ -109,6 +109,54 @@ puts "repair_slew: [dict size $resized] cells resized"
 dict for {name master} $resized {
   puts "repair_slew:   $name -> $master"
 }
+
+# Drivers of moved loads
+# Legalization finds a resized cell a site where there is room, up to 38 um away on run M's base, and the
+# small cell that drives it then sees a wire that the SPEF does not hold: ten of the 13 data pins over
+# 0.5 ns at sign-off came from such drivers. The resized cells are legalized here with every other cell
+# locked, and the driver of each input of a cell that moved more than 5 um takes the next size up where
+# its drive is 1 or 2.
+set block [ord::get_db_block]
+set moved_from {}
+dict for {name master} $resized {
+  dict set moved_from $name [[$block findInst $name] getLocation]
+}
+set locked [eco_lock [eco_changed_cells]]
+source $::env(PROJECT_DIR)/flow/scripts/cell_padding.tcl
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+set step_limit [expr {5 * [$block getDbUnitsPerMicron]}]
+set upsized 0
+dict for {name from} $moved_from {
+  set inst [$block findInst $name]
+  lassign [$inst getLocation] x y
+  set moved [expr {abs($x - [lindex $from 0]) + abs($y - [lindex $from 1])}]
+  if {$moved <= $step_limit} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set driver [repair_slew_driver [sta::find_pin "$name/[[$iterm getMTerm] getName]"]]
+    if {$driver eq "" || [dict exists $resized $driver]} {
+      continue
+    }
+    set master [get_property [get_cells $driver] ref_name]
+    set next [repair_slew_next_size $master]
+    if {![regexp {_[12]$} $master] || $next eq ""} {
+      continue
+    }
+    replace_cell [get_cells $driver] $next
+    dict set resized $driver $next
+    incr upsized
+    puts [format "repair_slew: %s -> %s, driver of %s, which moved %.1f um" $driver $next $name \
+      [expr {$moved / double([$block getDbUnitsPerMicron])}]]
+  }
+}
+puts "repair_slew: $upsized drivers of moved cells upsized"
 
 # Buffering
 # Pins still over the target after resizing sit at the far end of long wires (run K: the APB outputs, 1.2 mm

@@ -259,6 +259,40 @@ foreach row $sram_rows {
   lappend sram_checks $name $problems
 }
 
+# Clock nets whose worst slew at a load is over 0.25 ns at ss (0.125 at ff), about sign-off's 150 ps at
+# tt for a clock pin, with their drivers, loads and routed wire
+set net_slew [expr {[string match ff* $corner] ? 0.125 : 0.25}]
+set clock_nets 0
+set slow_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set worst 0.0
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+      incr loads
+    }
+  }
+  incr clock_nets
+  if {$worst > $net_slew} {
+    set wire [$net getWire]
+    set length [expr {$wire eq "NULL" ? "-" : [format %.0f [expr {[$wire getLength] / double([$block getDbUnitsPerMicron])}]]}]
+    lappend slow_nets [list [$net getName] [[[[$net getFirstOutput] getInst] getMaster] getName] $loads $length $worst]
+  }
+}
+puts ""
+puts [format "Clock nets over %.3f ns: %d of %d" $net_slew [llength $slow_nets] $clock_nets]
+if {[llength $slow_nets]} {
+  puts [format "%-40s %-28s %6s %8s %7s" net driver loads "wire um" slew]
+  foreach row [lsort -real -decreasing -index 4 $slow_nets] {
+    puts [format "%-40s %-28s %6d %8s %7.3f" {*}$row]
+  }
+}
+
 # Every flop must be on a clock, or the figures would pass over it
 puts ""
 set flops 0
