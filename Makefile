@@ -101,6 +101,11 @@ reset-check:
 reset-check-broken:
 	bash scripts/reset_xcheck.sh --broken $(BUILD)/reset_xcheck
 
+# Equivalence proofs for the mutation check's survivors; each proof also runs on a broken copy, which must fail
+.PHONY: mutant-proofs
+mutant-proofs:
+	bash tb/formal/mutant_proofs.sh $(BUILD)/mutant_proofs
+
 # Utilization, clock tree, latency and interval: what sign-off does not measure
 UTILIZATION_DBS = $(wildcard $(addprefix $(FLOW_RESULTS)/,2_floorplan.odb 3_place.odb 4_cts.odb 5_route.odb 6_final.odb))
 UTILIZATION_ENV = SYNTH_ODB=$(FLOW_RESULTS)/1_synth.odb DATABASES="$(UTILIZATION_DBS)"

@@ -212,11 +212,10 @@ Mutation check
 --------------
 
 The sign-off mutation check draws 30 mutants over all modules and 20 in control logic. The runs above catch 28
-of the 30 and 18 of the 20 in the draw of a1ad578, with the bench as described here (``signoff run
-signoff/ersa_fpe.toml --only mutants -j 4``, 312 s). Before the ``scan_mode`` phase and the directed stalls were
-added, the same draw gave 28 and 17 (the same command on 4217355, whose RTL, bench and ``design.json`` are those
-of a1ad578). Earlier draws gave 27 of 30 and 17 of 20 (69668e8 and cbcc5e9) and 16 of 20 (5639f20). The draw
-follows the text of each expression, so the survivors move a little with the RTL.
+of the 30 and 18 of the 20 (``signoff run signoff/ersa_fpe.toml --only mutants -j 3`` on 1f6a064, 544 s, whose RTL
+and bench are those of a1ad578). Before the ``scan_mode`` phase and the directed stalls were added, the same draw
+gave 28 and 17 (the same command on 4217355). Earlier draws gave 27 of 30 and 17 of 20 (69668e8 and cbcc5e9) and
+16 of 20 (5639f20). The draw follows the text of each expression, so the survivors move a little with the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -228,34 +227,160 @@ follows the text of each expression, so the survivors move a little with the RTL
    * - 4217355, bench before
      - 28 of 30
      - 17 of 20
-   * - a1ad578, bench as described
+   * - a1ad578 and 1f6a064, bench as described
      - 28 of 30
      - 18 of 20
 
-The table below lists the survivors of the last draws. None is known to change anything that the ports show
-under the specified clocks, resets and scan inputs:
+The four survivors of this draw change nothing that the ports show under the specified clocks, resets and scan
+inputs, and for each we have a formal proof of that (Equivalence proofs, below). Sign-off counts only what a run
+catches, so they stay survivors. The numbers are those of the draw in ``mutants/mutants.csv``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 30 50 20
 
    * - Mutant
      - Why the ports don't show it
-   * - ``gate_test`` inverted in ``ersa_fpe``, and the test enable of ``u_cg_match`` inverted
-     - The gates are then open all the time. Every register behind them has its own enable or takes only
-       values that nothing reads while the gate would be closed, so an open gate costs power only.
-   * - ``assert_sync_stage2`` of ``u_rst_clk`` stuck at 1
-     - ``rst_clk_sync_n`` then never asserts, so the matcher's port flops are not cleared in reset. During
-       ``rst_n`` they are loaded with 0 anyway, because ``dict_req`` clears at the first edge of the reset and the
-       scan has stopped. After the reset ``port_ready`` and ``port_idle`` are 1 some edges early, but the first
-       dictionary request can reach the matcher only after the ``clk`` half has seen ``request`` low and the
-       ``pclk`` half has seen ``ready``, which is many edges later.
-   * - ``consume_used`` of the sampler never reset, or held at 0
-     - The head tile is consumed only after a complete sample, so it is complete. Marking it doomed instead
-       of free frees it in the same cycle.
+     - Proof
+   * - ``gate_test`` inverted (``rtl/ersa_fpe.sv:78``, number 21 of all modules)
+     - With ``scan_en`` and ``scan_mode`` low the three gates are open all the time. Every register behind them
+       either holds or loads a value that nothing reads before it is loaded again while the gate is open.
+     - ``gate_match_open``, ``moment_gate_quiet``, ``lanes_gate_quiet``
+   * - ``assert_sync_stage2`` of ``u_rst_clk`` stuck at 1 (``rtl/reset_sync.sv:33``, number 23 of all modules)
+     - ``rst_clk_sync_n`` never asserts, so the matcher's port flops are not reset. Whenever they would be, the
+       crossing holds no transfer, ``dict_req`` is low and the matcher is idle, so ``dict_cs`` and ``dict_we``
+       load 0 as in reset, and ``port_ready`` and ``port_idle`` agree again before the first request.
+     - ``assert_stage_stuck``
+   * - ``consume_used`` of the sampler never reset (``rtl/bit_sampler.sv:407``, number 94 of control logic)
+     - It is loaded at the same edge as ``consume``, which is reset, and the tile intake reads it only with
+       ``consume``.
+     - ``consume_used_never_reset``
+   * - ``late`` stuck at 1 in the ``!late`` of ``consume_used``, so ``consume_used`` is held at 0
+       (``rtl/bit_sampler.sv:433``, number 100 of control logic)
+     - A sampled head is complete. Marking it doomed instead of free frees it in the same cycle.
+     - ``consume_used_held``
    * - ``bank_write`` stuck at 0 for ``bank_exp`` (earlier draws)
      - The microprogram never reads ``IN_EXP``. The line fit works on the scaled moments, whose common scale
        cancels.
+     -
+
+Equivalence proofs
+~~~~~~~~~~~~~~~~~~
+
+``make mutant-proofs`` runs the proofs with SymbiYosys (k-induction with Yices) and takes about a minute. Four of
+them put the design's logic beside the mutant's, give both the same inputs, and prove that their outputs agree in
+every cycle. Two prove a property of the design alone, for the clock gate below. The RTL is read as sign-off reads
+it, with ``read_slang`` and without its assertions, and every register starts from zero, as in sign-off's own
+proofs. The script derives each mutant from a copy of the RTL by replacing one text that must occur exactly once,
+so that a change in the RTL stops the proof instead of proving something else. The harnesses in ``tb/formal`` also
+state invariants that let the induction close, and these are proved with the outputs. Each proof is also run on a
+broken copy, which must fail with a counterexample from the start state, and the target passes only if every proof
+passes and every broken copy fails. It is not part of ``make test``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Proof
+     - Logic
+     - Assumed of the inputs
+   * - ``consume_used_never_reset``, ``consume_used_held``
+     - ``bit_sampler`` and ``tile_intake``, with the mutant's sampler in the second copy
+     - tag 18 at least 160 cycles after the last one
+   * - ``assert_stage_stuck``
+     - ``reset_sync``, ``config_sync`` and ``code_matcher``, with the mutant's synchronizer in the second copy
+     - ``payload_valid`` low in reset and for 8 cycles after it
+   * - ``gate_match_open``
+     - ``code_matcher`` on its gated clock, and on a gate whose test enable is high
+     - inputs change only with a rising edge of ``clk``
+   * - ``moment_gate_quiet``
+     - ``moment_accumulator`` alone
+     - admissions at least ``INTERVAL`` cycles apart
+   * - ``lanes_gate_quiet``
+     - ``pose_sequencer``, ``recip_unit`` and lane 0, alone
+     - none
+
+**Sampler.** ``consume_used`` tells the tile intake whether the head tile that ``consume`` takes was sampled,
+which frees it, or given up, which dooms it to be freed once complete. A sample starts only on a complete head and
+holds it until the consume that follows, so the intake frees the same tile in the same cycle either way. The
+proofs take ``bit_sampler`` and ``tile_intake`` twice. The mutant's sampler takes the design's head signals, which
+is its own loop for as long as the two tile intakes agree, and that is what is proved. The mutant copy differs
+from the sampler only in the ``consume_used`` flip-flop, which nothing inside the sampler reads. Tag 18 comes once
+per candidate and candidates are admitted ``INTERVAL`` cycles apart, so the proofs allow a start 160 cycles after
+the last one, just past a sample and its consume. The assumption is needed, because a start in the cycle of the
+consume would begin a sample on a head that the consume then frees.
+
+**Reset synchronizer.** The proof takes the synchronizer, the ``clk`` half of ``config_sync`` and the matcher
+twice, with the mutant's synchronizer in one copy. ``request`` and the payload registers of the ``pclk`` half are
+cut to free values in every cycle, which covers every ``pclk`` rate and phase, and ``rst_n`` is free in every
+cycle, so resets of a single cycle are covered too. ``payload_valid`` is a sampler flip-flop cleared by
+``rst_clk_n``, and it rises 154 cycles after a tag 18 at the earliest. The proof holds it low for 8 cycles after
+the release. ``dict_req`` clears at the first edge of a reset, two edges before the assertion stages reach the
+port flops. After the release the ``clk`` half takes no transfer before it has read ``request`` low, and the first
+dictionary request comes three edges after the port flops leave their reset at the earliest. The matcher runs on
+``clk`` in this proof. Its gate is covered by ``gate_match_open``, in which ``rst_sync_n`` is a free input. The
+mutant would show if ``scan_mode`` fell while ``rst_n`` is low with a dictionary write in its first cycle, or
+within two ``clk`` edges after an ``rst_n`` pulse given under ``scan_mode``. Neither is a specified sequence, and
+with ``scan_mode`` high both designs hold ``rst_clk_sync_n`` released.
+
+**Clock gate test enable.** The mutant opens all three gates, so each gated domain must give the same outputs with
+its gate open. ``gate_match_open`` proves this for the matcher as a full comparison. The gate is the kit cell's
+function, the enable latched while ``clk`` is low and ANDed with ``clk``, and ``clk`` is a signal of the global
+clock. The inputs change only with a rising edge, ``rst_n`` may also fall between edges, and the macro's read data
+may change at any step. The comparison stages load on every edge of the open gate and differ while the matcher is
+idle, but a scan loads them again before the running best reads them.
+
+A full comparison of the moment accumulator, with its pass schedule as the induction invariant, did not close
+within ten minutes of Yices, so for the moment accumulator and the lanes we prove a property of the design alone
+and argue the rest. ``moment_gate_quiet`` proves that whenever the moment gate is closed no pass is under way and
+``reading``, ``cbuf_re``, ``cbuf_release``, every side and origin tag, ``job_active``, ``result_pending`` and
+``mom_valid`` are 0. An extra edge in that state leaves these at 0 and the registers loaded only on ``admit``
+unchanged. It runs the pass counters, the offset and square stages and the job units on. The offsets and squares
+are read only under their side tags, the job units only after the first job load of the next pass (cycle
+``FIRST_JOB - 1``), which starts every job register again before it is read, and the results only under
+``result_pending``. ``last_side`` reloads from the same corners. The read address moves, but with ``cbuf_re`` low
+the contour buffer's chip select is off.
+
+``lanes_gate_quiet`` proves for the sequencer, the reciprocal unit and lane 0 that whenever ``lanes_clk_en`` is
+low, ``uinst_next``, the lane's instruction copy, its three stage flags, ``wb_valid``, ``wb_emit``,
+``emit_valid``, ``saturated`` and ``rcp_valid`` are 0. An extra edge then loads the same values again, into those
+registers and into the selects of the lane and the exchange, which hold the decode of a zero word. It holds the
+exponent, the accumulator, the register file and the emit registers. The stage data (operands, product, window
+amount, writeback word, destination and tag) changes, but each is read only under its stage's flags, and an
+instruction brings its flags through every open edge that loads its data. Every lane takes the same instruction
+word, so lane 0 stands for all four.
+
+The second half of the ``backtoback`` run holds the gates open with ``scan_mode``, the mutant's condition with the
+resets held released, and its records match. In scan shift the mutant's gates follow their functional enables,
+which would stop the gated parts of the chains. The scan flush of the stitched netlist would show that, but the
+mutants are drawn from the RTL, which has no chains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - Broken copy
+     - Change
+     - Counterexample
+   * - ``consume_used_set``
+     - ``consume_used`` stuck at 1, which frees a late head while it still arrives
+     - step 3, the outputs and the tile states differ
+   * - ``assert_stages_skipped``
+     - ``rst_clk_sync_n`` taken from ``release_sync_stage2``
+     - step 5, the port flops differ
+   * - ``gate_match_late_enable``
+     - matcher gate enable without ``payload_valid``
+     - step 1, ``payload_word`` is not loaded behind the gate
+   * - ``moment_gate_tag_left``
+     - ``tag_origin`` reset to 1
+     - step 0
+   * - ``lanes_gate_late``
+     - ``lanes_clk_en`` without ``running``
+     - step 1, the first instruction issues behind a closed gate
+
+The proofs cover the RTL from a start of zeros, not the netlists, and only with ``scan_en`` and ``scan_mode`` low.
+The broken copies of the reset and gate proofs fail on a register, not yet on an output. Their outputs would
+differ only after a dictionary handshake or a full scan of 1,030 cycles, beyond the proof depth.
 
 ``bank_write`` stuck at 1 for ``bank_yy`` (``rtl/moment_accumulator.sv``, the condition of ``if (bank_write)`` in
 the logic of ``bank_yy``) survived every draw up to 4217355 and is now caught by the ``backtoback`` run. With the

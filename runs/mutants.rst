@@ -83,3 +83,81 @@ during ``rst_n`` anyway, and no dictionary request reaches them until long after
 of the sampler never reset and ``late`` stuck at 1 in its logic (a complete tile is freed in the same cycle
 either way), and ``bank_write`` stuck at 0 for ``bank_exp`` (the microprogram never reads ``IN_EXP``). The
 timing changes to the moment accumulator and the sequencer left no survivor in this draw.
+
+Survivors proved equivalent
+---------------------------
+
+The same command with ``-j 3`` at 1f6a064, whose RTL and bench are those of a1ad578, passed both bars in 544 s and
+left four survivors::
+
+    PASS  mutants      2 of 2 items passed, 544 s
+            note: survivor 21 (all): rtl/ersa_fpe.sv:78: gate_test inverted
+            note: survivor 23 (all): rtl/reset_sync.sv:33: u_rst_clk.assert_sync_stage2 stuck at 1
+            note: survivor 94 (control): rtl/bit_sampler.sv:407: u_sampler.consume_used is never reset
+            note: survivor 100 (control): rtl/bit_sampler.sv:433: u_sampler.late stuck at 1 in '!late', in the logic of u_sampler.consume_used
+
+None of the four changes an output while ``scan_en`` and ``scan_mode`` are low. The inverted test enable opens
+the three clock gates, which costs power, and in scan shift it would close them, which only a netlist with
+stitched chains can show. The stuck assertion stage takes the synchronous reset off the matcher's port flops,
+which load the reset values anyway whenever that reset would act. Both ``consume_used`` mutants make the tile
+intake doom a sampled head instead of freeing it, and a doomed complete tile is freed in the same cycle. A
+better bench can't catch what never reaches a port, so each survivor got a formal proof instead, in
+``tb/formal`` and run by ``make mutant-proofs``. The Ersa-FPE test plan (Mutation check) gives the proofs, their
+assumptions and the argument that completes them for the moment accumulator and the lanes.
+
+``make mutant-proofs`` at 3a4d2f1 with the harnesses added, 49 s::
+
+    PROVED  consume_used_never_reset  1 s
+    PROVED  consume_used_held  2 s
+    FAILED AS IT MUST  consume_used_set  1 s
+      step 3: consume_used_check.v:27  assert (outputs_equal);
+    PROVED  assert_stage_stuck  2 s
+    FAILED AS IT MUST  assert_stages_skipped  1 s
+      step 5: reset_stage_check.v:32  assert (state_equal);
+    PROVED  gate_match_open  12 s
+    FAILED AS IT MUST  gate_match_late_enable  1 s
+      step 1: gate_match_check.v:52  assert (state_equal);
+    PROVED  moment_gate_quiet  1 s
+    FAILED AS IT MUST  moment_gate_tag_left  0 s
+      step 0: moment_quiet_check.v:18  assert (quiet);
+    PROVED  lanes_gate_quiet  15 s
+    FAILED AS IT MUST  lanes_gate_late  9 s
+      step 1: lanes_quiet_check.v:18  always @* assert (quiet);
+    mutant proofs pass
+
+The script stops when a text that it replaces to make a mutant no longer occurs exactly once. It did so on a
+copy of the RTL with the ``consume_used`` assignment reordered, and it reported ``consume_used_held`` as failed
+(unproved) on a copy whose tile intake never frees a doomed tile.
+
+The bench did not change, so the draw gives the same result. The rerun at 3a4d2f1 with ``-j 3`` took 592 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before (1f6a064)
+     - After (3a4d2f1)
+   * - all modules
+     - 28 of 30 (93.3%)
+     - 28 of 30 (93.3%)
+   * - control logic
+     - 18 of 20 (90.0%)
+     - 18 of 20 (90.0%)
+   * - survivors with a proof
+     - 0 of 4
+     - 4 of 4
+   * - ``make bench`` (``BENCH_JOBS=3``)
+     - 4 min 40 s (build 264 s, runs 15.8 s)
+     - 4 min 0 s (build 229 s, runs 10.0 s)
+
+The two bench times differ only by the load of the machine, which was shared with a place-and-route run.
+
+Two attempts did not close. A proof of the sampler survivors by ``abc pdr`` on the two copies alone, without
+stated invariants, was stopped after 30 minutes at frame 29. A full comparison of the moment accumulator on its
+gated and its open clock, with the pass schedule as the induction invariant, did not close within ten minutes of
+Yices. For that domain and the lanes we prove instead that every control register is clear while the gate is
+closed, and the test plan argues that the data registers an extra edge changes are loaded again before they are
+read. Left unchecked are the netlists, any mode other than ``scan_en`` and ``scan_mode`` low, and start states
+other than all zeros. The proofs also rest on the stated input assumptions: starts 160 cycles apart at the
+sampler, admissions ``INTERVAL`` cycles apart at the moment accumulator, and ``payload_valid`` low for 8 cycles
+after ``rst_n``.
