@@ -4,3 +4,12 @@
 repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+
+# In run N's trial B the repair left no global routes behind (EST-0005 at the next estimate, after
+# GRT-0243 on a net that already had diodes), and the guides would have been empty. The nets are then
+# routed again with the diodes in place.
+if {![grt::have_routes]} {
+  utl::warn FLW 971 "no global routes after the antenna repair; the design is routed again"
+  global_route -allow_congestion -congestion_iterations 30 -verbose
+  check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_rerouted.log
+}

@@ -19,6 +19,16 @@ each lane in a colour of its own, and the ten worst setup paths at ss with the f
 
 ## Status
 
+**Main has moved on from release 1.0 in the clock tree and the routed repair stage (run N, from 3a4d2f1).**
+The base's tree is rebuilt at its causes (`runs/runN.rst`): the clock gates stand at the centre of their
+registers, the builder buffers trunks every 300 um, and every clock net is held to one slew target by
+larger drivers and splits. The routed repair stage now extracts and times ss, tt and ff each on its own
+rules, sizes the tree's leaves anew on the extracted wires before its timing repair, and upsizes the small
+drivers of cells that its slew pass moved. None of this has been routed or signed off yet: run N reached
+global routing, and every sign-off figure below is still release 1.0's. The ECO rounds are to be derived
+again on the new base. `make signoff` now runs stage by stage and carries on from the last finished stage
+of an earlier run of the same sources (Using it).
+
 **Release 1.0 is commit 4f33e78** (Release). Its build is one `make signoff NUM_CORES=14` from a clean
 checkout of that commit in an empty build folder (`runs/release1.rst`), 09:25 to 15:28 (6 h 3 min): it rebuilt both
 revisions to GDS, ran both sign-off configurations and the project's own checks on each. Every stage came out
@@ -58,8 +68,9 @@ rounds 1 to 3 (What is open).
 2,176 cycles), nine scan chains, the macro placement, pins, outline (die 3,439.88 x 1,732.64 um, core
 (10.12, 10.88) to (3,429.76, 1,721.76) um) and power grid of run K; 121,258 cells at synthesis, 115,012
 cells by sign-off's count, 147,160 instances in the repaired base's routed database without fill, decap
-and tap cells (147,213 in run M's, with its repeaters). From here on only the ECO's resizing, buffering and
-moves change the layout.
+and tap cells (147,213 in run M's, with its repeaters). The clock tree is not on that list, and the base
+was never signed off, so run N rebuilds the base's tree and its routed repair stage; nothing on the list
+changes. After the new base is signed off, only the ECO's resizing, buffering and moves change the layout.
 
 The project's own checks in release 1.0's `make signoff` (`make own-checks` on each final database): bench
 12 of 12, latency 2,176 for every record, reset check, utilization (54.11% without taps on the base,
@@ -143,23 +154,37 @@ equal to run M's (`runs/release1.rst`).
   ss at the tree stage), the tree script of 9807587 with small leaf clusters, trimmed early leaves and the
   SRAMs' clk0 matched to their registers (0.323 ns at the tree stage, `runs/route_fourth.rst`), run G's
   tree with the lane cluster (0.611 ns, `runs/route_fifth.rst`), and the routed bases of runs K, L and M
-  with the final SPEF (0.889 to 0.903 ns); the routed figure has never come near the tree stage's.
+  with the final SPEF (0.889 to 0.903 ns); the routed figure has never come near the tree stage's. Run N's
+  tree (3a4d2f1, `runs/runN.rst`) reads 0.292 ns at ss and 0.113 at ff at the tree stage, against 0.402 and
+  0.145 for release 1.0's tree on the same placement, but 0.654 and 0.228 ns on the global routes, where
+  release 1.0's tree reads 0.657 and 0.240. Its clock nets over 0.25 ns at ss fall from 54 to 16 there. The
+  leaf trim's last move hangs late leaves on upper nets (`clknet_1_1_1_clk`, 23 loads, 0.438 ns), and one
+  pclk net keeps a load group 700 um from the rest (0.545 ns). The repair stage's routed leaf trim, added in
+  3a4d2f1, has not run yet.
 - The stage's hold reading differs from sign-off's: the stage reports -0.067 ns (base) where sign-off
   reads +0.0046 ns at ff. The cause is the stage's parasitics: it extracts once with the max-RC rules and
   times its fast corner on that SPEF too. On a min-RC extraction the same database reads +0.0079 ns
   (`flow/scripts/hold_rc_probe.tcl`, `runs/release1.rst`). The stage's hold repair is therefore
-  pessimistic at ff and does not time tt; round 5's trial missed at tt for that reason. The stage is
-  unchanged.
+  pessimistic at ff and does not time tt; round 5's trial missed at tt for that reason. Since 3a4d2f1 the
+  stage extracts each corner with its own rules (max, nom and min) and repairs and reports ss, tt and ff;
+  that stage has not yet run on a routed database, so the correlation with sign-off is still to be read.
 - The stage's one-cell proof on the full design (`make eco-proof`) keeps every other wire but leaves two
   router violations against a held net.
 - The clock trunks keep the default rule, not the plan's double-width rule (GRT-0183 on a trunk in run
-  E0).
+  E0). Run N's trial C put the rule on every trunk of the new tree: global routing and its repair passed
+  without GRT-0183, but the router dropped the rule on congested clock nets (GRT-0273), and the trial was
+  stopped in its antenna repair before detailed routing (`runs/runN.rst`).
 - The rtl check leaves 103 compare points (`u_matcher.distance`) to 20,000 random cycles rather than a
   proof.
 - The sign-off mutation check leaves four survivors in its draw (28 of 30 over all modules, 18 of 20 in
   control logic, `signoff run signoff/ersa_fpe.toml --only mutants -j 4` on a1ad578's RTL with this bench):
   an inverted clock-gate test enable, a reset synchronizer stage stuck at 1 and two sampler `consume_used`
-  mutants, none of which is known to show at the ports (`doc/test_plan.rst`, Mutation check).
+  mutants (the same draw at 1f6a064 and 3a4d2f1). Each is kept as a survivor with a formal proof that the
+  ports can't show it under the specified clocks, resets and scan inputs (`make mutant-proofs`, in CI; each
+  proof also fails on a broken copy). The proofs start from all-zero registers and hold `scan_en` and
+  `scan_mode` low, and for the moment accumulator and the lanes the gate-open case rests on a proved
+  property (every control register clear while the gate is closed) plus a written argument for the data
+  registers, not a full machine proof (`doc/test_plan.rst`, Mutation check).
 - The design is about 3.2 times the requirements' 38,000 cells. The locked plan (244,000 as the ceiling of
   about 122,000 planned) holds it; LANES stays 4, the only value the microprogram supports.
 - Release 1.0 (4f33e78) carries the items above: its verdicts are SIGNOFF OPEN for both revisions (Release).
@@ -184,9 +209,10 @@ Neither revision is signed off. The open items, each with its figure and cause u
 
 `signoff run signoff/ersa_fpe.toml --release` on the base (run M's database, equal to the release's, from a
 clean checkout of 4f33e78) gives SIGNOFF FAIL on electrical alone, 29 checks passing. The same run of the
-ECO configuration was killed for memory beside the release build and has not been run again. Commits after
-4f33e78 change documents, records and one probe script (`flow/scripts/hold_rc_probe.tcl`), nothing that
-`make signoff` builds or runs.
+ECO configuration was killed for memory beside the release build and has not been run again. Commits up to
+1f6a064 changed documents, records and one probe script (`flow/scripts/hold_rc_probe.tcl`). From 3a4d2f1 on,
+main changes the clock tree, the routed repair stage and `make signoff` itself (Status), so it no longer
+builds release 1.0's databases.
 
 ## Pose refinement
 
@@ -225,7 +251,8 @@ and the sky130A kit in `$PDK_ROOT` (sky130_fd_sc_hd and sky130_sram_macros). The
 | `make endpoint-trace` | setup slack at one list of endpoints on any stage's database (`TRACE_ODB`, `TRACE_STAGE`, `SPEF`) |
 | `make check-floorplan`, `utilization`, `clock-report`, `latency-check`, `reset-check`, `scan-flush` | the project's own checks; each has a `-broken` target that must see it fail |
 | `make signoff-quick` | `signoff run --only lock,design,bench` |
-| `make signoff` | both revisions from this checkout to GDS, both sign-off configurations and `make own-checks` on each |
+| `make signoff` | both revisions from this checkout to GDS, both sign-off configurations and `make own-checks` on each, stage by stage (`scripts/stage.sh`); a build folder that an earlier `make signoff` of the same sources (by content, tools and thread counts) left resumes after its last finished stage, and the stage times are printed at the end and kept in `build/stamps/times` |
+| `make mutant-proofs` | formal proofs that the mutation check's four survivors can't show at the ports, each also on a broken copy that must fail (`tb/formal/`) |
 | `make own-checks` | bench, latency, reset check, utilization, clock report with the final SPEF and scan flush on the final database of `FLOW_VARIANT` |
 | `make signoff-eco` | `signoff run signoff/ersa_fpe_eco.toml` on the 84.375 MHz revision |
 

@@ -135,3 +135,8 @@ revision, `signoff run signoff/ersa_fpe_eco.toml --record`.
 | release bars, run M's base | signoff run signoff/ersa_fpe.toml --release -j 5 from a clean checkout of 4f33e78, 44 min | SIGNOFF FAIL: 29 pass, electrical fails on its open row (42 slew pins at ss) | 12.345 | +0.045 | | +0.0046 | | clean | 115,012 | | release1.rst |
 | release bars, run M's ECO revision | signoff run signoff/ersa_fpe_eco.toml --release -j 5, same checkout | killed by the out-of-memory killer after 30 min beside the release run's detailed routing; 13 checks had passed; not run again | 11.851 | | | | | | | | release1.rst |
 | release 1.0, make signoff | make signoff NUM_CORES=14 in a clean clone of 4f33e78, empty build folder, 6 h 3 min | base SIGNOFF OPEN (29 pass, electrical open), ECO SIGNOFF OPEN (30 pass, electrical open); own checks pass but the clock report on both; both routed databases equal run M's (eco_compare, 0 instances and 0 nets changed) | 12.345 / 11.851 | +0.045 / +0.023 | 0.0 | +0.0046 / +0.0019 | 0 | clean | 115,012 (sign-off count) | 1,198,940 / 1,200,270 | release1.rst |
+| mutation survivors | make mutant-proofs at 07f583e; signoff --only mutants -j 3 at 1f6a064 (544 s) and 3a4d2f1 (592 s) | four survivors proved equal at the ports, each proof failing on a broken copy; draw 28 of 30, 18 of 20 | | | | | | | | | mutants.rst |
+| run N, placement | 3a4d2f1 settings (as release 1.0), make place NUM_CORES=14, empty build folder, 71 min | detailed placement | 12.345 | | | | | | | | runN.rst |
+| run N, trial A | release 1.0's tree scripts on run N's placement, 3 threads | tree; global routing, repair, antennas | 12.345 | -0.655 (func, global routes) | -0.655 | -0.006 (ff) | 0 | | | | runN.rst |
+| run N, trial B | 3a4d2f1's tree on the same placement, 4 threads (global routing again at 10 threads after EST-0005) | tree; global routing, repair, antennas | 12.345 | -0.172 (func, global routes) | -0.870 | -0.028 (ff) | 0 | | | | runN.rst |
+| run N, trials C and D | B with the trunk rule; B with two slew passes | C stopped in the antenna repair at global routing (no GRT-0183); D stopped after the tree | | | | | | | | | runN.rst |
