@@ -10,6 +10,7 @@ check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 # routed again with the diodes in place.
 if {![grt::have_routes]} {
   utl::warn FLW 971 "no global routes after the antenna repair; the design is routed again"
-  global_route -allow_congestion -congestion_iterations 30 -verbose
+  global_route -allow_congestion -congestion_iterations 30 -verbose \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_antenna_reroute.rpt
   check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_rerouted.log
 }
