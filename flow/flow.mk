@@ -218,10 +218,9 @@ eco:
 	$(MAKE) --no-print-directory eco-second
 
 .PHONY: eco-first eco-second
-# The first pass also sizes the clock tree's leaves anew on the extracted wires (eco_clock_trim.tcl)
 eco-first:
 	$(eco_copy)
-	$(call eco_pass,eco,$(if $(ECO_EDITS),$(abspath $(ECO_EDITS))),ECO_CLOCK_TCL=$(CURDIR)/flow/scripts/eco_clock_trim.tcl)
+	$(call eco_pass,eco,$(if $(ECO_EDITS),$(abspath $(ECO_EDITS))))
 	cp -p $(ECO_RESULTS)/5_2_route.odb $(ECO_RESULTS)/5_2_route_first.odb
 
 eco-second:

@@ -3,8 +3,9 @@ Run N: the clock tree rebuilt at its causes
 
 Run N rebuilds the base revision's clock tree on the placement of release 1.0, and the routed repair stage
 around it. Nothing in the RTL, the scan chains, the macro placement, the pins, the outline, the power grid
-or the latency constant changes. Synthesis, floorplan and placement were made again at 3a4d2f1 from an
-empty build folder (``make place NUM_CORES=14``, 71 minutes), with the settings of release 1.0.
+or the latency constant changes. Synthesis, floorplan and placement were made again from an empty build
+folder (``make place NUM_CORES=14`` at 1f6a064, 71 minutes); their settings are release 1.0's and stay so
+in 3a4d2f1.
 
 What the clock pins over 0.5 ns had in common
 ---------------------------------------------
@@ -152,9 +153,15 @@ loads some 700 um south of the others (a group buffer at (2,268, 24) um against 
 650)), and a split by place leaves the driver's wire to that group as long as before. Trial D split the
 parents again and still read 0.483 ns there at the tree step.
 
-Neither the routed leaf trim of the repair stage's first pass (``trim_routed_leaves``), which sizes the
-leaves on the extracted wires, nor the repair stage's per-corner timing has run yet, since no base of
-3a4d2f1 has been routed and repaired in this run. Their effect on the routed skew is open.
+Since the spread lies between leaves (B's leaf buffers' mean arrivals span 5.854 to 6.507 ns at ss on the
+global routes, 0.653 ns of the 0.654), 3a4d2f1 gave the repair stage's first pass a trim that sized every
+leaf buffer anew on the extracted wires, towards the middle of its clock's spread and within 0.22 ns of
+slew (``trim_routed_leaves``). Tried on B's global routes (one OpenROAD session, 2 threads, 367 s), it
+resized 639 of 1,629 leaves and left their means spread from 5.750 to 6.449 ns, 0.699 ns, wider than
+before: each leaf is judged alone, while its new input load moves its siblings too, and the earliest and
+latest leaves had no size left within the slew limit. The trim was taken out again, and the stage repairs
+the clock tree as before, by upsizing for slew, now before its timing repair. The repair stage's
+per-corner timing has not run yet, since no base of the new tree has been routed and repaired.
 
 The trunk rule (trial C) passed global routing and its repair without GRT-0183, where run E0 stopped. The
 router dropped the rule on congested clock nets (GRT-0273, "Disabled NDR (to reduce congestion)"), among

@@ -434,4 +434,6 @@ in run D. ``flow/scripts/clock_repair.tcl`` defines ``repair_routed_clocks``, fo
 routed parasitics. It upsizes each clock buffer whose loads see more than the given slew at the slow
 corner (0.22 ns by default), one size at a time up to ``clkbuf_16``, lists the nets that stay over, and
 returns the resized instances. The wires stay as routed, so the caller legalizes those cells and routes
-their nets again, as the ECO stage does for its own changes.
+their nets again, as the ECO stage does for its own changes. The ECO stage runs it on the extracted
+wires of every corner, before its own timing repair, so that hold is repaired against the final clock
+arrivals.

@@ -23,8 +23,8 @@ each lane in a colour of its own, and the ten worst setup paths at ss with the f
 The base's tree is rebuilt at its causes (`runs/runN.rst`): the clock gates stand at the centre of their
 registers, the builder buffers trunks every 300 um, and every clock net is held to one slew target by
 larger drivers and splits. The routed repair stage now extracts and times ss, tt and ff each on its own
-rules, sizes the tree's leaves anew on the extracted wires before its timing repair, and upsizes the small
-drivers of cells that its slew pass moved. None of this has been routed or signed off yet: run N reached
+rules, repairs the clock tree on the extracted wires before its timing repair rather than after it, and
+upsizes the small drivers of cells that its slew pass moved. None of this has been routed or signed off yet: run N reached
 global routing, and every sign-off figure below is still release 1.0's. The ECO rounds are to be derived
 again on the new base. `make signoff` now runs stage by stage and carries on from the last finished stage
 of an earlier run of the same sources (Using it).
@@ -159,8 +159,8 @@ equal to run M's (`runs/release1.rst`).
   0.145 for release 1.0's tree on the same placement, but 0.654 and 0.228 ns on the global routes, where
   release 1.0's tree reads 0.657 and 0.240. Its clock nets over 0.25 ns at ss fall from 54 to 16 there. The
   leaf trim's last move hangs late leaves on upper nets (`clknet_1_1_1_clk`, 23 loads, 0.438 ns), and one
-  pclk net keeps a load group 700 um from the rest (0.545 ns). The repair stage's routed leaf trim, added in
-  3a4d2f1, has not run yet.
+  pclk net keeps a load group 700 um from the rest (0.545 ns). A trim that sized every leaf buffer anew on
+  the global routes (tried at 3a4d2f1, then taken out) widened the leaves' spread from 0.653 to 0.699 ns.
 - The stage's hold reading differs from sign-off's: the stage reports -0.067 ns (base) where sign-off
   reads +0.0046 ns at ff. The cause is the stage's parasitics: it extracts once with the max-RC rules and
   times its fast corner on that SPEF too. On a min-RC extraction the same database reads +0.0079 ns

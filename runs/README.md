@@ -140,3 +140,5 @@ revision, `signoff run signoff/ersa_fpe_eco.toml --record`.
 | run N, trial A | release 1.0's tree scripts on run N's placement, 3 threads | tree; global routing, repair, antennas | 12.345 | -0.655 (func, global routes) | -0.655 | -0.006 (ff) | 0 | | | | runN.rst |
 | run N, trial B | 3a4d2f1's tree on the same placement, 4 threads (global routing again at 10 threads after EST-0005) | tree; global routing, repair, antennas | 12.345 | -0.172 (func, global routes) | -0.870 | -0.028 (ff) | 0 | | | | runN.rst |
 | run N, trials C and D | B with the trunk rule; B with two slew passes | C stopped in the antenna repair at global routing (no GRT-0183); D stopped after the tree | | | | | | | | | runN.rst |
+| CI, clean clone | 3fdef15 | all CI steps pass, 1,427 s (beside run N's detailed routing at 11 threads) | | | | | | | | | |
+| routed leaf trim, tried | 3a4d2f1's trim_routed_leaves on trial B's global routes, 2 threads, 367 s | 639 of 1,629 leaves resized; leaf means spread 0.653 -> 0.699 ns at ss; taken out | | | | | | | | | runN.rst |
