@@ -78,8 +78,9 @@ The project's own checks in release 1.0's `make signoff` (`make own-checks` on e
 skew (0.900 ns at ss and 0.392 ns at ff on the base, 0.902 and 0.392 ns on the ECO revision, against 0.30
 and 0.15 ns) and on four SRAMs' clock offsets (What is open).
 
-CI (`.ci/run`) passed on clean clones of 4f33e78, release 1.0 (725 s), and 871951e (611 s); the commits after
-4f33e78 change documents, the runs record and one probe script.
+CI (`.ci/run`) passed on clean clones of 4f33e78, release 1.0 (725 s), and of 3fdef15 (1,427 s, beside a
+detailed routing run), which adds the survivors' proofs (`make mutant-proofs`) to it. The commits after
+3fdef15 change the routed repair stage's clock repair and documents, which CI does not run.
 
 ## Targets and results
 
