@@ -174,6 +174,10 @@ routes the design again when that happens (FLW-0971). In B's second try it did: 
 nets over an antenna ratio by the check after the fresh routes (A's step ended with 6), which the
 router's own repair after detailed routing must take.
 
+Detailed routing of trial B's global routes was started in the base folder (``make route NUM_CORES=11``,
+04:42) and stopped at 05:24 in its second iteration, 89,226 violations after the first, so that the run
+could land. The routed base of the new tree, its repair stage and its sign-off are the next steps.
+
 A release build that fits a session
 -----------------------------------
 
