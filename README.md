@@ -79,8 +79,8 @@ skew (0.900 ns at ss and 0.392 ns at ff on the base, 0.902 and 0.392 ns on the E
 and 0.15 ns) and on four SRAMs' clock offsets (What is open).
 
 CI (`.ci/run`) passed on clean clones of 4f33e78, release 1.0 (725 s), and of 3fdef15 (1,427 s, beside a
-detailed routing run), which adds the survivors' proofs (`make mutant-proofs`) to it. The commits after
-3fdef15 change the routed repair stage's clock repair and documents, which CI does not run.
+detailed routing run), which adds the survivors' proofs (`make mutant-proofs`) to it, and of 60a90a0
+(1,290 s). The commits after 60a90a0 change the runs record only.
 
 ## Targets and results
 

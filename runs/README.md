@@ -142,3 +142,4 @@ revision, `signoff run signoff/ersa_fpe_eco.toml --record`.
 | run N, trials C and D | B with the trunk rule; B with two slew passes | C stopped in the antenna repair at global routing (no GRT-0183); D stopped after the tree | | | | | | | | | runN.rst |
 | CI, clean clone | 3fdef15 | all CI steps pass, 1,427 s (beside run N's detailed routing at 11 threads) | | | | | | | | | |
 | routed leaf trim, tried | 3a4d2f1's trim_routed_leaves on trial B's global routes, 2 threads, 367 s | 639 of 1,629 leaves resized; leaf means spread 0.653 -> 0.699 ns at ss; taken out | | | | | | | | | runN.rst |
+| CI, clean clone | 60a90a0 | all CI steps pass, 1,290 s | | | | | | | | | |
