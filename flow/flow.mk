@@ -196,11 +196,11 @@ endef
 # and timing again
 define eco_edits
 	$(ECO_EXTRACT) extract 5_2_route_$(1)_extract $(ECO_STAGE) $(3)
-	$(ECO_EDIT_STEP) 5_2_route_$(1) $(ECO_STAGE) $(3) ECO_EDITS=$(2) ECO_SHARE_PCT=$(ECO_SHARE_PCT)
+	$(ECO_EDIT_STEP) 5_2_route_$(1) $(ECO_STAGE) $(3) $(4) ECO_EDITS=$(2) ECO_SHARE_PCT=$(ECO_SHARE_PCT)
 endef
 
 define eco_pass
-	$(call eco_edits,$(1),$(2),$(3))
+	$(call eco_edits,$(1),$(2),$(3),$(4))
 	$(call eco_antennas,5_2_route_$(1),$(3))
 	$(ECO_EXTRACT) extract_after 5_2_route_$(1)_extract_after $(ECO_STAGE) $(3)
 	$(ECO_STAGE) $(3) ECO_STEP=report RUN_LOG_NAME_STEM=5_2_route_$(1)_report
@@ -218,9 +218,10 @@ eco:
 	$(MAKE) --no-print-directory eco-second
 
 .PHONY: eco-first eco-second
+# The first pass also routes again the nets of the violations that detailed routing left
 eco-first:
 	$(eco_copy)
-	$(call eco_pass,eco,$(if $(ECO_EDITS),$(abspath $(ECO_EDITS))))
+	$(call eco_pass,eco,$(if $(ECO_EDITS),$(abspath $(ECO_EDITS))),,ECO_DRC_REPORT=$(abspath $(FLOW_REPORTS))/5_route_drc.rpt)
 	cp -p $(ECO_RESULTS)/5_2_route.odb $(ECO_RESULTS)/5_2_route_first.odb
 
 eco-second:

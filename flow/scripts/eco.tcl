@@ -152,8 +152,38 @@ proc eco_release_nets {tag} {
       }
     }
   }
+  # Nets in the routed database's own violations (ECO_DRC_REPORT, the router's report) lose their wires
+  # too, so that they are routed again with the edits: run O's base kept 27 shorts on met1 around one
+  # pin of u_moment after its last iterations.
+  set from_report 0
+  if {[env_var_exists_and_non_empty ECO_DRC_REPORT]} {
+    if {![file readable $::env(ECO_DRC_REPORT)]} {
+      utl::error FLW 967 "eco $tag: no violation report $::env(ECO_DRC_REPORT)"
+    }
+    set report [open $::env(ECO_DRC_REPORT)]
+    foreach line [split [read $report] "\n"] {
+      if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+        continue
+      }
+      foreach source [split [string trim $sources] " "] {
+        if {![regexp {^net:(.+)$} $source -> name]} {
+          continue
+        }
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [dict exists $to_route $name] || [$net getSigType] in {POWER GROUND}} {
+          continue
+        }
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+        dict set to_route $name 1
+        incr from_report
+      }
+    }
+    close $report
+  }
   utl::info FLW 960 "eco $tag: [dict size $changed] cells new, resized or moved, [dict size $to_route] nets\
-    to route, $lost of them without wires but not reached by an edit"
+    to route, $lost of them without wires but not reached by an edit, $from_report from the violation report"
   return $to_route
 }
 
@@ -356,10 +386,14 @@ proc eco_guides {iterms} {
   global_route -end_incremental -allow_congestion
 }
 
+# Tie cells stay free too: run O's base held a conb_1 (u_moment/_36936__337) against its neighbour, inside
+# the padding that sky130's npc.2 rule needs (flow/scripts/cell_padding.tcl), and check_placement stopped the
+# stage; the legalizer moves only cells that break a rule, and a moved cell's nets are routed again.
 proc eco_lock {changed} {
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]
+        && [[$inst getMaster] getName] ne "sky130_fd_sc_hd__conb_1"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }

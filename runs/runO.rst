@@ -1,0 +1,119 @@
+Run O: the first routed base of the new clock tree, and the tree step's estimates
+================================================================================
+
+Run O routes run N's trial B (the clock tree of 3a4d2f1 on run N's placement), takes it through the
+routed repair stage with its per-corner extraction for the first time, and signs it off. Beside it, the
+tree step is tried again on the same placement (trials E to I), after a fault in its own estimates was
+found. All figures are at ss_100C_1v60 unless a corner is named.
+
+Detailed routing of trial B
+---------------------------
+
+``make route NUM_CORES=10`` in the base folder, from trial B's ``5_1_grt.odb`` and guides (run N), with
+no other run beside it for the first 40 minutes and a tree trial of 3 to 4 threads after that:
+
+* 2 h 17 min (``Elapsed time: 2:16:53``, peak 9.3 GB), twice the 1 h 04 min that release 1.0's base took
+  on this machine's kind;
+* iteration 0 left 89,226 violations; the fifth iteration 55; the last three 27 each; after the router's
+  own antenna repair and a second detailed route, 27 again (``5_route_drc.rpt``);
+* the 27 are 23 shorts and 4 spacing violations on met1, all within 3 um of (473, 752) um, between three
+  nets of ``u_moment`` (``net2397``, ``_10302_``, ``_14634_``, ``_14636_``): one place where the pins of
+  neighbouring cells could not all be reached;
+* the router's antenna check then found 8 nets (9 pins).
+
+The routed repair stage now routes the nets of such violations again with its edits (``ECO_DRC_REPORT``,
+first pass only; ``flow/scripts/eco.tcl``), since a violation on a net that no edit reaches would
+otherwise stay to sign-off.
+
+A fault in the tree step's estimates
+------------------------------------
+
+In trial B four leaf-level nets stayed over the slew target through the tree step although each was
+driven by a ``clkbuf_16`` with 15 to 18 loads, which ``hold_clock_slew`` splits
+(``clknet_6_59__leaf_clk_regs`` 0.330 ns estimated before the step, 0.335 after). A probe on the
+builder's tree (written at the start of the tree step's own script, trial F) showed why:
+
+.. list-table:: Slew at the loads of ``clknet_6_59__leaf_clk_regs``, estimated placement parasitics
+   :header-rows: 1
+
+   * - State
+     - Worst slew (ns)
+   * - fresh estimate
+     - 0.330
+   * - its driver resized to ``clkbuf_8``
+     - 0.550
+   * - its driver back to ``clkbuf_16``
+     - 0.330
+   * - one of its loads (a leaf buffer) resized to ``clkbuf_16``
+     - 0.149
+   * - estimated again
+     - 0.335
+
+Resizing a cell keeps the estimate of the net that the cell drives, but drops the estimate of the net at
+its input until ``estimate_parasitics`` runs again; timing then sees that net without its wire. Two steps
+read such nets:
+
+* ``hold_clock_slew`` walked all clock nets in one pass, upsizing as it went, so a net whose loads had
+  just been upsized read as within the target and was neither upsized nor split;
+* the leaf trim resized leaf buffers one after another and read each leaf's arrival after the others on
+  the same parent net had been resized, so every leaf after the first read early by its parent net's wire
+  delay.
+
+Both now read their figures on fresh estimates: ``hold_clock_slew`` works in rounds, each listing the nets
+over the target before it changes any, and the trim judges each leaf by its delay from its own input added
+to its input's arrival before any leaf was resized. An estimate of the whole design takes 7 to 9 s, so a
+fresh estimate for every trial size (1,629 leaves, four sizes) was not an option.
+
+Tree trials on run N's placement
+--------------------------------
+
+Each trial starts from run N's ``3_place.odb`` in a variant folder of its own (``run_trial.sh`` as in run N,
+3 or 4 threads). Trial B of run N is the reference.
+
+.. list-table:: Tree step, estimated parasitics, slow corner
+   :header-rows: 1
+
+   * - Trial
+     - Change against B
+     - Nets over 0.16 ns after the slew step
+     - Gated branches against the free registers before balancing (ns)
+     - Leaf trim: target, delay buffers
+   * - B (run N)
+     - reference
+     - 47 (158 splits)
+     - lanes +0.091, match -0.389, mom +0.071
+     - 5.681 ns, 1,521
+   * - E
+     - split buffers put on the way to far groups (at most 400 um divided by the count of groups from the
+       driver), eight passes; raised leaves kept off nets they take over the target
+     - 16 (252 splits)
+     - lanes +0.617, match -1.627, mom -0.081
+     - 7.797 ns, 6,185
+   * - G
+     - E with the builder's ``-branching_point_buffers_distance 150``
+     - 33 (213 splits)
+     - free registers' mean at 8.997 ns; lanes -0.198, match -2.362, mom -2.534
+     - 9.814 ns, 7,879
+   * - H
+     - E with the slew step in rounds on fresh estimates, a late gated branch delaying the free registers'
+       root, the trim's input correction
+     - 331 (1,810 splits)
+     - free root delayed by 8 buffers (mean 7.089 -> 8.598 ns); lanes +0.062, match -0.437, mom -1.788
+     - 9.872 ns, 12,122
+   * - I
+     - H without the buffers on the way to far groups: groups at their centres, a net split only where
+       each group gathers at least two loads, four rounds
+     - see below
+     - see below
+     - see below
+
+E, G and H were stopped after the tree step. Buffers on the way to far groups shorten the driver's net,
+but give some branches several stages more than their neighbours: the leaf trim then evened them out with
+6,000 to 12,000 delay buffers and an insertion delay near the 8 ns limit. In H the rounds found the nets
+that the single pass had missed, and split them again and again: a group of one load gets a buffer in
+front of it and keeps its wire, so the net stays over and is split once more (16 nets of such chains at
+0.447 ns). I therefore keeps B's groups at their centres and leaves a net that a split cannot shorten (a
+trunk between two far buffers) listed over the target.
+
+The builder's ``-branching_point_buffers_distance`` (G) puts a buffer at every branching point of its
+trunks: the free registers' tree then reached a mean insertion of 9.0 ns, against 5.5 in B.
