@@ -103,9 +103,9 @@ Each trial starts from run N's ``3_place.odb`` in a variant folder of its own (`
    * - I
      - H without the buffers on the way to far groups: groups at their centres, a net split only where
        each group gathers at least two loads, four rounds
-     - see below
-     - see below
-     - see below
+     - 494 right after the step (400 splits); 44 at the end of the tree step (B: 50)
+     - free root delayed by 1 buffer (mean 5.207 -> 5.407 ns); lanes -0.213, match -0.318, mom -0.385
+     - 5.732 ns, 3,101
 
 E, G and H were stopped after the tree step. Buffers on the way to far groups shorten the driver's net,
 but give some branches several stages more than their neighbours: the leaf trim then evened them out with
@@ -117,3 +117,40 @@ trunk between two far buffers) listed over the target.
 
 The builder's ``-branching_point_buffers_distance`` (G) puts a buffer at every branching point of its
 trunks: the free registers' tree then reached a mean insertion of 9.0 ns, against 5.5 in B.
+
+Trial I was taken to the end of the tree step and stopped in global routing. Its tree, timed by the
+project's clock report on the tree step's database (placement parasitics), against B's:
+
+.. list-table:: Clock report after the tree step (``report.sh``, ``flow/scripts/report_clock_tree.tcl``)
+   :header-rows: 1
+
+   * - Figure
+     - B (run N)
+     - I
+   * - clk skew, ss / ff (ns)
+     - 0.292 / 0.113
+     - 0.313 / 0.140
+   * - pclk skew, ss / ff (ns)
+     - 0.187 / 0.078
+     - 0.173 / 0.076
+   * - clk insertion at ss, mean (ns)
+     - 5.83
+     - 5.75
+   * - clock nets over 0.25 ns at ss
+     - 6 of 4,037
+     - 3 of 6,030
+   * - SRAM clock offsets over 0.10 ns at ss
+     - 1
+     - 2
+
+I is no better than B where it counts, skew, and spends twice the delay buffers, so the flow keeps B's
+tree step; the trials' scripts are kept as differences in ``runs/trials/``. What the trials show:
+
+* The estimate's fault is real, but mending it alone moves the tree little at the tree step, since the
+  tree step's final figures were always read on a fresh estimate.
+* Nets that a split cannot shorten (trunks of two to four loads, 400 to 850 um) are where the tree's
+  slews and, at global routing, its delays drift; run N's trial B read clk skew 0.292 ns after the tree
+  and 0.654 ns on global routes. Buffers on the way to far loads shorten them but unbalance the tree
+  (E, H), and the builder's branching-point buffers deepen it (G).
+* The leaf trim on global routes that run N tried (and took out) sized leaves one after another, the
+  pattern that the estimate's fault spoils; it has not been tried again with the correction.
