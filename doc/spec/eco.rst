@@ -95,9 +95,12 @@ The steps, each in an OpenROAD session of its own:
    (``estimate_parasitics -global_routing`` after ``global_route -start_incremental``), so that a net that an edit creates gets a route-based estimate;
    repair_design runs with a 20% margin on slew and capacitance, since the global routes read slews about
    10% below the extraction. A round that touches more than 3% of the cells stops here. The cells that
-   the edits left alone are locked while the legalizer places the new and resized ones.
+   the edits left alone are locked while the legalizer places the new and resized ones, except the tie
+   cells (``conb_1``): run O's base held one inside the padding that sky130's npc.2 rule needs, after the
+   router's diodes were placed beside it, and the legalizer must be free to move it.
 3. Every net whose pins changed, or that reaches a new, resized or moved cell, loses its wires, and the
-   database is written as ``5_2_route_released.odb``. The detailed router then routes those nets with
+   database is written as ``5_2_route_released.odb``. In the base's first pass the nets of the violations
+   that detailed routing left (``ECO_DRC_REPORT``, the router's ``5_route_drc.rpt``) lose theirs too. The detailed router then routes those nets with
    access points computed anew for every pin, and may rip up and reroute their neighbours where it needs
    room, with up to 20 iterations. When the router stops with DRT-1231 (a pin without access point) on a
    net that no edit reached, ``flow/scripts/eco_edit_step.sh`` resumes from the released database

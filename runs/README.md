@@ -143,3 +143,6 @@ revision, `signoff run signoff/ersa_fpe_eco.toml --record`.
 | CI, clean clone | 3fdef15 | all CI steps pass, 1,427 s (beside run N's detailed routing at 11 threads) | | | | | | | | | |
 | routed leaf trim, tried | 3a4d2f1's trim_routed_leaves on trial B's global routes, 2 threads, 367 s | 639 of 1,629 leaves resized; leaf means spread 0.653 -> 0.699 ns at ss; taken out | | | | | | | | | runN.rst |
 | CI, clean clone | 60a90a0 | all CI steps pass, 1,290 s | | | | | | | | | |
+| run O, detailed routing of trial B | make route NUM_CORES=10 on run N's trial B global routes (base folder), 2 h 17 min, peak 9.3 GB | 27 router violations left (23 shorts, 4 spacing on met1 at one place in u_moment), 8 antenna nets | 12.345 | | | | | 27 | | | runO.rst |
+| run O, tree trials E, G, H, I | scripts of runs/trials/ on run N's placement, 3 or 4 threads | E, G, H stopped after the tree step (6,185 to 12,122 delay buffers); I: clk skew 0.313/0.140 ns at the tree step against B's 0.292/0.113, stopped in global routing; the flow keeps B's tree step | 12.345 | | | | | | | | runO.rst |
+| CI, clean clone | 9a21dd6 | all CI steps pass, 1,581 s (beside the routed repair stage at 11 threads) | | | | | | | | | |
