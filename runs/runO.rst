@@ -153,4 +153,12 @@ tree step; the trials' scripts are kept as differences in ``runs/trials/``. What
   and 0.654 ns on global routes. Buffers on the way to far loads shorten them but unbalance the tree
   (E, H), and the builder's branching-point buffers deepen it (G).
 * The leaf trim on global routes that run N tried (and took out) sized leaves one after another, the
-  pattern that the estimate's fault spoils; it has not been tried again with the correction.
+  pattern that the estimate's fault spoils. It was tried again on trial B's global routes with the
+  correction (each leaf judged from its own input's arrival before the round, a fresh estimate of the
+  global routes before each round and after the last; a probe outside the flow, 3 threads, 546 s):
+  1,094 of 1,629 leaf buffers resized, and the leaves' mean arrivals spread 5.854 to 6.535 ns after it
+  against 5.854 to 6.507 before. The project's clock report on that database read clk skew 0.682 ns at ss
+  and 0.241 ns at ff (0.654 and 0.228 before), 16 clock nets over 0.25 ns. The earliest leaves cannot be
+  slowed by a smaller leaf buffer, and the spread lies between whole branches (the lanes branch's mean
+  0.30 ns after the free registers' on the global routes, against +0.09 ns at the tree step), so sizing
+  leaves does not reach it.
