@@ -162,3 +162,31 @@ tree step; the trials' scripts are kept as differences in ``runs/trials/``. What
   slowed by a smaller leaf buffer, and the spread lies between whole branches (the lanes branch's mean
   0.30 ns after the free registers' on the global routes, against +0.09 ns at the tree step), so sizing
   leaves does not reach it.
+
+What global routing adds to the tree
+------------------------------------
+
+A probe on trial B's global routes (``wire_delay.tcl`` and ``wire_cal.tcl``, outside the flow, 2 threads)
+read every clock net twice, on the tree step's placement estimate and on the global routes:
+
+* over the 3,917 clock nets, the delays of the stages that drive them sum to 1,009.0 ns on the estimate
+  and 1,049.9 ns on the global routes (+4.0%), and the wire delays from driver to load to 1.32 and 5.72 ns
+  (4.3 times);
+* the registers' mean clock arrival reads 5.626 ns on the estimate and 6.116 ns on the global routes. With
+  the clock estimate's capacitance scaled by 1.10 it reads 5.808 ns; with resistance x3 and capacitance
+  x1.15, 5.955 ns;
+* by branch (project's clock report), the global routes add 0.63 ns to the lanes branch's mean, 0.53 to
+  the moment branch's, 0.45 to the matcher's and 0.35 to the free registers': the branches that the tree
+  step balanced to within 0.03 ns of each other part by 0.3 ns, and the free registers' own span grows
+  from 0.29 to 0.53 ns.
+
+The estimate thus reads the clock wires too light, and by a share that differs from branch to branch, since
+the lanes' trunks are the longest. Trial J builds and balances the tree on a clock estimate scaled to the
+global routes' reading (resistance x3, capacitance x1.25 on the met3 and met4 figures, at both corners;
+``set_wire_rc -clock`` at the top of the tree script, patch ``runs/trials/runO_J_cts_clk.patch``). On the
+tree step's own (scaled) estimate its branches came out within 0.1 ns of the free registers after
+balancing (lanes -0.165 -> +0.025 ns behind one buffer, match -0.856 -> +0.093 behind five, mom -0.704 ->
++0.034 behind four). Read back on the unscaled estimate (``report.sh``) it shows clk skew 0.793 ns at ss
+and 0.286 ns at ff and a mean insertion of 6.44 ns, as a tree balanced for heavier wires should. Its
+global routing was started at 3 threads and stopped unfinished when this stop landed; it is judged at
+global routing next.
