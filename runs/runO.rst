@@ -190,3 +190,27 @@ balancing (lanes -0.165 -> +0.025 ns behind one buffer, match -0.856 -> +0.093 b
 and 0.286 ns at ff and a mean insertion of 6.44 ns, as a tree balanced for heavier wires should. Its
 global routing was started at 3 threads and stopped unfinished when this stop landed; it is judged at
 global routing next.
+
+The routed repair stage on the new base
+---------------------------------------
+
+``make final NUM_CORES=11`` in the base's build folder (variant ``repaired``), three starts:
+
+1. The first stopped in the edit step at ``check_placement`` (DPL-0033, padding): the routed base held the
+   tie cell ``u_moment/_36936__337`` (``conb_1``) inside its padding, and the stage had locked it. Tie
+   cells now stay out of the lock (9a0d529).
+2. Restarted by hand to pass the router's violation report to the first pass (``ECO_DRC_REPORT``).
+3. Extraction at ss, tt and ff side by side took 2 minutes. The report before the edits read setup
+   -0.378 ns (TNS -2.373 ns) at ss and hold -0.130, -0.129 and -0.105 ns at ss, tt and ff, 2,801 slew
+   pins; the clock repair upsized no buffer and listed 29 clock nets over 0.22 ns on the extraction
+   (worst ``clknet_2_2_0_pclk`` 0.500 ns, ``clknet_1_0_1_clk`` 0.498 ns). The edits: repair_design resized
+   8,053 cells and added 1,005 buffers (9,002 slew violations on the global routes with the 20% margin),
+   setup repair resized 128 cells and added 70 buffers, hold repair added 26 buffers; 9,282 cells new,
+   resized or moved and 25,328 nets to route, 2 of them only from the violation report (the others were
+   already reached by edits). Detailed routing stopped after its first iteration with DRT-1231
+   (``u_matcher/step[3]`` ``RESET_B``) as release 1.0's did, and ``eco_edit_step.sh`` resumed it with that
+   net released: 84,795 violations, then 39,209, 34,876, 7,036 ... 0 (09:34 to 10:37). Antenna rounds then
+   found 39, 7 and 1 nets.
+
+The stage's report after the first pass, its second pass and the final database had not been reached
+when this stop landed; the build folder keeps the run's databases.

@@ -19,15 +19,23 @@ each lane in a colour of its own, and the ten worst setup paths at ss with the f
 
 ## Status
 
-**Main has moved on from release 1.0 in the clock tree and the routed repair stage (run N, from 3a4d2f1).**
-The base's tree is rebuilt at its causes (`runs/runN.rst`): the clock gates stand at the centre of their
-registers, the builder buffers trunks every 300 um, and every clock net is held to one slew target by
-larger drivers and splits. The routed repair stage now extracts and times ss, tt and ff each on its own
-rules, repairs the clock tree on the extracted wires before its timing repair rather than after it, and
-upsizes the small drivers of cells that its slew pass moved. None of this has been routed or signed off yet: run N reached
-global routing, and every sign-off figure below is still release 1.0's. The ECO rounds are to be derived
-again on the new base. `make signoff` now runs stage by stage and carries on from the last finished stage
-of an earlier run of the same sources (Using it).
+**Main has moved on from release 1.0 in the clock tree and the routed repair stage (runs N and O, from
+3a4d2f1).** The base's tree is rebuilt at its causes (`runs/runN.rst`): the clock gates stand at the
+centre of their registers, the builder buffers trunks every 300 um, and every clock net is held to one
+slew target by larger drivers and splits. The routed repair stage extracts and times ss, tt and ff each on
+its own rules, repairs the clock tree on the extracted wires before its timing repair, upsizes the small
+drivers of cells that its slew pass moved, routes again the nets of the router's leftover violations, and
+leaves tie cells free for the legalizer. Run O (`runs/runO.rst`) routed the new tree for the first time
+(run N's trial B, 2 h 17 min of detailed routing at 10 threads, 27 router violations at one place) and
+took it into the routed repair stage. The stage's first pass resized 8,053 cells and added 1,005 buffers
+and 26 hold buffers (25,328 nets routed again), routed them to no router violation after one DRT-1231
+resume, and mended antenna nets in rounds (39, 7, 1); its report after the edits, its second pass and the
+final database had not been reached when this commit was made. No database of the new tree has been signed off: every
+sign-off figure below is still release 1.0's, and the ECO rounds are still to be derived again on the new
+base. On run N's global routes the new tree reads clk skew 0.654 ns at ss and 0.228 ns at ff (0.30 and
+0.15 allowed), no better than release 1.0's tree (0.657, 0.240); run O's trials locate the cause and
+`runs/runO.rst` records them. `make signoff` runs stage by stage and carries on from the last finished
+stage of an earlier run of the same sources (Using it).
 
 **Release 1.0 is commit 4f33e78** (Release). Its build is one `make signoff NUM_CORES=14` from a clean
 checkout of that commit in an empty build folder (`runs/release1.rst`), 09:25 to 15:28 (6 h 3 min): it rebuilt both
@@ -80,7 +88,8 @@ and 0.15 ns) and on four SRAMs' clock offsets (What is open).
 
 CI (`.ci/run`) passed on clean clones of 4f33e78, release 1.0 (725 s), and of 3fdef15 (1,427 s, beside a
 detailed routing run), which adds the survivors' proofs (`make mutant-proofs`) to it, and of 60a90a0
-(1,290 s). The commits after 60a90a0 change the runs record only.
+(1,290 s), and of 9a21dd6 (1,581 s, beside the routed repair stage at 11 threads), whose flow scripts are
+those of this commit's; the commits after it change records and documents only.
 
 ## Targets and results
 
@@ -162,13 +171,29 @@ equal to run M's (`runs/release1.rst`).
   leaf trim's last move hangs late leaves on upper nets (`clknet_1_1_1_clk`, 23 loads, 0.438 ns), and one
   pclk net keeps a load group 700 um from the rest (0.545 ns). A trim that sized every leaf buffer anew on
   the global routes (tried at 3a4d2f1, then taken out) widened the leaves' spread from 0.653 to 0.699 ns.
+  Run O (`runs/runO.rst`) found a fault in the tree step's own estimates: resizing a cell drops the
+  estimate of the net at its input until the next estimate, so the slew step missed nets whose loads it
+  had just upsized, and the leaf trim read every leaf after the first on a parent net early by that net's
+  wire delay. With both read on fresh estimates (trial I) the tree step gave clk skew 0.313/0.140 ns
+  against B's 0.292/0.113 and twice the delay buffers, and the routed trim, corrected the same way, gave
+  0.682 ns on the global routes; buffers on the way to far loads (trials E, H) and the builder's
+  branching-point buffers (G) unbalanced or deepened the tree. None of these is in the flow. What the
+  global routes add is wire: on trial B's global routes the registers' mean clock arrival reads 6.116 ns
+  against 5.626 ns on the tree step's estimate, more on the lanes branch (+0.63 ns) than on the free
+  registers (+0.35 ns), so branches balanced at the tree step part by 0.3 ns. Trial J estimates the clock
+  wires as the global routes read them (resistance x3, capacitance x1.25) while the tree is built and
+  balanced. Read back on the unscaled estimate it shows 0.793 ns, as a tree balanced for heavier wires
+  should; its global routing was stopped unfinished, so it is still to be judged there.
 - The stage's hold reading differs from sign-off's: the stage reports -0.067 ns (base) where sign-off
   reads +0.0046 ns at ff. The cause is the stage's parasitics: it extracts once with the max-RC rules and
   times its fast corner on that SPEF too. On a min-RC extraction the same database reads +0.0079 ns
   (`flow/scripts/hold_rc_probe.tcl`, `runs/release1.rst`). The stage's hold repair is therefore
   pessimistic at ff and does not time tt; round 5's trial missed at tt for that reason. Since 3a4d2f1 the
   stage extracts each corner with its own rules (max, nom and min) and repairs and reports ss, tt and ff;
-  that stage has not yet run on a routed database, so the correlation with sign-off is still to be read.
+  run O is the first to run it on a routed database: before its edits it read, on run O's routed base,
+  setup -0.378 ns at ss and hold -0.130, -0.129 and -0.105 ns at ss, tt and ff (each on its own
+  extraction). The first pass's report after its edits had not been reached when this commit was made. The correlation with sign-off is still to be read, since no sign-off of the new
+  tree has run.
 - The stage's one-cell proof on the full design (`make eco-proof`) keeps every other wire but leaves two
   router violations against a held net.
 - The clock trunks keep the default rule, not the plan's double-width rule (GRT-0183 on a trunk in run
