@@ -74,8 +74,8 @@ buffer input of 7.5 fF and some 350 um of wire at 0.2 fF/um. Three steps now hol
 * each clock gate is put at the mean place of the registers it clocks before the builder runs
   (``centre_clock_gates``), since the builder roots the gated tree at the gate, and the placer had left the
   gates beside the logic of their enables;
-* the builder puts a buffer at least every 300 um along its trunks (``-distance_between_buffers``), and
-  keeps the number of buffer levels alike on both sides of a clock gate (``-balance_levels``);
+* the builder puts a buffer at least every 300 um along its trunks (``-distance_between_buffers``); its
+  ``-balance_levels`` is obsolete in this OpenROAD (CTS-0132) and is not used;
 * after the tree, every clock net whose estimated slew at a load is over the target gets a larger driver,
   up to ``clkbuf_16``, and a net that ``clkbuf_16`` cannot drive is split: its loads go into two to six
   groups by place, each behind a ``clkbuf_16`` of its own at the group's centre, so that every load of
