@@ -212,5 +212,34 @@ The routed repair stage on the new base
    net released: 84,795 violations, then 39,209, 34,876, 7,036 ... 0 (09:34 to 10:37). Antenna rounds then
    found 39, 7 and 1 nets.
 
-The stage's report after the first pass, its second pass and the final database had not been reached
-when this stop landed; the build folder keeps the run's databases.
+A fourth antenna round found none. The report after the first pass (extraction at the three corners
+again, ``5_2_route_eco_report.log``), functional mode, and with ``scan_en`` and ``scan_mode`` at 1 the same:
+
+.. list-table:: Routed repair stage, first pass, run O (stage's own figures, not sign-off's)
+   :header-rows: 1
+
+   * - Corner
+     - Setup before (ns)
+     - Setup after (ns)
+     - Hold before (ns)
+     - Hold after (ns)
+   * - ss (max rules)
+     - -0.378
+     - +0.122
+     - -0.130
+     - +0.182
+   * - tt (nom rules)
+     - +1.572
+     - +1.572
+     - -0.129
+     - +0.012
+   * - ff (min rules)
+     - +1.751
+     - +1.751
+     - -0.105
+     - +0.003
+
+Slew pins at ss by the stage's count: 2,801 before, 57 after; no capacitance pin. The database was kept as
+``5_2_route_first.odb`` (11:40). The second pass, the final database and sign-off had not been reached when
+this stop landed; the build folder keeps the run's databases, and ``make final`` starts again at the second
+pass.

@@ -29,8 +29,10 @@ leaves tie cells free for the legalizer. Run O (`runs/runO.rst`) routed the new 
 (run N's trial B, 2 h 17 min of detailed routing at 10 threads, 27 router violations at one place) and
 took it into the routed repair stage. The stage's first pass resized 8,053 cells and added 1,005 buffers
 and 26 hold buffers (25,328 nets routed again), routed them to no router violation after one DRT-1231
-resume, and mended antenna nets in rounds (39, 7, 1); its report after the edits, its second pass and the
-final database had not been reached when this commit was made. No database of the new tree has been signed off: every
+resume, and mended antenna nets in rounds (39, 7, 1, then none). Its report after the edits, each corner on
+its own extraction: setup +0.122 ns at ss, hold +0.182, +0.012 and +0.003 ns at ss, tt and ff, 57 slew
+pins (the stage's count at ss) and no capacitance pin. The second pass and the final database had not
+been reached when this commit was made. No database of the new tree has been signed off: every
 sign-off figure below is still release 1.0's, and the ECO rounds are still to be derived again on the new
 base. On run N's global routes the new tree reads clk skew 0.654 ns at ss and 0.228 ns at ff (0.30 and
 0.15 allowed), no better than release 1.0's tree (0.657, 0.240); run O's trials locate the cause and
@@ -192,7 +194,8 @@ equal to run M's (`runs/release1.rst`).
   stage extracts each corner with its own rules (max, nom and min) and repairs and reports ss, tt and ff;
   run O is the first to run it on a routed database: before its edits it read, on run O's routed base,
   setup -0.378 ns at ss and hold -0.130, -0.129 and -0.105 ns at ss, tt and ff (each on its own
-  extraction). The first pass's report after its edits had not been reached when this commit was made. The correlation with sign-off is still to be read, since no sign-off of the new
+  extraction), and after its first pass setup +0.122 ns at ss and hold +0.182, +0.012 and +0.003 ns at
+  ss, tt and ff. The correlation with sign-off is still to be read, since no sign-off of the new
   tree has run.
 - The stage's one-cell proof on the full design (`make eco-proof`) keeps every other wire but leaves two
   router violations against a held net.

@@ -146,4 +146,4 @@ revision, `signoff run signoff/ersa_fpe_eco.toml --record`.
 | run O, detailed routing of trial B | make route NUM_CORES=10 on run N's trial B global routes (base folder), 2 h 17 min, peak 9.3 GB | 27 router violations left (23 shorts, 4 spacing on met1 at one place in u_moment), 8 antenna nets | 12.345 | | | | | 27 | | | runO.rst |
 | run O, tree trials E, G, H, I | scripts of runs/trials/ on run N's placement, 3 or 4 threads | E, G, H stopped after the tree step (6,185 to 12,122 delay buffers); I: clk skew 0.313/0.140 ns at the tree step against B's 0.292/0.113, stopped in global routing; the flow keeps B's tree step | 12.345 | | | | | | | | runO.rst |
 | CI, clean clone | 9a21dd6 | all CI steps pass, 1,581 s (beside the routed repair stage at 11 threads) | | | | | | | | | |
-| run O, routed repair stage on the new base | make final NUM_CORES=11 on run O's routed base (9a0d529's stage), three starts | first pass: 9,282 cells changed, 25,328 nets routed again to no violation after one DRT-1231 resume, antenna rounds 39, 7, 1 nets; report after the edits, second pass and sign-off not reached (stop landed) | 12.345 | -0.378 (before the edits) | -2.373 | -0.130 ss, -0.129 tt, -0.105 ff (before the edits) | | 0 | | | runO.rst |
+| run O, routed repair stage on the new base | make final NUM_CORES=11 on run O's routed base (9a0d529's stage), three starts | first pass: 9,282 cells changed, 25,328 nets routed again to no violation after one DRT-1231 resume, antenna rounds 39, 7, 1, 0 nets; stage report after it: 57 slew pins at ss; second pass and sign-off not reached (stop landed) | 12.345 | +0.122 (stage, -0.378 before) | 0.0 | +0.182 ss, +0.012 tt, +0.003 ff (stage; -0.130, -0.129, -0.105 before) | | 0 | | | runO.rst |
