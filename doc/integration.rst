@@ -26,7 +26,8 @@ Views
      - Note
    * - layout
      - ``ersa_fpe.gds``
-     - with the SRAMs' own GDS merged in
+     - with the SRAMs' own GDS merged in and no metal density fill. The chip fills the block's area, and both
+       revisions' timing was signed off without fill
    * - abstract
      - ``ersa_fpe.lef``
      - every layer the block uses, met1 to met5, blocked over the whole block; signal pins on met2 and
@@ -109,9 +110,10 @@ The port budgets below count from the mean arrival of each clock at the block's 
 must launch and capture at the ports with the block's insertion delay taken into account, from its
 timing models. Both resets are active low, asserted asynchronously and released inside the block through
 two-flop synchronizers. ``rst_n`` must stay low for at least 2 ``clk`` periods and ``presetn`` for at least
-3 ``pclk`` periods, with the clock running. In scan shift, ``scan_en`` and ``scan_mode`` are high, the tester
-drives ``clk`` and ``pclk`` at 25 MHz, and nine chains run from ``scan_in[k]`` to ``scan_out[k]``, chains 0
-to 7 on ``clk`` and chain 8 on ``pclk``. In functional operation both are held low.
+3 ``pclk`` periods and 4 ``clk`` periods, with both clocks running. In scan shift, ``scan_en`` and
+``scan_mode`` are high, the tester drives ``clk`` and ``pclk`` at 25 MHz, and nine chains run from
+``scan_in[k]`` to ``scan_out[k]``, chains 0 to 7 on ``clk`` and chain 8 on ``pclk``. In functional
+operation both are held low.
 
 Port budgets and loads
 ----------------------

@@ -12,6 +12,9 @@ exactly ``LATENCY`` = 2176 cycles after the cycle in which the candidate's last 
 unless the record is late (status bit 6). Signed fields are sign-extended to 32 bits. R entries are Q1.22,
 t entries Q10.13 in tag sides, and residuals unsigned Q17.6 in square pixels (the sum of the squared corner
 reprojection errors). The frame is the tag's own (Ersa-FPE specification, section Output formatter).
+R and t take a point p of the tag's frame into the camera frame (x along image columns, y along image rows, z
+along the optical axis), where it is seen at pixel K (R p + t) in homogeneous coordinates,
+``K = [fx 0 cx; 0 fy cy; 0 0 1]`` from the intrinsics in force.
 
 .. list-table:: Record beats
    :header-rows: 1
@@ -69,7 +72,7 @@ The sequence number counts admitted candidates from 0 after ``rst_n``.
      - the tile was not complete when the sampler started
    * - 5
      - ``ST_OUTSIDE``
-     - a cell centre fell outside the tile
+     - a cell centre fell outside a complete tile (0 with ``ST_TILE_LATE``)
    * - 6
      - ``ST_RECORD_LATE``
      - the record could not be presented at its cycle

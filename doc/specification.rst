@@ -361,6 +361,8 @@ output register is free. The output register has two entries and ``m_pose_tready
 ``m_pose_tdata``, ``m_pose_tvalid`` and ``m_pose_tlast`` still come from flip-flops. Nothing else in the
 formatter depends on ``m_pose_tready`` within the cycle. A record that cannot be
 presented in its cycle, because the stream is stalled, leaves as soon as it can with ``ST_RECORD_LATE`` set.
+A beat enters the output register in every cycle that begins with at most one beat in it, so with
+``m_pose_tready`` high the eight beats leave in consecutive cycles.
 
 .. include:: spec/front_end.rst
 

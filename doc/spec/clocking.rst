@@ -247,7 +247,9 @@ In every case the transfer is carried out at most once, and an ``OKAY`` answer m
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
 
-``clk`` must run while ``rst_n`` is asserted, and ``pclk`` while ``presetn`` is.
+``clk`` must run while ``rst_n`` is asserted, and ``pclk`` while ``presetn`` is. Otherwise ``pclk`` may stop while
+no APB access is open, and ``clk`` while ``STATUS`` reads idle and no access needs the ``clk`` side. Local registers
+are served meanwhile.
 
 .. list-table:: Minimum lengths and restart times
    :header-rows: 1
@@ -263,11 +265,11 @@ Minimum reset lengths
        ready until it has seen ``request`` low. So the logic asks only for the cells' reset pulse width. We specify
        two periods to keep a wide margin over it at every corner
    * - ``presetn`` low
-     - 3 ``pclk`` periods, 60 ns
+     - 3 ``pclk`` periods and at least 4 ``clk`` periods (60 ns at 50 MHz and 81 MHz)
      - the first synchronizer stage can still catch the old ``request`` at the ``clk`` edge where it falls. The
        second stage, the take and the execute edges follow, so the ``clk`` half can read the payload until three
        ``clk`` periods after ``request`` falls, 37.0 ns at 81 MHz. We add one ``clk`` period of margin, 49.4 ns at
-       81 MHz (47.4 ns at 84.375 MHz), and round up to whole ``pclk`` periods
+       81 MHz (47.4 ns at 84.375 MHz), round up to whole ``pclk`` periods and take the longer of the two
    * - restart after ``rst_n``
      - 6 ``clk`` + 3 ``pclk`` periods, 134 ns at 81 MHz
      - release (2 edges, 3 if settling late), request synchronizer (2), ``ready`` (1), then the ready synchronizer
@@ -279,8 +281,8 @@ Minimum reset lengths
 
 A reset longer than its minimum changes nothing in these outcomes. The pclk half also waits at least three
 ``pclk`` edges after its own release before it loads a payload, which would cover the payload window even for a
-shorter ``presetn`` at these clock rates. The minimum keeps the window inside the reset so that the rule does not
-depend on the ratio of the clocks.
+shorter ``presetn`` at these clock rates. Because the minimum also counts ``clk`` periods, the rule holds at any
+ratio of the clocks.
 
 Crossings
 ~~~~~~~~~

@@ -37,6 +37,9 @@ terms are flip-flops.
      - first cycle in which the first beat of the next contour can be transferred
    * - ``INTERVAL``
      - first cycle in which the next last beat can be transferred
+   * - T+3
+     - first cycle in which a last beat held back only by the record slots can be transferred, after beat 7 of
+       a record was transferred in cycle T
 
 ``admit_ok`` is set in cycle c when at least ``INTERVAL`` cycles have passed since the previous accepted last
 beat and ``record_slot_free`` was high in cycle c-1. After ``rst_n`` the interval counts as elapsed. A tracer

@@ -6,13 +6,17 @@ at once: the identity, the four intrinsics shadows and the dictionary staging re
 ``clk`` side or act on it (control, status, counters, commit and the dictionary commands). An access to one of those
 is carried across to the ``clk`` side as one transfer, and ``pready`` stays low until the answer is back. Such an
 access takes 8 or 9 ``pclk`` cycles from its setup phase to its completion at 81 MHz, and a dictionary command
-11 or 12, because the matcher answers four ``clk`` cycles after the request. The crossing itself is
-described in the specification (Ersa-FPE specification, clocks, resets and crossings).
+11 or 12, because the matcher answers four ``clk`` cycles after the request. An access that needs nothing from
+the ``clk`` side is answered at once, as a local one: reads of ``COMMIT`` and ``DICT_CMD``, a ``COMMIT`` of 0,
+``DICT_CMD`` 0b00 and 0b11, writes to ``STATUS`` and the counters, a ``CTRL`` write with ``code_count`` above
+1,024 and an address outside the map. The crossing itself is described in the specification (Ersa-FPE
+specification, clocks, resets and crossings).
 
 Addresses are byte addresses of 32-bit words. ``paddr[1:0]`` is ignored. Bits that a table does not list read as 0
 and are ignored on write. An access to an address that is not in the map ends with ``pslverr`` and changes nothing.
 A local access completes with no wait state when its setup phase was seen. An access whose setup phase fell in the
-last cycles of ``presetn`` is taken in its access phase and completes one cycle later.
+last cycles of ``presetn`` is taken at the third ``pclk`` edge after ``presetn`` rises, which is the first edge
+after the port's own reset ends, and a local one completes one cycle later.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -262,9 +266,9 @@ request meets the engine or a reset.
    * - shadow write (``FX`` to ``CY``) while candidates run
      - no effect on the engine until the next ``COMMIT``
    * - any access needing the ``clk`` side while ``rst_n`` is asserted
-     - ends with ``pslverr`` and changes nothing. Local registers are served as usual. Within 6 ``clk`` plus 3
-       ``pclk`` periods after ``rst_n`` ends (134 ns at 81 MHz) such an access may still end with ``pslverr``, and
-       later it is served
+     - ends with ``pslverr`` and changes nothing. Local registers are served as usual. An access whose setup phase
+       begins within 6 ``clk`` plus 3 ``pclk`` periods after ``rst_n`` ends (134 ns at 81 MHz) may still end with
+       ``pslverr``. One set up later is served
    * - any access during ``presetn``
      - the requester is reset with the port, so the access is abandoned. ``pready`` and ``pslverr`` are low while
        ``presetn`` is asserted
