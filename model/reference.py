@@ -86,12 +86,16 @@ STEPS = 3
 
 
 def orthonormalise(a, b):
-    """Symmetric orthogonalisation and one Newton step towards unit length."""
-    skew = a @ b / 2
-    e = a - skew * b
-    f = b - skew * a
-    e = e * (3 - e @ e) / 2
-    f = f * (3 - f @ f) / 2
+    """The orthonormal pair nearest to the columns a and b, and its cross product.
+
+    With a and b at unit length, their half sum and half difference are orthogonal; brought to unit
+    length, they give a = (sum + difference) / sqrt 2 and b = (sum - difference) / sqrt 2."""
+    a = a / np.linalg.norm(a)
+    b = b / np.linalg.norm(b)
+    s = (a + b) / np.linalg.norm(a + b)
+    d = (a - b) / np.linalg.norm(a - b)
+    e = (s + d) / np.sqrt(2)
+    f = (s - d) / np.sqrt(2)
     return e, f, np.cross(e, f)
 
 

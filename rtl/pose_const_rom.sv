@@ -17,7 +17,7 @@ module pose_const_rom
         5'd2: data = 24'h100000;
         5'd3: data = 24'h000800;
         5'd4: data = 24'h001000;
-        5'd5: data = 24'h600000;
+        5'd5: data = 24'h2d413d;
         5'd6: data = 24'h400000;
         5'd8: data = 24'he00000;
         5'd9: data = 24'h400000;
@@ -50,7 +50,7 @@ module pose_const_rom
         5'd2: data = 24'h100000;
         5'd3: data = 24'h000800;
         5'd4: data = 24'h001000;
-        5'd5: data = 24'h600000;
+        5'd5: data = 24'h2d413d;
         5'd7: data = 24'h400000;
         5'd8: data = 24'h200000;
         5'd10: data = 24'h400000;
@@ -83,7 +83,7 @@ module pose_const_rom
         5'd2: data = 24'h100000;
         5'd3: data = 24'h000800;
         5'd4: data = 24'h001000;
-        5'd5: data = 24'h600000;
+        5'd5: data = 24'h2d413d;
         5'd6: data = 24'h400000;
         5'd8: data = 24'he00000;
         5'd11: data = 24'h400000;
@@ -116,7 +116,7 @@ module pose_const_rom
         5'd2: data = 24'h100000;
         5'd3: data = 24'h000800;
         5'd4: data = 24'h001000;
-        5'd5: data = 24'h600000;
+        5'd5: data = 24'h2d413d;
         5'd7: data = 24'h400000;
         5'd8: data = 24'h200000;
         5'd12: data = 24'h400000;

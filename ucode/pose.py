@@ -33,7 +33,7 @@ def constants():
         "q20": same(1 << 20),
         "u11": same(1 << 11),
         "u12": same(1 << 12),
-        "c15": same(3 << 21),
+        "rh": same(round(UNIT / 2 ** 0.5)),
         "even": [UNIT, 0, UNIT, 0],
         "odd": [0, UNIT, 0, UNIT],
         "cs": [-(UNIT >> 1), UNIT >> 1, -(UNIT >> 1), UNIT >> 1],
@@ -183,33 +183,55 @@ def decompose(p):
     for axis in ("x", "y", "w"):
         p.chain("u" + axis, [(1, r("v" + axis), r("inv_len"))], -11, use_e=True)
 
-    # Symmetric orthogonalisation of the first two columns
+    # The unit X column in every lane for the scale, sigma = |X column| / tz = 1 / tz, and the centre
+    # ray (tx/tz, ty/tz)
     for axis in ("x", "y", "w"):
         p.copy("a" + axis, at("u" + axis, 0))
-        p.copy("b" + axis, at("u" + axis, 1))
-    # Scale sigma = |X column| / tz = 1 / tz and the centre ray (tx/tz, ty/tz)
     p.chain("scale", [(1, at("vx", 3), r("ax")), (1, at("vy", 3), r("ay")), (1, at("vw", 3), r("aw"))], 20)
     p.chain("tx", [(1, at("vx", 2), k("one"))], 20)
     p.chain("ty", [(1, at("vy", 2), k("one"))], 20)
-    orthonormalise(p, "a", "b", "skew")
+    half_sum_difference(p, "hw", "u", 0, 1)
+    orthonormalise(p, "hw")
 
 
-def orthonormalise(p, first, second, skew):
-    """Columns first and second made orthonormal in place, their cross product into r3."""
-    p.chain(skew, [(1, r(first + "x"), r(second + "x")), (1, r(first + "y"), r(second + "y")),
-                   (1, r(first + "w"), r(second + "w"))], 23)
+def half_sum_difference(p, name, source, first, second):
+    """Half difference (even lanes) and half sum (odd lanes) of the columns in lanes first and second of
+    source, into name."""
     for axis in ("x", "y", "w"):
-        p.chain("e" + axis, [(1, r(first + axis), k("one")), (-1, r(skew), r(second + axis))], 22)
-        p.chain("f" + axis, [(1, r(second + axis), k("one")), (-1, r(skew), r(first + axis))], 22)
-    for vector, target in (("e", first), ("f", second)):
-        terms = [(1, ONE, k("c15")), (1, ONE, k("c15"))]
-        terms += [(-1, r(vector + axis), r(vector + axis)) for axis in ("x", "y", "w")]
-        p.chain(vector + "n", terms, 23)
-        for axis in ("x", "y", "w"):
-            p.chain(target + axis, [(1, r(vector + axis), r(vector + "n"))], 22)
-    p.chain("r3x", [(1, r(first + "y"), r(second + "w")), (-1, r(first + "w"), r(second + "y"))], 22)
-    p.chain("r3y", [(1, r(first + "w"), r(second + "x")), (-1, r(first + "x"), r(second + "w"))], 22)
-    p.chain("r3w", [(1, r(first + "x"), r(second + "y")), (-1, r(first + "y"), r(second + "x"))], 22)
+        p.chain(name + axis, [(1, at(source + axis, first), k("half")), (1, at(source + axis, second), k("cs"))], 22)
+
+
+def orthonormalise(p, hw):
+    """The orthonormal pair nearest to two unit columns into a and b, and their cross product into r3, in
+    every lane. hw holds the columns' half difference in the even lanes and half sum in the odd lanes.
+
+    The two are orthogonal; each is brought to unit length by RSQ, and a = (sum + difference) / sqrt 2,
+    b = (sum - difference) / sqrt 2."""
+    p.chain("hq", [(1, r(hw + "x"), r(hw + "x")), (1, r(hw + "y"), r(hw + "y")), (1, r(hw + "w"), r(hw + "w"))], 22)
+    p.sete()
+    p.rsq("inv_h", "hq", 0, 0b0101)
+    p.rsq("inv_h", "hq", 1, 0b1010)
+    for axis in ("x", "y", "w"):
+        p.chain("hu" + axis, [(1, r(hw + axis), r("inv_h"))], -11, use_e=True)
+    for axis in ("x", "y", "w"):
+        p.chain("a" + axis, [(1, at("hu" + axis, 1), k("rh")), (1, at("hu" + axis, 0), k("rh"))], 22)
+        p.chain("b" + axis, [(1, at("hu" + axis, 1), k("rh")), (-1, at("hu" + axis, 0), k("rh"))], 22)
+    p.chain("r3x", [(1, r("ay"), r("bw")), (-1, r("aw"), r("by"))], 22)
+    p.chain("r3y", [(1, r("aw"), r("bx")), (-1, r("ax"), r("bw"))], 22)
+    p.chain("r3w", [(1, r("ax"), r("by")), (-1, r("ay"), r("bx"))], 22)
+
+
+def unit_columns(p):
+    """Columns a and b of each solution brought to unit length: lanes 0 and 1 hold solution A's, lanes 2
+    and 3 solution B's, a in the even lane and b in the odd one."""
+    for axis in ("x", "y", "w"):
+        p.chain("nv" + axis, [(1, r("a" + axis), k("even")), (1, r("b" + axis), k("odd"))], 22)
+    # A quarter of the squared length: the refinement's first-order turns lengthen the columns
+    p.chain("nq", [(1, r("nvx"), r("nvx")), (1, r("nvy"), r("nvy")), (1, r("nvw"), r("nvw"))], 24)
+    p.sete()
+    each_lane(p, "rsq", "inv_n", "nq")
+    for axis in ("x", "y", "w"):
+        p.chain("nu" + axis, [(1, r("nv" + axis), r("inv_n"))], -10, use_e=True)
 
 
 def pair_sum(name):
@@ -361,6 +383,7 @@ def gauss_newton_step(p):
 
 def select_and_emit(p):
     p.phase("selection and pose emits")
+    unit_columns(p)
     # Squared corner residuals in pixels, summed over the four corners of each solution
     project(p, 1, final=True)
     project(p, 2, final=True)
@@ -385,14 +408,23 @@ def select_and_emit(p):
         p.chain("t" + axis, [(1, r(base), r("inv_scale"))], -12, use_e=True)
     p.chain("tw", [(1, ONE, r("inv_scale"))], -12, use_e=True)
 
-    orthonormalise(p, "a", "b", "skew")
-    for name in ("ax", "ay", "aw", "bx", "by", "bw", "r3x", "r3y", "r3w", "tx", "ty", "tw"):
+    for name in ("tx", "ty", "tw"):
         p.chain("s" + name, [(1, at(name, 0), r("pick_a")), (1, at(name, 2), r("pick_b"))], 22)
+
+    # Half difference and half sum of the chosen solution's unit columns, made orthonormal: R = [a b r3]
+    p.chain("pah", [(1, r("pick_a"), k("half"))], 22)
+    p.chain("pbh", [(1, r("pick_b"), k("half"))], 22)
+    p.chain("pac", [(1, r("pick_a"), k("cs"))], 22)
+    p.chain("pbc", [(1, r("pick_b"), k("cs"))], 22)
+    for axis in ("x", "y", "w"):
+        p.chain("cu" + axis, [(1, at("nu" + axis, 0), r("pah")), (1, at("nu" + axis, 2), r("pbh")),
+                              (1, at("nu" + axis, 1), r("pac")), (1, at("nu" + axis, 3), r("pbc"))], 22)
+    orthonormalise(p, "cu")
 
     # Rows of [R | t]: lanes 0 to 2 carry R[row][lane], lane 3 t[row]
     for row, axis in enumerate(("x", "y", "w")):
-        p.chain("row", [(1, r("sa" + axis), k("oh0")), (1, r("sb" + axis), k("oh1")),
-                        (1, r("sr3" + axis), k("oh2")), (1, r("st" + axis), k("oh3"))], 22,
+        p.chain("row", [(1, r("a" + axis), k("oh0")), (1, r("b" + axis), k("oh1")),
+                        (1, r("r3" + axis), k("oh2")), (1, r("st" + axis), k("oh3"))], 22,
                 tag=P.TAG_POSE_ROW + row)
     p.chain("chosen", [(1, at("res", 0), r("pick_a")), (1, at("res", 2), r("pick_b"))], 22)
     p.chain("other", [(1, at("res", 0), r("pick_b")), (1, at("res", 2), r("pick_a"))], 22)

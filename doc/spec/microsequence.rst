@@ -4,8 +4,8 @@ Pose microsequence
 The microsequence turns the moment bank into the 36 cell centres for the sampler and the pose of the marker. It
 runs on the four lanes in lock step, one lane per side of the square for the line fit and the corners, every lane
 the same work for the homography, one lane per emitted word for the cell centres, and one lane pair per pose
-solution for the refinement. It has no data-dependent branch. It issues 1,496 instructions, END included, from a
-ROM of 988 words, and emits tag 18 in issue cycle 392 (on the emit bus in cycle 397).
+solution for the refinement. It has no data-dependent branch. It issues 1,523 instructions, END included, from a
+ROM of 1,015 words, and emits tag 18 in issue cycle 392 (on the emit bus in cycle 397).
 
 The readable source is ``ucode/pose.py``. ``ucode/asm.py`` allocates the registers, schedules the work and places
 the sequencer codes, and ``scripts/gen_ucode.py`` writes ``rtl/pose_ucode_rom.sv``, ``rtl/pose_const_rom.sv`` and
@@ -159,9 +159,11 @@ Decomposition. ``RCP`` of fx (lanes 0 and 1) and fy (lanes 2 and 3) is kept as `
 ``K^-1 H`` go to lanes 0 (X column), 1 (Y column), 2 (centre column) and 3 (X column again). Lanes 0 and 1 scale by
 their own L1 length and lanes 2 and 3 by the centre column's third component, then ``RSQ`` gives unit X and Y
 columns (lanes 0 and 1) and the unit ray to the marker centre (lane 2). Lane 2 holds ``(tx/tz, ty/tz, 1)`` and
-lane 3 ``h1/tz``, whose length along the unit X column is ``sigma = 1/tz``. The two columns are made orthonormal
-symmetrically (``a - (a.b/2) b`` and ``b - (a.b/2) a``, then one Newton step to unit length) and the third is
-their cross product.
+lane 3 ``h1/tz``, whose length along the unit X column is ``sigma = 1/tz``. The two unit columns a and b are
+then replaced by the orthonormal pair nearest to them. Their half difference ``(a - b)/2`` and half sum
+``(a + b)/2`` are orthogonal, so ``RSQ`` brings each to unit length (d and s, the difference in the even lanes and
+the sum in the odd ones), and the columns become ``(s + d)/sqrt 2`` and ``(s - d)/sqrt 2``. The third column is
+their cross product. The result is exact to rounding for any two columns that are not parallel.
 
 Two solutions. Solution A is the decomposition. Solution B mirrors A's first two columns about the ray to the
 marker centre, ``v - 2 (v.ray) ray``, which is the planar two-fold ambiguity to first order. Lanes 0 and 1 carry
@@ -180,9 +182,15 @@ reciprocal, so a step needs two epochs for both solutions. The rotation update
 is first order, ``R <- R (I + [w]x)``, and sigma and tz are updated to first order.
 
 Selection. Both solutions are projected once more and their squared corner residuals in pixels are summed over
-the four corners. The lower sum wins, A on a tie, chosen by the ``SIGN`` of the difference. R is made orthonormal
-as above, ``t = (tx/tz, ty/tz, 1)/sigma`` comes from one ``RCP`` per pair, and tags 19 to 21 carry the rows of the
-chosen ``[R | t]``, tag 22 the chosen residual (lane 0) and the other (lane 1).
+the four corners. The lower sum wins, A on a tie, chosen by the ``SIGN`` of the difference. The first-order
+updates lengthen the columns, so ``RSQ`` first brings the two columns of both solutions to unit length (one lane
+each), and the chosen pair is then made orthonormal as above. ``t = (tx/tz, ty/tz, 1)/sigma`` comes from one
+``RCP`` per pair. Tags 19 to 21 carry the rows of the chosen ``[R | t]``, and tag 22 the chosen residual (lane 0)
+and the other (lane 1). The residuals are those of the refined columns, before they are made orthonormal.
+
+In every record without ``ST_DEGENERATE`` or ``ST_SATURATED``, R read from tags 19 to 21 satisfies
+``max |R^T R - I| <= 1e-5`` and ``|det R - 1| <= 1e-5``. The rounding of the Q1.22 arithmetic gives at most
+about 1.5e-6.
 
 Simplifications
 ~~~~~~~~~~~~~~~
@@ -220,13 +228,13 @@ overlap because the scheduler fills the latency of one phase with the next.
    * - cell centres (tags 1 to 18)
      - 179 to 392
    * - decomposition
-     - 337 to 540
+     - 337 to 536
    * - two solutions
-     - 473 to 581
+     - 494 to 577
    * - three refinement steps (254 cycles each)
-     - 582 to 1,343
+     - 578 to 1,339
    * - selection and pose emits
-     - 1,344 to 1,495
+     - 1,340 to 1,522
 
 .. list-table:: Emits
    :header-rows: 1
@@ -241,14 +249,14 @@ overlap because the scheduler fills the latency of one phase with the next.
      - 392
      - 929
    * - 19, 20, 21
-     - 1,460, 1,474, 1,488
+     - 1,508, 1,516, 1,520
      -
    * - 22 (with END)
-     - 1,495
-     - 2,032
+     - 1,522
+     - 2,059
 
 The sampler (about 45 cycles) and the dictionary scan (1,030 cycles) after tag 18 end near cycle 2,004, and tag 22
-arrives at 2,032, both before ``LATENCY`` (2,176). The program uses one loop (the refinement) and no call. The
+arrives at 2,059, both before ``LATENCY`` (2,176). The program uses one loop (the refinement) and no call. The
 sequencer codes follow the specification (Lane pipeline and sequencer).
 
 Degenerate inputs take the same cycles. A zero operand of a reciprocal (an empty side, parallel lines, a collapsed
