@@ -3,7 +3,8 @@ Ersa-FPE test plan
 
 The top-level testbench ``ersa_fpe_tb`` drives ``ersa_fpe`` only at its ports and checks every pose record
 against the Python reference model. It was written from the specification and the interface document, not from
-the RTL. The reciprocal unit has its own unit bench, and the model has its own tests. Neither is described here.
+the RTL. The reciprocal unit has its own unit bench, and the model has its own tests. Neither is described here,
+except where a model test holds the same rule as a bench check.
 
 Testbench
 ---------
@@ -35,10 +36,10 @@ longer one), each plus a random part of a period.
 The candidates, the dictionary and the expected records come from ``scripts/gen_cases.py``, which builds
 synthetic markers (a square tag seen by a pinhole camera, its contour with corner flags and a rendered 90x90
 tile) and runs each through ``model.engine``. It writes ``tests/cases/*.hex``, which the bench reads with
-``$readmemh``. Each candidate has six expected records: intrinsics set A, set B, a late tile (all with the
+``$readmemh``. Each candidate has seven expected records: intrinsics set A, set B, a late tile (all with the
 first 64 codes loaded), the full dictionary of 1,000 codes, the full dictionary after the dictionary run has
-rewritten three words, one of them the code that its third candidate matches, and all 1,024 codes compared after
-those rewrites. The bench inserts the sequence
+rewritten three words, one of them the code that its third candidate matches, all 1,024 codes compared after
+those rewrites, and intrinsics set C with the first 64 codes. The bench inserts the sequence
 number and the record-late bit itself. The script also checks that the tag rolling across the contour start
 gives the same attitude from every start point, and that each edge tile (run ``extent``) samples exactly its
 code and has its centre one LSB below a pixel edge. Run ``make cases`` after any change of the model or the
@@ -51,6 +52,10 @@ These checks are active in every run once the first reset has acted:
 
 * Every record is compared beat by beat with the expected one. A wrong record is reported once, with the
   beats that differ and the decoded match fields.
+* In every record without ``ST_DEGENERATE`` or ``ST_SATURATED``, R (beats 1 to 5, read as Q1.22) must be a
+  rotation within the bound of the specification (Ersa-FPE specification, section Pose microsequence). The bench
+  computes ``R^T R`` and ``det R`` from the beats as they leave the port, so the check does not rest on the model.
+  Each run prints how many rotations it checked and the largest defect.
 * Beat 0 of every record is presented exactly ``LATENCY`` cycles after the cycle in which the contour's last beat
   was transferred. A later record must carry ``ST_RECORD_LATE``, must have seen a pose stream stall (tvalid high,
   tready low) while it was in flight, and must follow the record ahead of it in the next cycle. An on-time
@@ -76,6 +81,12 @@ must not change except in the cycle after its write. With the scan inputs low th
 fixed cycles after that write, while ``clk_mom`` is stopped, so a bank that keeps loading passes every port check
 there. These assertions are active in every run. The second half of the ``backtoback`` run holds the clock gates
 open, and there such a bank also shows in the records.
+
+The model tests hold the microprogram to the same bound on the 128 synthetic markers of
+``tests/test_microprogram.py``, on the small marker of the ``intrinsics`` run and on every expected record in
+``tests/cases``. They also give ``orthonormalise`` of ``model/reference.py`` column pairs with cosines from -0.82
+to 0.82 and lengths from 0.8 to 1.25, and require a rotation whose first two columns are placed symmetrically
+about the bisector of the pair.
 
 The workload run prints ``FIGURE candidate_interval``, ``FIGURE lanes``, ``FIGURE latency``,
 ``FIGURE max_latency`` and ``FIGURE min_latency`` for the sign-off goals.
@@ -144,6 +155,9 @@ Runs
    * - ``intrinsics``
      - FX and FY of set B written before a candidate, CX, CY and the commit after its admission, so it must run on
        set A and the next one on set B. Set A is committed again while that candidate is in its microsequence.
+       Then set C is committed while the engine is idle, and an ordinary marker and a 14.8 px marker of 55 points
+       are sent with it. The small marker has an empty tile (``ST_NO_MATCH``), and the first two rotation columns
+       that its homography gives have a cosine of -0.82.
      - R11
    * - ``extent``
      - Small markers at the four image corners, a 512-point marker spanning the image, one near x = 2,047, tiles
@@ -185,6 +199,16 @@ failed the ``backtoback`` run at all six records of its ``scan_mode`` phase and 
 The directed stalls of the ``stalls`` run failed on a formatter that drops the late mark of a beat 0 waiting in
 the second entry (a late record without ``ST_RECORD_LATE``, and ``LATE`` one short), and with the first stall one
 cycle shorter (the port check in cycle 2,175 and the presentation cycle).
+
+The rotation check failed on the microprogram of ef03c35, which made the columns orthonormal with one symmetric
+step and one Newton step. With that ROM and its model, and the cases generated from that model, the records still
+matched their expected ones, and four runs failed on the rotation check alone: ``workload`` (one record),
+``geometry`` (seven), ``intrinsics`` (two) and ``extent`` (five). In the ``intrinsics`` run the small marker gave::
+
+    ERROR cycle 13758: candidate 87 seq 5: R is not a rotation, max |R^T R - I| 0.108, det R 0.8924653
+
+The model tests failed on the same version. There 56 of the 128 markers and 158 of the 581 expected records were
+out of bound, and ``orthonormalise`` failed at every cosine.
 
 Not covered
 -----------

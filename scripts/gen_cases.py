@@ -35,10 +35,11 @@ SHORT_COUNT = 64
 FULL_COUNT = 1000
 
 # Expected record of each candidate for: intrinsics A, intrinsics B, a late tile (each with the short
-# dictionary), intrinsics A with the full dictionary, with the full dictionary after the rewrites, and with
-# all 1,024 codes compared after the rewrites
-VARIANTS = 6
+# dictionary), intrinsics A with the full dictionary, with the full dictionary after the rewrites, with
+# all 1,024 codes compared after the rewrites, and intrinsics C with the short dictionary
+VARIANTS = 7
 V_ALL_CODES = 5
+V_SHORT_C = 6
 
 # Codes at both ends of the dictionary, each matched in all four rotations
 END_CODES = (0, 1, CODES - 2, CODES - 1)
@@ -46,6 +47,18 @@ END_CODES = (0, 1, CODES - 2, CODES - 1)
 # Intrinsics as (fx, fy, cx, cy) in pixels, sent as unsigned Q14.10
 INTRINSICS_A = (1400.0, 1400.0, 1023.5, 1023.5)
 INTRINSICS_B = (1250.25, 1262.5, 1010.0, 1040.75)
+INTRINSICS_C = (2267.9580078125, 2166.9990234375, 780.0, 1169.0)
+
+# A 14.8 px marker seen with intrinsics C, clockwise, corner flags on four points. The first two columns
+# that its homography gives are far from orthogonal (cosine -0.82), more than one orthogonalisation step
+# can correct.
+SMALL_MARKER = [int(word, 16) for word in """
+    002ef11f 002ef120 002ef921 002ef922 002f0123 002f0124 002f0125 002f0926 002f1127 002f1128 002f1129
+    70ef192a 002f212a 002f2929 002f3129 002f3128 002f3928 002f4127 002f4927 002f5126 002f5926 002f6126
+    002f6125 002f6925 002f7124 002f7924 636f8123 002f8122 002f7922 002f7921 002f7120 002f711f 002f691e
+    002f691d 002f691c 002f611b 002f611a 002f5919 002f5918 002f5117 7def5116 002f4916 002f4117 002f3917
+    002f3118 002f2918 002f2119 002f1919 002f111a 002f091a 002f011b 002ef91b 002ef11c 546ee91d 002ee91e
+""".split()]
 
 # Tag layout: an 8 x 8 grid of cells with a dark border ring around the 6 x 6 payload
 GRID = 8
@@ -184,6 +197,17 @@ def tile_for(marker, code_bits, scale=None, origin=None, margin=1.25):
     words[TILE_WORDS - 1] &= 0xF
     words[TILE_WORDS - 1] |= (origin_x << 4) | (origin_y << 15) | ((scale & 0x3F) << 26)
     return words
+
+
+def blank_tile(words):
+    """An empty tile of scale 1 centred on the contour, whose payload matches no code."""
+    xs = [word & 0x7FF for word in words]
+    ys = [(word >> 11) & 0x7FF for word in words]
+    origin_x = min(max((min(xs) + max(xs)) // 2 - TILE_SIDE // 2, 0), IMAGE - TILE_SIDE)
+    origin_y = min(max((min(ys) + max(ys)) // 2 - TILE_SIDE // 2, 0), IMAGE - TILE_SIDE)
+    tile = [0] * TILE_WORDS
+    tile[TILE_WORDS - 1] = (origin_x << 4) | (origin_y << 15) | (1 << 26)
+    return tile
 
 
 def glancing_contour():
@@ -587,11 +611,14 @@ def build_pool():
 
     # Codes 0, 1, 1,022 and 1,023 in every rotation, from their own seeds
     end_markers(pool)
+
+    # A small marker with its own intrinsics
+    pool.add("small", "14.8 px marker, intrinsics C", SMALL_MARKER, blank_tile(SMALL_MARKER))
     return pool
 
 
 GROUPS = ("workload", "backtoback", "order", "geometry", "stalls", "dictionary", "intrinsics", "extent", "reset",
-          "recip", "ends")
+          "recip", "ends", "small")
 
 def engine_for(intrinsics, code_count, dictionary):
     engine = Engine()
@@ -627,9 +654,11 @@ def expected_records(pool):
 
     rewritten = engine_for(INTRINSICS_A, FULL_COUNT, dictionary_after)
     every_code = engine_for(INTRINSICS_A, CODES, dictionary_after)
+    set_c = engine_for(INTRINSICS_C, SHORT_COUNT, pool.dictionary)
     for candidate in pool.candidates:
         candidate.records.append(rewritten.candidate(candidate.contour, candidate.tile, 0))
         candidate.records.append(every_code.candidate(candidate.contour, candidate.tile, 0))
+        candidate.records.append(set_c.candidate(candidate.contour, candidate.tile, 0))
 
     # The end markers run after the rewrites, which must leave their codes alone
     for candidate in pool.candidates:
@@ -674,7 +703,7 @@ def main():
         for beats in candidate.records:
             records.extend(beats)
 
-    config = [q14_10(v) for v in INTRINSICS_A] + [q14_10(v) for v in INTRINSICS_B]
+    config = [q14_10(v) for intrinsics in (INTRINSICS_A, INTRINSICS_B, INTRINSICS_C) for v in intrinsics]
     config += [SHORT_COUNT, FULL_COUNT, MAX_DISTANCE, len(changes)]
     config += [(i << 40) | w for i, w in changes]
     groups = [(pool.groups[g][0]) | (len(pool.groups[g]) << 16) for g in GROUPS]
@@ -696,7 +725,7 @@ def main():
         sys.exit("rolling tag: the reported attitude depends on the contour's start point")
 
     found = 0
-    shown = {"dictionary": 3, "ends": V_ALL_CODES}
+    shown = {"dictionary": 3, "ends": V_ALL_CODES, "small": V_SHORT_C}
     for number, candidate in enumerate(pool.candidates):
         beat = candidate.records[shown.get(candidate.group, 0)][0]
         status = (beat >> 16) & 0xFFFF

@@ -28,13 +28,14 @@ module ersa_fpe_tb;
   // Case files
   localparam int MAX_WORDS = 1 << 16;
   localparam int MAX_CANDIDATES = 128;
-  localparam int VARIANTS = 6;
+  localparam int VARIANTS = 7;
   localparam int V_SHORT_A = 0;
   localparam int V_SHORT_B = 1;
   localparam int V_LATE_TILE = 2;
   localparam int V_FULL = 3;
   localparam int V_REWRITTEN = 4;
   localparam int V_ALL_CODES = 5;
+  localparam int V_SHORT_C = 6;
 
   localparam int G_WORKLOAD = 0;
   localparam int G_BACKTOBACK = 1;
@@ -47,6 +48,7 @@ module ersa_fpe_tb;
   localparam int G_RESET = 8;
   localparam int G_RECIP = 9;
   localparam int G_ENDS = 10;
+  localparam int G_SMALL = 11;
 
   // Tracer orders
   localparam int TOGETHER = 0;
@@ -482,7 +484,7 @@ module ersa_fpe_tb;
   endtask
 
   function automatic logic [31:0] control_word(input logic enable, input int code_count);
-    return {5'h0, 11'(code_count), 2'h0, 6'(config_mem[10]), 7'h0, enable};
+    return {5'h0, 11'(code_count), 2'h0, 6'(config_mem[14]), 7'h0, enable};
   endfunction
 
   task automatic set_control(input logic enable, input int code_count);
@@ -519,11 +521,11 @@ module ersa_fpe_tb;
   endtask
 
   function automatic int short_count();
-    return int'(config_mem[8]);
+    return int'(config_mem[12]);
   endfunction
 
   function automatic int full_count();
-    return int'(config_mem[9]);
+    return int'(config_mem[13]);
   endfunction
 
   // Runs
@@ -761,11 +763,11 @@ module ersa_fpe_tb;
     end while (value[0] !== 1'b1 && polls < 2000);
     if (u_check.outstanding() != 0 || u_check.pending.size() != 0)
       fail("STATUS reads idle with a record still to come");
-    changes = int'(config_mem[11]);
+    changes = int'(config_mem[15]);
     for (int i = 0; i < changes; i++)
-      dict_write(int'(config_mem[12 + i][49:40]), config_mem[12 + i][39:0], 1'b0);
+      dict_write(int'(config_mem[16 + i][49:40]), config_mem[16 + i][39:0], 1'b0);
     for (int i = 0; i < changes; i++)
-      dictionary_mem[int'(config_mem[12 + i][49:40])] = config_mem[12 + i][39:0];
+      dictionary_mem[int'(config_mem[16 + i][49:40])] = config_mem[16 + i][39:0];
     check_dictionary(0, CODES);
 
     // Register map rules
@@ -859,6 +861,15 @@ module ersa_fpe_tb;
     send(first + 2, V_SHORT_A, TOGETHER);
     send(first + 3, V_SHORT_A, TOGETHER);
     drain(4 * INTERVAL + 2 * LATENCY);
+
+    // Set C while idle, for an ordinary marker and the small one
+    if (group_size(G_SMALL) == 0)
+      fail("the case files hold no small marker");
+    set_intrinsics(2, 1'b1);
+    send(first + 4, V_SHORT_C, TOGETHER);
+    for (int i = 0; i < group_size(G_SMALL); i++)
+      send(group_first(G_SMALL) + i, V_SHORT_C, TOGETHER);
+    drain((group_size(G_SMALL) + 1) * INTERVAL + 2 * LATENCY);
   endtask
 
   // Small markers at the image corners, 512 points at full extent, border tiles, a tag rolling across the start
@@ -1245,6 +1256,7 @@ module ersa_fpe_tb;
       fail($sformatf("%0d records never arrived", u_check.pending.size() + u_check.outstanding()));
     $display("%0d records checked, %0d late, %0d candidates admitted, %0d stall cycles", u_check.records_checked,
              u_check.records_late, u_check.admissions, u_check.stall_cycles);
+    $display("%0d rotations checked, largest defect %.3g", u_check.rotations_checked, u_check.worst_rotation);
     if (errors + u_check.errors + u_apb.timeouts == 0)
       $display("BENCH PASS");
     else

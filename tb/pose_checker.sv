@@ -18,6 +18,9 @@ module pose_checker
   localparam int REPORT_LIMIT = 20;
   localparam int LATE_SLACK = 1;
 
+  // Largest max |R^T R - I| and |det R - 1| of a record that is neither degenerate nor saturated
+  localparam real ROTATION_DEFECT = 1.0e-5;
+
   typedef struct {
     logic [63:0] beats [8];
     int          id;
@@ -30,6 +33,7 @@ module pose_checker
     logic [63:0] first_wrong;
     logic [63:0] beat0_seen;
     logic [63:0] beat0_expected;
+    logic [63:0] seen [8];
   } record_t;
 
   typedef struct {
@@ -49,6 +53,8 @@ module pose_checker
   int unsigned records_since_reset = 0;
   int unsigned late_since_reset = 0;
   int unsigned stall_cycles = 0;
+  int unsigned rotations_checked = 0;
+  real         worst_rotation = 0.0;
   logic [15:0] seq = '0;
   longint      last_admit = -1;
   longint      min_spacing = 0;
@@ -95,6 +101,46 @@ module pose_checker
     else
       fail($sformatf("candidate %0d seq %0d: record beats%s differ (first difference 0x%016h)", entry.id, entry.seq,
                      beats, entry.first_wrong));
+  endfunction
+
+  // R from beats 1 to 5 as read at the port, Q1.22, row by row
+  function automatic void check_rotation(input record_t entry);
+    real r [3][3];
+    real product;
+    real orthogonality;
+    real determinant;
+    real deviation;
+    logic [31:0] word;
+    if (entry.seen[0][16 + ST_DEGENERATE] || entry.seen[0][16 + ST_SATURATED])
+      return;
+    for (int i = 0; i < 9; i++) begin
+      word = entry.seen[1 + i / 2][32 * (i % 2) +: 32];
+      r[i / 3][i % 3] = $itor($signed(word)) / 4194304.0;
+    end
+
+    // R^T R against I
+    orthogonality = 0.0;
+    for (int j = 0; j < 3; j++)
+      for (int k = 0; k < 3; k++) begin
+        product = r[0][j] * r[0][k] + r[1][j] * r[1][k] + r[2][j] * r[2][k] - ((j == k) ? 1.0 : 0.0);
+        if (product < 0.0)
+          product = -product;
+        if (product > orthogonality)
+          orthogonality = product;
+      end
+
+    determinant = r[0][0] * (r[1][1] * r[2][2] - r[1][2] * r[2][1]) -
+                  r[0][1] * (r[1][0] * r[2][2] - r[1][2] * r[2][0]) +
+                  r[0][2] * (r[1][0] * r[2][1] - r[1][1] * r[2][0]);
+    deviation = (determinant > 1.0) ? determinant - 1.0 : 1.0 - determinant;
+    rotations_checked++;
+    if (orthogonality > worst_rotation)
+      worst_rotation = orthogonality;
+    if (deviation > worst_rotation)
+      worst_rotation = deviation;
+    if (orthogonality > ROTATION_DEFECT || deviation > ROTATION_DEFECT)
+      fail($sformatf("candidate %0d seq %0d: R is not a rotation, max |R^T R - I| %.3g, det R %.7f", entry.id, entry.seq,
+                     orthogonality, determinant));
   endfunction
 
   // Expected records, in the order in which their contours are sent
@@ -191,6 +237,7 @@ module pose_checker
           entry.first_wrong = '0;
           entry.beat0_seen = '0;
           entry.beat0_expected = '0;
+          entry.seen = '{default: '0};
           void'(pending.pop_front());
           inflight.push_back(entry);
         end
@@ -236,6 +283,7 @@ module pose_checker
             if (dump)
               $display("record beat %0d 0x%016h", beat_index, m_pose_tdata);
             expected = inflight[0].beats[beat_index];
+            inflight[0].seen[beat_index] = m_pose_tdata;
             if (beat_index == 0) begin
               expected[15:0] = inflight[0].seq;
               expected[16 + ST_RECORD_LATE] = (inflight[0].present_cycle - inflight[0].admit_cycle) != LATENCY;
@@ -256,6 +304,7 @@ module pose_checker
               last_record_end = cycle;
               if (inflight[0].wrong_beats != 0)
                 report_record(inflight[0]);
+              check_rotation(inflight[0]);
               records_checked++;
               records_since_reset++;
               void'(inflight.pop_front());

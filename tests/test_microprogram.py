@@ -12,6 +12,7 @@ sys.path.insert(0, str(ROOT / "tests"))
 sys.path.insert(0, str(ROOT / "scripts"))
 
 import scenes  # noqa: E402
+import gen_cases  # noqa: E402
 import gen_ucode  # noqa: E402
 from model import front, isa, reference  # noqa: E402
 from model import params as P  # noqa: E402
@@ -33,6 +34,26 @@ def translation_bound(side):
 # Residuals (px^2) closer than this are a tie that rounding may decide either way
 TIE = 0.05
 
+# R of every record that is neither degenerate nor saturated, read as Q1.22
+ROTATION_DEFECT = 1e-5
+
+
+def rotation_defect(R):
+    """max |R^T R - I| and |det R - 1|."""
+    return np.abs(R.T @ R - np.eye(3)).max(), abs(np.linalg.det(R) - 1)
+
+
+def emitted_rotation(result):
+    emits = {tag: words for _, tag, words in result["emits"]}
+    return np.array([[emits[P.TAG_POSE_ROW + row][col] / 2 ** 22 for col in range(3)] for row in range(3)])
+
+
+def record_rotation(beats):
+    def word(index):
+        value = (beats[1 + index // 2] >> (32 * (index % 2))) & 0xFFFFFFFF
+        return value - (1 << 32) if value >> 31 else value
+    return np.array([[word(3 * row + col) for col in range(3)] for row in range(3)]) / 2 ** 22
+
 
 def run_scene(scene, words):
     got = front.intake(words)
@@ -44,7 +65,7 @@ def run_scene(scene, words):
     emits = {tag: words for _, tag, words in result["emits"]}
     cells = np.array([[emits[1 + cell // 4][cell % 4] / 256, emits[10 + cell // 4][cell % 4] / 256]
                       for cell in range(36)])
-    R = np.array([[emits[19 + row][col] / 2 ** 22 for col in range(3)] for row in range(3)])
+    R = emitted_rotation(result)
     t = np.array([emits[19 + row][3] / 2 ** 13 for row in range(3)])
     return result, ref, cells, R, t
 
@@ -182,3 +203,69 @@ def test_degenerate_inputs_run():
         assert result["degenerate"]
         assert len(engine.candidate(words, None, 0)) == 8
     assert len(lengths) == 1
+
+
+def test_small_marker_rotation():
+    intrinsics = tuple(gen_cases.q14_10(value) for value in gen_cases.INTRINSICS_C)
+    got, result = Engine(intrinsics).sequence(gen_cases.SMALL_MARKER)
+    assert got["status"] == 0 and not result["degenerate"] and not result["saturated"]
+    R = emitted_rotation(result)
+    orthogonality, determinant = rotation_defect(R)
+    assert orthogonality <= ROTATION_DEFECT and determinant <= ROTATION_DEFECT, \
+        f"max |R^T R - I| {orthogonality:.3g}, |det R - 1| {determinant:.3g}"
+
+    # Either solution of the reference, as their residuals tie within rounding
+    ref = reference.solve(gen_cases.SMALL_MARKER, gen_cases.INTRINSICS_C)
+    assert min(np.abs(R - solution).max() for solution in ref["solutions"]) <= rotation_bound(14.8)
+
+
+def test_scene_rotations():
+    checked = 0
+    bad = []
+    for number, (side, scene, words) in enumerate(scene_cases(120, 11)):
+        _, result = Engine(scene.intrinsics_q()).sequence(words)
+        if result["degenerate"] or result["saturated"]:
+            continue
+        checked += 1
+        orthogonality, determinant = rotation_defect(emitted_rotation(result))
+        if max(orthogonality, determinant) > ROTATION_DEFECT:
+            bad.append(f"scene {number} ({side:.1f} px): {orthogonality:.3g}, {determinant:.3g}")
+    assert checked >= 120
+    assert not bad, f"{len(bad)} of {checked} rotations off: " + "; ".join(bad[:5])
+
+
+def test_case_record_rotations():
+    """The expected records of the bench's cases, every variant."""
+    lines = (ROOT / "tests" / "cases" / "record.hex").read_text().split("\n")
+    beats = [int(line, 16) for line in lines if line and not line.startswith("//")]
+    skip = (1 << P.ST_DEGENERATE) | (1 << P.ST_SATURATED)
+    checked = 0
+    bad = []
+    for first in range(0, len(beats), 8):
+        record = beats[first:first + 8]
+        if (record[0] >> 16) & skip:
+            continue
+        checked += 1
+        orthogonality, determinant = rotation_defect(record_rotation(record))
+        if max(orthogonality, determinant) > ROTATION_DEFECT:
+            bad.append(f"record {first // 8}: {orthogonality:.3g}, {determinant:.3g}")
+    assert checked >= 500
+    assert not bad, f"{len(bad)} of {checked} rotations off: " + "; ".join(bad[:5])
+
+
+@pytest.mark.parametrize("cosine", [-0.82, -0.5, 0.2, 0.6, 0.82])
+def test_orthonormalise_skewed_columns(cosine):
+    rng = np.random.default_rng(int(100 * cosine) + 200)
+    sine = math.sqrt(1 - cosine ** 2)
+    for _ in range(40):
+        frame = scenes.rotation(rng.normal(size=3), rng.uniform(0, math.pi))
+        a = frame[:, 0] * rng.uniform(0.8, 1.25)
+        b = (cosine * frame[:, 0] + sine * frame[:, 1]) * rng.uniform(0.8, 1.25)
+        e, f, g = reference.orthonormalise(a, b)
+        orthogonality, determinant = rotation_defect(np.column_stack([e, f, g]))
+        assert orthogonality <= ROTATION_DEFECT and determinant <= ROTATION_DEFECT, \
+            f"max |R^T R - I| {orthogonality:.3g}, |det R - 1| {determinant:.3g}"
+
+        # Nearest pair: its bisector lies along the columns' own
+        bisector = a / np.linalg.norm(a) + b / np.linalg.norm(b)
+        assert np.linalg.norm(np.cross(e + f, bisector)) <= 1e-9 * np.linalg.norm(bisector)
