@@ -38,13 +38,24 @@ Views
        SRAM (below)
    * - parasitics
      - ``ersa_fpe_ss_100C_1v60.spef``, ``..._tt_025C_1v80.spef``, ``..._ff_n40C_1v95.spef``
-     - extracted with the kit's max, nominal and min rules
+     - extracted with the kit's max, nominal and min rules and its via resistances
    * - gate netlist
      - ``ersa_fpe.v``
      - without fill, decap and tap cells
    * - constraints
-     - ``ersa_fpe_func.sdc``, ``ersa_fpe_shift.sdc``
-     - as sign-off reads them, against the built clock tree
+     - ``ersa_fpe_func_ss_100C_1v60.sdc``, ``ersa_fpe_shift_ss_100C_1v60.sdc``, and the same two for
+       ``tt_025C_1v80`` and ``ff_n40C_1v95``
+     - one for each mode and corner, against the built clock tree, each written from that corner's
+       Liberty and SPEF (below)
+
+Each port delay in the constraints names a register clock pin as its ``-reference_pin``, the register
+whose clock arrival lies nearest the clock's mean arrival. The extracted wires move those arrivals and can
+change which register that is, so the register is chosen separately at each corner, in a session that
+has read only that corner's Liberty and SPEF before the constraints, as sign-off does. The Liberty is the
+kit's ``sky130_fd_sc_hd`` library at that corner together with the SRAMs' typical view, and the SPEF is the
+block's own file of that corner from the table. An SDC is therefore read with the gate netlist and the
+SPEF and Liberty of its own corner, for example ``ersa_fpe_func_ss_100C_1v60.sdc`` with
+``ersa_fpe_ss_100C_1v60.spef`` and ``sky130_fd_sc_hd__ss_100C_1v60.lib``, and not at another corner.
 
 Pins
 ----

@@ -320,20 +320,26 @@ eco-proof:
 
 # Hand-off views of one revision under $(BUILD)/views/VIEW_VARIANT (the repaired base at 12.345 ns, eco84
 # at 11.851):
-# GDS, abstract LEF, gate netlist, and for each of ss, tt and ff a timing model and SPEF, each corner in a
-# session of its own, since with several corners loaded the fast model gets the slow delays; the SDC of
-# each mode as the sign-off reads it
+# GDS, abstract LEF, gate netlist, and for each of ss, tt and ff a timing model, a SPEF and the SDC of each
+# mode. Every corner and every mode at a corner has a session of its own, since with several corners
+# loaded the fast model gets the slow delays. A mode's session reads its corner's Liberty and SPEF before
+# the SDC, as sign-off does, so its port delays count from the register that sign-off chooses there.
 VIEW_VARIANT ?= repaired
 VIEW_PERIOD = $(if $(filter eco84,$(VIEW_VARIANT)),11.851,12.345)
 VIEW_RESULTS = $(FLOW_WORK)/results/sky130hd/ersa_fpe/$(VIEW_VARIANT)
 VIEW_OUT = $(BUILD)/views/$(VIEW_VARIANT)
+VIEW_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEW_MODES = func shift
 SC_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 RCX_DIR = $(PDK_ROOT)/sky130A/libs.tech/openlane
 SRAM_TT_LIBS = $(foreach macro,sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8 \
   sky130_sram_1kbyte_1rw1r_8x1024_8,$(FLOW_WORK)/views/$(macro)_TT_1p8V_25C.lib)
 VIEW_ENV = ODB=$(VIEW_RESULTS)/6_final.odb OUT=$(VIEW_OUT) PERIOD=$(VIEW_PERIOD)
 views:
-	ls $(VIEW_RESULTS)/6_final.odb $(VIEW_RESULTS)/6_final.gds $(SRAM_TT_LIBS) > /dev/null
+	ls $(VIEW_RESULTS)/6_final.odb $(VIEW_RESULTS)/6_final.gds $(SRAM_TT_LIBS) \
+	  $(foreach corner,$(VIEW_CORNERS),$(SC_LIBS)/sky130_fd_sc_hd__$(corner).lib) \
+	  $(foreach rules,max nom min,$(RCX_DIR)/rules.openrcx.sky130A.$(rules).calibre) > /dev/null
+	rm -rf $(VIEW_OUT)
 	mkdir -p $(VIEW_OUT)
 	cp $(VIEW_RESULTS)/6_final.gds $(VIEW_OUT)/ersa_fpe.gds
 	$(VIEW_ENV) CORNER=ss_100C_1v60 LIBS="$(SC_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_TT_LIBS)" \
@@ -342,8 +348,11 @@ views:
 	  RULES=$(RCX_DIR)/rules.openrcx.sky130A.nom.calibre SHARED=1 openroad -no_splash -no_init -exit flow/scripts/views.tcl
 	$(VIEW_ENV) CORNER=ff_n40C_1v95 LIBS="$(SC_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_TT_LIBS)" \
 	  RULES=$(RCX_DIR)/rules.openrcx.sky130A.min.calibre openroad -no_splash -no_init -exit flow/scripts/views.tcl
-	for mode in func shift; do \
-	  $(VIEW_ENV) MODE=$$mode LIBS="$(SC_LIBS)/sky130_fd_sc_hd__tt_025C_1v80.lib $(SRAM_TT_LIBS)" \
-	    openroad -no_splash -no_init -exit flow/scripts/views.tcl || exit 1; \
+	for corner in $(VIEW_CORNERS); do \
+	  for mode in $(VIEW_MODES); do \
+	    $(VIEW_ENV) CORNER=$$corner MODE=$$mode LIBS="$(SC_LIBS)/sky130_fd_sc_hd__$$corner.lib $(SRAM_TT_LIBS)" \
+	      openroad -no_splash -no_init -exit flow/scripts/views.tcl || exit 1; \
+	    test -s $(VIEW_OUT)/ersa_fpe_$${mode}_$$corner.sdc || exit 1; \
+	  done; \
 	done
 	ls -l $(VIEW_OUT)
