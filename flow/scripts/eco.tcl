@@ -69,6 +69,11 @@ proc eco_extract {stem} {
   if {![file readable $rules]} {
     utl::error FLW 967 "eco: no extraction rules $rules"
   }
+  # The cuts take the kit's contact resistances (ohm), as in sign-off's extraction: the database keeps the
+  # platform's, where via3 and via4 are about 9 and 65 times lower
+  foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $rules
   write_spef ${stem}_$rc_corner.spef
