@@ -58,11 +58,12 @@ def reduced_pose(ref, observed, focal, steps):
     return np.column_stack(reference.orthonormalise(R[0], R[1])), reference.translation(scale, centre)
 
 
-def full_refined_pose(ref, observed, focal, steps):
-    """Six-parameter Gauss-Newton from the same two seeds, the lower residual kept."""
+def full_refined_pose(ref, observed, focal, steps, both=False):
+    """Six-parameter Gauss-Newton from the same two seeds, the lower residual kept (first when both)."""
     refined = [full_pose.refine(seed, ref["seed_t"], observed, focal, steps) for seed in ref["seeds"]]
     residuals = [full_pose.residual(R, t, observed, focal) for R, t in refined]
-    return refined[0 if residuals[0] <= residuals[1] else 1]
+    chosen = 0 if residuals[0] <= residuals[1] else 1
+    return (refined[chosen], refined[1 - chosen]) if both else refined[chosen]
 
 
 METHODS = [
@@ -79,6 +80,9 @@ METHODS = [
 def measure(count, seed):
     rng = np.random.default_rng(seed)
     errors = {name: [[] for _ in SIZES] for name, _ in METHODS}
+    # Smallest markers after the long full refinement: off by more than 90 degrees, and of those, with the
+    # other solution within 20 degrees of the true pose
+    flipped = [0, 0]
     skipped = 0
     for _ in range(count):
         side = math.exp(rng.uniform(math.log(SIZES[0][0]), math.log(SIZES[-1][1])))
@@ -96,7 +100,12 @@ def measure(count, seed):
         for name, method in METHODS:
             R, t = engine if method is None else method(ref, observed, (fx, fy))
             errors[name][size].append((rotation_error(R, scene.R), translation_error(t, scene.t)))
-    return errors, skipped
+        if size == 0:
+            (R, _), (other, _) = full_refined_pose(ref, observed, (fx, fy), LONG_STEPS, both=True)
+            if rotation_error(R, scene.R) > 90:
+                flipped[0] += 1
+                flipped[1] += rotation_error(other, scene.R) < 20
+    return errors, skipped, flipped
 
 
 def main():
@@ -104,7 +113,7 @@ def main():
     seed = int(sys.argv[2]) if len(sys.argv) > 2 else 2024
     commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], cwd=ROOT, capture_output=True,
                             text=True).stdout.strip()
-    errors, skipped = measure(count, seed)
+    errors, skipped, flipped = measure(count, seed)
     print(f"{count} scenes from tests/scenes.py, seed {seed}, commit {commit}; "
           f"{skipped} left out (engine saturated or degenerate)")
     print("rotation error in degrees, translation error relative to |t|: median / 95th percentile")
@@ -123,6 +132,9 @@ def main():
             cells.append(f" | n={len(values):3d} {rotation[0]:.3f} / {rotation[1]:.2f} deg, "
                          f"{translation[0]:.2e} / {translation[1]:.2e}")
         print(f"{name:42s}{''.join(cells)}")
+    low, high = SIZES[0]
+    print(f"\nfull six-parameter, {LONG_STEPS} steps, {low}-{high} px: {flipped[0]} off by more than 90 deg, "
+          f"{flipped[1]} of them with the other solution within 20 deg")
 
 
 if __name__ == "__main__":
