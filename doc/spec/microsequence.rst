@@ -322,12 +322,12 @@ Refinement against the true pose
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The figures above compare the engine with its own algorithm. To see what the reduced refinement costs, we compared
-poses with the true scene pose instead, using ``scripts/refinement_error.py 1000 2024`` at commit d5e1ac8. The
+poses with the true scene pose instead, using ``scripts/refinement_error.py 1000 2024`` at commit 0b080fe. The
 script draws 1,000 scenes from ``tests/scenes.py`` with sides of 12 to 400 px (log-uniform), tilt up to 1 radian
 and fx of 700 to 2,400 px. Each contour has one point a pixel, rounded to whole pixels and without other noise,
 and starts at corner 0. The rotation error is the angle between the true rotation and the rotation nearest to
-the reported R, and the translation error is ``|t - t_true| / |t_true|``. Two scenes saturated in the engine and
-are left out. Every double-precision method starts from the same two seeds as the engine (``model/reference.py``)
+the reported R, and the translation error is ``|t - t_true| / |t_true|``. One scene saturated in the engine and
+is left out. Every double-precision method starts from the same two seeds as the engine (``model/reference.py``)
 and keeps the solution with the lower corner residual. The full refinement (``model/full_pose.py``) takes
 Gauss-Newton steps on all six parameters, rotation and translation, on the same four corners.
 
@@ -337,30 +337,30 @@ Gauss-Newton steps on all six parameters, rotation and translation, on the same 
    * - Method
      - 12 to 30 px (273)
      - 30 to 100 px (343)
-     - 100 to 400 px (382)
+     - 100 to 400 px (383)
    * - engine (reduced, 3 steps, fixed point)
-     - 27.3 / 129
-     - 1.14 / 15.1
-     - 0.047 / 0.30
+     - 25.5 / 126
+     - 1.13 / 14.2
+     - 0.048 / 0.30
    * - no refinement (better seed)
-     - 47.2 / 133
-     - 4.84 / 31.9
-     - 0.182 / 1.12
+     - 47.2 / 130
+     - 4.84 / 32.6
+     - 0.182 / 1.16
    * - reduced, 3 steps
-     - 27.9 / 129
-     - 1.15 / 15.1
-     - 0.047 / 0.30
+     - 25.5 / 126
+     - 1.13 / 14.2
+     - 0.048 / 0.30
    * - reduced, 30 steps
-     - 11.1 / 131
-     - 0.203 / 4.88
-     - 0.026 / 0.13
+     - 5.73 / 118
+     - 0.202 / 4.07
+     - 0.026 / 0.14
    * - full six-parameter, 3 steps
-     - 9.33 / 125
-     - 0.164 / 3.66
+     - 8.16 / 130
+     - 0.155 / 2.96
      - 0.024 / 0.13
    * - full six-parameter, 30 steps
-     - 4.08 / 124
-     - 0.165 / 2.07
+     - 1.42 / 119
+     - 0.154 / 1.20
      - 0.024 / 0.13
 
 .. list-table:: Translation error relative to ``|t|`` against the true pose, median / 95th percentile
@@ -371,36 +371,36 @@ Gauss-Newton steps on all six parameters, rotation and translation, on the same 
      - 30 to 100 px
      - 100 to 400 px
    * - engine (reduced, 3 steps, fixed point)
-     - 7.5e-2 / 6.3e-1
-     - 4.6e-3 / 4.7e-2
+     - 5.6e-2 / 2.8e-1
+     - 4.8e-3 / 5.7e-2
      - 1.7e-4 / 1.6e-3
    * - no refinement (better seed)
      - 2.7e-1 / 8.7e-1
      - 1.6e-2 / 2.5e-1
-     - 4.4e-4 / 1.0e-2
+     - 4.4e-4 / 1.1e-2
    * - reduced, 3 steps
-     - 7.5e-2 / 6.3e-1
-     - 4.6e-3 / 4.7e-2
+     - 5.6e-2 / 2.8e-1
+     - 4.8e-3 / 5.7e-2
      - 1.7e-4 / 1.6e-3
    * - reduced, 30 steps
-     - 2.7e-2 / 5.8e-1
-     - 7.8e-4 / 2.1e-2
-     - 8.3e-5 / 6.7e-4
+     - 1.8e-2 / 1.7e-1
+     - 8.2e-4 / 2.3e-2
+     - 8.3e-5 / 7.0e-4
    * - full six-parameter, 3 steps
-     - 2.7e-2 / 6.0e-1
-     - 5.8e-4 / 9.7e-3
-     - 7.6e-5 / 6.7e-4
+     - 9.6e-3 / 3.9e-1
+     - 5.6e-4 / 5.4e-3
+     - 7.5e-5 / 6.7e-4
    * - full six-parameter, 30 steps
-     - 1.2e-2 / 6.2e-1
-     - 5.6e-4 / 7.4e-3
-     - 7.6e-5 / 6.7e-4
+     - 3.4e-3 / 2.9e-2
+     - 5.3e-4 / 4.0e-3
+     - 7.5e-5 / 6.7e-4
 
 The engine and the reduced method in double precision agree within 1% above 30 px and within 0.6 degrees in the
 median below, so the engine's pose error is that of the method after three steps and not of its arithmetic. The three steps cut the median rotation error of
 markers over 30 px about four times against the seed. Three full six-parameter steps would halve it again for
 markers over 100 px and cut it about seven times for 30 to 100 px. Most of that gap is convergence, since the
 block-wise reduced step needs about thirty steps to come near the full one, and the fixed centre ray accounts for
-the rest. Below 30 px every method has a 95th percentile above 120 degrees. The two planar solutions then fit the
-four corners about equally well, and the residual often picks the wrong one. After thirty full steps, 34 of the
-273 small markers are off by more than 90 degrees, and in 29 of them the other solution lies within 20 degrees of
+the rest. Below 30 px every method has a 95th percentile above 115 degrees. The two planar solutions then fit the
+four corners about equally well, and the residual often picks the wrong one. After thirty full steps, 27 of
+the 273 small markers are off by more than 90 degrees, and in 25 of them the other solution lies within 20 degrees of
 the true pose. No refinement of four corners can settle that choice.

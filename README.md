@@ -247,13 +247,13 @@ builds release 1.0's databases.
 
 The pose refinement is a reduced four-parameter Gauss-Newton (the tilts about the marker's two diagonals,
 the spin and the scale, with the centre kept on its image ray), three steps, not the full six-parameter
-one. Against the true pose of 1,000 generated scenes (`scripts/refinement_error.py 1000 2024`, commit
-d5e1ac8) the engine's median rotation error is 0.047 degrees for markers of 100 to 400 px, 1.14 degrees for
-30 to 100 px and 27 degrees for 12 to 30 px. Three full six-parameter steps in double precision give 0.024,
-0.16 and 9.3 degrees, and no refinement 0.18, 4.8 and 47 degrees. The engine matches the reduced method in
-double precision, so the gap is the method's (specification, Pose microsequence). Below 30 px every method
-is poor (95th percentile above 120 degrees), often because the residual picks the wrong one of the two
-planar solutions.
+one. Against the true pose of 1,000 generated scenes (`scripts/refinement_error.py 1000 2024`, the script
+of 0b080fe on the microprogram of 9d8de09) the engine's median rotation error is 0.048 degrees for markers
+of 100 to 400 px, 1.13 degrees for 30 to 100 px and 25.5 degrees for 12 to 30 px. Three full six-parameter
+steps in double precision give 0.024, 0.155 and 8.2 degrees, and no refinement 0.18, 4.8 and 47 degrees.
+The engine matches the reduced method in double precision, so the gap is the method's (specification, Pose
+microsequence). Below 30 px every method is poor (95th percentile above 115 degrees), often because the
+residual picks the wrong one of the two planar solutions.
 
 
 ## Using it
