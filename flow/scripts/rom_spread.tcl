@@ -1,6 +1,6 @@
 # Microcode ROM at a lower density in global placement (PRE_GLOBAL_PLACE_SKIP_IO_TCL)
 #
-# The ROM (u_sequencer/u_rom, about 3,900 small gates decoding 988 words of 60 bits) needs more routing
+# The ROM (u_sequencer/u_rom, about 4,250 small gates decoding 1,015 words of 60 bits) needs more routing
 # tracks per unit area than any other logic: at one density for all, global routing of the first full pass
 # left 612 overflowed edges, nearly all over the ROM, and detailed routing could not clear them. Global
 # placement has padding only for all cells at once, so here each ROM gate takes, for the length of global

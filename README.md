@@ -19,25 +19,23 @@ each lane in a colour of its own, and the ten worst setup paths at ss with the f
 
 ## Status
 
-**Main has moved on from release 1.0 in the clock tree and the routed repair stage (runs N and O, from
-3a4d2f1).** The base's tree is rebuilt at its causes (`runs/runN.rst`): the clock gates stand at the
-centre of their registers, the builder buffers trunks every 300 um, and every clock net is held to one
-slew target by larger drivers and splits. The routed repair stage extracts and times ss, tt and ff each on
-its own rules, repairs the clock tree on the extracted wires before its timing repair, upsizes the small
-drivers of cells that its slew pass moved, routes again the nets of the router's leftover violations, and
-leaves tie cells free for the legalizer. Run O (`runs/runO.rst`) routed the new tree for the first time
-(run N's trial B, 2 h 17 min of detailed routing at 10 threads, 27 router violations at one place) and
-took it into the routed repair stage. The stage's first pass resized 8,053 cells and added 1,005 buffers
-and 26 hold buffers (25,328 nets routed again), routed them to no router violation after one DRT-1231
-resume, and mended antenna nets in rounds (39, 7, 1, then none). Its report after the edits, each corner on
-its own extraction: setup +0.122 ns at ss, hold +0.182, +0.012 and +0.003 ns at ss, tt and ff, 57 slew
-pins (the stage's count at ss) and no capacitance pin. The second pass and the final database had not
-been reached when this commit was made. No database of the new tree has been signed off: every
-sign-off figure below is still release 1.0's, and the ECO rounds are still to be derived again on the new
-base. On run N's global routes the new tree reads clk skew 0.654 ns at ss and 0.228 ns at ff (0.30 and
-0.15 allowed), no better than release 1.0's tree (0.657, 0.240); run O's trials locate the cause and
-`runs/runO.rst` records them. `make signoff` runs stage by stage and carries on from the last finished
-stage of an earlier run of the same sources (Using it).
+**Main has moved on from release 1.0 in its RTL, the clock tree, the routed repair stage and the hand-off
+views.** The microprogram of 9d8de09 makes the pose's R orthonormal exactly. Both columns are brought to unit
+length by RSQ and replaced by the orthonormal pair nearest to them (specification, Pose microsequence).
+Release 1.0's microprogram took one symmetric step and one Newton step instead, which left the R of small
+markers far from a rotation (max |R^T R - I| 0.1075 and det R 0.8925 on a 14.8 px marker). The bench and the
+model tests now check R on every record that is neither degenerate nor saturated (max |R^T R - I| and
+|det R - 1| within 1e-5). Release 1.0's microprogram fails them in 4 of the 12 bench runs, and main's passes
+all 12 (worst 1.4e-6). `make views` writes the SDC of each mode at each corner after that corner's Liberty and
+extracted SPEF, as sign-off reads them, and the routed repair stage extracts with the kit's via resistances.
+The base's tree (3a4d2f1, `runs/runN.rst`) and the routed repair stage (`runs/runO.rst`) are those described
+under What is open. Run P (`runs/runP.rst`) lays the new RTL out from an empty build folder at 12 threads:
+synthesis (121,461 cells), placement, the tree and global routing, with no overflow and setup at -0.543 ns
+after the global-routing repair, all on the sequencer's microcode ROM paths. On its global routes the tree
+reads clk skew 0.526 ns at ss and 0.169 ns at ff. Detailed routing was under way when this commit was made. No
+database of the new RTL has been signed off. Every sign-off figure below is still release 1.0's (RTL 5a2bc5e),
+and the ECO rounds and the hand-off views are still to be built again on the new base. `make signoff` runs
+stage by stage and carries on from the last finished stage of an earlier run of the same sources (Using it).
 
 **Release 1.0 is commit 4f33e78** (Release). Its build is one `make signoff NUM_CORES=14` from a clean
 checkout of that commit in an empty build folder (`runs/release1.rst`), 09:25 to 15:28 (6 h 3 min): it rebuilt both
@@ -74,13 +72,15 @@ repair, `eco/trials/`). They took slew to 4 pins, but sign-off (81bac69) then fa
 (-0.011 ns on one scan input) and on clk's port skew (0.510 ns against 0.5), so the revision stays at
 rounds 1 to 3 (What is open).
 
-**Netlist freeze** is declared at the base's sign-off commit 3211c9f: RTL of 5a2bc5e (latency constant
-2,176 cycles), nine scan chains, the macro placement, pins, outline (die 3,439.88 x 1,732.64 um, core
-(10.12, 10.88) to (3,429.76, 1,721.76) um) and power grid of run K; 121,258 cells at synthesis, 115,012
-cells by sign-off's count, 147,160 instances in the repaired base's routed database without fill, decap
-and tap cells (147,213 in run M's, with its repeaters). The clock tree is not on that list, and the base
-was never signed off, so run N rebuilds the base's tree and its routed repair stage; nothing on the list
-changes. After the new base is signed off, only the ECO's resizing, buffering and moves change the layout.
+**Netlist freeze** is declared again at 9d8de09, the mended RTL. It changes only the microprogram ROM and
+its constant ROM (`rtl/pose_ucode_rom.sv`, `rtl/pose_const_rom.sv`), and keeps the latency constant (2,176
+cycles), the nine scan chains, the macro placement, pins, outline (die 3,439.88 x 1,732.64 um, core
+(10.12, 10.88) to (3,429.76, 1,721.76) um) and power grid of run K, which the flow's scripts build
+unchanged. Release 1.0's freeze was declared at 3211c9f on the RTL of 5a2bc5e (121,258 cells at
+synthesis, 147,213 instances in run M's routed base without fill, decap and tap cells). After the new base
+is signed off, only the ECO's resizing, buffering and moves change its layout. The scripts that no current
+build runs stay in the tree outside the build and CI: run M's trial rounds 4 and 5 (`eco/trials/`) run on
+release 1.0's databases at 81bac69, and the tree trials' patches (`runs/trials/`) apply at dbb50af.
 
 The project's own checks in release 1.0's `make signoff` (`make own-checks` on each final database): bench
 12 of 12, latency 2,176 for every record, reset check, utilization (54.11% without taps on the base,
@@ -88,10 +88,11 @@ The project's own checks in release 1.0's `make signoff` (`make own-checks` on e
 skew (0.900 ns at ss and 0.392 ns at ff on the base, 0.902 and 0.392 ns on the ECO revision, against 0.30
 and 0.15 ns) and on four SRAMs' clock offsets (What is open).
 
-CI (`.ci/run`) passed on clean clones of 4f33e78, release 1.0 (725 s), and of 3fdef15 (1,427 s, beside a
+CI (`.ci/run`) passed on a clean clone of f7472c8 (829 s, beside run P's global routing), whose sources,
+tests and flow scripts through placement are those of this commit. It passed before on clean clones of
+4f33e78, release 1.0 (725 s), and of 3fdef15 (1,427 s, beside a
 detailed routing run), which adds the survivors' proofs (`make mutant-proofs`) to it, and of 60a90a0
-(1,290 s), and of 9a21dd6 (1,581 s, beside the routed repair stage at 11 threads), whose flow scripts are
-those of this commit's; the commits after it change records and documents only.
+(1,290 s), and of 9a21dd6 (1,581 s, beside the routed repair stage at 11 threads).
 
 ## Targets and results
 
@@ -134,6 +135,13 @@ equal to run M's (`runs/release1.rst`).
 
 ## What is open
 
+- The mended RTL (9d8de09) has no signed-off layout. Run P routed it through global routing in this
+  commit's session, with setup at -0.543 ns after the global-routing repair on the microcode ROM's paths,
+  which run across the ROM's spread placement (about 1.8 mm, `runs/runP.rst`). Detailed routing, the
+  routed repair stage, sign-off at 81 MHz, the 84.375 MHz rounds derived again on the new base with their
+  sign-off, and the hand-off views (`make views`, now with one SDC per mode and corner, run so far only on
+  a routed stand-in and as a smoke test on the placement) are still to come. Release 1.0's microprogram,
+  whose R fails the orthonormality bound for small markers, is the one in every signed figure below.
 - Base, electrical: 42 pins over the 0.5 ns slew limit at ss (none at tt), by sign-off at 85d6c11 and in
   release 1.0 (4f33e78). 29
   are on three clock nets, each driven by a clkbuf_16 whose load sets its slew: `clknet_2_2_0_pclk`
@@ -185,7 +193,8 @@ equal to run M's (`runs/release1.rst`).
   registers (+0.35 ns), so branches balanced at the tree step part by 0.3 ns. Trial J estimates the clock
   wires as the global routes read them (resistance x3, capacitance x1.25) while the tree is built and
   balanced. Read back on the unscaled estimate it shows 0.793 ns, as a tree balanced for heavier wires
-  should; its global routing was stopped unfinished, so it is still to be judged there.
+  should. Judged at global routing on run P's placement, it reads 0.662 and 0.234 ns against the flow's
+0.526 and 0.169 ns, with its branches spread by 0.26 ns, so it is not taken (`runs/runP.rst`).
 - The stage's hold reading differs from sign-off's: the stage reports -0.067 ns (base) where sign-off
   reads +0.0046 ns at ff. The cause is the stage's parasitics: it extracts once with the max-RC rules and
   times its fast corner on that SPEF too. On a min-RC extraction the same database reads +0.0079 ns
@@ -274,7 +283,7 @@ and the sky130A kit in `$PDK_ROOT` (sky130_fd_sc_hd and sky130_sram_macros). The
 | `make eco-proof` | the routed repair stage on a one-cell change (one resize, one buffer), compared wire by wire |
 | `make eco-share`, `eco-share-broken` | the ECO's share of the base's instances, from the two databases |
 | `make routed-picture` | `runs/img/routed.png` from the final database, with the router's violations marked |
-| `make views` | hand-off views (GDS, LEF, Liberty and SPEF at ss, tt and ff, netlist, SDC by mode) under `build/views/repaired` (the base), or `build/views/eco84` with `VIEW_VARIANT=eco84` |
+| `make views` | hand-off views (GDS, LEF, netlist, and for ss, tt and ff a timing model, a SPEF and the SDC of each mode, read at that corner) under `build/views/repaired` (the base), or `build/views/eco84` with `VIEW_VARIANT=eco84` |
 | `make power-sources` | the IR check's feed points, `signoff/power_sources.toml`, from the floorplan database |
 | `make place-report` | placed timing at both periods, congestion estimate, `runs/img/placed.png` |
 | `make endpoint-trace` | setup slack at one list of endpoints on any stage's database (`TRACE_ODB`, `TRACE_STAGE`, `SPEF`) |
