@@ -36,8 +36,10 @@ Stages
        endpoints. The antenna repair left no global routes (FLW-0971), so the design was routed again and
        457 antenna nets go to the router.
    * - detailed routing (5_2_route)
-     - started 21:23 at 12 threads
-     - see below
+     - 1 h 13 min at 12 threads, peak 9.7 GB
+     - 88,410 violations after iteration 0, 45,487 after iteration 1, 24 after iteration 8 (17 shorts and 7
+       spacing on met1, nearly all within 30 um of (532, 872) um, on u_moment, u_sequencer and
+       clknet_leaf_26_clk_mom nets). 8 antenna nets.
 
 The clock tree at global routing
 --------------------------------
@@ -90,8 +92,32 @@ the sequencer at x = 1,042 um to a ROM gate at x = 382 um and back to x = 965 um
 buf_8 repeaters (2.4 ns). The routed repair stage has not run yet. At 84.375 MHz these paths will need
 about 0.5 ns more.
 
+The routed repair stage's first pass
+------------------------------------
+
+``make final NUM_CORES=12`` started on the routed base at 22:36. Its report before the edits, each corner on
+its own extraction (with the kit's via resistances): setup -0.659 ns at ss (1.572 at tt, 1.749 at ff), hold
++0.011, -0.093 and -0.071 ns at ss, tt and ff, 3,162 slew pins and 2 capacitance pins at ss. The edits took 7
+minutes: repair_design with its 20% margins found 9,200 slew pins, resized 8,254 cells and added 1,051
+buffers. The setup repair found 70 endpoints, resized 466 cells and added 107 buffers, and ended at -0.573
+ns on its estimate with 38 endpoints left, all at the sequencer's ``fetched`` register. 54 hold buffers
+mended hold. 9,835 cells changed and 26,546 nets were released for routing, 12 of them from the router's
+violation report. Its routing stopped on DRT-1231 after iteration 2 (``g_lane[1].u_lane/accumulator[15]``
+``RESET_B``, no access point), and ``eco_edit_step.sh`` resumed it from iteration 0 with that pin's net
+released. The resume routed to no violation by 23:50 (``5_2_route.odb`` of the ``repaired`` folder).
+The first antenna round then found 50 nets, added 252 diodes and moved cells, and stopped in its routing on
+DRT-1231 again (``g_lane[3].u_lane/flags[16]`` ``RESET_B``). The antenna rounds have no resume after
+DRT-1231, so ``make final`` stopped there at 00:27 and the first pass's database was not written.
+
+The repair cannot reach these paths by sizing. On the global routes the worst one crosses the ROM twice,
+and ten of its stages are a chain of buf_8 repeaters (``load_slew5836`` to ``load_slew5847``). Each of them
+drives one ROM gate and the next repeater, so the last load of that net sits ten buffers deep. That chain
+is how repair_design at global routing buffered one decode net whose loads are spread over about 600 um.
+
 Not reached
 -----------
 
-Detailed routing, the routed repair stage, sign-off, the ECO rounds and the hand-off views of this base.
-The routed clock report and the stage-against-sign-off correlation are still to come.
+The routed repair stage's antenna rounds (they need the same DRT-1231 resume as the edit step), its second
+pass, sign-off, the ECO rounds and the hand-off views of this base, the routed clock report and the
+stage-against-sign-off correlation. The ROM paths need a fix beyond sizing before this base can meet setup
+at 81 MHz.

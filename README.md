@@ -32,10 +32,14 @@ The base's tree (3a4d2f1, `runs/runN.rst`) and the routed repair stage (`runs/ru
 under What is open. Run P (`runs/runP.rst`) lays the new RTL out from an empty build folder at 12 threads:
 synthesis (121,461 cells), placement, the tree and global routing, with no overflow and setup at -0.543 ns
 after the global-routing repair, all on the sequencer's microcode ROM paths. On its global routes the tree
-reads clk skew 0.526 ns at ss and 0.169 ns at ff. Detailed routing was under way when this commit was made. No
-database of the new RTL has been signed off. Every sign-off figure below is still release 1.0's (RTL 5a2bc5e),
-and the ECO rounds and the hand-off views are still to be built again on the new base. `make signoff` runs
-stage by stage and carries on from the last finished stage of an earlier run of the same sources (Using it).
+reads clk skew 0.526 ns at ss and 0.169 ns at ff. Detailed routing took 1 h 13 min and left 24 violations at
+one place and 8 antenna nets. The routed repair stage read setup -0.659 ns at ss before its edits, and its
+setup repair ended at -0.573 ns on the same ROM paths, which sizing cannot reach (`runs/runP.rst`). The
+stage's first pass routed its edits to no violation after one DRT-1231 resume, but its first antenna round
+stopped on DRT-1231 too, which the antenna rounds do not resume, so the stage was left there. No database of
+the new RTL has been signed off. Every sign-off figure below is still release 1.0's (RTL 5a2bc5e), and the ECO
+rounds and the hand-off views are still to be built again on the new base. `make signoff` runs stage by stage
+and carries on from the last finished stage of an earlier run of the same sources (Using it).
 
 **Release 1.0 is commit 4f33e78** (Release). Its build is one `make signoff NUM_CORES=14` from a clean
 checkout of that commit in an empty build folder (`runs/release1.rst`), 09:25 to 15:28 (6 h 3 min): it rebuilt both
@@ -135,10 +139,13 @@ equal to run M's (`runs/release1.rst`).
 
 ## What is open
 
-- The mended RTL (9d8de09) has no signed-off layout. Run P routed it through global routing in this
+- The mended RTL (9d8de09) has no signed-off layout. Run P routed it in this
   commit's session, with setup at -0.543 ns after the global-routing repair on the microcode ROM's paths,
-  which run across the ROM's spread placement (about 1.8 mm, `runs/runP.rst`). Detailed routing, the
-  routed repair stage, sign-off at 81 MHz, the 84.375 MHz rounds derived again on the new base with their
+  which run across the ROM's spread placement (about 1.8 mm, `runs/runP.rst`). The routed repair stage's
+  setup repair ended at -0.573 ns on them: the worst one runs through a chain of ten repeaters that
+  repair_design built at global routing on one decode net, and sizing does not shorten it. The stage's
+  antenna rounds stopped on DRT-1231, which only its edit step resumes. The rest of the routed repair
+  stage, sign-off at 81 MHz, the 84.375 MHz rounds derived again on the new base with their
   sign-off, and the hand-off views (`make views`, now with one SDC per mode and corner, run so far only on
   a routed stand-in and as a smoke test on the placement) are still to come. Release 1.0's microprogram,
   whose R fails the orthonormality bound for small markers, is the one in every signed figure below.

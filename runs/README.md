@@ -147,6 +147,6 @@ revision, `signoff run signoff/ersa_fpe_eco.toml --record`.
 | run O, tree trials E, G, H, I | scripts of runs/trials/ on run N's placement, 3 or 4 threads | E, G, H stopped after the tree step (6,185 to 12,122 delay buffers); I: clk skew 0.313/0.140 ns at the tree step against B's 0.292/0.113, stopped in global routing; the flow keeps B's tree step | 12.345 | | | | | | | | runO.rst |
 | CI, clean clone | 9a21dd6 | all CI steps pass, 1,581 s (beside the routed repair stage at 11 threads) | | | | | | | | | |
 | run O, routed repair stage on the new base | make final NUM_CORES=11 on run O's routed base (9a0d529's stage), three starts | first pass: 9,282 cells changed, 25,328 nets routed again to no violation after one DRT-1231 resume, antenna rounds 39, 7, 1, 0 nets; stage report after it: 57 slew pins at ss; second pass and sign-off not reached (stop landed) | 12.345 | +0.122 (stage, -0.378 before) | 0.0 | +0.182 ss, +0.012 tt, +0.003 ff (stage; -0.130, -0.129, -0.105 before) | | 0 | | | runO.rst |
-| run P, mended RTL from an empty build folder | 9d8de09's RTL and flow, make synth, floorplan, place, route at 12 threads | synthesis to global routing; detailed routing under way at landing | 12.345 | -0.543 (global routing, after its repair) | -3.7 (endpoints) | repaired at global routing | 0 | | 121,461 at synthesis | | runP.rst |
+| run P, mended RTL from an empty build folder | 9d8de09's RTL and flow, make synth, floorplan, place, route at 12 threads | detailed routing (1 h 13 min, 24 violations at one place, 8 antenna nets); routed repair stage: edits routed to no violation after one DRT-1231 resume, first antenna round stopped on DRT-1231 | 12.345 | -0.543 (global routing, after its repair); -0.659 before the stage's edits, -0.573 after its setup repair (estimate) | -3.7 (endpoints, global routing) | -0.093 at tt before the stage's edits; 54 hold buffers | 0 | 24 | 121,461 at synthesis | | runP.rst |
 | run P, trial J at global routing | runO_J_cts_clk.patch on run P's placement, 3 threads | tree step and global routing; clk skew 0.662/0.234 ns against the flow's 0.526/0.169, not taken | 12.345 | -0.244 | | | 0 | | | | runP.rst |
 | CI, clean clone | f7472c8 | all CI steps pass, 829 s (beside run P's global routing) | | | | | | | | | |
