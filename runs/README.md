@@ -150,3 +150,4 @@ revision, `signoff run signoff/ersa_fpe_eco.toml --record`.
 | run P, mended RTL from an empty build folder | 9d8de09's RTL and flow, make synth, floorplan, place, route at 12 threads | detailed routing (1 h 13 min, 24 violations at one place, 8 antenna nets); routed repair stage: edits routed to no violation after one DRT-1231 resume, first antenna round stopped on DRT-1231 | 12.345 | -0.543 (global routing, after its repair); -0.659 before the stage's edits, -0.573 after its setup repair (estimate) | -3.7 (endpoints, global routing) | -0.093 at tt before the stage's edits; 54 hold buffers | 0 | 24 | 121,461 at synthesis | | runP.rst |
 | run P, trial J at global routing | runO_J_cts_clk.patch on run P's placement, 3 threads | tree step and global routing; clk skew 0.662/0.234 ns against the flow's 0.526/0.169, not taken | 12.345 | -0.244 | | | 0 | | | | runP.rst |
 | CI, clean clone | f7472c8 | all CI steps pass, 829 s (beside run P's global routing) | | | | | | | | | |
+| CI, clean clone | 6e6e152 | all CI steps pass, 939 s | | | | | | | | | |
