@@ -175,10 +175,11 @@ ECO_FINISH = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-5_3_fillcell do-5_route do-f
 ECO_EXTRACT = bash $(CURDIR)/flow/scripts/eco_extract.sh $(ECO_RESULTS)
 
 # Antenna rounds until one finds nothing to repair (run K's pass left 16, 5, 2 and 1 nets after its
-# first three), at most five
+# first three), at most five. Each round's routing resumes after a DRT-1231 stop as the edit step's does:
+# run P's first round stopped so (g_lane[3].u_lane/flags[16] RESET_B, a pin that no diode reached).
 define eco_antennas
 	for round in 1 2 3 4 5; do \
-	  $(ECO_STAGE) $(2) ECO_STEP=antennas RUN_LOG_NAME_STEM=$(1)_antennas_$$round || exit 1; \
+	  $(ECO_EDIT_STEP) $(1)_antennas_$$round $(ECO_STAGE) $(2) ECO_STEP=antennas || exit 1; \
 	  grep -q '^eco antennas: no violation' $(ECO_LOGS)/$(1)_antennas_$$round.log && break; \
 	done; true
 endef
@@ -191,43 +192,53 @@ define eco_copy
 	cp -p $(ECO_FROM)/* $(ECO_RESULTS)/
 endef
 
-# One pass of the stage, each step in a session of its own: parasitics, the edits and their routing, up
-# to five rounds of antenna repair (run K's pass left 16, 5, 2 and 1 nets after its first three), parasitics
-# and timing again
+# One pass of the stage, each step in a session of its own: parasitics, the edits and their routing, the
+# antenna rounds where the fifth argument is "antennas", parasitics and timing again
 define eco_edits
 	$(ECO_EXTRACT) extract 5_2_route_$(1)_extract $(ECO_STAGE) $(3)
 	$(ECO_EDIT_STEP) 5_2_route_$(1) $(ECO_STAGE) $(3) $(4) ECO_EDITS=$(2) ECO_SHARE_PCT=$(ECO_SHARE_PCT)
 endef
 
-define eco_pass
-	$(call eco_edits,$(1),$(2),$(3),$(4))
-	$(call eco_antennas,5_2_route_$(1),$(3))
+define eco_pass_after_edits
+	$(if $(filter antennas,$(5)),$(call eco_antennas,5_2_route_$(1),$(3)))
 	$(ECO_EXTRACT) extract_after 5_2_route_$(1)_extract_after $(ECO_STAGE) $(3)
 	$(ECO_STAGE) $(3) ECO_STEP=report RUN_LOG_NAME_STEM=5_2_route_$(1)_report
 endef
 
+define eco_pass
+	$(call eco_edits,$(1),$(2),$(3),$(4))
+	$(call eco_pass_after_edits,$(1),$(2),$(3),$(4),$(5))
+endef
+
 .PHONY: eco eco84 eco-share eco-share-broken eco-proof signoff-eco
-# The second pass resizes the drivers of the pins that the extraction after the first still shows over
-# 0.45 ns at ss (flow/scripts/repair_slew.tcl); the first pass repairs on global-route parasitics, which
-# read slews lower
+# The second pass gives the far loads of long repeater chains on failing setup paths repeaters of their
+# own (flow/scripts/repair_chains.tcl), and resizes the drivers of the pins that the extraction after the
+# first still shows over 0.45 ns at ss (flow/scripts/repair_slew.tcl); the first pass repairs on
+# global-route parasitics, which read slews lower. Antenna rounds follow the second pass's edits only: the
+# wires that they judge are final there, and each round costs a routing pass (37 minutes for run P's
+# first).
 #
 # Each pass can be run again on its own: the first keeps its result as 5_2_route_first.odb, from which the
 # second starts. The second pass buffers too (insert_buffer), which needs the SPEF's parasitics alone.
+# ECO_FIRST_RESUME=1 finishes a first pass whose edit step has routed (the variant's 5_2_route.odb) without
+# running its edits again.
 eco:
 	$(MAKE) --no-print-directory eco-first
 	$(MAKE) --no-print-directory eco-second
 
 .PHONY: eco-first eco-second
 # The first pass also routes again the nets of the violations that detailed routing left
+ECO_FIRST_RESUME ?=
 eco-first:
-	$(eco_copy)
-	$(call eco_pass,eco,$(if $(ECO_EDITS),$(abspath $(ECO_EDITS))),,ECO_DRC_REPORT=$(abspath $(FLOW_REPORTS))/5_route_drc.rpt)
+	$(if $(ECO_FIRST_RESUME),test -f $(ECO_RESULTS)/5_2_route.odb,$(eco_copy))
+	$(if $(ECO_FIRST_RESUME),,$(call eco_edits,eco,$(if $(ECO_EDITS),$(abspath $(ECO_EDITS))),,ECO_DRC_REPORT=$(abspath $(FLOW_REPORTS))/5_route_drc.rpt))
+	$(call eco_pass_after_edits,eco)
 	cp -p $(ECO_RESULTS)/5_2_route.odb $(ECO_RESULTS)/5_2_route_first.odb
 
 eco-second:
 	test -f $(ECO_RESULTS)/5_2_route_first.odb
 	cp -p $(ECO_RESULTS)/5_2_route_first.odb $(ECO_RESULTS)/5_2_route.odb
-	$(call eco_pass,slew,$(CURDIR)/flow/scripts/repair_slew.tcl,ECO_PARASITICS=spef)
+	$(call eco_pass,slew,$(CURDIR)/flow/scripts/repair_second.tcl,ECO_PARASITICS=spef,,antennas)
 	$(ECO_FINISH)
 
 # The 84.375 MHz revision: every round under eco/, in order, each on the database that the round before
@@ -256,7 +267,7 @@ eco84:
 	  $(ECO_EDIT_STEP) 5_2_route_$$name $(ECO_STAGE) ECO_PARASITICS=$$parasitics ECO_EDITS=$(CURDIR)/$$round \
 	    ECO_SHARE_PCT=$(ECO_SHARE_PCT) || exit 1; \
 	  for pass in 1 2 3 4 5; do \
-	    $(ECO_STAGE) ECO_STEP=antennas RUN_LOG_NAME_STEM=5_2_route_$${name}_antennas_$$pass || exit 1; \
+	    $(ECO_EDIT_STEP) 5_2_route_$${name}_antennas_$$pass $(ECO_STAGE) ECO_STEP=antennas || exit 1; \
 	    grep -q '^eco antennas: no violation' $(ECO_LOGS)/5_2_route_$${name}_antennas_$$pass.log && break; \
 	  done; \
 	  $(ECO_EXTRACT) extract_after 5_2_route_$${name}_extract_after $(ECO_STAGE) || exit 1; \

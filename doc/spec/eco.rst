@@ -58,8 +58,25 @@ routed database in the variant folder ``repaired``, with the stage's own repair 
 (repair_design, setup repair with the flow's 0.5 ns margin in the functional mode, hold repair in both
 modes, the clock-tree repair), and sign-off judges that folder. The stage runs twice there. The first
 pass (``make eco-first``) makes the repair above and keeps its result as ``5_2_route_first.odb``. The second
-(``make eco-second``, ``flow/scripts/repair_slew.tcl``) works on the extraction of the first pass's result,
-because the global routes read slews lower than the extraction. It resizes the driver of every pin over
+(``make eco-second``, ``flow/scripts/repair_second.tcl``) works on the extraction of the first pass's
+result, because the global routes read slews lower than the extraction. It makes three edits in turn:
+repeaters for the far loads of long buffer chains, slew repair, and hold repair in both modes on the
+extracted wires.
+
+Repeater chains (``flow/scripts/repair_chains.tcl``). repair_design at global routing buffers a net whose
+loads are strung out along a line as a chain, each repeater driving one load and the next repeater. On
+the microcode ROM, which global placement spreads over about 1.8 mm, such chains lie on the setup paths
+from the sequencer through the ROM: run P's worst path crossed eleven buffers of one decode net (2.6 ns at
+ss) to its last load. For every endpoint under the flow's setup margin (0.5 ns) in the functional mode, the
+pass reads the worst path at ss. Where it passes at least four buffers in a row, and the run takes more
+than 0.2 ns longer than repeaters of its own would (one ``buf_8`` per 400 um at most, about 0.3 ns each),
+the load at the run's end leaves the last buffer's net for the net that the first buffer hangs on, and
+gets ``buf_8`` repeaters on the straight line from that net's driver, the first beside the driver. Every
+buffer passes its signal unchanged, so the logic is the same, and the other loads keep the chain. Up to
+four rounds of this run, since cutting a path's chains can leave another path to the same endpoint worst,
+with its own chains; each load moves once, at most 200 loads in all.
+
+Slew repair (``flow/scripts/repair_slew.tcl``). It resizes the driver of every pin over
 0.45 ns at ss, a step at a time and up to eight steps, and then buffers each net that still has a pin over,
 by its span from the driver to the loads over the target. Between the two, the resized cells are
 legalized with every other cell locked, and where one of them moved more than 5 um, the driver of each of
@@ -75,7 +92,11 @@ cells up to 38 um from such drivers, which the SPEF did not show, and ten of the
 Repeaters are moved out of the macros' halos. Clock nets are left alone: a copy of a clock driver beside
 it moves its whole subtree earlier. Run M tried such splits as an ECO round with a hold round after it
 (``eco/trials/``). They left hold at tt short on a scan input and raised the clock skew, and they are not
-part of ``make eco84``. The pass runs on the SPEF alone, which ``insert_buffer`` needs.
+part of ``make eco84``. Hold repair (``repair_timing -hold`` with the flow's 0.05 ns margin, ``scan_en`` and ``scan_mode`` at 0 and
+then at 1) follows, since the first pass repaired hold on global-route parasitics, which run P's
+extraction after it read 0.023 ns short at ff and 0.015 ns at tt. The pass runs on the SPEF alone, which
+``insert_buffer`` needs; a net that it creates has no parasitics until the extraction after routing,
+which times it.
 The 84.375 MHz rounds start from the repaired base's routed
 database, and their share is counted against it.
 
@@ -107,7 +128,9 @@ The steps, each in an OpenROAD session of its own:
    (``ECO_STEP=route``) with the nets of the named pins released too (``ECO_RELEASE_PINS``), up to three
    times.
 4. Up to five rounds of antenna repair, each with diodes where a ratio comes within 10% of its limit, and
-   routing of the nets that got them. The rounds stop at the first that finds no violation.
+   routing of the nets that got them, resumed after DRT-1231 as the edits' routing is. The rounds stop at
+   the first that finds no violation. In the base's stage they follow the second pass only, where the
+   wires are final: each round costs a routing pass (37 minutes for run P's first).
 5. Extraction after the edits (``ECO_STEP=extract_after``) at the three corners, then the timing report
    with ``scan_en`` and ``scan_mode`` at 0, as sign-off times the functional mode, and hold again with
    both at 1 (``ECO_STEP=report``). The report gives the worst setup and hold slack of each corner.

@@ -460,8 +460,13 @@ if {[env_var_equals ECO_STEP antennas]} {
     }
   }
   eco_guides $diode_pins
+  # Unlocked before the router runs, so that the released database that a DRT-1231 resume starts from
+  # (ECO_STEP=route, flow/scripts/eco_edit_step.sh) holds the cells as placed
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
   eco_route "antennas"
-  eco_write $locked
+  eco_write {}
   exit
 }
 

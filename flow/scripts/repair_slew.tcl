@@ -13,7 +13,10 @@
 # g_lane[2].u_lane/_07845_ to nor2_8 and u_moment/_22164_ to a21oi_4 in its third step, and their
 # drivers (nand4_2, a21oi_1, never resized) then read 0.586 and 0.503 ns at sign-off.
 
-eco_read_spef $::spef_before
+# The second pass reads the SPEF once, before flow/scripts/repair_chains.tcl
+if {![info exists ::eco_spef_read]} {
+  eco_read_spef $::spef_before
+}
 
 set slew_target 0.45
 if {[info exists ::env(ECO_SLEW_TARGET)]} {
@@ -116,10 +119,12 @@ dict for {name master} $resized {
 # 0.5 ns at sign-off came from such drivers. The resized cells are legalized here with every other cell
 # locked, and the driver of each input of a cell that moved more than 5 um takes the next size up where
 # its drive is 1 or 2.
+# The names are OpenSTA's, with brackets escaped (u_sequencer/intrinsics_pending\[3\]$_DFFE_PP_), so each
+# cell is found through OpenSTA
 set block [ord::get_db_block]
 set moved_from {}
 dict for {name master} $resized {
-  dict set moved_from $name [[$block findInst $name] getLocation]
+  dict set moved_from $name [[sta::sta_to_db_inst [get_cells $name]] getLocation]
 }
 set locked [eco_lock [eco_changed_cells]]
 source $::env(PROJECT_DIR)/flow/scripts/cell_padding.tcl
@@ -130,7 +135,7 @@ foreach inst $locked {
 set step_limit [expr {5 * [$block getDbUnitsPerMicron]}]
 set upsized 0
 dict for {name from} $moved_from {
-  set inst [$block findInst $name]
+  set inst [sta::sta_to_db_inst [get_cells $name]]
   lassign [$inst getLocation] x y
   set moved [expr {abs($x - [lindex $from 0]) + abs($y - [lindex $from 1])}]
   if {$moved <= $step_limit} {
@@ -171,62 +176,8 @@ if {![info exists ::env(ECO_PARASITICS)] || $::env(ECO_PARASITICS) ne "spef"} {
   return
 }
 
-set block [ord::get_db_block]
-set core [$block getCoreArea]
-set macro_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    set halo 10000
-    lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-  }
-}
-
-# A point moved out of the macros' halos to the nearest edge, and into the core
-proc repair_slew_free_point {x y} {
-  foreach box $::macro_boxes {
-    lassign $box x0 y0 x1 y1
-    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
-      set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
-        [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
-      lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
-    }
-  }
-  set x [expr {max([$::core xMin], min([$::core xMax] - 20000, $x))}]
-  set y [expr {max([$::core yMin], min([$::core yMax] - 5000, $y))}]
-  return [list $x $y]
-}
-
-proc repair_slew_is_port {object} {
-  expr {[sta::object_type $object] eq "Port"}
-}
-
-# Location of a pin or port in database units
-proc repair_slew_xy {pin} {
-  if {[repair_slew_is_port $pin]} {
-    set box [lindex [[lindex [[sta::sta_to_db_port $pin] getBPins] 0] getBoxes] 0]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-  }
-  lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
-  return [list $x $y]
-}
-
-proc repair_slew_centroid {points} {
-  set sum_x 0
-  set sum_y 0
-  foreach point $points {
-    lassign $point x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-  }
-  set count [llength $points]
-  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-}
-
-proc repair_slew_distance {a b} {
-  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
-}
+# Repeater helpers (flow/scripts/repeaters.tcl), shared with flow/scripts/repair_chains.tcl
+source $::env(PROJECT_DIR)/flow/scripts/repeaters.tcl
 
 # Nets with a pin over the target, and the pins over, by net name
 set over_nets {}
@@ -252,34 +203,6 @@ foreach port [get_ports -quiet *] {
   }
 }
 puts "repair_slew: [dict size $over_nets] nets with a pin over $slew_target ns after resizing"
-
-# A point a fraction of the way from a to b
-proc repair_slew_between {a b fraction} {
-  list [expr {round([lindex $a 0] + ([lindex $b 0] - [lindex $a 0]) * $fraction)}] \
-    [expr {round([lindex $a 1] + ([lindex $b 1] - [lindex $a 1]) * $fraction)}]
-}
-
-# A buf_8 on net for load_pins, at a point moved out of the halos; returns the buffer
-proc repair_slew_insert {net load_pins xy tag} {
-  lassign [repair_slew_free_point {*}$xy] x y
-  set location [list [format %.3f [expr {$x / 1000.0}]] [format %.3f [expr {$y / 1000.0}]]]
-  return [insert_buffer -net $net -load_pins $load_pins -location $location \
-    -buffer_cell sky130_fd_sc_hd__buf_8 -buffer_name slew_buffer_$tag -net_name slew_net_$tag]
-}
-
-# Repeaters at equal steps of at most repair_slew_step from the driver to the point far_xy, for the loads
-# far: the one nearest far_xy is inserted first and takes the loads, each further one takes the input of the
-# one inserted before it. Returns the number of buffers.
-set ::repair_slew_step 450000
-proc repair_slew_chain {net driver_xy far_xy far count tag} {
-  set loads $far
-  for {set index $count} {$index >= 1} {incr index -1} {
-    set xy [repair_slew_between $driver_xy $far_xy [expr {double($index) / ($count + 1)}]]
-    set buffer [repair_slew_insert $net $loads $xy ${tag}_$index]
-    set loads [get_pins [get_full_name $buffer]/A]
-  }
-  return $count
-}
 
 # One net with pins over the target; returns the number of buffers added. By the span from the driver
 # to the loads over the target:
