@@ -1,8 +1,14 @@
-# Round 2 at 11.851 ns: slew on the extracted wires, by resizing and then buffering
+# Round 2 at 11.851 ns: repeater chains and slew on the extracted wires
 
 # Round 1's repair_design stopped at once with RSZ-0074 on the global routes of the repaired base, and the
-# repair at global routing reads slews lower than the extraction anyway. This round resizes the drivers of
-# every pin over 0.45 ns at ss on the round's extraction, a step at a time, up to three steps, and buffers
-# the nets still over; the same script is the second pass of the base's routed repair stage. It runs on
-# the SPEF alone (ECO84_SPEF_ROUNDS in flow/flow.mk), which insert_buffer needs.
-source [file join [file dirname [file normalize [info script]]] .. flow scripts repair_slew.tcl]
+# repair at global routing reads slews lower than the extraction anyway. This round gives the far loads of
+# long buffer chains on the paths under the setup margin at 11.851 ns repeaters of their own
+# (flow/scripts/repair_chains.tcl), then resizes the drivers of every pin over 0.45 ns at ss on the round's
+# extraction, a step at a time, and buffers the nets still over (flow/scripts/repair_slew.tcl): the base's
+# second pass without its hold repair, which round 1 makes. It runs on the SPEF alone (ECO84_SPEF_ROUNDS in
+# flow/flow.mk), which insert_buffer needs.
+set round2_scripts [file join [file dirname [file normalize [info script]]] .. flow scripts]
+eco_read_spef $::spef_before
+set ::eco_spef_read 1
+source [file join $round2_scripts repair_chains.tcl]
+source [file join $round2_scripts repair_slew.tcl]

@@ -177,10 +177,22 @@ ECO_EXTRACT = bash $(CURDIR)/flow/scripts/eco_extract.sh $(ECO_RESULTS)
 # Antenna rounds until one finds nothing to repair (run K's pass left 16, 5, 2 and 1 nets after its
 # first three), at most five. Each round's routing resumes after a DRT-1231 stop as the edit step's does:
 # run P's first round stopped so (g_lane[3].u_lane/flags[16] RESET_B, a pin that no diode reached).
+# The nets of the last routing's violations (its report, the newest in the variant's reports) are routed
+# again with each round's diodes.
+ECO_LAST_DRC = $$(ls -t $(abspath $(ECO_REPORTS))/5_2_route_eco_*_drc.rpt 2>/dev/null | head -1)
 define eco_antennas
 	for round in 1 2 3 4 5; do \
-	  $(ECO_EDIT_STEP) $(1)_antennas_$$round $(ECO_STAGE) $(2) ECO_STEP=antennas || exit 1; \
+	  $(ECO_EDIT_STEP) $(1)_antennas_$$round $(ECO_STAGE) $(2) ECO_STEP=antennas ECO_DRC_REPORT=$(ECO_LAST_DRC) || exit 1; \
 	  grep -q '^eco antennas: no violation' $(ECO_LOGS)/$(1)_antennas_$$round.log && break; \
+	done; true
+endef
+
+# Up to two routings of the nets in the last routing's violations, while its report lists any
+define eco_drc
+	for round in 1 2; do \
+	  report=$(ECO_LAST_DRC); \
+	  if [ -z "$$report" ] || ! grep -q '^violation type' $$report; then break; fi; \
+	  $(ECO_EDIT_STEP) $(1)_drc_$$round $(ECO_STAGE) $(2) ECO_STEP=drc ECO_DRC_REPORT=$$report || exit 1; \
 	done; true
 endef
 
@@ -201,6 +213,7 @@ endef
 
 define eco_pass_after_edits
 	$(if $(filter antennas,$(5)),$(call eco_antennas,5_2_route_$(1),$(3)))
+	$(if $(filter antennas,$(5)),$(call eco_drc,5_2_route_$(1),$(3)))
 	$(ECO_EXTRACT) extract_after 5_2_route_$(1)_extract_after $(ECO_STAGE) $(3)
 	$(ECO_STAGE) $(3) ECO_STEP=report RUN_LOG_NAME_STEM=5_2_route_$(1)_report
 endef
@@ -220,25 +233,26 @@ endef
 #
 # Each pass can be run again on its own: the first keeps its result as 5_2_route_first.odb, from which the
 # second starts. The second pass buffers too (insert_buffer), which needs the SPEF's parasitics alone.
-# ECO_FIRST_RESUME=1 finishes a first pass whose edit step has routed (the variant's 5_2_route.odb) without
-# running its edits again.
+# ECO_AFTER_EDITS=1 finishes a pass whose edit step has routed (the variant's 5_2_route.odb) without running
+# its edits again.
 eco:
 	$(MAKE) --no-print-directory eco-first
 	$(MAKE) --no-print-directory eco-second
 
 .PHONY: eco-first eco-second
 # The first pass also routes again the nets of the violations that detailed routing left
-ECO_FIRST_RESUME ?=
+ECO_AFTER_EDITS ?=
 eco-first:
-	$(if $(ECO_FIRST_RESUME),test -f $(ECO_RESULTS)/5_2_route.odb,$(eco_copy))
-	$(if $(ECO_FIRST_RESUME),,$(call eco_edits,eco,$(if $(ECO_EDITS),$(abspath $(ECO_EDITS))),,ECO_DRC_REPORT=$(abspath $(FLOW_REPORTS))/5_route_drc.rpt))
+	$(if $(ECO_AFTER_EDITS),test -f $(ECO_RESULTS)/5_2_route.odb,$(eco_copy))
+	$(if $(ECO_AFTER_EDITS),,$(call eco_edits,eco,$(if $(ECO_EDITS),$(abspath $(ECO_EDITS))),,ECO_DRC_REPORT=$(abspath $(FLOW_REPORTS))/5_route_drc.rpt))
 	$(call eco_pass_after_edits,eco)
 	cp -p $(ECO_RESULTS)/5_2_route.odb $(ECO_RESULTS)/5_2_route_first.odb
 
 eco-second:
 	test -f $(ECO_RESULTS)/5_2_route_first.odb
-	cp -p $(ECO_RESULTS)/5_2_route_first.odb $(ECO_RESULTS)/5_2_route.odb
-	$(call eco_pass,slew,$(CURDIR)/flow/scripts/repair_second.tcl,ECO_PARASITICS=spef,,antennas)
+	$(if $(ECO_AFTER_EDITS),,cp -p $(ECO_RESULTS)/5_2_route_first.odb $(ECO_RESULTS)/5_2_route.odb)
+	$(if $(ECO_AFTER_EDITS),,$(call eco_edits,slew,$(CURDIR)/flow/scripts/repair_second.tcl,ECO_PARASITICS=spef))
+	$(call eco_pass_after_edits,slew,,ECO_PARASITICS=spef,,antennas)
 	$(ECO_FINISH)
 
 # The 84.375 MHz revision: every round under eco/, in order, each on the database that the round before
@@ -267,9 +281,10 @@ eco84:
 	  $(ECO_EDIT_STEP) 5_2_route_$$name $(ECO_STAGE) ECO_PARASITICS=$$parasitics ECO_EDITS=$(CURDIR)/$$round \
 	    ECO_SHARE_PCT=$(ECO_SHARE_PCT) || exit 1; \
 	  for pass in 1 2 3 4 5; do \
-	    $(ECO_EDIT_STEP) 5_2_route_$${name}_antennas_$$pass $(ECO_STAGE) ECO_STEP=antennas || exit 1; \
+	    $(ECO_EDIT_STEP) 5_2_route_$${name}_antennas_$$pass $(ECO_STAGE) ECO_STEP=antennas ECO_DRC_REPORT=$(ECO_LAST_DRC) || exit 1; \
 	    grep -q '^eco antennas: no violation' $(ECO_LOGS)/5_2_route_$${name}_antennas_$$pass.log && break; \
 	  done; \
+	  $(call eco_drc,5_2_route_$${name}) || exit 1; \
 	  $(ECO_EXTRACT) extract_after 5_2_route_$${name}_extract_after $(ECO_STAGE) || exit 1; \
 	  $(ECO_STAGE) ECO_STEP=report RUN_LOG_NAME_STEM=5_2_route_$${name}_report || exit 1; \
 	  cp -p $(ECO_RESULTS)/5_2_route.odb $(ECO_RESULTS)/5_2_route_$$name.odb; \

@@ -159,7 +159,8 @@ The rounds:
        both modes
      - global routes
    * - ``round2.tcl``
-     - the base's slew pass (``repair_slew.tcl``) at 11.851 ns
+     - the base's second pass without its hold repair at 11.851 ns: repeater chains
+       (``repair_chains.tcl``) and slew (``repair_slew.tcl``)
      - the round's extraction
    * - ``round3.tcl``
      - useful skew: ``clkbuf_1`` cells in front of the leaf buffers that clock the endpoints still under

@@ -470,6 +470,14 @@ if {[env_var_equals ECO_STEP antennas]} {
   exit
 }
 
+# Routing again of the nets in the last routing's violations (ECO_DRC_REPORT): run P's second pass left
+# two met2 spacing violations between one ROM net and VGND after its 20 iterations
+if {[env_var_equals ECO_STEP drc]} {
+  eco_route "drc"
+  eco_write {}
+  exit
+}
+
 # Detailed routing of every net that the released database left without wires. ECO_RELEASE_PINS names a
 # file of pins whose nets lose their wires too, such as the pins of a DRT-1231 stop (a pin without
 # access point on a net that no edit reached)
