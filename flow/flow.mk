@@ -60,6 +60,7 @@ REPAIR_RESULTS = $(FLOW_WORK)/results/sky130hd/ersa_fpe/$(REPAIR_VARIANT)
 final: final-first
 	if [ ! -f $(REPAIR_RESULTS)/6_final.gds ] || [ $(REPAIR_RESULTS)/5_2_route_first.odb -nt $(REPAIR_RESULTS)/6_final.gds ]; then \
 	  $(MAKE) --no-print-directory eco-second ECO_VARIANT=$(REPAIR_VARIANT) || exit 1; \
+	  $(MAKE) --no-print-directory eco-third ECO_VARIANT=$(REPAIR_VARIANT) || exit 1; \
 	fi
 
 .PHONY: final-first
@@ -238,8 +239,9 @@ endef
 eco:
 	$(MAKE) --no-print-directory eco-first
 	$(MAKE) --no-print-directory eco-second
+	$(MAKE) --no-print-directory eco-third
 
-.PHONY: eco-first eco-second
+.PHONY: eco-first eco-second eco-third
 # The first pass also routes again the nets of the violations that detailed routing left
 ECO_AFTER_EDITS ?=
 eco-first:
@@ -252,7 +254,17 @@ eco-second:
 	test -f $(ECO_RESULTS)/5_2_route_first.odb
 	$(if $(ECO_AFTER_EDITS),,cp -p $(ECO_RESULTS)/5_2_route_first.odb $(ECO_RESULTS)/5_2_route.odb)
 	$(if $(ECO_AFTER_EDITS),,$(call eco_edits,slew,$(CURDIR)/flow/scripts/repair_second.tcl,ECO_PARASITICS=spef))
-	$(call eco_pass_after_edits,slew,,ECO_PARASITICS=spef,,antennas)
+	$(call eco_pass_after_edits,slew,,ECO_PARASITICS=spef)
+	cp -p $(ECO_RESULTS)/5_2_route.odb $(ECO_RESULTS)/5_2_route_second.odb
+
+# The third pass: setup repair by resizing and hold repair on the second pass's extraction
+# (flow/scripts/repair_setup.tcl), with the nets of the second pass's last router violations routed again;
+# then the antenna rounds, and fill cells, the final database and the GDS
+eco-third:
+	test -f $(ECO_RESULTS)/5_2_route_second.odb
+	$(if $(ECO_AFTER_EDITS),,cp -p $(ECO_RESULTS)/5_2_route_second.odb $(ECO_RESULTS)/5_2_route.odb)
+	$(if $(ECO_AFTER_EDITS),,$(call eco_edits,setup,$(CURDIR)/flow/scripts/repair_setup.tcl,ECO_PARASITICS=spef,ECO_DRC_REPORT=$(ECO_LAST_DRC)))
+	$(call eco_pass_after_edits,setup,,ECO_PARASITICS=spef,,antennas)
 	$(ECO_FINISH)
 
 # The 84.375 MHz revision: every round under eco/, in order, each on the database that the round before

@@ -56,12 +56,17 @@ The routed repair stage
 The base revision's final database is made by the same stage: ``make final`` runs it on the base flow's
 routed database in the variant folder ``repaired``, with the stage's own repair in place of a round
 (repair_design, setup repair with the flow's 0.5 ns margin in the functional mode, hold repair in both
-modes, the clock-tree repair), and sign-off judges that folder. The stage runs twice there. The first
-pass (``make eco-first``) makes the repair above and keeps its result as ``5_2_route_first.odb``. The second
-(``make eco-second``, ``flow/scripts/repair_second.tcl``) works on the extraction of the first pass's
+modes, the clock-tree repair), and sign-off judges that folder. The stage runs three passes there. The
+first pass (``make eco-first``) makes the repair above and keeps its result as ``5_2_route_first.odb``. The
+second (``make eco-second``, ``flow/scripts/repair_second.tcl``) works on the extraction of the first pass's
 result, because the global routes read slews lower than the extraction. It makes three edits in turn:
 repeaters for the far loads of long buffer chains, slew repair, and hold repair in both modes on the
-extracted wires.
+extracted wires, and keeps its result as ``5_2_route_second.odb``. The third (``make eco-third``,
+``flow/scripts/repair_setup.tcl``) repairs setup by resizing alone, with the flow's 0.5 ns margin in the
+functional mode, and hold again in both modes, on the extraction of the second pass's result: run P's
+second pass left two endpoints of the sequencer at -0.097 and -0.078 ns at ss there, behind small
+repeaters of the ROM (two ``buf_2`` at 0.45 and 0.51 ns). Its routing also takes again the nets of the
+second pass's last router violations.
 
 Repeater chains (``flow/scripts/repair_chains.tcl``). repair_design at global routing buffers a net whose
 loads are strung out along a line as a chain, each repeater driving one load and the next repeater. On
@@ -129,8 +134,9 @@ The steps, each in an OpenROAD session of its own:
    times.
 4. Up to five rounds of antenna repair, each with diodes where a ratio comes within 10% of its limit, and
    routing of the nets that got them, resumed after DRT-1231 as the edits' routing is. The rounds stop at
-   the first that finds no violation. In the base's stage they follow the second pass only, where the
-   wires are final: each round costs a routing pass (37 minutes for run P's first).
+   the first that finds no violation. In the base's stage they follow the third pass only, where the
+   wires are final: each round costs a routing pass (37 minutes for run P's first). Up to two routings of
+   the nets in the last router report's violations follow (``ECO_STEP=drc``), while that report lists any.
 5. Extraction after the edits (``ECO_STEP=extract_after``) at the three corners, then the timing report
    with ``scan_en`` and ``scan_mode`` at 0, as sign-off times the functional mode, and hold again with
    both at 1 (``ECO_STEP=report``). The report gives the worst setup and hold slack of each corner.

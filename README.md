@@ -284,8 +284,8 @@ and the sky130A kit in `$PDK_ROOT` (sky130_fd_sc_hd and sky130_sram_macros). The
 | `make lint` | Verilator lint of the RTL |
 | `make ucode` / `make cases` | regenerate the microcode ROM / the bench's cases from the model |
 | `make synth`, `floorplan`, `place`, `cts`, `route` | flow stages, results under `build/flow/results/sky130hd/ersa_fpe/base` |
-| `make final` | the base revision's final database: the routed repair stage on the routed base (two passes), fill and GDS, under `build/flow/results/sky130hd/ersa_fpe/repaired`, which sign-off judges |
-| `make eco` | the routed repair stage on the base's routed database, in the variant folder `repaired` (`ECO_VARIANT`): `make eco-first` (repair) then `make eco-second` (slew pass from the first's `5_2_route_first.odb`); a DRT-1231 stop of the router is resumed by itself (`doc/spec/eco.rst`) |
+| `make final` | the base revision's final database: the routed repair stage on the routed base (three passes), fill and GDS, under `build/flow/results/sky130hd/ersa_fpe/repaired`, which sign-off judges |
+| `make eco` | the routed repair stage on the base's routed database, in the variant folder `repaired` (`ECO_VARIANT`): `make eco-first` (repair), `make eco-second` (repeater chains, slew and hold from the first's `5_2_route_first.odb`), then `make eco-third` (setup by resizing and hold, antenna rounds, fill and GDS); `ECO_AFTER_EDITS=1` finishes a pass after its edit step; a DRT-1231 stop of the router is resumed by itself (`doc/spec/eco.rst`) |
 | `make eco84` | the 84.375 MHz rounds (`eco/round*.tcl`) on a copy of the repaired base's routed database, then `make eco-share`; `ECO84_RESUME=round2` starts again at a round |
 | `make eco-proof` | the routed repair stage on a one-cell change (one resize, one buffer), compared wire by wire |
 | `make eco-share`, `eco-share-broken` | the ECO's share of the base's instances, from the two databases |
