@@ -114,10 +114,92 @@ and ten of its stages are a chain of buf_8 repeaters (``load_slew5836`` to ``loa
 drives one ROM gate and the next repeater, so the last load of that net sits ten buffers deep. That chain
 is how repair_design at global routing buffered one decode net whose loads are spread over about 600 um.
 
+The routed repair stage, completed
+----------------------------------
+
+This session took the stage on from the repaired folder that ``make final`` had left, with the flow of
+d057d9e to 6c5c84e, each pass at 12 threads.
+
+First pass. The edit step's routed database stood. ``make eco-first ECO_AFTER_EDITS=1`` extracted it and
+reported (01:08 to 01:13): setup -0.773 ns at ss (TNS -5.246 ns, 17 endpoints under zero, all in the
+sequencer), hold +0.149, -0.015 and -0.023 ns at ss, tt and ff, 67 slew pins, and 50 antenna nets. The
+antenna rounds no longer follow the first pass.
+
+The worst path at ss on that extraction ran from ``u_sequencer/loop_count[0][4]`` to ``fetched[48]``
+through four runs of repeaters on the ROM's decode nets, the longest the eleven buffers from
+``u_sequencer/u_rom/_4329_`` (2.61 ns) described above. That net has 45 loads between x = 334 and 1,000 um,
+strung on one line of ``buf_8`` repeaters, each of which drives a ``buf_2`` for a few loads and the next
+repeater.
+
+Second pass (``make eco-second``, ``flow/scripts/repair_second.tcl``), 01:31:
+
+- Repeater chains (``repair_chains.tcl``): four rounds read 69, 31, 23 and 23 endpoints under the 0.5 ns
+  margin and moved 78 loads off chains onto 155 ``buf_8`` repeaters of their own. A probe of the same edits
+  on that extraction read +0.031 ns at ss before routing, the new nets without wires.
+- Slew (``repair_slew.tcl``): 136 cells resized, 40 drivers of moved cells upsized, 19 nets buffered by
+  41 buffers (the APB and scan outputs among them).
+- Hold: 94 hold buffers, nearly all on scan inputs (``SCD``) of the lanes.
+
+469 cells changed and 1,060 nets were released. Routing stopped on DRT-1231 at
+``g_lane[3].u_lane/flags[16]`` ``RESET_B`` (the pin of the first antenna round's stop), and the resume
+routed from 01:48 to 02:51 (57 minutes, peak 9.8 GB) to two met2 spacing violations between the ROM net
+``u_sequencer/u_rom/net3959`` and VGND, which 20 iterations did not mend. That led to the drc step: the
+antenna rounds now take the last router report's nets, and up to two routings follow while it lists any.
+Extracted again: setup -0.097 ns at ss (TNS -0.175 ns), hold +0.285, +0.098 and +0.047 ns at ss, tt and
+ff, 53 slew pins. The first antenna round (72 nets) was stopped in its pin access, since the third pass
+below comes first.
+
+The two endpoints left (``fetched[57]`` -0.097 ns, ``fetched[41]`` -0.078 ns) hang on small drivers:
+``fetched[57]``'s path crosses two ``buf_2`` repeaters of the ROM (``rebuffer17730`` and
+``rebuffer17729``, 0.45 and 0.51 ns into 0.049 and 0.035 pF) and a run of three ``buf_2``
+(``rebuffer20751`` to ``rebuffer17601``, 0.76 ns). The first pass repaired setup on the global routes,
+and the second made no setup repair.
+
+Third pass (``make eco-third``, ``flow/scripts/repair_setup.tcl``), 03:08: the setup repair by resizing
+found 33 endpoints under the margin and upsized 158 cells (worst +0.431 ns on the SPEF, against the 0.5 ns
+margin), and hold repair added one buffer. 134 cells changed and 284 nets were released, one of them from
+the second pass's router report. Routing stopped on DRT-1231 at the same pin again and was resumed
+(03:41 to 04:47): 2,375 violations after its first iteration and 30 after its twentieth (29 shorts and
+one met2 spacing), all in the ROM between (718, 597) and (736, 603) um, on ROM nets
+(``u_sequencer/u_rom/_2003_`` against ``_2010_``, ``_2011_`` and ``_2012_`` in 18 of them). The second pass's
+two violations lay at (730, 604) um, the same place.
+
+Routing that place again did not converge:
+
+.. list-table:: Routings after the third pass's edits (run P, 12 threads)
+   :header-rows: 1
+
+   * - Step
+     - Nets released
+     - Violations by iteration
+     - Outcome
+   * - first antenna round (``5_2_route_setup_antennas_1``), 04:48
+     - 179: the nets of 72 antenna violations' diodes, and 21 from the router's report
+     - 3,212 after the first, 664, 534, 313, 302, 293, 282, 276, 272 after the ninth
+     - stopped at 05:15 as not converging
+   * - drc step (``5_2_route_setup_drc_1``), 05:16
+     - the 21 nets of the router's report alone
+     - 658 after the first, 305, 178, 163, 147, 144, 138 after the eighth
+     - stopped at the end of the session
+
+A routing of 21 nets that starts from 658 violations meets more than those nets' own. Every routing of the
+stage computes every pin's access points anew (``eco_clear_access``, which mended DRT-1231 stops in run K)
+while the unreleased wires keep the old ones; whether that, the place's density or the edits cause the
+violations is not known yet. In a window of 75 x 60 um round the place, 287 cells stand; the third pass
+resized three of them (``u_sequencer/u_rom/wire3924`` buf_2 to buf_4, moved one row; ``load_slew5163``,
+``_5487_``), and five of the second pass's chain repeaters stand within 50 um of it.
+
+Slew at ss after the second pass (extraction of its routed database, ``report_check_types -max_slew``):
+53 pins over 0.5 ns. The worst are ``u_dict3/u_macro/addr0[6]`` (0.692 ns), two of the second pass's hold
+buffers on scan inputs (``g_lane[2].u_lane/hold21119`` 0.621 ns, ``g_lane[1].u_lane/hold21065`` 0.595
+ns), ``u_moment/_35037_`` (0.582 ns), the pclk root (0.542 ns), 22 diodes of one net (0.52 ns) and three
+APB outputs (``prdata[16]``, ``[20]``, ``[15]``, up to 0.530 ns). The third pass does not repair slew.
+
 Not reached
 -----------
 
-The routed repair stage's antenna rounds (they need the same DRT-1231 resume as the edit step), its second
-pass, sign-off, the ECO rounds and the hand-off views of this base, the routed clock report and the
-stage-against-sign-off correlation. The ROM paths need a fix beyond sizing before this base can meet setup
-at 81 MHz.
+The rest of the routed repair stage from the third pass's routed database (``5_2_route.odb`` of the
+``repaired`` folder, with 30 router violations): its antenna rounds (72 antenna nets), the clean-up
+routing, the extraction and report after it, fill cells and the GDS. Sign-off, the ECO rounds and the
+hand-off views of this base, the routed clock report and the stage-against-sign-off correlation. The
+second pass's result is kept as ``5_2_route_second.odb``, from which ``make eco-third`` starts again.

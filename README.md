@@ -28,18 +28,25 @@ model tests now check R on every record that is neither degenerate nor saturated
 |det R - 1| within 1e-5). Release 1.0's microprogram fails them in 4 of the 12 bench runs, and main's passes
 all 12 (worst 1.4e-6). `make views` writes the SDC of each mode at each corner after that corner's Liberty and
 extracted SPEF, as sign-off reads them, and the routed repair stage extracts with the kit's via resistances.
-The base's tree (3a4d2f1, `runs/runN.rst`) and the routed repair stage (`runs/runO.rst`) are those described
-under What is open. Run P (`runs/runP.rst`) lays the new RTL out from an empty build folder at 12 threads:
-synthesis (121,461 cells), placement, the tree and global routing, with no overflow and setup at -0.543 ns
-after the global-routing repair, all on the sequencer's microcode ROM paths. On its global routes the tree
-reads clk skew 0.526 ns at ss and 0.169 ns at ff. Detailed routing took 1 h 13 min and left 24 violations at
-one place and 8 antenna nets. The routed repair stage read setup -0.659 ns at ss before its edits, and its
-setup repair ended at -0.573 ns on the same ROM paths, which sizing cannot reach (`runs/runP.rst`). The
-stage's first pass routed its edits to no violation after one DRT-1231 resume, but its first antenna round
-stopped on DRT-1231 too, which the antenna rounds do not resume, so the stage was left there. No database of
-the new RTL has been signed off. Every sign-off figure below is still release 1.0's (RTL 5a2bc5e), and the ECO
-rounds and the hand-off views are still to be built again on the new base. `make signoff` runs stage by stage
-and carries on from the last finished stage of an earlier run of the same sources (Using it).
+The base's tree (3a4d2f1, `runs/runN.rst`) is the one described under What is open. Run P (`runs/runP.rst`)
+lays the new RTL out from an empty build folder at 12 threads: synthesis (121,461 cells), placement, the
+tree and global routing, with no overflow and setup at -0.543 ns after the global-routing repair, all on
+the sequencer's microcode ROM paths. On its global routes the tree reads clk skew 0.526 ns at ss and
+0.169 ns at ff. Detailed routing took 1 h 13 min and left 24 violations at one place and 8 antenna nets.
+The routed repair stage now runs three passes (`doc/spec/eco.rst`). After the first (repair on global
+routes), run P's extraction read setup -0.773 ns at ss: the worst path crossed eleven repeaters that
+repair_design had strung along one decode net of the ROM (2.6 ns). The second pass gives the far loads
+of such chains repeaters of their own (78 loads, 155 `buf_8`), repairs slew and hold on the extraction,
+and took setup to -0.097 ns at ss (hold +0.047 ns at ff, 53 slew pins). The third resizes for setup on the
+extraction (158 cells upsized, +0.431 ns on its SPEF before routing). Its routing left 30 violations (29
+shorts) in one place of the ROM, where the second pass had left two. Its first antenna round, which also
+routes those nets again, stood at 272 violations after seven iterations and was stopped as not
+converging; a routing of those 21 nets alone (the stage's drc step) was not converging either (138 after
+eight iterations) when this commit was written. The stage has therefore not reached fill and GDS. Sign-off
+of the new base, the 84.375 MHz rounds on it and the hand-off views are still to come, so no database of
+the new RTL has been signed off.
+Every sign-off figure below is still release 1.0's (RTL 5a2bc5e). `make signoff` runs stage by stage and
+carries on from the last finished stage of an earlier run of the same sources (Using it).
 
 **Release 1.0 is commit 4f33e78** (Release). Its build is one `make signoff NUM_CORES=14` from a clean
 checkout of that commit in an empty build folder (`runs/release1.rst`), 09:25 to 15:28 (6 h 3 min): it rebuilt both
@@ -92,8 +99,9 @@ The project's own checks in release 1.0's `make signoff` (`make own-checks` on e
 skew (0.900 ns at ss and 0.392 ns at ff on the base, 0.902 and 0.392 ns on the ECO revision, against 0.30
 and 0.15 ns) and on four SRAMs' clock offsets (What is open).
 
-CI (`.ci/run`) passed on a clean clone of 6e6e152 (939 s), whose files are those of this commit but for
-this paragraph, and of f7472c8 (829 s, beside run P's global routing). It passed before on clean clones of
+CI (`.ci/run`) passed on a clean clone of 6c5c84e (1,082 s, beside the third pass's routing), whose
+sources, flow and tests are those of this commit (later commits change the README and run records), and
+before on 6e6e152 (939 s) and f7472c8 (829 s, beside run P's global routing). It passed before on clean clones of
 4f33e78, release 1.0 (725 s), and of 3fdef15 (1,427 s, beside a
 detailed routing run), which adds the survivors' proofs (`make mutant-proofs`) to it, and of 60a90a0
 (1,290 s), and of 9a21dd6 (1,581 s, beside the routed repair stage at 11 threads).
@@ -139,16 +147,29 @@ equal to run M's (`runs/release1.rst`).
 
 ## What is open
 
-- The mended RTL (9d8de09) has no signed-off layout. Run P routed it in this
-  commit's session, with setup at -0.543 ns after the global-routing repair on the microcode ROM's paths,
-  which run across the ROM's spread placement (about 1.8 mm, `runs/runP.rst`). The routed repair stage's
-  setup repair ended at -0.573 ns on them: the worst one runs through a chain of ten repeaters that
-  repair_design built at global routing on one decode net, and sizing does not shorten it. The stage's
-  antenna rounds stopped on DRT-1231, which only its edit step resumes. The rest of the routed repair
-  stage, sign-off at 81 MHz, the 84.375 MHz rounds derived again on the new base with their
-  sign-off, and the hand-off views (`make views`, now with one SDC per mode and corner, run so far only on
-  a routed stand-in and as a smoke test on the placement) are still to come. Release 1.0's microprogram,
-  whose R fails the orthonormality bound for small markers, is the one in every signed figure below.
+- The mended RTL (9d8de09) has no signed-off layout. Run P (`runs/runP.rst`) routed it, and the routed
+  repair stage's passes took setup at ss on the extraction from -0.773 ns (after the first pass) to
+  -0.097 ns (after the second); the third pass's resizing read +0.431 ns on its SPEF before routing. Its
+  routing left 30 violations in the ROM around (718 to 736, 597 to 602) um, the place where the second
+  pass's routing had left two (met2 spacing to VGND). Routing those nets again did not converge: the
+  first antenna round stood at 272 violations after seven iterations and the drc step at 138 after eight,
+  and both were stopped. The cause is not known yet. What was seen: the routings start from hundreds to
+  thousands of violations although few nets are released (658 for 21 nets in the drc step), which points
+  at the access points that every routing of the stage computes anew (`eco_clear_access` in
+  `flow/scripts/eco.tcl`) rather than at the edits; five of the second pass's new repeaters stand within
+  50 um of the violations, and the third pass changed three cells within 40 um. Still to come: the rest
+  of the stage (antenna rounds, clean-up routing, extraction, fill and GDS), sign-off at 81 MHz and the
+  correlation of the stage's report with it, the 84.375 MHz rounds derived again on the new base with
+  their sign-off, and the hand-off views (`make views`, with one SDC per mode and corner, run so far only
+  on a routed stand-in and as a smoke test on the placement). Release 1.0's microprogram, whose R fails
+  the orthonormality bound for small markers, is the one in every signed figure below.
+- On run P's base, the first pass's antenna round and the edit routings of the second and third passes
+  stopped first on DRT-1231 at `g_lane[3].u_lane/flags[16]` `RESET_B`, a pin that no edit reaches (the
+  first pass's edit routing at `g_lane[1].u_lane/accumulator[15]` `RESET_B`). Each was resumed, at about
+  7 minutes' cost.
+- Slew at ss after the second pass: 53 pins over the limit on the extraction, among them hold buffers of
+  the second pass on scan inputs (`g_lane[2].u_lane/hold21119`, 0.621 ns), an SRAM address
+  (`u_dict3/u_macro/addr0[6]`, 0.692 ns), the pclk root (0.542 ns) and a long net's 22 diodes (0.52 ns).
 - Base, electrical: 42 pins over the 0.5 ns slew limit at ss (none at tt), by sign-off at 85d6c11 and in
   release 1.0 (4f33e78). 29
   are on three clock nets, each driven by a clkbuf_16 whose load sets its slew: `clknet_2_2_0_pclk`
