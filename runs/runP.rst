@@ -177,10 +177,21 @@ Routing that place again did not converge:
      - 179: the nets of 72 antenna violations' diodes, and 21 from the router's report
      - 3,212 after the first, 664, 534, 313, 302, 293, 282, 276, 272 after the ninth
      - stopped at 05:15 as not converging
-   * - drc step (``5_2_route_setup_drc_1``), 05:16
+   * - drc step, first routing (``5_2_route_setup_drc_1``), 05:16 to 06:00
      - the 21 nets of the router's report alone
-     - 658 after the first, 305, 178, 163, 147, 144, 138 after the eighth
-     - stopped at the end of the session
+     - 658 after the first, 305, 178, 163, 147, 144, 138 after the eighth, 12 after the fifteenth, 5 after
+       the twentieth
+     - 5 shorts: four on met1 at (737.1, 602.6) um between ``u_sequencer/u_rom/_2003_`` and ``_2010_``,
+       one on met2 at (768.4, 600.6) um
+   * - drc step, second routing (``5_2_route_setup_drc_2``), 06:00
+     - the 4 nets of the first routing's 5 violations
+     - 111 after the first, 28, 9, 6, 6, 5, 5 after the seventh
+     - stopped at 06:19 as not converging; the repaired folder's ``5_2_route.odb`` is the first routing's
+       result, with its 5 violations
+
+The four met1 shorts join the A and B pins of one cell, ``u_sequencer/u_rom/_6902_`` (nand2_1, orientation
+MX, at (736.0, 601.1) um): the router finds no access to the two pins that keeps them apart there, which no
+routing of the nets mends. A one-cell edit (another size or place for ``_6902_``) is the next thing to try.
 
 A routing of 21 nets that starts from 658 violations meets more than those nets' own. Every routing of the
 stage computes every pin's access points anew (``eco_clear_access``, which mended DRT-1231 stops in run K)
@@ -198,8 +209,8 @@ APB outputs (``prdata[16]``, ``[20]``, ``[15]``, up to 0.530 ns). The third pass
 Not reached
 -----------
 
-The rest of the routed repair stage from the third pass's routed database (``5_2_route.odb`` of the
-``repaired`` folder, with 30 router violations): its antenna rounds (72 antenna nets), the clean-up
-routing, the extraction and report after it, fill cells and the GDS. Sign-off, the ECO rounds and the
+The rest of the routed repair stage from the drc step's first routing (``5_2_route.odb`` of the
+``repaired`` folder, with 5 router violations, four of them at ``_6902_``): the cell's edit, the antenna
+rounds (72 antenna nets before the drc step), the clean-up routing, the extraction and report after it, fill cells and the GDS. Sign-off, the ECO rounds and the
 hand-off views of this base, the routed clock report and the stage-against-sign-off correlation. The
 second pass's result is kept as ``5_2_route_second.odb``, from which ``make eco-third`` starts again.

@@ -40,9 +40,10 @@ of such chains repeaters of their own (78 loads, 155 `buf_8`), repairs slew and 
 and took setup to -0.097 ns at ss (hold +0.047 ns at ff, 53 slew pins). The third resizes for setup on the
 extraction (158 cells upsized, +0.431 ns on its SPEF before routing). Its routing left 30 violations (29
 shorts) in one place of the ROM, where the second pass had left two. Its first antenna round, which also
-routes those nets again, stood at 272 violations after seven iterations and was stopped as not
-converging; a routing of those 21 nets alone (the stage's drc step) was not converging either (138 after
-eight iterations) when this commit was written. The stage has therefore not reached fill and GDS. Sign-off
+routes those nets again, stood at 272 violations after nine iterations and was stopped as not
+converging. A routing of those 21 nets alone (the stage's drc step) came to 5 violations after 20
+iterations, four of them shorts between the A and B pins of one cell (`u_sequencer/u_rom/_6902_`,
+nand2_1), which a second routing did not mend. The stage has therefore not reached fill and GDS. Sign-off
 of the new base, the 84.375 MHz rounds on it and the hand-off views are still to come, so no database of
 the new RTL has been signed off.
 Every sign-off figure below is still release 1.0's (RTL 5a2bc5e). `make signoff` runs stage by stage and
@@ -151,14 +152,16 @@ equal to run M's (`runs/release1.rst`).
   repair stage's passes took setup at ss on the extraction from -0.773 ns (after the first pass) to
   -0.097 ns (after the second); the third pass's resizing read +0.431 ns on its SPEF before routing. Its
   routing left 30 violations in the ROM around (718 to 736, 597 to 602) um, the place where the second
-  pass's routing had left two (met2 spacing to VGND). Routing those nets again did not converge: the
-  first antenna round stood at 272 violations after seven iterations and the drc step at 138 after eight,
-  and both were stopped. The cause is not known yet. What was seen: the routings start from hundreds to
-  thousands of violations although few nets are released (658 for 21 nets in the drc step), which points
-  at the access points that every routing of the stage computes anew (`eco_clear_access` in
-  `flow/scripts/eco.tcl`) rather than at the edits; five of the second pass's new repeaters stand within
-  50 um of the violations, and the third pass changed three cells within 40 um. Still to come: the rest
-  of the stage (antenna rounds, clean-up routing, extraction, fill and GDS), sign-off at 81 MHz and the
+  pass's routing had left two (met2 spacing to VGND). The first antenna round, which routes those nets
+  with its diodes' nets, stood at 272 violations after nine iterations and was stopped. The drc step
+  routed the 21 nets alone to 5 violations in 20 iterations, and its second routing stayed at 5: four are
+  shorts between the A and B pins of `u_sequencer/u_rom/_6902_` (nand2_1, MX, at (736.0, 601.1) um),
+  which no routing of the nets mends; a one-cell edit (another size or place) is the next thing to try.
+  The repaired folder holds the drc step's first result. Also seen: the routings start from hundreds to
+  thousands of violations although few nets are released (658 for 21 nets in the drc step), which may
+  come from the access points that every routing of the stage computes anew (`eco_clear_access` in
+  `flow/scripts/eco.tcl`); not examined yet. Still to come: the rest of the stage (the cell's edit,
+  antenna rounds, clean-up routing, extraction, fill and GDS), sign-off at 81 MHz and the
   correlation of the stage's report with it, the 84.375 MHz rounds derived again on the new base with
   their sign-off, and the hand-off views (`make views`, with one SDC per mode and corner, run so far only
   on a routed stand-in and as a smoke test on the placement). Release 1.0's microprogram, whose R fails
