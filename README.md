@@ -100,9 +100,8 @@ The project's own checks in release 1.0's `make signoff` (`make own-checks` on e
 skew (0.900 ns at ss and 0.392 ns at ff on the base, 0.902 and 0.392 ns on the ECO revision, against 0.30
 and 0.15 ns) and on four SRAMs' clock offsets (What is open).
 
-CI (`.ci/run`) passed on a clean clone of 6c5c84e (1,082 s, beside the third pass's routing), whose
-sources, flow and tests are those of this commit (later commits change the README and run records), and
-before on 6e6e152 (939 s) and f7472c8 (829 s, beside run P's global routing). It passed before on clean clones of
+CI (`.ci/run`) passed on a clean clone of 88d6f98 (797 s), whose files are those of this commit but for
+this paragraph and the run table, and of 6c5c84e (1,082 s, beside the third pass's routing), and before on 6e6e152 (939 s) and f7472c8 (829 s, beside run P's global routing). It passed before on clean clones of
 4f33e78, release 1.0 (725 s), and of 3fdef15 (1,427 s, beside a
 detailed routing run), which adds the survivors' proofs (`make mutant-proofs`) to it, and of 60a90a0
 (1,290 s), and of 9a21dd6 (1,581 s, beside the routed repair stage at 11 threads).

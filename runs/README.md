@@ -155,3 +155,4 @@ revision, `signoff run signoff/ersa_fpe_eco.toml --record`.
 | run P, routed repair stage, second pass | d057d9e (repeater chains, slew, hold), 12 threads | 78 loads onto 155 chain repeaters, 469 cells changed; routed after one DRT-1231 resume (57 min) to 2 violations | 12.345 | -0.097 (ss, extraction) | -0.175 | +0.047 at ff | | 2 | | | runP.rst |
 | run P, routed repair stage, third pass | 6c5c84e (setup by resizing, hold), 12 threads | 158 cells upsized; routed after one DRT-1231 resume to 30 violations; first antenna round stopped (272 after 9 iterations); drc step to 5 violations (4 at one nand2_1's pins), second drc routing stopped at 5 | 12.345 | +0.431 (SPEF before routing) | | | | 30 | | | runP.rst |
 | CI, clean clone | 6c5c84e | all CI steps pass, 1,082 s (beside the third pass's routing) | | | | | | | | | |
+| CI, clean clone | 88d6f98 | all CI steps pass, 797 s | | | | | | | | | |
