@@ -439,6 +439,126 @@ if {[env_var_equals ECO_STEP report]} {
   exit
 }
 
+# A cell whose own input pins the last routing left shorted to each other (a Short in ECO_DRC_REPORT
+# between two nets that both end on its pins, inside its outline) takes the next drive strength of its
+# family, whose pins have other shapes and more access points, and the legalizer places it with every
+# other cell held; its nets are routed again as a resized cell's. Run P's third pass left four met1 shorts
+# between the A and B pins of one nand2_1 in the ROM (u_sequencer/u_rom/_6902_), which two routings of its
+# nets did not mend. Returns the number of cells resized.
+proc eco_mend_pin_shorts {tag} {
+  if {![env_var_exists_and_non_empty ECO_DRC_REPORT]} {
+    return 0
+  }
+  if {![file readable $::env(ECO_DRC_REPORT)]} {
+    utl::error FLW 967 "eco $tag: no violation report $::env(ECO_DRC_REPORT)"
+  }
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set report [open $::env(ECO_DRC_REPORT)]
+  set lines [split [read $report] "\n"]
+  close $report
+  set cells {}
+  set type ""
+  set names {}
+  foreach line $lines {
+    if {[regexp {^violation type:\s*(.*)$} $line -> type]} {
+      set type [string trim $type]
+      set names {}
+      continue
+    }
+    if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+      set names {}
+      foreach source [split [string trim $sources] " "] {
+        if {[regexp {^net:(.+)$} $source -> name]} {
+          lappend names $name
+        }
+      }
+      continue
+    }
+    if {$type ne "Short" || [llength $names] != 2
+        || ![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+      continue
+    }
+    set nets {}
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        break
+      }
+      lappend nets $net
+    }
+    if {[llength $nets] != 2} {
+      continue
+    }
+    set on_second {}
+    foreach iterm [[lindex $nets 1] getITerms] {
+      dict set on_second [[$iterm getInst] getName] 1
+    }
+    foreach iterm [[lindex $nets 0] getITerms] {
+      set inst [$iterm getInst]
+      if {![dict exists $on_second [$inst getName]]} {
+        continue
+      }
+      set box [$inst getBBox]
+      if {[$box xMin] <= $x1 * $dbu && [$box xMax] >= $x0 * $dbu && [$box yMin] <= $y1 * $dbu && [$box yMax] >= $y0 * $dbu} {
+        dict set cells [$inst getName] $inst
+      }
+    }
+  }
+  set dont_use {}
+  if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+    set dont_use $::env(DONT_USE_CELLS)
+  }
+  set resized 0
+  dict for {name inst} $cells {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*)_([0-9]+)$} $master -> family size]} {
+      utl::warn FLW 972 "eco $tag: $name ($master) has its pins shorted and no drive strength in its name; left as it is"
+      continue
+    }
+    set next ""
+    for {set larger [expr {$size + 1}]} {$larger <= 16} {incr larger} {
+      set candidate [$db findMaster ${family}_$larger]
+      if {$candidate ne "NULL" && [lsearch -glob $dont_use ${family}_$larger] < 0
+          && [lsearch -exact $dont_use ${family}_$larger] < 0} {
+        set next $candidate
+        break
+      }
+    }
+    if {$next eq ""} {
+      utl::warn FLW 972 "eco $tag: $name ($master) has its pins shorted and no larger drive strength; left as it is"
+      continue
+    }
+    $inst swapMaster $next
+    utl::info FLW 973 "eco $tag: $name resized from $master to [$next getName], its input pins were shorted"
+    incr resized
+  }
+  if {$resized > 0} {
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $cells [$inst getName]]
+          && [[$inst getMaster] getName] ne "sky130_fd_sc_hd__conb_1"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    if {[env_var_exists_and_non_empty PRE_DETAIL_PLACE_TCL]} {
+      source $::env(PRE_DETAIL_PLACE_TCL)
+    }
+    detailed_placement
+    check_placement -verbose
+    # The padding stays with this placement: the antenna step's diodes are placed without it, as in every
+    # earlier round, and its check would otherwise fail on a diode beside a tie cell (run P's third pass,
+    # u_moment/_36900__275); a diode has no poly, which the padding keeps apart
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  return $resized
+}
+
 # Antenna repair: diodes where a ratio still comes within 10% of its limit (the wires are final here),
 # then routing of the nets that got one. The step does nothing on a clean database.
 if {[env_var_equals ECO_STEP antennas]} {
@@ -446,6 +566,7 @@ if {[env_var_equals ECO_STEP antennas]} {
     puts "eco antennas: no violation"
     exit
   }
+  eco_mend_pin_shorts "antennas"
   set locked [eco_lock {}]
   repair_antennas -diode_only -allow_congestion -iterations 1 -ratio_margin 10
   check_placement -verbose
@@ -473,6 +594,7 @@ if {[env_var_equals ECO_STEP antennas]} {
 # Routing again of the nets in the last routing's violations (ECO_DRC_REPORT): run P's second pass left
 # two met2 spacing violations between one ROM net and VGND after its 20 iterations
 if {[env_var_equals ECO_STEP drc]} {
+  eco_mend_pin_shorts "drc"
   eco_route "drc"
   eco_write {}
   exit
