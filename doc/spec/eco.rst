@@ -137,6 +137,11 @@ The steps, each in an OpenROAD session of its own:
    the first that finds no violation. In the base's stage they follow the third pass only, where the
    wires are final: each round costs a routing pass (37 minutes for run P's first). Up to two routings of
    the nets in the last router report's violations follow (``ECO_STEP=drc``), while that report lists any.
+   Before each antenna round and each of those routings, a cell whose own input pins that report shows
+   shorted to each other (a short between two nets that both end on its pins, inside its outline) takes
+   the next drive strength of its family, whose pins have other shapes, and is legalized with every other
+   cell held; its nets are routed again as a resized cell's. Run P's third pass left four met1 shorts
+   between the two inputs of one ``nand2_1`` in the ROM that two routings of its nets did not mend.
 5. Extraction after the edits (``ECO_STEP=extract_after``) at the three corners, then the timing report
    with ``scan_en`` and ``scan_mode`` at 0, as sign-off times the functional mode, and hold again with
    both at 1 (``ECO_STEP=report``). The report gives the worst setup and hold slack of each corner.
