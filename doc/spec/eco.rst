@@ -133,7 +133,11 @@ The steps, each in an OpenROAD session of its own:
    (``ECO_STEP=route``) with the nets of the named pins released too (``ECO_RELEASE_PINS``), up to three
    times.
 4. Up to five rounds of antenna repair, each with diodes where a ratio comes within 10% of its limit, and
-   routing of the nets that got them, resumed after DRT-1231 as the edits' routing is. The rounds stop at
+   routing of the nets that got them, resumed after DRT-1231 as the edits' routing is. Each such net
+   keeps its global route: its guides gain the diode's gcell on li1 and, on met1 and met2, a box from there
+   to the nearest of its met1 or met2 guides. A fresh incremental global route of those nets sent four of
+   run P's round the crowded ROM (a net with 323 um between its pins came back 2,090 um long, with slews
+   at ss up to 1.5 ns). The rounds stop at
    the first that finds no violation. In the base's stage they follow the third pass only, where the
    wires are final: each round costs a routing pass (37 minutes for run P's first). Up to two routings of
    the nets in the last router report's violations follow (``ECO_STEP=drc``), while that report lists any.

@@ -367,28 +367,75 @@ set_propagated_clock [all_clocks]
 set eco_places_start [eco_places]
 set eco_pins_start [eco_pins]
 
-# Fresh guides for the nets at the given pins. The global router loads its routes from the guides in a
-# new session and takes a net as changed only when its pins differ from those, so the pins leave their
-# nets in one incremental pass and come back in a second.
-proc eco_guides {iterms} {
-  set pairs {}
+# Guides for new diodes, added to their nets' own: the gcell of each diode's pin on li1, and on met1 and
+# met2 a box from it to the nearest met1 or met2 guide of its net, so that the net keeps its global route
+# and the router refuses no guide that misses the diode's pin (DRT-0218). A fresh incremental global route
+# of those nets sent some of them round the crowded ROM: in run P's antenna rounds four nets
+# of 140 to 450 um came back 650 to 2,090 um long, with slews at ss up to 1.5 ns.
+proc eco_diode_guides {iterms} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set grid [$block getGCellGrid]
+  set grid_x [lsort -integer [$grid getGridX]]
+  set grid_y [lsort -integer [$grid getGridY]]
+  set die [$block getDieArea]
+  set layers {}
+  foreach name {li1 met1 met2} {
+    set layer [$tech findLayer $name]
+    if {$layer eq "NULL"} {
+      utl::error FLW 974 "eco: no layer $name for the diodes' guides"
+    }
+    dict set layers $name $layer
+  }
+  set added 0
   foreach iterm $iterms {
     set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      lappend pairs [list $iterm $net]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
     }
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set cell [eco_gcell $grid_x $grid_y $die $x $y]
+    # The nearest point of the nearest met1 or met2 guide
+    set best ""
+    foreach guide [$net getGuides] {
+      if {[[$guide getLayer] getName] ni {met1 met2}} {
+        continue
+      }
+      set g [$guide getBox]
+      set near_x [expr {min(max($x, [$g xMin]), [$g xMax])}]
+      set near_y [expr {min(max($y, [$g yMin]), [$g yMax])}]
+      set distance [expr {abs($near_x - $x) + abs($near_y - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $near_x $near_y]
+      }
+    }
+    if {$best eq ""} {
+      utl::error FLW 975 "eco: net [$net getName] of diode [[$iterm getInst] getName] has no met1 or met2 guide"
+    }
+    lassign $best distance near_x near_y
+    set near [eco_gcell $grid_x $grid_y $die $near_x $near_y]
+    set join [list [expr {min([lindex $cell 0], [lindex $near 0])}] [expr {min([lindex $cell 1], [lindex $near 1])}] \
+      [expr {max([lindex $cell 2], [lindex $near 2])}] [expr {max([lindex $cell 3], [lindex $near 3])}]]
+    odb::dbGuide_create $net [dict get $layers li1] [dict get $layers li1] [odb::new_Rect {*}$cell] 0
+    foreach name {met1 met2} {
+      odb::dbGuide_create $net [dict get $layers $name] [dict get $layers $name] [odb::new_Rect {*}$join] 0
+    }
+    incr added
   }
-  global_route -start_incremental
-  foreach pair $pairs {
-    [lindex $pair 0] disconnect
-  }
-  global_route -end_incremental -allow_congestion
-  global_route -start_incremental
-  foreach pair $pairs {
-    lassign $pair iterm net
-    $iterm connect $net
-  }
-  global_route -end_incremental -allow_congestion
+  utl::info FLW 976 "eco: guides added for $added diodes"
+}
+
+# The gcell that holds a point: xMin yMin xMax yMax
+proc eco_gcell {grid_x grid_y die x y} {
+  set i [lsearch -integer -bisect $grid_x $x]
+  set j [lsearch -integer -bisect $grid_y $y]
+  set x0 [lindex $grid_x [expr {max($i, 0)}]]
+  set y0 [lindex $grid_y [expr {max($j, 0)}]]
+  set x1 [expr {$i + 1 < [llength $grid_x] ? [lindex $grid_x [expr {$i + 1}]] : [$die xMax]}]
+  set y1 [expr {$j + 1 < [llength $grid_y] ? [lindex $grid_y [expr {$j + 1}]] : [$die yMax]}]
+  return [list $x0 $y0 $x1 $y1]
 }
 
 # Tie cells stay free too: run O's base held a conb_1 (u_moment/_36936__337) against its neighbour, inside
@@ -573,14 +620,13 @@ if {[env_var_equals ECO_STEP antennas]} {
 
   # The repair leaves the guides of the nets with diodes as they were, and the router refuses a guide
   # that misses a diode's pin (DRT-0218)
-  source_step_tcl PRE GLOBAL_ROUTE
   set diode_pins {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL" && ![dict exists $eco_places_start [$inst getName]]} {
       lappend diode_pins {*}[$inst getITerms]
     }
   }
-  eco_guides $diode_pins
+  eco_diode_guides $diode_pins
   # Unlocked before the router runs, so that the released database that a DRT-1231 resume starts from
   # (ECO_STEP=route, flow/scripts/eco_edit_step.sh) holds the cells as placed
   foreach inst $locked {
