@@ -140,7 +140,9 @@ The steps, each in an OpenROAD session of its own:
    at ss up to 1.5 ns). The rounds stop at
    the first that finds no violation. In the base's stage they follow the third pass only, where the
    wires are final: each round costs a routing pass (37 minutes for run P's first). Up to two routings of
-   the nets in the last router report's violations follow (``ECO_STEP=drc``), while that report lists any.
+   the nets in the last router report's violations follow (``ECO_STEP=drc``), while that report lists any;
+   they release every net with a wire within 3 um of a violation too, so that the router can move what
+   hems the two nets in (a met2 short in the ROM's densest place outlasted three routings of its two nets).
    Before each antenna round and each of those routings, a cell whose own input pins that report shows
    shorted to each other (a short between two nets that both end on its pins, inside its outline) takes
    the next drive strength of its family, whose pins have other shapes, and is legalized with every other

@@ -166,7 +166,11 @@ proc eco_release_nets {tag} {
       utl::error FLW 967 "eco $tag: no violation report $::env(ECO_DRC_REPORT)"
     }
     set report [open $::env(ECO_DRC_REPORT)]
+    set boxes {}
     foreach line [split [read $report] "\n"] {
+      if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+        lappend boxes [list $x0 $y0 $x1 $y1]
+      }
       if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
         continue
       }
@@ -186,10 +190,65 @@ proc eco_release_nets {tag} {
       }
     }
     close $report
+    # The drc step releases every net with a wire near a violation too, so that the router can move what
+    # hems the two nets in: run P's met2 short between u_sequencer/u_rom/net5277 and net19430, in the ROM's
+    # densest place, outlasted three routings of the two nets alone
+    if {$tag eq "drc" && [llength $boxes] > 0} {
+      incr from_report [eco_release_near $boxes 3.0 to_route]
+    }
   }
   utl::info FLW 960 "eco $tag: [dict size $changed] cells new, resized or moved, [dict size $to_route] nets\
     to route, $lost of them without wires but not reached by an edit, $from_report from the violation report"
   return $to_route
+}
+
+# Releases every signal net with a wire shape within margin um of one of the boxes (um); returns how
+# many it added to the dict named by to_route_name
+proc eco_release_near {boxes margin to_route_name} {
+  upvar 1 $to_route_name to_route
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set windows {}
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    lappend windows [list [expr {round(($x0 - $margin) * $dbu)}] [expr {round(($y0 - $margin) * $dbu)}] \
+      [expr {round(($x1 + $margin) * $dbu)}] [expr {round(($y1 + $margin) * $dbu)}]]
+  }
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set added 0
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}
+        || [dict exists $to_route [$net getName]]} {
+      continue
+    }
+    set near 0
+    $paths begin $wire
+    while {!$near && [$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        foreach window $windows {
+          lassign $window x0 y0 x1 y1
+          if {[$shape xMax] >= $x0 && [$shape xMin] <= $x1 && [$shape yMax] >= $y0 && [$shape yMin] <= $y1} {
+            set near 1
+            break
+          }
+        }
+        if {$near} {
+          break
+        }
+      }
+    }
+    if {$near} {
+      odb::dbWire_destroy $wire
+      dict set to_route [$net getName] 1
+      incr added
+    }
+  }
+  utl::info FLW 977 "eco: $added nets with wires within $margin um of the report's violations released"
+  return $added
 }
 
 proc eco_shapes {wire} {
