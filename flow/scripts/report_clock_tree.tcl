@@ -7,6 +7,25 @@
 set script_dir [file normalize [file dirname [info script]]]
 source $script_dir/clock_sinks.tcl
 
+# Length of a net's routed segments in database units, vias left out (dbWire getLength returns a SWIG
+# pointer in this OpenROAD, which stopped this report on run P's first final database)
+proc clock_wire_length {wire} {
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set length 0
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {![$shape isVia]} {
+        set length [expr {$length + max([$shape xMax] - [$shape xMin], [$shape yMax] - [$shape yMin])}]
+      }
+    }
+  }
+  return $length
+}
+
 # Limits in ns by corner
 # At 11.851 ns a stage of 9 ns logic, derated by 5%, with about 0.9 ns of flop delay and setup and 0.371 ns
 # of uncertainty, leaves about 1.1 ns at ss for the clock tree. Skew may take 0.3 ns of it. The early and
@@ -280,7 +299,7 @@ foreach net [$block getNets] {
   incr clock_nets
   if {$worst > $net_slew} {
     set wire [$net getWire]
-    set length [expr {$wire eq "NULL" ? "-" : [format %.0f [expr {[$wire getLength] / double([$block getDbUnitsPerMicron])}]]}]
+    set length [expr {$wire eq "NULL" ? "-" : [format %.0f [expr {[clock_wire_length $wire] / double([$block getDbUnitsPerMicron])}]]}]
     lappend slow_nets [list [$net getName] [[[[$net getFirstOutput] getInst] getMaster] getName] $loads $length $worst]
   }
 }
