@@ -156,3 +156,7 @@ revision, `signoff run signoff/ersa_fpe_eco.toml --record`.
 | run P, routed repair stage, third pass | 6c5c84e (setup by resizing, hold), 12 threads | 158 cells upsized; routed after one DRT-1231 resume to 30 violations; first antenna round stopped (272 after 9 iterations); drc step to 5 violations (4 at one nand2_1's pins), second drc routing stopped at 5 | 12.345 | +0.431 (SPEF before routing) | | | | 30 | | | runP.rst |
 | CI, clean clone | 6c5c84e | all CI steps pass, 1,082 s (beside the third pass's routing) | | | | | | | | | |
 | CI, clean clone | 88d6f98 | all CI steps pass, 797 s | | | | | | | | | |
+| CI, clean clone | b07d0c7 | all CI steps pass, 804 s (beside the antenna round's routing) | | | | | | | | | |
+| run P, routed repair stage to the end, first final database | flow of b07d0c7 (resize of the cell with shorted pins; antenna rounds with fresh global routes), 12 threads, make eco-third ECO_AFTER_EDITS=1 | antenna rounds of 163, 16 and 0 nets, routed to no violation; extraction, report, fill, GDS (07:20 to 08:29) | 12.345 | +0.2045 (stage report, ss) | 0.0 | +0.287 ss, +0.097 tt, +0.050 ff (stage report) | | 0 | 149,153 placed | 1,227,616 | runP.rst |
+| run P, sign-off of the first final database | signoff run signoff/ersa_fpe.toml -j 10 on the flow of 9cb190c, 64 min | SIGNOFF FAIL: 28 classes pass; record fails (figures moved from release 1.0's), electrical open (107 slew pins at ss, 14 at tt, 5 at ff) | 12.345 | +0.2045 (signoff, func, ss) | | +0.0499 (ff), +0.0972 (tt), +0.2869 (ss) | | 0 | 115,197 (sign-off's count) | 1,227,616 | runP.rst, reports/signoff_runP.txt |
+| run P, own checks of the first final database | make own-checks FLOW_VARIANT=repaired NUM_CORES=2; clock report again at cd6f47b | bench, latency, reset check, utilization (54.60% without taps), scan flush pass; clock report fails: clk skew 0.717 ns at ss, 0.327 ns at ff, seven SRAM offsets at each corner | | | | | | | | | runP.rst |
