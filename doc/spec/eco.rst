@@ -133,16 +133,10 @@ The steps, each in an OpenROAD session of its own:
    (``ECO_STEP=route``) with the nets of the named pins released too (``ECO_RELEASE_PINS``), up to three
    times.
 4. Up to five rounds of antenna repair, each with diodes where a ratio comes within 10% of its limit, and
-   routing of the nets that got them, resumed after DRT-1231 as the edits' routing is. Each such net
-   keeps its global route: its guides gain the diode's gcell on li1 and, on met1 and met2, a box from there
-   to the nearest of its met1 or met2 guides. A fresh incremental global route of those nets sent four of
-   run P's round the crowded ROM (a net with 323 um between its pins came back 2,090 um long, with slews
-   at ss up to 1.5 ns). The rounds stop at
+   routing of the nets that got them, resumed after DRT-1231 as the edits' routing is. The rounds stop at
    the first that finds no violation. In the base's stage they follow the third pass only, where the
    wires are final: each round costs a routing pass (37 minutes for run P's first). Up to two routings of
-   the nets in the last router report's violations follow (``ECO_STEP=drc``), while that report lists any;
-   they release every net with a wire within 3 um of a violation too, so that the router can move what
-   hems the two nets in (a met2 short in the ROM's densest place outlasted three routings of its two nets).
+   the nets in the last router report's violations follow (``ECO_STEP=drc``), while that report lists any.
    Before each antenna round and each of those routings, a cell whose own input pins that report shows
    shorted to each other (a short between two nets that both end on its pins, inside its outline) takes
    the next drive strength of its family, whose pins have other shapes, and is legalized with every other

@@ -166,11 +166,7 @@ proc eco_release_nets {tag} {
       utl::error FLW 967 "eco $tag: no violation report $::env(ECO_DRC_REPORT)"
     }
     set report [open $::env(ECO_DRC_REPORT)]
-    set boxes {}
     foreach line [split [read $report] "\n"] {
-      if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
-        lappend boxes [list $x0 $y0 $x1 $y1]
-      }
       if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
         continue
       }
@@ -190,65 +186,10 @@ proc eco_release_nets {tag} {
       }
     }
     close $report
-    # The drc step releases every net with a wire near a violation too, so that the router can move what
-    # hems the two nets in: run P's met2 short between u_sequencer/u_rom/net5277 and net19430, in the ROM's
-    # densest place, outlasted three routings of the two nets alone
-    if {$tag eq "drc" && [llength $boxes] > 0} {
-      incr from_report [eco_release_near $boxes 3.0 to_route]
-    }
   }
   utl::info FLW 960 "eco $tag: [dict size $changed] cells new, resized or moved, [dict size $to_route] nets\
     to route, $lost of them without wires but not reached by an edit, $from_report from the violation report"
   return $to_route
-}
-
-# Releases every signal net with a wire shape within margin um of one of the boxes (um); returns how
-# many it added to the dict named by to_route_name
-proc eco_release_near {boxes margin to_route_name} {
-  upvar 1 $to_route_name to_route
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set windows {}
-  foreach box $boxes {
-    lassign $box x0 y0 x1 y1
-    lappend windows [list [expr {round(($x0 - $margin) * $dbu)}] [expr {round(($y0 - $margin) * $dbu)}] \
-      [expr {round(($x1 + $margin) * $dbu)}] [expr {round(($y1 + $margin) * $dbu)}]]
-  }
-  set paths [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  set added 0
-  foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}
-        || [dict exists $to_route [$net getName]]} {
-      continue
-    }
-    set near 0
-    $paths begin $wire
-    while {!$near && [$paths getNextPath $path]} {
-      while {[$paths getNextShape $path_shape]} {
-        set shape [$path_shape cget -shape]
-        foreach window $windows {
-          lassign $window x0 y0 x1 y1
-          if {[$shape xMax] >= $x0 && [$shape xMin] <= $x1 && [$shape yMax] >= $y0 && [$shape yMin] <= $y1} {
-            set near 1
-            break
-          }
-        }
-        if {$near} {
-          break
-        }
-      }
-    }
-    if {$near} {
-      odb::dbWire_destroy $wire
-      dict set to_route [$net getName] 1
-      incr added
-    }
-  }
-  utl::info FLW 977 "eco: $added nets with wires within $margin um of the report's violations released"
-  return $added
 }
 
 proc eco_shapes {wire} {
@@ -426,75 +367,28 @@ set_propagated_clock [all_clocks]
 set eco_places_start [eco_places]
 set eco_pins_start [eco_pins]
 
-# Guides for new diodes, added to their nets' own: the gcell of each diode's pin on li1, and on met1 and
-# met2 a box from it to the nearest met1 or met2 guide of its net, so that the net keeps its global route
-# and the router refuses no guide that misses the diode's pin (DRT-0218). A fresh incremental global route
-# of those nets sent some of them round the crowded ROM: in run P's antenna rounds four nets
-# of 140 to 450 um came back 650 to 2,090 um long, with slews at ss up to 1.5 ns.
-proc eco_diode_guides {iterms} {
-  set block [ord::get_db_block]
-  set tech [[ord::get_db] getTech]
-  set grid [$block getGCellGrid]
-  set grid_x [lsort -integer [$grid getGridX]]
-  set grid_y [lsort -integer [$grid getGridY]]
-  set die [$block getDieArea]
-  set layers {}
-  foreach name {li1 met1 met2} {
-    set layer [$tech findLayer $name]
-    if {$layer eq "NULL"} {
-      utl::error FLW 974 "eco: no layer $name for the diodes' guides"
-    }
-    dict set layers $name $layer
-  }
-  set added 0
+# Fresh guides for the nets at the given pins. The global router loads its routes from the guides in a
+# new session and takes a net as changed only when its pins differ from those, so the pins leave their
+# nets in one incremental pass and come back in a second.
+proc eco_guides {iterms} {
+  set pairs {}
   foreach iterm $iterms {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} {
-      continue
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend pairs [list $iterm $net]
     }
-    set box [[$iterm getInst] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set cell [eco_gcell $grid_x $grid_y $die $x $y]
-    # The nearest point of the nearest met1 or met2 guide
-    set best ""
-    foreach guide [$net getGuides] {
-      if {[[$guide getLayer] getName] ni {met1 met2}} {
-        continue
-      }
-      set g [$guide getBox]
-      set near_x [expr {min(max($x, [$g xMin]), [$g xMax])}]
-      set near_y [expr {min(max($y, [$g yMin]), [$g yMax])}]
-      set distance [expr {abs($near_x - $x) + abs($near_y - $y)}]
-      if {$best eq "" || $distance < [lindex $best 0]} {
-        set best [list $distance $near_x $near_y]
-      }
-    }
-    if {$best eq ""} {
-      utl::error FLW 975 "eco: net [$net getName] of diode [[$iterm getInst] getName] has no met1 or met2 guide"
-    }
-    lassign $best distance near_x near_y
-    set near [eco_gcell $grid_x $grid_y $die $near_x $near_y]
-    set join [list [expr {min([lindex $cell 0], [lindex $near 0])}] [expr {min([lindex $cell 1], [lindex $near 1])}] \
-      [expr {max([lindex $cell 2], [lindex $near 2])}] [expr {max([lindex $cell 3], [lindex $near 3])}]]
-    odb::dbGuide_create $net [dict get $layers li1] [dict get $layers li1] [odb::new_Rect {*}$cell] 0
-    foreach name {met1 met2} {
-      odb::dbGuide_create $net [dict get $layers $name] [dict get $layers $name] [odb::new_Rect {*}$join] 0
-    }
-    incr added
   }
-  utl::info FLW 976 "eco: guides added for $added diodes"
-}
-
-# The gcell that holds a point: xMin yMin xMax yMax
-proc eco_gcell {grid_x grid_y die x y} {
-  set i [lsearch -integer -bisect $grid_x $x]
-  set j [lsearch -integer -bisect $grid_y $y]
-  set x0 [lindex $grid_x [expr {max($i, 0)}]]
-  set y0 [lindex $grid_y [expr {max($j, 0)}]]
-  set x1 [expr {$i + 1 < [llength $grid_x] ? [lindex $grid_x [expr {$i + 1}]] : [$die xMax]}]
-  set y1 [expr {$j + 1 < [llength $grid_y] ? [lindex $grid_y [expr {$j + 1}]] : [$die yMax]}]
-  return [list $x0 $y0 $x1 $y1]
+  global_route -start_incremental
+  foreach pair $pairs {
+    [lindex $pair 0] disconnect
+  }
+  global_route -end_incremental -allow_congestion
+  global_route -start_incremental
+  foreach pair $pairs {
+    lassign $pair iterm net
+    $iterm connect $net
+  }
+  global_route -end_incremental -allow_congestion
 }
 
 # Tie cells stay free too: run O's base held a conb_1 (u_moment/_36936__337) against its neighbour, inside
@@ -679,13 +573,14 @@ if {[env_var_equals ECO_STEP antennas]} {
 
   # The repair leaves the guides of the nets with diodes as they were, and the router refuses a guide
   # that misses a diode's pin (DRT-0218)
+  source_step_tcl PRE GLOBAL_ROUTE
   set diode_pins {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL" && ![dict exists $eco_places_start [$inst getName]]} {
       lappend diode_pins {*}[$inst getITerms]
     }
   }
-  eco_diode_guides $diode_pins
+  eco_guides $diode_pins
   # Unlocked before the router runs, so that the released database that a DRT-1231 resume starts from
   # (ECO_STEP=route, flow/scripts/eco_edit_step.sh) holds the cells as placed
   foreach inst $locked {
