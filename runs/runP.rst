@@ -206,11 +206,174 @@ buffers on scan inputs (``g_lane[2].u_lane/hold21119`` 0.621 ns, ``g_lane[1].u_l
 ns), ``u_moment/_35037_`` (0.582 ns), the pclk root (0.542 ns), 22 diodes of one net (0.52 ns) and three
 APB outputs (``prdata[16]``, ``[20]``, ``[15]``, up to 0.530 ns). The third pass does not repair slew.
 
+The stage's end and sign-off of the base
+----------------------------------------
+
+From the drc step's first result (5 violations), with the flow of b07d0c7 and later, at 12 threads:
+
+- ``eco_mend_pin_shorts`` (b07d0c7) read the four met1 shorts between the A and B pins of
+  ``u_sequencer/u_rom/_6902_`` from the router's report and resized it from ``nand2_1`` to ``nand2_2``
+  (no cell moved). Its nets were routed with the first antenna round's.
+- The first start of that round stopped in ``check_placement`` (DPL-0033): the padding that the resize's
+  legalization set for tie cells was still in force when the round's diodes were placed, and one diode
+  stood beside ``u_moment/_36900__275``. The padding is now reset after that legalization.
+
+First final database (antenna rounds with a fresh incremental global route of each diode's net, as in
+every earlier round), 07:20 to 08:29:
+
+.. list-table:: Routings after the resize, first final database (run P, 12 threads)
+   :header-rows: 1
+
+   * - Step
+     - Nets released
+     - Violations by iteration
+   * - antenna round 1, 07:21 to 08:03
+     - 163: 158 antenna violations (273 diodes), the resized cell's, 2 from the report
+     - 2,715 after the first, 458, 340, 139, 117, 103, 99, 98, 98, 15, 15, 2, ..., 0 at the end
+   * - antenna round 2
+     - 16 (8 nets, 78 diodes)
+     - 263, 72, 26, 2, 0
+   * - antenna round 3
+     - none: no violation
+     -
+
+No DRT-1231 stop this time. The stage's report after extraction: setup +0.2045 ns at ss (TNS 0), tt
++1.572, ff +1.749; hold +0.287, +0.097 and +0.050 ns at ss, tt and ff (func, and the same with scan_en
+and scan_mode at 1); 107 slew pins; no antenna violation. Fill, the final database and the GDS followed.
+
+Sign-off of it (``signoff run signoff/ersa_fpe.toml -j 10``, 08:31 to 09:35, excerpt in
+``runs/reports/signoff_runP.txt``): SIGNOFF FAIL, 28 classes pass, among them slack (setup +0.2045 ns at
+ss, hold +0.0499 ns at ff, equal to the stage's report to the digit), routing, drc, lvs, antenna, ir,
+power, equiv, rtl, gatesim, mutants and crossings. Electrical is open on its pending row: 107 pins over
+0.5 ns at ss, 14 at tt and 5 at ff, worst ``u_sequencer/u_rom/_6932_/A1`` 1.511 ns. Record fails, since
+the figures moved from release 1.0's (cell area 1.2276e6 against 1.1989e6 um2, 996 excepted endpoints
+against 992, power 177.49 against 170.86 mW).
+
+The project's own checks on it (``make own-checks FLOW_VARIANT=repaired NUM_CORES=2``, 10:33 to 10:45):
+bench 12 of 12, latency 2,176, reset check, utilization (55.69% with taps, 54.60% without) and scan flush
+(9 of 9 chains, 1,833 shift cycles) pass. The clock report stopped with a Tcl error on its list of slow
+clock nets (``dbWire getLength`` returns a SWIG pointer in this OpenROAD); with that fixed (cd6f47b) it
+reads clk insertion 5.760 to 6.476 ns at ss (mean 6.111) and skew 0.717 ns at ss and 0.327 ns at ff
+(limits 0.30 and 0.15), pclk skew 0.196 and 0.082 ns, 19 clock nets over 0.25 ns at ss, and seven SRAMs
+over their clock-offset limits at each corner (``u_tbuf1`` +0.204 ns from its launch registers at ss). The
+tree's branches at ss: lanes' gate 5.976 to 6.476 ns, ungated clk 5.760 to 6.355 ns, moment gate 6.043
+to 6.351 ns. Release 1.0's base read 0.900 and 0.392 ns. The picture at the top of the README
+(``make routed-picture FLOW_VARIANT=repaired``) is this database's.
+
+The stage's report against sign-off, both on this database (the stage on its own extraction of the
+routed wires before fill, sign-off on its own extraction of the final database):
+
+.. list-table:: Routed repair stage's report against sign-off, run P's first final database
+   :header-rows: 1
+
+   * - Corner
+     - Setup, stage (ns)
+     - Setup, sign-off (ns)
+     - Hold, stage (ns)
+     - Hold, sign-off (ns)
+   * - ss_100C_1v60
+     - +0.2045
+     - +0.2045
+     - +0.2869
+     - +0.286913
+   * - tt_025C_1v80
+     - +1.5721
+     - +1.572065
+     - +0.0972
+     - +0.097227
+   * - ff_n40C_1v95
+     - +1.7493
+     - +1.749278
+     - +0.0499
+     - +0.049863
+
+The stage's slew count at ss (107) equals sign-off's too.
+
+The ECO revision's starting point on it (``flow/scripts/eco84_start_probe.tcl``: the repaired base's
+routed database, the stage's last extraction at ss, the flow's SDC at 11.851 ns, func): setup -0.290 ns,
+TNS -1.225 ns, 12 failing endpoints, all at ``u_sequencer/fetched`` (from ``loop_count[0][4]`` and
+``fetched[11]``). Release 1.0's base read -0.446 ns (TNS -13.59 ns) at that period before its rounds.
+
+The worst slews sit on nets that run far round: ``flow/scripts/wire_detours.tcl`` lists six nets over
+300 um and three times their pins' half perimeter plus 50 um. Four of them the antenna rounds made:
+
+.. list-table:: Nets far longer than their pins' spread, first final database
+   :header-rows: 1
+
+   * - Net
+     - Wire (um)
+     - Half perimeter (um)
+     - Before the antenna rounds
+   * - ``u_sequencer/u_rom/chain_net_15_120873``
+     - 2,089.9
+     - 322.9
+     - not listed
+   * - ``u_moment/net2089``
+     - 1,712.1
+     - 450.4
+     - not listed
+   * - ``u_sequencer/u_rom/net5667``
+     - 1,658.3
+     - 142.6
+     - not listed
+   * - ``u_sequencer/u_rom/net5168``
+     - 1,115.2
+     - 252.0
+     - the same (second pass on)
+   * - ``u_moment/_15474_``
+     - 652.9
+     - 107.8
+     - not listed
+   * - ``g_lane[3].u_lane/u_window/u_mask/net15044``
+     - 611.9
+     - 148.1
+     - the same (second pass on)
+
+Their guides run the same way (``net5667``: from (600, 607) down to y = 462, east to x = 1,000 and back
+up to y = 903, for a driver and a sink 143 um apart on one row), so the global router made the detour.
+Each antenna round gave every net with a new diode a fresh incremental global route
+(``global_route -end_incremental -allow_congestion``), which in the ROM's crowded gcells went round.
+Since 6ac7f6b a round keeps each such net's guides and adds the diode's gcell on li1 and a box from it to
+the net's nearest met1 or met2 guide on met1 and met2.
+
+Second final database, with those guides (variant folder ``repaired2``, from the same drc-step result,
+flow of 6ac7f6b and, for its drc step, 746e9ae), 09:00 on:
+
+.. list-table:: Routings after the resize, second final database (run P, 12 threads)
+   :header-rows: 1
+
+   * - Step
+     - Nets released
+     - Violations by iteration
+   * - antenna round 1, 09:00 to 09:43
+     - 163: 273 diodes, the resized cell's, 2 from the report
+     - 2,820, 621, 463, 241, 210, 170, 155, 153, 135, 135, 59, 35, 35, 5, 5, 5, 2, 2, 2, 2, 2 at the
+       end: one met2 short between ``u_sequencer/u_rom/net5277`` and ``net19430`` at (768.4, 600.6) um,
+       the place where the first drc step had left it, and one between ``_1391_`` and ``net19587``
+   * - antenna round 2, 09:44 to 10:12
+     - 18 (63 diodes), 4 from the report
+     - 411, 124, 58, 48, 48, 1, ..., 1 at the end: the ``net5277`` short again, at (768.4, 598.1)
+   * - antenna round 3
+     - none: no violation
+     -
+   * - drc step, first routing (746e9ae), 10:13 to 11:18
+     - 32: the report's 2 nets and 30 with wires within 3 um of its violations
+     - 1,032, 448, 311, 297, 294, 277, 267, 246, 246, 246, 246, 233, 149, 138, 78, 50, 50, 50, 47, 44, 39
+       at the end: 32 shorts and 7 spacing violations on met1 and met2 around (754, 585) and (767 to 774,
+       602 to 612) um
+   * - drc step, second routing, 11:19 to 11:35
+     - the 39 violations' nets and 184 with wires within 3 um of them
+     - 4,377, 2,091, 1,801, 1,586, 1,349 after the fifth; stopped at 11:35 as not converging
+
+The wider releases made the place worse, not better, and the guides alone had left the one short that
+the first final database's routings (with fresh global routes) had mended. Both changes were taken out
+again (93593ff), so main's flow is b07d0c7's, which made the first final database; that database is the
+base that the README describes. The second final database was not finished, and ``repaired2`` is a
+scratch folder of this record.
+
 Not reached
 -----------
 
-The rest of the routed repair stage from the drc step's first routing (``5_2_route.odb`` of the
-``repaired`` folder, with 5 router violations, four of them at ``_6902_``): the cell's edit, the antenna
-rounds (72 antenna nets before the drc step), the clean-up routing, the extraction and report after it, fill cells and the GDS. Sign-off, the ECO rounds and the
-hand-off views of this base, the routed clock report and the stage-against-sign-off correlation. The
-second pass's result is kept as ``5_2_route_second.odb``, from which ``make eco-third`` starts again.
+Sign-off of the base with ``--record`` (``runs/signoff.csv`` still holds release 1.0's figures), a repair
+of the base's slew pins (among them the four detours), the ECO rounds of ``make eco84`` on this base and
+their sign-off, and ``make views`` on both revisions.

@@ -160,3 +160,5 @@ revision, `signoff run signoff/ersa_fpe_eco.toml --record`.
 | run P, routed repair stage to the end, first final database | flow of b07d0c7 (resize of the cell with shorted pins; antenna rounds with fresh global routes), 12 threads, make eco-third ECO_AFTER_EDITS=1 | antenna rounds of 163, 16 and 0 nets, routed to no violation; extraction, report, fill, GDS (07:20 to 08:29) | 12.345 | +0.2045 (stage report, ss) | 0.0 | +0.287 ss, +0.097 tt, +0.050 ff (stage report) | | 0 | 149,153 placed | 1,227,616 | runP.rst |
 | run P, sign-off of the first final database | signoff run signoff/ersa_fpe.toml -j 10 on the flow of 9cb190c, 64 min | SIGNOFF FAIL: 28 classes pass; record fails (figures moved from release 1.0's), electrical open (107 slew pins at ss, 14 at tt, 5 at ff) | 12.345 | +0.2045 (signoff, func, ss) | | +0.0499 (ff), +0.0972 (tt), +0.2869 (ss) | | 0 | 115,197 (sign-off's count) | 1,227,616 | runP.rst, reports/signoff_runP.txt |
 | run P, own checks of the first final database | make own-checks FLOW_VARIANT=repaired NUM_CORES=2; clock report again at cd6f47b | bench, latency, reset check, utilization (54.60% without taps), scan flush pass; clock report fails: clk skew 0.717 ns at ss, 0.327 ns at ff, seven SRAM offsets at each corner | | | | | | | | | runP.rst |
+| run P, trial of diode guides and wider drc releases | 6ac7f6b and 746e9ae from the same starting point as the first final database (variant folder repaired2), 12 threads, 09:00 to 11:35 | antenna rounds to 1 met2 short in the ROM; drc step to 39 violations, then 4,377 to 1,349 in five iterations, stopped; both changes taken out (93593ff) | 12.345 | | | | | 39 | | | runP.rst |
+| run P, ECO starting point | flow/scripts/eco84_start_probe.tcl on the repaired base's routed database and last extraction | setup at 11.851 ns, func, ss | 11.851 | -0.290 | -1.225 | | | | | | runP.rst |
