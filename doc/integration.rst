@@ -10,7 +10,9 @@ specification (Ersa-FPE specification). Figures marked run K come from the base'
 5a2bc5e, after the routed repair stage), which run L rebuilt cell for cell from the repository. Run M
 rebuilt the stage's second pass with repeaters at the slow ports and on long nets, and the 84.375 MHz
 revision comes from run M's ECO rounds on that base. The Known misses below say what of either is not
-signed off.
+signed off. All of these are release 1.0's databases, of the RTL before the microprogram's mend; the base
+of the mended RTL (run P) is not signed off, its ECO revision and hand-off views are not built, and its
+figures are in the README.
 
 Views
 -----
