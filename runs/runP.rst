@@ -371,9 +371,13 @@ again (93593ff), so main's flow is b07d0c7's, which made the first final databas
 base that the README describes. The second final database was not finished, and ``repaired2`` is a
 scratch folder of this record.
 
+Sign-off again with ``--record`` (``signoff run signoff/ersa_fpe.toml --record -j 12`` at 6140bc2, 11:35 to
+12:38, the first final database unchanged): SIGNOFF OPEN, 28 classes pass, electrical open; the same
+figures as the first run, written as the base's rows of ``runs/signoff.csv``.
+
 Not reached
 -----------
 
-Sign-off of the base with ``--record`` (``runs/signoff.csv`` still holds release 1.0's figures), a repair
+A repair
 of the base's slew pins (among them the four detours), the ECO rounds of ``make eco84`` on this base and
 their sign-off, and ``make views`` on both revisions.

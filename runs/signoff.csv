@@ -5,20 +5,20 @@ ersa_fpe,bench_latency,2176
 ersa_fpe,bench_max_latency,2176
 ersa_fpe,bench_min_latency,2176
 ersa_fpe,candidate_lane_cycles,6400
-ersa_fpe,cell_area_um2,1.19894e+06
+ersa_fpe,cell_area_um2,1.22762e+06
 ersa_fpe,core_area_um2,5.85059e+06
 ersa_fpe,die_area_um2,5.96007e+06
-ersa_fpe,excepted_endpoints,992
+ersa_fpe,excepted_endpoints,996
 ersa_fpe,exceptions,12
-ersa_fpe,hold_slack_ns,0.004631
+ersa_fpe,hold_slack_ns,0.049863
 ersa_fpe,latency_spread,0
 ersa_fpe,max_delays_ns,72.345
 ersa_fpe,period_ns,12.345
-ersa_fpe,power_mw,170.864
-ersa_fpe,setup_slack_ns,0.04488
-ersa_fpe,synth_cells,121258
-ersa_fpe,timed_endpoints,53628
-ersa_fpe,wire_length_um,6.71737e+06
+ersa_fpe,power_mw,177.488
+ersa_fpe,setup_slack_ns,0.2045
+ersa_fpe,synth_cells,121452
+ersa_fpe,timed_endpoints,53630
+ersa_fpe,wire_length_um,6.75629e+06
 ersa_fpe_eco,bench_candidate_interval,1600
 ersa_fpe_eco,bench_lanes,4
 ersa_fpe_eco,bench_latency,2176

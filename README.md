@@ -21,8 +21,8 @@ FLOW_VARIANT=repaired`).
 ## Status
 
 **Release 1.0 (4f33e78) is the last release; it is built from the RTL before the microprogram's mend.
-Main holds the mended RTL and a new layout of it (run P), whose base revision has been through sign-off
-once, with record failing and electrical open, so no database of main is signed off.** Figures below
+Main holds the mended RTL and a new layout of it (run P), whose base revision is SIGNOFF OPEN on
+electrical alone, so no database of main is signed off.** Figures below
 name their run; sign-off figures of the base come from run P's final database (flow of b07d0c7,
 `runs/runP.rst`, excerpt in `runs/reports/signoff_runP.txt`).
 
@@ -39,15 +39,15 @@ buffering and moves change its layout. Scripts that no current build runs stay i
 build and CI: run M's trial rounds 4 and 5 (`eco/trials/`) run on release 1.0's databases at 81bac69, and
 the tree trials' patches (`runs/trials/`) apply at dbb50af.
 
-**Base revision, 81 MHz: SIGNOFF FAIL (not signed off).** `signoff run signoff/ersa_fpe.toml -j 10` on run
-P's final database: 28 classes pass, among them **slack** (setup +0.2045 ns at ss in func, worst
+**Base revision, 81 MHz: SIGNOFF OPEN (not signed off).** `signoff run signoff/ersa_fpe.toml --record -j 12`
+on run P's final database (11:35 to 12:38): 28 classes pass, among them **slack** (setup +0.2045 ns at ss in func, worst
 `u_sequencer/loop_count[0][4]` to `fetched[48]`; hold +0.0499 ns at ff), **routing, drc, lvs, antenna,
 clocks, ir, power, equiv, rtl, gatesim, coverage, mutants, crossings, size, lock and goals**.
 **Electrical** is open on its pending row: 107 pins over the 0.5 ns slew limit at ss, 14 at tt and 5 at
-ff (worst `u_sequencer/u_rom/_6932_/A1`, 1.511 ns). **Record** fails: `runs/signoff.csv` still holds
-release 1.0's figures, and cell area (1.2276e6 against 1.1989e6 um2), power (177.49 against 170.86 mW)
-and the excepted endpoints (996 against 992) moved by more than its 2%; the file is written again by
-`signoff run --record` on the database that is to be signed off. The routed repair stage's own report
+ff (worst `u_sequencer/u_rom/_6932_/A1`, 1.511 ns). That run wrote the base's rows of
+`runs/signoff.csv` (record is not compared when it writes); its ECO rows stay release 1.0's. An earlier run
+on the same database without `--record` (`-j 10`, 08:31 to 09:35) gave the same figures and failed record
+only because the file still held release 1.0's. The routed repair stage's own report
 gave the same slacks as sign-off at all three corners to the fourth digit (`runs/runP.rst`).
 
 **Main's flow is the one that made that database**: its routed repair stage equals b07d0c7's. The
@@ -115,9 +115,8 @@ figures in `runs/signoff.csv` are release 1.0's.
 
 ## What is open
 
-- Base sign-off. Run P's final database fails record and leaves electrical open (Status).
-  Sign-off with `--record` on the final database writes `runs/signoff.csv` again; until then record
-  compares with release 1.0's figures.
+- Base sign-off: SIGNOFF OPEN on electrical (next item); every other class passes, and record has the
+  base's figures of run P since its `--record` run.
 - Base, electrical: 107 pins over 0.5 ns at ss on run P's final database, in two groups. Nets that
   run far round (`flow/scripts/wire_detours.tcl`: six nets over 300 um and three times their pins' half
   perimeter plus 50 um; four of them made by its antenna rounds' fresh global routes, the source of its

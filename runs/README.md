@@ -3,8 +3,8 @@
 One row a run that decided something. Figures at ss_100C_1v60 with 5% OCV and the setup uncertainty, ideal
 clocks before the tree. "Tree" is the commit, or the working tree where a run was made before its inputs
 were committed. `signoff.csv` holds the figures of the last whole sign-off run, as written by
-`signoff run signoff/ersa_fpe.toml --record` (run M's final base, 85d6c11; RTL 5a2bc5e) and, for the ECO
-revision, `signoff run signoff/ersa_fpe_eco.toml --record`.
+`signoff run signoff/ersa_fpe.toml --record` (run P's final base, 4f4cc4a to 6140bc2; RTL 9d8de09) and, for the
+ECO revision, `signoff run signoff/ersa_fpe_eco.toml --record` (release 1.0's, RTL 5a2bc5e).
 
 | Run | Tree | Stage reached | Period (ns) | WNS (ns) | TNS (ns) | Hold (ns) | Overflow | DRC | Cells | Std-cell area (um2) | Record |
 |---|---|---|---|---|---|---|---|---|---|---|---|
@@ -162,3 +162,4 @@ revision, `signoff run signoff/ersa_fpe_eco.toml --record`.
 | run P, own checks of the first final database | make own-checks FLOW_VARIANT=repaired NUM_CORES=2; clock report again at cd6f47b | bench, latency, reset check, utilization (54.60% without taps), scan flush pass; clock report fails: clk skew 0.717 ns at ss, 0.327 ns at ff, seven SRAM offsets at each corner | | | | | | | | | runP.rst |
 | run P, trial of diode guides and wider drc releases | 6ac7f6b and 746e9ae from the same starting point as the first final database (variant folder repaired2), 12 threads, 09:00 to 11:35 | antenna rounds to 1 met2 short in the ROM; drc step to 39 violations, then 4,377 to 1,349 in five iterations, stopped; both changes taken out (93593ff) | 12.345 | | | | | 39 | | | runP.rst |
 | run P, ECO starting point | flow/scripts/eco84_start_probe.tcl on the repaired base's routed database and last extraction | setup at 11.851 ns, func, ss | 11.851 | -0.290 | -1.225 | | | | | | runP.rst |
+| run P, sign-off with --record | signoff run signoff/ersa_fpe.toml --record -j 12 at 6140bc2, 11:35 to 12:38 | SIGNOFF OPEN: 28 classes pass, electrical open (107 slew pins at ss); the base's rows of signoff.csv written | 12.345 | +0.2045 (signoff, func, ss) | | +0.0499 (ff) | | 0 | 115,197 (sign-off's count) | 1,227,616 | runP.rst |
