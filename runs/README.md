@@ -3,7 +3,7 @@
 One row a run that decided something. Figures at ss_100C_1v60 with 5% OCV and the setup uncertainty, ideal
 clocks before the tree. "Tree" is the commit, or the working tree where a run was made before its inputs
 were committed. `signoff.csv` holds the figures of the last whole sign-off run, as written by
-`signoff run signoff/ersa_fpe.toml --record` (run P's final base, 4f4cc4a to 6140bc2; RTL 9d8de09) and, for the
+`signoff run signoff/ersa_fpe.toml --record` (run P's final base, at 6140bc2; RTL 9d8de09) and, for the
 ECO revision, `signoff run signoff/ersa_fpe_eco.toml --record` (release 1.0's, RTL 5a2bc5e).
 
 | Run | Tree | Stage reached | Period (ns) | WNS (ns) | TNS (ns) | Hold (ns) | Overflow | DRC | Cells | Std-cell area (um2) | Record |
