@@ -72,10 +72,10 @@ of 12, latency 2,176 for every record, reset check, utilization (54.60% without 
 of 9 chains) pass; the clock report fails on skew (0.717 ns at ss, 0.327 ns at ff, against 0.30 and 0.15
 ns) and on seven SRAMs' clock offsets at each corner (What is open).
 
-CI (`.ci/run`) passed on clean clones of f4e014e (877 s), whose files are those of this commit but for
-the routed repair stage's antenna and drc steps (taken back to b07d0c7's, which CI does not run), a probe
-script and the records, and of b07d0c7 (804 s, beside the antenna round's routing); before that on
-88d6f98 (797 s) and 6c5c84e (1,082 s), and on 4f33e78, release 1.0 (725 s).
+CI (`.ci/run`) passed on a clean clone of 06f9172 (781 s), whose files are those of this commit but for
+this paragraph, the run table's CI row, one pending row's text and the sign-off excerpt; before that on
+f4e014e (877 s), b07d0c7 (804 s, beside the antenna round's routing), 88d6f98 (797 s), 6c5c84e (1,082 s)
+and on 4f33e78, release 1.0 (725 s).
 
 ## Targets and results
 

@@ -163,3 +163,4 @@ ECO revision, `signoff run signoff/ersa_fpe_eco.toml --record` (release 1.0's, R
 | run P, trial of diode guides and wider drc releases | 6ac7f6b and 746e9ae from the same starting point as the first final database (variant folder repaired2), 12 threads, 09:00 to 11:35 | antenna rounds to 1 met2 short in the ROM; drc step to 39 violations, then 4,377 to 1,349 in five iterations, stopped; both changes taken out (93593ff) | 12.345 | | | | | 39 | | | runP.rst |
 | run P, ECO starting point | flow/scripts/eco84_start_probe.tcl on the repaired base's routed database and last extraction | setup at 11.851 ns, func, ss | 11.851 | -0.290 | -1.225 | | | | | | runP.rst |
 | run P, sign-off with --record | signoff run signoff/ersa_fpe.toml --record -j 12 at 6140bc2, 11:35 to 12:38 | SIGNOFF OPEN: 28 classes pass, electrical open (107 slew pins at ss); the base's rows of signoff.csv written | 12.345 | +0.2045 (signoff, func, ss) | | +0.0499 (ff) | | 0 | 115,197 (sign-off's count) | 1,227,616 | runP.rst |
+| CI, clean clone | 06f9172 | all CI steps pass, 781 s | | | | | | | | | |
