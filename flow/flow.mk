@@ -394,3 +394,10 @@ views:
 	  done; \
 	done
 	ls -l $(VIEW_OUT)
+
+# The port delays of the revision's SDCs against those that its finished sign-off run timed, mode by mode
+# and corner by corner (scripts/view_sdc_compare.sh)
+VIEW_SIGNOFF = $(BUILD)/signoff/$(if $(filter eco84,$(VIEW_VARIANT)),ersa_fpe_eco,ersa_fpe)
+.PHONY: views-compare
+views-compare:
+	bash scripts/view_sdc_compare.sh $(VIEW_OUT) $(VIEW_SIGNOFF)

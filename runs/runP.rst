@@ -375,9 +375,22 @@ Sign-off again with ``--record`` (``signoff run signoff/ersa_fpe.toml --record -
 12:38, the first final database unchanged): SIGNOFF OPEN, 28 classes pass, electrical open; the same
 figures as the first run, written as the base's rows of ``runs/signoff.csv``.
 
+Hand-off views of the base
+--------------------------
+
+``make views`` on the first final database (VIEW_VARIANT=repaired, a later session, 18 minutes, one
+thread): GDS, LEF, netlist, and at ss, tt and ff a timing model, a SPEF and the SDC of each mode, each
+SDC from a session that read that corner's Liberty and SPEF before the constraints.
+
+``make views-compare`` (``scripts/view_sdc_compare.sh``) then compared each SDC's port delays with the
+``effective.sdc`` of the same mode and corner in the recording sign-off run's folder: all 480 lines equal
+at all six, values rounded to 0.1 ps, with the same ``-reference_pin`` (``runs/reports/views_compare_runP.txt``).
+The clk ports count from ``g_lane[1].u_lane/registers[16][10]`` at ss, ``u_sampler/centre[12][26]`` at
+tt and ``u_formatter/slot_word[1][300]`` at ff; the pclk ports from ``u_apb_regs/dict_lo[10]`` at ss
+and ``u_config_sync/payload_data[34]`` at tt and ff. The script failed, as it should, on a copy with one
+delay changed by 0.1 ps (``func ss_100C_1v60: DIFFERENT``) and on a copy without one SDC.
+
 Not reached
 -----------
 
-A repair
-of the base's slew pins (among them the four detours), the ECO rounds of ``make eco84`` on this base and
-their sign-off, and ``make views`` on both revisions.
+A repair of the base's slew pins (among them the four detours).

@@ -63,8 +63,12 @@ taken out again (93593ff); the trial is recorded in `runs/runP.rst`.
 **84.375 MHz revision: not yet derived on the new base.** The ECO rounds (`eco/round*.tcl`, `make eco84`)
 have not run on it. Their last sign-off (`signoff/ersa_fpe_eco.toml`: SIGNOFF OPEN, 30 classes passing,
 setup +0.023 ns at 11.851 ns, electrical open on 31 slew pins) judged release 1.0's database and is not a
-figure of main. The hand-off views (`make views`, one SDC per mode and corner) have not been built from
-the new base either.
+figure of main. The base's hand-off views are built (`make views` on run P's final database, 18 minutes): at each
+mode and corner the SDC's 480 port delays, reference pins included, equal those of the constraints that
+the recording sign-off run timed there (`make views-compare`, `scripts/view_sdc_compare.sh`, which fails
+on a changed delay or a missing file; `runs/reports/views_compare_runP.txt`). The reference register
+differs between corners (for the clk ports `g_lane[1].u_lane/registers[16][10]` at ss,
+`u_sampler/centre[12][26]` at tt and `u_formatter/slot_word[1][300]` at ff).
 
 The project's own checks on run P's final database (`make own-checks FLOW_VARIANT=repaired
 NUM_CORES=2`, the clock report again at cd6f47b after a fix to its wire lengths): bench 12
@@ -110,7 +114,7 @@ figures in `runs/signoff.csv` are release 1.0's.
 | Power, IR drop | drop at most 3% per rail | 177.5 mW at tt on the workload; IR drop 0.60% (10.9 mV); SRAMs from their typical view | 175.9 mW; 0.59% | `signoff` |
 | Equivalence, netlist against the RTL | final netlist equal to synthesis; every register | pass (102 of 39,366 compare points on 20,000 random cycles rather than a proof) | pass | `signoff` |
 | ECO share | at most 3% of the base's instances | | 314 of 147,213 (0.213%) | `make eco-share` |
-| Hand-off views | GDS, LEF, Liberty, SPEF and SDC by mode and corner | not built from run P | built for release 1.0 | `make views` |
+| Hand-off views | GDS, LEF, Liberty, SPEF and SDC by mode and corner | built from run P's final database; the 480 port delays of each mode's SDC at each corner equal those that sign-off timed there (`runs/reports/views_compare_runP.txt`) | built for release 1.0 | `make views`, `make views-compare` |
 | Period (goal) | 11.851 ns for the ECO | 12.345 | 11.851 | `signoff_eco` |
 
 ## What is open
