@@ -6,13 +6,9 @@ netlist function: the base at 81 MHz (``clk`` 12.345 ns) and the timing ECO at 8
 It sits between the contour tracer, which abuts its west edge, and the DMA bridge east of it. This note
 gives what the chip needs to place and connect it. Function, registers and the pose record are in the
 interface document (Ersa-FPE interface), and the derivations behind the figures below in the
-specification (Ersa-FPE specification). Figures marked run K come from the base's final database (RTL of
-5a2bc5e, after the routed repair stage), which run L rebuilt cell for cell from the repository. Run M
-rebuilt the stage's second pass with repeaters at the slow ports and on long nets, and the 84.375 MHz
-revision comes from run M's ECO rounds on that base. The Known misses below say what of either is not
-signed off. All of these are release 1.0's databases, of the RTL before the microprogram's mend; the base
-of the mended RTL (run P) is not signed off, its ECO revision and hand-off views are not built, and its
-figures are in the README.
+specification (Ersa-FPE specification). Figures marked run P come from the base's final database (RTL of
+9d8de09, after the routed repair stage), and the 84.375 MHz revision comes from the ECO rounds of ``make
+eco84`` on that database. The Known misses below say what of either is not signed off.
 
 Views
 -----
@@ -29,7 +25,7 @@ Views
    * - layout
      - ``ersa_fpe.gds``
      - with the SRAMs' own GDS merged in and no metal density fill. The chip fills the block's area, and both
-       revisions' timing was signed off without fill
+       revisions' timing is judged at sign-off without fill
    * - abstract
      - ``ersa_fpe.lef``
      - every layer the block uses, met1 to met5, blocked over the whole block; signal pins on met2 and
@@ -58,6 +54,10 @@ kit's ``sky130_fd_sc_hd`` library at that corner together with the SRAMs' typica
 block's own file of that corner from the table. An SDC is therefore read with the gate netlist and the
 SPEF and Liberty of its own corner, for example ``ersa_fpe_func_ss_100C_1v60.sdc`` with
 ``ersa_fpe_ss_100C_1v60.spef`` and ``sky130_fd_sc_hd__ss_100C_1v60.lib``, and not at another corner.
+``make views-compare`` compares each SDC's port delays with those that the revision's sign-off run timed
+at the same mode and corner. For run P's base all 480 are equal at each of the six, reference pins
+included; the clk ports count from a lane register at ss, a sampler register at tt and a formatter
+register at ff.
 
 Pins
 ----
@@ -107,12 +107,12 @@ Clocks and resets
      - Base
      - ECO revision
      - Scan shift
-     - Insertion delay at ss, run K
+     - Insertion delay at ss, run P
    * - ``clk``
      - 12.345 ns
      - 11.851 ns
      - 40 ns
-     - 4.60 to 5.50 ns, mean 4.95 ns over 12,631 sinks
+     - 5.76 to 6.48 ns, mean 6.11 ns over 12,631 sinks
    * - ``pclk``
      - 20 ns, asynchronous to ``clk``
      - 20 ns
@@ -218,8 +218,7 @@ Each net has 31 straps at a pitch of 54.4 um, the two nets alternating every 27.
 The chip grid must feed every strap at both of its ends, at x = 1.6 um and x = 3,438.28 um, where it
 continues them. These 124 points are the feed points of the block's IR-drop check
 (``signoff/power_sources.toml``). The block takes the whole 3% per rail of static drop from those points
-inward, and measured 0.58% (10.4 mV) per rail at 170.9 mW on the workload (run K's base; run M's base
-reads 170.9 mW too). The chip grid's drop up to the
+inward, and measured 0.60% (10.9 mV) per rail at 177.5 mW on the workload (run P's base). The chip grid's drop up to the
 strap ends adds to that and is the chip's to budget.
 
 Routing over the block
@@ -240,37 +239,31 @@ built on that power.
 Known misses
 ------------
 
-The base comes from run M (``runs/runM.rst``): run L's base flow and first repair pass, which equal run
-K's, with the second pass built again at 78377ec. The ECO revision comes from run M's rounds on that base.
-The figures are those of the whole sign-off runs of both (the README gives their commits, and the runs
-record their lines).
+The base comes from run P (``runs/runP.rst``): the mended RTL of 9d8de09, laid out from synthesis, with
+the routed repair stage of b07d0c7. Its figures are those of its whole sign-off run (the README gives the
+commit, and the run record its lines). The 84.375 MHz revision of this base has no signed-off database
+yet: its ECO rounds (``make eco84``) have not all run, and the hand-off views of that revision are not
+built.
 
-.. list-table:: Open items, run M
+.. list-table:: Open items, run P's base
    :header-rows: 1
 
    * - Item
      - Base, 81 MHz
-     - ECO revision, 84.375 MHz
    * - setup in ``func`` at ss
-     - met, +0.045 ns at 12.345 ns
-     - met, +0.023 ns at 11.851 ns (rounds 1 to 3; round 3 is useful skew)
+     - met, +0.2045 ns at 12.345 ns
    * - hold, every corner
-     - met, +0.0046 ns at ff
-     - met, +0.0019 ns at tt, +0.0023 ns at ff
-   * - slew at ss
-     - 42 pins over 0.5 ns: 29 on ``clknet_2_2_0_pclk`` and the clk_lanes and clk_regs roots with their
-       diodes (worst ``clkbuf_1_1_0_clk_lanes/A`` 0.588 ns), 13 data pins, among them the APB outputs
-       ``prdata[5]`` (0.545 ns) and ``prdata[24]`` (0.515 ns); none at tt
-     - 31 pins over 0.5 ns (worst ``clkbuf_1_1_0_clk_lanes/A`` 0.588 ns), on the same clock nets and the two
-       APB outputs; none at tt
+     - met, +0.0499 ns at ff, +0.0972 ns at tt
+   * - slew
+     - 107 pins over 0.5 ns at ss, 14 at tt and 5 at ff (worst ``u_sequencer/u_rom/_6932_/A1``, 1.511 ns),
+       among them the APB outputs ``prdata[16]`` (0.530 ns), ``prdata[20]`` (0.512 ns) and ``prdata[15]``
+       (0.510 ns) at ss with the 20 fF load of the port budget
    * - clock skew, the block's own limits
-     - 0.900 ns at ss, 0.392 ns at ff against 0.30 and 0.15 ns; ``u_cbuf1``, ``u_dict2``, ``u_dict3`` and
-       ``u_tbuf1`` 0.11 to 0.34 ns off their registers at ss
-     - 0.902 ns at ss, 0.392 ns at ff, with round 3's ten skew buffers
+     - 0.717 ns at ss, 0.327 ns at ff against 0.30 and 0.15 ns; seven SRAMs 0.10 to 0.20 ns off their
+       registers at ss
    * - sign-off verdict
-     - SIGNOFF OPEN: 27 classes pass, electrical open
      - SIGNOFF OPEN: 28 classes pass, electrical open
 
-Two APB outputs of the base, ``prdata[5]`` and ``prdata[24]``, have edges of up to 0.55 ns at ss with the
-20 fF load of the port budget. The other APB outputs have a buffer beside their pins. A chip-level buffer
-beside those two pins, or a smaller load, keeps the chip's own inputs within their limits.
+The edges of ``prdata[16]``, ``prdata[20]`` and ``prdata[15]`` exceed 0.5 ns at ss by up to 30 ps with
+the 20 fF load of the port budget. A chip-level buffer beside those pins, or a smaller load, keeps the
+chip's own inputs within their limits.

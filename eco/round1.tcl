@@ -1,9 +1,9 @@
 # Round 1 at 11.851 ns: slew and capacitance, setup at ss, hold at ss and ff, by resizing and buffering
 
-# repair_design buffers along the nets' global routes. On the repaired base it stopped at once with
-# RSZ-0074 (a ROM net, u_sequencer/u_rom/_0016_, whose route from the database's guides reaches one of its
-# two pins), so it runs in catch and the round goes on without what it left undone; the round's record
-# and the sign-off say what slew and capacitance remain.
+# repair_design buffers along the nets' global routes. On the repaired bases it stops at once with
+# RSZ-0074 on a net whose route from the database's guides reaches only one of its pins (run M:
+# u_sequencer/u_rom/_0016_; run P: u_recip/_06623_), so it runs in catch and the round goes on without
+# what it left undone; the round's record and the sign-off say what slew and capacitance remain.
 if {[catch {repair_design_helper} message]} {
   puts "round1: repair_design stopped: $message"
 }

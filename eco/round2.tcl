@@ -10,5 +10,12 @@
 set round2_scripts [file join [file dirname [file normalize [info script]]] .. flow scripts]
 eco_read_spef $::spef_before
 set ::eco_spef_read 1
+# Chains are moved only on paths under 0.15 ns at 11.851 ns, not under the flow's 0.5 ns margin: on run
+# P's base, after round 1, the flow's margin moved 102 loads onto 224 new repeaters, most of them in the
+# microcode ROM and lane 0, and the round's routing stalled (1,707 violations, still 525 after 14
+# iterations of up to 15 minutes each, on about one thread). Under 0.15 ns it moves 14 loads in its first
+# step; the stage's report times the new nets on the extraction after routing, and round 3 takes the
+# endpoints still short.
+set ::env(ECO_CHAIN_MARGIN) 0.15
 source [file join $round2_scripts repair_chains.tcl]
 source [file join $round2_scripts repair_slew.tcl]

@@ -390,6 +390,38 @@ tt and ``u_formatter/slot_word[1][300]`` at ff; the pclk ports from ``u_apb_regs
 and ``u_config_sync/payload_data[34]`` at tt and ff. The script failed, as it should, on a copy with one
 delay changed by 0.1 ps (``func ss_100C_1v60: DIFFERENT``) and on a copy without one SDC.
 
+The 84.375 MHz rounds on this base
+----------------------------------
+
+``make eco84 NUM_CORES=12`` from a copy of the first final database's folder (a later session, from
+13:26). Each figure is the stage's report on its extraction after routing, at 11.851 ns, unless marked.
+
+Round 1 (``eco/round1.tcl``): repair_design stopped at once with RSZ-0074 on ``u_recip/_06623_``, as it
+did on run M's base on another net. The setup repair (margin 0.4 ns, sizing alone) found 273 endpoints
+under the margin and resized 499 cells without moving the worst slack on its estimate (0.289 ns short at
+``fetched[57]`` throughout); the hold repair added 5 buffers. Edits: 472 cells new, resized or moved, 1,052
+nets routed from 442 violations to none in 42 minutes; one antenna round (2 nets, 10 cells), then none.
+After it: setup -0.507 ns at ss (TNS -0.607 ns, 3 endpoints), hold +0.2872, +0.0973 and +0.0498 ns at
+ss, tt and ff, 111 slew pins at ss. The ``loop_count`` paths improved (``fetched[57]`` -0.087 ns,
+``fetched[48]`` -0.012 ns), but a path that met before now fails: ``fetched[11]`` to ``fetched[30]``,
+-0.507 ns, through ``u_sequencer/u_rom/wire4141`` (buf_8 into 0.284 pF, 0.698 ns slew, 0.630 ns) and the
+a41oi_4 behind it (0.648 ns) (``flow/scripts/eco84_start_probe.tcl`` on a copy of the round's database and
+extraction).
+
+Round 2, first start (``eco/round2.tcl`` with the flow's 0.5 ns chain margin): repair_chains read 152,
+84, 59 and 53 endpoints under 0.5 ns and moved 102 loads onto 224 new repeaters, most of them in the
+microcode ROM and lane 0; repair_slew resized 54 cells and upsized 15 drivers of moved cells, and buffered
+6 nets. Edits: 303 cells. The routing started from 1,707 violations after the first iterations and was
+at 525 after 14 iterations, each taking up to 15 minutes on about one thread (CPU time equal to elapsed
+time), so it was stopped at 16:25. Round 2 now moves chains only on paths under 0.15 ns.
+
+Round 2, second start (``make eco84 NUM_CORES=12 ECO84_RESUME=round2``, 16:26): repair_chains read 15,
+11, 11 and 11 endpoints under 0.15 ns and moved 13 loads onto 27 repeaters; repair_slew resized 54 cells,
+upsized 15 drivers of moved cells and buffered 6 nets, and left 68 nets with a pin over 0.45 ns (short nets
+whose drivers are at their largest size, clock nets, ``pclk``). Edits: 106 cells, 252 nets to route. The
+routing started from 4,750 violations and came down to 160 in 16 iterations (about 4 minutes each, again
+on about one thread).
+
 Not reached
 -----------
 

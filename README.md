@@ -230,6 +230,7 @@ and the sky130A kit in `$PDK_ROOT` (sky130_fd_sc_hd and sky130_sram_macros). The
 | `make eco-share`, `eco-share-broken` | the ECO's share of the base's instances, from the two databases |
 | `make routed-picture` | `runs/img/routed.png` from the final database, with the router's violations marked |
 | `make views` | hand-off views (GDS, LEF, netlist, and for ss, tt and ff a timing model, a SPEF and the SDC of each mode, read at that corner) under `build/views/repaired` (the base), or `build/views/eco84` with `VIEW_VARIANT=eco84` |
+| `make views-compare` | the port delays of each mode's SDC at each corner of `VIEW_VARIANT` against the constraints that its finished sign-off run timed there (`scripts/view_sdc_compare.sh`) |
 | `make power-sources` | the IR check's feed points, `signoff/power_sources.toml`, from the floorplan database |
 | `make place-report` | placed timing at both periods, congestion estimate, `runs/img/placed.png` |
 | `make endpoint-trace` | setup slack at one list of endpoints on any stage's database (`TRACE_ODB`, `TRACE_STAGE`, `SPEF`) |
