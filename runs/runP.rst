@@ -419,8 +419,53 @@ Round 2, second start (``make eco84 NUM_CORES=12 ECO84_RESUME=round2``, 16:26): 
 11, 11 and 11 endpoints under 0.15 ns and moved 13 loads onto 27 repeaters; repair_slew resized 54 cells,
 upsized 15 drivers of moved cells and buffered 6 nets, and left 68 nets with a pin over 0.45 ns (short nets
 whose drivers are at their largest size, clock nets, ``pclk``). Edits: 106 cells, 252 nets to route. The
-routing started from 4,750 violations and came down to 160 in 16 iterations (about 4 minutes each, again
-on about one thread).
+routing started from 4,750 violations after its first iteration and ended after 20 iterations (61
+minutes) with 30 left, all in the ROM's dense place between x = 731 and 792 um and y = 570 and 649 um
+(26 shorts and 4 spacing violations on met1 to met3). The first antenna round took their nets with its
+own (3 antenna nets), resized two ROM cells whose input pins the report showed shorted
+(``u_sequencer/u_rom/_4940_`` and ``_6670_``, nand3_1 to nand3_2) and routed to no violation; the second
+found none. After it: setup -0.141 ns at ss (TNS -0.433 ns), hold +0.2865, +0.0969 and +0.0498 ns, 58
+slew pins at ss.
+
+Round 3 (``eco/round3.tcl``, useful skew), 18:03: 6 endpoints under 0.03 ns behind 5 leaves; 6
+``clkbuf_1`` kept (two in front of ``clkbuf_trim_50_clk``, one each in front of
+``clkbuf_leaf_206_clk_regs``, ``clkbuf_leaf_43_clk_regs``, ``clkbuf_trim_40_clk`` and
+``clkbuf_leaf_202_clk_regs``); the edits' timing gave +0.032 ns at ss and hold +0.286 / +0.050 ns at ss /
+ff with scan_en free. 11 nets routed to no violation in under 2 minutes; no antenna net.
+
+.. list-table:: Rounds on run P's base, the stage's report after each round's extraction
+   :header-rows: 1
+
+   * - Round
+     - Edits
+     - Setup at ss (TNS)
+     - Hold ss / tt / ff
+     - Slew pins at ss
+   * - before
+     -
+     - -0.290 ns (-1.225)
+     - +0.2869 / +0.0972 / +0.0499
+     - 107
+   * - 1
+     - 472 cells
+     - -0.507 ns (-0.607)
+     - +0.2872 / +0.0973 / +0.0498
+     - 111
+   * - 2
+     - 106 cells, then 2 resized by the antenna round
+     - -0.141 ns (-0.433)
+     - +0.2865 / +0.0969 / +0.0498
+     - 58
+   * - 3
+     - 6 clock buffers
+     - +0.032 ns (0)
+     - +0.2865 / +0.0969 / +0.0498
+     - 58
+
+Then fill, the final database and the GDS (18:16 to 18:20), and ``make eco-share``: 61 instances added,
+535 resized and 6 moved, 602 of 149,162 touched (0.404%, limit 3%); the 9 macros in place and the special
+wiring unchanged (``runs/reports/eco_share_runP.txt``). The whole of ``make eco84`` took 4 h 55 min of
+wall time (13:26 to 18:21), 1 h 40 min of it in round 2's stopped first start.
 
 Not reached
 -----------

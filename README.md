@@ -22,7 +22,8 @@ FLOW_VARIANT=repaired`).
 
 **Release 1.0 (4f33e78) is the last release; it is built from the RTL before the microprogram's mend.
 Main holds the mended RTL and a new layout of it (run P), whose base revision is SIGNOFF OPEN on
-electrical alone, so no database of main is signed off.** Figures below
+electrical alone and whose 84.375 MHz revision is built but has not been through sign-off, so no
+database of main is signed off.** Figures below
 name their run; sign-off figures of the base come from run P's final database (flow of b07d0c7,
 `runs/runP.rst`, excerpt in `runs/reports/signoff_runP.txt`).
 
@@ -60,10 +61,18 @@ place, and the drc step's wider releases took that to 39 violations; the next ro
 184 more nets, started from 4,377 and was stopped at 1,349 after five iterations. Both changes were
 taken out again (93593ff); the trial is recorded in `runs/runP.rst`.
 
-**84.375 MHz revision: not yet derived on the new base.** The ECO rounds (`eco/round*.tcl`, `make eco84`)
-have not run on it. Their last sign-off (`signoff/ersa_fpe_eco.toml`: SIGNOFF OPEN, 30 classes passing,
-setup +0.023 ns at 11.851 ns, electrical open on 31 slew pins) judged release 1.0's database and is not a
-figure of main. The base's hand-off views are built (`make views` on run P's final database, 18 minutes): at each
+**84.375 MHz revision: derived on run P's base, not signed off.** `make eco84 NUM_CORES=12`, with the
+round scripts of 326ee87 (round 1 ran before that commit, which changed only a comment in it), ran the
+three rounds (`eco/round*.tcl`; round 2 with chains moved only on paths under 0.15 ns, since the flow's
+0.5 ns margin stalled its routing) on a copy of the base's routed database, routed every round to no
+violation and wrote the final database and GDS (`runs/runP.rst`). On the stage's extraction after round 3,
+at 11.851 ns: setup +0.032 ns at ss, hold +0.0498 ns at ff, +0.0969 ns at tt and +0.2865 ns at ss, and 58
+slew pins over 0.5 ns at ss. `make eco-share`: 602 of 149,162 instances touched (0.404%, limit 3%),
+macros and special wiring unchanged (`runs/reports/eco_share_runP.txt`). Its sign-off
+(`signoff/ersa_fpe_eco.toml`, about an hour) has not run yet; the ECO rows of `runs/signoff.csv` are
+still release 1.0's.
+
+The base's hand-off views are built (`make views` on run P's final database, 18 minutes): at each
 mode and corner the SDC's 480 port delays, reference pins included, equal those of the constraints that
 the recording sign-off run timed there (`make views-compare`, `scripts/view_sdc_compare.sh`, which fails
 on a changed delay or a missing file; `runs/reports/views_compare_runP.txt`). The reference register
@@ -85,36 +94,37 @@ and on 4f33e78, release 1.0 (725 s).
 
 Base revision at 81 MHz (12.345 ns), ECO revision at 84.375 MHz (11.851 ns). The base column is run P's
 final database on the mended RTL: rows marked `signoff` come from its sign-off (flow of b07d0c7,
-`runs/runP.rst`). The ECO column is release 1.0's (RTL 5a2bc5e, run M's rounds 1 to 3 at ba9624d, equal
-in release 1.0's `make signoff`, `runs/release1.rst`), since no ECO revision of main's RTL exists yet; its
-figures in `runs/signoff.csv` are release 1.0's.
+`runs/runP.rst`). The ECO column is the database of `make eco84` on that base (rounds 1 to 3); it has
+not been through sign-off, so its timing and slew figures are the flow's report on its own extraction,
+and a row that only sign-off or the own checks measure says "not run". Release 1.0's ECO revision (old
+RTL) is in `runs/release1.rst`, and its figures are still the ECO rows of `runs/signoff.csv`.
 
-| Target | Specification | Base, 81 MHz (run P, mended RTL) | ECO, 84.375 MHz (release 1.0, old RTL) | Run |
+| Target | Specification | Base, 81 MHz (run P, mended RTL) | ECO, 84.375 MHz (run P's rounds, not signed off) | Run |
 |---|---|---|---|---|
-| Candidate interval x lanes | at most 6,400 cycles | 1,600 x 4 = 6,400 | 1,600 x 4 = 6,400 | bench `test=workload,seed=1`; `make latency-check`, CI; `signoff` goal |
-| Latency, every record | constant, at most 2,200 | 2,176 for every record (spread 0) | 2,176 | bench, all 12 runs; `make latency-check`, CI; `signoff` goals |
-| Bench | all runs pass | 12 of 12, R orthonormal within 1e-5 on every record | 12 of 12 (without the orthonormality check) | `make test`, CI |
-| Coverage | 90% of lines and branches | 95.77% of lines, 94.33% of branches | 95.04%, 93.30% | `signoff`, run P |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 (93.3%), 18 of 20 in control (90%) | 28 of 30, 18 of 20 | `signoff`, run P |
-| No unknown control output after reset | four-state simulation | passes, fails on the broken copy | same check | `make reset-check`, CI |
-| Cells | about 122,000 planned (at most 244,000) | 121,452 at synthesis; 115,197 by sign-off's count; 149,153 placed | 115,012 by sign-off's count | `signoff`, run P |
-| Outline (goal) | die 5,955,000 to 5,965,000 um2 | 3,439.88 x 1,732.64 um (5.9601e6 um2), goals pass | same outline | `signoff`, run P |
+| Candidate interval x lanes | at most 6,400 cycles | 1,600 x 4 = 6,400 | same RTL | bench `test=workload,seed=1`; `make latency-check`, CI; `signoff` goal |
+| Latency, every record | constant, at most 2,200 | 2,176 for every record (spread 0) | same RTL | bench, all 12 runs; `make latency-check`, CI; `signoff` goals |
+| Bench | all runs pass | 12 of 12, R orthonormal within 1e-5 on every record | same RTL | `make test`, CI |
+| Coverage | 90% of lines and branches | 95.77% of lines, 94.33% of branches | not run | `signoff`, run P |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 (93.3%), 18 of 20 in control (90%) | not run | `signoff`, run P |
+| No unknown control output after reset | four-state simulation | passes, fails on the broken copy | same RTL | `make reset-check`, CI |
+| Cells | about 122,000 planned (at most 244,000) | 121,452 at synthesis; 115,197 by sign-off's count; 149,153 placed | 149,162 placed in the base's routed database, 61 added | `signoff`, run P |
+| Outline (goal) | die 5,955,000 to 5,965,000 um2 | 3,439.88 x 1,732.64 um (5.9601e6 um2), goals pass | same outline; macros and special wiring unchanged (`make eco-share`) | `signoff`, run P |
 | Starting utilization, aspect | 46%, 2:1 | 46.6%, 2.00:1 | | `make check-floorplan`, run F |
 | Floorplan and scan targets | plan's rows, channels, pins, nine chains | all pass | | `make check-floorplan`, CI |
-| Scan flush | every chain shifts | 9 of 9 chains (1,833 shift cycles) | 9 of 9 chains | `make scan-flush` on the final database; CI on the placed database |
+| Scan flush | every chain shifts | 9 of 9 chains (1,833 shift cycles) | not run | `make scan-flush` on the final database; CI on the placed database |
 | Global routing | no overflow | 0 overflowed edges | | run P |
-| Setup at ss, routed | met in func and shift | +0.2045 ns at 12.345 ns in func (`u_sequencer/loop_count[0][4]` to `fetched[48]`); shift +5.85 ns | +0.023 ns at 11.851 ns | `signoff` |
-| Hold at every corner | met | +0.0499 ns at ff, +0.0972 ns at tt, +0.2869 ns at ss (func and shift) | +0.0019 ns at tt, +0.0023 ns at ff | `signoff` |
-| Routing, DRC, LVS, antennas | clean | clean: 0 router violations, 236 KLayout rules, LVS of 585,542 instances | clean | `signoff` |
-| Slew, capacitance | Liberty and SDC limits | 107 pins over 0.5 ns at ss, 14 at tt, 5 at ff (worst `u_sequencer/u_rom/_6932_/A1` 1.511 ns); no capacitance or fan-out pin | 31 pins over 0.5 ns at ss | `signoff` |
-| Clock-pin slew, tt | 150 ps | 105.3 ps, no pin over | passes | `signoff` |
-| Port skew (sign-off) | 0.5 ns clk, 0.6 ns pclk | clk 0.330 ns, pclk 0.097 ns at ss | passes | `signoff` |
-| Clock skew, ss / ff | 0.30 / 0.15 ns | 0.717 ns at ss, 0.327 ns at ff (fails) | 0.902 / 0.392 ns | `make clock-report` with the final SPEF |
-| Insertion delay, clk, ss | at most 8 ns | 5.76 to 6.48 ns (mean 6.11) over 12,631 sinks | 4.60 to 5.50 ns | same |
-| Power, IR drop | drop at most 3% per rail | 177.5 mW at tt on the workload; IR drop 0.60% (10.9 mV); SRAMs from their typical view | 175.9 mW; 0.59% | `signoff` |
-| Equivalence, netlist against the RTL | final netlist equal to synthesis; every register | pass (102 of 39,366 compare points on 20,000 random cycles rather than a proof) | pass | `signoff` |
-| ECO share | at most 3% of the base's instances | | 314 of 147,213 (0.213%) | `make eco-share` |
-| Hand-off views | GDS, LEF, Liberty, SPEF and SDC by mode and corner | built from run P's final database; the 480 port delays of each mode's SDC at each corner equal those that sign-off timed there (`runs/reports/views_compare_runP.txt`) | built for release 1.0 | `make views`, `make views-compare` |
+| Setup at ss, routed | met in func and shift | +0.2045 ns at 12.345 ns in func (`u_sequencer/loop_count[0][4]` to `fetched[48]`); shift +5.85 ns | +0.032 ns at 11.851 ns (flow report) | `signoff` |
+| Hold at every corner | met | +0.0499 ns at ff, +0.0972 ns at tt, +0.2869 ns at ss (func and shift) | +0.0498 ns at ff, +0.0969 ns at tt, +0.2865 ns at ss (flow report) | `signoff` |
+| Routing, DRC, LVS, antennas | clean | clean: 0 router violations, 236 KLayout rules, LVS of 585,542 instances | every round routed to 0 router violations and no antenna net; sign-off's checks not run | `signoff` |
+| Slew, capacitance | Liberty and SDC limits | 107 pins over 0.5 ns at ss, 14 at tt, 5 at ff (worst `u_sequencer/u_rom/_6932_/A1` 1.511 ns); no capacitance or fan-out pin | 58 pins over 0.5 ns at ss (flow report) | `signoff` |
+| Clock-pin slew, tt | 150 ps | 105.3 ps, no pin over | not run | `signoff` |
+| Port skew (sign-off) | 0.5 ns clk, 0.6 ns pclk | clk 0.330 ns, pclk 0.097 ns at ss | not run | `signoff` |
+| Clock skew, ss / ff | 0.30 / 0.15 ns | 0.717 ns at ss, 0.327 ns at ff (fails) | not run | `make clock-report` with the final SPEF |
+| Insertion delay, clk, ss | at most 8 ns | 5.76 to 6.48 ns (mean 6.11) over 12,631 sinks | not run | same |
+| Power, IR drop | drop at most 3% per rail | 177.5 mW at tt on the workload; IR drop 0.60% (10.9 mV); SRAMs from their typical view | not run | `signoff` |
+| Equivalence, netlist against the RTL | final netlist equal to synthesis; every register | pass (102 of 39,366 compare points on 20,000 random cycles rather than a proof) | not run | `signoff` |
+| ECO share | at most 3% of the base's instances | | 602 of 149,162 (0.404%), `runs/reports/eco_share_runP.txt` | `make eco-share` |
+| Hand-off views | GDS, LEF, Liberty, SPEF and SDC by mode and corner | built from run P's final database; the 480 port delays of each mode's SDC at each corner equal those that sign-off timed there (`runs/reports/views_compare_runP.txt`) | HANDOFF | `make views`, `make views-compare` |
 | Period (goal) | 11.851 ns for the ECO | 12.345 | 11.851 | `signoff_eco` |
 
 ## What is open
@@ -129,11 +139,14 @@ figures in `runs/signoff.csv` are release 1.0's.
   an SRAM address (`u_dict3/u_macro/addr0[6]`, 0.69 ns), hold buffers of the second pass on scan inputs
   (`g_lane[2].u_lane/hold21119`, 0.62 ns), the pclk root and long nets with many diodes. The third pass
   repairs setup and hold only, so nothing after the second pass's slew repair mends them.
-- 84.375 MHz revision of main's RTL: `make eco84` on the new base, its sign-off, `make eco-share`, and
-  `make views` on both revisions are still to run. Its starting point on run P's final database: setup
-  -0.290 ns at ss at 11.851 ns (TNS -1.225 ns, 12 endpoints, all at `u_sequencer/fetched`), on the
-  stage's last extraction (`flow/scripts/eco84_start_probe.tcl`); release 1.0's base read -0.446 ns (TNS
-  -13.59 ns) there.
+- 84.375 MHz revision of main's RTL: its database (`make eco84`, rounds 1 to 3 on run P's base) is
+  built, but its sign-off (`signoff run signoff/ersa_fpe_eco.toml --record`), its hand-off views'
+  comparison with that sign-off (`make views-compare VIEW_VARIANT=eco84`), its own checks and release 1.1
+  are still to run. Its stage report leaves 58 slew pins over 0.5 ns at ss, so electrical is expected to
+  stay open there too: round 2's slew repair left 68 nets over 0.45 ns whose drivers are at their largest
+  size on short nets, clock nets and `pclk`. Round 1's setup repair, by sizing alone, made a path that had
+  met fail (`fetched[11]` to `fetched[30]`, -0.507 ns, behind a buf_8 into 0.284 pF), which round 2
+  mended. Every round's routing met violations in the ROM's dense place (below).
 - The clock report (own check) fails on skew, as in every earlier run: clk skew 0.717 ns at ss and 0.327 ns at ff on run P's final database against 0.30 and 0.15 ns (release 1.0: 0.900 and 0.392 ns), and seven SRAMs' clock offsets at each corner (worst `u_tbuf1`, +0.204 ns from its launch registers at ss). The tree builder does
   not balance the gated branches against the free ones, and the global routes add more wire on the lanes'
   branch (+0.63 ns) than on the free registers (+0.35 ns), so branches balanced at the tree step part by
@@ -149,7 +162,10 @@ figures in `runs/signoff.csv` are release 1.0's.
   7 minutes' cost. The ROM's densest place, around (718 to 775,
   585 to 612) um, where the second pass's chain repeaters stand, routed clean only after one cell there
   (`u_sequencer/u_rom/_6902_`, whose two input pins the router kept shorting) was resized, and the trial
-  with other guides (Status) did not route it clean at all: the base's routing there is fragile.
+  with other guides (Status) did not route it clean at all: the base's routing there is fragile. The
+  ECO rounds met it again: round 2's routing (252 nets) started from 4,750 violations, worked on about one
+  thread for most of its 61 minutes and left 30 there, between x = 731 and 792 um and y = 570 and 649 um,
+  which the antenna round then routed clean after resizing two ROM cells with shorted input pins.
 - The stage's one-cell proof on the full design (`make eco-proof`) keeps every other wire but leaves two
   router violations against a held net.
 - The clock trunks keep the default rule, not the plan's double-width rule (GRT-0183 on a trunk in run
