@@ -56,7 +56,7 @@ SPEF and Liberty of its own corner, for example ``ersa_fpe_func_ss_100C_1v60.sdc
 ``ersa_fpe_ss_100C_1v60.spef`` and ``sky130_fd_sc_hd__ss_100C_1v60.lib``, and not at another corner.
 ``make views-compare`` compares each SDC's port delays with those that the revision's sign-off run timed
 at the same mode and corner. For run P's base all 480 are equal at each of the six, reference pins
-included; the clk ports count from a lane register at ss, a sampler register at tt and a formatter
+included, and so are those of its ECO revision against sign-off's timing group on that revision; the clk ports count from a lane register at ss, a sampler register at tt and a formatter
 register at ff.
 
 Pins
@@ -242,18 +242,18 @@ Known misses
 The base comes from run P (``runs/runP.rst``): the mended RTL of 9d8de09, laid out from synthesis, with
 the routed repair stage of b07d0c7. Its figures are those of its whole sign-off run (the README gives the
 commit, and the run record its lines). The 84.375 MHz revision of this base is built by its ECO rounds
-(``make eco84``), but it has not been through sign-off, so its figures below are the flow's own report
-on its extraction, which equalled sign-off's slacks to the fourth digit on the base.
+(``make eco84``), but it has not been through the whole sign-off: its figures below come from
+sign-off's timing group alone, run on its final database.
 
 .. list-table:: Open items, run P's base and its ECO revision
    :header-rows: 1
 
    * - Item
      - Base, 81 MHz (sign-off)
-     - ECO revision, 84.375 MHz (the flow's report)
+     - ECO revision, 84.375 MHz (sign-off's timing group)
    * - setup in ``func`` at ss
      - met, +0.2045 ns at 12.345 ns
-     - met, +0.032 ns at 11.851 ns (rounds 1 to 3; round 3 is useful skew)
+     - met, +0.0322 ns at 11.851 ns (rounds 1 to 3; round 3 is useful skew)
    * - hold, every corner
      - met, +0.0499 ns at ff, +0.0972 ns at tt
      - met, +0.0498 ns at ff, +0.0969 ns at tt
@@ -261,14 +261,14 @@ on its extraction, which equalled sign-off's slacks to the fourth digit on the b
      - 107 pins over 0.5 ns at ss, 14 at tt and 5 at ff (worst ``u_sequencer/u_rom/_6932_/A1``, 1.511 ns),
        among them the APB outputs ``prdata[16]`` (0.530 ns), ``prdata[20]`` (0.512 ns) and ``prdata[15]``
        (0.510 ns) at ss with the 20 fF load of the port budget
-     - 58 pins over 0.5 ns at ss
+     - 58 pins over 0.5 ns at ss, 14 at tt (worst ``u_sequencer/u_rom/_6971_/B``, 1.033 ns)
    * - clock skew, the block's own limits
      - 0.717 ns at ss, 0.327 ns at ff against 0.30 and 0.15 ns; seven SRAMs 0.10 to 0.20 ns off their
        registers at ss
      - not measured
    * - sign-off verdict
      - SIGNOFF OPEN: 28 classes pass, electrical open
-     - not run
+     - whole sign-off not run; the timing group passes but for electrical
 
 The edges of ``prdata[16]``, ``prdata[20]`` and ``prdata[15]`` exceed 0.5 ns at ss by up to 30 ps with
 the 20 fF load of the port budget. A chip-level buffer beside those pins, or a smaller load, keeps the

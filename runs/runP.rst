@@ -467,7 +467,21 @@ Then fill, the final database and the GDS (18:16 to 18:20), and ``make eco-share
 wiring unchanged (``runs/reports/eco_share_runP.txt``). The whole of ``make eco84`` took 4 h 55 min of
 wall time (13:26 to 18:21), 1 h 40 min of it in round 2's stopped first start.
 
+Sign-off's timing group on the ECO revision (``signoff run signoff/ersa_fpe_eco.toml --only timing -j 10
+--out build/signoff-eco-timing``, 18:25 to 18:44, SIGNOFF PARTIAL, which is no sign-off): slack, clocks,
+corners, constrained, exceptions, parasitics and SDC pass, with setup +0.0322 ns at ss and hold +0.0498 ns
+at ff, equal to the stage's report to the fourth digit; port skew clk 0.331 ns, clock slew 105.2 ps;
+electrical open on 58 slew pins at ss and 14 at tt (worst ``u_sequencer/u_rom/_6971_/B`` with its diode
+``ANTENNA_8609``, 1.033 ns), none at ff (``runs/reports/signoff_eco_timing_runP.txt``).
+
+``make views VIEW_VARIANT=eco84`` (18:24 to 18:37) built the revision's views, and
+``scripts/view_sdc_compare.sh build/views/eco84 build/signoff-eco-timing`` found all 480 port delays of
+each mode's SDC at each corner equal to that run's (``runs/reports/views_compare_eco84_runP.txt``). The
+clk ports count from other registers than on the base (``g_lane[2].u_lane/registers[8][9]`` at ss,
+``g_lane[0].u_lane/selects[114]`` at tt, ``g_lane[1].u_lane/registers[14][5]`` at ff).
+
 Not reached
 -----------
 
-A repair of the base's slew pins (among them the four detours).
+A repair of the base's slew pins (among them the four detours); the ECO revision's whole sign-off, its
+own checks and release 1.1.

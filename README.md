@@ -68,9 +68,14 @@ three rounds (`eco/round*.tcl`; round 2 with chains moved only on paths under 0.
 violation and wrote the final database and GDS (`runs/runP.rst`). On the stage's extraction after round 3,
 at 11.851 ns: setup +0.032 ns at ss, hold +0.0498 ns at ff, +0.0969 ns at tt and +0.2865 ns at ss, and 58
 slew pins over 0.5 ns at ss. `make eco-share`: 602 of 149,162 instances touched (0.404%, limit 3%),
-macros and special wiring unchanged (`runs/reports/eco_share_runP.txt`). Its sign-off
-(`signoff/ersa_fpe_eco.toml`, about an hour) has not run yet; the ECO rows of `runs/signoff.csv` are
-still release 1.0's.
+macros and special wiring unchanged (`runs/reports/eco_share_runP.txt`). Sign-off's timing group alone
+(`signoff run signoff/ersa_fpe_eco.toml --only timing -j 10`, 18:25 to 18:44, SIGNOFF PARTIAL, which is
+no sign-off) gives the same slacks to the fourth digit (+0.0322 ns setup at ss, +0.0498 ns hold at ff),
+passes slack, clocks, corners, constraints, exceptions and SDC, and leaves electrical open on 58 slew
+pins at ss and 14 at tt (`runs/reports/signoff_eco_timing_runP.txt`). The revision's hand-off views
+(`make views VIEW_VARIANT=eco84`) have SDCs whose port delays equal those that this run timed at every
+mode and corner (`runs/reports/views_compare_eco84_runP.txt`). The whole sign-off (about an hour, its
+drc the longest part) has not run yet; the ECO rows of `runs/signoff.csv` are still release 1.0's.
 
 The base's hand-off views are built (`make views` on run P's final database, 18 minutes): at each
 mode and corner the SDC's 480 port delays, reference pins included, equal those of the constraints that
@@ -95,8 +100,9 @@ and on 4f33e78, release 1.0 (725 s).
 Base revision at 81 MHz (12.345 ns), ECO revision at 84.375 MHz (11.851 ns). The base column is run P's
 final database on the mended RTL: rows marked `signoff` come from its sign-off (flow of b07d0c7,
 `runs/runP.rst`). The ECO column is the database of `make eco84` on that base (rounds 1 to 3); it has
-not been through sign-off, so its timing and slew figures are the flow's report on its own extraction,
-and a row that only sign-off or the own checks measure says "not run". Release 1.0's ECO revision (old
+not been through sign-off. Its timing, slew and clock figures come from sign-off's timing group alone
+(`signoff run signoff/ersa_fpe_eco.toml --only timing`, SIGNOFF PARTIAL, `runs/reports/signoff_eco_timing_runP.txt`),
+and a row that only the whole sign-off or the own checks measure says "not run". Release 1.0's ECO revision (old
 RTL) is in `runs/release1.rst`, and its figures are still the ECO rows of `runs/signoff.csv`.
 
 | Target | Specification | Base, 81 MHz (run P, mended RTL) | ECO, 84.375 MHz (run P's rounds, not signed off) | Run |
@@ -113,18 +119,18 @@ RTL) is in `runs/release1.rst`, and its figures are still the ECO rows of `runs/
 | Floorplan and scan targets | plan's rows, channels, pins, nine chains | all pass | | `make check-floorplan`, CI |
 | Scan flush | every chain shifts | 9 of 9 chains (1,833 shift cycles) | not run | `make scan-flush` on the final database; CI on the placed database |
 | Global routing | no overflow | 0 overflowed edges | | run P |
-| Setup at ss, routed | met in func and shift | +0.2045 ns at 12.345 ns in func (`u_sequencer/loop_count[0][4]` to `fetched[48]`); shift +5.85 ns | +0.032 ns at 11.851 ns (flow report) | `signoff` |
-| Hold at every corner | met | +0.0499 ns at ff, +0.0972 ns at tt, +0.2869 ns at ss (func and shift) | +0.0498 ns at ff, +0.0969 ns at tt, +0.2865 ns at ss (flow report) | `signoff` |
+| Setup at ss, routed | met in func and shift | +0.2045 ns at 12.345 ns in func (`u_sequencer/loop_count[0][4]` to `fetched[48]`); shift +5.85 ns | +0.0322 ns at 11.851 ns in func; shift +5.85 ns (sign-off's timing group) | `signoff` |
+| Hold at every corner | met | +0.0499 ns at ff, +0.0972 ns at tt, +0.2869 ns at ss (func and shift) | +0.0498 ns at ff, +0.0969 ns at tt, +0.2865 ns at ss (sign-off's timing group) | `signoff` |
 | Routing, DRC, LVS, antennas | clean | clean: 0 router violations, 236 KLayout rules, LVS of 585,542 instances | every round routed to 0 router violations and no antenna net; sign-off's checks not run | `signoff` |
-| Slew, capacitance | Liberty and SDC limits | 107 pins over 0.5 ns at ss, 14 at tt, 5 at ff (worst `u_sequencer/u_rom/_6932_/A1` 1.511 ns); no capacitance or fan-out pin | 58 pins over 0.5 ns at ss (flow report) | `signoff` |
-| Clock-pin slew, tt | 150 ps | 105.3 ps, no pin over | not run | `signoff` |
-| Port skew (sign-off) | 0.5 ns clk, 0.6 ns pclk | clk 0.330 ns, pclk 0.097 ns at ss | not run | `signoff` |
+| Slew, capacitance | Liberty and SDC limits | 107 pins over 0.5 ns at ss, 14 at tt, 5 at ff (worst `u_sequencer/u_rom/_6932_/A1` 1.511 ns); no capacitance or fan-out pin | 58 pins over 0.5 ns at ss, 14 at tt, none at ff (worst `u_sequencer/u_rom/_6971_/B` 1.033 ns); no capacitance or fan-out pin (sign-off's timing group) | `signoff` |
+| Clock-pin slew, tt | 150 ps | 105.3 ps, no pin over | 105.2 ps (sign-off's timing group) | `signoff` |
+| Port skew (sign-off) | 0.5 ns clk, 0.6 ns pclk | clk 0.330 ns, pclk 0.097 ns at ss | clk 0.331 ns (sign-off's timing group) | `signoff` |
 | Clock skew, ss / ff | 0.30 / 0.15 ns | 0.717 ns at ss, 0.327 ns at ff (fails) | not run | `make clock-report` with the final SPEF |
 | Insertion delay, clk, ss | at most 8 ns | 5.76 to 6.48 ns (mean 6.11) over 12,631 sinks | not run | same |
 | Power, IR drop | drop at most 3% per rail | 177.5 mW at tt on the workload; IR drop 0.60% (10.9 mV); SRAMs from their typical view | not run | `signoff` |
 | Equivalence, netlist against the RTL | final netlist equal to synthesis; every register | pass (102 of 39,366 compare points on 20,000 random cycles rather than a proof) | not run | `signoff` |
 | ECO share | at most 3% of the base's instances | | 602 of 149,162 (0.404%), `runs/reports/eco_share_runP.txt` | `make eco-share` |
-| Hand-off views | GDS, LEF, Liberty, SPEF and SDC by mode and corner | built from run P's final database; the 480 port delays of each mode's SDC at each corner equal those that sign-off timed there (`runs/reports/views_compare_runP.txt`) | HANDOFF | `make views`, `make views-compare` |
+| Hand-off views | GDS, LEF, Liberty, SPEF and SDC by mode and corner | built from run P's final database; the 480 port delays of each mode's SDC at each corner equal those that sign-off timed there (`runs/reports/views_compare_runP.txt`) | built from `make eco84`'s final database; the 480 port delays of each SDC equal those that sign-off's timing group timed (`runs/reports/views_compare_eco84_runP.txt`) | `make views`, `make views-compare` |
 | Period (goal) | 11.851 ns for the ECO | 12.345 | 11.851 | `signoff_eco` |
 
 ## What is open
@@ -139,14 +145,14 @@ RTL) is in `runs/release1.rst`, and its figures are still the ECO rows of `runs/
   an SRAM address (`u_dict3/u_macro/addr0[6]`, 0.69 ns), hold buffers of the second pass on scan inputs
   (`g_lane[2].u_lane/hold21119`, 0.62 ns), the pclk root and long nets with many diodes. The third pass
   repairs setup and hold only, so nothing after the second pass's slew repair mends them.
-- 84.375 MHz revision of main's RTL: its database (`make eco84`, rounds 1 to 3 on run P's base) is
-  built, but its sign-off (`signoff run signoff/ersa_fpe_eco.toml --record`), its hand-off views'
-  comparison with that sign-off (`make views-compare VIEW_VARIANT=eco84`), its own checks and release 1.1
-  are still to run. Its stage report leaves 58 slew pins over 0.5 ns at ss, so electrical is expected to
-  stay open there too: round 2's slew repair left 68 nets over 0.45 ns whose drivers are at their largest
-  size on short nets, clock nets and `pclk`. Round 1's setup repair, by sizing alone, made a path that had
-  met fail (`fetched[11]` to `fetched[30]`, -0.507 ns, behind a buf_8 into 0.284 pF), which round 2
-  mended. Every round's routing met violations in the ROM's dense place (below).
+- 84.375 MHz revision of main's RTL: its database (`make eco84`, rounds 1 to 3 on run P's base) and its
+  hand-off views are built, and sign-off's timing group has judged it (Status), but its whole sign-off
+  (`signoff run signoff/ersa_fpe_eco.toml --record`), its own checks and release 1.1 are still to run.
+  Electrical is open there too: 58 slew pins over 0.5 ns at ss and 14 at tt (worst
+  `u_sequencer/u_rom/_6971_/B`, 1.033 ns). Round 2's slew repair left 68 nets over 0.45 ns whose drivers
+  are at their largest size on short nets, clock nets and `pclk`. Round 1's setup repair, by sizing
+  alone, made a path that had met fail (`fetched[11]` to `fetched[30]`, -0.507 ns, behind a buf_8 into
+  0.284 pF), which round 2 mended. Every round's routing met violations in the ROM's dense place (below).
 - The clock report (own check) fails on skew, as in every earlier run: clk skew 0.717 ns at ss and 0.327 ns at ff on run P's final database against 0.30 and 0.15 ns (release 1.0: 0.900 and 0.392 ns), and seven SRAMs' clock offsets at each corner (worst `u_tbuf1`, +0.204 ns from its launch registers at ss). The tree builder does
   not balance the gated branches against the free ones, and the global routes add more wire on the lanes'
   branch (+0.63 ns) than on the free registers (+0.35 ns), so branches balanced at the tree step part by
