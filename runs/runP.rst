@@ -480,8 +480,14 @@ each mode's SDC at each corner equal to that run's (``runs/reports/views_compare
 clk ports count from other registers than on the base (``g_lane[2].u_lane/registers[8][9]`` at ss,
 ``g_lane[0].u_lane/selects[114]`` at tt, ``g_lane[1].u_lane/registers[14][5]`` at ff).
 
+The project's own checks on the ECO revision's final database (``make own-checks FLOW_VARIANT=eco84
+NUM_CORES=2``, 18:45 to 18:50): bench 12 of 12, latency 2,176 for every record, reset check, utilization
+(54.65% without taps) and scan flush (9 of 9 chains, 1,833 shift cycles) pass; the clock report fails as
+on the base: clk insertion 5.76 to 6.48 ns at ss, clk skew 0.717 ns at ss and 0.327 ns at ff, seven SRAMs'
+offsets at each corner (at ff ``u_tbuf1`` +0.086 ns from its launch registers the largest).
+
 Not reached
 -----------
 
-A repair of the base's slew pins (among them the four detours); the ECO revision's whole sign-off, its
-own checks and release 1.1.
+A repair of the base's slew pins (among them the four detours); the ECO revision's whole sign-off and
+release 1.1.

@@ -75,7 +75,11 @@ passes slack, clocks, corners, constraints, exceptions and SDC, and leaves elect
 pins at ss and 14 at tt (`runs/reports/signoff_eco_timing_runP.txt`). The revision's hand-off views
 (`make views VIEW_VARIANT=eco84`) have SDCs whose port delays equal those that this run timed at every
 mode and corner (`runs/reports/views_compare_eco84_runP.txt`). The whole sign-off (about an hour, its
-drc the longest part) has not run yet; the ECO rows of `runs/signoff.csv` are still release 1.0's.
+drc the longest part) has not run yet; the ECO rows of `runs/signoff.csv` are still release 1.0's. The
+project's own checks on its final database (`make own-checks FLOW_VARIANT=eco84 NUM_CORES=2`, 18:45 to
+18:50): bench 12 of 12, latency 2,176, reset check, utilization (54.65% without taps) and scan flush (9 of
+9 chains) pass; the clock report fails as on the base (clk skew 0.717 ns at ss, 0.327 ns at ff, seven
+SRAMs' offsets at each corner).
 
 The base's hand-off views are built (`make views` on run P's final database, 18 minutes): at each
 mode and corner the SDC's 480 port delays, reference pins included, equal those of the constraints that
@@ -90,10 +94,10 @@ of 12, latency 2,176 for every record, reset check, utilization (54.60% without 
 of 9 chains) pass; the clock report fails on skew (0.717 ns at ss, 0.327 ns at ff, against 0.30 and 0.15
 ns) and on seven SRAMs' clock offsets at each corner (What is open).
 
-CI (`.ci/run`) passed on a clean clone of 06f9172 (781 s), whose files are those of this commit but for
-this paragraph, the run table's CI row, one pending row's text and the sign-off excerpt; before that on
-f4e014e (877 s), b07d0c7 (804 s, beside the antenna round's routing), 88d6f98 (797 s), 6c5c84e (1,082 s)
-and on 4f33e78, release 1.0 (725 s).
+CI (`.ci/run`) passed on a clean clone of 72f52b8 (475 s), whose files are those of this commit but for
+documents, run records and report excerpts and the text of the ECO revision's pending row; before that on
+c790f71 (709 s), 06f9172 (781 s), f4e014e (877 s), b07d0c7 (804 s, beside the antenna round's routing),
+88d6f98 (797 s), 6c5c84e (1,082 s) and on 4f33e78, release 1.0 (725 s).
 
 ## Targets and results
 
@@ -117,7 +121,7 @@ RTL) is in `runs/release1.rst`, and its figures are still the ECO rows of `runs/
 | Outline (goal) | die 5,955,000 to 5,965,000 um2 | 3,439.88 x 1,732.64 um (5.9601e6 um2), goals pass | same outline; macros and special wiring unchanged (`make eco-share`) | `signoff`, run P |
 | Starting utilization, aspect | 46%, 2:1 | 46.6%, 2.00:1 | | `make check-floorplan`, run F |
 | Floorplan and scan targets | plan's rows, channels, pins, nine chains | all pass | | `make check-floorplan`, CI |
-| Scan flush | every chain shifts | 9 of 9 chains (1,833 shift cycles) | not run | `make scan-flush` on the final database; CI on the placed database |
+| Scan flush | every chain shifts | 9 of 9 chains (1,833 shift cycles) | 9 of 9 chains (1,833 shift cycles) | `make scan-flush` on the final database; CI on the placed database |
 | Global routing | no overflow | 0 overflowed edges | | run P |
 | Setup at ss, routed | met in func and shift | +0.2045 ns at 12.345 ns in func (`u_sequencer/loop_count[0][4]` to `fetched[48]`); shift +5.85 ns | +0.0322 ns at 11.851 ns in func; shift +5.85 ns (sign-off's timing group) | `signoff` |
 | Hold at every corner | met | +0.0499 ns at ff, +0.0972 ns at tt, +0.2869 ns at ss (func and shift) | +0.0498 ns at ff, +0.0969 ns at tt, +0.2865 ns at ss (sign-off's timing group) | `signoff` |
@@ -125,8 +129,8 @@ RTL) is in `runs/release1.rst`, and its figures are still the ECO rows of `runs/
 | Slew, capacitance | Liberty and SDC limits | 107 pins over 0.5 ns at ss, 14 at tt, 5 at ff (worst `u_sequencer/u_rom/_6932_/A1` 1.511 ns); no capacitance or fan-out pin | 58 pins over 0.5 ns at ss, 14 at tt, none at ff (worst `u_sequencer/u_rom/_6971_/B` 1.033 ns); no capacitance or fan-out pin (sign-off's timing group) | `signoff` |
 | Clock-pin slew, tt | 150 ps | 105.3 ps, no pin over | 105.2 ps (sign-off's timing group) | `signoff` |
 | Port skew (sign-off) | 0.5 ns clk, 0.6 ns pclk | clk 0.330 ns, pclk 0.097 ns at ss | clk 0.331 ns (sign-off's timing group) | `signoff` |
-| Clock skew, ss / ff | 0.30 / 0.15 ns | 0.717 ns at ss, 0.327 ns at ff (fails) | not run | `make clock-report` with the final SPEF |
-| Insertion delay, clk, ss | at most 8 ns | 5.76 to 6.48 ns (mean 6.11) over 12,631 sinks | not run | same |
+| Clock skew, ss / ff | 0.30 / 0.15 ns | 0.717 ns at ss, 0.327 ns at ff (fails) | 0.717 ns at ss, 0.327 ns at ff (fails) | `make clock-report` with the final SPEF |
+| Insertion delay, clk, ss | at most 8 ns | 5.76 to 6.48 ns (mean 6.11) over 12,631 sinks | 5.76 to 6.48 ns (mean 6.11) over 12,631 sinks | same |
 | Power, IR drop | drop at most 3% per rail | 177.5 mW at tt on the workload; IR drop 0.60% (10.9 mV); SRAMs from their typical view | not run | `signoff` |
 | Equivalence, netlist against the RTL | final netlist equal to synthesis; every register | pass (102 of 39,366 compare points on 20,000 random cycles rather than a proof) | not run | `signoff` |
 | ECO share | at most 3% of the base's instances | | 602 of 149,162 (0.404%), `runs/reports/eco_share_runP.txt` | `make eco-share` |
@@ -147,7 +151,7 @@ RTL) is in `runs/release1.rst`, and its figures are still the ECO rows of `runs/
   repairs setup and hold only, so nothing after the second pass's slew repair mends them.
 - 84.375 MHz revision of main's RTL: its database (`make eco84`, rounds 1 to 3 on run P's base) and its
   hand-off views are built, and sign-off's timing group has judged it (Status), but its whole sign-off
-  (`signoff run signoff/ersa_fpe_eco.toml --record`), its own checks and release 1.1 are still to run.
+  (`signoff run signoff/ersa_fpe_eco.toml --record`) and release 1.1 are still to run.
   Electrical is open there too: 58 slew pins over 0.5 ns at ss and 14 at tt (worst
   `u_sequencer/u_rom/_6971_/B`, 1.033 ns). Round 2's slew repair left 68 nets over 0.45 ns whose drivers
   are at their largest size on short nets, clock nets and `pclk`. Round 1's setup repair, by sizing

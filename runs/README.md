@@ -164,3 +164,10 @@ ECO revision, `signoff run signoff/ersa_fpe_eco.toml --record` (release 1.0's, R
 | run P, ECO starting point | flow/scripts/eco84_start_probe.tcl on the repaired base's routed database and last extraction | setup at 11.851 ns, func, ss | 11.851 | -0.290 | -1.225 | | | | | | runP.rst |
 | run P, sign-off with --record | signoff run signoff/ersa_fpe.toml --record -j 12 at 6140bc2, 11:35 to 12:38 | SIGNOFF OPEN: 28 classes pass, electrical open (107 slew pins at ss); the base's rows of signoff.csv written | 12.345 | +0.2045 (signoff, func, ss) | | +0.0499 (ff) | | 0 | 115,197 (sign-off's count) | 1,227,616 | runP.rst |
 | CI, clean clone | 06f9172 | all CI steps pass, 781 s | | | | | | | | | |
+| run P, hand-off views of the base | make views on the first final database; make views-compare against the recording sign-off run | SDC port delays equal to sign-off's at all six mode/corner pairs (480 each) | 12.345 | | | | | | | | runP.rst, reports/views_compare_runP.txt |
+| CI, clean clone | c790f71 | all CI steps pass, 709 s (beside round 1's routing) | | | | | | | | | |
+| run P, ECO rounds, round 2's first start | make eco84 NUM_CORES=12 at d839630's rounds, round 2 with the flow's 0.5 ns chain margin (224 repeaters) | round 1: setup -0.507 ns after routing; round 2's routing at 525 violations after 14 iterations, stopped | 11.851 | -0.507 (stage report after round 1) | -0.607 | +0.050 (ff) | | 525 | | | runP.rst |
+| run P, ECO rounds | make eco84 NUM_CORES=12 ECO84_RESUME=round2 at 326ee87's rounds (chains under 0.15 ns), 16:26 to 18:21 | rounds 2 and 3 routed to no violation; 58 slew pins at ss; eco-share 602 of 149,162 (0.404%) | 11.851 | +0.032 (stage report, ss) | 0.0 | +0.2865 ss, +0.0969 tt, +0.0498 ff | | 0 | 149,162 in the start, 61 added | | runP.rst, reports/eco_share_runP.txt |
+| run P, ECO revision, sign-off's timing group | signoff run signoff/ersa_fpe_eco.toml --only timing -j 10, 18:25 to 18:44 (SIGNOFF PARTIAL) | slack, clocks, corners, constraints, exceptions, SDC pass; electrical open (58 slew pins at ss, 14 at tt) | 11.851 | +0.0322 (signoff timing group, func, ss) | | +0.0498 (ff) | | | | | runP.rst, reports/signoff_eco_timing_runP.txt |
+| run P, ECO revision, views and own checks | make views VIEW_VARIANT=eco84, view_sdc_compare.sh against the timing group's run; make own-checks FLOW_VARIANT=eco84 NUM_CORES=2 | views' SDCs equal; bench, latency, reset check, utilization (54.65%), scan flush pass; clock report fails (0.717 / 0.327 ns) | | | | | | | | | runP.rst, reports/views_compare_eco84_runP.txt |
+| CI, clean clone | 72f52b8 | all CI steps pass, 475 s | | | | | | | | | |
