@@ -94,9 +94,8 @@ of 12, latency 2,176 for every record, reset check, utilization (54.60% without 
 of 9 chains) pass; the clock report fails on skew (0.717 ns at ss, 0.327 ns at ff, against 0.30 and 0.15
 ns) and on seven SRAMs' clock offsets at each corner (What is open).
 
-CI (`.ci/run`) passed on a clean clone of 72f52b8 (475 s), whose files are those of this commit but for
-documents, run records and report excerpts and the text of the ECO revision's pending row; before that on
-c790f71 (709 s), 06f9172 (781 s), f4e014e (877 s), b07d0c7 (804 s, beside the antenna round's routing),
+CI (`.ci/run`) passed on a clean clone of f5db5cc (503 s), whose files are those of this commit but for
+this paragraph and the run table's CI row; before that on 72f52b8 (475 s), c790f71 (709 s), 06f9172 (781 s), f4e014e (877 s), b07d0c7 (804 s, beside the antenna round's routing),
 88d6f98 (797 s), 6c5c84e (1,082 s) and on 4f33e78, release 1.0 (725 s).
 
 ## Targets and results

@@ -171,3 +171,4 @@ ECO revision, `signoff run signoff/ersa_fpe_eco.toml --record` (release 1.0's, R
 | run P, ECO revision, sign-off's timing group | signoff run signoff/ersa_fpe_eco.toml --only timing -j 10, 18:25 to 18:44 (SIGNOFF PARTIAL) | slack, clocks, corners, constraints, exceptions, SDC pass; electrical open (58 slew pins at ss, 14 at tt) | 11.851 | +0.0322 (signoff timing group, func, ss) | | +0.0498 (ff) | | | | | runP.rst, reports/signoff_eco_timing_runP.txt |
 | run P, ECO revision, views and own checks | make views VIEW_VARIANT=eco84, view_sdc_compare.sh against the timing group's run; make own-checks FLOW_VARIANT=eco84 NUM_CORES=2 | views' SDCs equal; bench, latency, reset check, utilization (54.65%), scan flush pass; clock report fails (0.717 / 0.327 ns) | | | | | | | | | runP.rst, reports/views_compare_eco84_runP.txt |
 | CI, clean clone | 72f52b8 | all CI steps pass, 475 s | | | | | | | | | |
+| CI, clean clone | f5db5cc | all CI steps pass, 503 s | | | | | | | | | |
