@@ -20,79 +20,67 @@ FLOW_VARIANT=repaired`).
 
 ## Status
 
-**Release 1.0 (4f33e78) is the last release; it is built from the RTL before the microprogram's mend.
-Main holds the mended RTL and a new layout of it (run P), whose base revision is SIGNOFF OPEN on
-electrical alone and whose 84.375 MHz revision is built but has not been through sign-off, so no
-database of main is signed off.** Figures below
-name their run; sign-off figures of the base come from run P's final database (flow of b07d0c7,
-`runs/runP.rst`, excerpt in `runs/reports/signoff_runP.txt`).
+**Delivered: release 1.0 (4f33e78), the last release.** Both of its revisions carry the microprogram from
+before the mend, whose R is not a rotation (max |R^T R - I| = 0.1075 and det R = 0.8925 on the 14.8 px
+case that the tests hold), and both are SIGNOFF OPEN (Release). **No layout of main's RTL is signed off,
+and release 1.1 has not been cut.**
+
+**Last layouts that finished: run P** (`runs/runP.rst`), on the mended RTL of 9d8de09: the base's final
+database (flow of b07d0c7) and the 84.375 MHz database that `make eco84` built on it (rounds of
+326ee87). Main's flow, rounds and sign-off configurations at 0337719 are those of 326ee87 but for the text
+of one pending row. Figures below name their run and are run P's unless marked.
+
+- Base, 81 MHz: **SIGNOFF OPEN**, electrical open alone (`signoff run signoff/ersa_fpe.toml --record -j
+  12`, excerpt in `runs/reports/signoff_runP.txt`).
+- 84.375 MHz: **not signed off.** Only sign-off's timing group ran on it (`--only timing`, SIGNOFF
+  PARTIAL, `runs/reports/signoff_eco_timing_runP.txt`). The whole sign-off (`signoff run
+  signoff/ersa_fpe_eco.toml --record`) has not run, so no equivalence proof, gate-level simulation, DRC,
+  LVS, antenna, IR-drop, power or record class has judged it, and the ECO rows of `runs/signoff.csv` are
+  still release 1.0's.
+
+**Run Q: both revisions again from an empty build folder.** Run P's databases are no longer in the build
+folder. `make signoff NUM_CORES=12` (the release's command: both revisions to GDS, both sign-off
+configurations and the own checks) started on a clean checkout of 0337719 at 22:32 and was in global
+placement when this README was written; nothing of it is judged yet (`runs/runQ.rst`). Its stages through
+detailed routing repeat run P's at the same thread count; the routed repair stage need not, since parts of
+run P's were stopped and resumed by hand.
 
 **RTL.** The microprogram of 9d8de09 makes the pose's R orthonormal: both columns are brought to unit
 length by RSQ and replaced by the orthonormal pair nearest to them (specification, Pose microsequence).
 The bench and the model tests check R on every record that is neither degenerate nor saturated (max
-|R^T R - I| and |det R - 1| within 1e-5); release 1.0's microprogram fails them in 4 of the 12 bench runs
-(max |R^T R - I| 0.1075 on a 14.8 px marker), main's passes all 12 (worst 1.4e-6). **Netlist freeze** is
-declared at 9d8de09: it changes only the microprogram ROM and its constant ROM (`rtl/pose_ucode_rom.sv`,
-`rtl/pose_const_rom.sv`) and keeps the latency (2,176 cycles), the nine scan chains, the macro placement,
-pins, outline (die 3,439.88 x 1,732.64 um, core (10.12, 10.88) to (3,429.76, 1,721.76) um) and power
-grid, which the flow's scripts build unchanged; once the base is signed off, only the ECO's resizing,
-buffering and moves change its layout. Scripts that no current build runs stay in the tree, outside the
-build and CI: run M's trial rounds 4 and 5 (`eco/trials/`) run on release 1.0's databases at 81bac69, and
-the tree trials' patches (`runs/trials/`) apply at dbb50af.
+|R^T R - I| and |det R - 1| within 1e-5); main passes all 12 bench runs (worst 1.4e-6) and release 1.0's
+microprogram fails 4. **Netlist freeze** is declared at 9d8de09: it changes only the microprogram ROM and
+its constant ROM (`rtl/pose_ucode_rom.sv`, `rtl/pose_const_rom.sv`) and keeps the latency (2,176 cycles),
+the nine scan chains, the macro placement, pins, outline (die 3,439.88 x 1,732.64 um, core (10.12, 10.88)
+to (3,429.76, 1,721.76) um) and power grid, which the flow's scripts build unchanged; after the base,
+only the ECO's resizing, buffering and moves change the layout. Scripts that no current build runs stay
+in the tree, outside the build and CI: run M's trial rounds 4 and 5 (`eco/trials/`) run on release 1.0's
+databases at 81bac69, and the tree trials' patches (`runs/trials/`) apply at dbb50af.
 
-**Base revision, 81 MHz: SIGNOFF OPEN (not signed off).** `signoff run signoff/ersa_fpe.toml --record -j 12`
-on run P's final database (11:35 to 12:38): 28 classes pass, among them **slack** (setup +0.2045 ns at ss in func, worst
-`u_sequencer/loop_count[0][4]` to `fetched[48]`; hold +0.0499 ns at ff), **routing, drc, lvs, antenna,
-clocks, ir, power, equiv, rtl, gatesim, coverage, mutants, crossings, size, lock and goals**.
-**Electrical** is open on its pending row: 107 pins over the 0.5 ns slew limit at ss, 14 at tt and 5 at
-ff (worst `u_sequencer/u_rom/_6932_/A1`, 1.511 ns). That run wrote the base's rows of
-`runs/signoff.csv` (record is not compared when it writes); its ECO rows stay release 1.0's. An earlier run
-on the same database without `--record` (`-j 10`, 08:31 to 09:35) gave the same figures and failed record
-only because the file still held release 1.0's. The routed repair stage's own report
-gave the same slacks as sign-off at all three corners to the fourth digit (`runs/runP.rst`).
+**Base revision of run P.** The recording sign-off passes 28 classes, among them **slack** (setup
++0.2045 ns at ss in func, worst `u_sequencer/loop_count[0][4]` to `fetched[48]`; hold +0.0499 ns at ff),
+**routing, drc, lvs, antenna, clocks, ir, power, equiv, rtl, gatesim, coverage, mutants, crossings, size,
+lock, goals and record**. **Electrical** is open on its pending row: 107 pins over the 0.5 ns slew limit
+at ss, 14 at tt and 5 at ff (worst `u_sequencer/u_rom/_6932_/A1`, 1.511 ns). That run wrote the base's
+rows of `runs/signoff.csv`. The routed repair stage's own report gave the same slacks at all three
+corners to the fourth digit. Its hand-off views (`make views`) have SDCs whose 480 port delays, reference
+pins included, equal those that the recording run timed at each mode and corner (`make views-compare`,
+`scripts/view_sdc_compare.sh`, which fails on a changed delay or a missing file;
+`runs/reports/views_compare_runP.txt`). The own checks (`make own-checks FLOW_VARIANT=repaired
+NUM_CORES=2`): bench 12 of 12, latency 2,176 for every record, reset check, utilization (54.60% without
+taps) and scan flush (9 of 9 chains) pass; the clock report fails on skew and on seven SRAMs' clock
+offsets (What is open).
 
-**Main's flow is the one that made that database**: its routed repair stage equals b07d0c7's. The
-database's worst slews sit on four
-nets that the antenna rounds' fresh incremental global routes sent round the ROM (up to 2,090 um of wire
-for 323 um between the pins, `flow/scripts/wire_detours.tcl`). A trial from the same starting point that
-kept each diode net's guides instead (6ac7f6b), with a drc step that also released every net near a
-violation (746e9ae), did not route clean: its antenna rounds left one met2 short in the ROM's densest
-place, and the drc step's wider releases took that to 39 violations; the next routing, which released
-184 more nets, started from 4,377 and was stopped at 1,349 after five iterations. Both changes were
-taken out again (93593ff); the trial is recorded in `runs/runP.rst`.
-
-**84.375 MHz revision: derived on run P's base, not signed off.** `make eco84 NUM_CORES=12`, with the
-round scripts of 326ee87 (round 1 ran before that commit, which changed only a comment in it), ran the
-three rounds (`eco/round*.tcl`; round 2 with chains moved only on paths under 0.15 ns, since the flow's
-0.5 ns margin stalled its routing) on a copy of the base's routed database, routed every round to no
-violation and wrote the final database and GDS (`runs/runP.rst`). On the stage's extraction after round 3,
-at 11.851 ns: setup +0.032 ns at ss, hold +0.0498 ns at ff, +0.0969 ns at tt and +0.2865 ns at ss, and 58
-slew pins over 0.5 ns at ss. `make eco-share`: 602 of 149,162 instances touched (0.404%, limit 3%),
-macros and special wiring unchanged (`runs/reports/eco_share_runP.txt`). Sign-off's timing group alone
-(`signoff run signoff/ersa_fpe_eco.toml --only timing -j 10`, 18:25 to 18:44, SIGNOFF PARTIAL, which is
-no sign-off) gives the same slacks to the fourth digit (+0.0322 ns setup at ss, +0.0498 ns hold at ff),
-passes slack, clocks, corners, constraints, exceptions and SDC, and leaves electrical open on 58 slew
-pins at ss and 14 at tt (`runs/reports/signoff_eco_timing_runP.txt`). The revision's hand-off views
-(`make views VIEW_VARIANT=eco84`) have SDCs whose port delays equal those that this run timed at every
-mode and corner (`runs/reports/views_compare_eco84_runP.txt`). The whole sign-off (about an hour, its
-drc the longest part) has not run yet; the ECO rows of `runs/signoff.csv` are still release 1.0's. The
-project's own checks on its final database (`make own-checks FLOW_VARIANT=eco84 NUM_CORES=2`, 18:45 to
-18:50): bench 12 of 12, latency 2,176, reset check, utilization (54.65% without taps) and scan flush (9 of
-9 chains) pass; the clock report fails as on the base (clk skew 0.717 ns at ss, 0.327 ns at ff, seven
-SRAMs' offsets at each corner).
-
-The base's hand-off views are built (`make views` on run P's final database, 18 minutes): at each
-mode and corner the SDC's 480 port delays, reference pins included, equal those of the constraints that
-the recording sign-off run timed there (`make views-compare`, `scripts/view_sdc_compare.sh`, which fails
-on a changed delay or a missing file; `runs/reports/views_compare_runP.txt`). The reference register
-differs between corners (for the clk ports `g_lane[1].u_lane/registers[16][10]` at ss,
-`u_sampler/centre[12][26]` at tt and `u_formatter/slot_word[1][300]` at ff).
-
-The project's own checks on run P's final database (`make own-checks FLOW_VARIANT=repaired
-NUM_CORES=2`, the clock report again at cd6f47b after a fix to its wire lengths): bench 12
-of 12, latency 2,176 for every record, reset check, utilization (54.60% without taps) and scan flush (9
-of 9 chains) pass; the clock report fails on skew (0.717 ns at ss, 0.327 ns at ff, against 0.30 and 0.15
-ns) and on seven SRAMs' clock offsets at each corner (What is open).
+**84.375 MHz revision of run P.** `make eco84 NUM_CORES=12` ran rounds 1 to 3 (`eco/round*.tcl`) on a
+copy of the base's routed database, routed every round to no violation and wrote the final database and
+GDS. On the stage's extraction after round 3, at 11.851 ns: setup +0.032 ns at ss, hold +0.0498 ns at ff,
++0.0969 ns at tt and +0.2865 ns at ss, 58 slew pins over 0.5 ns at ss. `make eco-share`: 602 of 149,162
+instances touched (0.404%, limit 3%), macros and special wiring unchanged
+(`runs/reports/eco_share_runP.txt`). Sign-off's timing group gives the same slacks to the fourth digit
+(+0.0322 ns setup at ss, +0.0498 ns hold at ff), passes slack, clocks, corners, constraints, exceptions
+and SDC, and leaves electrical open on 58 slew pins at ss and 14 at tt. Its hand-off views' SDCs equal
+what that run timed at every mode and corner (`runs/reports/views_compare_eco84_runP.txt`). The own checks
+(`make own-checks FLOW_VARIANT=eco84 NUM_CORES=2`): all pass but the clock report, as on the base.
 
 CI (`.ci/run`) passed on a clean clone of f5db5cc (503 s), whose files are those of this commit but for
 this paragraph and the run table's CI row; before that on 72f52b8 (475 s), c790f71 (709 s), 06f9172 (781 s), f4e014e (877 s), b07d0c7 (804 s, beside the antenna round's routing),
@@ -143,14 +131,15 @@ RTL) is in `runs/release1.rst`, and its figures are still the ECO rows of `runs/
 - Base, electrical: 107 pins over 0.5 ns at ss on run P's final database, in two groups. Nets that
   run far round (`flow/scripts/wire_detours.tcl`: six nets over 300 um and three times their pins' half
   perimeter plus 50 um; four of them made by its antenna rounds' fresh global routes, the source of its
-  worst pins (a trial without those routes did not route clean, Status), and two, `u_sequencer/u_rom/net5168` (1,115 um for 252 um) and
+  worst pins (a trial without those routes did not route clean, `runs/runP.rst`), and two, `u_sequencer/u_rom/net5168` (1,115 um for 252 um) and
   `g_lane[3].u_lane/u_window/u_mask/net15044`, from the second pass's routing), and the rest, among them
   an SRAM address (`u_dict3/u_macro/addr0[6]`, 0.69 ns), hold buffers of the second pass on scan inputs
   (`g_lane[2].u_lane/hold21119`, 0.62 ns), the pclk root and long nets with many diodes. The third pass
   repairs setup and hold only, so nothing after the second pass's slew repair mends them.
-- 84.375 MHz revision of main's RTL: its database (`make eco84`, rounds 1 to 3 on run P's base) and its
-  hand-off views are built, and sign-off's timing group has judged it (Status), but its whole sign-off
-  (`signoff run signoff/ersa_fpe_eco.toml --record`) and release 1.1 are still to run.
+- 84.375 MHz revision of main's RTL: its whole sign-off (`signoff run signoff/ersa_fpe_eco.toml
+  --record`) and release 1.1 have not run. Run P's databases are gone from the build folder, so both wait
+  for run Q (`make signoff` from an empty build folder, Status), after which the ECO revision's sign-off
+  runs again with `--record`, and the base's too if its figures differ from run P's.
   Electrical is open there too: 58 slew pins over 0.5 ns at ss and 14 at tt (worst
   `u_sequencer/u_rom/_6971_/B`, 1.033 ns). Round 2's slew repair left 68 nets over 0.45 ns whose drivers
   are at their largest size on short nets, clock nets and `pclk`. Round 1's setup repair, by sizing
@@ -171,7 +160,7 @@ RTL) is in `runs/release1.rst`, and its figures are still the ECO rows of `runs/
   7 minutes' cost. The ROM's densest place, around (718 to 775,
   585 to 612) um, where the second pass's chain repeaters stand, routed clean only after one cell there
   (`u_sequencer/u_rom/_6902_`, whose two input pins the router kept shorting) was resized, and the trial
-  with other guides (Status) did not route it clean at all: the base's routing there is fragile. The
+  with other guides (`runs/runP.rst`) did not route it clean at all: the base's routing there is fragile. The
   ECO rounds met it again: round 2's routing (252 nets) started from 4,750 violations, worked on about one
   thread for most of its 61 minutes and left 30 there, between x = 731 and 792 um and y = 570 and 649 um,
   which the antenna round then routed clean after resizing two ROM cells with shorted input pins.
@@ -220,7 +209,7 @@ Neither revision is signed off. The open items, each with its figure and cause u
 clean checkout of 4f33e78) gives SIGNOFF FAIL on electrical alone, 29 checks passing. The same run of the
 ECO configuration was killed for memory beside the release build and has not been run again. Commits up to
 1f6a064 changed documents, records and one probe script (`flow/scripts/hold_rc_probe.tcl`). From 3a4d2f1 on,
-main changes the clock tree, the routed repair stage and `make signoff` itself (Status), so it no longer
+main changes the clock tree, the routed repair stage and `make signoff` itself, so it no longer
 builds release 1.0's databases.
 
 ## Pose refinement
