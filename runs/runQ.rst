@@ -29,6 +29,42 @@ Times from ``build/stamps/times`` and the stage logs; figures at ss in func from
      - Figures
      - Against run P
    * - synthesis
-     - started 22:32
+     - 2 min (22:32 to 22:34)
      - 121,461 cells
      - equal
+   * - floorplan
+     - 1 min
+     -
+     -
+   * - placement
+     - 42 min (22:35 to 23:17)
+     - worst slack -0.46 ns, TNS -534.45 ns after the placement's repair (scan ports free)
+     - equal
+   * - tree step (4_1_cts)
+     - 14 min (23:17 to 23:31)
+     - 197 hold buffers in the repair after the tree
+     - equal
+   * - global routing (5_1_grt)
+     - 72 min (23:31 to 00:43)
+     - no overflow, 8,810,361 um of wire; repair_design resized 1,532 and added 365 buffers; the setup
+       repair ended at -0.543 ns with 28 endpoints failing at ``u_sequencer/fetched``; hold repair found
+       60 endpoints; the antenna repair left no global routes (FLW-0971) and the design was routed again
+     - equal
+   * - detailed routing (5_2_route)
+     - 57 min (00:43 to 01:40)
+     - 88,410 violations after iteration 0, 12 after iteration 8; the antenna repair between the two
+       routings found 453 nets; the second routing went from 18,552 to 24 after iteration 8
+     - equal in every figure that run P's record gives (88,410, 45,487 and 24)
+   * - routed repair stage, first pass (``make final-first``)
+     - 71 min (01:40 to 02:51)
+     - before the edits: setup -0.659 ns at ss, hold -0.093 ns at tt, 3,162 slew pins. repair_design
+       resized 8,254 cells and added 1,051 buffers; the setup repair resized 466 and added 107 buffers;
+       54 hold buffers. The routing stopped on DRT-1231 at ``g_lane[1].u_lane/accumulator[15]``
+       ``RESET_B`` and the resume routed from 90,878 violations to none (02:10 to 02:47). After it:
+       setup -0.7725 ns at ss (TNS -5.246 ns), hold +0.1485, -0.0145 and -0.0231 ns at ss, tt and ff, 67
+       slew pins, no capacitance pin
+     - equal
+   * - routed repair stage, second pass (``make final``: ``eco-second``)
+     - from 02:51
+     - edits by 03:06; the routing stopped on DRT-1231 and its resume started at 03:06
+     - the same stop as run P's second pass

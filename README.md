@@ -40,10 +40,13 @@ of one pending row. Figures below name their run and are run P's unless marked.
 
 **Run Q: both revisions again from an empty build folder.** Run P's databases are no longer in the build
 folder. `make signoff NUM_CORES=12` (the release's command: both revisions to GDS, both sign-off
-configurations and the own checks) started on a clean checkout of 0337719 at 22:32 and was in global
-placement when this README was written; nothing of it is judged yet (`runs/runQ.rst`). Its stages through
-detailed routing repeat run P's at the same thread count; the routed repair stage need not, since parts of
-run P's were stopped and resumed by hand.
+configurations and the own checks) started on a clean checkout of 0337719 at 22:32, in an empty build
+folder (`runs/runQ.rst`). When this README was written it had finished the routed base and the routed
+repair stage's first pass, each figure equal to run P's at the same 12 threads, and was routing the
+second pass; the third pass, both ECO rounds' build, both sign-offs and the own checks had not run, so
+nothing of run Q is judged yet. From the third pass on it need not repeat run P, whose stage was stopped
+and resumed by hand there. A later `make signoff NUM_CORES=12` of the same sources resumes after its last
+finished stage (`scripts/stage.sh`).
 
 **RTL.** The microprogram of 9d8de09 makes the pose's R orthonormal: both columns are brought to unit
 length by RSQ and replaced by the orthonormal pair nearest to them (specification, Pose microsequence).

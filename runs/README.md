@@ -172,3 +172,6 @@ ECO revision, `signoff run signoff/ersa_fpe_eco.toml --record` (release 1.0's, R
 | run P, ECO revision, views and own checks | make views VIEW_VARIANT=eco84, view_sdc_compare.sh against the timing group's run; make own-checks FLOW_VARIANT=eco84 NUM_CORES=2 | views' SDCs equal; bench, latency, reset check, utilization (54.65%), scan flush pass; clock report fails (0.717 / 0.327 ns) | | | | | | | | | runP.rst, reports/views_compare_eco84_runP.txt |
 | CI, clean clone | 72f52b8 | all CI steps pass, 475 s | | | | | | | | | |
 | CI, clean clone | f5db5cc | all CI steps pass, 503 s | | | | | | | | | |
+| CI, clean clone | 0544f5a | all CI steps pass, 626 s (beside run Q's synthesis) | | | | | | | | | |
+| run Q, through detailed routing | make signoff NUM_CORES=12 on a clean checkout of 0337719, empty build folder, 22:32 to 01:40 | synthesis to the routed base, every figure equal to run P's | 12.345 | -0.543 (global routing, after repair) | -64.2 | | 0 | 24 (8 antenna nets) | 121,461 at synthesis | | runQ.rst |
+| run Q, routed repair stage, first pass | same make signoff, 01:40 to 02:51 | edits and routing equal to run P's first pass (DRT-1231 resume, then no violation) | 12.345 | -0.7725 (stage report, ss) | -5.246 | -0.0231 (ff), -0.0145 (tt) | | 0 | | | runQ.rst |
