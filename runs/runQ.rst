@@ -65,6 +65,17 @@ Times from ``build/stamps/times`` and the stage logs; figures at ss in func from
        slew pins, no capacitance pin
      - equal
    * - routed repair stage, second pass (``make final``: ``eco-second``)
-     - from 02:51
-     - edits by 03:06; the routing stopped on DRT-1231 and its resume started at 03:06
-     - the same stop as run P's second pass
+     - 72 min (02:51 to 04:03)
+     - repair_chains' first round read 69 endpoints under the 0.5 ns margin. The routing stopped on
+       DRT-1231 at ``g_lane[3].u_lane/flags[16]`` ``RESET_B``; the resume (03:06 to 03:59) went from 12,999
+       violations to 2 after its twentieth iteration. After it: setup -0.0970 ns at ss, hold +0.2850,
+       +0.0977 and +0.0474 ns at ss, tt and ff, 53 slew pins (``5_2_route_second.odb``)
+     - equal
+   * - routed repair stage, third pass (``make final``: ``eco-third``)
+     - from 04:03
+     - not finished in this run: the machine stopped it
+     -
+
+From here the record continues when the build goes on. The third pass starts from
+``5_2_route_second.odb``, so ``make eco-third NUM_CORES=12`` (what ``make final`` runs after
+``eco-second``) followed by ``make signoff NUM_CORES=12`` continues the same build.

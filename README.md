@@ -42,9 +42,9 @@ of one pending row. Figures below name their run and are run P's unless marked.
 folder. `make signoff NUM_CORES=12` (the release's command: both revisions to GDS, both sign-off
 configurations and the own checks) started on a clean checkout of 0337719 at 22:32, in an empty build
 folder (`runs/runQ.rst`). When this README was written it had finished the routed base and the routed
-repair stage's first pass, each figure equal to run P's at the same 12 threads, and was routing the
-second pass; the third pass, both ECO rounds' build, both sign-offs and the own checks had not run, so
-nothing of run Q is judged yet. From the third pass on it need not repeat run P, whose stage was stopped
+repair stage's first and second passes, each figure equal to run P's at the same 12 threads, and had
+started the third pass; the third pass, the ECO rounds, both sign-offs and the own checks had not
+finished, so nothing of run Q is judged yet. From the third pass on it need not repeat run P, whose stage was stopped
 and resumed by hand there. A later `make signoff NUM_CORES=12` of the same sources resumes after its last
 finished stage (`scripts/stage.sh`).
 
