@@ -1,6 +1,6 @@
 # Ersa-FPE build targets
 #
-# make test          model tests and every bench run (the CI test command)
+# make test          model tests and every bench run from each start state (the CI test command)
 # make ucode         regenerate the microcode ROM from ucode/
 # make cases         regenerate tests/cases from the reference model
 # make lint          Verilator lint of the RTL
@@ -15,7 +15,7 @@ BUILD ?= build
 
 RTL_FILES := rtl/fpe_pkg.sv $(filter-out rtl/fpe_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
-.PHONY: test pytest bench ucode cases lint signoff-quick signoff
+.PHONY: test pytest bench bench-broken ucode cases lint signoff-quick signoff
 
 test: pytest bench
 
@@ -24,6 +24,10 @@ pytest:
 
 bench:
 	bash scripts/run_bench.sh $(BUILD)/bench
+
+# The bench on a copy of the RTL with a fault that only a start other than all zeros shows; must fail
+bench-broken:
+	bash scripts/run_bench.sh --broken $(BUILD)/bench_broken
 
 ucode:
 	$(PYTHON) scripts/gen_ucode.py

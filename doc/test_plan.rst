@@ -33,6 +33,15 @@ relation between the clocks. Resets are asserted at times that fall between cloc
 specification (two ``clk`` periods for ``rst_n``, three ``pclk`` periods for ``presetn``, both together at the
 longer one), each plus a random part of a period.
 
+Every run starts from four states of the registers and memories (``scripts/run_bench.sh``): all zeros, as
+sign-off's bench runs it, all ones, and two random states that Verilator draws (``+verilator+rand+reset``, a
+seed of their own for each), so the twelve entries of ``design.json`` give 48 runs. The bench is built with
+``--x-initial unique`` and ``--x-initial-edge``: the start state is set at time zero, and every process that waits
+on an edge runs once there, so that a reset held low from time zero clears the flops at once, as the cells'
+level-sensitive clear does, also behind a clock gate that starts closed. The design's assertions are judged from
+the first rise of ``rst_n``. A register that the design reads before it loads it, or never loads, shows in the
+records only when its start value is not the one the design needs, which all zeros can hide.
+
 The candidates, the dictionary and the expected records come from ``scripts/gen_cases.py``, which builds
 synthetic markers (a square tag seen by a pinhole camera, its contour with corner flags and a rendered 90x90
 tile) and runs each through ``model.engine``. It writes ``tests/cases/*.hex``, which the bench reads with
@@ -200,6 +209,13 @@ The directed stalls of the ``stalls`` run failed on a formatter that drops the l
 the second entry (a late record without ``ST_RECORD_LATE``, and ``LATE`` one short), and with the first stall one
 cycle shorter (the port check in cycle 2,175 and the presentation cycle).
 
+``make bench-broken`` (in CI) runs the bench on a copy of the RTL in which no lane loads ``sete_value[3]``,
+the copy of the SETE value that sets the exponent ``E``. Every SETE of the microprogram writes ``ONE``, whose low
+byte is 0, so from all zeros ``E`` is set right and that copy passes all twelve runs. From all ones and from the
+random starts it failed all 36 runs, each at its first record, with the pose, match and status wrong::
+
+    ERROR cycle 4699: candidate 0 seq 0: record beats 0 1 2 3 4 5 6 7 differ; beat 0 status 0x1a0 found 0 code 58 q 0 distance 10, expected status 0x000 found 1 code 1 q 0 distance 0
+
 The rotation check failed on the microprogram of ef03c35, which made the columns orthonormal with one symmetric
 step and one Newton step. With that ROM and its model, and the cases generated from that model, the records still
 matched their expected ones, and four runs failed on the rotation check alone: ``workload`` (one record),
@@ -231,6 +247,9 @@ Not covered
 * ``clk`` runs slower than its target only in the last phase of the dictionary run. No other clock ratio and
   no other ``pclk`` period is tested.
 * Matcher ties, two codes at the same distance, are not produced at the ports.
+* The start states are all zeros, all ones and Verilator's random draws, two-state values all. Unknown values
+  that propagate are simulated only by the four-state reset check (``make reset-check``), and there only for
+  the control outputs after reset, not for records.
 
 Mutation check
 --------------

@@ -76,6 +76,6 @@ Times from ``build/stamps/times`` and the stage logs; figures at ss in func from
      - not finished in this run: the machine stopped it
      -
 
-From here the record continues when the build goes on. The third pass starts from
-``5_2_route_second.odb``, so ``make eco-third NUM_CORES=12`` (what ``make final`` runs after
-``eco-second``) followed by ``make signoff NUM_CORES=12`` continues the same build.
+Run Q ends here. Its build folder, with the routed base and ``5_2_route_second.odb``, is no longer on
+the build machine, so the third pass, the ECO rounds, both sign-offs and the own checks did not run on it,
+and a new ``make signoff`` starts again from synthesis.

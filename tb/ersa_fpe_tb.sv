@@ -179,6 +179,12 @@ module ersa_fpe_tb;
     .m_pose_tready(m_pose_tready)
   );
 
+  // Registers hold their power-up values until the first reset has acted, so the design's assertions are
+  // judged from the first rise of rst_n on (the bench also runs from all-ones and random start states). The
+  // build that runs every process waiting on an edge once at time zero does so with rst_n low, hence the test.
+  initial $assertoff;
+  always @(posedge rst_n) if (rst_n) $asserton;
+
   // Clock generators. clk_slowdown stretches clk for the phase that runs it slower than pclk.
   initial begin
     real cycle_ns;

@@ -38,27 +38,25 @@ of one pending row. Figures below name their run and are run P's unless marked.
   LVS, antenna, IR-drop, power or record class has judged it, and the ECO rows of `runs/signoff.csv` are
   still release 1.0's.
 
-**Run Q: both revisions again from an empty build folder.** Run P's databases are no longer in the build
+**Run Q stopped before either revision was finished.** Run P's databases are no longer in the build
 folder. `make signoff NUM_CORES=12` (the release's command: both revisions to GDS, both sign-off
-configurations and the own checks) started on a clean checkout of 0337719 at 22:32, in an empty build
-folder (`runs/runQ.rst`). When this README was written it had finished the routed base and the routed
-repair stage's first and second passes, each figure equal to run P's at the same 12 threads, and had
-started the third pass; the third pass, the ECO rounds, both sign-offs and the own checks had not
-finished, so nothing of run Q is judged yet. From the third pass on it need not repeat run P, whose stage was stopped
-and resumed by hand there. A later `make signoff NUM_CORES=12` of the same sources resumes after its last
-finished stage (`scripts/stage.sh`).
+configurations and the own checks), started on a clean checkout of 0337719 in an empty build folder,
+finished the routed base and the routed repair stage's first and second passes, each figure equal to run
+P's at the same 12 threads, and stopped in the third pass (`runs/runQ.rst`). Its build folder is gone, so
+nothing of run Q is judged, and a new `make signoff` starts again from synthesis.
 
 **RTL.** The microprogram of 9d8de09 makes the pose's R orthonormal: both columns are brought to unit
 length by RSQ and replaced by the orthonormal pair nearest to them (specification, Pose microsequence).
-The bench and the model tests check R on every record that is neither degenerate nor saturated (max
-|R^T R - I| and |det R - 1| within 1e-5); main passes all 12 bench runs (worst 1.4e-6) and release 1.0's
-microprogram fails 4. **Netlist freeze** is declared at 9d8de09: it changes only the microprogram ROM and
-its constant ROM (`rtl/pose_ucode_rom.sv`, `rtl/pose_const_rom.sv`) and keeps the latency (2,176 cycles),
-the nine scan chains, the macro placement, pins, outline (die 3,439.88 x 1,732.64 um, core (10.12, 10.88)
-to (3,429.76, 1,721.76) um) and power grid, which the flow's scripts build unchanged; after the base,
-only the ECO's resizing, buffering and moves change the layout. Scripts that no current build runs stay
-in the tree, outside the build and CI: run M's trial rounds 4 and 5 (`eco/trials/`) run on release 1.0's
-databases at 81bac69, and the tree trials' patches (`runs/trials/`) apply at dbb50af.
+The bench and the model tests check R on every record that is neither degenerate nor saturated (max |R^T
+R - I| and |det R - 1| within 1e-5); main passes all 48 bench runs, the twelve of `design.json` each from
+all-zero, all-one and two random start states (worst 1.15e-6), and release 1.0's microprogram fails 4 of
+the twelve from all zeros. **Netlist freeze** is declared at 9d8de09: it changes only the microprogram
+ROM and its constant ROM (`rtl/pose_ucode_rom.sv`, `rtl/pose_const_rom.sv`) and keeps the latency (2,176
+cycles), the nine scan chains, the macro placement, pins, outline (die 3,439.88 x 1,732.64 um, core
+(10.12, 10.88) to (3,429.76, 1,721.76) um) and power grid, which the flow's scripts build unchanged;
+after the base, only the ECO's resizing, buffering and moves change the layout. Scripts that no current
+build runs stay in the tree, outside the build and CI: run M's trial rounds 4 and 5 (`eco/trials/`) run
+on release 1.0's databases at 81bac69, and the tree trials' patches (`runs/trials/`) apply at dbb50af.
 
 **Base revision of run P.** The recording sign-off passes 28 classes, among them **slack** (setup
 +0.2045 ns at ss in func, worst `u_sequencer/loop_count[0][4]` to `fetched[48]`; hold +0.0499 ns at ff),
@@ -102,8 +100,8 @@ RTL) is in `runs/release1.rst`, and its figures are still the ECO rows of `runs/
 | Target | Specification | Base, 81 MHz (run P, mended RTL) | ECO, 84.375 MHz (run P's rounds, not signed off) | Run |
 |---|---|---|---|---|
 | Candidate interval x lanes | at most 6,400 cycles | 1,600 x 4 = 6,400 | same RTL | bench `test=workload,seed=1`; `make latency-check`, CI; `signoff` goal |
-| Latency, every record | constant, at most 2,200 | 2,176 for every record (spread 0) | same RTL | bench, all 12 runs; `make latency-check`, CI; `signoff` goals |
-| Bench | all runs pass | 12 of 12, R orthonormal within 1e-5 on every record | same RTL | `make test`, CI |
+| Latency, every record | constant, at most 2,200 | 2,176 for every record (spread 0) | same RTL | bench, all 48 runs; `make latency-check`, CI; `signoff` goals |
+| Bench | all runs pass | 48 of 48 (12 runs, each from all zeros, all ones and two random starts), R orthonormal within 1e-5 on every record; a copy with `sete_value[3]` never loaded fails all 36 runs from non-zero starts (`make bench-broken`) | same RTL | `make test`, CI |
 | Coverage | 90% of lines and branches | 95.77% of lines, 94.33% of branches | not run | `signoff`, run P |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30 (93.3%), 18 of 20 in control (90%) | not run | `signoff`, run P |
 | No unknown control output after reset | four-state simulation | passes, fails on the broken copy | same RTL | `make reset-check`, CI |
@@ -236,7 +234,7 @@ and the sky130A kit in `$PDK_ROOT` (sky130_fd_sc_hd and sky130_sram_macros). The
 
 | Command | What it does |
 |---|---|
-| `make test` | model tests (pytest) and every bench run; this is the test command CI calls |
+| `make test` | model tests (pytest) and every bench run from each start state (all zeros, all ones, two random); this is the test command CI calls. `make bench-broken` runs the bench on a copy of the RTL with a fault that only a non-zero start shows, and passes only if a run fails |
 | `make lint` | Verilator lint of the RTL |
 | `make ucode` / `make cases` | regenerate the microcode ROM / the bench's cases from the model |
 | `make synth`, `floorplan`, `place`, `cts`, `route` | flow stages, results under `build/flow/results/sky130hd/ersa_fpe/base` |
