@@ -83,8 +83,9 @@ and SDC, and leaves electrical open on 58 slew pins at ss and 14 at tt. Its hand
 what that run timed at every mode and corner (`runs/reports/views_compare_eco84_runP.txt`). The own checks
 (`make own-checks FLOW_VARIANT=eco84 NUM_CORES=2`): all pass but the clock report, as on the base.
 
-CI (`.ci/run`) passed on a clean clone of 0544f5a (626 s, beside run Q's synthesis); the commits after it
-change only this README and the run records. Before that it passed on f5db5cc (503 s), 72f52b8 (475 s), c790f71 (709 s), 06f9172 (781 s), f4e014e (877 s), b07d0c7 (804 s, beside the antenna round's routing),
+CI (`.ci/run`) passed on a clean clone of 947f8e4 (821 s: `make test` 48 of 48 bench runs, `make bench-broken`
+36 of 48 runs failed as they must, sign-off's mutation check 28 of 30 and 18 of 20); the commit after it
+changes only this README and the run table. Before that it passed on 0544f5a (626 s), f5db5cc (503 s), 72f52b8 (475 s), c790f71 (709 s), 06f9172 (781 s), f4e014e (877 s), b07d0c7 (804 s, beside the antenna round's routing),
 88d6f98 (797 s), 6c5c84e (1,082 s) and on 4f33e78, release 1.0 (725 s).
 
 ## Targets and results
