@@ -212,7 +212,8 @@ cycle shorter (the port check in cycle 2,175 and the presentation cycle).
 ``make bench-broken`` (in CI) runs the bench on a copy of the RTL in which no lane loads ``sete_value[3]``,
 the copy of the SETE value that sets the exponent ``E``. Every SETE of the microprogram writes ``ONE``, whose low
 byte is 0, so from all zeros ``E`` is set right and that copy passes all twelve runs. From all ones and from the
-random starts it failed all 36 runs, each at its first record, with the pose, match and status wrong::
+random starts it failed all 36 runs (CI on a clean clone of 947f8e4), each at its first record, with the
+pose, match and status wrong::
 
     ERROR cycle 4699: candidate 0 seq 0: record beats 0 1 2 3 4 5 6 7 differ; beat 0 status 0x1a0 found 0 code 58 q 0 distance 10, expected status 0x000 found 1 code 1 q 0 distance 0
 

@@ -84,8 +84,8 @@ what that run timed at every mode and corner (`runs/reports/views_compare_eco84_
 (`make own-checks FLOW_VARIANT=eco84 NUM_CORES=2`): all pass but the clock report, as on the base.
 
 CI (`.ci/run`) passed on a clean clone of 947f8e4 (821 s: `make test` 48 of 48 bench runs, `make bench-broken`
-36 of 48 runs failed as they must, sign-off's mutation check 28 of 30 and 18 of 20); the commit after it
-changes only this README and the run table. Before that it passed on 0544f5a (626 s), f5db5cc (503 s), 72f52b8 (475 s), c790f71 (709 s), 06f9172 (781 s), f4e014e (877 s), b07d0c7 (804 s, beside the antenna round's routing),
+36 of 48 runs failed as they must, sign-off's mutation check 28 of 30 and 18 of 20); the commits after it
+change only this README, the run table and the test plan's run reference. Before that it passed on 0544f5a (626 s), f5db5cc (503 s), 72f52b8 (475 s), c790f71 (709 s), 06f9172 (781 s), f4e014e (877 s), b07d0c7 (804 s, beside the antenna round's routing),
 88d6f98 (797 s), 6c5c84e (1,082 s) and on 4f33e78, release 1.0 (725 s).
 
 ## Targets and results
