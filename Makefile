@@ -48,7 +48,9 @@ signoff-quick:
 
 # Both revisions from this checkout to GDS, both sign-off configurations and the project's own checks on
 # each final database, stage by stage (scripts/stage.sh). A build folder that an earlier make signoff of the
-# same sources left carries on from its last finished stage; the stage times are in $(BUILD)/stamps/times.
+# same layout sources left carries on from its last finished stage; where only what sign-off and the own
+# checks read has changed, the finished layout stages stand and those checks run again. The stage times
+# are in $(BUILD)/stamps/times.
 # A failing flow stage stops the run. A failing sign-off or own check is reported and the rest still
 # runs; the exit status is then 1. The base's sign-off and own checks (log in $(BUILD)/signoff_base.log)
 # run beside the ECO rounds, on SIGNOFF_JOBS and ECO84_CORES threads (6 + 8 of 15 cores by default); the

@@ -1,8 +1,10 @@
 #!/usr/bin/env bash
 # Stages of make signoff: content key, resume and stage times
 #
-#   stage.sh resume          compare the sources' key with the build folder's; on a match, date the
-#                            checkout back so that the flow's make takes the finished results as current
+#   stage.sh resume          compare the sources' keys with the build folder's; where the layout's key
+#                            matches, date the checkout back so that the flow's make takes the finished
+#                            results as current, and keep the finished layout stages; where the whole key
+#                            differs too, the sign-off and own-check stages run again
 #   stage.sh run NAME CMD..  run one stage and record its time; a stage finished under the same key is
 #                            skipped, and a sign-off stage then reports the verdict it gave
 #   stage.sh times           the stage times of this build folder
@@ -11,35 +13,62 @@ set -uo pipefail
 build=${BUILD:-build}
 stamps=$build/stamps
 
-# Every input of the flow, the rounds and sign-off, and the tools that read them. The thread count is
-# part of it, since the router and the placers repeat exactly only at a fixed count.
+# Two keys. The layout's key covers every input of the layout stages (synthesis to the routed repair
+# stage and the ECO rounds, whose share check reads scripts/eco_compare.tcl) and the tools that run them;
+# the whole key adds what sign-off and the own checks read. The thread count is part of both, since the
+# router and the placers repeat exactly only at a fixed count.
+layout_inputs() {
+  git ls-files -z -- rtl constraints flow eco ucode scripts/eco_compare.tcl | xargs -0 sha256sum
+  openroad -version
+  yosys -V
+  sha256sum "$FLOW_HOME/Makefile" "$FLOW_HOME"/scripts/*.tcl "$FLOW_HOME"/scripts/*.sh
+  echo "threads ${NUM_CORES:?} ${ECO84_CORES:-}"
+}
+
+layout_key() {
+  layout_inputs | sha256sum | cut -c1-16
+}
+
 key() {
   {
-    git ls-files -z -- rtl constraints flow eco signoff tb tests scripts ucode model design.json Makefile \
-      | xargs -0 sha256sum
-    openroad -version
-    yosys -V
+    layout_inputs
+    git ls-files -z -- signoff tb tests scripts model design.json Makefile | xargs -0 sha256sum
     signoff --version
-    sha256sum "$FLOW_HOME/Makefile" "$FLOW_HOME"/scripts/*.tcl "$FLOW_HOME"/scripts/*.sh
-    echo "threads ${NUM_CORES:?} ${SIGNOFF_JOBS:-} ${ECO84_CORES:-}"
+    echo "jobs ${SIGNOFF_JOBS:-}"
   } | sha256sum | cut -c1-16
+}
+
+# Sign-off and own-check stages, which the whole key governs; every other stage is a layout stage
+is_check() {
+  [[ $1 == signoff* || $1 == checks* ]]
 }
 
 case ${1:-} in
   resume)
     mkdir -p "$stamps"
     current=$(key) || { echo "stage: no key" >&2; exit 1; }
-    if [[ -f $stamps/key && $(cat "$stamps/key") == "$current" ]]; then
+    layout=$(layout_key) || { echo "stage: no layout key" >&2; exit 1; }
+    if [[ -f $stamps/layout_key && $(cat "$stamps/layout_key") == "$layout" ]]; then
       git ls-files -z | xargs -0 touch -h -d '2000-01-01 00:00:00'
-      echo "stage: build folder matches the sources (key $current); finished stages:"
+      if [[ $(cat "$stamps/key" 2>/dev/null) != "$current" ]]; then
+        echo "stage: layout sources unchanged (key $layout), sign-off or check sources changed; those stages run again"
+        for done in "$stamps"/*.done; do
+          [[ -e $done ]] || continue
+          name=$(basename "$done" .done)
+          if is_check "$name"; then rm -f "$done" "$stamps/$name.log"; fi
+        done
+        echo "$current" > "$stamps/key"
+      fi
+      echo "stage: build folder matches the layout sources (key $layout, whole key $current); finished stages:"
       ls "$stamps" | sed -n 's/\.done$//p' | sed 's/^/  /'
     else
-      if [[ -f $stamps/key ]]; then
-        echo "stage: sources changed since the build folder's key $(cat "$stamps/key"); every stage runs"
+      if [[ -f $stamps/layout_key ]]; then
+        echo "stage: layout sources changed since the build folder's key $(cat "$stamps/layout_key"); every stage runs"
       fi
-      rm -f "$stamps"/*.done "$stamps"/*.log "$stamps/times"
+      rm -f "$stamps"/*.done "$stamps"/*.log "$stamps/times" "$stamps/key"
+      echo "$layout" > "$stamps/layout_key"
       echo "$current" > "$stamps/key"
-      echo "stage: new key $current"
+      echo "stage: new key $layout (whole key $current)"
     fi
     ;;
 
@@ -57,7 +86,7 @@ case ${1:-} in
     fi
     start=$(date +%s)
     echo "stage $name: start $(date -u -d @"$start" '+%F %T')"
-    if [[ $name == signoff* || $name == checks* ]]; then
+    if is_check "$name"; then
       # Sign-off and the own checks report a verdict, which is kept for a resumed run
       "$@" 2>&1 | tee "$stamps/$name.log"
       status=${PIPESTATUS[0]}
@@ -69,7 +98,7 @@ case ${1:-} in
     printf '%-22s %s %s %6d s  status %d\n' "$name" "$(date -u -d @"$start" '+%F %T')" \
       "$(date -u -d @"$end" '+%T')" $((end - start)) "$status" >> "$stamps/times"
     echo "stage $name: end $(date -u -d @"$end" '+%F %T'), $(( (end - start) / 60 )) min, status $status"
-    if [[ $status == 0 || $name == signoff* || $name == checks* ]]; then
+    if [[ $status == 0 ]] || is_check "$name"; then
       echo "$status" > "$stamps/$name.done"
     fi
     exit "$status"
@@ -80,7 +109,7 @@ case ${1:-} in
       echo "stage: no stage times in $stamps" >&2
       exit 1
     fi
-    echo "key $(cat "$stamps/key")"
+    echo "layout key $(cat "$stamps/layout_key"), whole key $(cat "$stamps/key")"
     cat "$stamps/times"
     ;;
 
