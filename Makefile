@@ -46,7 +46,8 @@ lint:
 signoff-quick:
 	signoff run signoff/ersa_fpe.toml --only lock,design,bench --out $(BUILD)/signoff-quick
 
-# Both revisions from this checkout to GDS, both sign-off configurations and the project's own checks on
+# Both revisions from this checkout to GDS, both sign-off configurations (with --record, which renews the
+# revisions' rows of runs/signoff.csv) and the project's own checks on
 # each final database, stage by stage (scripts/stage.sh). A build folder that an earlier make signoff of the
 # same layout sources left carries on from its last finished stage; where only what sign-off and the own
 # checks read has changed, the finished layout stages stand and those checks run again. The stage times
@@ -69,7 +70,7 @@ signoff:
 	$(STAGE) run repair-second $(MAKE) --no-print-directory final
 	rm -f $(BUILD)/signoff_base.status
 	( status=0; \
-	  $(STAGE) run signoff-base signoff run signoff/ersa_fpe.toml -j $(SIGNOFF_JOBS) || status=1; \
+	  $(STAGE) run signoff-base signoff run signoff/ersa_fpe.toml --record -j $(SIGNOFF_JOBS) || status=1; \
 	  $(STAGE) run checks-base $(MAKE) --no-print-directory own-checks FLOW_VARIANT=repaired NUM_CORES=2 || status=1; \
 	  echo $$status > $(BUILD)/signoff_base.status ) > $(BUILD)/signoff_base.log 2>&1 & \
 	status=0; eco=0; \
@@ -78,7 +79,7 @@ signoff:
 	cat $(BUILD)/signoff_base.log; \
 	test "$$(cat $(BUILD)/signoff_base.status 2>/dev/null)" = 0 || status=1; \
 	if [ $$eco = 1 ]; then \
-	  $(STAGE) run signoff-eco signoff run signoff/ersa_fpe_eco.toml -j $(NUM_CORES) || status=1; \
+	  $(STAGE) run signoff-eco signoff run signoff/ersa_fpe_eco.toml --record -j $(NUM_CORES) || status=1; \
 	  $(STAGE) run checks-eco $(MAKE) --no-print-directory own-checks FLOW_VARIANT=eco84 || status=1; \
 	fi; \
 	$(STAGE) times; \
