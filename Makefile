@@ -67,7 +67,8 @@ signoff:
 	$(STAGE) run cts $(MAKE) --no-print-directory cts
 	$(STAGE) run route $(MAKE) --no-print-directory route
 	$(STAGE) run repair-first $(MAKE) --no-print-directory final-first
-	$(STAGE) run repair-second $(MAKE) --no-print-directory final
+	$(STAGE) run repair-second $(MAKE) --no-print-directory final-second
+	$(STAGE) run repair-third $(MAKE) --no-print-directory final-third
 	rm -f $(BUILD)/signoff_base.status
 	( status=0; \
 	  $(STAGE) run signoff-base signoff run signoff/ersa_fpe.toml --record -j $(SIGNOFF_JOBS) || status=1; \
@@ -84,6 +85,21 @@ signoff:
 	fi; \
 	$(STAGE) times; \
 	exit $$status
+
+# The routed repair stage's second and third passes (flow/flow.mk, make final) as stages of their own, so
+# that a run stopped in the third pass resumes there; each runs where its database is missing or older
+# than the one it starts from
+REPAIRED = $(FLOW_WORK)/results/sky130hd/ersa_fpe/repaired
+.PHONY: final-second final-third
+final-second:
+	if [ ! -f $(REPAIRED)/5_2_route_second.odb ] || [ $(REPAIRED)/5_2_route_first.odb -nt $(REPAIRED)/5_2_route_second.odb ]; then \
+	  $(MAKE) --no-print-directory eco-second ECO_VARIANT=repaired || exit 1; \
+	fi
+
+final-third:
+	if [ ! -f $(REPAIRED)/6_final.gds ] || [ $(REPAIRED)/5_2_route_second.odb -nt $(REPAIRED)/6_final.gds ]; then \
+	  $(MAKE) --no-print-directory eco-third ECO_VARIANT=repaired || exit 1; \
+	fi
 
 # The project's own checks on the final database of FLOW_VARIANT, each run whatever the others gave
 .PHONY: own-checks
