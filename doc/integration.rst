@@ -245,9 +245,9 @@ commit, and the run record its lines). The 84.375 MHz revision of this base is b
 (``make eco84``), but it has not been through the whole sign-off: its figures below come from
 sign-off's timing group alone, run on its final database. Release 1.0 (4f33e78) remains the delivered
 release, from the microprogram before the mend. Run P's databases are no longer in the build folder, and
-run Q (``runs/runQ.rst``), which built them again from synthesis, stopped in the routed repair stage with
-its databases lost as well, so no final database of the mended RTL is on hand; views for hand-off come from
-a final database once it is signed off.
+run R (``runs/runR.rst``), which builds them again from synthesis, has not finished either revision, so
+no final database of the mended RTL is on hand; views for hand-off come from a final database once it is
+signed off.
 
 .. list-table:: Open items, run P's base and its ECO revision
    :header-rows: 1

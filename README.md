@@ -38,12 +38,15 @@ of one pending row. Figures below name their run and are run P's unless marked.
   LVS, antenna, IR-drop, power or record class has judged it, and the ECO rows of `runs/signoff.csv` are
   still release 1.0's.
 
-**Run Q stopped before either revision was finished.** Run P's databases are no longer in the build
-folder. `make signoff NUM_CORES=12` (the release's command: both revisions to GDS, both sign-off
-configurations and the own checks), started on a clean checkout of 0337719 in an empty build folder,
-finished the routed base and the routed repair stage's first and second passes, each figure equal to run
-P's at the same 12 threads, and stopped in the third pass (`runs/runQ.rst`). Its build folder is gone, so
-nothing of run Q is judged, and a new `make signoff` starts again from synthesis.
+**Run R is under way and has not finished either revision** (`runs/runR.rst`). Run P's databases are no
+longer in the build folder. `make signoff NUM_CORES=12` (the release's command: both revisions to GDS,
+both sign-off configurations with `--record` and the own checks), started on a clean checkout of a7fbde8
+in an empty build folder, has finished synthesis, the routed base and the routed repair stage's first
+pass, each figure equal to run Q's (`runs/runQ.rst`) and run P's at the same 12 threads, and was in the
+second pass when this README was written. The stage key (`scripts/stage.sh`) covers the layout's sources
+apart from the rest, so a later `make signoff` of the same layout sources in the same build folder
+resumes after run R's last finished stage; where the build folder is lost, it starts again from
+synthesis. Nothing of run R has been judged by sign-off yet.
 
 **RTL.** The microprogram of 9d8de09 makes the pose's R orthonormal: both columns are brought to unit
 length by RSQ and replaced by the orthonormal pair nearest to them (specification, Pose microsequence).
@@ -83,9 +86,11 @@ and SDC, and leaves electrical open on 58 slew pins at ss and 14 at tt. Its hand
 what that run timed at every mode and corner (`runs/reports/views_compare_eco84_runP.txt`). The own checks
 (`make own-checks FLOW_VARIANT=eco84 NUM_CORES=2`): all pass but the clock report, as on the base.
 
-CI (`.ci/run`) passed on a clean clone of 947f8e4 (821 s: `make test` 48 of 48 bench runs, `make bench-broken`
-36 of 48 runs failed as they must, sign-off's mutation check 28 of 30 and 18 of 20); the commits after it
-change only this README, the run table and the test plan's run reference. Before that it passed on 0544f5a (626 s), f5db5cc (503 s), 72f52b8 (475 s), c790f71 (709 s), 06f9172 (781 s), f4e014e (877 s), b07d0c7 (804 s, beside the antenna round's routing),
+CI (`.ci/run`) passed on a clean clone of 11b59c9 (796 s, beside run R's placement: `make test` 48 of 48
+bench runs, `make bench-broken`, sign-off's mutation check 28 of 30 and 18 of 20, coverage, the flow
+through global placement and its checks); the commits after it change only this README, the run records
+and the integration notes.
+Before that it passed on 947f8e4 (821 s), 0544f5a (626 s), f5db5cc (503 s), 72f52b8 (475 s), c790f71 (709 s), 06f9172 (781 s), f4e014e (877 s), b07d0c7 (804 s, beside the antenna round's routing),
 88d6f98 (797 s), 6c5c84e (1,082 s) and on 4f33e78, release 1.0 (725 s).
 
 ## Targets and results
@@ -140,8 +145,7 @@ RTL) is in `runs/release1.rst`, and its figures are still the ECO rows of `runs/
   repairs setup and hold only, so nothing after the second pass's slew repair mends them.
 - 84.375 MHz revision of main's RTL: its whole sign-off (`signoff run signoff/ersa_fpe_eco.toml
   --record`) and release 1.1 have not run. Run P's databases are gone from the build folder, so both wait
-  for run Q (`make signoff` from an empty build folder, Status), after which the ECO revision's sign-off
-  runs again with `--record`, and the base's too if its figures differ from run P's.
+  for run R (`make signoff`, Status), which records both sign-off runs.
   Electrical is open there too: 58 slew pins over 0.5 ns at ss and 14 at tt (worst
   `u_sequencer/u_rom/_6971_/B`, 1.033 ns). Round 2's slew repair left 68 nets over 0.45 ns whose drivers
   are at their largest size on short nets, clock nets and `pclk`. Round 1's setup repair, by sizing

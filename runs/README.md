@@ -177,3 +177,6 @@ ECO revision, `signoff run signoff/ersa_fpe_eco.toml --record` (release 1.0's, R
 | run Q, routed repair stage, first pass | same make signoff, 01:40 to 02:51 | edits and routing equal to run P's first pass (DRT-1231 resume, then no violation) | 12.345 | -0.7725 (stage report, ss) | -5.246 | -0.0231 (ff), -0.0145 (tt) | | 0 | | | runQ.rst |
 | run Q, routed repair stage, second pass | same make signoff, 02:51 to 04:03 | chains, slew and hold edits and the routing (DRT-1231 resume, 2 violations left) equal to run P's second pass | 12.345 | -0.0970 (stage report, ss) | | +0.0474 (ff) | | 2 | | | runQ.rst |
 | CI, clean clone | 947f8e4 | all CI steps pass, 821 s; bench 48 of 48 (12 runs from four start states), the broken copy (sete_value[3] never loaded) fails 36 of 48 | | | | | | | | | |
+| CI, clean clone | 11b59c9 | all CI steps pass, 796 s (beside run R's placement) | | | | | | | | | |
+| run R, through detailed routing | make signoff NUM_CORES=12 on a clean checkout of a7fbde8, empty build folder, 19:56 to 22:36 | synthesis to the routed base, every figure equal to run Q's | 12.345 | -0.543 (global routing, after repair) | -64.2 | | 0 | 24 | 121,461 at synthesis | | runR.rst |
+| run R, routed repair stage, first pass | same make signoff, 22:36 to 23:37 | edits and routing equal to run Q's first pass (DRT-1231 resume, then no violation) | 12.345 | -0.773 (stage report, ss) | -5.246 | -0.023 (ff) | | 0 | | | runR.rst |
