@@ -62,7 +62,59 @@ Times from ``build/stamps/times``; figures at ss in func from the stage logs.
        capacitance pin
      - equal
    * - routed repair stage, second pass (``eco-second``)
-     - from 23:37
+     - 49 min (23:37 to 00:25)
      - repair_chains' first round read 69 endpoints under the 0.5 ns margin. The routing stopped on
-       DRT-1231 at ``g_lane[3].u_lane/flags[16]`` ``RESET_B`` and was resumed
-     - equal so far
+       DRT-1231 at ``g_lane[3].u_lane/flags[16]`` ``RESET_B``; the resume went from 12,999 violations to 2
+       after its twentieth iteration. After it: setup -0.097 ns at ss (TNS -0.175 ns), hold +0.047 ns at
+       ff, 53 slew pins (``5_2_route_second.odb``)
+     - equal
+   * - routed repair stage, third pass (``eco-third``), fill, final database and GDS
+     - 99 min (00:25 to 02:04); stage ``repair-second`` of a7fbde8 ended at 02:04 with status 0
+     - the edits changed 134 cells and released 284 nets, one from the second pass's router report. The
+       routing stopped on DRT-1231 at ``g_lane[3].u_lane/flags[16]`` ``RESET_B``; the resume went from
+       4,743 violations to 30 after its twentieth iteration. Antenna round 1 resized two ROM cells whose
+       input pins were shorted (``u_sequencer/u_rom/_6905_`` a31oi_1 to a31oi_2, ``_6902_`` nand2_1 to
+       nand2_2), released 182 nets (16 from the router's report) and routed from 3,286 violations to none;
+       round 2 (19 nets) routed to none; round 3 found no antenna violation. The stage's report after
+       extraction: **setup -0.1612 ns at ss** (TNS -0.161 ns, so one endpoint), +1.5721 at tt, +1.7493 at
+       ff; hold +0.2890, +0.0987 and +0.0497 ns at ss, tt and ff (func, and the same with scan_en and
+       scan_mode at 1); 124 slew pins over 0.5 ns at ss; no antenna violation
+     - run Q did not reach it. Run P's base, whose third pass was finished by hand in several routings,
+       read setup +0.2045 ns and 107 slew pins
+   * - base sign-off (``signoff-base``, ``signoff run signoff/ersa_fpe.toml --record -j 6``) beside
+       ``make eco84``
+     - from 02:04
+     - not finished when the session stopped, which ended both. By then (1,563 s) it had printed 27 classes:
+       **slack fails** (setup -0.16124 ns at ss in func, 1 of 26,099 endpoints,
+       ``u_sequencer/in_index[0]`` to ``u_sequencer/in_data[8]``); electrical is open on its pending row
+       (124 pins over 0.5 ns at ss, 18 at tt, 15 at ff, worst ``u_sequencer/wire15496/A`` 1.52 ns at ss);
+       lock, design, size, bench, structure, crossings, antenna, equiv, coverage, grid, placement,
+       gatesim, macros, parasitics, corners, power, mutants, exceptions, constrained, clocks, sdc, rtl,
+       ir, routing and lvs pass. drc, goals and record had not printed
+     -
+
+Where run R stands
+------------------
+
+The base's final database and GDS exist in run R's build folder, but they miss setup by 0.161 ns at ss:
+the routed repair stage's own report and sign-off's slack class give the same figure to the fourth
+digit. This is the first run in which ``make final`` took the third pass to the end unattended.
+
+Sign-off's worst path (its ``timing/func/ss_100C_1v60/setup.rpt``, read here) runs from
+``u_sequencer/in_index[0]`` through three ``buf_8`` repeaters that the second pass's ``repair_chains``
+added (``chain_buffer_33_0`` to ``chain_buffer_33_2``). The last of them drives 380.6 fF at a slew of
+0.828 ns, and the ``clkbuf_8`` it drives, ``u_sequencer/wire15496``, then takes 1.561 ns; that input pin
+is also the worst slew pin of the electrical class (1.52 ns). The second pass's report gave -0.097 ns
+at ss as the worst slack of any path, so this path lost at least 0.064 ns after it, in the third pass's
+routing or its antenna rounds, which give each net with a new diode a fresh global route (the way run
+P's detours were made). Which step lengthened it, and whether the load is wire or diodes, has not been
+read from the databases, and nothing has been mended: the next step is to read the net's wire and guides in the third pass's databases and
+mend the cause in the stage, and only then let ``make signoff`` go on to the ECO rounds, which start
+from this base.
+
+``make eco84`` started on this base and stopped with the session. The stamps of a7fbde8 name
+``repair-second`` finished, which in that commit's ``make signoff`` covered both passes; from 11b59c9 on,
+``repair-third`` finds the GDS newer than the second pass's database and does nothing. A later ``make
+signoff NUM_CORES=12`` of the same layout sources in this build folder would therefore resume with the
+base's sign-off beside ``make eco84``; a change to the stage's scripts, which the mend needs, changes the
+layout key and starts again from synthesis.

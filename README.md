@@ -25,7 +25,7 @@ before the mend, whose R is not a rotation (max |R^T R - I| = 0.1075 and det R =
 case that the tests hold), and both are SIGNOFF OPEN (Release). **No layout of main's RTL is signed off,
 and release 1.1 has not been cut.**
 
-**Last layouts that finished: run P** (`runs/runP.rst`), on the mended RTL of 9d8de09: the base's final
+**Last layouts that finished both revisions: run P** (`runs/runP.rst`), on the mended RTL of 9d8de09: the base's final
 database (flow of b07d0c7) and the 84.375 MHz database that `make eco84` built on it (rounds of
 326ee87). Main's flow, rounds and sign-off configurations at 0337719 are those of 326ee87 but for the text
 of one pending row. Figures below name their run and are run P's unless marked.
@@ -38,15 +38,16 @@ of one pending row. Figures below name their run and are run P's unless marked.
   LVS, antenna, IR-drop, power or record class has judged it, and the ECO rows of `runs/signoff.csv` are
   still release 1.0's.
 
-**Run R is under way and has not finished either revision** (`runs/runR.rst`). Run P's databases are no
-longer in the build folder. `make signoff NUM_CORES=12` (the release's command: both revisions to GDS,
-both sign-off configurations with `--record` and the own checks), started on a clean checkout of a7fbde8
-in an empty build folder, has finished synthesis, the routed base and the routed repair stage's first
-pass, each figure equal to run Q's (`runs/runQ.rst`) and run P's at the same 12 threads, and was in the
-second pass when this README was written. The stage key (`scripts/stage.sh`) covers the layout's sources
-apart from the rest, so a later `make signoff` of the same layout sources in the same build folder
-resumes after run R's last finished stage; where the build folder is lost, it starts again from
-synthesis. Nothing of run R has been judged by sign-off yet.
+**Run R has not finished either revision, and its base misses setup** (`runs/runR.rst`). `make signoff
+NUM_CORES=12` (the release's command: both revisions to GDS, both sign-off configurations with
+`--record` and the own checks), started on a clean checkout of a7fbde8 in an empty build folder, repeated
+run Q's figures through the routed repair stage's second pass and took the third pass, fill and GDS to
+the end unattended. That base misses setup by 0.161 ns at ss on one endpoint (`u_sequencer/in_index[0]`
+to `in_data[8]`, through second-pass chain repeaters into a net of 380.6 fF), by the stage's report and
+by sign-off's slack class alike, and has 124 slew pins over 0.5 ns at ss. Its sign-off and `make eco84`
+were stopped before they finished; the cause of the miss has not been mended. The stage key
+(`scripts/stage.sh`) covers the layout's sources apart from the rest, so a later `make signoff` of the
+same layout sources in the same build folder resumes after run R's last finished stage.
 
 **RTL.** The microprogram of 9d8de09 makes the pose's R orthonormal: both columns are brought to unit
 length by RSQ and replaced by the orthonormal pair nearest to them (specification, Pose microsequence).
@@ -145,7 +146,11 @@ RTL) is in `runs/release1.rst`, and its figures are still the ECO rows of `runs/
   repairs setup and hold only, so nothing after the second pass's slew repair mends them.
 - 84.375 MHz revision of main's RTL: its whole sign-off (`signoff run signoff/ersa_fpe_eco.toml
   --record`) and release 1.1 have not run. Run P's databases are gone from the build folder, so both wait
-  for run R (`make signoff`, Status), which records both sign-off runs.
+  for a base of main's RTL that meets timing: run R's base (Status, `runs/runR.rst`) misses setup by
+  0.161 ns at ss on `u_sequencer/in_index[0]` to `in_data[8]`, where a second-pass chain repeater drives
+  380.6 fF into `u_sequencer/wire15496` (1.52 ns slew, the worst of 124 slew pins at ss). The path lost at
+  least 0.064 ns after the second pass, in the third pass's routing or its antenna rounds; which one, and
+  the mend, are open.
   Electrical is open there too: 58 slew pins over 0.5 ns at ss and 14 at tt (worst
   `u_sequencer/u_rom/_6971_/B`, 1.033 ns). Round 2's slew repair left 68 nets over 0.45 ns whose drivers
   are at their largest size on short nets, clock nets and `pclk`. Round 1's setup repair, by sizing

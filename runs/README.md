@@ -180,3 +180,6 @@ ECO revision, `signoff run signoff/ersa_fpe_eco.toml --record` (release 1.0's, R
 | CI, clean clone | 11b59c9 | all CI steps pass, 796 s (beside run R's placement) | | | | | | | | | |
 | run R, through detailed routing | make signoff NUM_CORES=12 on a clean checkout of a7fbde8, empty build folder, 19:56 to 22:36 | synthesis to the routed base, every figure equal to run Q's | 12.345 | -0.543 (global routing, after repair) | -64.2 | | 0 | 24 | 121,461 at synthesis | | runR.rst |
 | run R, routed repair stage, first pass | same make signoff, 22:36 to 23:37 | edits and routing equal to run Q's first pass (DRT-1231 resume, then no violation) | 12.345 | -0.773 (stage report, ss) | -5.246 | -0.023 (ff) | | 0 | | | runR.rst |
+| run R, routed repair stage, second pass | same make signoff, 23:37 to 00:25 | chains, slew and hold edits and the routing (DRT-1231 resume, 2 violations left) equal to run Q's second pass | 12.345 | -0.097 (stage report, ss) | -0.175 | +0.047 (ff) | | 2 | | | runR.rst |
+| run R, routed repair stage, third pass to GDS | same make signoff, 00:25 to 02:04, unattended | setup and hold edits, routing (DRT-1231 resume, 30 left), antenna rounds with two ROM cells resized, no violation | 12.345 | -0.1612 (stage report and sign-off, ss; one endpoint) | -0.161 | +0.0497 (ff) | | 0 | | | runR.rst |
+| run R, base sign-off | same make signoff, from 02:04, stopped with the session | 27 classes printed: slack fails (-0.16124 ns), electrical open (124 slew pins at ss), 25 pass; drc, goals, record not printed | 12.345 | -0.16124 | | | | | | | runR.rst |
